@@ -1,0 +1,312 @@
+Interface
+=========
+
+Bertoua-KPD (``kpd_top``) takes four AXI4-Stream token streams, one per lane,
+and gives four AXI4-Stream result streams, one per value-type class. Registers
+sit behind a 32-bit APB port on its own clock. This chapter gives what is seen
+at the ports and in the registers, and is the reference for verification. The
+hardened bank partition ``kpd_bank`` is described at the end.
+
+Ports of kpd_top
+----------------
+
+===================== ===== ======= ============================================
+Port                  Dir   Width   Description
+===================== ===== ======= ============================================
+``clk``               in    1       core clock, 1.0 GHz in functional mode
+``rst_n``             in    1       core reset, active low, asynchronous to clk
+``pclk``              in    1       APB clock, 100 MHz
+``presetn``           in    1       APB reset, active low, asynchronous to pclk
+``tokN_tvalid``       in    1       token valid, lane N (N = 0 to 3)
+``tokN_tready``       out   1       token ready, lane N, driven from a flop
+``tokN_tdata``        in    128     token, lane N
+``colN_tvalid``       out   1       result valid, class N, driven from a flop
+``colN_tready``       in    1       result ready, class N
+``colN_tdata``        out   112     result, class N, driven from flops
+``apb_psel``          in    1       APB select
+``apb_penable``       in    1       APB enable
+``apb_pwrite``        in    1       APB write
+``apb_paddr``         in    12      APB byte address
+``apb_pwdata``        in    32      APB write data
+``apb_prdata``        out   32      APB read data
+``apb_pready``        out   1       APB ready
+``apb_pslverr``       out   1       APB error
+``scan_en``           in    1       scan shift enable, 0 in functional mode
+``scan_in``           in    12      scan chain inputs
+``scan_out``          out   12      scan chain outputs
+===================== ===== ======= ============================================
+
+Token and result ports are on ``clk``, APB ports on ``pclk``. A transfer
+takes place on a rising clock edge at which valid and ready are both high. A
+lane's input and a class's output each have a two-entry buffer, so every
+tready and tvalid is driven from a flop.
+
+Scan chains 0 to 7 belong to the banks (bank B owns chains 2B and 2B+1),
+chains 8 to 10 to the top's ``clk`` registers and chain 11 to its ``pclk``
+registers. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no
+meaning.
+
+Tokens
+------
+
+Bits 127:126 of ``tokN_tdata`` give the kind.
+
+========= ===== =========================================================
+Kind      Code  Fields
+========= ===== =========================================================
+key-open  01    key fingerprint in 63:0
+close     10    none
+value     11    value type in 125:123, row in 87:64, value in 63:0
+reserved  00    none; dropped and counted as a format error
+========= ===== =========================================================
+
+Bits not named are ignored.
+
+Path hash
+---------
+
+Each lane keeps a 46-bit path hash ``H``, a depth ``D`` (0 to 32) and an
+excess depth ``E`` (0 to 65,535). A lane starts at ``D = 0``, ``E = 0`` with
+``H`` equal to the active seed. Tokens are processed in the order accepted,
+one per lane per cycle at most.
+
+============================ =================================================
+Token                        Effect
+============================ =================================================
+key-open, ``D < 32``         push ``H``, ``H = fold(H, key)``, ``D = D + 1``
+key-open, ``D = 32``         ``E = E + 1`` (saturating, see below)
+close, ``E > 0``             ``E = E - 1``
+close, ``E = 0``, ``D > 0``  ``H`` = popped hash, ``D = D - 1``
+close, ``D = 0``             dropped, format error
+value, ``E = 0``             looked up with hash ``H``
+value, ``E > 0``             passed through its bank without lookup, too deep
+reserved                     dropped, format error
+============================ =================================================
+
+A key-open at ``D = 32`` with ``E = 65,535`` is dropped as a format error. A
+lane that stands at ``D = 0`` takes ``H`` from the active seed, never from its
+stack, so ``H`` equals the active seed whenever ``D = 0``.
+
+The fold of hash ``h`` with key ``k`` (bit 0 is the least significant, ``rotl``
+rotates a 46-bit word left, ``S`` is the 4-bit substitution
+``C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` in hexadecimal, input 0 first):
+
+#. ``f = k[45:0] xor {28'b0, k[63:46]}``
+#. ``t = h xor f``
+#. ``r = rotl(t, 7) xor rotl(t, 23)``
+#. ``s[4i+3:4i] = S(r[4i+3:4i])`` for i = 0 to 10
+#. ``fold[43:0] = s[43:0]``, ``fold[45:44] = r[45:44] xor s[3:2] xor s[27:26]``
+
+Lookup
+------
+
+Hash bits 45:44 select the bank, 43:37 the bucket and 36:0 are the tag. The
+path is identified by the whole hash. Each bank holds 128 buckets of four ways
+and a 16-entry stash, all empty after a clear.
+
+A value finds its entry by tag and bucket in the four ways of its bucket and
+in the stash. On a hit, the result carries the entry's path ID. If the entry
+has seen a type other than the value's and not the value's own, the entry's
+conflict count is raised (saturating at 127), the result is flagged
+type-conflict and the bank counts a conflict event. The value's type bit is
+then set in the entry.
+
+On a miss, the bank allocates the next path ID: ``{bank, count}`` with the
+bank number in bits 10:9 and a 9-bit count that starts at 0 after every
+clear. The entry is written into the lowest free way of the bucket, else into
+the lowest free stash slot. The result is flagged new-path and the bank counts
+an insert event. If no way and no stash slot is free, or all 512 IDs of the
+bank are used, nothing is written, the result is flagged table-full with path
+ID 0 and the bank counts a table-full event. A later value of that path tries
+again.
+
+A value at excess depth is not looked up. Its result is flagged too-deep,
+with path ID 0, and it takes no table or counter action. It still passes
+through the bank that hash bits 45:44 select.
+
+Results
+-------
+
+============== ============================================
+Bits           Field
+============== ============================================
+63:0           value
+87:64          row
+98:88          path ID
+101:99         value type
+103:102        source lane
+104            new-path
+105            type-conflict
+106            table-full
+107            too-deep
+111:108        zero
+============== ============================================
+
+Value-type bits 2:1 select the output class ``colN`` (N = type >> 1).
+
+Order rules
+-----------
+
+Where requests meet on one address or resource, the outcome is as follows.
+
+================================== ==========================================
+Case                               Outcome
+================================== ==========================================
+one lane, one path                 results leave in the order the lane
+                                   accepted the values, on each class output
+several lanes, same path, same     exactly one result of a new path is
+bank, any cycles                   flagged new-path, and every result of the
+                                   path carries the same ID
+several lanes, same cycle, one     granted requests enter the bank's queue
+bank                               in ascending lane order; the lanes granted
+                                   are chosen by a priority that rotates by
+                                   one lane each cycle
+same bucket, requests one, two or  each sees every earlier insert and
+three apart                        conflict-count update to that bucket
+two inserts into the stash on      they take different slots, lowest first
+consecutive cycles
+ID allocation                      IDs of a bank are given in the order in
+                                   which its misses leave the queue
+several banks, one output class    the class takes bank heads in an order
+                                   that rotates among banks; order between
+                                   banks is free
+different lanes or paths           no order between them
+clear against traffic              see Clear; no value is looked up across
+                                   the sweep, and each value keeps the path
+                                   on which it was sent
+APB against core reset             see Resets
+================================== ==========================================
+
+Latency is 7 cycles without contention: a value accepted on edge ``t`` is
+valid on its output from edge ``t + 7``.
+
+Flow control
+------------
+
+Each bank has a queue of ``QUEUE_DEPTH`` requests. The top holds one credit
+counter per bank. A lane's value request is granted only if its bank has a
+credit. A lane whose request is not granted keeps its token, counts a stall
+cycle, and drops tready once its input buffer is full. A result is sent from a
+bank to the top only against a landing-buffer credit, of which there are four
+per bank.
+
+After a core reset and after every clear, the credit counters are zero and each
+bank returns its own ``QUEUE_DEPTH`` credits when its sweep is done. Token
+inputs stay not ready until every bank has done so.
+
+Registers
+---------
+
+All registers are 32 bits wide, at word addresses. Counters saturate at
+``FFFF_FFFF``, are zeroed by a core reset only, and are not changed by a read.
+
+======= ====================== ====== =========================================
+Address Name                   Access Description
+======= ====================== ====== =========================================
+0x000   ``CTRL``               W      bit 0 CLEAR: 1 starts a clear; reads 0
+0x004   ``STATUS``             R      bit 0 CLEAR_BUSY, bit 1 CORE_IN_RESET
+0x008   ``SEED_LO``            RW     seed bits 31:0
+0x00C   ``SEED_HI``            RW     seed bits 45:32 in bits 13:0
+0x100   ``INSERT_COUNT0..3``   R      inserts of bank 0 to 3 (0x100 + 4B)
+0x110   ``CONFLICT_COUNT0..3`` R      type conflicts of bank B (0x110 + 4B)
+0x120   ``FULL_COUNT0..3``     R      table-full results of bank B (0x120 + 4B)
+0x130   ``STALL_COUNT0..3``    R      stall cycles of lane N (0x130 + 4N)
+0x140   ``FORMAT_COUNT0..3``   R      format errors of lane N (0x140 + 4N)
+======= ====================== ====== =========================================
+
+``STATUS``, ``SEED_LO`` and ``SEED_HI`` are held in the APB domain and answer
+with no wait state. ``CTRL`` and the counters are core registers: an access
+waits (``apb_pready`` low) until the core side has answered through a request
+and acknowledge handshake. A read of a counter returns a snapshot taken when
+the core took the request.
+
+An access to an unmapped address, or a write to a read-only register, ends
+with ``apb_pslverr`` high and changes nothing. Unused register bits read zero.
+
+SEED_LO and SEED_HI reset to zero with ``presetn``. The lanes use an active
+seed held in the core domain, which is loaded from the seed registers only by a
+clear and by a core reset, so a seed write alone changes no result.
+
+``STATUS.CLEAR_BUSY`` reads 1 from the end of a ``CTRL`` write with CLEAR set
+until that clear has finished, and during the sweep after a core reset.
+``STATUS.CORE_IN_RESET`` reads 1 while the core is seen in reset.
+
+Clear
+-----
+
+A write of 1 to ``CTRL.CLEAR`` is taken by the core, which loads a pending seed
+from the seed registers as they were at the write. Each lane then goes on
+accepting and processing tokens until it stands at ``D = 0`` and ``E = 0``,
+and stops there. A stopped lane keeps any tokens in its input buffer and drops
+tready once the buffer is full. When all four lanes have stopped, the banks'
+queues, pipelines and response buffers drain, the credit counters are set to
+zero, the active seed takes the pending seed, and the banks sweep (128 cycles).
+Each bank then returns its credits, and the lanes resume with the tokens they
+held. A clear therefore waits for every lane to reach a record boundary.
+
+A clear written while another is in progress is run after it, with the seed
+of its own write.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pin, synchronized inside and
+act synchronously.
+
+A core reset (``rst_n``) alone clears the lanes, the admission and credit
+logic, the banks, the landing and output buffers, the counters and the core
+side of the APB handshakes. The active seed is loaded from the seed registers
+in every cycle of the reset. A seed write that ends less than 4 ``pclk``
+periods before a core reset ends leaves the active seed undefined. While the core is in reset and until every bank has
+returned its credits, every ``tokN_tready`` and ``colN_tvalid`` is low. An APB
+access to a core register that meets a core reset ends with
+``apb_pslverr`` high. The minimum assertion is 8 ``clk`` periods and 4 ``pclk``
+periods, whichever is longer, which covers the two-stage synchronizer, the
+reset pipeline into the banks and the APB side's view of it.
+
+An APB reset (``presetn``) alone clears the APB registers and the APB side of
+the handshakes and leaves traffic, the active seed and the counters
+unchanged. While the APB side is in reset ``apb_pready`` is low. The minimum
+assertion is 4 ``pclk`` periods.
+
+Each side of a handshake acts on a request or acknowledge only after it has
+seen that signal low since its own reset, so a request or acknowledge left
+from before a reset is never taken as new. The snapshot register that carries
+read data to the APB side is not reset and is loaded only for a new request,
+so its data stay stable until the APB side has captured them.
+
+Partition kpd_bank
+------------------
+
+The bank has no parameter at its instance. Its bank number comes from a tied
+input.
+
+===================== ===== ======= ============================================
+Port                  Dir   Width   Description
+===================== ===== ======= ============================================
+``clk``               in    1       core clock
+``rst_n``             in    1       synchronized core reset, active low
+``ctl_bank_id``       in    2       bank number, tied at the instance
+``ctl_clear``         in    1       one-cycle pulse: start a sweep
+``ctl_busy``          out   1       sweep running or credits not yet returned
+``req_valid``         in    4       request slot valid, one per lane
+``req_data``          in    544     four request slots of 136 bits, slot L in
+                                    bits 136L+135:136L
+``req_credit``        out   1       one queue credit returned per pulse
+``rsp_valid``         out   1       result valid
+``rsp_data``          out   108     result, bits 107:0 of the output word
+``rsp_credit``        in    1       one landing-buffer credit per pulse
+``evt_insert``        out   1       one insert event per pulse
+``evt_conflict``      out   1       one type-conflict event per pulse
+``evt_full``          out   1       one table-full event per pulse
+``scan_en``           in    1       scan shift enable
+``scan_in``           in    2       scan chain inputs
+``scan_out``          out   2       scan chain outputs
+===================== ===== ======= ============================================
+
+A request slot holds, from bit 0: tag (37), bucket (7), value type (3), row
+(24), value (64) and too-deep (1). Every port is driven from a flop on one side
+and captured by a flop on the other. After reset the bank sweeps its tables,
+then returns ``QUEUE_DEPTH`` credits, one per cycle on ``req_credit``. A
+``ctl_clear`` pulse does the same. The bank holds four landing-buffer credits
+after reset.

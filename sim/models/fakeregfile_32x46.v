@@ -1,0 +1,39 @@
+module fakeregfile_32x46 (
+  input              rclk,
+  input              wclk,
+  input              ren_in,
+  input  [4:0]      raddr_in,
+  output reg [45:0] rdata_out,
+  input              wen_in,
+  input  [4:0]      waddr_in,
+  input  [45:0]     wdata_in,
+  input  [45:0]     wmask_in
+);
+
+  reg [45:0] mem [0:31];
+  integer i;
+
+  // power-up contents are random
+  initial begin
+    for (i = 0; i < 32; i = i + 1)
+      mem[i] = {$urandom, $urandom};
+  end
+
+  // a read of the word being written on the same edge is undefined in the
+  // macro; the model returns the stored word inverted so that a missing
+  // forward shows up as wrong data
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= ~mem[raddr_in];
+      else
+        rdata_out <= mem[raddr_in];
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+endmodule
