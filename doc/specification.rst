@@ -1,0 +1,534 @@
+Specification
+=============
+
+Bertoua-KPD encodes the key paths of four token streams as path IDs. Each of
+four lanes follows the nesting of its stream as a 46-bit path hash. Each
+value token is looked up by that hash in a dictionary of four hash-table banks,
+and a path that is seen for the first time is inserted and given a new 11-bit
+ID. The value then leaves on one of four sub-column outputs, chosen by its
+value-type class, with its row number, path ID and status flags.
+
+The core clock runs at 1.0 GHz at the SS corner (0.63 V, 100 C) of ASAP7. The
+registers sit behind a 32-bit APB port on a separate 100 MHz clock. The
+block is built at two levels. The bank partition ``kpd_bank`` is hardened once
+and placed four times, and the top level ``kpd_top`` holds the lanes, both
+crossbars, the output buffers and the registers. About 108,000 cells and 20
+SRAM macros are placed in all.
+
+Ports, token and result formats, registers, order rules and reset lengths are
+specified in the interface specification, which is the reference for
+verification. This chapter describes how the design meets them.
+
+Function
+--------
+
+Lanes
+~~~~~
+
+A lane accepts one 128-bit token per cycle. A key-open pushes the current hash
+onto the lane stack and folds the key fingerprint into the hash. A close pops
+the parent hash. The fold is a single cycle of XOR, rotation and a 4-bit
+substitution layer, with no carry chain and no multiplier. This lets the
+recurrence close at one token per lane per cycle. The fold itself is defined in
+the interface specification, section Path hash.
+
+The stack holds 32 parent hashes in one 32x46 macro per lane. The top of the
+stack is kept in a register and the macro is read one entry ahead. A close
+then does not wait for a macro read, and a read cannot meet a write to the same
+address in one cycle. A key-open at depth 32 neither folds nor pushes but
+counts an excess depth, which later closes unwind first. Values at excess depth
+pass through their bank without a lookup and are flagged too deep.
+
+A lane at depth 0 takes its hash from the active seed and never from its stack.
+The active seed is held in the core domain and is loaded from the APB seed
+registers only by a clear or by a core reset. A seed write alone therefore
+changes no result, and an APB reset leaves the active seed as it was.
+
+Banks
+~~~~~
+
+Hash bits 45:44 select the bank, 43:37 the bucket, and 36:0 form the tag. A
+bank holds 128 buckets of four ways, one 128x64 macro per way, and a 16-entry
+overflow stash in flops. A hit returns the stored path ID and records the value
+type. If the entry had seen another type but not this one, the hit also raises
+the conflict count and flags the result. A miss allocates the next ID of the
+bank and writes a new entry into the lowest free way, or else into the lowest
+free stash slot. When neither is free, or the bank has used all 512 of its IDs,
+the value leaves flagged table-full.
+
+=========== ===============================================
+Entry bits  Field
+=========== ===============================================
+63          valid
+62:26       tag
+25:15       path ID
+14:7        types seen, one bit per value type
+6:0         type-conflict count, saturating at 127
+=========== ===============================================
+
+The macros power up with random contents. Each bank therefore sweeps its 128
+buckets, its stash and its ID count after each core reset and each clear.
+
+Counters
+~~~~~~~~
+
+Insert, type-conflict and table-full events are counted per bank, and stall
+cycles and format errors per lane. The banks send their events to the top on
+one-cycle pulses, and the counters themselves sit at the top in the core
+domain. A counter read is answered through a snapshot register that crosses to
+the APB side. The snapshot register is not reset and is loaded only for a new
+request, so a core reset during a read cannot change the data that the APB
+side is about to capture.
+
+Units
+-----
+
+========= ============= ====== ============================================= ================
+Level     Module        Copies Contents                                      Estimate (cells)
+========= ============= ====== ============================================= ================
+partition ``kpd_bank``  4      conflict queue, lookup pipeline with          23,000 each
+                               forwarding, four way macros, stash, ID
+                               allocator, sweep sequencer, response buffer
+top       ``kpd_top``   1      lanes with input buffers, fold and stack      19,000
+                               macros, admission and credit counters, one
+                               landing buffer per bank, response crossbar,
+                               output buffers, APB registers, counters and
+                               clock-domain crossings
+========= ============= ====== ============================================= ================
+
+The top estimate is the 16,000 cells of the requirements plus about 3,000 for
+the landing buffers (4 banks by 4 entries by 108 bits). Macros, clock gates
+and synchronizers are instantiated only through their wrappers
+(``kpd_ram_128x64``, ``kpd_ram_32x46``, ``kpd_clock_gate`` and ``kpd_sync``).
+The bank is instantiated without parameters, and its bank number arrives on a
+tied input port.
+
+The conflict-queue depth ``QUEUE_DEPTH`` moves the size most. It is 12 as
+planned, and any value from 8 to 14 is accepted. It is fixed after the first
+synthesis at the value that brings the total nearest 108,000 placed cells. The
+throughput target assumes 12.
+
+Request and response path
+-------------------------
+
+Admission
+~~~~~~~~~
+
+The request crossbar is split between the two levels. Admission and one credit
+counter per bank sit beside the lanes. In the cycle in which a lane forms a
+value request, admission grants it if the target bank has a credit, with a
+priority among the lanes that rotates by one lane each cycle. A granted request
+is registered together with a valid bit per bank and broadcast on the request
+bus to all four banks. A lane that is not granted keeps its token and counts a
+stall cycle, and its input ready falls once its input buffer is full.
+
+Each bank conflict queue accepts up to four requests per cycle in ascending
+lane order and issues one per cycle into the lookup pipeline. Each issue
+returns one credit to the top. The credit counters are zero after a core reset
+and after a clear, and each bank returns ``QUEUE_DEPTH`` credits when its
+sweep is done. The top thus need not know the depth of the hardened bank, and
+the token inputs stay not ready until all four banks have returned their
+credits.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A request slot carries the tag (37 bits), bucket (7), value type (3), row (24),
+value (64) and too-deep flag (1). The lane is given by the slot position. The
+request port thus has 4 x 136 data bits, 4 valid bits and a credit return,
+about 550 wires. The queue that absorbs same-cycle requests belongs to the bank
+and must take four writes per cycle, which is why the port is four slots wide
+instead of the 140 wires of a single request. The response port carries one
+108-bit result, a valid bit and a credit return, about 110 wires.
+
+Each signal across the partition edge is launched from a flop on one side and
+captured by a flop on the other. The only logic on the way into the bank is the
+queue write select. The port list is in the interface specification, section
+Partition kpd_bank.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The pipeline reads all four ways of the bucket, compares the tags, searches the
+stash and registers its decision. The updated or new entry is written back one
+cycle after the decision. That write lands on the same clock edge on which the
+request two places behind samples its read address, and the macros do not
+define a read of an address being written on that edge. Each way is therefore
+forwarded separately from the decision register and from the write-back stage,
+the two places that hold entries a read cannot yet see. A just-inserted entry
+is then seen by every later request to the same bucket, from any lane.
+
+A stash slot is reserved at the decision edge and the allocator counts
+reservations. Two inserts into the stash on consecutive cycles therefore take
+different slots.
+
+Response path
+~~~~~~~~~~~~~
+
+Results return on credits like requests. Each bank has a four-entry landing
+buffer at the top and sends a result only while it holds a credit. The round
+trip of a credit takes four cycles. The result is launched, written into the
+landing buffer and taken by the crossbar, which launches the credit, and the
+credit is then captured in the bank. Four entries therefore let a single bank
+send one result per cycle. The bank starts a lookup only when its response
+buffer has room for all lookups in flight, and the lookup pipeline does not
+stall. The response crossbar moves the head of each landing buffer into the
+output buffer of its class, choosing among banks in rotating order, and returns
+a credit to the bank for each result taken.
+
+Order
+~~~~~
+
+All values of one path meet in one bank and are processed in queue order,
+which is grant order. The lane number decides only among requests granted in
+the same cycle. The outcomes that follow from this are listed in the interface
+specification, section Order rules.
+
+Cycle table
+~~~~~~~~~~~
+
+===== ================================================================ =========
+Cycle Stage                                                            Level
+===== ================================================================ =========
+0     token written into the lane input buffer                         top
+1     admission, request register and broadcast                        top
+2     conflict queue entry written                                     partition
+3     way macros read at the bucket                                    partition
+4     tag compare, stash search, forwarding and allocation registered  partition
+5     entry written back, result registered at the partition output    partition
+6     result written into the landing buffer of the bank               top
+7     response crossbar writes the output buffer, which drives the     top
+      sub-column output
+===== ================================================================ =========
+
+An uncontended value thus reaches its output 7 cycles after it is accepted.
+The requirements allow 10 (section Known risks), so up to three stages can
+be added where timing needs them.
+
+Memories
+--------
+
+====================== ===================== ===== =============== ==================== =====================
+Macro                  Use                   Count Size (um)       Read (typical)       Pins
+====================== ===================== ===== =============== ==================== =====================
+``fakeregfile_128x64`` one way of one bank   16    8.36 x 33.6     218 ps after clock,  left edge, M4
+                                                                   setup 50 ps
+``fakeregfile_32x46``  stack of one lane     4     6.08 x 16.8     218 ps after clock,  left edge, M4
+                                                                   setup 50 ps
+====================== ===================== ===== =============== ==================== =====================
+
+Both macros have a typical view only. Their timing carries a 10% derate, and
+all figures that rest on them are estimates. Their pins lie on horizontal M4,
+which restricts them to the orientations R0, MY, MX and R180. The behavioural
+models of the kit do not match the ports of the macros, and the project
+simulates with models written for these ports instead. They start with random
+contents and return inverted data when the address being written is read on the
+same edge, which makes a missing forward visible to the scoreboard.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+======== ====================== =============================================
+Clock    Period                 Domain
+======== ====================== =============================================
+``clk``  1.0 ns (func),         lanes, crossbars, banks, counters
+         10 ns (shift)
+``pclk`` 10 ns                  APB registers
+======== ====================== =============================================
+
+The two clocks are asynchronous. APB writes reach the core through a request
+and acknowledge handshake with two-stage synchronizers. Counter reads return
+through the snapshot register, which holds its data until the acknowledge is
+seen.
+
+Resets
+~~~~~~
+
+Both resets (``rst_n`` for the core and ``presetn`` for APB) are active low,
+enter through synchronizers and act synchronously, because the ASAP7 scan
+flops have no asynchronous reset. The synchronized reset is ORed into the
+enable of every clock gate, or a gated register would keep its power-up value
+through the reset.
+
+A core reset alone clears the lanes, banks, counters, buffers and the core side
+of the handshakes, and reloads the active seed. APB accesses to core registers
+during it end with PSLVERR. An APB reset alone clears the APB registers and
+the APB side of the handshakes and leaves traffic, the active seed and the
+counters untouched. Each side of a handshake acts on a request or an
+acknowledge only after it has seen that signal low since its own reset, so a
+signal left over from before a reset is never taken as new, whatever the
+length of the reset. The minimum length of each reset covers its synchronizer,
+the reset pipeline into the partitions and the view of the slower clock. The
+lengths are given in the interface specification, section Resets.
+
+Clear
+~~~~~
+
+A clear is a quiesce that leaves each accepted token on the path under which
+it was sent. When the
+core takes a clear, it loads a pending seed from the seed registers. Each lane
+goes on accepting and processing tokens until it stands at depth 0 with no
+excess depth, and stops there. A stopped lane keeps the tokens in its input
+buffer. When all four lanes have stopped, the queues, pipelines and response
+buffers drain, the credit counters are set to zero, the active seed takes the
+pending seed and the banks sweep. The banks then return their credits and the
+lanes resume with the tokens they held. No value is looked up across the
+sweep, and no queued request formed under the old seed survives it.
+
+Modes
+~~~~~
+
+========= =========================== ===============
+Mode      Clocks                      Setting
+========= =========================== ===============
+``func``  clk 1.0 GHz, pclk 100 MHz   ``scan_en`` = 0
+``shift`` clk and pclk 100 MHz        ``scan_en`` = 1
+========= =========================== ===============
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan is full scan with muxed scan flops, which are swapped in after the
+floorplan and stitched by placement. Each chain stays in one clock domain,
+and no chain ends on the first stage of a synchronizer. Each partition has
+separate chains with scan ports declared in its RTL, and the top passes them to
+top ports next to the chains of the top.
+
+Clock gates sit at the leaves, one per group of registers with a common
+enable, and their test enable is driven by ``scan_en``. At least 90% of the
+flops are behind gates. No gate is placed near the clock root or on the clock
+input of a partition, because a gate there lengthens the insertion delay on
+the crossbar paths.
+
+Floorplan
+---------
+
+Arrangement
+~~~~~~~~~~~
+
+The die is a 1.5:1 rectangle with its long side horizontal. Banks 0 and 1 stand
+side by side along the north edge and banks 2 and 3 along the south edge. A
+central band between the two rows runs from the west edge to the east edge.
+Token pins enter at the west end of the band, sub-column pins leave at its east
+end, and the APB, clock and reset pins sit on the north edge in the channel
+between banks 0 and 1.
+
+The partition is placed in the four orientations R0, MY, MX and R180. In each
+of them the pin edge faces the band and the pins lie near the vertical centre
+line of the die. In the band the lanes and their stack macros sit at the
+west end with admission beside them. The request bus runs east to the partition
+pins at the centre, where the response crossbar sits, and the output buffers
+occupy the east end. The APB registers and counters sit under the north
+channel.
+
+Inside a partition the request and response pins line the edge that faces the
+band, and the conflict queue lies along them. The four way macros stand in one
+row on the far side of the queue as two facing pairs (MY beside R0, twice).
+Each pair has a compare strip between its pin edges. The stash and the
+response buffer lie between the compare strips and the pins.
+
+Sizes
+~~~~~
+
+The first cut below is derived from the cell estimates and is replaced by the
+figures of the first synthesis. Cell area is taken at 0.13 um2 per cell on
+average. Pins are counted at every second track, which is 96 nm on M4 and M5.
+
+======================== =================================================== ===============
+Quantity                 Derivation                                          Result
+======================== =================================================== ===============
+partition cell area      23,000 x 0.13 um2                                   3,000 um2
+partition macro area     4 x 8.36 x 33.6 um2                                 1,124 um2
+partition area           (3,000 + 1,124) / 0.54                              7,637 um2
+band height              520 token pins (4 x 130) x 0.096 um                 50 um
+partition height         solve 2 x 7,637 / H + 16 = 1.5 x (2H + 54)          61.3, taken as
+                                                                             62 um
+partition width          7,637 / 62, rounded up                              125 um
+die                      2 x 125 + 12 + 2 x 2 by 2 x 62 + 50 + 2 x 2         266 x 178 um
+macro row                4 x 8.36 + 2 compare strips of about 9.3            52 x 33.6 um
+queue and stash strip    62 - 33.6                                           28.4 um high
+partition pin edge       673 pins x 0.096 um on M5                           65 of 125 um
+north channel pins       85 APB, clock and reset pins x 0.096 um on M5       8.2 of 12 um
+======================== =================================================== ===============
+
+The die width is two partitions, the 12 um channel between them and a 2 um
+channel at each edge. The height is two partitions, the band and the same edge
+channels, and the partition height is the value at which the two give 1.5:1.
+Channels stay within the 12 um limit of the requirements, section Targets.
+
+Two columns of two way macros would need 67.2 um of height, more than the
+partition has, which is why the macros stand in one row. The top cells
+(19,000 x 0.13 um2 plus 409 um2 of stack macros) fill only about a fifth of
+the band. The band is sized by its pins and by the request bus of about 550
+wires, which runs east on the roughly 1,040 M4 and 780 M6 tracks that a 50 um
+band offers.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. The top routes over the partitions on M7, which leaves little signal
+wiring for the channels.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails and M5 and M6 straps. Additional M5
+straps cross the way macros to reach their M4 supply pins. The M6 straps are
+the supply pins of the partition. The top uses the same lower grid in the band
+and a mesh of M8 and M9 over the whole die. M7 carries no supply. M8 straps
+lie directly above the M6 straps of the partitions and the band and join them
+through stacked vias at every M9 crossing. The top is fed at M9 points on a
+50 um pitch for each rail, which chip integration must provide. The first-cut
+die takes 6 x 4 points per rail.
+
+Static IR drop is limited to 2.5% of the supply in total. The drops of the two
+levels add, and the limit is split as 1.0% inside a partition (7 mV at the
+typical 0.7 V) and 1.5% at the top (10.5 mV). Macro power for IR is 3 mW for
+each 128x64 and 1.5 mW for each 32x46 macro, which is 54 mW in all.
+
+The partition IR run is fed only at the points where the via stacks of the top
+land on its M6 straps, taken for each of its four orientations. The drop along
+the M6 straps between those points is thus counted in the partition and is not
+lost between the levels. In the IR run of the top, each ``kpd_bank`` instance
+carries the 12 mW of its four way macros plus its cell power measured in the
+partition run, drawn at its M6 supply pins. The top run fails if any instance
+has no load. The sum of the two measured drops is recorded against the total
+limit.
+
+Clock tree
+----------
+
+The clock enters at the north channel and runs down to a root at the centre of
+the die. There the clock pins of the four partitions and the tree of the band
+meet. The tree reaches each partition clock pin early by the insertion delay
+of that partition, so that the flops on both sides of the partition edge see
+the same clock arrival within 30 ps. The crossbar paths are then timed as
+ordinary single-cycle paths. Only leaf gates are used, as described under Scan
+and clock gating. The ``pclk`` tree serves only the APB registers and the APB
+side of the crossings under the north channel.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+At SS a register-to-register path has 1,000 ps less 30 ps of setup uncertainty,
+which is 970 ps. With the 5% OCV derate, clock-to-output, logic and setup
+together may take about 924 ps before derating. Hold uncertainty is 8 ps,
+and hold is checked at FF as well as at SS.
+
+A way macro delivers its read data 218 ps after the clock, which is 240 ps once
+the 10% derate is applied. The compare stage therefore has 970 - 240 = 730 ps,
+or about 695 ps of logic after OCV. Paths into a macro see its setup as 55 ps
+once derated.
+
+The partition port budgets are written in the partition constraints and are
+checked by flat timing across the hierarchy at the top. The port budgets of
+the top are given in the integration notes, section Port timing.
+
+Stage margins
+~~~~~~~~~~~~~
+
+============================ =====================
+Stage                        Setup margin at SS
+============================ =====================
+after placement              60 ps
+after clock tree             45 ps
+after global route           35 ps
+sign-off                     0 ps
+============================ =====================
+
+Each margin covers what the later stages add, first real clock skew and then
+the detours and coupling of detailed routing. Two correlation targets are
+measured at both levels. Estimated net capacitance after global route must lie
+within 10% of extraction on 90% of the nets longer than 20 um, and
+post-global-route WNS must predict extracted sign-off WNS within 25 ps.
+
+The global-route margin is set above the 25 ps WNS allowance, so that a run
+which meets both still has at least 35 - 25 = +10 ps at sign-off. With a margin
+of 25 ps or less, a run could meet the margin and the correlation target and
+still fail sign-off.
+
+Performance
+~~~~~~~~~~~
+
+The sustained workload must reach at least 3.5 tokens per cycle over all lanes
+with 60% values and an even spread of paths and value types. That is 2.1
+lookups per cycle against four banks of one lookup each (2.4 at the full four
+tokens per cycle). An average bank thus runs at a little over half its
+capacity, and the queues absorb the bursts.
+
+A run of lookups to one bank must drain at one per cycle. That needs both
+credit loops covered by their buffers. The request loop from grant to returned
+credit is about four cycles, which the smallest accepted queue depth of 8
+covers twice, and the response loop is covered by the four landing-buffer
+entries.
+
+Power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RVT is the base for flops and clock buffers. SLVT is swapped in only on failing
+paths after placement and is limited to 28% of the cells. Idle standard-cell
+power must stay at or below 15% of that of the sustained workload.
+
+Verification and sign-off
+-------------------------
+
+The specification, the reference model and the Murphi models of the bank
+lookup pipeline come before the RTL. The top-level testbench checks all
+outputs against its scoreboard and tests the bank where it stands, as
+instance ``dut.u_bank0``. Its runs are selected by plusarg.
+
+======================= ================================================ =================================
+Run                     Content                                          Printed figure
+======================= ================================================ =================================
+``+test=workload``      sustained workload, activity for power           ``FIGURE tokens_per_cycle X``
+``+test=idle``          idle between batches, activity for idle power
+``+test=single_bank``   run of lookups to one bank                       ``FIGURE bank_drain_per_cycle X``
+``+test=latency``       uncontended values, largest latency seen         ``FIGURE latency_cycles X``
+``+test=deep``          deep and malformed paths
+``+test=table_full``    one bank filled to table-full through the stash
+``+test=conflict``      type conflicts
+``+test=backpressure``  random back-pressure on the outputs
+``+test=apb``           register access, seed change and clear in
+                        mid-traffic
+``+test=resets``        each reset alone and together, in mid-traffic,
+                        at its minimum length
+======================= ================================================ =================================
+
+The Murphi models run with ``make model``, outside CI. Sign-off is
+``signoff run`` on ``signoff/kpd_bank.toml`` and then on
+``signoff/kpd_top.toml``, in both modes at SS, TT and FF. Project scripts
+cover the checks that the command does not make: the scan shift simulation
+through all chains, the four-state reset simulation, flat timing
+across the hierarchy, utilization, port skew and insertion delay, SLVT share,
+gated-flop share, idle against full power, and the capacitance and WNS
+correlation. The floorplan check (``flow/check_layout.py``) holds the placed
+design and the flow settings to the floorplan and scan targets in CI.
+
+Flow
+----
+
+======================== ==========================================================
+Stage                    Work
+======================== ==========================================================
+synthesis                RTL to netlist with the dont-use list and clock gates kept
+floorplan                die and core, macro and pin placement, scan flop swap
+power grid               rails, straps, M8 and M9 mesh at the top, stacked vias
+placement                global and detailed placement, scan stitching, SLVT swap
+clock tree               leaf-gated tree with the partition pins reached early
+global route             routing estimate, capacitance and WNS correlation point
+detailed route           final routing and repair
+finishing                fill, GDS merge and the hand-off views
+ECO                      changes on the frozen database
+======================== ==========================================================
+
+Each stage is a separate Tcl script that saves its database. Python scripts
+generate the technology set-up from the installed kit: the dont-use list with
+a reason for each cell, the Vt mix, the layer ranges and the per-layer R and C
+used for estimation. The set-up only tightens what the kit allows.
