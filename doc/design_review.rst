@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding is a concrete case, worked through the plan step by step, that fails.
+The plan was changed for each finding, and the specification describes the
+design after those changes. Rows F1 to F11 come from the first review and rows
+R1 to R4 from a second reading of the plan. The last column says whether the
+covering test or run exists and has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - With response valid and ready both registered across the partition
+       edge, a bank learns late that its result was taken and drains 0.33 to
+       0.5 results per cycle. Four banks then carry at most 2.0 lookups per
+       cycle, which is 3.33 tokens per cycle.
+     - high
+     - The response port runs on credits, with a four-entry landing buffer
+       per bank at the top.
+     - ``test=single_bank``, ``test=workload``
+     - not yet run
+   * - F2
+     - Lanes 0, 1 and 2 send new path P, path Q and P again to one bank in one
+       cycle. The insert of the first lands on the edge on which the third
+       samples its read address, so the third inserts P a second time with a
+       second ID.
+     - high
+     - Each way is forwarded from both the decision register and the
+       write-back stage.
+     - ``make model``, ``test=single_bank``, ``test=conflict``
+     - not yet run
+   * - F3
+     - Two full buckets insert into the stash on consecutive cycles. The
+       second decides before the first has written, sees the same slot free
+       and overwrites it.
+     - medium
+     - A stash slot is reserved at the decision edge.
+     - ``test=table_full``, ``make model``
+     - not yet run
+   * - F4
+     - A bank has one credit and lanes 0 and 1 offer the same new path.
+       Rotation grants lane 1 first, against a rule that ordered same-cycle
+       requests by lane.
+     - low
+     - Queue order is grant order, lane order applies only within one grant
+       cycle, and the order between lanes is free.
+     - ``test=workload`` at ``QUEUE_DEPTH`` 8 and 12
+     - not yet run
+   * - F5
+     - After a clear and a seed change in mid-traffic, a lane inside a record
+       keeps hashing under the old seed, and queued requests insert after the
+       sweep. One path then holds two IDs.
+     - high
+     - The clear drains the queues and pipelines before the sweep, and a lane
+       at depth 0 takes its hash from the seed.
+     - ``test=apb``
+     - not yet run
+   * - F6
+     - A register behind a leaf clock gate sees no enable during the
+       synchronous reset and keeps its power-up value.
+     - high
+     - The synchronized reset is ORed into each gate enable.
+     - four-state reset simulation, ``test=resets`` on the netlist from a
+       random start
+     - not yet run
+   * - F7
+     - The top grants from credits while a bank is still in reset or sweeping,
+       so requests and their credits are lost.
+     - medium
+     - Credit counters start at zero and each bank returns its own depth
+       after the sweep.
+     - ``test=resets``
+     - not yet run
+   * - F8
+     - A core reset meets an APB write to ``CTRL``. The core leaves reset with
+       the request still high and runs a clear that was already refused,
+       and a later access can complete on the stale acknowledge.
+     - medium
+     - Each side acts on a request or acknowledge only after seeing it low
+       since its own reset.
+     - ``test=resets``
+     - not yet run
+   * - F9
+     - Two columns of two way macros need 67.2 um of height in a 62 um
+       partition.
+     - medium
+     - The way macros stand in one row of two facing pairs.
+     - ``flow/check_layout.py``
+     - not yet run
+   * - F10
+     - The partition IR run is fed along every M6 strap and the top run stops
+       at its via stacks, so the M6 drop between stacks (0.8% to 1.7% for a
+       way macro midway) is counted by neither level.
+     - medium
+     - The partition run is fed only at the points where the top via stacks
+       land.
+     - ``signoff run`` on ``kpd_bank`` and ``kpd_top``
+     - not yet run
+   * - F11
+     - Global-route WNS of +20 ps meets a 20 ps margin and sign-off WNS of
+       -5 ps lies within the correlation allowance, yet sign-off fails.
+     - medium
+     - The global-route margin is set above the correlation allowance.
+     - stage-margin and correlation tables in ``runs/``
+     - not yet run
+   * - R1
+     - A seed written in mid-traffic takes effect at once. The next record of
+       a known path hashes under the new seed and gets a second ID, and
+       between the two 32-bit writes the lanes use a half-written seed.
+     - high
+     - The active seed sits in the core domain and is loaded only by a clear
+       or a core reset. An APB reset leaves it.
+     - ``test=apb``, ``test=resets``
+     - not yet run
+   * - R2
+     - A clear arrives while a lane is inside a record with values in its
+       input buffer. Forcing the lane to depth 0 sends those values to the
+       wrong path.
+     - high
+     - Each lane runs to depth 0 and stops there, keeping its buffered
+       tokens. Drain and sweep start when all four lanes have stopped.
+     - ``test=apb``
+     - not yet run
+   * - R3
+     - The IR run of the top has no load for the four partitions and passes
+       while their current flows through the top grid.
+     - medium
+     - Each ``kpd_bank`` instance carries 12 mW of macro power plus its
+       measured cell power at its M6 supply pins, and the run fails if an
+       instance has no load.
+     - ``signoff run`` on ``kpd_top``
+     - not yet run
+   * - R4
+     - A core reset during a counter read clears the snapshot register, and
+       the APB side returns zero without PSLVERR.
+     - medium
+     - The snapshot register is outside the core reset and is loaded only for
+       a new request.
+     - ``test=resets``
+     - not yet run
