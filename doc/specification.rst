@@ -123,7 +123,7 @@ bus to all four banks. A lane that is not granted keeps its token and counts a
 stall cycle, and its input ready falls once its input buffer is full.
 
 Each bank conflict queue accepts up to four requests per cycle in ascending
-lane order and issues one per cycle into the lookup pipeline. Each issue
+lane order and passes one per cycle into the lookup pipeline. Each one passed
 returns one credit to the top. The credit counters are zero after a core reset
 and after a clear, and each bank returns ``QUEUE_DEPTH`` credits when its
 sweep is done. The top thus need not know the depth of the hardened bank, and
