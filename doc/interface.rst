@@ -43,8 +43,9 @@ tready and tvalid is driven from a flop.
 
 Scan chains 0 to 7 belong to the banks (bank B owns chains 2B and 2B+1),
 chains 8 to 10 to the top's ``clk`` registers and chain 11 to its ``pclk``
-registers. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no
-meaning.
+registers. Chains 0 to 10 shift on ``clk`` and chain 11 on ``pclk``, both at
+10 ns in shift mode. In functional mode ``scan_en`` is 0 and ``scan_out``
+carries no meaning.
 
 Tokens
 ------
@@ -223,7 +224,8 @@ the core took the request.
 An access to an unmapped address, or a write to a read-only register, ends
 with ``apb_pslverr`` high and changes nothing. Unused register bits read zero.
 
-SEED_LO and SEED_HI reset to zero with ``presetn``. The lanes use an active
+SEED_LO and SEED_HI reset to zero with ``presetn``. To change the seed,
+software writes both halves and then sets ``CTRL.CLEAR``. The lanes use an active
 seed held in the core domain, which is loaded from the seed registers only by a
 clear and by a core reset, so a seed write alone changes no result.
 
@@ -239,7 +241,9 @@ from the seed registers as they were at the write. Each lane then goes on
 accepting and processing tokens until it stands at ``D = 0`` and ``E = 0``,
 and stops there. A stopped lane keeps any tokens in its input buffer and drops
 tready once the buffer is full. When all four lanes have stopped, the banks'
-queues, pipelines and response buffers drain, the credit counters are set to
+queues, pipelines and response buffers and the top's landing buffers drain, so
+every result of a value accepted before the clear has reached its output
+buffer ahead of any result after it. The credit counters are then set to
 zero, the active seed takes the pending seed, and the banks sweep (128 cycles).
 Each bank then returns its credits, and the lanes resume with the tokens they
 held. A clear therefore waits for every lane to reach a record boundary.
@@ -263,6 +267,10 @@ access to a core register that meets a core reset ends with
 ``apb_pslverr`` high. The minimum assertion is 8 ``clk`` periods and 4 ``pclk``
 periods, whichever is longer, which covers the two-stage synchronizer, the
 reset pipeline into the banks and the APB side's view of it.
+
+``pclk`` must run during a core reset and whenever the core is used, since
+the reset length and the APB side's view of it are counted in ``pclk``
+periods.
 
 An APB reset (``presetn``) alone clears the APB registers and the APB side of
 the handshakes and leaves traffic, the active seed and the counters
