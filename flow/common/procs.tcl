@@ -1,0 +1,159 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set setup_dir $::env(SETUP_DIR)
+
+set_thread_count $::env(FLOW_THREADS)
+
+source $setup_dir/setup.tcl
+
+proc read_libraries {corner} {
+  global kpd_libs kpd_macro_libs
+  set names [array names kpd_libs $corner,*]
+  if {$names eq ""} {
+    error "the set-up has no libraries for corner $corner"
+  }
+  foreach name [lsort $names] {
+    foreach file $kpd_libs($name) {
+      read_liberty $file
+    }
+  }
+  foreach file $kpd_macro_libs {
+    read_liberty $file
+  }
+}
+
+proc read_physical {} {
+  global kpd_tech_lef kpd_cell_lefs kpd_macro_lefs
+  read_lef $kpd_tech_lef
+  foreach file [concat $kpd_cell_lefs $kpd_macro_lefs] {
+    read_lef $file
+  }
+}
+
+proc read_setup {} {
+  global setup_dir kpd_dont_use
+  set_dont_use $kpd_dont_use
+  source $setup_dir/rc.tcl
+}
+
+# needs the tracks
+proc read_layers {} {
+  global setup_dir design
+  source $setup_dir/layers_$design.tcl
+}
+
+proc open_stage {name {constraints 1}} {
+  global build_dir
+  read_physical
+  read_libraries SS
+  read_db $build_dir/$name.odb
+  if {$constraints} {
+    read_sdc $::env(FLOW_SDC)
+  }
+  read_setup
+  read_layers
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb.partial
+  file rename -force $build_dir/$name.odb.partial $build_dir/$name.odb
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# flops and their scan twins
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix]} {
+    return SDF${edge}${drive}_$suffix
+  }
+  return ""
+}
+
+proc is_scan_flop {master_name} {
+  return [regexp {^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$} $master_name]
+}
+
+# area figures in um2
+proc area_figures {} {
+  set block [ord::get_db_block]
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set taps [expr {$taps + $area}]
+    } elseif {[$master isFiller]} {
+      continue
+    } else {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set core [expr {double([[$block getCoreArea] area]) / $units / $units}]
+  return [dict create cells $cells taps $taps macros $macros count $count core $core \
+    utilization [expr {$core > 0 ? 100.0 * ($cells + $taps + $macros) / $core : 0.0}]]
+}
+
+# figures of a stage, one name and value a line
+proc write_figures {name figures} {
+  global build_dir
+  set out [open $build_dir/$name.figures w]
+  dict for {key value} $figures {
+    puts $out "$key $value"
+  }
+  close $out
+}
+
+proc timing_figures {} {
+  set figures [dict create]
+  dict set figures wns_ps [format %.1f [worst_slack -max]]
+  dict set figures tns_ps [format %.1f [total_negative_slack -max]]
+  dict set figures hold_ps [format %.1f [worst_slack -min]]
+  return $figures
+}
+
+# every supply pin on its net, and each net one connected grid
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+          lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose ne ""} {
+    error "[llength $loose] supply pins are not on a supply net, such as [lindex $loose 0]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# no endpoint left untimed
+proc check_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {[string trim $text] ne ""} {
+    error "constraints leave paths untimed, see $report:\n$text"
+  }
+}

@@ -1,0 +1,37 @@
+set design kpd_bank
+set macro_masters {fakeregfile_128x64}
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 0.5
+set core_margin 1.08
+set compare_strip 18.0
+set macro_halo 1.0
+set tap_distance 25
+set pin_layer M5
+set pin_sides {* bottom}
+set facing_pairs 2
+set pin_pitch_least 0.096
+set pin_corner_space 2.0
+
+# power grid
+set rail_pitch 0.54
+set strap_width_m5 0.12
+set strap_pitch_m5 5.4
+set strap_width_m6 0.288
+set strap_pitch_m6 5.4
+set stack_column_pitch 20.0
+
+# scan
+set scan_enable scan_en
+set scan_chains 2
+set scan_stripe 2.16
+set sync_first_stage *stage1*
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set layer_limit M6
+set place_density 0.65
+set setup_margin 60
+set hold_margin 8

@@ -1,0 +1,162 @@
+source flow/common/procs.tcl
+source flow/kpd_bank/config.tcl
+
+read_physical
+read_libraries SS
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+read_sdc $::env(FLOW_SDC)
+read_setup
+
+set block [ord::get_db_block]
+set database [ord::get_db]
+
+# area to place, with every flop counted as its scan twin
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$database findMaster $twin]
+    if {$master eq "NULL"} {
+      error "no scan twin $twin in the libraries"
+    }
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+if {[llength $macros] != 4} {
+  error "expected four way macros, found [llength $macros]"
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+set macro_area [expr {4 * $macro_width * $macro_height}]
+puts "cell area $cell_area um2, macro area $macro_area um2"
+
+# core and die
+set site NULL
+foreach library [$database getLibs] {
+  if {[$library findSite asap7sc7p5t] ne "NULL"} {
+    set site [$library findSite asap7sc7p5t]
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height_target [expr {sqrt($core_area * $aspect_ratio)}]
+
+# The macro row stands at the top of the core. Its lower edge lies on a row
+# boundary and on a multiple of 48 nm, which puts the macros' M4 pins on M4
+# tracks. The core height follows from that row.
+set rows_below [expr {int(($height_target - $macro_height) / $row_height)}]
+while {[dbu [expr {$core_margin + $rows_below * $row_height}]] % 48 != 0} {
+  incr rows_below -1
+}
+set macro_y [expr {$core_margin + $rows_below * $row_height}]
+set core_rows [expr {int(ceil(($rows_below * $row_height + $macro_height) / $row_height - 1e-6))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+
+# The die width is 24 nm off a multiple of 48 nm, so M5 tracks of a copy
+# placed as MY fall on the same grid as those of an R0 copy.
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+while {[dbu $die_width] % 48 != 24} {
+  set die_width [expr {$die_width + 0.001}]
+}
+set die_width [microns [dbu $die_width]]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+read_layers
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+# way macros as two facing pairs, the second of each pair at R0
+set pair_width [expr {2 * $macro_width + $compare_strip}]
+set block_width [expr {2 * $pair_width}]
+set side_rows [expr {($core_width - $block_width) / 2}]
+if {$side_rows < 14.0 + $macro_halo} {
+  error "rows beside the macro block would be [format %.2f $side_rows] um wide"
+}
+set block_x [expr {$core_margin + $site_width * round($side_rows / $site_width)}]
+foreach inst $macros orient {MY R0 MY R0} offset [list 0 [expr {$macro_width + $compare_strip}] $pair_width [expr {$pair_width + $macro_width + $compare_strip}]] {
+  set x [microns [dbu [expr {$block_x + $offset}]]]
+  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%s %s at %.3f %.3f" [$inst getName] $orient [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# rows cut around the macros, then taps
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# pins along the bottom edge, which faces the band in every copy
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set request_bits 136
+set request_order {}
+for {set bit 0} {$bit < $request_bits} {incr bit} {
+  if {$bit == $request_bits / 2} {
+    lappend request_order {*}[port_names {req_valid*}]
+  }
+  for {set slot 0} {$slot < 4} {incr slot} {
+    lappend request_order "req_data\[[expr {$slot * $request_bits + $bit}]\]"
+  }
+}
+set pin_order [concat $request_order \
+  [port_names req_credit] [port_names rsp_credit] [port_names rsp_valid] [port_names {rsp_data*}] \
+  [port_names {evt_*}] [port_names {ctl_*}] [port_names rst_n] [port_names {scan_*}] [port_names clk]]
+
+set port_count [llength [$block getBTerms]]
+if {[llength $pin_order] != $port_count || [llength [lsort -unique $pin_order]] != $port_count} {
+  error "pin order covers [llength $pin_order] of $port_count ports"
+}
+foreach name $pin_order {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "no port $name"
+  }
+}
+
+set span [expr {$die_width - 2 * $pin_corner_space}]
+set pin_pitch [expr {0.048 * floor($span / ([llength $pin_order] - 1) / 0.048)}]
+if {$pin_pitch < $pin_pitch_least} {
+  error "pins need [format %.1f [expr {$pin_pitch_least * [llength $pin_order]}]] um of edge"
+}
+set pin_x [expr {0.012 + 0.048 * ceil(($pin_corner_space + ($span - $pin_pitch * ([llength $pin_order] - 1)) / 2) / 0.048)}]
+foreach name $pin_order {
+  place_pin -pin_name $name -layer $pin_layer -location [list $pin_x 0.1] -pin_size {0.024 0.2}
+  set pin_x [expr {$pin_x + $pin_pitch}]
+}
+puts [format "%d pins at %.3f um" [llength $pin_order] $pin_pitch]
+
+# figures
+set figures [area_figures]
+dict set figures cells_with_scan $cell_area
+dict set figures utilization_with_scan [expr {100.0 * ($cell_area + [dict get $figures taps] + $macro_area) / [dict get $figures core]}]
+dict set figures die_width $die_width
+dict set figures die_height $die_height
+dict set figures pin_pitch $pin_pitch
+write_figures 1_floorplan $figures
+puts "floorplan: $figures"
+
+save_stage 1_floorplan
