@@ -30,13 +30,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_case_analysis [expr {$kpd_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # drivers and loads
-# the flow sets KPD_TIMING_VIEWS while it writes the partition's timing views,
-# which would otherwise count a driver on clk into every arc
-if {[info exists ::env(KPD_TIMING_VIEWS)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
