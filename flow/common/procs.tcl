@@ -87,6 +87,7 @@ proc area_figures {} {
   set taps 0.0
   set macros 0.0
   set count 0
+  set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -99,12 +100,16 @@ proc area_figures {} {
     } else {
       set cells [expr {$cells + $area}]
       incr count
+      if {[string match $::kpd_slvt_cells [$master getName]]} {
+        incr slvt
+      }
     }
   }
   set units [$block getDbUnitsPerMicron]
   set core [expr {double([[$block getCoreArea] area]) / $units / $units}]
   return [dict create cells $cells taps $taps macros $macros count $count core $core \
-    utilization [expr {$core > 0 ? 100.0 * ($cells + $taps + $macros) / $core : 0.0}]]
+    utilization [expr {$core > 0 ? 100.0 * ($cells + $taps + $macros) / $core : 0.0}] \
+    slvt_share [expr {$count > 0 ? 100.0 * $slvt / $count : 0.0}]]
 }
 
 # figures of a stage, one name and value a line
