@@ -1,0 +1,112 @@
+ifndef KPD_FLOW_MK
+KPD_FLOW_MK := 1
+
+include tools/tools.mk
+-include $(KPD_SETUP)/setup.mk
+
+FLOW_THREADS ?= 4
+FLOW_VIEWS_FROM ?= 4_place
+FLOW_CORNERS := ss tt ff
+FLOW_STAGES := floorplan pdn scan place
+
+flow_env = BUILD_DIR=build/$1 SETUP_DIR=$(KPD_SETUP) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_NETLIST=build/synth/$1/synth.v FLOW_SDC=constraints/$1.sdc FLOW_BANK_VIEWS=build/kpd_bank/views
+
+flow_common = flow/common/procs.tcl flow/$1/config.tcl \
+	$(KPD_SETUP)/setup.tcl $(KPD_SETUP)/rc.tcl $(KPD_SETUP)/layers_$1.tcl
+
+flow_lefs = $(foreach lef,$(KPD_TECH_LEF) $(KPD_CELL_LEF_RVT) $(KPD_CELL_LEF_SLVT) $(KPD_MACRO_LEFS),--lef $(lef))
+
+# one stage: level, script, database
+define flow_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the place-and-route command"; exit 1; }
+	@mkdir -p build/$1
+	@echo "$2 of $1"
+	@env $(call flow_env,$1) $(PNR) flow/$1/$2.tcl > build/$1/$3.log 2>&1 \
+		|| { tail -n 30 build/$1/$3.log; rm -f build/$1/$3.odb; exit 1; }
+	@test -s build/$1/$3.odb || { echo "build/$1/$3.odb was not written"; exit 1; }
+endef
+
+.PHONY: check-layout-cases
+.PRECIOUS: build/%/1_floorplan.sha256 build/%/2_pdn.sha256 build/%/3_scan.sha256 build/%/4_place.sha256 \
+	build/%/views.sha256 build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/4_place.odb \
+	build/%/4_place.def build/%/scan_chains.txt
+
+.SECONDEXPANSION:
+
+# stages run again when the content of their inputs changes
+build/%/1_floorplan.sha256: $(KPD_SETUP)/setup.json build/synth/$$*/synth.v kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ build/synth/$*/synth.v constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/$*/floorplan.tcl
+
+build/%/2_pdn.sha256: build/%/1_floorplan.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< $(call flow_common,$*) flow/$*/pdn.tcl
+
+build/%/3_scan.sha256: build/%/2_pdn.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< $(call flow_common,$*) flow/common/scan_swap.tcl flow/$*/scan.tcl
+
+build/%/4_place.sha256: build/%/3_scan.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/common/scan_stitch.tcl flow/$*/place.tcl
+
+build/%/1_floorplan.odb: build/%/1_floorplan.sha256
+	$(call flow_stage,$*,floorplan,1_floorplan)
+
+build/%/2_pdn.odb: build/%/2_pdn.sha256
+	$(call flow_stage,$*,pdn,2_pdn)
+
+build/%/3_scan.odb: build/%/3_scan.sha256
+	$(call flow_stage,$*,scan,3_scan)
+
+build/%/4_place.odb: build/%/4_place.sha256
+	$(call flow_stage,$*,place,4_place)
+
+build/%/4_place.def build/%/scan_chains.txt: build/%/4_place.odb ;
+
+# picture, drawn by OpenROAD since the router draws none
+build/%/4_place.png: build/%/4_place.def flow/common/picture.tcl
+	@echo "picture of $*"
+	@env $(call flow_env,$*) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=1200 PICTURE_FILE=$@ \
+		openroad -no_init -exit flow/common/picture.tcl \
+		> build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# abstract views, one session for the LEF and one for each corner's Liberty
+build/%/views.sha256: build/%/$(FLOW_VIEWS_FROM).odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc $(call flow_common,$*) flow/common/write_views.tcl
+
+build/%/views/done: build/%/views.sha256
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the place-and-route command"; exit 1; }
+	@rm -rf build/$*/views && mkdir -p build/$*/views
+	@for view in lef $(FLOW_CORNERS); do \
+		echo "$$view view of $*"; \
+		env $(call flow_env,$*) FLOW_LEVEL=$* FLOW_VIEW=$$view FLOW_VIEWS_FROM=$(FLOW_VIEWS_FROM) \
+			$(PNR) flow/common/write_views.tcl > build/$*/views/$$view.log 2>&1 \
+			|| { tail -n 30 build/$*/views/$$view.log; exit 1; }; \
+	done
+	@touch $@
+
+# targets of each level
+define flow_level
+.PHONY: $1-floorplan $1-pdn $1-scan $1-place $1-picture $1-views $1-early $1-check-layout
+$1-floorplan: build/$1/1_floorplan.odb
+$1-pdn: build/$1/2_pdn.odb
+$1-scan: build/$1/3_scan.odb
+$1-place: build/$1/4_place.odb build/$1/4_place.png
+$1-picture: build/$1/4_place.png
+$1-views: build/$1/views/done
+
+$1-early: build/$1/4_place.def
+	signoff run signoff/$1.toml -j $(FLOW_THREADS) --early build/$1/4_place.def --out build/$1/early
+
+$1-check-layout: build/$1/4_place.def build/$1/scan_chains.txt
+	$$(PYTHON) flow/check_layout.py --def build/$1/4_place.def --config flow/$1/config.tcl \
+		--figures build/$1/1_floorplan.figures --chains build/$1/scan_chains.txt $$(flow_lefs)
+endef
+$(foreach level,kpd_bank kpd_top,$(eval $(call flow_level,$(level))))
+
+# the check must fail on a layout that breaks the targets
+check-layout-cases:
+	$(PYTHON) -m pytest -q tests/test_check_layout.py
+
+endif
