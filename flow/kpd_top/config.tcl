@@ -1,0 +1,50 @@
+set design kpd_top
+set macro_masters {fakeregfile_32x46}
+set bank_master kpd_bank
+set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
+set bank_orients {R0 MY MX R180}
+
+# floorplan
+set aspect_ratio 1.5
+set edge_channel 2.0
+set centre_channel_least 8.0
+set channel_limit 12.0
+set macro_halo 2.0
+set tap_distance 25
+set stack_offset 19.0
+set stack_strip 19.0
+set row_least 14.0
+set pin_sides {tok* left col* right apb_* top clk top rst_n top pclk top presetn top scan_* bottom}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_tracks_apart 2
+set pin_corner_space 1.0
+
+# power grid
+set rail_width 0.018
+set strap_width_m5 0.12
+set strap_pitch_m5 5.4
+set strap_offset_m5 0.3
+set macro_strap_pitch_m5 1.8
+set strap_width_m6 0.288
+set strap_width_m8 1.6
+set strap_width_m9 1.6
+set strap_gap_m9 1.0
+set stack_column_pitch 20.0
+set feed_pitch 50.0
+set cut_pitch_upper 0.114
+
+# scan
+set scan_enable scan_en
+set scan_chains 4
+set scan_chain_ports {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} {scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] pclk}}
+set scan_stripe 2.16
+set sync_first_stage *stage1*
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set layer_limit M9
+set place_density 0.65
+set setup_margin 60
+set hold_margin 8

@@ -1,0 +1,191 @@
+source flow/common/procs.tcl
+source flow/kpd_top/config.tcl
+
+read_physical
+read_lef $::env(FLOW_BANK_VIEWS)/$bank_master.lef
+read_libraries SS
+read_liberty $::env(FLOW_BANK_VIEWS)/${bank_master}_ss.lib
+read_db $build_dir/1_floorplan.odb
+read_setup
+read_layers
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# shapes of a partition's supply pin on one layer, as boxes in the top's frame
+proc pin_boxes {inst net layer} {
+  set boxes {}
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set box [odb::Rect]
+      $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      $transform apply $box
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# supply wires of one net and layer, as boxes
+proc supply_boxes {net layer} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      lappend boxes [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]]
+    }
+  }
+  return $boxes
+}
+
+proc centres_y {boxes} {
+  return [lsort -unique -real [lmap box $boxes {format %.4f [expr {([lindex $box 1] + [lindex $box 3]) / 2}]}]]
+}
+
+proc centres_x {boxes} {
+  return [lsort -unique -real [lmap box $boxes {format %.4f [expr {([lindex $box 0] + [lindex $box 2]) / 2}]}]]
+}
+
+# The band's M6 straps continue those of the partitions. A strap offset is
+# taken from the core's edge to the strap's centre line.
+set banks [lmap name $bank_instances {$block findInst $name}]
+set vdd [centres_y [pin_boxes [lindex $banks 0] VDD M6]]
+set vss [centres_y [pin_boxes [lindex $banks 0] VSS M6]]
+set supply_pitch [expr {[lindex $vdd 1] - [lindex $vdd 0]}]
+set offset_m6 [expr {fmod([lindex $vdd 0] - $core_y + 100 * $supply_pitch, $supply_pitch)}]
+if {abs(fmod([lindex $vss 0] - [lindex $vdd 0] + $supply_pitch, $supply_pitch) - $supply_pitch / 2) > 0.002} {
+  error "$bank_master VSS straps are not half a pitch from its VDD straps"
+}
+
+# M9 pairs, VDD left of VSS, centred on the partitions' stack columns
+set pair_pitch [expr {$stack_column_pitch / 2}]
+set bank_box [[lindex $banks 0] getBBox]
+set column [expr {([microns [$bank_box xMin]] + [microns [$bank_box xMax]]) / 2 + $pair_pitch}]
+set pair_offset [expr {($strap_width_m9 + $strap_gap_m9) / 2}]
+set offset_m9 [expr {fmod($column - $pair_offset - $core_x + 100 * $pair_pitch, $pair_pitch)}]
+puts [format "M6 straps every %.3f um from %.3f um, M9 pairs every %.3f um from %.3f um" \
+  $supply_pitch $offset_m6 $pair_pitch $offset_m9]
+
+# nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# band rails and straps, M9 over the whole die, stacked vias from M6 to M9
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_width_m5 -spacing [expr {$strap_pitch_m5 / 2 - $strap_width_m5}] \
+  -pitch $strap_pitch_m5 -offset $strap_offset_m5
+add_pdn_stripe -grid top -layer M6 -width $strap_width_m6 -spacing [expr {$supply_pitch / 2 - $strap_width_m6}] \
+  -pitch $supply_pitch -offset $offset_m6 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $strap_width_m9 -spacing $strap_gap_m9 \
+  -pitch $pair_pitch -offset $offset_m9 -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $cut_pitch_upper
+
+# partitions, from M9 down to their M6 straps
+define_pdn_grid -name partitions -macro -cells $bank_master -voltage_domains CORE -halo 0
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_upper
+
+# stack macros get M5 straps of their own across their M4 supply pins
+define_pdn_grid -name stacks -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo -starts_with POWER
+add_pdn_stripe -grid stacks -layer M5 -width $strap_width_m5 -pitch $macro_strap_pitch_m5 \
+  -spacing [expr {$macro_strap_pitch_m5 / 2 - $strap_width_m5}] -offset [expr {$macro_strap_pitch_m5 / 4}]
+add_pdn_connect -grid stacks -layers {M4 M5}
+add_pdn_connect -grid stacks -layers {M5 M6}
+
+file delete -force $build_dir/2_pdn_failed_vias.rpt
+pdngen -failed_via_report $build_dir/2_pdn_failed_vias.rpt
+if {[file exists $build_dir/2_pdn_failed_vias.rpt] && [file size $build_dir/2_pdn_failed_vias.rpt] > 0} {
+  error "power grid has vias that could not be made, see $build_dir/2_pdn_failed_vias.rpt"
+}
+
+# M8 straps over every M6 strap of the band and the partitions, across the die.
+# They are drawn here rather than by pdngen, which stops on channels it cannot
+# repair (PDN-0179) as soon as M8 straps lie over M6 straps that it stacks to M9.
+# Each strap joins the M8 landing of every stack beneath it.
+foreach net {VDD VSS} {
+  set m6 [supply_boxes $net M6]
+  foreach inst $banks {
+    lappend m6 {*}[pin_boxes $inst $net M6]
+  }
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set m8 [[[ord::get_db] getTech] findLayer M8]
+  set count 0
+  foreach centre [centres_y $m6] {
+    odb::dbSBox_create $swire $m8 0 [dbu [expr {$centre - $strap_width_m8 / 2}]] \
+      [dbu $die_width] [dbu [expr {$centre + $strap_width_m8 / 2}]] STRIPE
+    incr count
+  }
+  puts "$net: $count M8 straps"
+}
+
+# Each stack column of a partition, symmetric about its middle, has an M9
+# strap of both nets within a pair offset. The landing points, in the
+# partition's own frame, go to the partition's drop analysis.
+set stack_report [open $build_dir/partition_stacks.txt w]
+foreach inst $banks {
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [$box xMax]]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  foreach net {VDD VSS} {
+    set local {}
+    foreach x [centres_x [supply_boxes $net M9]] {
+      if {$x > $x0 && $x < $x1} {
+        lappend local [format %.3f [expr {$mirrored ? $x1 - $x : $x - $x0}]]
+      }
+    }
+    set local [lsort -real $local]
+    for {set column [expr {($x1 - $x0) / 2 - $pair_pitch}]} {$column > 0} {set column [expr {$column - $stack_column_pitch}]} {
+      foreach wanted [list $column [expr {$x1 - $x0 - $column}]] {
+        set nearest [lindex [lsort -real -command [list apply {{target a b} {expr {abs($a - $target) < abs($b - $target) ? -1 : 1}}} $wanted] $local] 0]
+        if {$nearest eq "" || abs($nearest - $wanted) > $pair_offset + 0.1} {
+          error "[$inst getName] has no $net M9 strap at its stack column [format %.3f $wanted] um"
+        }
+      }
+    }
+    puts $stack_report "[$inst getName] [$inst getOrient] $net $local"
+  }
+}
+close $stack_report
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+# Feed points for the drop analysis, one a rail every 50 um each way, VSS
+# offset by half a pitch from VDD as on a bump array.
+set out [open $build_dir/power_sources.toml w]
+puts $out "\[power\]"
+foreach net {VDD VSS} start {0.5 1.0} {
+  set straps [centres_x [supply_boxes $net M9]]
+  set points {}
+  for {set y [expr {$start * $feed_pitch}]} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
+    for {set x [expr {$start * $feed_pitch}]} {$x < $die_width} {set x [expr {$x + $feed_pitch}]} {
+      set nearest [lindex [lsort -real -command [list apply {{target a b} {expr {abs($a - $target) < abs($b - $target) ? -1 : 1}}} $x] $straps] 0]
+      lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+    }
+  }
+  puts $out "sources.$net = \[[join $points {, }]\]"
+  puts "$net fed at [llength $points] points"
+}
+close $out
+
+save_stage 2_pdn
+write_def $build_dir/2_pdn.def

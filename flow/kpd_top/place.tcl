@@ -1,0 +1,69 @@
+source flow/common/procs.tcl
+source flow/common/scan_stitch.tcl
+source flow/kpd_top/config.tcl
+
+read_physical
+read_lef $::env(FLOW_BANK_VIEWS)/$bank_master.lef
+read_libraries SS
+read_liberty $::env(FLOW_BANK_VIEWS)/${bank_master}_ss.lib
+read_db $build_dir/3_scan.odb
+read_sdc $::env(FLOW_SDC)
+read_setup
+read_layers
+global_connect
+
+# First placement, for the chain order. The placer's own repair is held
+# off: it buffered for wires that repair_design sizes better afterwards
+# (8,155 buffers against 3,403, for the same slack).
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# chains by location; the partitions' chains pass through their own ports
+stitch_scan_chains $scan_chain_ports $scan_enable $scan_stripe $sync_first_stage $build_dir/scan_chains.txt
+
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
+estimate_parasitics -placement
+
+# repair
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/4_place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $build_dir/4_place_endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_place_electrical.rpt
+report_tns
+report_wns
+report_worst_slack -min
+
+# share of low threshold cells
+set slvt 0
+set logic 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr logic
+  if {[string match $kpd_slvt_cells [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {double($slvt) / $logic}]
+if {$slvt_share > $kpd_slvt_share_max} {
+  error [format "%.1f%% of cells are SLVT, over the %.0f%% allowed" [expr {100 * $slvt_share}] [expr {100 * $kpd_slvt_share_max}]]
+}
+
+set figures [dict merge [area_figures] [timing_figures]]
+dict set figures slvt_pct [format %.1f [expr {100 * $slvt_share}]]
+write_figures 4_place $figures
+puts "place: $figures"
+
+save_stage 4_place
+write_def $build_dir/4_place.def
