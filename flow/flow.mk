@@ -86,15 +86,23 @@ build/%/views/done: build/%/views.sha256
 	done
 	@touch $@
 
+# static drop of the placed level, fed only at the top's stack points
+build/%/ir.figures: build/%/4_place.odb flow/common/ir_estimate.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the place-and-route command"; exit 1; }
+	@echo "drop estimate of $*"
+	@env $(call flow_env,$*) FLOW_LEVEL=$* $(PNR) flow/common/ir_estimate.tcl > build/$*/ir.log 2>&1 \
+		|| { tail -n 30 build/$*/ir.log; rm -f $@; exit 1; }
+
 # targets of each level
 define flow_level
-.PHONY: $1-floorplan $1-pdn $1-scan $1-place $1-picture $1-views $1-early $1-check-layout
+.PHONY: $1-floorplan $1-pdn $1-scan $1-place $1-picture $1-views $1-ir $1-early $1-check-layout
 $1-floorplan: build/$1/1_floorplan.odb
 $1-pdn: build/$1/2_pdn.odb
 $1-scan: build/$1/3_scan.odb
 $1-place: build/$1/4_place.odb build/$1/4_place.png
 $1-picture: build/$1/4_place.png
 $1-views: build/$1/views/done
+$1-ir: build/$1/ir.figures
 
 $1-early: build/$1/4_place.def
 	signoff run signoff/$1.toml -j $(FLOW_THREADS) --early build/$1/4_place.def --out build/$1/early

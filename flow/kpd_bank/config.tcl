@@ -17,7 +17,7 @@ set pin_corner_space 2.0
 # power grid
 set rail_pitch 0.54
 set strap_width_m5 0.12
-set strap_pitch_m5 5.4
+set strap_pitch_m5 2.7
 set strap_width_m6 0.288
 set strap_pitch_m6 5.4
 set stack_column_pitch 10.8
@@ -35,3 +35,7 @@ set layer_limit M6
 set place_density 0.65
 set setup_margin 60
 set hold_margin 8
+
+# power estimate
+set macro_power {fakeregfile_128x64 0.003}
+set typical_supply 0.70

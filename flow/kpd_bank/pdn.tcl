@@ -110,6 +110,16 @@ foreach net {VDD VSS} start [list 0 [expr {$stack_column_pitch / 2}]] {
   dict set columns $net [lsort -real -unique [dict get $columns $net]]
 }
 
+set out [open $build_dir/stack_points.txt w]
+foreach net {VDD VSS} straps [list $power_straps $ground_straps] {
+  foreach y $straps {
+    foreach x [dict get $columns $net] {
+      puts $out "$net $x $y"
+    }
+  }
+}
+close $out
+
 set out [open $build_dir/power_sources.toml w]
 puts $out "\[power\]"
 foreach net {VDD VSS} straps [list $power_straps $ground_straps] {
