@@ -34,34 +34,18 @@ global_connect
 
 # reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/4_place_setup.rpt
-report_checks -path_delay max -group_path_count 200 -format end > $build_dir/4_place_endpoints.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/4_place_hold.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/4_place_setup.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end > $build_dir/4_place_endpoints.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -digits 1 > $build_dir/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_place_electrical.rpt
 report_tns
 report_wns
 report_worst_slack -min
 
-# share of low threshold cells
-set slvt 0
-set logic 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr logic
-  if {[string match $kpd_slvt_cells [$master getName]]} {
-    incr slvt
-  }
-}
-set slvt_share [expr {double($slvt) / $logic}]
-if {$slvt_share > $kpd_slvt_share_max} {
-  error [format "%.1f%% of cells are SLVT, over the %.0f%% allowed" [expr {100 * $slvt_share}] [expr {100 * $kpd_slvt_share_max}]]
-}
-
 set figures [dict merge [area_figures] [timing_figures]]
-dict set figures slvt_pct [format %.1f [expr {100 * $slvt_share}]]
+if {[dict get $figures slvt_share] > 100 * $kpd_slvt_share_max} {
+  error [format "%.1f%% of the cells are SLVT, over the %.0f%% allowed" [dict get $figures slvt_share] [expr {100 * $kpd_slvt_share_max}]]
+}
 write_figures 4_place $figures
 puts "place: $figures"
 
