@@ -19,7 +19,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement
 optimize_mirroring
 check_placement
