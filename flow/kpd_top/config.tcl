@@ -7,7 +7,7 @@ set bank_orients {R0 MY MX R180}
 # floorplan
 set aspect_ratio 1.5
 set edge_channel 2.0
-set centre_channel_least 8.0
+set centre_channel_least 6.0
 set channel_limit 12.0
 set macro_halo 2.0
 set tap_distance 25

@@ -142,11 +142,12 @@ set core_x [expr {$site_width * ceil($edge_channel / $site_width - 1e-6)}]
 set core_y [expr {$row_height * ceil($edge_channel / $row_height - 1e-6)}]
 # The partition takes the top's M9 via stacks in columns symmetric about its
 # middle. M9 pairs at half that pitch meet the columns of both copies in a
-# row when the partitions stand a whole number of pair pitches apart.
+# row when the partitions stand a whole number of pair pitches apart, so the
+# centre channel is the least such gap that still holds the north pins.
 set pair_pitch [expr {$stack_column_pitch / 2}]
 set centre_channel [expr {$pair_pitch * ceil(($bank_width + $centre_channel_least) / $pair_pitch) - $bank_width}]
 if {$centre_channel > $channel_limit} {
-  error "centre channel would be [format %.3f $centre_channel] um"
+  error "centre channel would be [format %.3f $centre_channel] um: a partition [format %.3f $bank_width] um wide leaves no gap of $centre_channel_least to $channel_limit um on a $pair_pitch um grid"
 }
 set core_width [expr {$site_width * round((2 * $bank_width + $centre_channel) / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_x}]
