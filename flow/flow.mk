@@ -71,6 +71,13 @@ build/%/4_place.png: build/%/4_place.def flow/common/picture.tcl
 		> build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
+# small copy for the run records
+runs/%_placed.png: build/%/4_place.def flow/common/picture.tcl
+	@env $(call flow_env,$*) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=640 PICTURE_FILE=build/$*/placed_small.png \
+		openroad -no_init -exit flow/common/picture.tcl > build/$*/picture_small.log 2>&1 \
+		|| { tail -n 20 build/$*/picture_small.log; exit 1; }
+	magick build/$*/placed_small.png -colors 32 -strip $@
+
 # abstract views, one session for the LEF and one for each corner's Liberty
 build/%/views.sha256: build/%/$(FLOW_VIEWS_FROM).odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc $(call flow_common,$*) flow/common/write_views.tcl
