@@ -19,10 +19,10 @@ flow_lefs = $(foreach lef,$(KPD_TECH_LEF) $(KPD_CELL_LEF_RVT) $(KPD_CELL_LEF_SLV
 
 # one stage: level, script, database
 define flow_stage
-	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the place-and-route command"; exit 1; }
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
 	@mkdir -p build/$1
 	@echo "$2 of $1"
-	@env $(call flow_env,$1) $(PNR) flow/$1/$2.tcl > build/$1/$3.log 2>&1 \
+	@env $(call flow_env,$1) $(PNR_RUN) flow/$1/$2.tcl > build/$1/$3.log 2>&1 \
 		|| { tail -n 30 build/$1/$3.log; rm -f build/$1/$3.odb; exit 1; }
 	@test -s build/$1/$3.odb || { echo "build/$1/$3.odb was not written"; exit 1; }
 endef
@@ -83,21 +83,21 @@ build/%/views.sha256: build/%/$(FLOW_VIEWS_FROM).odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc $(call flow_common,$*) flow/common/write_views.tcl
 
 build/%/views/done: build/%/views.sha256
-	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the place-and-route command"; exit 1; }
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
 	@rm -rf build/$*/views && mkdir -p build/$*/views
 	@for view in lef $(FLOW_CORNERS); do \
 		echo "$$view view of $*"; \
 		env $(call flow_env,$*) FLOW_LEVEL=$* FLOW_VIEW=$$view FLOW_VIEWS_FROM=$(FLOW_VIEWS_FROM) \
-			$(PNR) flow/common/write_views.tcl > build/$*/views/$$view.log 2>&1 \
+			$(PNR_RUN) flow/common/write_views.tcl > build/$*/views/$$view.log 2>&1 \
 			|| { tail -n 30 build/$*/views/$$view.log; exit 1; }; \
 	done
 	@touch $@
 
 # static drop of the placed level, fed only at the top's stack points
 build/%/ir.figures: build/%/4_place.odb flow/common/ir_estimate.tcl
-	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the place-and-route command"; exit 1; }
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
 	@echo "drop estimate of $*"
-	@env $(call flow_env,$*) FLOW_LEVEL=$* $(PNR) flow/common/ir_estimate.tcl > build/$*/ir.log 2>&1 \
+	@env $(call flow_env,$*) FLOW_LEVEL=$* $(PNR_RUN) flow/common/ir_estimate.tcl > build/$*/ir.log 2>&1 \
 		|| { tail -n 30 build/$*/ir.log; rm -f $@; exit 1; }
 
 # targets of each level
