@@ -40,4 +40,5 @@ puts "place: $figures"
 
 save_stage 4_place
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
 check_constraints $build_dir/4_place_constraints.rpt
