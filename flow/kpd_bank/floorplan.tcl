@@ -113,13 +113,14 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-set request_bits 136
+set slots [llength [port_names {req_valid*}]]
+set request_bits [expr {[llength [port_names {req_data*}]] / $slots}]
 set request_order {}
 for {set bit 0} {$bit < $request_bits} {incr bit} {
   if {$bit == $request_bits / 2} {
     lappend request_order {*}[port_names {req_valid*}]
   }
-  for {set slot 0} {$slot < 4} {incr slot} {
+  for {set slot 0} {$slot < $slots} {incr slot} {
     lappend request_order "req_data\[[expr {$slot * $request_bits + $bit}]\]"
   }
 }
