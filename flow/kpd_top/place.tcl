@@ -27,10 +27,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement
+optimize_mirroring
 check_placement
 global_connect
+check_supplies
 
 # reports
 estimate_parasitics -placement
@@ -51,3 +53,5 @@ puts "place: $figures"
 
 save_stage 4_place
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
+check_constraints $build_dir/4_place_constraints.rpt
