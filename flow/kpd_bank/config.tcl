@@ -20,7 +20,7 @@ set strap_width_m5 0.12
 set strap_pitch_m5 2.7
 set strap_width_m6 0.288
 set strap_pitch_m6 5.4
-set stack_column_pitch 10.8
+set stack_column_pitch 10.0
 
 # scan
 set scan_enable scan_en

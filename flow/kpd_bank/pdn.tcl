@@ -96,19 +96,19 @@ foreach centre $ground_straps {
   }
 }
 
-# The top lands stacked vias on the M6 straps where its M9 straps of the
-# same net cross them. VDD columns stand at the middle of the partition and
-# every M9 pitch from it, VSS columns halfway between, so one set of feed
-# points serves every orientation.
-set columns [dict create VDD {} VSS {}]
+# The top's M9 straps come in VDD and VSS pairs, one pair every
+# stack_column_pitch from the middle of the partition, and stack down to the
+# M6 straps of their net. Which strap of a pair is VDD depends on the
+# orientation, so the feed points are put at the pair's centre line, within
+# half a pair of where either net lands in every orientation. A pair closer
+# than a quarter pitch to the core's edge may miss the straps' ends.
+set columns {}
 set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
-foreach net {VDD VSS} start [list 0 [expr {$stack_column_pitch / 2}]] {
-  for {set step $start} {$die_width / 2 - $step >= $core_left} {set step [expr {$step + $stack_column_pitch}]} {
-    dict lappend columns $net [microns [dbu [expr {$die_width / 2 - $step}]]] [microns [dbu [expr {$die_width / 2 + $step}]]]
-  }
-  dict set columns $net [lsort -real -unique [dict get $columns $net]]
+for {set step 0.0} {$die_width / 2 - $step - $stack_column_pitch / 4 >= $core_left} {set step [expr {$step + $stack_column_pitch}]} {
+  lappend columns [microns [dbu [expr {$die_width / 2 - $step}]]] [microns [dbu [expr {$die_width / 2 + $step}]]]
 }
+set columns [lsort -real -unique $columns]
+set columns [dict create VDD $columns VSS $columns]
 
 set out [open $build_dir/stack_points.txt w]
 foreach net {VDD VSS} straps [list $power_straps $ground_straps] {
@@ -139,9 +139,8 @@ puts $out "m6_width $strap_width_m6"
 puts $out "m6_pitch $strap_pitch_m6"
 puts $out "m6_vdd $power_straps"
 puts $out "m6_vss $ground_straps"
-puts $out "m9_pitch $stack_column_pitch"
-puts $out "vdd_columns [dict get $columns VDD]"
-puts $out "vss_columns [dict get $columns VSS]"
+puts $out "m9_pair_pitch $stack_column_pitch"
+puts $out "stack_columns [dict get $columns VDD]"
 close $out
 puts "M6 straps: VDD $power_straps"
 puts "M6 straps: VSS $ground_straps"
