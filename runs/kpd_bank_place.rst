@@ -41,6 +41,13 @@ takes the core's M5 straps out of the halo and the nearest M5 via stack
 stood up to 5.4 um away. The M5 straps were halved to a 2.7 um pitch, which
 brings a via stack within one pitch of every rail end.
 
+The feed points were first put at columns of the partition's own choosing.
+They now follow the top's M9 straps, which come in VDD and VSS pairs every
+10 um from the middle of each partition. Each point stands on a pair's
+centre line, on the M6 straps of its net, within 1.3 um of where that net
+lands in any orientation. With 11 columns for each net the estimate of run 3
+moved from 0.79% to 0.74% on VDD and stayed at 0.68% on VSS.
+
 Threshold swaps
 ---------------
 
@@ -68,7 +75,7 @@ cells                           13,651    13,651    14,090
 cell area (um2)                 2,629.7   2,629.7   2,680.6
 utilization after repair (%)    56.0      56.0      56.7
 SLVT share (%)                  15.0      15.0      1.4
-drop VDD / VSS (%)              1.52/2.19 0.92/0.68 0.79/0.67
+drop VDD / VSS (%)              1.52/2.19 0.92/0.68 0.74/0.68
 trial global route overflow     not run   0         0
 =============================== ========= ========= =========
 
