@@ -45,8 +45,8 @@ The feed points were first put at columns of the partition's own choosing.
 They now follow the top's M9 straps, which come in VDD and VSS pairs every
 10 um from the middle of each partition. Each point stands on a pair's
 centre line, on the M6 straps of its net, within 1.3 um of where that net
-lands in any orientation. With 11 columns for each net the estimate of run 3
-moved from 0.79% to 0.74% on VDD and stayed at 0.68% on VSS.
+lands in any orientation. With 11 columns for each net the estimate moved
+from 0.79% to 0.74% on VDD and from 0.67% to 0.68% on VSS (run 4).
 
 Threshold swaps
 ---------------
@@ -63,23 +63,24 @@ repair now runs without threshold swaps.
 Results
 -------
 
-=============================== ========= ========= =========
-Figure                          Run 1     Run 2     Run 3
-=============================== ========= ========= =========
-M5 strap pitch (um)             5.4       2.7       2.7
-threshold swaps in repair       yes       yes       no
-WNS (ps)                        +241.9    +241.9    +143.7
-TNS (ps)                        0         0         0
-hold, ideal clocks (ps)         -5.7      -5.7      -5.7
-cells                           13,651    13,651    14,090
-cell area (um2)                 2,629.7   2,629.7   2,680.6
-utilization after repair (%)    56.0      56.0      56.7
-SLVT share (%)                  15.0      15.0      1.4
-drop VDD / VSS (%)              1.52/2.19 0.92/0.68 0.74/0.68
-trial global route overflow     not run   0         0
-=============================== ========= ========= =========
+=============================== ========= ========= ========= =========
+Figure                          Run 1     Run 2     Run 3     Run 4
+=============================== ========= ========= ========= =========
+M5 strap pitch (um)             5.4       2.7       2.7       2.7
+threshold swaps in repair       yes       yes       no        no
+feed points                     own       own       own       M9 pairs
+WNS (ps)                        +241.9    +241.9    +143.7    +143.7
+TNS (ps)                        0         0         0         0
+hold, ideal clocks (ps)         -5.7      -5.7      -5.7      -5.7
+cells                           13,651    13,651    14,090    14,090
+cell area (um2)                 2,629.7   2,629.7   2,680.6   2,680.6
+utilization after repair (%)    56.0      56.0      56.7      56.7
+SLVT share (%)                  15.0      15.0      1.4       1.4
+drop VDD / VSS (%)              1.52/2.19 0.92/0.68 0.79/0.67 0.74/0.68
+trial global route overflow     not run   0         0         0
+=============================== ========= ========= ========= =========
 
-The worst setup path of run 3 runs from ``u_queue.slot_valid[0]`` to
+The worst setup path of runs 3 and 4 runs from ``u_queue.slot_valid[0]`` to
 ``u_lookup.u_read_stage.data_out[3]`` with +143.7 ps. The layout check
 passes all 49 items. Both chains are complete on ``clk`` with 2,125 flops
 each, an odd count, so each chain inverts from ``scan_in`` to ``scan_out``.
