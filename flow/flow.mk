@@ -2,7 +2,6 @@ ifndef KPD_FLOW_MK
 KPD_FLOW_MK := 1
 
 include tools/tools.mk
--include $(KPD_SETUP)/setup.mk
 
 FLOW_THREADS ?= 4
 FLOW_VIEWS_FROM ?= 4_place
@@ -15,7 +14,9 @@ flow_env = BUILD_DIR=build/$1 SETUP_DIR=$(KPD_SETUP) FLOW_THREADS=$(FLOW_THREADS
 flow_common = flow/common/procs.tcl flow/$1/config.tcl \
 	$(KPD_SETUP)/setup.tcl $(KPD_SETUP)/rc.tcl $(KPD_SETUP)/layers_$1.tcl
 
-flow_lefs = $(foreach lef,$(KPD_TECH_LEF) $(KPD_CELL_LEF_RVT) $(KPD_CELL_LEF_SLVT) $(KPD_MACRO_LEFS),--lef $(lef))
+# LEF files as the set-up lists them, read when the recipe runs
+flow_lefs = $$(sed -n 's/^KPD_TECH_LEF := //p; s/^KPD_CELL_LEF_[A-Z]* := //p; s/^KPD_MACRO_LEFS := //p' $(KPD_SETUP)/setup.mk \
+	| tr ' ' '\n' | sed -n 's/^./--lef &/p')
 
 # one stage: level, script, database
 define flow_stage
