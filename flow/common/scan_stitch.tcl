@@ -36,8 +36,8 @@ proc clock_source {iterm} {
   return ""
 }
 
-# A scan output tied low in the RTL leaves a tie cell and maybe buffers;
-# they go once nothing else reads them.
+# A scan output tied low in the RTL leaves a tie cell and perhaps buffers
+# behind it. They are removed once nothing else reads them.
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
