@@ -3,3 +3,5 @@ kpd_bank_place_1,kpd_bank,place,d4109ff,241.9,0.0,-5.7,,,2629.7,13651,56.0,M5 st
 kpd_bank_place_2,kpd_bank,place,2726ef9,241.9,0.0,-5.7,0,,2629.7,13651,56.0,M5 straps at 2.7 um; drop 0.92% VDD and 0.68% VSS; SLVT 15.0% from threshold swaps in repair
 kpd_bank_place_3,kpd_bank,place,6336ca7,143.7,0.0,-5.7,0,,2680.6,14090,56.7,no threshold swaps in placement repair; SLVT 1.4%; drop 0.79% VDD and 0.67% VSS; early sign-off passes with port budgets added
 kpd_bank_place_4,kpd_bank,place,8eddce5,143.7,0.0,-5.7,0,,2680.6,14090,56.7,feed points on the centre lines of the top's M9 pairs; drop 0.74% VDD and 0.68% VSS
+kpd_top_place_1,kpd_top,place,cc8dd1c,131.9,0.0,1.4,,,3918.3,24322,35.1,utilization of the band; threshold swaps in repair; SLVT 3.4%
+kpd_top_place_2,kpd_top,place,d37b4a4,109.1,0.0,1.1,0,,3925.8,25307,35.1,utilization of the band; no threshold swaps; SLVT 2.5%; overflow from a trial global route; constraint check stops on the two reset synchronizers

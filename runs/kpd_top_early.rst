@@ -1,0 +1,33 @@
+Top early sign-off
+==================
+
+``signoff run --early`` was run on the placed DEF of run 1 of the top
+placement. The project has no ``designs/kpd_top.json`` yet, so the run used a
+copy of ``signoff/kpd_top.toml`` in the build folder that points at a design
+file listing the RTL. That copy includes the locked limits unchanged.
+
+Taps, constraints and exceptions passed, and the SDC check failed in both
+modes::
+
+    PASS  placement    2 of 2 items passed
+            note: only taps were judged, by the rows and by the 24322 of 24322 cells that lie on one
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    FAIL  sdc          15 of 23 items passed
+      fail input_delay/func: scan_in[0], scan_in[10], scan_in[1] and 8 more:
+        no [[timing.port]] gives input_ns (the SDC has [0, 0.5] ns as written at SS)
+      fail driver/func: clk, pclk, presetn and 13 more:
+        driven by BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver
+      fail input_delay/shift: apb_paddr[0], apb_paddr[10], apb_paddr[11] and 44 more:
+        no [[timing.port]] gives input_ns (the SDC has [0, 4] ns as written at SS)
+      fail output_delay/shift: col0_tdata[0], col0_tdata[100], col0_tdata[101] and 433 more:
+        no [[timing.port]] gives output_ns (the SDC has [0, 0.5] ns as written at SS)
+
+The layout's part of the run passes: every one of the 24,322 cells lies
+within reach of a tap. The SDC check fails because the limits give port
+budgets by mode (tokens, results and APB in ``func``, scan in ``shift``), while
+the constraints set a delay, driver and load on every port in both modes, and
+no entry names a driver for the clock and reset inputs. Those entries belong
+in the top's sign-off configuration or the constraints. The run took 68 s on
+four cores and timed 28,214 endpoints.

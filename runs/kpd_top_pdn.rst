@@ -1,0 +1,82 @@
+Top power grid
+==============
+
+The top's grid has M1 and M2 rails, M5 straps and M6 straps in the band, M8
+straps over every M6 strap of the band and of the four partitions, and M9
+straps in VDD and VSS pairs over the whole die. Stacked vias join M6 to M9
+wherever an M9 strap crosses an M6 strap of its net, and M7 carries only the
+landings of those stacks. The runs below were made with ``flow/kpd_top/pdn.tcl``
+on the floorplan of the same commit.
+
+M8 over stacked M6
+------------------
+
+The first grid had M8 as a stripe of the core grid and the M6 to M9 stacks as
+one of its connections. pdngen stopped on the band, where the M6 straps are
+whole::
+
+    [WARNING PDN-0178] Remaining channel (2.0520, 65.5920) - (264.0600, 117.1800) on M6 for nets: VDD, VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+Without the M8 stripe the same connection built cleanly, so the M8 straps over
+the M6 straps are what pdngen cannot stack through. Joining M6 to M8 directly
+was tried next and made a via array under the whole length of every strap
+(``via6_7_266112_288``), which would take M7 from the signal routing over the
+whole die. The grid now stacks M6 to M9 by pdngen and draws the M8 straps
+afterwards, one over each M6 strap and across the die, so each lands on the M8
+layer of the stacks beneath it.
+
+Stack macro halos
+-----------------
+
+With the stack macros at their first places, 47 vias from M2 to M5 could not be
+made where a core M5 strap ended on a macro halo, one strap width inside it::
+
+    violation type: Obstructed - top - M2 -> M5
+        bbox = (31.9920, 68.0310) - (32.0760, 68.0490)
+
+The floorplan now moves each stack macro by sites, and by M4 tracks upright,
+until the edges of its halo lie at least 0.2 um clear of the band's M5 and M6
+straps, and the macros get M5 straps of their own at 1.8 um across their M4
+supply pins.
+
+Stack columns
+-------------
+
+The partition expects the top's stacks in columns every 20 um, symmetric about
+its middle. M9 pairs at 10 um meet the columns of an R0 copy and of the MY copy
+beside it only when the two stand a whole number of 10 um apart, so the centre
+channel is derived from the partition's width. A pattern of M9 straps of the
+partitions' own was tried instead, which left the core's M9 straps over the
+partitions as well, and a VSS strap at 12.008 um overlapped a VDD strap at
+12.416 um in the MY copy. That pattern was dropped.
+
+Results
+-------
+
+========================= ============ ============ ============
+Figure                    first grid   M8 drawn     final
+========================= ============ ============ ============
+partition width (um)      125.064      119.736      122.232
+pdngen                    PDN-0179     built        built
+vias not made             not built    47           0
+stacks M6 to M9           none         not counted  1,495
+M8 straps (VDD/VSS)       none         30/30        31/30
+check_power_grid          not run      not run      connected
+centre channel (um)       11.832       10.248       7.752
+========================= ============ ============ ============
+
+The final run is fed for the drop analysis at 15 points a rail, one every
+50 um each way, with VSS half a pitch from VDD. The points are written to
+``build/kpd_top/power_sources.toml``. The landing points of the stacks in each
+partition's own frame are written to ``build/kpd_top/partition_stacks.txt``:
+every column of every copy has a VDD and a VSS strap within 1.3 um.
+
+Not checked
+-----------
+
+The first run used a partition view made by hand at the plan's first cut and
+the second an abstract of an earlier bank placement, so only the final run,
+on the bank's own views, stands for the design. No drop analysis and no DRC
+of the upper vias were run. The cut pitch of 0.114 um on V6 to V8 follows the
+kit's notes on the sign-off deck and has not been through it yet.
