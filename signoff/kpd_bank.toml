@@ -1,4 +1,4 @@
-include = "signoff/kpd_bank.limits.toml"
+include = ["signoff/kpd_bank.limits.toml", "signoff/kpd_bank.power.toml"]
 design = "designs/kpd_bank.json"
 
 [files]
@@ -25,3 +25,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# partition edge: every port is a register on each side, so the period is
+# shared as 400 ps outside (the top's launch or capture and the wire) and
+# 600 ps inside the partition
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[rebuilt]]
+committed = "signoff/kpd_bank.power.toml"
+built = "build/kpd_bank/power_sources.toml"
