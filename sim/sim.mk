@@ -1,0 +1,88 @@
+ifndef KPD_SIM_MK
+KPD_SIM_MK := 1
+
+PYTHON ?= python3
+SIM_DIR := build/sim
+SIM_THREADS ?= 4
+SIM_DESIGN := designs/kpd_top.json
+
+# sources and runs come from the design file, as sign-off reads them
+sim_design = $(shell $(PYTHON) -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join($1))")
+SIM_RTL := $(call sim_design,d['files'])
+SIM_BENCH := $(call sim_design,d['bench']['files'])
+SIM_RUNS := $(call sim_design,[run.split('=', 1)[1] for run in d['bench']['plusargs']])
+SIM_MODELS := $(wildcard sim/models/*.v)
+SIM_CASES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+
+VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module kpd_tb \
+	--output-groups $(SIM_THREADS) --output-split-cfuncs 1000 -o bench
+
+.PHONY: sim sim-build sim-cases sim-check-design $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-case-,$(SIM_CASES))
+
+sim-check-design:
+	@test -n "$(SIM_RTL)" -a -n "$(SIM_BENCH)" -a -n "$(SIM_RUNS)" || { echo "cannot read $(SIM_DESIGN)"; exit 1; }
+
+sim-build: $(SIM_DIR)/obj/bench
+
+# verilator with the project's own macro and clock-gate models
+$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) $(SIM_DESIGN) sim/sim.mk | sim-check-design
+	@rm -rf $(SIM_DIR)/obj
+	@mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/obj $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+		|| { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(SIM_DIR)/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(SIM_DIR)/compile.log 2>&1 \
+		|| { tail -n 20 $(SIM_DIR)/compile.log; exit 1; }
+
+# a run passes on BENCH PASS as its last line, with no failure printed
+define SIM_CHECK_RUN
+check_run() { \
+	log=$(SIM_DIR)/run.$$1.log; \
+	timeout 300 $(SIM_DIR)/obj/bench +test=$$1 +period_ns=1 > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^FIGURE |^ERROR ' $$log | head -n 5; \
+	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
+		echo "$$1 passed, $$cpu s"; \
+	else \
+		echo "$$1 FAILED (exit $$status, last line: $$last), see $$log"; return 1; \
+	fi; \
+}
+endef
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/obj/bench
+	@$(SIM_CHECK_RUN); check_run $*
+
+sim: $(SIM_DIR)/obj/bench
+	@$(SIM_CHECK_RUN); \
+	failed=""; \
+	for run in $(SIM_RUNS); do check_run $$run || failed="$$failed $$run"; done; \
+	total=$$(cat $(addprefix $(SIM_DIR)/run.,$(addsuffix .log,$(SIM_RUNS))) \
+		| sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' | awk '{sum += $$1} END {printf "%.2f", sum}'); \
+	echo "all runs: $$total s of processor time"; \
+	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
+
+# each case patches a copy of the RTL with a known fault, and its run must fail
+# with the message named in the patch
+sim-cases: $(addprefix sim-case-,$(SIM_CASES))
+
+$(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) | sim-check-design
+	@set -e; \
+	case_dir=$(SIM_DIR)/cases/$*; \
+	run=$$(sed -n 's/^run: //p' $<); \
+	says=$$(sed -n 's/^says: //p' $<); \
+	test -n "$$run" -a -n "$$says" || { echo "$<: needs 'run:' and 'says:' lines"; exit 1; }; \
+	rm -rf $$case_dir; mkdir -p $$case_dir; \
+	cp -r rtl $$case_dir/rtl; \
+	patch -s -p1 -d $$case_dir < $< || { echo "$<: does not apply to the RTL"; exit 1; }; \
+	verilator $(VERILATOR_FLAGS) --Mdir $$case_dir/obj $(addprefix $$case_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) \
+		> $$case_dir/build.log 2>&1 || { grep -m 5 '%Error' $$case_dir/build.log; exit 1; }; \
+	$(MAKE) -s -C $$case_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$case_dir/compile.log 2>&1 \
+		|| { tail -n 20 $$case_dir/compile.log; exit 1; }; \
+	timeout 300 $$case_dir/obj/bench +test=$$run +period_ns=1 > $$case_dir/run.log 2>&1 || true; \
+	grep -q 'BENCH FAIL' $$case_dir/run.log || { echo "$*: run $$run did not fail"; exit 1; }; \
+	grep -q -F "$$says" $$case_dir/run.log || { echo "$*: run $$run failed without '$$says'"; grep -m 3 '^ERROR' $$case_dir/run.log; exit 1; }; \
+	echo "$*: run $$run fails as expected"; grep -m 1 -F "$$says" $$case_dir/run.log
+
+endif
