@@ -45,12 +45,12 @@ write_register_record -flat $out/registers.tsv
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
-report_checks -path_count 100 -format end > $out/endpoints.txt
+report_checks -path_count 100000 -format end > $out/endpoints.txt
 report_checks -path_count 20 > $out/paths.txt
 report_check_types > $out/electrical.txt
 report_self_check > $out/self_check.txt
 
-# cells by unit, the first level of instance names in the flat netlist
+# cells by unit, the first level of instance names in the flat netlist, and each partition by its instance
 set netlist [open $out/synth.v]
 set text [read $netlist]
 close $netlist
@@ -59,17 +59,39 @@ array set registers {}
 foreach {line master name} [regexp -all -inline -line {^\s+(\S+)\s+\\?(\S+)\s+\($} $text] {
     set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "($level)"}]
     if {$master eq "kpd_bank"} {
-        set unit "(kpd_bank instances)"
+        set unit $name
     }
     incr cells($unit)
     if {[regexp {^(DFF|SDF|ASYNC)} $master]} {
         incr registers($unit)
     }
 }
+
+# worst endpoint of each unit, by ideal clocks and fan-out wires before repair
+set report [open $out/endpoints.txt]
+set text [read $report]
+close $report
+array set worst {}
+foreach {line name slack from} [regexp -all -inline -line {^Endpoint (\S+), slack (\S+), from (\S+)$} $text] {
+    set parts [split $name /]
+    if {[llength $parts] > 2} {
+        set unit [lindex [split [lindex $parts 0] .] 0]
+    } elseif {[llength $parts] == 2 && [info exists cells([lindex $parts 0])]} {
+        set unit [lindex $parts 0]
+    } else {
+        set unit "($level)"
+    }
+    if {![info exists worst($unit)] || $slack < [lindex $worst($unit) 0]} {
+        set worst($unit) [list $slack $name $from]
+    }
+}
+
 set table [open $out/units.tsv w]
-puts $table "unit\tcells\tregisters"
+puts $table "unit\tcells\tregisters\tworst_slack_ps\tendpoint\tstartpoint"
 foreach unit [lsort [array names cells]] {
-    puts $table "$unit\t$cells($unit)\t[expr {[info exists registers($unit)] ? $registers($unit) : 0}]"
+    set registers_of [expr {[info exists registers($unit)] ? $registers($unit) : 0}]
+    set path [expr {[info exists worst($unit)] ? [join $worst($unit) "\t"] : "-\t-\t-"}]
+    puts $table "$unit\t$cells($unit)\t$registers_of\t$path"
 }
 close $table
 

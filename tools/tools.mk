@@ -58,7 +58,8 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 # equivalence with the RTL; the checker refuses links, so it runs in the real folder
 build/synth/%/equiv/inputs.sha256: build/synth/%/synth.v kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ build/synth/$*/synth.v build/synth/$*/equiv/in/reference.v \
-		build/synth/$*/equiv/in/stages/hints.lec tools/eqcheck/$(call synth_level,$*).yaml.in \
+		build/synth/$*/equiv/in/findings.txt build/synth/$*/equiv/in/stages/hints.lec \
+		tools/eqcheck/$(call synth_level,$*).yaml.in \
 		--text "$$($(EQUIV) --version)"
 
 build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
@@ -68,7 +69,10 @@ build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
 	libs=$$(sed -n 's/^KPD_LIBS_SS_RVT := //p; s/^KPD_MACRO_LIBS := //p' $(KPD_SETUP)/setup.mk); \
 	test -n "$$libs" || { echo "$(KPD_SETUP)/setup.mk: no Liberty files"; exit 1; }; \
 	list=$$(printf "'%s', " $$libs); \
-	sed "s|@LIBERTY@|$${list%, }|" tools/eqcheck/$(call synth_level,$*).yaml.in > build/synth/$*/equiv/job.yaml; \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' build/synth/$*/equiv/in/findings.txt; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
+		tools/eqcheck/$(call synth_level,$*).yaml.in > build/synth/$*/equiv/job.yaml; \
 	echo "equivalence of build/synth/$*/synth.v with the RTL"; \
 	cd $$(realpath build/synth/$*/equiv); \
 	status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
