@@ -10,6 +10,7 @@ module kpd_clear_control
   input  logic [HASH_BITS-1:0] register_seed,
   input  logic [LANES-1:0]     lane_at_root,
   input  logic [BANKS-1:0]     bank_idle,
+  input  logic                 landing_empty,
   input  logic                 credit_arriving,
   input  logic [BANKS-1:0]     ctl_busy,
   output logic [BANKS-1:0]     ctl_clear,
@@ -48,8 +49,9 @@ module kpd_clear_control
   // banks are done once each has been seen busy and is no longer
   assign sweep_done = (&busy_seen) & !(|busy_captured);
 
-  // four quiet cycles let the credit of the last pop arrive before the counters are zeroed
-  assign quiet = (&bank_idle) & !credit_arriving;
+  // banks and landing buffers drain; four quiet cycles let the credit of the
+  // last pop arrive before the counters are zeroed
+  assign quiet = (&bank_idle) & landing_empty & !credit_arriving;
 
   always_comb begin
     state_next = state;

@@ -335,6 +335,7 @@ module kpd_top
     .register_seed   (register_seed),
     .lane_at_root    (lane_at_root),
     .bank_idle       (bank_idle),
+    .landing_empty   (!(|head_valid)),
     .credit_arriving (credit_arriving),
     .ctl_busy        (ctl_busy),
     .ctl_clear       (ctl_clear),
