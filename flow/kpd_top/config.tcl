@@ -23,7 +23,7 @@ set pin_corner_space 1.0
 # power grid
 set rail_width 0.018
 set strap_width_m5 0.12
-set strap_pitch_m5 5.4
+set strap_pitch_m5 2.7
 set strap_offset_m5 0.3
 set macro_strap_pitch_m5 1.8
 set strap_width_m6 0.288
@@ -33,6 +33,8 @@ set strap_gap_m9 1.0
 set stack_column_pitch 20.0
 set feed_pitch 50.0
 set cut_pitch_upper 0.114
+set typical_supply 0.70
+set macro_power {fakeregfile_32x46 0.0015 kpd_bank 0.036}
 
 # scan
 set scan_enable scan_en

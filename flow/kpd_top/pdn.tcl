@@ -169,23 +169,28 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-# Feed points for the drop analysis, one a rail every 50 um each way, VSS
-# offset by half a pitch from VDD as on a bump array.
+# Feed points for the drop analysis, as a bump array centred on the die: one
+# point a rail every 50 um each way, VSS half a pitch from VDD both ways.
 set out [open $build_dir/power_sources.toml w]
+set points_file [open $build_dir/stack_points.txt w]
 puts $out "\[power\]"
-foreach net {VDD VSS} start {0.5 1.0} {
+foreach net {VDD VSS} side {-1 1} {
   set straps [centres_x [supply_boxes $net M9]]
   set points {}
-  for {set y [expr {$start * $feed_pitch}]} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
-    for {set x [expr {$start * $feed_pitch}]} {$x < $die_width} {set x [expr {$x + $feed_pitch}]} {
+  set first_x [expr {fmod($die_width / 2 + $side * $feed_pitch / 4, $feed_pitch)}]
+  set first_y [expr {fmod($die_height / 2 + $side * $feed_pitch / 4, $feed_pitch)}]
+  for {set y $first_y} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
+    for {set x $first_x} {$x < $die_width} {set x [expr {$x + $feed_pitch}]} {
       set nearest [lindex [lsort -real -command [list apply {{target a b} {expr {abs($a - $target) < abs($b - $target) ? -1 : 1}}} $x] $straps] 0]
       lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+      puts $points_file [format "%s %.3f %.3f" $net $nearest $y]
     }
   }
   puts $out "sources.$net = \[[join $points {, }]\]"
   puts "$net fed at [llength $points] points"
 }
 close $out
+close $points_file
 
 save_stage 2_pdn
 write_def $build_dir/2_pdn.def
