@@ -75,6 +75,7 @@
   "spec": "doc/interface.rst",
   "model": "model/kpd_model.py",
   "macros": [
+    "kpd_bank",
     "fakeregfile_128x64",
     "fakeregfile_32x46"
   ],
