@@ -72,11 +72,44 @@ The final run is fed for the drop analysis at 15 points a rail, one every
 partition's own frame are written to ``build/kpd_top/partition_stacks.txt``:
 every column of every copy has a VDD and a VSS strap within 1.3 um.
 
+Drop estimate
+-------------
+
+The shared drop estimate was run on the placed database at TT with the
+default switching activity, the stack macros at 1.5 mW each and every
+partition at 36 mW (its own estimate of 24 mW of cells and 12 mW of ways),
+fed at the 15 points a rail. The top's cells drew 34.5 mW in
+``report_power``. The first feed map started each rail's array at 25 um and
+50 um from the die's corner, the final one is centred on the die. Every row
+but the first has the band's M5 pairs at 2.7 um.
+
+=========================================================== ======== ========
+Case                                                        VDD (%)  VSS (%)
+=========================================================== ======== ========
+top cells alone, M5 pairs at 5.4 um, first feed map         2.07     2.01
+top cells alone, M5 pairs at 2.7 um, first feed map         1.39     1.72
+top cells alone, M5 pairs at 2.7 um, centred feed map       1.40     1.54
+with partitions, first feed map, worst band cell            2.16     3.22
+with partitions, centred feed map, worst band cell          2.41     2.66
+with partitions, centred feed map, partition node           4.04     4.94
+with partitions, 16 um pads, first feed map, band cell      1.28     2.01
+=========================================================== ======== ========
+
+The band's worst points were rail ends beside the stack macros, as in the
+partition, and halving the M5 pitch moved them most. The centred map puts a
+VSS point within 25 um of the lanes at the west end. With the partitions'
+current the mesh carries about 185 mW from 15 points a rail, some 4 W/mm2,
+and the top's share of 1.5% is not met. Fed instead over the M9 straps under
+a 16 um pad at each point, the worst band cell of the first feed map
+improved by about two fifths. The partition node is where the estimate hangs each partition's power, at its
+middle, so that row overstates the drop at the partition's straps.
+
 Not checked
 -----------
 
 The first run used a partition view made by hand at the plan's first cut and
 the second an abstract of an earlier bank placement, so only the final run,
-on the bank's own views, stands for the design. No drop analysis and no DRC
-of the upper vias were run. The cut pitch of 0.114 um on V6 to V8 follows the
-kit's notes on the sign-off deck and has not been through it yet.
+on the bank's own views, stands for the design. No drop analysis with the
+workload's activity and no DRC of the upper vias were run. The cut pitch of
+0.114 um on V6 to V8 follows the kit's notes on the sign-off deck and has not
+been through it yet.

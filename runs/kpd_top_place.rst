@@ -54,50 +54,55 @@ Threshold swaps
 
 Run 1 let setup repair swap thresholds, which left 3.4% SLVT on a top with
 +132 ps of slack. The plan puts SLVT only on paths that still fail after
-placement, so run 2 repairs without threshold swaps.
+placement, so runs 2 and 3 repair without threshold swaps. Run 3 has the
+band's M5 straps at half the pitch, for the drop (see the power grid record).
 
 Results
 -------
 
-=============================== ========= =========
-Figure                          Run 1     Run 2
-=============================== ========= =========
-commit                          cc8dd1c   d37b4a4
-threshold swaps in repair       yes       no
-WNS (ps)                        +131.9    +109.1
-TNS (ps)                        0         0
-hold, ideal clocks (ps)         +1.4      +1.1
-cells                           24,322    25,307
-cell area (um2)                 3,918.3   3,925.8
-band utilization (%)            35.1      35.1
-SLVT share (%)                  3.4       2.5
-=============================== ========= =========
+=============================== ========= ========= =========
+Figure                          Run 1     Run 2     Run 3
+=============================== ========= ========= =========
+commit                          cc8dd1c   d37b4a4   ce01026
+threshold swaps in repair       yes       no        no
+band M5 pair pitch (um)         5.4       5.4       2.7
+WNS (ps)                        +131.9    +109.1    +105.0
+TNS (ps)                        0         0         0
+hold, ideal clocks (ps)         +1.4      +1.1      +1.2
+cells                           24,322    25,307    25,575
+cell area (um2)                 3,918.3   3,925.8   3,942.6
+band utilization (%)            35.1      35.1      35.3
+SLVT share (%)                  3.4       2.5       2.5
+=============================== ========= ========= =========
 
-The worst setup paths of run 2::
+The worst setup paths of run 3::
 
-    scan_out[2] (output)                     470.00  360.88  109.12 (MET)   from u_bank1
-    g_landing[3].u_landing.count[2]/D        927.86  812.53  115.34 (MET)   from g_landing[0].u_landing.read_pointer[0]
-    u_admission.credit[9]/D                  929.65  809.49  120.16 (MET)   from g_lane[0].u_lane.u_input.head_valid
-    g_lane[3].u_lane.hash[44]/D              925.80  801.29  124.51 (MET)
+    g_landing[3].u_landing.count[2]/D     927.85  822.82  105.03 (MET)   from g_landing[2].u_landing.read_pointer[0]
+    u_admission.has_credit[7]/D           932.76  823.84  108.92 (MET)   from g_lane[1].u_lane.at_root
+    scan_out[0] (output)                  470.00  360.95  109.05 (MET)   from u_bank0
+    g_lane[1].u_lane.at_root/D            927.72  809.81  117.91 (MET)
 
-The units fall along the band in the order of the data flow (median x of
-their cells in run 2): lanes 44 um, admission 67 um, APB registers and
-counters 116 to 120 um under the north channel at 125 to 131 um, landing
-buffers 191 um, response crossbar 210 um and output buffers 221 um.
+The first runs through 18 cells: a landing buffer's head select, the response
+crossbar's class match and rotating choice, and the up-down count of another
+landing buffer. The units fall along the band in the order of the data flow
+(median x of their cells in run 3): lanes 44 um, admission 67 um, APB
+registers and counters 117 to 121 um under the north channel at 125 to
+131 um, landing buffers 191 um, response crossbar 206 um and output buffers
+220 um.
 
-Stage times on four threads were 0.9 s for the floorplan, 0.5 s for the grid,
-0.4 s for the scan swap and 17.9 s for placement and repair. The four chains
+Stage times of run 3 on four threads were 0.7 s for the floorplan, 0.7 s for
+the grid, 0.4 s for the scan swap and 21.5 s for placement and repair. The four chains
 hold 1,801, 1,802 and 1,802 flops on ``clk`` and 149 on ``pclk``.
 
-A trial global route of run 2 outside the flow, with a layer adjustment of
-0.2, left 21 gcell edges over the adjusted capacity and none over the real
-one, mostly along the band edge of ``u_bank2``. Its estimate gave +105.3 ps
-of setup slack and -0.7 ps of hold.
+A trial global route of run 3 outside the flow, with a layer adjustment of
+0.2, left 85 gcell edges over the adjusted capacity and none over the real
+one, mostly along the band edge of ``u_bank2``. Its estimate gave +98.0 ps
+of setup slack and -0.01 ps of hold.
 
 Failures and what was not checked
 ---------------------------------
 
-Run 2 stops in its last step, the constraint check, on the first stages of the
+Runs 2 and 3 stop in their last step, the constraint check, on the first stages of the
 two reset synchronizers::
 
     Warning: There are 2 unconstrained endpoints.

@@ -5,3 +5,4 @@ kpd_bank_place_3,kpd_bank,place,6336ca7,143.7,0.0,-5.7,0,,2680.6,14090,56.7,no t
 kpd_bank_place_4,kpd_bank,place,8eddce5,143.7,0.0,-5.7,0,,2680.6,14090,56.7,feed points on the centre lines of the top's M9 pairs; drop 0.74% VDD and 0.68% VSS
 kpd_top_place_1,kpd_top,place,cc8dd1c,131.9,0.0,1.4,,,3918.3,24322,35.1,utilization of the band; threshold swaps in repair; SLVT 3.4%
 kpd_top_place_2,kpd_top,place,d37b4a4,109.1,0.0,1.1,0,,3925.8,25307,35.1,utilization of the band; no threshold swaps; SLVT 2.5%; overflow from a trial global route; constraint check stops on the two reset synchronizers
+kpd_top_place_3,kpd_top,place,ce01026,105.0,0.0,1.2,0,,3942.6,25575,35.3,utilization of the band; M5 pairs at 2.7 um; feed points centred; drop estimate 1.40% VDD and 1.54% VSS from the top cells alone and 2.41% and 2.66% with the partitions; overflow from a trial global route
