@@ -1,7 +1,7 @@
 module kpd_bank
   import kpd_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 12
+  parameter int QUEUE_DEPTH = 14
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
