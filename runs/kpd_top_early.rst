@@ -1,16 +1,17 @@
 Top early sign-off
 ==================
 
-``signoff run --early`` was run on the placed DEF of run 1 of the top
-placement. The project has no ``designs/kpd_top.json`` yet, so the run used a
-copy of ``signoff/kpd_top.toml`` in the build folder that points at a design
-file listing the RTL. That copy includes the locked limits unchanged.
+``signoff run --early`` was run on the placed DEF of the top placement, first
+of run 1 and then of run 3. Before ``designs/kpd_top.json`` existed the first
+run used a copy of ``signoff/kpd_top.toml`` in the build folder that points at
+a design file listing the RTL, with the locked limits unchanged. The second
+run used ``signoff/kpd_top.toml`` itself. Both gave the same items.
 
 Taps, constraints and exceptions passed, and the SDC check failed in both
 modes::
 
     PASS  placement    2 of 2 items passed
-            note: only taps were judged, by the rows and by the 24322 of 24322 cells that lie on one
+            note: only taps were judged, by the rows and by the 25575 of 25575 cells that lie on one
     PASS  exceptions   3 of 3 items passed
     PASS  constrained  19 of 19 items passed
             note: timed by set_max_delay alone, with no port budget: presetn, rst_n
@@ -24,10 +25,10 @@ modes::
       fail output_delay/shift: col0_tdata[0], col0_tdata[100], col0_tdata[101] and 433 more:
         no [[timing.port]] gives output_ns (the SDC has [0, 0.5] ns as written at SS)
 
-The layout's part of the run passes: every one of the 24,322 cells lies
-within reach of a tap. The SDC check fails because the limits give port
+The layout's part of the run passes: every one of the 25,575 cells of run 3
+lies within reach of a tap. The SDC check fails because the limits give port
 budgets by mode (tokens, results and APB in ``func``, scan in ``shift``), while
 the constraints set a delay, driver and load on every port in both modes, and
 no entry names a driver for the clock and reset inputs. Those entries belong
-in the top's sign-off configuration or the constraints. The run took 68 s on
-four cores and timed 28,214 endpoints.
+in the top's sign-off configuration or the constraints. The run took about a
+minute on four cores and timed 28,214 endpoints.
