@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
 if {[llength $stacks] != 4} {
   error "expected four stack macros, found [llength $stacks]"
 }
-set stacks [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $stacks]
+set stacks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stacks]
 set stack_width [microns [[[lindex $stacks 0] getMaster] getWidth]]
 set stack_height [microns [[[lindex $stacks 0] getMaster] getHeight]]
 
@@ -140,6 +140,7 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_x [expr {$site_width * ceil($edge_channel / $site_width - 1e-6)}]
 set core_y [expr {$row_height * ceil($edge_channel / $row_height - 1e-6)}]
+
 # The partition takes the top's M9 via stacks in columns symmetric about its
 # middle. M9 pairs at half that pitch meet the columns of both copies in a
 # row when the partitions stand a whole number of pair pitches apart, so the

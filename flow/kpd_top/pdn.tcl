@@ -57,6 +57,16 @@ proc centres_x {boxes} {
   return [lsort -unique -real [lmap box $boxes {format %.4f [expr {([lindex $box 0] + [lindex $box 2]) / 2}]}]]
 }
 
+proc nearest {values target} {
+  set best ""
+  foreach value $values {
+    if {$best eq "" || abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+
 # The band's M6 straps continue those of the partitions. A strap offset is
 # taken from the core's edge to the strap's centre line.
 set banks [lmap name $bank_instances {$block findInst $name}]
@@ -154,7 +164,7 @@ foreach inst $banks {
     set local [lsort -real $local]
     for {set column [expr {($x1 - $x0) / 2 - $pair_pitch}]} {$column > 0} {set column [expr {$column - $stack_column_pitch}]} {
       foreach wanted [list $column [expr {$x1 - $x0 - $column}]] {
-        set nearest [lindex [lsort -real -command [list apply {{target a b} {expr {abs($a - $target) < abs($b - $target) ? -1 : 1}}} $wanted] $local] 0]
+        set nearest [nearest $local $wanted]
         if {$nearest eq "" || abs($nearest - $wanted) > $pair_offset + 0.1} {
           error "[$inst getName] has no $net M9 strap at its stack column [format %.3f $wanted] um"
         }
@@ -181,7 +191,7 @@ foreach net {VDD VSS} side {-1 1} {
   set first_y [expr {fmod($die_height / 2 + $side * $feed_pitch / 4, $feed_pitch)}]
   for {set y $first_y} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
     for {set x $first_x} {$x < $die_width} {set x [expr {$x + $feed_pitch}]} {
-      set nearest [lindex [lsort -real -command [list apply {{target a b} {expr {abs($a - $target) < abs($b - $target) ? -1 : 1}}} $x] $straps] 0]
+      set nearest [nearest $straps $x]
       lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
       puts $points_file [format "%s %.3f %.3f" $net $nearest $y]
     }
