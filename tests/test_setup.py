@@ -56,6 +56,12 @@ def test_kit_list_is_kept(setup):
     assert all(rule["reason"] for rule in setup["dont_use"])
 
 
+def test_cells_without_layout_are_listed_but_not_passed_on(setup):
+    rules = {rule["pattern"]: rule for rule in setup["dont_use"]}
+    assert not rules["DFFHQNV2Xx*_ASAP7_75t_*"]["read"]
+    assert rules["DFFHQx4_ASAP7_75t_*"]["read"]
+
+
 def test_flop_without_scan_twin_is_barred(setup):
     rules = {rule["pattern"]: rule for rule in setup["dont_use"]}
     assert "DFFHQx4_ASAP7_75t_R" in rules["DFFHQx4_ASAP7_75t_*"]["matches"]

@@ -159,10 +159,15 @@ def dont_use_rules(platform, cells_by_vt, gds_names, extra_cells, kit_patterns):
         rules.append({"pattern": pattern, "reason": "no layout in the kit's GDS (multi-bit flops of the cluster "
                       "option, with a Liberty view only)", "source": "own", "cells": sorted(names)})
 
+    read = set()
+    for cells in cells_by_vt.values():
+        read |= set(cells)
     for rule in rules:
         rule["matches"] = sorted(name for name in every_cell if fnmatch.fnmatchcase(name, rule["pattern"]))
         if rule["source"] == "own" and not rule["matches"]:
             raise KitError(f"dont-use pattern {rule['pattern']} matches no cell of the kit")
+        # tools warn of a pattern without a cell in the libraries they read, so such a rule is listed only
+        rule["read"] = any(name in read for name in rule["matches"])
     return rules
 
 
@@ -228,11 +233,12 @@ def write_outputs(out, data, plan):
     files = data["files"]
     lines = {}
 
-    lines["dont_use.txt"] = [f"{rule['pattern']}\t{rule['source']}\t{rule['reason']}" for rule in data["dont_use"]]
+    lines["dont_use.txt"] = [f"{rule['pattern']}\t{rule['source']}\t{'read' if rule['read'] else 'not read'}\t{rule['reason']}"
+                             for rule in data["dont_use"]]
 
     lines["vt_swap_pairs.txt"] = [f"{rvt} {slvt}" for rvt, slvt in data["vt"]["swap_pairs"]]
 
-    patterns = [rule["pattern"] for rule in data["dont_use"]]
+    patterns = [rule["pattern"] for rule in data["dont_use"] if rule["read"]]
     make = [
         f"KPD_TECH_LEF := {files['tech_lef']}",
         f"KPD_CELL_LEF_RVT := {files['cell_lef']['RVT']}",
@@ -466,7 +472,8 @@ def main():
 
     print(f"setup: {len(data['inputs'])} kit files read into {out}")
     for rule in rules:
-        print(f"setup: dont-use {rule['pattern']:24} {len(rule['matches']):3} cells  {rule['reason']}")
+        scope = "" if rule["read"] else " (in no library that the flow reads)"
+        print(f"setup: dont-use {rule['pattern']:24} {len(rule['matches']):3} cells  {rule['reason']}{scope}")
     print(f"setup: {len(pairs)} RVT to SLVT swap pairs, SLVT share at most {SLVT_SHARE_MAX:.0%}")
     for level, spec in plan.items():
         print(f"setup: {level} signal {spec['signal'][0]}-{spec['signal'][1]}, clock {spec['clock'][0]}-{spec['clock'][1]}, "
