@@ -18,3 +18,4 @@ write_figures 3_scan $figures
 puts "scan: $figures"
 
 save_stage 3_scan
+write_def $build_dir/3_scan.def
