@@ -1232,7 +1232,7 @@ module kpd_tb;
       lane_generate[lane] = 1'b1;
     tick(300);
 
-    // steady window
+    // f1_tokens_per_cycle
     window_tokens = 0;
     window_open = 1'b1;
     start_ns = $realtime;
@@ -1262,6 +1262,7 @@ module kpd_tb;
     $display("FIGURE steady_start_ns %.1f", start_ns);
     $display("FIGURE steady_end_ns %.1f", $realtime);
 
+    // f6_reset_values
     if (transfers_out != 0 || accepted_total != 0)
       fail($sformatf("idle design moved %0d results and took %0d tokens", transfers_out, accepted_total));
     for (int lane = 0; lane < LANES; lane++)
@@ -1292,14 +1293,14 @@ module kpd_tb;
       lane_generate[lane] = 1'b1;
     tick(200);
 
-    // steady window, every result comes from the one bank
+    // f1_bank_drain, every result from one bank
     window_results = 0;
     window_open = 1'b1;
     tick(1000);
     window_open = 1'b0;
     rate = real'(window_results) / 1000.0;
 
-    // f4_partial_grants: all lanes move to one new path while the bank is short of credits
+    // f4_partial_grants, one new path from all lanes
     repeat (3) begin
       common = find_key(lane_seed[0], bank, -1);
       tokens.delete();
@@ -1505,13 +1506,13 @@ module kpd_tb;
         buckets.push_back(bucket);
     end
 
-    // f2_one_apart: a new path twice in one cycle
+    // f2_one_apart
     first = key_in(bank, buckets[0]);
     group = {first, first};
     send_same_type(group, 3);
     again = {again, group};
 
-    // f2_one_apart_same_bucket: two new paths of one bucket
+    // f2_one_apart_same_bucket
     group = {key_in(bank, buckets[1]), key_in(bank, buckets[1])};
     send_same_type(group, -1);
     again = {again, group};
@@ -1528,19 +1529,19 @@ module kpd_tb;
     send_same_type(group, -1);
     again = {again, group};
 
-    // f2_two_older_inserts: two inserts to one bucket, then a hit two apart
+    // f2_two_older_inserts
     first = key_in(bank, buckets[7]);
     second = key_in(bank, buckets[7]);
     group = {first, second, first};
     send_same_type(group, -1);
     again = {again, group};
 
-    // f2_third_insert: a third new path sees both older inserts
+    // f2_third_insert
     group = {key_in(bank, buckets[8]), key_in(bank, buckets[8]), key_in(bank, buckets[8])};
     send_same_type(group, -1);
     again = {again, group};
 
-    // f2_three_apart_two_older: the fourth request meets two older inserts of its bucket
+    // f2_three_apart_two_older
     first = key_in(bank, buckets[9]);
     second = key_in(bank, buckets[9]);
     group = {first, second, key_in(bank, buckets[10]), key_in(bank, buckets[9])};
@@ -1549,7 +1550,7 @@ module kpd_tb;
     group = {second, first, group[3], group[2]};
     send_same_type(group, -1);
 
-    // f2_conflict_update: a type-conflict update seen by the next two requests
+    // f2_conflict_update
     first = again[0];
     group = {first, first, first, first};
     types = {5, 5, 6, 5};
@@ -1557,7 +1558,7 @@ module kpd_tb;
 
     send_again(again);
 
-    // f3_fill: six buckets with four ways each
+    // f3_fill, six full buckets
     for (int i = 11; i < 17; i++) begin
       group.delete();
       repeat (WAYS)
@@ -1566,17 +1567,17 @@ module kpd_tb;
       again = {again, group};
     end
 
-    // f3_consecutive_stash: two full buckets insert into the stash on consecutive cycles
+    // f3_consecutive_stash
     group = {key_in(bank, buckets[11]), key_in(bank, buckets[12])};
     send_same_type(group, -1);
     overflow = {overflow, group};
 
-    // f3_four_stash: four in a row from four buckets
+    // f3_four_stash
     group = {key_in(bank, buckets[13]), key_in(bank, buckets[14]), key_in(bank, buckets[15]), key_in(bank, buckets[16])};
     send_same_type(group, -1);
     overflow = {overflow, group};
 
-    // f3_stash_full: ten more fill the sixteen slots
+    // f3_stash_full
     for (int i = 0; i < 10; i += LANES) begin
       group.delete();
       for (int j = i; j < i + LANES && j < 10; j++)
@@ -1585,18 +1586,18 @@ module kpd_tb;
       overflow = {overflow, group};
     end
 
-    // table_full: the next new path of a full bucket
+    // table_full_stash
     full_key = key_in(bank, buckets[11]);
     group = {full_key};
     send_same_type(group, -1);
 
-    // table_full_mixed: full again, another full bucket, a stash hit, a free bucket
+    // table_full_mixed
     group = {full_key, key_in(bank, buckets[12]), overflow[0], key_in(bank, buckets[17])};
     send_same_type(group, -1);
     send_again(overflow);
     send_again(again);
 
-    // table_full_ids: every id of another bank used, with its stash empty
+    // table_full_ids, stash left empty
     far_bank = (bank + 2) % BANKS;
     for (int i = 0; i < BUCKETS; i++)
       fill[i] = 0;
@@ -1651,7 +1652,7 @@ module kpd_tb;
     repeat (5)
       send_same_type(group, -1);
 
-    // conflict_same_bucket: a neighbour's conflict between hits of the full path
+    // conflict_same_bucket
     neighbour = key_in(path_bank(path), path_bucket(path));
     group = {neighbour, path, neighbour, neighbour};
     types = {0, 2, 6, 0};
@@ -1677,7 +1678,7 @@ module kpd_tb;
     tick(1200);
     unwind_lanes();
 
-    // conflict_saturation: a path that has seen every type flags nothing more
+    // conflict_saturation
     group = {path, path, path, path};
     repeat (50)
       send_same_type(group, -1);
@@ -1856,7 +1857,7 @@ module kpd_tb;
     write_register(ADDR_SEED_HI, 32'h0000_1234);
     expect_register(ADDR_SEED_HI, 32'h0000_1234, "SEED_HI");
 
-    // apb_errors: unmapped addresses and read-only registers
+    // apb_errors
     unmapped = {12'h010, 12'h014, 12'h020, 12'h0FC, 12'h150, 12'h154, 12'h200, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       read_register(unmapped[i], data, 1'b1);
@@ -1887,7 +1888,7 @@ module kpd_tb;
       lane_generate[lane] = 1'b1;
     tick(500);
 
-    // counter_snapshot: reads in traffic are never behind the results already out
+    // counter_snapshot
     for (int bank = 0; bank < BANKS; bank++) begin
       seen_before[bank] = insert_events[bank];
       read_register(ADDR_INSERT + 12'(4 * bank), seen[bank]);
@@ -1895,7 +1896,7 @@ module kpd_tb;
         fail($sformatf("INSERT_COUNT%0d read %0d in traffic after %0d inserts had come out", bank, seen[bank], seen_before[bank]));
     end
 
-    // seed_write_alone: a new seed in traffic changes nothing until a clear
+    // seed_write_alone
     seed = seed_in_bank(2);
     write_seed(seed);
     tick(600);
@@ -1903,14 +1904,14 @@ module kpd_tb;
     clear_in_traffic();
     tick(600);
 
-    // clear_new_seed: a second clear in traffic with another seed
+    // clear_new_seed
     seed = seed_in_bank(1);
     write_seed(seed);
     tick(200);
     clear_in_traffic();
     tick(600);
 
-    // clear_twice: a clear written while another runs takes the seed of its own write
+    // clear_twice
     unwind_lanes();
     write_seed(seed_in_bank(3));
     write_register(ADDR_CTRL, 32'h1);
@@ -1946,7 +1947,7 @@ module kpd_tb;
     return CORE_RESET_CYCLES * period_ns > APB_RESET_CYCLES * PCLK_PERIOD_NS ? CORE_RESET_CYCLES * period_ns : APB_RESET_CYCLES * PCLK_PERIOD_NS;
   endfunction
 
-  // both resets at their minimum length; tokens offered in the first cycle after
+  // f7_token_after_reset, offered in the first cycle after the reset
   task automatic pulse_resets(input bit core, input bit apb, input real length_ns, input logic [127:0] first_tokens [$]);
     if (core)
       rst_n = 1'b0;
@@ -2044,7 +2045,7 @@ module kpd_tb;
       fail($sformatf("FORMAT_COUNT0 read %0d across a reset at %.1f ns, the count was %0d", data, offset_ns, count_before));
 
     if (core) begin
-      // r4_stale_request: no clear runs after the reset, and the path sent first thing stays
+      // r4_stale_request
       wait_ready(SWEEP_CYCLES + 400);
       ready_must_hold = 1'b1;
       wait_idle(200, "the value after a reset");
@@ -2058,7 +2059,7 @@ module kpd_tb;
         probe_clear(probe_key, !aborted && !error);
     end
 
-    // f8_stale_ack: the next access needs a fresh answer from the core
+    // f8_stale_ack
     tokens = {reserved_for()};
     send(0, tokens);
     wait_idle(100, "a format error");
@@ -2089,7 +2090,7 @@ module kpd_tb;
     for (int i = 0; i < 2 * offsets.size(); i++)
       handshake_case(kinds[i / 2][0], kinds[i / 2][1], i % 2 == 0, offsets[i / 2]);
 
-    // core_reset_alone in traffic, with an access in the first cycle after it
+    // core_reset_alone
     new_key_pool();
     for (int lane = 0; lane < LANES; lane++)
       lane_generate[lane] = 1'b1;
@@ -2105,7 +2106,7 @@ module kpd_tb;
     wait_ready(SWEEP_CYCLES + 400);
     tick(300);
 
-    // apb_reset_alone in traffic: the active seed, the counters and the traffic stay
+    // apb_reset_alone
     write_seed(seed_in_bank(3));
     #(0.25);
     fork
@@ -2119,7 +2120,7 @@ module kpd_tb;
     expect_register(ADDR_SEED_HI, 32'h0, "SEED_HI after an APB reset");
     tick(300);
 
-    // both_resets together in traffic
+    // both_resets
     #(0.25);
     fork
       pulse_resets(1'b1, 1'b1, core_reset_ns(), none);
@@ -2131,7 +2132,7 @@ module kpd_tb;
     wait_ready(SWEEP_CYCLES + 400);
     tick(300);
 
-    // random_start: core resets at random points of the traffic
+    // random_start
     repeat (3) begin
       tick(50 + random_below(400));
       #(0.12 + 0.25 * real'(random_below(3)));
@@ -2140,7 +2141,7 @@ module kpd_tb;
     end
     tick(200);
 
-    // long_core_reset: STATUS shows the core in reset, then the sweep
+    // long_core_reset
     #(0.25);
     rst_n = 1'b0;
     tick(40);
@@ -2156,7 +2157,7 @@ module kpd_tb;
     wait_ready(SWEEP_CYCLES + 400);
     tick(200);
 
-    // seed_at_reset: a core reset loads the active seed, an APB reset keeps it
+    // seed_at_reset
     unwind_lanes();
     seed = seed_in_bank(random_below(BANKS));
     write_seed(seed);
