@@ -10,6 +10,9 @@ SIM := poppy
 EQUIV := eqcheck
 KPD_TOOLS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
+# without -exit the router returns 0 after a script that stopped on an error
+PNR_RUN := $(PNR) -no_init -no_splash -exit
+
 LEVEL ?= kpd_bank
 QUEUE_DEPTH ?=
 
