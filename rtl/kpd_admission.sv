@@ -25,6 +25,7 @@ module kpd_admission
   logic [LANES-1:0][LANES-1:0]        ahead;
   logic [BANKS-1:0]                   credit_return;
   logic [BANKS-1:0]                   landed;
+  logic [BANKS-1:0][2:0]              sent;
   logic [BANKS-1:0][CREDIT_BITS-1:0]  credit;
   logic [BANKS-1:0][CREDIT_BITS-1:0]  credit_next;
   logic [BANKS-1:0][LANES-1:0]        has_credit;
@@ -107,12 +108,14 @@ module kpd_admission
         for (int count = 0; count < LANES; count++) begin
           has_credit[target][count] <= credit_next[target] > CREDIT_BITS'(count);
         end
-        outstanding[target] <= outstanding[target] + OUTSTANDING_BITS'(granted[target]) - OUTSTANDING_BITS'(landed[target]);
+        outstanding[target] <= outstanding[target] + OUTSTANDING_BITS'(sent[target]) - OUTSTANDING_BITS'(landed[target]);
       end
     end
   end
 
+  // in flight per bank, counted from the request bus a cycle after the grant
   for (genvar target = 0; target < BANKS; target++) begin : g_idle
+    assign sent[target] = 3'(req_valid[target][0]) + 3'(req_valid[target][1]) + 3'(req_valid[target][2]) + 3'(req_valid[target][3]);
     assign bank_idle[target] = outstanding[target] == '0;
   end
 

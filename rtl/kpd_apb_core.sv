@@ -1,6 +1,4 @@
-module kpd_apb_core
-  import kpd_pkg::*;
-(
+module kpd_apb_core (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
@@ -9,14 +7,12 @@ module kpd_apb_core
   input  logic                 request_write,
   input  logic                 request_clear,
   input  logic [4:0]           request_index,
-  input  logic [HASH_BITS-1:0] request_seed,
   output logic                 acknowledge,
   output logic [31:0]          snapshot,
   output logic [4:0]           counter_index,
   input  logic [31:0]          counter_value,
   input  logic                 slot_free,
-  output logic                 clear_take,
-  output logic [HASH_BITS-1:0] clear_seed
+  output logic                 clear_take
 );
 
   logic                 request_sync;
@@ -68,7 +64,6 @@ module kpd_apb_core
     command_write <= request_write;
     command_clear <= request_clear;
     counter_index <= request_index;
-    clear_seed <= request_seed;
   end
 
   // the snapshot is not reset and changes only for a new request, so it

@@ -18,6 +18,7 @@ module kpd_clear_control
   output logic                 stop_request,
   output logic                 allow_next,
   output logic [HASH_BITS-1:0] active_seed,
+  output logic                 seed_loaded,
   output logic                 clear_busy
 );
 
@@ -95,6 +96,7 @@ module kpd_clear_control
       busy_captured <= '0;
       quiet_cycles <= '0;
       ctl_clear <= '0;
+      seed_loaded <= 1'b1;
       stop_request <= 1'b1;
       clear_busy <= 1'b1;
     end else begin
@@ -104,6 +106,7 @@ module kpd_clear_control
       busy_seen <= sweep_start ? '0 : busy_seen | busy_captured;
       quiet_cycles <= (state == DRAIN && quiet) ? quiet_cycles + 2'd1 : 2'd0;
       ctl_clear <= {BANKS{sweep_start}};
+      seed_loaded <= sweep_start;
       stop_request <= state_next != RUN;
       clear_busy <= (state_next != RUN) | slot_valid_next;
     end
@@ -112,10 +115,10 @@ module kpd_clear_control
   // token inputs stay closed from the sweep start until every bank has returned its credits
   assign allow_next = state_next != SWEEP;
 
-  // queued clear
+  // queued clear; its seed comes from the APB side, held there until the acknowledge
   kpd_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (clear_take | reset),
+    .enable      (clear_take),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );

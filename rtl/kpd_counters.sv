@@ -36,13 +36,20 @@ module kpd_counters #(
       if (reset) begin
         count <= '0;
       end else begin
-        count <= count + 32'(!(&count));
+        count <= (count + 32'd1) | {32{&count}};
       end
     end
 
     assign value[index] = count;
   end
 
-  assign read_value = value[read_index];
+  always_comb begin
+    read_value = '0;
+    for (int index = 0; index < COUNT; index++) begin
+      if (read_index == 5'(index)) begin
+        read_value = value[index];
+      end
+    end
+  end
 
 endmodule

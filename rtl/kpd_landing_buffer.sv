@@ -8,24 +8,50 @@ module kpd_landing_buffer
   input  logic [RESULT_BITS-1:0] rsp_data,
   input  logic                   take,
   output logic                   head_valid,
+  output logic [1:0]             head_class,
   output logic [RESULT_BITS-1:0] head_data
 );
 
-  logic [1:0]                   write_pointer;
-  logic [1:0]                   read_pointer;
-  logic [2:0]                   count;
-  logic [RESULT_BITS-1:0]       entry [LANDING_DEPTH];
+  logic [1:0]               write_pointer;
+  logic [1:0]               read_pointer;
+  logic [1:0]               read_pointer_after;
+  logic [LANDING_DEPTH-1:0] entry_valid;
+  logic [LANDING_DEPTH-1:0] entry_valid_next;
+  logic [RESULT_BITS-1:0]   entry [LANDING_DEPTH];
+  logic                     stay_valid;
+  logic [1:0]               stay_class;
+  logic                     after_valid;
+  logic [1:0]               after_class;
 
-  // the bank sends only against a credit, so a write never finds the buffer full
+  // the bank sends only against a credit, so a write never finds the entry in use
+  always_comb begin
+    for (int index = 0; index < LANDING_DEPTH; index++) begin
+      entry_valid_next[index] = (entry_valid[index] & !(take & (read_pointer == 2'(index)))) |
+                                (rsp_valid & (write_pointer == 2'(index)));
+    end
+  end
+
+  // the head's class is registered so that the crossbar starts from flops; both
+  // possible next heads are prepared, and the late take only selects between them
+  assign read_pointer_after = read_pointer + 2'd1;
+  assign stay_valid = head_valid | rsp_valid;
+  assign stay_class = head_valid ? head_class : rsp_data[101:100];
+  assign after_valid = entry_valid[read_pointer_after] | (rsp_valid & (write_pointer == read_pointer_after));
+  assign after_class = entry_valid[read_pointer_after] ? entry[read_pointer_after][101:100] : rsp_data[101:100];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      entry_valid <= '0;
+      head_valid <= 1'b0;
+      head_class <= '0;
     end else begin
       write_pointer <= write_pointer + 2'(rsp_valid);
-      read_pointer <= read_pointer + 2'(take);
-      count <= count + 3'(rsp_valid) - 3'(take);
+      read_pointer <= take ? read_pointer_after : read_pointer;
+      entry_valid <= entry_valid_next;
+      head_valid <= take ? after_valid : stay_valid;
+      head_class <= take ? after_class : stay_class;
     end
   end
 
@@ -47,7 +73,6 @@ module kpd_landing_buffer
     assign entry[index] = data;
   end
 
-  assign head_valid = count != '0;
   assign head_data = entry[read_pointer];
 
 endmodule

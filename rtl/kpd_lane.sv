@@ -10,6 +10,7 @@ module kpd_lane
   input  logic                 allow_next,
   input  logic                 stop_request,
   input  logic [HASH_BITS-1:0] active_seed,
+  input  logic                 seed_loaded,
   input  logic                 grant,
   output logic                 want,
   output logic [1:0]           bank,
@@ -36,7 +37,6 @@ module kpd_lane
 
   logic [HASH_BITS-1:0]   hash;
   logic [HASH_BITS-1:0]   top;
-  logic [HASH_BITS-1:0]   current_hash;
   logic [HASH_BITS-1:0]   folded;
   logic [5:0]             depth;
   logic [5:0]             depth_next;
@@ -44,6 +44,7 @@ module kpd_lane
   logic                   depth_full;
   logic                   excess_zero;
   logic                   excess_max;
+  logic                   last_level;
   logic                   push;
   logic                   pop;
   logic                   excess_up;
@@ -85,8 +86,7 @@ module kpd_lane
   assign is_reserved = kind == KIND_RESERVED;
 
   assign depth_full = depth[5];
-  assign excess_zero = excess == '0;
-  assign excess_max = &excess;
+  assign last_level = depth == 6'd1;
 
   // a clear stops the lane only at a record boundary
   assign active = head_valid & !(stop_request & at_root);
@@ -101,19 +101,18 @@ module kpd_lane
   assign stall = want & !grant;
   assign format_error = active & (is_reserved | (is_close & at_root) | (is_key & depth_full & excess_max));
 
-  // at depth 0 the hash is the active seed, never a stack entry
-  assign current_hash = at_root ? active_seed : hash;
-
   kpd_fold u_fold (
-    .hash   (current_hash),
+    .hash   (hash),
     .key    (value),
     .folded (folded)
   );
 
-  // hash and top of stack
+  // hash and top of stack; the hash takes the active seed on every return to
+  // depth 0 and in the cycle after each seed load, so at depth 0 it always
+  // equals the seed and the fold needs no seed mux
   kpd_clock_gate u_hash_gate (
     .clk         (clk),
-    .enable      (push | pop | reset),
+    .enable      (push | pop | seed_loaded | reset),
     .test_enable (scan_en),
     .gated_clk   (hash_clk)
   );
@@ -121,9 +120,12 @@ module kpd_lane
   always_ff @(posedge hash_clk) begin
     if (push) begin
       hash <= folded;
-      top <= current_hash;
-    end else begin
+      top <= hash;
+    end else if (pop && !last_level) begin
       hash <= top;
+      top <= stack_read_data;
+    end else begin
+      hash <= active_seed;
       top <= stack_read_data;
     end
   end
@@ -139,7 +141,7 @@ module kpd_lane
     .read_data     (stack_read_data),
     .write_enable  (push),
     .write_address (depth[4:0]),
-    .write_data    (current_hash)
+    .write_data    (hash)
   );
 
   // depth and excess
@@ -156,9 +158,17 @@ module kpd_lane
     if (reset) begin
       depth <= '0;
       excess <= '0;
+      excess_zero <= 1'b1;
+      excess_max <= 1'b0;
       at_root <= 1'b1;
-    end else if (excess_up | excess_down) begin
-      excess <= excess_up ? excess + 1'b1 : excess - 1'b1;
+    end else if (excess_up) begin
+      excess <= excess + EXCESS_BITS'(1);
+      excess_zero <= 1'b0;
+      excess_max <= excess == EXCESS_BITS'(65534);
+    end else if (excess_down) begin
+      excess <= excess - EXCESS_BITS'(1);
+      excess_zero <= excess == EXCESS_BITS'(1);
+      excess_max <= 1'b0;
     end else begin
       depth <= depth_next;
       at_root <= depth_next == '0;
@@ -166,12 +176,12 @@ module kpd_lane
   end
 
   // request fields
-  assign bank = current_hash[45:44];
+  assign bank = hash[45:44];
   assign request.too_deep = !excess_zero;
   assign request.value = value;
   assign request.row = row;
   assign request.vtype = value_type;
-  assign request.bucket = current_hash[43:37];
-  assign request.tag = current_hash[36:0];
+  assign request.bucket = hash[43:37];
+  assign request.tag = hash[36:0];
 
 endmodule

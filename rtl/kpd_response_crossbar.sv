@@ -4,6 +4,7 @@ module kpd_response_crossbar
   input  logic                                clk,
   input  logic                                reset,
   input  logic [BANKS-1:0]                    head_valid,
+  input  logic [BANKS-1:0][1:0]               head_class,
   input  logic [BANKS-1:0][RESULT_BITS-1:0]   head_data,
   output logic [BANKS-1:0]                    take,
   output logic [BANKS-1:0]                    rsp_credit,
@@ -12,30 +13,34 @@ module kpd_response_crossbar
   output logic [CLASSES-1:0][RESULT_BITS-1:0] out_data
 );
 
-  logic [CLASSES-1:0][1:0]       pointer;
   logic [CLASSES-1:0][BANKS-1:0] candidate;
+  logic [CLASSES-1:0][BANKS-1:0] upper;
+  logic [CLASSES-1:0][BANKS-1:0] upper_candidate;
   logic [CLASSES-1:0][BANKS-1:0] chosen;
-  logic [CLASSES-1:0][1:0]       chosen_bank;
+  logic [CLASSES-1:0][BANKS-1:0] upper_next;
 
-  // the class of a result is its value type without bit 0
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       for (int source = 0; source < BANKS; source++) begin
-        candidate[class_index][source] = head_valid[source] & (head_data[source][101:100] == 2'(class_index));
+        candidate[class_index][source] = head_valid[source] & (head_class[source] == 2'(class_index));
       end
     end
   end
 
-  // round robin among banks, per class
+  // round robin per class: banks above the last one served go first, then
+  // the lowest candidate; upper marks the banks above the last one served
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      chosen[class_index] = '0;
-      chosen_bank[class_index] = pointer[class_index];
-      for (int offset = BANKS - 1; offset >= 0; offset--) begin
-        if (candidate[class_index][2'(pointer[class_index] + 2'(offset))]) begin
-          chosen[class_index] = '0;
-          chosen[class_index][2'(pointer[class_index] + 2'(offset))] = 1'b1;
-          chosen_bank[class_index] = 2'(pointer[class_index] + 2'(offset));
+      upper_candidate[class_index] = candidate[class_index] & upper[class_index];
+      if (upper_candidate[class_index] != '0) begin
+        chosen[class_index] = upper_candidate[class_index] & (~upper_candidate[class_index] + BANKS'(1));
+      end else begin
+        chosen[class_index] = candidate[class_index] & (~candidate[class_index] + BANKS'(1));
+      end
+      for (int source = 0; source < BANKS; source++) begin
+        upper_next[class_index][source] = 1'b0;
+        for (int below = 0; below < source; below++) begin
+          upper_next[class_index][source] = upper_next[class_index][source] | chosen[class_index][below];
         end
       end
       out_valid[class_index] = |candidate[class_index];
@@ -64,12 +69,12 @@ module kpd_response_crossbar
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer <= '0;
+      upper <= '0;
       rsp_credit <= '0;
     end else begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
         if (out_valid[class_index] && out_ready[class_index]) begin
-          pointer[class_index] <= chosen_bank[class_index] + 2'd1;
+          upper[class_index] <= upper_next[class_index];
         end
       end
       rsp_credit <= take;

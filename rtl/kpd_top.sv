@@ -82,6 +82,7 @@ module kpd_top
   logic                                credit_arriving;
 
   logic [BANKS-1:0]                    head_valid;
+  logic [BANKS-1:0][1:0]               head_class;
   logic [BANKS-1:0][RESULT_BITS-1:0]   head_data;
   logic [BANKS-1:0]                    take;
   logic [CLASSES-1:0]                  result_valid;
@@ -92,10 +93,10 @@ module kpd_top
   logic                                stop_request;
   logic                                allow_next;
   logic [HASH_BITS-1:0]                active_seed;
+  logic                                seed_loaded;
   logic                                clear_busy;
   logic                                slot_free;
   logic                                clear_take;
-  logic [HASH_BITS-1:0]                clear_seed;
   logic [HASH_BITS-1:0]                register_seed;
 
   logic                                request;
@@ -164,6 +165,7 @@ module kpd_top
       .allow_next   (allow_next),
       .stop_request (stop_request),
       .active_seed  (active_seed),
+      .seed_loaded  (seed_loaded),
       .grant        (grant[lane]),
       .want         (want[lane]),
       .bank         (lane_bank[lane]),
@@ -289,6 +291,7 @@ module kpd_top
       .rsp_data   (rsp_data[source]),
       .take       (take[source]),
       .head_valid (head_valid[source]),
+      .head_class (head_class[source]),
       .head_data  (head_data[source])
     );
   end
@@ -298,6 +301,7 @@ module kpd_top
     .clk        (clk),
     .reset      (core_reset),
     .head_valid (head_valid),
+    .head_class (head_class),
     .head_data  (head_data),
     .take       (take),
     .rsp_credit (rsp_credit),
@@ -330,7 +334,7 @@ module kpd_top
     .reset           (core_reset),
     .scan_en         (scan_en),
     .clear_take      (clear_take),
-    .clear_seed      (clear_seed),
+    .clear_seed      (request_seed),
     .slot_free       (slot_free),
     .register_seed   (register_seed),
     .lane_at_root    (lane_at_root),
@@ -343,6 +347,7 @@ module kpd_top
     .stop_request    (stop_request),
     .allow_next      (allow_next),
     .active_seed     (active_seed),
+    .seed_loaded     (seed_loaded),
     .clear_busy      (clear_busy)
   );
 
@@ -368,14 +373,12 @@ module kpd_top
     .request_write   (request_write),
     .request_clear   (request_clear),
     .request_index   (request_index),
-    .request_seed    (request_seed),
     .acknowledge     (acknowledge),
     .snapshot        (snapshot),
     .counter_index   (counter_index),
     .counter_value   (counter_value),
     .slot_free       (slot_free),
-    .clear_take      (clear_take),
-    .clear_seed      (clear_seed)
+    .clear_take      (clear_take)
   );
 
   // register access, APB side
