@@ -27,7 +27,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+# Setup repair is held mostly to sizing. Left free, it put in about 4,600
+# buffers to gain the last 6 ps on one endpoint.
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement
