@@ -32,3 +32,19 @@ the constraints set a delay, driver and load on every port in both modes, and
 no entry names a driver for the clock and reset inputs. Those entries belong
 in the top's sign-off configuration or the constraints. The run took about a
 minute on four cores and timed 28,214 endpoints.
+
+Run 5
+-----
+
+After port budgets and drivers for every top port in both modes were added
+to the top's configuration, the run on the DEF of run 5 passed every check
+it makes::
+
+    PASS  placement    2 of 2 items passed
+            note: only taps were judged, by the rows and by the 22974 of 22974 cells that lie on one
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    SIGNOFF PARTIAL kpd_top (not signed off): 5 passed
+
+It timed 28,138 endpoints, 552 of them under the seven exceptions.

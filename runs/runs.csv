@@ -6,3 +6,5 @@ kpd_bank_place_4,kpd_bank,place,8eddce5,143.7,0.0,-5.7,0,,2680.6,14090,56.7,feed
 kpd_top_place_1,kpd_top,place,cc8dd1c,131.9,0.0,1.4,,,3918.3,24322,35.1,utilization of the band; threshold swaps in repair; SLVT 3.4%
 kpd_top_place_2,kpd_top,place,d37b4a4,109.1,0.0,1.1,0,,3925.8,25307,35.1,utilization of the band; no threshold swaps; SLVT 2.5%; overflow from a trial global route; constraint check stops on the two reset synchronizers
 kpd_top_place_3,kpd_top,place,ce01026,105.0,0.0,1.2,0,,3942.6,25575,35.3,utilization of the band; M5 pairs at 2.7 um; feed points centred; drop estimate 1.40% VDD and 1.54% VSS from the top cells alone and 2.41% and 2.66% with the partitions; overflow from a trial global route
+kpd_top_place_4,kpd_top,place,c356e4f,106.1,0.0,2.1,,,3941.7,26051,35.3,utilization of the band; netlist of 17320 cells after the RTL's path shortening; SLVT 2.6%
+kpd_top_place_5,kpd_top,place,451b04c,117.9,0.0,2.1,0,,3786.2,22974,34.0,utilization of the band; setup repair held mostly to sizing; SLVT 3.0% from sizing; overflow from a trial global route; early sign-off passes
