@@ -34,6 +34,7 @@ set stack_column_pitch 20.0
 set feed_pitch 50.0
 set cut_pitch_upper 0.114
 set typical_supply 0.70
+# a partition draws its own drop estimate's 24 mW of cells and 12 mW of ways
 set macro_power {fakeregfile_32x46 0.0015 kpd_bank 0.036}
 
 # scan
@@ -44,9 +45,7 @@ set scan_stripe 2.16
 set sync_first_stage *stage1*
 
 # placement
-set min_routing_layer M2
 set max_routing_layer M7
 set layer_limit M9
 set place_density 0.65
 set setup_margin 60
-set hold_margin 8
