@@ -18,6 +18,9 @@ flow_common = flow/common/procs.tcl flow/$1/config.tcl \
 flow_lefs = $$(sed -n 's/^KPD_TECH_LEF := //p; s/^KPD_CELL_LEF_[A-Z]* := //p; s/^KPD_MACRO_LEFS := //p' $(KPD_SETUP)/setup.mk \
 	| tr ' ' '\n' | sed -n 's/^./--lef &/p')
 
+# warnings of a constraint whose objects are not found
+UNMATCHED_PATTERN := STA-036[0-9]|STA-047[0-9]
+
 # one stage: level, script, database
 define flow_stage
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
@@ -26,9 +29,25 @@ define flow_stage
 	@env $(call flow_env,$1) $(PNR_RUN) flow/$1/$2.tcl > build/$1/$3.log 2>&1 \
 		|| { tail -n 30 build/$1/$3.log; rm -f build/$1/$3.odb; exit 1; }
 	@test -s build/$1/$3.odb || { echo "build/$1/$3.odb was not written"; exit 1; }
+	@! grep -E '$(UNMATCHED_PATTERN)' build/$1/$3.log \
+		|| { echo "build/$1/$3.log: a constraint matches nothing"; rm -f build/$1/$3.odb; exit 1; }
 endef
 
-.PHONY: check-layout-cases
+.PHONY: check-layout-cases flow-fault-cases
+
+# the stage checks must catch a turned macro, an open supply pin, an
+# unconstrained endpoint and a constraint that matches nothing
+flow-fault-cases: build/kpd_bank/4_place.odb
+	@mkdir -p build/kpd_bank/faults
+	@env $(call flow_env,kpd_bank) $(PNR_RUN) tests/flow_faults.tcl > build/kpd_bank/faults/checks.log 2>&1 \
+		|| { grep -E 'caught|missed|rror' build/kpd_bank/faults/checks.log; exit 1; }
+	@grep -E 'caught' build/kpd_bank/faults/checks.log
+	@env $(call flow_env,kpd_bank) FLOW_SDC=tests/cases/flow_unmatched.sdc $(PNR_RUN) tests/flow_open.tcl \
+		> build/kpd_bank/faults/unmatched.log 2>&1 || { tail -n 5 build/kpd_bank/faults/unmatched.log; exit 1; }
+	@grep -E '$(UNMATCHED_PATTERN)' build/kpd_bank/faults/unmatched.log \
+		|| { echo "an unmatched constraint went unnoticed"; exit 1; }
+	@echo "caught unmatched constraint"
+
 .PRECIOUS: build/%/1_floorplan.sha256 build/%/2_pdn.sha256 build/%/3_scan.sha256 build/%/4_place.sha256 \
 	build/%/views.sha256 build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/4_place.odb \
 	build/%/4_place.def build/%/scan_chains.txt
@@ -48,7 +67,7 @@ build/%/3_scan.sha256: build/%/2_pdn.odb kpd-force
 
 build/%/4_place.sha256: build/%/3_scan.odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
-		$(call flow_common,$*) flow/common/scan_stitch.tcl flow/$*/place.tcl
+		$(call flow_common,$*) flow/common/scan_stitch.tcl flow/common/checks.tcl flow/$*/place.tcl
 
 build/%/1_floorplan.odb: build/%/1_floorplan.sha256
 	$(call flow_stage,$*,floorplan,1_floorplan)

@@ -1,5 +1,6 @@
 source flow/common/procs.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/checks.tcl
 source flow/kpd_bank/config.tcl
 
 open_stage 3_scan
@@ -23,6 +24,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement
 optimize_mirroring
 check_placement
+check_macros
 global_connect
 check_supplies
 

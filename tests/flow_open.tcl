@@ -1,0 +1,4 @@
+source flow/common/procs.tcl
+source flow/kpd_bank/config.tcl
+
+open_stage 4_place
