@@ -84,3 +84,26 @@ build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
 	cp run.log pass
 
 endif
+
+# equivalence of a placed netlist with the RTL: scan outputs are taken off
+# both sides and scan_en is held at 0
+.PHONY: equiv-placed
+equiv-placed: build/$(LEVEL)/equiv/pass
+
+build/%/equiv/pass: build/%/4_place.odb tools/eqcheck/placed.yaml.in
+	@rm -rf build/$*/equiv && mkdir -p build/$*/equiv/in
+	@libs="$$(sed -n 's/^KPD_LIBS_SS_RVT := //p; s/^KPD_LIBS_SS_SLVT := //p; s/^KPD_MACRO_LIBS := //p' $(KPD_SETUP)/setup.mk)"; \
+		test -n "$$libs" || { echo "$(KPD_SETUP)/setup.mk: no Liberty files"; exit 1; }; \
+		$(SYNTH) ref --top $* $$(printf -- '--lib %s ' $$libs) --remove-port scan_out \
+			-o build/$*/equiv/in/reference.v --findings build/$*/equiv/in/findings.txt \
+			$(call synth_sources,$*) > build/$*/equiv/reference.log 2>&1 \
+			|| { tail -n 20 build/$*/equiv/reference.log; exit 1; }; \
+		list=$$(printf "'%s', " $$libs); \
+		sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@TOP@|$*|g" tools/eqcheck/placed.yaml.in > build/$*/equiv/job.yaml
+	@$(PYTHON) flow/common/drop_port.py build/$*/4_place.v scan_out build/$*/equiv/in/netlist.v
+	@cp -r build/synth/$*/equiv/in/stages build/$*/equiv/in/stages
+	@echo "equivalence of build/$*/4_place.v with the RTL"
+	@cd $$(realpath build/$*/equiv) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -h 'Verdict' run.log; \
+		if [ $$status -ne 0 ]; then tail -n 20 run.log; echo "equivalence check exited $$status"; exit 1; fi
+	@cp build/$*/equiv/run.log $@
