@@ -1,5 +1,6 @@
 source flow/common/procs.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/checks.tcl
 source flow/kpd_top/config.tcl
 
 read_physical
@@ -33,6 +34,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement
+check_macros
 global_connect
 check_supplies
 
