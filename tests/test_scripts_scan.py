@@ -1,0 +1,55 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+@pytest.fixture(scope="module")
+def simulator():
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/checks.mk", "checks-simulator"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    return result.stdout.strip()
+
+
+def shift(simulator, tmp_path, netlist, chains):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "scan_shift.py"),
+         "--netlist", str(CASES / netlist), "--chains", str(CASES / chains),
+         "--top", "checks_scan", "--out", str(tmp_path), "--simulator", simulator, "--timeout", "120"],
+        cwd=ROOT, capture_output=True, text=True, timeout=300)
+
+
+def test_sound_chains_pass(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_good.v", "checks_scan_chains.txt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 passed, 0 failed" in result.stdout
+
+
+def test_chain_that_skips_a_flop_fails(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_skipped_flop.v", "checks_scan_chains.txt")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAILED scan_in[0] to scan_out[0] on clk: 3 cycles, inverting" in result.stdout
+    assert "ok     scan_in[1]" in result.stdout
+
+
+def test_wrong_polarity_fails(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_good.v", "checks_scan_chains_wrong_polarity.txt")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAILED scan_in[1] to scan_out[1] on clk: 2 cycles, inverting, 81 bits checked, 81 wrong" in result.stdout
+
+
+def test_cut_chain_list_stops_the_check(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_good.v", "checks_scan_chains_cut.txt")
+    assert result.returncode == 2
+    assert "gives 3 flops and lists 2" in result.stderr
+
+
+def test_missing_netlist_stops_the_check(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "no_such_netlist.v", "checks_scan_chains.txt")
+    assert result.returncode == 2
+    assert "no_such_netlist.v does not exist" in result.stderr
