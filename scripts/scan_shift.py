@@ -248,7 +248,7 @@ def main():
         if result is None:
             fail(f"no result for chain {chain['in']} in {out / 'simulation.log'}")
         latency, checked, wrong = result
-        through = f" through a {chain["through"]} stand-in" if "through" in chain else ""
+        through = f" through a {chain['through']} stand-in" if "through" in chain else ""
         polarity = "inverting" if chain["inverts"] else "not inverting"
         state = "ok" if wrong == 0 and checked > 0 else "FAILED"
         failed += state != "ok"
