@@ -7,7 +7,6 @@ set bank_orients {R0 MY MX R180}
 # floorplan
 set aspect_ratio 1.5
 set edge_channel 2.0
-set centre_channel_least 6.0
 set channel_limit 12.0
 set macro_halo 2.0
 set tap_distance 25
@@ -16,7 +15,7 @@ set stack_strip 19.0
 set row_least 14.0
 set pin_sides {tok* left col* right apb_* top clk top rst_n top pclk top presetn top scan_* bottom}
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+set pin_layers_vertical {M3 M5 M7}
 set pin_tracks_apart 2
 set pin_corner_space 1.0
 

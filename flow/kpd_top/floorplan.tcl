@@ -145,10 +145,25 @@ set core_y [expr {$row_height * ceil($edge_channel / $row_height - 1e-6)}]
 # middle. M9 pairs at half that pitch meet the columns of both copies in a
 # row when the partitions stand a whole number of pair pitches apart, so the
 # centre channel is the least such gap that still holds the north pins.
+set north_pins 0
+foreach {pattern side} $pin_sides {
+  if {$side eq "top"} {
+    foreach bterm [$block getBTerms] {
+      incr north_pins [string match $pattern [$bterm getName]]
+    }
+  }
+}
+set pins_per_micron 0.0
+foreach layer $pin_layers_vertical {
+  set pitch [microns [[[$database getTech] findLayer $layer] getPitch]]
+  set pins_per_micron [expr {$pins_per_micron + 1.0 / ($pitch * $pin_tracks_apart)}]
+}
+set channel_least [expr {$north_pins / $pins_per_micron + 2 * $pin_corner_space}]
 set pair_pitch [expr {$stack_column_pitch / 2}]
-set centre_channel [expr {$pair_pitch * ceil(($bank_width + $centre_channel_least) / $pair_pitch) - $bank_width}]
+set centre_channel [expr {$pair_pitch * ceil(($bank_width + $channel_least) / $pair_pitch) - $bank_width}]
 if {$centre_channel > $channel_limit} {
-  error "centre channel would be [format %.3f $centre_channel] um: a partition [format %.3f $bank_width] um wide leaves no gap of $centre_channel_least to $channel_limit um on a $pair_pitch um grid"
+  error [format "centre channel would be %.3f um: a partition %.3f um wide leaves no gap from %.3f to %.1f um on a %.0f um grid" \
+    $centre_channel $bank_width $channel_least $channel_limit $pair_pitch]
 }
 set core_width [expr {$site_width * round((2 * $bank_width + $centre_channel) / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_x}]
