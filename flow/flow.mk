@@ -4,9 +4,17 @@ KPD_FLOW_MK := 1
 include tools/tools.mk
 
 FLOW_THREADS ?= 4
-FLOW_VIEWS_FROM ?= 4_place
+PYTHON_EXE ?= python3
 FLOW_CORNERS := ss tt ff
-FLOW_STAGES := floorplan pdn scan place
+FLOW_STAGES := floorplan pdn scan place cts grt route
+
+# the bank's views come from its routed database, the top's from its placement
+FLOW_VIEWS_FROM_kpd_bank ?= final
+FLOW_VIEWS_FROM_kpd_top ?= 4_place
+flow_views_from = $(or $(FLOW_VIEWS_FROM),$(FLOW_VIEWS_FROM_$1))
+
+# an ECO script on the routed database, where a level has one
+flow_final_from = $(if $(wildcard flow/$1/eco.tcl),8_eco,7_route)
 
 flow_env = BUILD_DIR=build/$1 SETUP_DIR=$(KPD_SETUP) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_NETLIST=build/synth/$1/synth.v FLOW_SDC=constraints/$1.sdc FLOW_BANK_VIEWS=build/kpd_bank/views
@@ -50,7 +58,10 @@ flow-fault-cases: build/kpd_bank/4_place.odb
 
 .PRECIOUS: build/%/1_floorplan.sha256 build/%/2_pdn.sha256 build/%/3_scan.sha256 build/%/4_place.sha256 \
 	build/%/views.sha256 build/%/1_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/4_place.odb \
-	build/%/4_place.def build/%/scan_chains.txt
+	build/%/4_place.def build/%/scan_chains.txt \
+	build/%/5_cts.sha256 build/%/6_grt.sha256 build/%/7_route.sha256 build/%/8_eco.sha256 build/%/final.sha256 \
+	build/%/5_cts.odb build/%/6_grt.odb build/%/7_route.odb build/%/8_eco.odb build/%/final.odb \
+	build/%/final.def build/%/final.v build/%/gds.sha256 build/%/final.gds
 
 .SECONDEXPANSION:
 
@@ -83,6 +94,74 @@ build/%/4_place.odb: build/%/4_place.sha256
 
 build/%/4_place.def build/%/scan_chains.txt: build/%/4_place.odb ;
 
+# clock tree, global route, detailed route and the ECO, each on the database before it
+build/%/5_cts.sha256: build/%/4_place.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/$*/cts.tcl
+
+build/%/6_grt.sha256: build/%/5_cts.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/$*/grt.tcl
+
+build/%/7_route.sha256: build/%/6_grt.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/$*/route.tcl
+
+build/%/8_eco.sha256: build/%/7_route.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/$*/eco.tcl
+
+build/%/5_cts.odb: build/%/5_cts.sha256
+	$(call flow_stage,$*,cts,5_cts)
+
+build/%/6_grt.odb: build/%/6_grt.sha256
+	$(call flow_stage,$*,grt,6_grt)
+
+build/%/7_route.odb: build/%/7_route.sha256
+	$(call flow_stage,$*,route,7_route)
+
+build/%/8_eco.odb: build/%/8_eco.sha256
+	$(call flow_stage,$*,eco,8_eco)
+
+# the final database, its DEF for sign-off and its netlist
+build/%/final.sha256: build/%/$$(call flow_final_from,$$*).odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/common/final.tcl
+
+build/%/final.odb: build/%/final.sha256
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
+	@echo "final database of $*"
+	@env $(call flow_env,$*) FLOW_LEVEL=$* FLOW_FINAL_FROM=$(call flow_final_from,$*) \
+		$(PNR_RUN) flow/common/final.tcl > build/$*/final.log 2>&1 \
+		|| { tail -n 30 build/$*/final.log; rm -f $@; exit 1; }
+	@for file in $@ build/$*/final.def build/$*/final.v; do test -s $$file || { echo "$$file was not written"; exit 1; }; done
+
+build/%/final.def build/%/final.v: build/%/final.odb ;
+
+# GDS merge by KLayout, from the DEF with the kit's cell layouts
+build/%/gds.sha256: build/%/final.def kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< flow/common/gds_merge.py $(KPD_SETUP)/setup.tcl
+
+build/%/final.gds: build/%/gds.sha256
+	@echo "GDS of $*"
+	@$(PYTHON_EXE) flow/common/gds_merge.py --setup $(KPD_SETUP)/setup.tcl --platform $(KPD_PLATFORM) \
+		--def build/$*/final.def --top $* --allow-empty 'fakeregfile_*' --out $@ > build/$*/gds.log 2>&1 \
+		|| { tail -n 20 build/$*/gds.log; rm -f $@; exit 1; }
+
+# picture of the routed level
+build/%/final.png: build/%/final.def flow/common/picture.tcl
+	@echo "routed picture of $*"
+	@env $(call flow_env,$*) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=1200 PICTURE_FILE=$@ \
+		openroad -no_init -exit flow/common/picture.tcl \
+		> build/$*/final_picture.log 2>&1 || { tail -n 20 build/$*/final_picture.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+runs/%_routed.png: build/%/final.def flow/common/picture.tcl
+	@env $(call flow_env,$*) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=640 PICTURE_FILE=build/$*/routed_small.png \
+		openroad -no_init -exit flow/common/picture.tcl > build/$*/routed_picture_small.log 2>&1 \
+		|| { tail -n 20 build/$*/routed_picture_small.log; exit 1; }
+	magick build/$*/routed_small.png -colors 32 -strip $@
+
 # picture, drawn by OpenROAD since the router draws none
 build/%/4_place.png: build/%/4_place.def flow/common/picture.tcl
 	@echo "picture of $*"
@@ -98,16 +177,18 @@ runs/%_placed.png: build/%/4_place.def flow/common/picture.tcl
 		|| { tail -n 20 build/$*/picture_small.log; exit 1; }
 	magick build/$*/placed_small.png -colors 32 -strip $@
 
-# abstract views, one session for the LEF and one for each corner's Liberty
-build/%/views.sha256: build/%/$(FLOW_VIEWS_FROM).odb kpd-force
-	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc $(call flow_common,$*) flow/common/write_views.tcl
+# Hand-off views, one session for the LEF, one for the netlist, parasitics
+# and constraints, and one for each corner's Liberty
+build/%/views.sha256: build/%/$$(call flow_views_from,$$*).odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
+		$(call flow_common,$*) flow/common/write_views.tcl
 
 build/%/views/done: build/%/views.sha256
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
 	@rm -rf build/$*/views && mkdir -p build/$*/views
-	@for view in lef $(FLOW_CORNERS); do \
+	@for view in lef netlist $(FLOW_CORNERS); do \
 		echo "$$view view of $*"; \
-		env $(call flow_env,$*) FLOW_LEVEL=$* FLOW_VIEW=$$view FLOW_VIEWS_FROM=$(FLOW_VIEWS_FROM) \
+		env $(call flow_env,$*) FLOW_LEVEL=$* FLOW_VIEW=$$view FLOW_VIEWS_FROM=$(call flow_views_from,$*) \
 			$(PNR_RUN) flow/common/write_views.tcl > build/$*/views/$$view.log 2>&1 \
 			|| { tail -n 30 build/$*/views/$$view.log; exit 1; }; \
 	done
@@ -122,14 +203,23 @@ build/%/ir.figures: build/%/4_place.odb flow/common/ir_estimate.tcl
 
 # targets of each level
 define flow_level
-.PHONY: $1-floorplan $1-pdn $1-scan $1-place $1-picture $1-views $1-ir $1-early $1-check-layout
+.PHONY: $1-floorplan $1-pdn $1-scan $1-place $1-picture $1-views $1-ir $1-early $1-check-layout \
+	$1-cts $1-grt $1-route $1-final $1-gds $1-signoff
 $1-floorplan: build/$1/1_floorplan.odb
 $1-pdn: build/$1/2_pdn.odb
 $1-scan: build/$1/3_scan.odb
 $1-place: build/$1/4_place.odb build/$1/4_place.png
+$1-cts: build/$1/5_cts.odb
+$1-grt: build/$1/6_grt.odb
+$1-route: build/$1/7_route.odb
+$1-final: build/$1/final.odb build/$1/final.png
+$1-gds: build/$1/final.gds
 $1-picture: build/$1/4_place.png
 $1-views: build/$1/views/done
 $1-ir: build/$1/ir.figures
+
+$1-signoff: build/$1/final.def build/$1/final.gds
+	signoff run signoff/$1.toml -j $(FLOW_THREADS)
 
 $1-early: build/$1/4_place.def
 	signoff run signoff/$1.toml -j $(FLOW_THREADS) --early build/$1/4_place.def --out build/$1/early

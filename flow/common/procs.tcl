@@ -6,19 +6,28 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $setup_dir/setup.tcl
 
-proc read_libraries {corner} {
+proc read_libraries {corner {scene ""}} {
   global kpd_libs kpd_macro_libs
   set names [array names kpd_libs $corner,*]
   if {$names eq ""} {
     error "the set-up has no libraries for corner $corner"
   }
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach name [lsort $names] {
     foreach file $kpd_libs($name) {
-      read_liberty $file
+      read_liberty {*}$options $file
     }
   }
   foreach file $kpd_macro_libs {
-    read_liberty $file
+    read_liberty {*}$options $file
+  }
+}
+
+# several corners in one session, for repair at the slow and the fast one
+proc read_corners {corners} {
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    read_libraries $corner [string tolower $corner]
   }
 }
 
@@ -42,10 +51,14 @@ proc read_layers {} {
   source $setup_dir/layers_$design.tcl
 }
 
-proc open_stage {name {constraints 1}} {
+proc open_stage {name {constraints 1} {corners SS}} {
   global build_dir
   read_physical
-  read_libraries SS
+  if {[llength $corners] > 1} {
+    read_corners $corners
+  } else {
+    read_libraries $corners
+  }
   read_db $build_dir/$name.odb
   if {$constraints} {
     read_sdc $::env(FLOW_SDC)
@@ -161,4 +174,39 @@ proc check_constraints {report} {
   if {[string trim $text] ne ""} {
     error "constraints leave paths untimed, see $report:\n$text"
   }
+}
+
+# reports and figures of a stage after the tree, against its setup margin
+proc report_stage {name margin} {
+  global build_dir
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build_dir/${name}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${name}_electrical.rpt
+  report_clock_skew -digits 1 > $build_dir/${name}_skew.rpt
+  report_clock_skew -hold -digits 1 >> $build_dir/${name}_skew.rpt
+
+  set figures [dict merge [area_figures] [timing_figures]]
+  dict set figures margin_ps $margin
+  dict set figures wns_over_margin_ps [format %.1f [expr {[dict get $figures wns_ps] - $margin}]]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    dict set figures wns_${corner}_ps [format %.1f [worst_slack -max -scene $corner]]
+    dict set figures hold_${corner}_ps [format %.1f [worst_slack -min -scene $corner]]
+  }
+  write_figures $name $figures
+  puts "$name: $figures"
+  puts [format "%s: WNS %.1f ps against a margin of %d ps" $name [dict get $figures wns_ps] $margin]
+  return $figures
+}
+
+# the router's own count of rule violations, from a check of the routed design
+proc router_violations {report} {
+  file delete -force $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    error "the router's check wrote no report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }

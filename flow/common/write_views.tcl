@@ -2,15 +2,32 @@ source flow/common/procs.tcl
 source flow/$::env(FLOW_LEVEL)/config.tcl
 
 set view $::env(FLOW_VIEW)
+set views_from $::env(FLOW_VIEWS_FROM)
 set views_dir $build_dir/views
 read_physical
-read_libraries [expr {$view eq "lef" ? "SS" : [string toupper $view]}]
-read_db $build_dir/$::env(FLOW_VIEWS_FROM).odb
+read_libraries [expr {$view in {lef netlist} ? "SS" : [string toupper $view]}]
+read_db $build_dir/$views_from.odb
 read_setup
 read_layers
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  exit
+}
+
+# Port budgets follow the tree once there is one.
+set ::clock_tree_built [expr {$views_from ni {1_floorplan 2_pdn 3_scan 4_place}}]
+set routed [expr {[lsearch -exact {7_route 8_eco final} $views_from] >= 0}]
+
+if {$view eq "netlist"} {
+  read_sdc $::env(FLOW_SDC)
+  set options [expr {[info exists filler_cells] ? [list -remove_cells $filler_cells] : {}}]
+  write_verilog {*}$options $views_dir/$design.v
+  write_sdc $views_dir/$design.sdc
+  if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views_dir/$design.spef
+  }
   exit
 }
 
@@ -30,7 +47,15 @@ set out [open $constraints w]
 puts $out [join $kept "\n"]
 close $out
 read_sdc $constraints
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $views_dir/$design.spef
+} else {
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -format end -group_path_count 5 > $views_dir/${design}_$view.rpt
+report_checks -path_delay min -format end -group_path_count 5 >> $views_dir/${design}_$view.rpt
 write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib

@@ -34,8 +34,24 @@ set max_routing_layer M6
 set layer_limit M6
 set place_density 0.65
 set setup_margin 60
-set hold_margin 8
 
 # power estimate
 set macro_power {fakeregfile_128x64 0.003}
 set typical_supply 0.70
+
+# clock tree
+set clock_port clk
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 20
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set repair_corners {SS FF}
+set setup_margin_cts 45
+set hold_margin_cts 10
+set hold_buffer_percent 30
+
+# global route
+set setup_margin_grt 35
+
+# detailed route
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

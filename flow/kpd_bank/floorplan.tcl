@@ -79,15 +79,31 @@ source $platform_dir/openRoad/make_tracks.tcl
 read_layers
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
-# way macros as two facing pairs, the second of each pair at R0
-set pair_width [expr {2 * $macro_width + $compare_strip}]
+# Way macros as two facing pairs, the second of each pair at R0. The strip
+# is widened to make the pair pitch a whole number of M5 tracks, so both
+# pairs meet the same track pattern at their pins. With the second pair
+# 32 nm off that, its pins took vias next to the macro's M4 supply pins and
+# the router was left with 350 violations there.
+set strip [expr {0.048 * ceil((2 * $macro_width + $compare_strip) / 0.048) - 2 * $macro_width}]
+set pair_width [expr {2 * $macro_width + $strip}]
 set block_width [expr {2 * $pair_width}]
 set side_rows [expr {($core_width - $block_width) / 2}]
 if {$side_rows < 14.0 + $macro_halo} {
   error "rows beside the macro block would be [format %.2f $side_rows] um wide"
 }
 set block_x [expr {$core_margin + $site_width * round($side_rows / $site_width)}]
-foreach inst $macros orient {MY R0 MY R0} offset [list 0 [expr {$macro_width + $compare_strip}] $pair_width [expr {$pair_width + $macro_width + $compare_strip}]] {
+
+# The macros' signal pins are 24 nm wide at their edge. Where an M5 track
+# crosses one, the router drops vias onto it beside the macro's M4 supply
+# pins and left about 300 violations at each such macro. The block is moved
+# so that the R0 macros' pins lie midway between two tracks, and the strip
+# above keeps the MY macros' pins clear of tracks too.
+set m5_tracks [[$block findTrackGrid [[$database getTech] findLayer M5]] getGridX]
+set track_offset [microns [lindex $m5_tracks 0]]
+set track_pitch [microns [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+set phase [expr {fmod($block_x + $macro_width + $strip - $track_offset, $track_pitch)}]
+set block_x [expr {$block_x + fmod($track_pitch / 4 - $phase + $track_pitch, $track_pitch)}]
+foreach inst $macros orient {MY R0 MY R0} offset [list 0 [expr {$macro_width + $strip}] $pair_width [expr {$pair_width + $macro_width + $strip}]] {
   set x [microns [dbu [expr {$block_x + $offset}]]]
   place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

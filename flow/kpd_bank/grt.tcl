@@ -1,0 +1,28 @@
+source flow/common/procs.tcl
+source flow/kpd_bank/config.tcl
+
+set ::clock_tree_built 1
+open_stage 5_cts 1 $repair_corners
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+global_route -congestion_report_file $build_dir/6_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_tns
+
+# repair on the routes
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_grt -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin_cts -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -end_incremental
+global_connect
+check_supplies
+
+# the estimate that the correlation with extraction is measured on
+estimate_parasitics -global_routing -spef_file $build_dir/6_grt.spef
+report_stage 6_grt $setup_margin_grt
+save_stage 6_grt
+check_constraints $build_dir/6_grt_constraints.rpt
