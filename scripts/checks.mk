@@ -27,10 +27,47 @@ checks-scan-kpd_top:
 		--partition kpd_bank=build/kpd_bank/$(CHECKS_STAGE).v:scan_in:scan_out:clk:ctl_bank_id:2 \
 		--out $(CHECKS_DIR)/scan/kpd_top --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_top.txt)
 
-checks: checks-scan
+# Both resets are held for their minimum length from the interface
+# chapter: 8 clk and 4 pclk periods, whichever is longer, is 40 ns at the
+# functional clocks. The bank alone is held for 8 clk periods.
+CHECKS_RESET_TOP := --clock clk:1 --clock pclk:10 --reset rst_n:40 --reset presetn:40 \
+	--output 'tok*_tready' --output 'col*_tvalid' --output apb_pready --output apb_pslverr \
+	$(foreach bank,0 1 2 3,$(foreach port,req_credit rsp_valid ctl_busy evt_insert evt_conflict evt_full, \
+		--output u_bank$(bank).$(port)))
+CHECKS_RESET_BANK := --clock clk:1 --reset rst_n:8 \
+	--output req_credit --output rsp_valid --output ctl_busy --output 'evt_*'
+CHECKS_BANK_NETLIST ?= build/synth/kpd_bank/synth.v
+CHECKS_TOP_NETLIST ?= build/synth/kpd_top/synth.v
+
+.PHONY: checks-reset checks-reset-kpd_bank-rtl checks-reset-kpd_bank-netlist \
+	checks-reset-kpd_top-rtl checks-reset-kpd_top-netlist
+
+checks-reset: checks-reset-kpd_bank-rtl checks-reset-kpd_bank-netlist checks-reset-kpd_top-rtl checks-reset-kpd_top-netlist
+
+checks-reset-kpd_bank-rtl:
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_bank.json $(CHECKS_RESET_BANK) \
+		--out $(CHECKS_DIR)/reset/kpd_bank_rtl --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_bank_rtl.txt)
+
+checks-reset-kpd_bank-netlist:
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_bank.json $(CHECKS_RESET_BANK) \
+		--netlist $(CHECKS_BANK_NETLIST) \
+		--out $(CHECKS_DIR)/reset/kpd_bank_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_bank_netlist.txt)
+
+checks-reset-kpd_top-rtl:
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_top.json $(CHECKS_RESET_TOP) \
+		--out $(CHECKS_DIR)/reset/kpd_top_rtl --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_top_rtl.txt)
+
+# the bank's netlist stands in for each black box of the top's
+checks-reset-kpd_top-netlist:
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_top.json $(CHECKS_RESET_TOP) \
+		--netlist $(CHECKS_TOP_NETLIST) \
+		$(foreach bank,0 1 2 3,--partition u_bank$(bank)=kpd_bank:$(CHECKS_BANK_NETLIST)) \
+		--out $(CHECKS_DIR)/reset/kpd_top_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_top_netlist.txt)
+
+checks: checks-scan checks-reset
 
 # each script fails on its bad inputs in tests/cases
 checks-test:
-	$(PYTHON) -m pytest -q tests/test_scripts_scan.py
+	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py
 
 endif
