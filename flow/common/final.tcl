@@ -16,8 +16,7 @@ save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_for_timing $build_dir/final.spef
 set figures [report_stage final 0]
 dict set figures router_violations $violations
 write_figures final $figures

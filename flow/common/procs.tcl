@@ -210,3 +210,29 @@ proc router_violations {report} {
   close $file
   return $count
 }
+
+# routing obstructions over every macro on one layer, and their removal
+proc close_over_macros {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+proc open_over_macros {} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# extracted parasitics for the timer, which reads them only from SPEF
+proc extract_for_timing {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}

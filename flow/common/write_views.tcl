@@ -25,8 +25,7 @@ if {$view eq "netlist"} {
   write_verilog {*}$options $views_dir/$design.v
   write_sdc $views_dir/$design.sdc
   if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $views_dir/$design.spef
+    extract_for_timing $views_dir/$design.spef
   }
   exit
 }

@@ -55,3 +55,6 @@ set setup_margin_grt 35
 
 # detailed route
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed database
+set hold_margin_eco 10

@@ -106,7 +106,7 @@ foreach macro $macros {
   set box [$macro getBBox]
   set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   set location [list [expr {[microns $x] + $side * ($macro_halo + 0.5)}] [microns $y]]
-  set name [string map {. _ [ _ ] _} [$macro getName]]
+  set name [regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
   set pin_names [lmap iterm $pins {format %s/%s [$macro getName] [[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin_names -location $location \
     -buffer_name ${name}_clock -net_name ${name}_clock

@@ -9,14 +9,7 @@ set_wire_rc -clock -layer M5
 # M5 is closed over the way macros while routing. Left open, the router
 # came down through it just inside the macros' pin edge, onto M4 beside
 # their supply pins, and left about 70 violations there.
-set block [ord::get_db_block]
-set m5 [[[ord::get_db] getTech] findLayer M5]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
+close_over_macros M5
 
 global_route -congestion_report_file $build_dir/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

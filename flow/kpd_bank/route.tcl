@@ -8,10 +8,7 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $build_dir/7_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
-# the routing obstructions over the macros have served
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
+open_over_macros
 
 # ASAP7's LEF states no antenna rules, so a count above zero means the rules changed
 set antennas [check_antennas -report_file $build_dir/7_route_antennas.rpt]
