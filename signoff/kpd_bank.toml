@@ -20,6 +20,11 @@ vars = { KPD_MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# the stack macro is not in the bank, but the top's bench around it needs its model
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/models/fakeregfile_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
