@@ -757,6 +757,7 @@ module kpd_tb;
   longint transfers_out = 0;
   bit lane_ready_dropped [LANES];
   longint window_tokens = 0;
+  longint window_lane_tokens [LANES];
   bit window_open = 1'b0;
   longint window_results = 0;
 
@@ -896,8 +897,10 @@ module kpd_tb;
       if (tok_tready[lane] === 1'b0 && !core_quiet && outputs_checked)
         lane_ready_dropped[lane] = 1'b1;
       if (lane_fired[lane]) begin
-        if (window_open)
+        if (window_open) begin
           window_tokens++;
+          window_lane_tokens[lane]++;
+        end
         accept_token(lane, tok_tdata[lane], cycle + 1, tok_tdata[lane][127:126] != KIND_VALUE ? 0 : probe_mode ? -1 : group);
       end
     end
@@ -1073,10 +1076,8 @@ module kpd_tb;
   // common steps
 
   task automatic stop_traffic();
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++)
       lane_generate[lane] = 1'b0;
-      lane_queue[lane].delete();
-    end
   endtask
 
   // waits for quiet run in one process for the same reason as the bus accesses
@@ -1295,6 +1296,7 @@ module kpd_tb;
 
     // f1_bank_drain, every result from one bank
     window_results = 0;
+    window_tokens = 0;
     window_open = 1'b1;
     tick(1000);
     window_open = 1'b0;
@@ -1329,7 +1331,13 @@ module kpd_tb;
       if (!lane_ready_dropped[lane])
         fail($sformatf("tok%0d_tready never fell against a single bank", lane));
     end
-    $display("bank %0d gave %0d results in the 1000-cycle window", bank, window_results);
+    $display("bank %0d gave %0d results in the 1000-cycle window, lanes took %0d %0d %0d %0d tokens", bank,
+             window_results, window_lane_tokens[0], window_lane_tokens[1], window_lane_tokens[2], window_lane_tokens[3]);
+
+    // single_bank_rotation: the rotating priority shares the bank between the lanes
+    for (int lane = 0; lane < LANES; lane++)
+      if (window_lane_tokens[lane] * 100 < window_tokens * 15)
+        fail($sformatf("lane %0d took %0d of %0d tokens against a single bank", lane, window_lane_tokens[lane], window_tokens));
     $display("FIGURE bank_drain_per_cycle %.3f", rate);
     if (rate < 1.0)
       fail($sformatf("bank %0d drained %.3f results per cycle, below 1.0", bank, rate));
@@ -1375,139 +1383,167 @@ module kpd_tb;
       fail($sformatf("latency of %0d cycles without contention, above 10", latency_max_exact));
   endtask
 
-  task automatic run_deep();
-    logic [63:0] keys [STACK_LEVELS];
-    logic [63:0] other_keys [STACK_LEVELS];
-    logic [127:0] tokens [$];
-    logic [127:0] deep_tokens [$];
-
-    for (int level = 0; level < STACK_LEVELS; level++) begin
-      keys[level] = random64();
-      other_keys[level] = random64();
+  // keys to depth 32 whose last fold lands in the bank asked for
+  function automatic void deep_keys(int bank, ref logic [63:0] keys [$]);
+    logic [45:0] hash;
+    keys.delete();
+    hash = lane_seed[0];
+    for (int level = 0; level < STACK_LEVELS - 1; level++) begin
+      keys.push_back(random64());
+      hash = fold(hash, keys[level]);
     end
+    keys.push_back(find_key(hash, bank, -1));
+  endfunction
 
-    // depth 0, a full stack, excess depth and its unwinding, close at depth 0
-    tokens.push_back(value_for(0, 3'(random_below(8))));
-    for (int level = 0; level < STACK_LEVELS; level++) begin
+  task automatic run_deep();
+    localparam int FLOOD = 100000;
+    logic [63:0] keys [$];
+    logic [63:0] lane1_keys [$];
+    logic [127:0] tokens [$];
+
+    // lane 0: depth 0, a full stack, excess depth and its unwinding, close at depth 0
+    deep_keys(0, keys);
+    tokens.push_back(value_for(0, 3'd0));
+    foreach (keys[level]) begin
       tokens.push_back(key_for(keys[level]));
       if (level == 0 || level == 15 || level == 30)
         tokens.push_back(value_for(0, 3'(random_below(8))));
     end
-    tokens.push_back(value_for(0, 3'(random_below(8))));
+    tokens.push_back(value_for(0, 3'd1));
     repeat (3)
       tokens.push_back(key_for(random64()));
-    tokens.push_back(value_for(0, 3'(random_below(8))));
+    tokens.push_back(value_for(0, 3'd2));
     tokens.push_back(close_for());
-    tokens.push_back(value_for(0, 3'(random_below(8))));
+    tokens.push_back(value_for(0, 3'd3));
     repeat (2)
       tokens.push_back(close_for());
-    tokens.push_back(value_for(0, 3'(random_below(8))));
+    tokens.push_back(value_for(0, 3'd1));
     for (int level = STACK_LEVELS - 1; level >= 0; level--) begin
       tokens.push_back(close_for());
       if (level == 31 || level == 16 || level == 1)
         tokens.push_back(value_for(0, 3'(random_below(8))));
     end
-    tokens.push_back(value_for(0, 3'(random_below(8))));
+    tokens.push_back(value_for(0, 3'd0));
     tokens.push_back(close_for());
     repeat (3)
       tokens.push_back(reserved_for());
-    tokens.push_back(value_for(0, 3'(random_below(8))));
-
-    // lane 1 walks the same paths later, so it must meet the same ids
+    tokens.push_back(value_for(0, 3'd4));
     send(0, tokens);
-    foreach (tokens[i])
-      if (tokens[i][127:126] == KIND_VALUE)
-        tokens[i] = value_for(1, tokens[i][125:123]);
+
+    // lane 1: lane 0's path again, then its own one in bank 1
+    tokens.delete();
+    foreach (keys[level])
+      tokens.push_back(key_for(keys[level]));
+    tokens.push_back(value_for(1, 3'd5));
+    repeat (STACK_LEVELS)
+      tokens.push_back(close_for());
+    deep_keys(1, lane1_keys);
+    foreach (lane1_keys[level])
+      tokens.push_back(key_for(lane1_keys[level]));
+    repeat (5)
+      tokens.push_back(key_for(random64()));
+    repeat (2)
+      tokens.push_back(value_for(1, 3'(random_below(8))));
+    repeat (5)
+      tokens.push_back(close_for());
+    tokens.push_back(value_for(1, 3'(random_below(8))));
+    repeat (STACK_LEVELS + 1)
+      tokens.push_back(close_for());
+    repeat (3)
+      tokens.push_back(reserved_for());
     tick(40);
     send(1, tokens);
 
-    // lane 2: format errors first, then a long excess run
-    deep_tokens.delete();
+    // lane 2: format errors first, then a long excess run in bank 2
+    tokens.delete();
     repeat (4)
-      deep_tokens.push_back(reserved_for());
+      tokens.push_back(reserved_for());
     repeat (5)
-      deep_tokens.push_back(close_for());
-    for (int level = 0; level < STACK_LEVELS; level++)
-      deep_tokens.push_back(key_for(other_keys[level]));
+      tokens.push_back(close_for());
+    deep_keys(2, keys);
+    foreach (keys[level])
+      tokens.push_back(key_for(keys[level]));
     repeat (200)
-      deep_tokens.push_back(key_for(random64()));
+      tokens.push_back(key_for(random64()));
     repeat (3)
-      deep_tokens.push_back(value_for(2, 3'(random_below(8))));
+      tokens.push_back(value_for(2, 3'(random_below(8))));
     repeat (199)
-      deep_tokens.push_back(close_for());
-    deep_tokens.push_back(value_for(2, 3'(random_below(8))));
-    deep_tokens.push_back(close_for());
-    deep_tokens.push_back(value_for(2, 3'(random_below(8))));
+      tokens.push_back(close_for());
+    tokens.push_back(value_for(2, 3'(random_below(8))));
+    tokens.push_back(close_for());
+    tokens.push_back(value_for(2, 3'(random_below(8))));
     for (int level = 0; level < STACK_LEVELS; level++) begin
-      deep_tokens.push_back(close_for());
-      deep_tokens.push_back(value_for(2, 3'(random_below(8))));
+      tokens.push_back(close_for());
+      tokens.push_back(value_for(2, 3'(random_below(8))));
     end
-    send(2, deep_tokens);
+    send(2, tokens);
 
-    // lane 3: the excess count runs into its limit
-    deep_tokens.delete();
-    for (int level = 0; level < STACK_LEVELS; level++)
-      deep_tokens.push_back(key_for(other_keys[level]));
-    deep_tokens.push_back(value_for(3, 3'(random_below(8))));
-    send(3, deep_tokens);
-    for (int step = 0; step < EXCESS_LIMIT + 1; step += 4096) begin
-      deep_tokens.delete();
-      for (int i = step; i < step + 4096 && i < EXCESS_LIMIT + 1; i++)
-        deep_tokens.push_back(key_for(keys[i % STACK_LEVELS]));
-      send(3, deep_tokens);
-      while (lane_queue[3].size() > 64)
-        tick(16);
-    end
-    deep_tokens.delete();
-    deep_tokens.push_back(value_for(3, 3'(random_below(8))));
-    send(3, deep_tokens);
-    for (int step = 0; step < EXCESS_LIMIT; step += 4096) begin
-      deep_tokens.delete();
-      for (int i = step; i < step + 4096 && i < EXCESS_LIMIT; i++)
-        deep_tokens.push_back(close_for());
-      send(3, deep_tokens);
-      while (lane_queue[3].size() > 64)
-        tick(16);
-    end
-    deep_tokens.delete();
-    deep_tokens.push_back(value_for(3, 3'(random_below(8))));
-    for (int level = 0; level < STACK_LEVELS; level++)
-      deep_tokens.push_back(close_for());
-    deep_tokens.push_back(value_for(3, 3'(random_below(8))));
-    send(3, deep_tokens);
+    // lane 3: the excess count runs into its limit in bank 3, while the other
+    // lanes run their format counters up
+    deep_keys(3, keys);
+    tokens.delete();
+    foreach (keys[level])
+      tokens.push_back(key_for(keys[level]));
+    send(3, tokens);
+    fork
+      begin
+        for (int step = 0; step < EXCESS_LIMIT + 1; step += 4096) begin
+          tokens.delete();
+          for (int i = step; i < step + 4096 && i < EXCESS_LIMIT + 1; i++)
+            tokens.push_back(key_for(keys[i % STACK_LEVELS]));
+          send(3, tokens);
+          while (lane_queue[3].size() > 64)
+            tick(16);
+        end
+        tokens = {value_for(3, 3'(random_below(8)))};
+        send(3, tokens);
+        for (int step = 0; step < EXCESS_LIMIT; step += 4096) begin
+          tokens.delete();
+          for (int i = step; i < step + 4096 && i < EXCESS_LIMIT; i++)
+            tokens.push_back(close_for());
+          send(3, tokens);
+          while (lane_queue[3].size() > 64)
+            tick(16);
+        end
+        tokens.delete();
+        tokens.push_back(value_for(3, 3'(random_below(8))));
+        repeat (STACK_LEVELS)
+          tokens.push_back(close_for());
+        tokens.push_back(value_for(3, 3'(random_below(8))));
+        send(3, tokens);
+      end
+      begin
+        logic [127:0] flood [$];
+        tick(1000);
+        for (int step = 0; step < FLOOD; step += 4096) begin
+          flood.delete();
+          for (int i = step; i < step + 4096 && i < FLOOD; i++)
+            flood.push_back(reserved_for());
+          for (int lane = 0; lane < 3; lane++)
+            send(lane, flood);
+          while (lane_queue[0].size() > 64 || lane_queue[1].size() > 64 || lane_queue[2].size() > 64)
+            tick(16);
+        end
+      end
+    join
 
     finish_run();
-    if (format_events[0] != 4 || format_events[1] != 4 || format_events[2] != 9 || format_events[3] != 1)
-      fail($sformatf("bench counted format errors %0d %0d %0d %0d, expected 4 4 9 1",
-                     format_events[0], format_events[1], format_events[2], format_events[3]));
+    if (format_events[0] != FLOOD + 4 || format_events[1] != FLOOD + 4 || format_events[2] != FLOOD + 9 || format_events[3] != 1)
+      fail($sformatf("bench counted format errors %0d %0d %0d %0d", format_events[0], format_events[1], format_events[2], format_events[3]));
     check_counters();
   endtask
 
-  task automatic run_table_full();
-    int bank;
-    int far_bank;
-    int buckets [$];
-    int bucket;
-    int fill [BUCKETS];
+  // requests to one bucket one, two and three apart, in one bank
+  task automatic same_bucket_cases(input int bank, input int buckets [$], ref logic [63:0] again [$]);
     logic [63:0] group [$];
-    logic [63:0] again [$];
-    logic [63:0] overflow [$];
-    logic [63:0] full_key;
-    logic [63:0] key;
     logic [63:0] first;
     logic [63:0] second;
-    logic [63:0] all_ids [$];
+    logic [63:0] typed;
     int types [$];
-
-    bank = random_below(BANKS);
-    while (buckets.size() < 20) begin
-      bucket = random_below(BUCKETS);
-      if (!(bucket inside {buckets}))
-        buckets.push_back(bucket);
-    end
 
     // f2_one_apart
     first = key_in(bank, buckets[0]);
+    typed = first;
     group = {first, first};
     send_same_type(group, 3);
     again = {again, group};
@@ -1551,12 +1587,16 @@ module kpd_tb;
     send_same_type(group, -1);
 
     // f2_conflict_update
-    first = again[0];
-    group = {first, first, first, first};
+    group = {typed, typed, typed, typed};
     types = {5, 5, 6, 5};
     send_group(group, types);
+  endtask
 
-    send_again(again);
+  // the stash of one bank filled through full buckets, then table-full
+  task automatic stash_cases(input int bank, input int buckets [$], ref logic [63:0] again [$]);
+    logic [63:0] group [$];
+    logic [63:0] overflow [$];
+    logic [63:0] full_key;
 
     // f3_fill, six full buckets
     for (int i = 11; i < 17; i++) begin
@@ -1595,37 +1635,78 @@ module kpd_tb;
     group = {full_key, key_in(bank, buckets[12]), overflow[0], key_in(bank, buckets[17])};
     send_same_type(group, -1);
     send_again(overflow);
+    again = {again, overflow};
+  endtask
+
+  task automatic run_table_full();
+    int buckets [$];
+    int bucket;
+    int epoch;
+    int fill [BANKS][BUCKETS];
+    int used [BANKS];
+    logic [63:0] again [$];
+    logic [63:0] group [$];
+    logic [63:0] key;
+    logic [63:0] by_bank [BANKS][$];
+    logic [63:0] all_ids [$];
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      buckets.delete();
+      while (buckets.size() < 18) begin
+        bucket = random_below(BUCKETS);
+        if (!(bucket inside {buckets}))
+          buckets.push_back(bucket);
+      end
+      same_bucket_cases(bank, buckets, again);
+      stash_cases(bank, buckets, again);
+    end
     send_again(again);
 
-    // table_full_ids, stash left empty
-    far_bank = (bank + 2) % BANKS;
-    for (int i = 0; i < BUCKETS; i++)
-      fill[i] = 0;
-    while (all_ids.size() < IDS_PER_BANK) begin
-      key = find_key(lane_seed[0], far_bank, -1);
-      bucket = path_bucket(key);
-      if (fill[bucket] < WAYS) begin
-        fill[bucket]++;
-        all_ids.push_back(key);
+    // table_full_ids: the free ways of every bank filled up to 512 ids
+    epoch = lane_epoch[0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int i = 0; i < BUCKETS; i++)
+        fill[bank][i] = get_count(bucket_fill, bucket_key(epoch, 2'(bank), 7'(i)));
+      used[bank] = get_count(bank_inserts, bank_key(epoch, 2'(bank)));
+      while (used[bank] < IDS_PER_BANK) begin
+        key = find_key(lane_seed[0], bank, -1);
+        bucket = path_bucket(key);
+        if (fill[bank][bucket] < WAYS) begin
+          fill[bank][bucket]++;
+          used[bank]++;
+          by_bank[bank].push_back(key);
+        end
       end
     end
+    for (int i = 0; all_ids.size() < by_bank[0].size() + by_bank[1].size() + by_bank[2].size() + by_bank[3].size(); i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (i < by_bank[bank].size())
+          all_ids.push_back(by_bank[bank][i]);
     foreach (all_ids[i]) begin
       lane_queue[i % LANES].push_back(key_for(all_ids[i]));
       lane_queue[i % LANES].push_back(value_for(i % LANES, 3'(random_below(8))));
       lane_queue[i % LANES].push_back(close_for());
     end
-    wait_idle(6000, "filling a bank");
-    group = {find_key(lane_seed[0], far_bank, -1)};
+    wait_idle(8000, "filling the banks");
+
+    // a new path of a bucket with a free way, in every bank at once
+    group.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      do
+        key = find_key(lane_seed[0], bank, -1);
+      while (fill[bank][path_bucket(key)] >= WAYS);
+      group.push_back(key);
+    end
     send_same_type(group, -1);
     group.delete();
     for (int i = 0; i < 16; i++)
-      group.push_back(all_ids[random_below(IDS_PER_BANK)]);
+      group.push_back(all_ids[random_below(all_ids.size())]);
     send_again(group);
 
     finish_run();
-    if (full_events[bank] != 3 || full_events[far_bank] != 1)
-      fail($sformatf("table-full results %0d in bank %0d and %0d in bank %0d, expected 3 and 1",
-                     full_events[bank], bank, full_events[far_bank], far_bank));
+    for (int bank = 0; bank < BANKS; bank++)
+      if (full_events[bank] != 4)
+        fail($sformatf("bank %0d gave %0d table-full results, expected 4", bank, full_events[bank]));
     check_counters();
   endtask
 
@@ -1936,6 +2017,9 @@ module kpd_tb;
 
     finish_run();
     check_counters();
+
+    // counters_kept_by_read
+    check_counters();
     for (int bank = 0; bank < BANKS; bank++)
       if (longint'(seen[bank]) > insert_events[bank])
         fail($sformatf("INSERT_COUNT%0d read %0d in traffic, more than the %0d inserts in all", bank, seen[bank], insert_events[bank]));
@@ -2084,7 +2168,7 @@ module kpd_tb;
     offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0, 50.0};
     while (kinds.size() < offsets.size())
       kinds.push_back(2'b10);
-    offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0};
+    offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0, 50.0};
     while (kinds.size() < offsets.size())
       kinds.push_back(2'b11);
     for (int i = 0; i < 2 * offsets.size(); i++)
@@ -2321,6 +2405,7 @@ module kpd_tb;
       lane_fired[lane] = 1'b0;
       lane_accepted[lane] = 0;
       lane_ready_dropped[lane] = 1'b0;
+      window_lane_tokens[lane] = 0;
       format_events[lane] = 0;
       boundary_edge[lane] = 0;
       after_boundary[lane] = 0;
