@@ -64,10 +64,59 @@ checks-reset-kpd_top-netlist:
 		$(foreach bank,0 1 2 3,--partition u_bank$(bank)=kpd_bank:$(CHECKS_BANK_NETLIST)) \
 		--out $(CHECKS_DIR)/reset/kpd_top_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_top_netlist.txt)
 
-checks: checks-scan checks-reset
+# LEF files as the set-up lists them, read when the recipe runs
+checks_lefs = $$(sed -n 's/^KPD_TECH_LEF := //p; s/^KPD_CELL_LEF_[A-Z]* := //p; s/^KPD_MACRO_LEFS := //p' \
+	build/setup/setup.mk | tr ' ' '\n' | sed -n 's/^./--lef &/p')
+CHECKS_FIGURES_STAGE ?= $(CHECKS_STAGE)
+CHECKS_SIGNOFF_DIR ?= build/signoff
+
+.PHONY: checks-figures checks-figures-routed $(foreach level,kpd_bank kpd_top, \
+	checks-area-$(level) checks-capacitance-$(level) checks-margins-$(level)) checks-gating checks-power
+
+checks-figures: checks-area-kpd_bank checks-area-kpd_top checks-gating
+
+checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
+	checks-margins-kpd_bank checks-margins-kpd_top checks-power
+
+checks-area-kpd_bank:
+	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_bank \
+		--def build/kpd_bank/$(CHECKS_FIGURES_STAGE).def $(checks_lefs),$(CHECKS_DIR)/figures/area_kpd_bank.txt)
+
+checks-area-kpd_top:
+	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_top \
+		--def build/kpd_top/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) --lef build/kpd_bank/views/kpd_bank.lef,\
+		$(CHECKS_DIR)/figures/area_kpd_top.txt)
+
+# the top's share counts its own flops and those of its four banks
+checks-gating:
+	@$(call checks_run,$(PYTHON) scripts/figures.py gating --level kpd_bank \
+		--netlist build/kpd_bank/$(CHECKS_FIGURES_STAGE).v --top kpd_bank \
+		&& $(PYTHON) scripts/figures.py gating --level kpd_top \
+		--netlist build/kpd_top/$(CHECKS_FIGURES_STAGE).v --top kpd_top \
+		--netlist build/kpd_bank/$(CHECKS_FIGURES_STAGE).v:4 --top kpd_bank,$(CHECKS_DIR)/figures/gating.txt)
+
+# estimate after global route against the flow's OpenRCX extraction of the
+# routed layout
+$(foreach level,kpd_bank kpd_top,checks-capacitance-$(level)): checks-capacitance-%:
+	@$(call checks_run,$(PYTHON) scripts/figures.py capacitance --level $* \
+		--estimate build/$*/6_grt_ss.spef --extracted build/$*/final.spef --def build/$*/final.def,\
+		$(CHECKS_DIR)/figures/capacitance_$*.txt)
+
+$(foreach level,kpd_bank kpd_top,checks-margins-$(level)): checks-margins-%:
+	@$(call checks_run,$(PYTHON) scripts/figures.py margins --level $* \
+		--stages build/$* --signoff $(CHECKS_SIGNOFF_DIR)/$*/report.json,$(CHECKS_DIR)/figures/margins_$*.txt)
+
+# the sustained run is sign-off's own; the idle run is a second sign-off
+# run of the top with the bench's idle run as its workload
+checks-power:
+	@$(call checks_run,$(PYTHON) scripts/figures.py power --level kpd_top \
+		--sustained $(CHECKS_SIGNOFF_DIR)/kpd_top/report.json \
+		--idle $(CHECKS_SIGNOFF_DIR)/kpd_top.idle/report.json,$(CHECKS_DIR)/figures/power.txt)
+
+checks: checks-scan checks-reset checks-figures
 
 # each script fails on its bad inputs in tests/cases
 checks-test:
-	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py
+	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py
 
 endif

@@ -1,0 +1,419 @@
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_sim import CheckError, fail, read_text
+
+SLVT_LIMIT_PCT = 28.0
+GATED_LIMIT_PCT = 90.0
+IDLE_LIMIT_PCT = 15.0
+CAPACITANCE_NET_UM = 20.0
+CAPACITANCE_TOLERANCE_PCT = 10.0
+CAPACITANCE_SHARE_PCT = 90.0
+CORRELATION_PS = 25.0
+STAGE_MARGINS_PS = (("4_place", "placement", 60), ("5_cts", "clock tree", 45),
+                    ("6_grt", "global route", 35), ("final", "sign-off", 0))
+PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FLOP_CELLS = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
+CLOCK_PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+
+def figure(level, name, value, unit=""):
+    print(f"FIGURE {level} {name} {value}{unit}")
+
+
+def verdict(level, text, met):
+    print(f"{'PASS' if met else 'MISS'}  {level}: {text}")
+    return met
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in read_text(path, "LEF").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+            elif macro and words[:2] == ["END", macro]:
+                macro = None
+    if not sizes:
+        fail("the LEF files hold no cell sizes")
+    return sizes
+
+
+def read_def_components(path):
+    text = read_text(path, "DEF")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        fail(f"{path} gives no distance units")
+    scale = float(units.group(1))
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no COMPONENTS section")
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)(?:[^;]*?\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?",
+                            section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        fail(f"{path} declares {section.group(1)} components and lists {len(components)}")
+    return text, scale, components
+
+
+def area_figures(arguments):
+    sizes = lef_sizes(arguments.lef)
+    text, scale, components = read_def_components(arguments.def_file)
+    lef_text = "\n".join(read_text(path, "LEF") for path in arguments.lef)
+    left = bottom = float("inf")
+    right = top = float("-inf")
+    pattern = r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)"
+    for match in re.finditer(pattern, text, re.M):
+        site, x, y, columns, lines, step_x, step_y = match.groups()
+        site_size = re.search(r"^SITE " + re.escape(site) + r"\b.*?SIZE ([0-9.]+) BY ([0-9.]+)", lef_text, re.M | re.S)
+        if not site_size:
+            fail(f"site {site} of the rows is not in the LEF files")
+        width, height = float(site_size.group(1)), float(site_size.group(2))
+        x, y = int(x) / scale, int(y) / scale
+        left, bottom = min(left, x), min(bottom, y)
+        right = max(right, x + (int(columns) - 1) * int(step_x) / scale + width)
+        top = max(top, y + (int(lines) - 1) * int(step_y) / scale + height)
+    if left == float("inf"):
+        fail(f"{arguments.def_file} has no rows")
+    rows = sum(int(columns) * int(lines) for columns, lines in
+               re.findall(r"^ROW \S+ \S+ \S+ \S+ \S+ DO (\d+) BY (\d+)", text, re.M)) * width * height
+
+    cells = macros = physical = 0.0
+    logic_count = slvt_count = 0
+    for name, master, x, y, orientation in components:
+        if master not in sizes:
+            fail(f"{master} of {name} is not in the LEF files")
+        width, height = sizes[master]
+        area = width * height
+        if not master.endswith(("_R", "_L", "_SL")):
+            if not x:
+                fail(f"macro {name} is not placed")
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(x) / scale, int(y) / scale
+            left, bottom = min(left, x), min(bottom, y)
+            right, top = max(right, x + width), max(top, y + height)
+            macros += area
+        elif PHYSICAL_CELLS.match(master):
+            physical += area
+        else:
+            cells += area
+            logic_count += 1
+            slvt_count += master.endswith("_SL")
+    if logic_count == 0:
+        fail(f"{arguments.def_file} places no standard cells")
+
+    # the core is the box around the rows and the macros, since rows stop
+    # short of the macros and the top has rows in its band only
+    core = (right - left) * (top - bottom)
+    level = arguments.level
+    utilization = 100.0 * (cells + physical + macros) / core
+    density = 100.0 * (cells + physical) / rows
+    slvt = 100.0 * slvt_count / logic_count
+    figure(level, "core_um2", f"{core:.1f}")
+    figure(level, "cell_um2", f"{cells:.1f}")
+    figure(level, "macro_um2", f"{macros:.1f}")
+    figure(level, "utilization_pct", f"{utilization:.2f}")
+    figure(level, "row_um2", f"{rows:.1f}")
+    figure(level, "row_utilization_pct", f"{density:.2f}")
+    figure(level, "cells", logic_count)
+    figure(level, "slvt_cells", slvt_count)
+    figure(level, "slvt_share_pct", f"{slvt:.2f}")
+    return verdict(level, f"SLVT {slvt:.2f}% of {logic_count} cells, limit {SLVT_LIMIT_PCT:g}%",
+                   slvt <= SLVT_LIMIT_PCT)
+
+
+def net_map(text, module):
+    body = re.search(r"^\s*module\s+" + re.escape(module) + r"\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not body:
+        fail(f"module {module} not found in the netlist")
+    drivers = {}
+    loads = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(body.group(1)):
+        master, name, pins = match.groups()
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        name = name.lstrip("\\")
+        connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins))
+        for pin, net in connections.items():
+            if pin in ("Y", "GCLK", "Q", "QN", "L", "H"):
+                drivers[net] = (name, master, connections)
+        loads[name] = (master, connections)
+    assigns = dict((left.strip(), right.strip()) for left, right in
+                   re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body.group(1), re.M))
+    return drivers, loads, assigns
+
+
+def gating_figures(arguments):
+    text = read_text(arguments.netlist, "netlist")
+    drivers, cells, assigns = net_map(text, arguments.top)
+    gated = ungated = 0
+    unknown = []
+    for name, (master, connections) in cells.items():
+        if not FLOP_CELLS.match(master):
+            continue
+        net = connections.get("CLK")
+        source = None
+        for _ in range(64):
+            if net is None:
+                break
+            net = assigns.get(net, net)
+            driver = drivers.get(net)
+            if driver is None:
+                source = "port"
+                break
+            _, driver_master, driver_pins = driver
+            if driver_master.startswith("ICG"):
+                source = "gate"
+                break
+            if not CLOCK_PASS_CELLS.match(driver_master):
+                break
+            net = driver_pins.get("A")
+        if source == "gate":
+            gated += 1
+        elif source == "port":
+            ungated += 1
+        else:
+            unknown.append(name)
+    if unknown:
+        fail(f"the clock of {len(unknown)} flops traces to neither a port nor a clock gate, such as {unknown[0]}")
+    total = gated + ungated
+    if total == 0:
+        fail(f"{arguments.netlist} holds no flops")
+    level = arguments.level
+    figure(level, "flops", total)
+    figure(level, "gated_flops", gated)
+    return {"flops": total, "gated": gated}
+
+
+def power_figures(arguments):
+    powers = {}
+    for kind, path in (("sustained", arguments.sustained), ("idle", arguments.idle)):
+        if not path or not Path(path).is_file():
+            fail(f"{kind} power not measured: no sign-off report at {path}")
+        report = json.loads(Path(path).read_text())
+        figures = report.get("figures", {})
+        if "power_mw" not in figures:
+            fail(f"{kind} power not measured: {path} has no power_mw figure")
+        total = float(figures["power_mw"])
+        macro = float(figures.get("macro_power_mw", 0.0)) + float(figures.get("pad_power_mw", 0.0))
+        powers[kind] = total - macro
+        figure(arguments.level, f"{kind}_cell_power_mw", f"{powers[kind]:.3f}")
+    if powers["sustained"] <= 0:
+        fail("sustained standard-cell power is not positive")
+    share = 100.0 * powers["idle"] / powers["sustained"]
+    figure(arguments.level, "idle_share_pct", f"{share:.2f}")
+    return verdict(arguments.level, f"idle standard-cell power {share:.2f}% of sustained, limit {IDLE_LIMIT_PCT:g}%",
+                   share <= IDLE_LIMIT_PCT)
+
+
+def spef_capacitance(path):
+    text = read_text(path, "SPEF")
+    unit = re.search(r"^\*C_UNIT\s+([0-9.]+)\s+(\w+)", text, re.M)
+    if not unit:
+        fail(f"{path} gives no capacitance unit")
+    scale = float(unit.group(1)) * {"FF": 1.0, "PF": 1000.0, "F": 1e15}.get(unit.group(2).upper(), 0.0)
+    if scale == 0:
+        fail(f"{path}: unknown capacitance unit {unit.group(2)}")
+    names = {}
+    section = re.search(r"^\*NAME_MAP(.*?)^\*(?:PORTS|D_NET|POWER_NETS|GROUND_NETS)", text, re.M | re.S)
+    if section:
+        for key, name in re.findall(r"^(\*\d+)\s+(\S+)", section.group(1), re.M):
+            names[key] = name
+    capacitance = {}
+    for key, value in re.findall(r"^\*D_NET\s+(\S+)\s+([0-9.eE+-]+)", text, re.M):
+        capacitance[names.get(key, key).replace("\\", "")] = float(value) * scale
+    if not capacitance:
+        fail(f"{path} holds no nets")
+    return capacitance
+
+
+def routed_lengths(path):
+    text, scale, _ = read_def_components(path)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no NETS section")
+    lengths = {}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head:
+            continue
+        total = 0
+        for piece in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
+            previous = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece.split("RECT")[0]):
+                if previous is None:
+                    previous = (int(x), int(y))
+                    continue
+                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+                total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                previous = point
+        lengths[head.group(1).replace("\\", "")] = total / scale
+    if not any(lengths.values()):
+        fail(f"{path} holds no routed wires")
+    return lengths
+
+
+def capacitance_figures(arguments):
+    estimate = spef_capacitance(arguments.estimate)
+    extracted = spef_capacitance(arguments.extracted)
+    lengths = routed_lengths(arguments.def_file)
+    long_nets = [net for net, length in lengths.items() if length > CAPACITANCE_NET_UM]
+    compared = within = 0
+    unmatched = []
+    worst = []
+    for net in long_nets:
+        if net not in estimate or net not in extracted:
+            unmatched.append(net)
+            continue
+        if extracted[net] <= 0:
+            continue
+        error = 100.0 * (estimate[net] - extracted[net]) / extracted[net]
+        compared += 1
+        within += abs(error) <= CAPACITANCE_TOLERANCE_PCT
+        worst.append((abs(error), net, estimate[net], extracted[net]))
+    if compared == 0:
+        fail(f"no net longer than {CAPACITANCE_NET_UM:g} um is in both parasitics files")
+    level = arguments.level
+    share = 100.0 * within / compared
+    figure(level, "capacitance_nets", compared)
+    figure(level, "capacitance_within_pct", f"{share:.2f}")
+    signed = sorted(100.0 * (guess - value) / value for _, _, guess, value in worst)
+    figure(level, "capacitance_median_error_pct", f"{signed[len(signed) // 2]:.2f}")
+    if unmatched:
+        print(f"note: {len(unmatched)} long nets are missing from one parasitics file, such as {unmatched[0]}")
+    for error, net, guess, value in sorted(worst, reverse=True)[:5]:
+        print(f"  {net}: estimated {guess:.2f} fF, extracted {value:.2f} fF, {error:.1f}% off")
+    return verdict(level, f"{share:.1f}% of {compared} nets over {CAPACITANCE_NET_UM:g} um within "
+                          f"{CAPACITANCE_TOLERANCE_PCT:g}%, limit {CAPACITANCE_SHARE_PCT:g}%",
+                   share >= CAPACITANCE_SHARE_PCT)
+
+
+def read_figures(path):
+    values = {}
+    for number, line in enumerate(read_text(path, "stage figures").splitlines(), 1):
+        words = line.split()
+        if len(words) != 2:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        values[words[0]] = words[1]
+    return values
+
+
+def signoff_setup_ps(path):
+    if not path or not Path(path).is_file():
+        return None, f"no sign-off report at {path}"
+    figures = json.loads(Path(path).read_text()).get("figures", {})
+    keys = [key for key in figures if re.fullmatch(r"setup_slack_func_\w*(ss|slow)\w*_ns", key)]
+    if len(keys) != 1:
+        return None, f"{path} has {len(keys)} functional slow-corner setup figures"
+    return 1000.0 * float(figures[keys[0]]), None
+
+
+def margin_figures(arguments):
+    level = arguments.level
+    folder = Path(arguments.stages)
+    rows = []
+    for stage, title, margin in STAGE_MARGINS_PS:
+        if stage == "final":
+            value, reason = signoff_setup_ps(arguments.signoff)
+        else:
+            figures = read_figures(folder / f"{stage}.figures")
+            key = "wns_ss_ps" if "wns_ss_ps" in figures else "wns_ps"
+            if key not in figures:
+                fail(f"{folder / (stage + '.figures')} has no setup WNS")
+            value, reason = float(figures[key]), None
+        rows.append((stage, title, margin, value, reason))
+
+    print(f"{'stage':14} {'WNS (ps)':>12} {'margin (ps)':>12}")
+    for stage, title, margin, value, reason in rows:
+        shown = f"{value:.1f}" if value is not None else "not measured"
+        print(f"{title:14} {shown:>12} {margin:12d}")
+    routed = folder / "final.figures"
+    if routed.is_file() and "wns_ps" in read_figures(routed):
+        print(f"note: the flow's own timing of the routed layout, with its own extraction, "
+              f"gives {float(read_figures(routed)['wns_ps']):.1f} ps")
+
+    met = True
+    wns = {}
+    for stage, title, margin, value, reason in rows:
+        if value is None:
+            continue
+        wns[stage] = value
+        figure(level, f"wns_{stage}_ps", f"{value:.1f}")
+        met &= verdict(level, f"{title} WNS {value:.1f} ps against a margin of {margin} ps", value >= margin)
+    missing = [reason for *_, reason in rows if reason]
+    if missing:
+        fail("sign-off WNS not measured: " + missing[0])
+    difference = wns["6_grt"] - wns["final"]
+    figure(level, "grt_to_signoff_ps", f"{difference:.1f}")
+    met &= verdict(level, f"global-route WNS {wns['6_grt']:.1f} ps against sign-off {wns['final']:.1f} ps, "
+                          f"limit {CORRELATION_PS:g} ps", abs(difference) <= CORRELATION_PS)
+    return met
+
+
+def main():
+    parser = argparse.ArgumentParser(description="figures of a level that sign-off does not measure")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    area = commands.add_parser("area", help="utilization and SLVT share of a placed or routed DEF")
+    area.add_argument("--def", dest="def_file", required=True)
+    area.add_argument("--lef", action="append", required=True)
+
+    gating = commands.add_parser("gating", help="share of flops whose clock comes through a clock gate")
+    gating.add_argument("--netlist", action="append", required=True, help="NETLIST or NETLIST:COPIES")
+    gating.add_argument("--top", action="append", required=True, help="module of each netlist")
+
+    power = commands.add_parser("power", help="idle against sustained standard-cell power")
+    power.add_argument("--sustained", required=True, help="sign-off report of the workload run")
+    power.add_argument("--idle", required=True, help="sign-off report of the idle run")
+
+    capacitance = commands.add_parser("capacitance", help="global-route estimate against extraction")
+    capacitance.add_argument("--estimate", required=True)
+    capacitance.add_argument("--extracted", required=True)
+    capacitance.add_argument("--def", dest="def_file", required=True, help="routed DEF, for net lengths")
+
+    margins = commands.add_parser("margins", help="stage margins and global-route against sign-off WNS")
+    margins.add_argument("--stages", required=True, help="folder with the stages' figures")
+    margins.add_argument("--signoff", required=True, help="sign-off report")
+
+    for command in (area, gating, power, capacitance, margins):
+        command.add_argument("--level", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "gating":
+            if len(arguments.netlist) != len(arguments.top):
+                fail("give one --top for each --netlist")
+            flops = gated = 0
+            level = arguments.level
+            several = len(arguments.netlist) > 1
+            for netlist, top in zip(arguments.netlist, arguments.top):
+                path, _, copies = netlist.partition(":")
+                arguments.netlist, arguments.top = path, top
+                arguments.level = f"{level}:{top}" if several else level
+                counts = gating_figures(arguments)
+                flops += counts["flops"] * int(copies or 1)
+                gated += counts["gated"] * int(copies or 1)
+            share = 100.0 * gated / flops
+            figure(level, "gated_share_pct", f"{share:.2f}")
+            met = verdict(level, f"{gated} of {flops} flops behind clock gates, {share:.2f}%, "
+                                 f"limit {GATED_LIMIT_PCT:g}%", share >= GATED_LIMIT_PCT)
+        else:
+            met = {"area": area_figures, "power": power_figures, "capacitance": capacitance_figures,
+                   "margins": margin_figures}[arguments.command](arguments)
+    except CheckError as error:
+        print(f"ERROR {arguments.level}: {error}", file=sys.stderr)
+        return 2
+    return 0 if met else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

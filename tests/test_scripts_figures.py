@@ -1,0 +1,68 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def figures(*words):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "figures.py"), *map(str, words), "--level", "case"],
+                          cwd=ROOT, capture_output=True, text=True, timeout=60)
+
+
+def test_slvt_share_over_the_limit_fails():
+    result = figures("area", "--def", CASES / "checks_figures_slvt.def", "--lef", CASES / "checks_figures.lef")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FIGURE case slvt_share_pct 50.00" in result.stdout
+    assert "FIGURE case utilization_pct 27.02" in result.stdout
+    assert "MISS  case: SLVT 50.00% of 4 cells, limit 28%" in result.stdout
+
+
+def test_cut_def_stops_the_figures():
+    result = figures("area", "--def", CASES / "checks_figures_cut.def", "--lef", CASES / "checks_figures.lef")
+    assert result.returncode == 2
+    assert "declares 7 components and lists 6" in result.stderr
+
+
+def test_gated_share_under_the_limit_fails():
+    result = figures("gating", "--netlist", CASES / "checks_scan_good.v", "--top", "checks_scan")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "MISS  case: 2 of 5 flops behind clock gates, 40.00%, limit 90%" in result.stdout
+
+
+def test_capacitance_off_on_half_the_long_nets_fails():
+    result = figures("capacitance", "--estimate", CASES / "checks_figures_estimate.spef",
+                     "--extracted", CASES / "checks_figures_extracted.spef", "--def", CASES / "checks_figures_routed.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FIGURE case capacitance_nets 2" in result.stdout
+    assert "MISS  case: 50.0% of 2 nets over 20 um within 10%, limit 90%" in result.stdout
+
+
+def test_idle_power_over_the_limit_fails():
+    result = figures("power", "--sustained", CASES / "checks_figures_power_sustained.json",
+                     "--idle", CASES / "checks_figures_power_idle.json")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "MISS  case: idle standard-cell power 25.00% of sustained, limit 15%" in result.stdout
+
+
+def test_missing_power_report_is_not_measured():
+    result = figures("power", "--sustained", CASES / "checks_figures_power_sustained.json",
+                     "--idle", CASES / "no_such_report.json")
+    assert result.returncode == 2
+    assert "idle power not measured" in result.stderr
+    assert "FIGURE case idle_share_pct" not in result.stdout
+
+
+def test_global_route_far_from_signoff_fails():
+    result = figures("margins", "--stages", CASES / "checks_figures_stages", "--signoff", CASES / "checks_figures_signoff.json")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "PASS  case: global route WNS 41.0 ps against a margin of 35 ps" in result.stdout
+    assert "MISS  case: global-route WNS 41.0 ps against sign-off 12.0 ps, limit 25 ps" in result.stdout
+
+
+def test_missing_signoff_report_is_not_measured():
+    result = figures("margins", "--stages", CASES / "checks_figures_stages", "--signoff", CASES / "no_such_report.json")
+    assert result.returncode == 2
+    assert "sign-off WNS not measured" in result.stderr
+    assert "not measured" in result.stdout
