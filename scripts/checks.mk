@@ -1,6 +1,7 @@
 ifndef KPD_CHECKS_MK
 KPD_CHECKS_MK := 1
 
+include tools/tools.mk
 include tools/checks.mk
 
 PYTHON ?= python3
@@ -113,10 +114,58 @@ checks-power:
 		--sustained $(CHECKS_SIGNOFF_DIR)/kpd_top/report.json \
 		--idle $(CHECKS_SIGNOFF_DIR)/kpd_top.idle/report.json,$(CHECKS_DIR)/figures/power.txt)
 
-checks: checks-scan checks-reset checks-figures
+# Flat timing links the bank's netlist into each of the top's black boxes.
+# A level without routed parasitics gets an estimate from its database.
+CHECKS_FLAT_TOP_STAGE ?= 4_place
+CHECKS_FLAT_BANK_STAGE ?= final
+CHECKS_FLAT_MODES := func shift
+CHECKS_FLAT_CORNERS := SS FF
 
-# each script fails on its bad inputs in tests/cases
-checks-test:
-	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py
+flat_spef = $(if $(filter final,$2),build/$1/final.spef,$(CHECKS_DIR)/flat/$1_$2.spef)
+flat_kind = $(if $(filter final,$2),extracted from the routed layout,estimated from the $2 database)
+flat_estimate = $(if $(filter 6_grt,$1),-global_routing,-placement)
+flat_propagated = $(if $(filter 4_place,$(CHECKS_FLAT_TOP_STAGE)),0,1)
+
+define checks_flat_estimate
+$(CHECKS_DIR)/flat/$1_$2.spef: build/$1/$2.odb scripts/flat_timing.tcl
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/flat
+	@echo "parasitics of $1 estimated from $2"
+	@env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=estimate FLAT_CORNER=SS \
+		FLAT_EXTRA_LEFS=$(if $(filter kpd_top,$1),build/kpd_bank/views/kpd_bank.lef,-) FLAT_DATABASE=$$< \
+		FLAT_ESTIMATE=$(call flat_estimate,$2) FLAT_SPEF=$$@ $(PNR_RUN) scripts/flat_timing.tcl \
+		> $(CHECKS_DIR)/flat/$1_$2.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/flat/$1_$2.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
+endef
+$(foreach level,kpd_bank kpd_top,$(foreach stage,4_place 5_cts 6_grt,$(eval $(call checks_flat_estimate,$(level),$(stage)))))
+
+.PHONY: checks-flat-timing
+checks-flat-timing: $(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call flat_spef,kpd_bank,$(CHECKS_FLAT_BANK_STAGE))
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
+	@failed=""; \
+	for mode in $(CHECKS_FLAT_MODES); do for corner in $(CHECKS_FLAT_CORNERS); do \
+		log=$(CHECKS_DIR)/flat/time_$${mode}_$${corner}.log; \
+		env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=time FLAT_CORNER=$$corner KPD_MODE=$$mode \
+			FLAT_TOP_NETLIST=build/kpd_top/$(CHECKS_FLAT_TOP_STAGE).v FLAT_BANK_NETLIST=build/kpd_bank/$(CHECKS_FLAT_BANK_STAGE).v \
+			FLAT_SDC=constraints/kpd_top.sdc FLAT_PROPAGATED=$(flat_propagated) \
+			FLAT_TOP_SPEF=$(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
+			FLAT_TOP_PARASITICS="$(call flat_kind,kpd_top,$(CHECKS_FLAT_TOP_STAGE))" \
+			FLAT_BANK_SPEF=$(call flat_spef,kpd_bank,$(CHECKS_FLAT_BANK_STAGE)) \
+			FLAT_BANK_PARASITICS="$(call flat_kind,kpd_bank,$(CHECKS_FLAT_BANK_STAGE))" \
+			$(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1; \
+		status=$$?; \
+		grep -E '^FLAT' $$log | grep -v -E '^FLAT (parasitics|clocks)' ; \
+		if [ $$status -ne 0 ] || ! grep -q '^FLAT PASS' $$log; then failed="$$failed $$mode/$$corner"; fi; \
+	done; done; \
+	grep -h -E '^FLAT (parasitics|clocks)' $(CHECKS_DIR)/flat/time_func_SS.log; \
+	test -z "$$failed" || { echo "flat timing failed in$$failed, see $(CHECKS_DIR)/flat"; exit 1; }
+
+checks: checks-scan checks-reset checks-figures checks-flat-timing
+
+# each script fails on its bad inputs in tests/cases; flat timing reads the
+# set-up's Liberty list
+checks-test: $(KPD_SETUP)/setup.json
+	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py \
+		tests/test_scripts_flat.py
 
 endif

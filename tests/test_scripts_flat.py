@@ -1,0 +1,54 @@
+import os
+import shlex
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+@pytest.fixture(scope="module")
+def router():
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/checks.mk", "checks-router"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    return shlex.split(result.stdout.strip())
+
+
+def flat(router, top, constraints, top_parasitics="checks_flat.spef"):
+    environment = dict(os.environ, SETUP_DIR="build/setup", FLAT_THREADS="2", FLAT_STEP="time", FLAT_CORNER="SS",
+                       KPD_MODE="func", FLAT_TOP_NETLIST=str(CASES / top),
+                       FLAT_BANK_NETLIST=str(CASES / "checks_flat_bank.v"), FLAT_SDC=str(CASES / constraints),
+                       FLAT_PROPAGATED="0", FLAT_TOP_SPEF=str(CASES / top_parasitics), FLAT_TOP_PARASITICS="case",
+                       FLAT_BANK_SPEF=str(CASES / "checks_flat.spef"), FLAT_BANK_PARASITICS="case")
+    result = subprocess.run([*router, "scripts/flat_timing.tcl"], cwd=ROOT, env=environment,
+                            capture_output=True, text=True, timeout=300)
+    lines = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("FLAT ")]
+    return result.returncode, lines
+
+
+def test_met_paths_across_the_banks_pass(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc")
+    assert status == 0, lines
+    assert "FLAT func SS into_banks setup_wns_ps 71.2 setup_tns_ps 0.0 hold_wns_ps 926.2 hold_tns_ps 0.0 endpoints 4" in lines
+    assert lines[-1] == "FLAT PASS func SS"
+
+
+def test_failing_path_across_the_banks_fails(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat_tight.sdc")
+    assert status != 0
+    assert lines[-1].startswith("FLAT FAIL func SS: all setup -23.8 ps, into_banks setup -23.8 ps")
+
+
+def test_top_with_missing_banks_stops(router):
+    status, lines = flat(router, "checks_flat_top_one_bank.v", "checks_flat.sdc")
+    assert status != 0
+    assert "FLAT ERROR the top holds 1 bank instances, not 4" in lines
+
+
+def test_missing_parasitics_stop(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", "no_such.spef")
+    assert status != 0
+    assert any(line.startswith("FLAT ERROR") and "no_such.spef does not exist" in line for line in lines)
