@@ -126,15 +126,15 @@ and macros. The SLVT share counts cells, without taps. A flop is behind a
 gate when its clock traces through buffers and inverters to a clock gate. The
 top's gated share counts its own flops and those of its four banks.
 
-=============================== ============= ============= ========== ======
-Figure                          kpd_bank      kpd_top       Target     Result
-=============================== ============= ============= ========== ======
-utilization (placed)            55.98%        80.28%        54% start
+=============================== ============= ============= ============ ======
+Figure                          kpd_bank      kpd_top       Target       Result
+=============================== ============= ============= ============ ======
+utilization (placed)            55.98%        80.28%        54% at start
 standard cells in rows (placed) 49.89%        36.12%
-SLVT share (placed)             7.32%         2.96%         at most 28% pass
-flops behind clock gates        99.62%        98.72%        at least   pass
-                                (4513/4530)   (23351/23653) 90%
-=============================== ============= ============= ========== ======
+SLVT share (placed)             7.32%         2.96%         at most 28%  pass
+flops behind clock gates        99.62%        98.72%        at least 90% pass
+                                (4513/4530)   (23351/23653)
+=============================== ============= ============= ============ ======
 
 The top's figures take the bank's block size from its current LEF, which
 comes from the routed bank (7554 um2), while the top's placement used the
