@@ -11,6 +11,9 @@ CASES = ROOT / "tests" / "cases"
 
 @pytest.fixture(scope="module")
 def router():
+    setup = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/checks.mk", "build/setup/setup.json"],
+                           cwd=ROOT, capture_output=True, text=True, timeout=600)
+    assert setup.returncode == 0, setup.stdout + setup.stderr
     result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/checks.mk", "checks-router"],
                             cwd=ROOT, capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stderr
