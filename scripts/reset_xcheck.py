@@ -1,7 +1,6 @@
 import argparse
 import fnmatch
 import json
-import os
 import re
 import subprocess
 import sys
@@ -33,10 +32,9 @@ def register_groups(top, rtl_files, out):
         "opt_dff -nodffe\n"
         "opt_clean\n"
         f"write_json {design}\n")
-    environment = dict(os.environ, TMPDIR="/tmp")
     try:
         result = subprocess.run(["yosys", "-q", "-s", str(script)], cwd=ROOT, capture_output=True,
-                                text=True, timeout=600, env=environment)
+                                text=True, timeout=600)
     except subprocess.TimeoutExpired:
         fail("reading the RTL for its register groups took over 600 s")
     if result.returncode != 0 or not design.is_file():
@@ -289,6 +287,15 @@ def named_values(items, what):
     return values
 
 
+def rtl_ports(out, top, rtl_files):
+    design = json.loads((out / "groups.json").read_text())
+    module = design["modules"][top]
+    ports = []
+    for name, port in module["ports"].items():
+        ports.append(("input" if port["direction"] == "input" else "output", name, len(port["bits"])))
+    return ports
+
+
 def main():
     parser = argparse.ArgumentParser(description="four-state run from an unknown start through both resets")
     parser.add_argument("--design", required=True, help="design file that lists the level's top and RTL")
@@ -400,15 +407,6 @@ def main():
               f"such as {', '.join(missing[:4])}")
     print(verdict[-1])
     return 0 if verdict[-1] == "RESET CHECK PASS" else 1
-
-
-def rtl_ports(out, top, rtl_files):
-    design = json.loads((out / "groups.json").read_text())
-    module = design["modules"][top]
-    ports = []
-    for name, port in module["ports"].items():
-        ports.append(("input" if port["direction"] == "input" else "output", name, len(port["bits"])))
-    return ports
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist_sim import (PROJECT_MODELS, fail, kit_models, main_wrapper,
                          module_ports, instances, netlist_for_simulation, read_text,
-                         run_simulation, simulator_command, write_file_list, escaped)
+                         run_simulation, simulator_command, write_file_list)
 
 PERIOD_NS = 10
 MARKER_BITS = 16
