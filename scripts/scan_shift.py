@@ -97,9 +97,11 @@ def testbench(top, ports, chains, scan_enable):
     lines.append("  bit expected;")
     lines.append("  int total_failures;")
     lines.append("")
+    # the marker sits at a different cycle in each chain, so that a swap of
+    # two chains shows before the random bits
     lines.append("  function automatic bit stimulus(int chain, int cycle);")
     lines.append(f"    if (cycle < {MARKER_BITS})")
-    lines.append(f"      return cycle == {MARKER_BITS // 2};")
+    lines.append(f"      return cycle == 1 + chain % {MARKER_BITS - 1};")
     lines.append("    random_state[chain] = {random_state[chain][29:0], random_state[chain][30] ^ random_state[chain][27]};")
     lines.append("    return random_state[chain][0];")
     lines.append("  endfunction")

@@ -53,3 +53,27 @@ def test_missing_netlist_stops_the_check(simulator, tmp_path):
     result = shift(simulator, tmp_path, "no_such_netlist.v", "checks_scan_chains.txt")
     assert result.returncode == 2
     assert "no_such_netlist.v does not exist" in result.stderr
+
+
+def shift_top(simulator, tmp_path, netlist):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "scan_shift.py"),
+         "--netlist", str(CASES / netlist), "--chains", str(CASES / "checks_scan_top_chains.txt"),
+         "--top", "checks_scan_top", "--out", str(tmp_path), "--simulator", simulator, "--timeout", "120",
+         "--partition", f"checks_part={CASES / 'checks_scan_part.v'}:scan_in:scan_out:clk:ctl_bank_id:2"],
+        cwd=ROOT, capture_output=True, text=True, timeout=300)
+
+
+def test_partition_chains_wired_through_pass(simulator, tmp_path):
+    result = shift_top(simulator, tmp_path, "checks_scan_top.v")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ok     scan_in[3] to scan_out[3] on clk through a checks_part stand-in: 4 cycles" in result.stdout
+    assert "5 passed, 0 failed" in result.stdout
+
+
+def test_crossed_partition_chains_fail(simulator, tmp_path):
+    result = shift_top(simulator, tmp_path, "checks_scan_top_crossed.v")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAILED scan_in[2] to scan_out[2]" in result.stdout
+    assert "FAILED scan_in[3] to scan_out[3]" in result.stdout
+    assert "3 passed, 2 failed" in result.stdout
