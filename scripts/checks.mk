@@ -122,6 +122,7 @@ CHECKS_FLAT_MODES := func shift
 CHECKS_FLAT_CORNERS := SS FF
 
 flat_spef = $(if $(filter final,$2),build/$1/final.spef,$(CHECKS_DIR)/flat/$1_$2.spef)
+flat_netlist = $(if $(filter final,$2),build/$1/final.v,$(CHECKS_DIR)/flat/$1_$2.v)
 flat_kind = $(if $(filter final,$2),extracted from the routed layout,estimated from the $2 database)
 flat_estimate = $(if $(filter 6_grt,$1),-global_routing,-placement)
 flat_propagated = $(if $(filter 4_place,$(CHECKS_FLAT_TOP_STAGE)),0,1)
@@ -133,7 +134,8 @@ $(CHECKS_DIR)/flat/$1_$2.spef: build/$1/$2.odb scripts/flat_timing.tcl
 	@echo "parasitics of $1 estimated from $2"
 	@env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=estimate FLAT_CORNER=SS \
 		FLAT_EXTRA_LEFS=$(if $(filter kpd_top,$1),build/kpd_bank/views/kpd_bank.lef,-) FLAT_DATABASE=$$< \
-		FLAT_ESTIMATE=$(call flat_estimate,$2) FLAT_SPEF=$$@ $(PNR_RUN) scripts/flat_timing.tcl \
+		FLAT_ESTIMATE=$(call flat_estimate,$2) FLAT_SPEF=$$@ FLAT_NETLIST=$(CHECKS_DIR)/flat/$1_$2.v \
+		$(PNR_RUN) scripts/flat_timing.tcl \
 		> $(CHECKS_DIR)/flat/$1_$2.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/flat/$1_$2.log; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
 endef
@@ -146,7 +148,8 @@ checks-flat-timing: $(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call fl
 	for mode in $(CHECKS_FLAT_MODES); do for corner in $(CHECKS_FLAT_CORNERS); do \
 		log=$(CHECKS_DIR)/flat/time_$${mode}_$${corner}.log; \
 		env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=time FLAT_CORNER=$$corner KPD_MODE=$$mode \
-			FLAT_TOP_NETLIST=build/kpd_top/$(CHECKS_FLAT_TOP_STAGE).v FLAT_BANK_NETLIST=build/kpd_bank/$(CHECKS_FLAT_BANK_STAGE).v \
+			FLAT_TOP_NETLIST=$(call flat_netlist,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
+			FLAT_BANK_NETLIST=$(call flat_netlist,kpd_bank,$(CHECKS_FLAT_BANK_STAGE)) \
 			FLAT_SDC=constraints/kpd_top.sdc FLAT_PROPAGATED=$(flat_propagated) \
 			FLAT_TOP_SPEF=$(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
 			FLAT_TOP_PARASITICS="$(call flat_kind,kpd_top,$(CHECKS_FLAT_TOP_STAGE))" \

@@ -73,8 +73,8 @@ set step [require FLAT_STEP]
 set corner [require FLAT_CORNER]
 
 # Until a level is routed, its parasitics are estimated from its placed or
-# globally routed database and written as SPEF, so the flat run reads every
-# level the same way.
+# globally routed database and written as SPEF with the matching netlist, so
+# the flat run reads every level the same way.
 if {$step eq "estimate"} {
   global kpd_tech_lef kpd_cell_lefs kpd_macro_lefs
   read_lef $kpd_tech_lef
@@ -88,6 +88,7 @@ if {$step eq "estimate"} {
   source [require_file $::env(SETUP_DIR)/rc.tcl]
   set estimate [require FLAT_ESTIMATE]
   estimate_parasitics $estimate -spef_file [require FLAT_SPEF]
+  write_verilog [require FLAT_NETLIST]
   puts "FLAT estimated $estimate parasitics of [require FLAT_DATABASE] written to $::env(FLAT_SPEF)"
   exit 0
 }
