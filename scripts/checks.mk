@@ -28,9 +28,9 @@ checks-scan-kpd_top:
 		--partition kpd_bank=build/kpd_bank/$(CHECKS_STAGE).v:scan_in:scan_out:clk:ctl_bank_id:2 \
 		--out $(CHECKS_DIR)/scan/kpd_top --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_top.txt)
 
-# Both resets are held for their minimum length from the interface
-# chapter: 8 clk and 4 pclk periods, whichever is longer, is 40 ns at the
-# functional clocks. The bank alone is held for 8 clk periods.
+# Both resets are held for their minimum length, 8 clk or 4 pclk periods,
+# whichever is longer (40 ns at the functional clocks). The bank alone is
+# held for 8 clk periods.
 CHECKS_RESET_TOP := --clock clk:1 --clock pclk:10 --reset rst_n:40 --reset presetn:40 \
 	--output 'tok*_tready' --output 'col*_tvalid' --output apb_pready --output apb_pslverr \
 	$(foreach bank,0 1 2 3,$(foreach port,req_credit rsp_valid ctl_busy evt_insert evt_conflict evt_full, \
