@@ -134,12 +134,12 @@ def netlist_references(groups, top_text, top, partitions):
 
     missing = []
     for path, group in groups.items():
-        group["enable_reference"] = None
+        group["enable_check"] = None
         if group["enable"] is not None:
             prefix, local, _, cells = locate(path)
             if cells.get(local + ".u_icg") is None:
                 fail(f"clock gate {path} is not in the netlist")
-            group["enable_reference"] = f"{prefix}{escaped(local + '.u_icg')}.ENA"
+            group["enable_check"] = f"{prefix}{escaped(local + '.u_icg')}.ENA"
         references = []
         for candidates in group["registers"]:
             found = None
@@ -153,7 +153,11 @@ def netlist_references(groups, top_text, top, partitions):
                 references.append({"label": label(candidates[0]), "netlist": found})
             else:
                 missing.append(label(candidates[0]))
-        group["references"] = references
+        group["checks"] = references
+    total = sum(len(group["registers"]) for group in groups.values())
+    if len(missing) > total // 10:
+        fail(f"{len(missing)} of {total} reset register bits of the RTL have no flop of that name in the "
+             f"netlist, such as {', '.join(missing[:4])}, so the netlist does not match the RTL")
     return missing
 
 
@@ -287,7 +291,7 @@ def named_values(items, what):
     return values
 
 
-def rtl_ports(out, top, rtl_files):
+def rtl_ports(out, top):
     design = json.loads((out / "groups.json").read_text())
     module = design["modules"][top]
     ports = []
@@ -351,17 +355,12 @@ def main():
     else:
         missing = []
         for group in groups.values():
-            group["enable_reference"] = f"dut.{group['enable']}" if group["enable"] else None
-            group["references"] = [{"label": label(candidates[0]), "rtl": candidates[0]}
-                                   for candidates in group["registers"]]
+            group["enable_check"] = f"dut.{group['enable']}" if group["enable"] else None
+            group["checks"] = [{"label": label(candidates[0]), "rtl": candidates[0]}
+                               for candidates in group["registers"]]
         sources = [*PROJECT_MODELS, *(ROOT / path for path in rtl_files)]
-        ports = [(direction, name, width) for direction, name, width in
-                 rtl_ports(out, top, rtl_files)]
+        ports = rtl_ports(out, top)
         libraries = []
-
-    for group in groups.values():
-        group["enable_check"] = group["enable_reference"]
-        group["checks"] = group["references"]
 
     port_names = [name for direction, name, _ in ports if direction == "output"]
     outputs = []

@@ -48,3 +48,10 @@ def test_missing_netlist_stops_the_check(simulator, tmp_path):
     result = reset_run(simulator, tmp_path, "checks_reset_good.json", "--netlist", str(CASES / "no_such_netlist.v"))
     assert result.returncode == 2
     assert "no_such_netlist.v does not exist" in result.stderr
+
+
+def test_netlist_that_does_not_match_the_rtl_stops_the_check(simulator, tmp_path):
+    result = reset_run(simulator, tmp_path, "checks_reset_good.json", "--netlist", str(CASES / "checks_reset_renamed.v"))
+    assert result.returncode == 2
+    assert "4 of 4 reset register bits" in result.stderr
+    assert "the netlist does not match the RTL" in result.stderr
