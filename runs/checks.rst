@@ -178,10 +178,10 @@ Bad inputs
 ----------
 
 Each script is shown to fail on inputs kept in ``tests/cases/checks_*``
-(``make checks-test``, 21 tests in about 3 s): a chain that skips a flop, a
-chain list with the wrong polarity and one cut short, a clock gate without
-the reset in its enable, a missing netlist, a DEF with a component missing,
-SLVT and gated shares and idle power beyond their limits, capacitance off on
-half the nets, global route 29 ps from sign-off, a top with one bank, a path
-across the banks that misses setup, and missing parasitics or sign-off
-reports.
+(``make checks-test``, 24 tests in about 4 s): a chain that skips a flop, a
+chain list with the wrong polarity and one cut short, two partition chains
+crossed at the top, a clock gate without the reset in its enable, a netlist
+of other RTL, a missing netlist, a DEF with a component missing, SLVT and
+gated shares and idle power beyond their limits, capacitance off on half the
+nets, global route 29 ps from sign-off, a top with one bank, a path across
+the banks that misses setup, and missing parasitics or sign-off reports.
