@@ -1,0 +1,48 @@
+PYTHON ?= python3
+export PYTHON
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include sim/sim.mk
+-include model/model.mk
+
+LEVELS := kpd_bank kpd_top
+SIGNOFF_THREADS ?= 4
+
+.PHONY: help test test-model test-function test-flow test-early signoff-function
+
+help:
+	@echo "make test             the checks that CI runs (see README.rst)"
+	@echo "make sim              every testbench run in Verilator"
+	@echo "make synth LEVEL=L    synthesis of kpd_bank or kpd_top"
+	@echo "make L-place          floorplan, power grid, scan and placement of level L"
+	@echo "make model            the Murphi models of the bank's lookup pipeline"
+
+# reference model tests
+test-model:
+	$(PYTHON) -m pytest -q model/tests tests
+
+# lock, design and bench of both levels, as sign-off runs them
+signoff-function:
+	@for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+			--out build/signoff/$$level.function || exit 1; \
+	done
+
+# the bank through placement, with its equivalence proof and layout check
+test-flow:
+	$(MAKE) synth LEVEL=kpd_bank
+	$(MAKE) equiv LEVEL=kpd_bank
+	$(MAKE) kpd_bank-place kpd_bank-check-layout
+	$(MAKE) equiv-placed LEVEL=kpd_bank
+	$(MAKE) check-layout-cases flow-fault-cases
+
+# constraints at every level: the bank on its placed database, the top on its netlist
+test-early:
+	signoff run signoff/kpd_bank.toml -j $(SIGNOFF_THREADS) --early build/kpd_bank/4_place.def --out build/signoff/kpd_bank.early
+	$(MAKE) synth LEVEL=kpd_top
+	signoff run signoff/kpd_top.toml -j $(SIGNOFF_THREADS) --early build/synth/kpd_top/synth.v --out build/signoff/kpd_top.early
+
+test: test-model signoff-function test-flow test-early
