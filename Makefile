@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include sim/sim.mk
 -include model/model.mk
+include scripts/checks.mk
 
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 4
