@@ -419,6 +419,8 @@ module kpd_tb;
     end
     expected.delete(value);
 
+    if (window_open)
+      window_bank_results[bank_of(entry.hash)]++;
     latency = int'(valid_edge - entry.accept_edge);
     if (entry.group > 0 && latency > latency_max_exact)
       latency_max_exact = latency;
@@ -760,6 +762,7 @@ module kpd_tb;
   longint window_lane_tokens [LANES];
   bit window_open = 1'b0;
   longint window_results = 0;
+  longint window_bank_results [BANKS];
 
   function automatic void core_reset_flush();
     int epochs [$];
@@ -1639,6 +1642,8 @@ module kpd_tb;
   endtask
 
   task automatic run_table_full();
+    localparam int ROTATION_VALUES = 500;
+    localparam int FULL_VALUES = 17000;
     int buckets [$];
     int bucket;
     int epoch;
@@ -1649,6 +1654,7 @@ module kpd_tb;
     logic [63:0] key;
     logic [63:0] by_bank [BANKS][$];
     logic [63:0] all_ids [$];
+    logic [63:0] full_paths [$];
 
     for (int bank = 0; bank < BANKS; bank++) begin
       buckets.delete();
@@ -1698,15 +1704,47 @@ module kpd_tb;
       group.push_back(key);
     end
     send_same_type(group, -1);
+    full_paths = group;
     group.delete();
     for (int i = 0; i < 16; i++)
       group.push_back(all_ids[random_below(all_ids.size())]);
     send_again(group);
 
+    // crossbar_rotation: four banks behind one class share it in turn
+    for (int lane = 0; lane < LANES; lane++)
+      lane_queue[lane].push_back(key_for(full_paths[lane]));
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        repeat (ROTATION_VALUES)
+          lane_queue[lane].push_back(value_for(lane, 3'(2 * class_index + random_below(2))));
+      tick(100);
+      for (int bank = 0; bank < BANKS; bank++)
+        window_bank_results[bank] = 0;
+      window_open = 1'b1;
+      tick(ROTATION_VALUES * 3);
+      window_open = 1'b0;
+      $display("class %0d took %0d %0d %0d %0d results from banks 0 to 3", class_index, window_bank_results[0],
+               window_bank_results[1], window_bank_results[2], window_bank_results[3]);
+      for (int bank = 0; bank < BANKS; bank++)
+        if (window_bank_results[bank] * 5 < ROTATION_VALUES * 3 / 4 * 4)
+          fail($sformatf("bank %0d had %0d of the %0d results on class %0d", bank, window_bank_results[bank],
+                         ROTATION_VALUES * 3, class_index));
+      while (tokens_pending())
+        tick(16);
+    end
+
+    // full_count_flood: each table-full counter past 2 to the 14th
+    for (int lane = 0; lane < LANES; lane++)
+      repeat (FULL_VALUES - CLASSES * ROTATION_VALUES)
+        lane_queue[lane].push_back(value_for(lane, 3'(2 * lane + random_below(2))));
+    for (int lane = 0; lane < LANES; lane++)
+      lane_queue[lane].push_back(close_for());
+    wait_idle(4 * FULL_VALUES, "table-full values");
+
     finish_run();
     for (int bank = 0; bank < BANKS; bank++)
-      if (full_events[bank] != 4)
-        fail($sformatf("bank %0d gave %0d table-full results, expected 4", bank, full_events[bank]));
+      if (full_events[bank] != 4 + FULL_VALUES)
+        fail($sformatf("bank %0d gave %0d table-full results, expected %0d", bank, full_events[bank], 4 + FULL_VALUES));
     check_counters();
   endtask
 
@@ -2425,6 +2463,7 @@ module kpd_tb;
       insert_events[bank] = 0;
       conflict_events[bank] = 0;
       full_events[bank] = 0;
+      window_bank_results[bank] = 0;
     end
   end
 endmodule
