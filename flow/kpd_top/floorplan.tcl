@@ -233,6 +233,16 @@ dict for {name width} $channels {
 set band_height [expr {$band_top - $band_bottom}]
 puts [format "band %.3f um high from %.3f to %.3f" $band_height $band_bottom $band_top]
 
+# rows left between a moved partition row and the die edge are removed
+set south_edge [expr {min($b2_y0, $b3_y0)}]
+set north_edge [expr {max($b0_y1, $b1_y1)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMax]] <= $south_edge + 1e-6 || [microns [$box yMin]] >= $north_edge - 1e-6} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # true when both edges lie clear of a strap pattern
 proc clear_of_straps {low high first step half_width} {
   foreach edge [list $low $high] {
@@ -244,11 +254,13 @@ proc clear_of_straps {low high first step half_width} {
   return 1
 }
 
-# Stack macros stand as two facing pairs at the west end of the band. The
-# edges of their halos are kept clear of the band's M5 and M6 straps, which
-# pdngen would cut there into pieces too short for a via.
-if {2 * ($stack_height + $macro_halo) > $band_height} {
-  error "stack macros do not fit two high in a band of [format %.3f $band_height] um"
+# Stack macros stand as two facing pairs at the west end of the band, lanes 0
+# and 1 on its north edge and lanes 2 and 3 on its south edge to the east of
+# them, so that no column of the band is closed by two macros. The edges of
+# their halos are kept clear of the band's M5 and M6 straps, which pdngen
+# would cut there into pieces too short for a via.
+if {$stack_height + 2 * $macro_halo > $band_height} {
+  error "stack macros do not fit in a band of [format %.3f $band_height] um"
 }
 set m5_first [expr {$core_x + $strap_offset_m5}]
 set m5_step [expr {$strap_pitch_m5 / 2}]
@@ -256,15 +268,15 @@ set m6_first [lindex $vdd_north 0]
 set m6_step [expr {$supply_pitch / 2}]
 set left_x [expr {$core_x + $stack_offset}]
 set columns {}
-foreach column {0 1} {
+foreach gap [list $stack_strip [expr {2 * $macro_halo}] $stack_strip 0] {
   set x $left_x
   while {![clear_of_straps [expr {$x - $macro_halo}] [expr {$x + $stack_width + $macro_halo}] $m5_first $m5_step [expr {$strap_width_m5 / 2}]]} {
     set x [expr {$x + $site_width}]
   }
   lappend columns $x
-  set left_x [expr {$x + $stack_width + $stack_strip}]
+  set left_x [expr {$x + $stack_width + $gap}]
 }
-foreach inst $stacks orient {MY R0 R180 MX} x [concat $columns $columns] side {north north south south} {
+foreach inst $stacks orient {MY R0 R180 MX} x $columns side {north north south south} {
   set y [expr {$side eq "north" ? $band_top - $macro_halo - $stack_height : $band_bottom + $macro_halo}]
   place_on_track $inst $x $y $orient
   set y [lindex [box_of $inst] 1]
