@@ -133,6 +133,27 @@ foreach macro $macros {
   puts [format "%s clocked from %s, %+.1f ps from the mean" [$macro getName] [$best getName] $best_offset]
 }
 
+# An input that drives logic gets a buffer at its pin, as sign-off asks of
+# every port that switches. Placement repair had left six such inputs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq $root} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength [lsearch -all -inline -regexp -not $loads {^(BUF|INV)}]] == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list [microns $x] [expr {[microns $y] + 1.0}]] \
+    -buffer_name ${name}_port -net_name ${name}_port
+  set_dont_touch [[[lindex [$net getITerms] 0] getInst] getName]
+  incr port_buffers
+}
+puts "$port_buffers inputs buffered at their pins"
+
 # Port budgets follow the tree: the constraints are read again so that
 # at_mean_arrival takes the mean arrival of the built tree.
 read_sdc $::env(FLOW_SDC)

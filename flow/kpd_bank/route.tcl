@@ -26,3 +26,9 @@ set violations [router_violations $build_dir/7_route_drc.rpt]
 puts "router violations after fill: $violations"
 
 save_stage 7_route
+
+# timing on extracted wires before the ECO
+extract_for_timing $build_dir/7_route.spef
+set figures [report_stage 7_route 0]
+dict set figures router_violations $violations
+write_figures 7_route $figures
