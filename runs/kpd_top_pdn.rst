@@ -54,19 +54,23 @@ partitions as well, and a VSS strap at 12.008 um overlapped a VDD strap at
 Results
 -------
 
-========================= ============ ============ ============
-Figure                    first grid   M8 drawn     final
-========================= ============ ============ ============
-partition width (um)      125.064      119.736      122.232
-pdngen                    PDN-0179     built        built
-vias not made             not built    47           0
-stacks M6 to M9           none         not counted  1,495
-M8 straps (VDD/VSS)       none         30/30        31/30
-check_power_grid          not run      not run      connected
-centre channel (um)       11.832       10.248       7.752
-========================= ============ ============ ============
+========================= ============ ============ ============ ============
+Figure                    first grid   M8 drawn     depth 12     depth 14
+========================= ============ ============ ============ ============
+partition width (um)      125.064      119.736      122.232      124.344
+pdngen                    PDN-0179     built        built        built
+vias not made             not built    47           0            0
+stacks M6 to M9           none         not counted  1,495        1,559
+M8 straps (VDD/VSS)       none         30/30        31/30        31/31
+check_power_grid          not run      not run      connected    connected
+centre channel (um)       11.832       10.248       7.752        5.640
+========================= ============ ============ ============ ============
 
-The final run is fed for the drop analysis at 15 points a rail, one every
+The last two columns are the grids of placement runs 3 and 8. With the
+partition of depth 14 no gap of 6 to 12 um fell on the 10 um pair grid, so
+the least gap is now taken from the 85 north pins on M3, M5 and M7 (4.65 um).
+
+The final runs are fed for the drop analysis at 15 points a rail, one every
 50 um each way, with VSS half a pitch from VDD. The points are written to
 ``build/kpd_top/power_sources.toml``. The landing points of the stacks in each
 partition's own frame are written to ``build/kpd_top/partition_stacks.txt``:
@@ -75,13 +79,15 @@ every column of every copy has a VDD and a VSS strap within 1.3 um.
 Drop estimate
 -------------
 
-The shared drop estimate was run on the placed database at TT with the
-default switching activity, the stack macros at 1.5 mW each and every
-partition at 36 mW (its own estimate of 24 mW of cells and 12 mW of ways),
-fed at the 15 points a rail. The top's cells drew 34.5 mW in
-``report_power``. The first feed map started each rail's array at 25 um and
-50 um from the die's corner, the final one is centred on the die. Every row
-but the first has the band's M5 pairs at 2.7 um.
+The shared drop estimate was run on placed databases at TT with the default
+switching activity, the stack macros at 1.5 mW each and every partition at
+36 mW (its own estimate of 24 mW of cells and 12 mW of ways), fed at the 15
+points a rail. The rows up to the 16 um pads are on the partition of depth
+12 (placement runs 1 to 3), where the top's cells drew 34.5 mW in
+``report_power``, and the last three on run 8, where they drew 28.5 mW. The
+first feed map started each rail's array at 25 um and 50 um from the die's
+corner, the final one is centred on the die. Every row but the first has the
+band's M5 pairs at 2.7 um.
 
 =========================================================== ======== ========
 Case                                                        VDD (%)  VSS (%)
@@ -93,6 +99,9 @@ with partitions, first feed map, worst band cell            2.16     3.22
 with partitions, centred feed map, worst band cell          2.41     2.66
 with partitions, centred feed map, partition node           4.04     4.94
 with partitions, 16 um pads, first feed map, band cell      1.28     2.01
+run 8, top cells alone                                      2.21     1.52
+run 8, with partitions, worst band cell                     2.85     2.46
+run 8, with partitions, partition node                      3.96     3.73
 =========================================================== ======== ========
 
 The band's worst points were rail ends beside the stack macros, as in the
@@ -102,14 +111,16 @@ current the mesh carries about 185 mW from 15 points a rail, some 4 W/mm2,
 and the top's share of 1.5% is not met. Fed instead over the M9 straps under
 a 16 um pad at each point, the worst band cell of the first feed map
 improved by about two fifths. The partition node is where the estimate hangs each partition's power, at its
-middle, so that row overstates the drop at the partition's straps.
+middle, so those rows overstate the drop at the partition's straps. In run 8
+the worst VDD cells lie in one row at y 88.83 um, between the halo of lane 1's
+macro and the top of lane 2's, where the band's M5 straps stop at both halos.
 
 Not checked
 -----------
 
 The first run used a partition view made by hand at the plan's first cut and
-the second an abstract of an earlier bank placement, so only the final run,
-on the bank's own views, stands for the design. No drop analysis with the
+the second an abstract of an earlier bank placement, so only the last two,
+on the bank's own views, stand for the design. No drop analysis with the
 workload's activity and no DRC of the upper vias were run. The cut pitch of
 0.114 um on V6 to V8 follows the kit's notes on the sign-off deck and has not
 been through it yet.

@@ -4,41 +4,47 @@ Top placement
 The top was taken from its synthesized netlist through floorplan, power grid,
 scan swap and placement with the scripts in ``flow/kpd_top``, the four
 partitions being black boxes timed by the bank's SS view from its own
-placement. Runs 1 to 3 used a netlist of 16,980 cells and 5,554 registers,
-runs 4 and 5 the one after the RTL's path shortening, of 17,320 cells and
-5,533 registers. Timing is at SS with ideal clocks, 5% OCV, 30 ps of setup
+placement. Timing is at SS with ideal clocks, 5% OCV, 30 ps of setup
 uncertainty and 8 ps of hold uncertainty, and the written placement margin is
 60 ps. The bank's view and the stack macros' typical-only view make every
 figure here an estimate.
 
-Floorplan
----------
+Runs 1 to 3 used a netlist of 16,980 cells and 5,554 registers, and runs 4
+to 8 the one after the RTL's path shortening, of 17,320 cells and 5,533
+registers. Runs 1 to 5 placed the partition of queue depth 12
+(122.232 x 58.590 um), and runs 6 to 8 that of depth 14
+(124.344 x 60.750 um).
 
-The partition is 122.232 x 58.590 um. Two across with channels of 2.06 um at
-the die edge and 7.75 um between them give a die of 256.338 x 170.910 um
-(1.4998:1) and a band of 49.41 um. At the floorplan the band holds the top's
-cells at 25.2% of its area.
+Floorplan of run 8
+------------------
+
+Two partitions across with channels of 2.06 um at the die edge and 5.64 um
+between them give a die of 258.444 x 172.260 um (1.5003:1). The south row
+stands 4.59 um above the edge channel's 2.16 um, where its M6 straps, mirrored,
+fall on the grid of the north row, and the band between the rows is 41.85 um
+high. At the floorplan the band holds the top's cells at 29.5% of its area.
 
 ================ ======= ================================================
 Channel          Width   Use
 ================ ======= ================================================
 west, east       2.06    none, no rows
-north, south     2.16    none, no rows
-centre north     7.75    APB, clock and reset pins (85 of 103 places)
-centre south     7.75    scan pins (25 of 103 places)
+north            2.16    none, no rows
+south            6.75    none, no rows
+centre north     5.64    APB, clock and reset pins (85 of 115 places)
+centre south     5.64    scan pins (25 of 115 places)
 ================ ======= ================================================
 
 ======================== ====== ====== ======
 Stack macro              Orient x (um) y (um)
 ======================== ====== ====== ======
-lane 0                   MY     21.538 91.344
-lane 1                   R0     46.618 91.344
-lane 2                   R180   21.538 62.760
-lane 3                   MX     46.618 62.760
+lane 0                   MY     21.538 90.048
+lane 1                   R0     46.618 90.048
+lane 2                   R180   56.698 70.008
+lane 3                   MX     82.318 70.008
 ======================== ====== ====== ======
 
-Token pins take 520 of 863 places at the band's west end and result pins 456
-of 863 at its east end, on M4 and M6.
+Token pins take 520 of 726 places at the band's west end and result pins 456
+of 726 at its east end, on M4 and M6. The north pins use M3, M5 and M7.
 
 Repair
 ------
@@ -67,55 +73,75 @@ followed put in 3,811 buffers::
 Run 5 holds the repair mostly to sizing (``-skip_buffering``), which cut the
 cells by 3,077 and gained 12 ps against run 4 on the same netlist.
 
+Stack macros in a deeper partition
+----------------------------------
+
+The partition of depth 14 is 2.16 um taller, and the south row moved up for
+its straps, so the band fell from 49.41 to 41.85 um. With the two pairs of
+stack macros one above the other, only about 4 um of the band's height stayed
+open to horizontal routing at x 40 to 60 um. A trial global route of run 7,
+with a layer adjustment of 0.2, left 1,175 gcell edges over their adjusted
+capacity. Of the 812 places in its congestion report, 809 were horizontal and
+all lay at x 40 to 60 um, and its estimate lost 55 ps against placement. Run 8 puts lanes 2 and
+3 on the south edge to the east of lanes 0 and 1, and the same trial left 3.
+
+Run 6 also left 23 cells in rows between the moved south row and the die
+edge. Those rows are removed since run 7, which ran with that change of
+a48608e on top of 933762c.
+
 Results
 -------
 
-=============================== ========= ========= ========= ========= =========
-Figure                          Run 1     Run 2     Run 3     Run 4     Run 5
-=============================== ========= ========= ========= ========= =========
-commit                          cc8dd1c   d37b4a4   ce01026   c356e4f   451b04c
-netlist cells                   16,980    16,980    16,980    17,320    17,320
-threshold swaps in repair       yes       no        no        no        no
-band M5 pair pitch (um)         5.4       5.4       2.7       2.7       2.7
-buffering in setup repair       yes       yes       yes       yes       little
-WNS (ps)                        +131.9    +109.1    +105.0    +106.1    +117.9
-TNS (ps)                        0         0         0         0         0
-hold, ideal clocks (ps)         +1.4      +1.1      +1.2      +2.1      +2.1
-cells                           24,322    25,307    25,575    26,051    22,974
-cell area (um2)                 3,918.3   3,925.8   3,942.6   3,941.7   3,786.2
-band utilization (%)            35.1      35.1      35.3      35.3      34.0
-SLVT share (%)                  3.4       2.5       2.5       2.6       3.0
-=============================== ========= ========= ========= ========= =========
+============================ ======= ======= ======= ======= ======= ======= ======= =======
+Figure                       Run 1   Run 2   Run 3   Run 4   Run 5   Run 6   Run 7   Run 8
+============================ ======= ======= ======= ======= ======= ======= ======= =======
+commit                       cc8dd1c d37b4a4 ce01026 c356e4f 451b04c 41aff1a 933762c a48608e
+netlist cells                16,980  16,980  16,980  17,320  17,320  17,320  17,320  17,320
+partition queue depth        12      12      12      12      12      14      14      14
+threshold swaps in repair    yes     no      no      no      no      no      no      no
+band M5 pair pitch (um)      5.4     5.4     2.7     2.7     2.7     2.7     2.7     2.7
+buffering in setup repair    yes     yes     yes     yes     little  little  little  little
+stack pairs                  over    over    over    over    over    over    over    apart
+WNS (ps)                     +131.9  +109.1  +105.0  +106.1  +117.9  +127.2  +122.4  +111.2
+TNS (ps)                     0       0       0       0       0       0       0       0
+hold, ideal clocks (ps)      +1.4    +1.1    +1.2    +2.1    +2.1    -2.8    +1.1    +2.2
+cells                        24,322  25,307  25,575  26,051  22,974  22,626  22,505  21,451
+cell area (um2)              3,918   3,926   3,943   3,942   3,786   3,771   3,763   3,835
+band utilization (%)         35.1    35.1    35.3    35.3    34.0    39.7    39.6    40.2
+SLVT share (%)               3.4     2.5     2.5     2.6     3.0     2.9     3.0     3.3
+trial route WNS (ps)         --      +105.3  +98.0   --      +104.0  +79.9   +67.3   +87.0
+trial route edges over       --      21      85      --      32      1,142   1,175   3
+============================ ======= ======= ======= ======= ======= ======= ======= =======
 
-The SLVT cells of runs 2 to 5 were chosen by sizing and the rebuilding of
-logic, not by threshold swaps. In run 5 they are 680 cells, 642 of them
-inverters. The worst setup paths of run 5::
+The trial route is a global route outside the flow, and its edges are those
+over the capacity adjusted by 0.2; none was over the real capacity in any
+run. Its WNS is the estimate on the global routes. The SLVT cells from run 2
+on were chosen by sizing and the rebuilding of logic, not by threshold swaps,
+and are mostly inverters.
 
-    scan_out[0] (output)                        470.00  352.11  117.89 (MET)   from u_bank0
-    scan_out[2] (output)                        470.00  351.85  118.15 (MET)   from u_bank1
-    g_landing[3].u_landing.head_class[0]/D      926.88  803.05  123.83 (MET)   from g_landing[3].u_landing.head_valid
+The worst setup paths of run 8 all end in a landing buffer's head after the
+response crossbar::
 
-The scan outputs of the north partitions cross the band to the south
-channel. The first path inside the top runs from a landing buffer's head
-through the response crossbar's class match and rotating choice back into
-the landing buffer. The units fall along the band in the order of the data
-flow (median x of their cells in run 5): lanes 40 um, admission 64 um, APB
-registers and counters 120 to 124 um under the north channel at 125 to
-131 um, landing buffers 180 um, response crossbar 188 um and output buffers
-215 um.
+    g_landing[0].u_landing.head_class[1]/D   927.07  815.91  111.16 (MET)   from g_landing[3].u_landing.head_class[1]
+    g_landing[2].u_landing.head_class[0]/D   924.65  812.45  112.20 (MET)   from g_landing[3].u_landing.head_valid
+    g_landing[2].u_landing.head_valid/D      939.11  823.03  116.08 (MET)   from u_response_crossbar.pointer[6]
 
-Stage times of run 5 on four threads were 0.7 s for the floorplan, 0.7 s for
-the grid, 0.4 s for the scan swap and 24.8 s for placement and repair. The
+They run from the heads of all four landing buffers through the crossbar's
+class match and rotating choice to the pop of another buffer. The worst hold
+paths are token inputs into the lane buffers, at +2.2 ps with ideal clocks.
+The units fall along the band in the order of the data flow (median x of
+their cells in run 8): lanes 44 um, admission 64 um, APB registers and
+counters 121 to 125 um under the north channel at 127 to 131 um, landing
+buffers 186 um, response crossbar 206 um and output buffers 225 um.
+
+Stage times of run 8 on four threads were 0.9 s for the floorplan, 0.8 s for
+the grid, 0.5 s for the scan swap and 23.3 s for placement and repair. The
 four chains hold 1,794, 1,795 and 1,795 flops on ``clk`` and 149 on ``pclk``.
-
-A trial global route of run 5 outside the flow, with a layer adjustment of
-0.2, left 32 gcell edges over the adjusted capacity and none over the real
-one. Its estimate gave +104.0 ps of setup slack and -0.3 ps of hold.
 
 Failures and what was not checked
 ---------------------------------
 
-Runs 2 to 5 stop in their last step, the constraint check, on the first
+Runs 2 to 8 stop in their last step, the constraint check, on the first
 stages of the two reset synchronizers::
 
     Warning: There are 2 unconstrained endpoints.
@@ -124,9 +150,9 @@ stages of the two reset synchronizers::
 
 ``rst_n`` and ``presetn`` are bounded by ``set_max_delay`` alone and carry no
 input delay. The timer times the path under that bound (+854 ps at
-``u_core_reset_sync``), but its unconstrained-endpoint check still lists the
-endpoints. The database and DEF are written before the check. The layout
-check of ``flow/check_layout.py`` cannot read the top's settings, since they
-give no utilization target. With that test left out in a copy, its other 51
-items passed on run 5. Hold is shown with ideal clocks, no clock tree was
-built, and the global route was a trial.
+``u_core_reset_sync`` in run 3), but its unconstrained-endpoint check still
+lists the endpoints. The database and DEF are written before the check. The
+layout check of ``flow/check_layout.py`` cannot read the top's settings, since
+they give no utilization target. With that test left out in a copy, its
+other 51 items passed on run 8. Hold is shown with ideal clocks, no clock tree
+was built, and the global routes were trials.

@@ -8,3 +8,6 @@ kpd_top_place_2,kpd_top,place,d37b4a4,109.1,0.0,1.1,0,,3925.8,25307,35.1,utiliza
 kpd_top_place_3,kpd_top,place,ce01026,105.0,0.0,1.2,0,,3942.6,25575,35.3,utilization of the band; M5 pairs at 2.7 um; feed points centred; drop estimate 1.40% VDD and 1.54% VSS from the top cells alone and 2.41% and 2.66% with the partitions; overflow from a trial global route
 kpd_top_place_4,kpd_top,place,c356e4f,106.1,0.0,2.1,,,3941.7,26051,35.3,utilization of the band; netlist of 17320 cells after the RTL's path shortening; SLVT 2.6%
 kpd_top_place_5,kpd_top,place,451b04c,117.9,0.0,2.1,0,,3786.2,22974,34.0,utilization of the band; setup repair held mostly to sizing; SLVT 3.0% from sizing; overflow from a trial global route; early sign-off passes
+kpd_top_place_6,kpd_top,place,41aff1a,127.2,0.0,-2.8,0,,3771.0,22626,39.7,utilization of the band; partition of queue depth 14; band 41.85 um; trial global route 1142 edges over the adjusted capacity; 23 cells in the south edge channel
+kpd_top_place_7,kpd_top,place,933762c,122.4,0.0,1.1,0,,3762.6,22505,39.6,utilization of the band; rows out of the edge channels (change of a48608e); trial global route 1175 edges over the adjusted capacity at the stacked macro pairs and 55 ps lost
+kpd_top_place_8,kpd_top,place,a48608e,111.2,0.0,2.2,0,,3834.6,21451,40.2,utilization of the band; stack macro pairs staggered; trial global route 3 edges over the adjusted capacity and +87.0 ps; drop estimate 2.21% VDD and 1.52% VSS from the top cells alone; early sign-off passes
