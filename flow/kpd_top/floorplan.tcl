@@ -244,10 +244,10 @@ foreach row [$block getRows] {
 }
 
 # true when both edges lie clear of a strap pattern
-proc clear_of_straps {low high first step half_width} {
+proc clear_of_straps {low high first step half_width clearance} {
   foreach edge [list $low $high] {
     set distance [expr {fmod($edge - $first + 1000 * $step, $step)}]
-    if {min($distance, $step - $distance) < $half_width + 0.2} {
+    if {min($distance, $step - $distance) < $half_width + $clearance} {
       return 0
     }
   }
@@ -257,8 +257,8 @@ proc clear_of_straps {low high first step half_width} {
 # Stack macros stand as two facing pairs at the west end of the band, lanes 0
 # and 1 on its north edge and lanes 2 and 3 on its south edge to the east of
 # them, so that no column of the band is closed by two macros. The edges of
-# their halos are kept clear of the band's M5 and M6 straps, which pdngen
-# would cut there into pieces too short for a via.
+# their halos are kept clear of the band's M5 and M6 straps and of the rails,
+# or pdngen ends a strap where it cannot make a via.
 if {$stack_height + 2 * $macro_halo > $band_height} {
   error "stack macros do not fit in a band of [format %.3f $band_height] um"
 }
@@ -270,7 +270,7 @@ set left_x [expr {$core_x + $stack_offset}]
 set columns {}
 foreach gap [list $stack_strip [expr {2 * $macro_halo}] $stack_strip 0] {
   set x $left_x
-  while {![clear_of_straps [expr {$x - $macro_halo}] [expr {$x + $stack_width + $macro_halo}] $m5_first $m5_step [expr {$strap_width_m5 / 2}]]} {
+  while {![clear_of_straps [expr {$x - $macro_halo}] [expr {$x + $stack_width + $macro_halo}] $m5_first $m5_step [expr {$strap_width_m5 / 2}] 0.2]} {
     set x [expr {$x + $site_width}]
   }
   lappend columns $x
@@ -281,8 +281,13 @@ foreach inst $stacks orient {MY R0 R180 MX} x $columns side {north north south s
   place_on_track $inst $x $y $orient
   set y [lindex [box_of $inst] 1]
   set step [expr {$side eq "north" ? -0.048 : 0.048}]
-  while {![clear_of_straps [expr {$y - $macro_halo}] [expr {$y + $stack_height + $macro_halo}] $m6_first $m6_step [expr {$strap_width_m6 / 2}]]} {
+  set low [expr {$y - $macro_halo}]
+  set high [expr {$y + $stack_height + $macro_halo}]
+  while {![clear_of_straps $low $high $m6_first $m6_step [expr {$strap_width_m6 / 2}] 0.2]
+      || ![clear_of_straps $low $high $core_y $row_height [expr {$rail_width / 2}] 0.05]} {
     set y [expr {$y + $step}]
+    set low [expr {$y - $macro_halo}]
+    set high [expr {$y + $stack_height + $macro_halo}]
   }
   $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
