@@ -123,17 +123,22 @@ Each run is one entry of the bench in ``designs/kpd_top.json`` and ends with
        counters and STATUS read 0.
    * - ``single_bank``
      - All lanes send values of paths in one bank. The drain rate is measured
-       over 1,000 cycles, and every lane must stall and drop its ready.
+       over 1,000 cycles, every lane must stall and drop its ready, and each
+       lane must get at least 15% of the tokens under the rotating priority.
    * - ``latency``
      - 80 single values on random lanes and depths, one in flight at a time,
        all predicted exactly. The stall counters stay 0.
    * - ``deep``
      - Values at depth 0 and 32, excess depth up to the limit of 65,535 and
        its unwinding, a close at depth 0, reserved kinds and the format
-       counters.
+       counters. Each lane reaches depth 32 on a path of another bank, so
+       values at excess depth pass through all four banks, and three format
+       counters are run past 100,000.
    * - ``table_full``
-     - Same-bucket requests one, two and three apart, stash inserts, and
-       table-full by a full stash and by 512 used IDs.
+     - Same-bucket requests one, two and three apart, stash inserts and
+       table-full by a full stash, in every bank. Then every bank is filled
+       to 512 IDs, each class carries four backlogged banks in turn, and each
+       ``FULL_COUNTn`` is run past 17,000.
    * - ``conflict``
      - All eight types on one path from four lanes, conflict updates one, two
        and three requests apart, and random types on a few paths.
@@ -189,11 +194,16 @@ Each case has a comment label of the same name in the bench.
      - ``table_full``
      - F3
      - two stash inserts in one slot, which gives a path a second ID
-   * - ``f4_partial_grants``
+   * - ``f4_partial_grants``, ``single_bank_rotation``
      - ``single_bank``
      - F4
      - one path flagged new twice when a bank grants part of a cycle's
-       requests
+       requests, or a priority that does not rotate
+   * - ``crossbar_rotation``
+     - ``table_full``
+     - F1
+     - a class output that does not take the banks in turn, checked as each
+       bank's share of a class, at least 80% of a fair quarter
    * - ``f5_clear_in_traffic``, ``clear_new_seed``, ``clear_twice``
      - ``apb``
      - F5, R2
@@ -277,8 +287,44 @@ Running
 
 ``make sim`` builds the bench with the project's own macro and clock-gate
 models and runs every entry. ``make sim-NAME`` runs one of them, and the logs
-are kept in ``build/sim``. The ten runs took 2.4 s of processor time together
-in sign-off's bench check, where all of them passed at both levels.
+are kept in ``build/sim``.
+
+The results of sign-off's function checks on the RTL were as follows. The
+uncovered branch is the wait of the bank's sweep sequence for its pipeline to
+empty, which the top never uses, because it sends a bank its clear only after
+the bank has drained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Bar
+   * - bench, ``kpd_top``
+     - all 10 runs pass, 3.9 s of processor time
+     - every run, 40 s
+   * - bench, ``kpd_bank`` at ``dut.u_bank0``
+     - all 10 runs pass
+     - every run
+   * - line coverage
+     - 100% (566 of 566)
+     - 90%
+   * - branch coverage
+     - 99.5% (219 of 220)
+     - 90%
+   * - mutants, all modules
+     - 28 of 30 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+The three survivors change no behaviour at the ports. One compares the depth
+with 0 where a pop from depth 1 loads the seed, which the top of the stack
+already equals. One drops a bank's credit from the clear's quiet condition,
+where the outstanding count of that bank already holds the clear. One reads a
+way macro for a too-deep request whose data is never used.
 
 ``make sim-cases`` shows that the bench fails on known faults. Each case in
 ``tests/cases/bench_*.patch`` patches a copy of the RTL, and the run named in
@@ -297,15 +343,22 @@ the patch must end with ``BENCH FAIL`` and print the message named there.
    * - ``bench_f3_late_stash_slot``
      - ``table_full``
      - ``flagged new-path a second time``
+   * - ``bench_r4_snapshot_reset``
+     - ``resets``
+     - ``across a reset at``
 
 Known limits
 ------------
+
+The format counters of three lanes are run past 100,000 and the table-full
+counters past 17,000, while the other counters reach a few thousand. Their
+higher bits and their saturation at ``FFFF_FFFF`` are not reached.
 
 The conflict count of an entry is not visible at the ports. Under the rule of
 the interface specification it cannot pass 7, since it rises only for a type
 that the entry has not seen, so its saturation at 127 is not tested. The
 ``conflict`` run checks instead that a path which has seen all eight types
-flags no further conflict. The 32-bit counters are not run to saturation.
+flags no further conflict.
 
 The bench does not override parameters, so every run uses the RTL's
 ``QUEUE_DEPTH``. Partial grants are covered by the ``single_bank`` run at that
