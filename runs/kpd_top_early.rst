@@ -33,13 +33,13 @@ no entry names a driver for the clock and reset inputs. Those entries belong
 in the top's sign-off configuration or the constraints. The run took about a
 minute on four cores and timed 28,214 endpoints.
 
-Runs 5 and 8
-------------
+Runs 5, 8 and 9
+---------------
 
 After port budgets and drivers for every top port in both modes were added
 to the top's configuration, the run on the DEF of run 5 passed every check
-it makes, and so did the run on run 8, on the partition of queue depth 14
-with 21,451 cells. The lines of run 5::
+it makes, and so did the runs on runs 8 and 9, on the partition of queue
+depth 14. The lines of run 5::
 
     PASS  placement    2 of 2 items passed
             note: only taps were judged, by the rows and by the 22974 of 22974 cells that lie on one

@@ -84,7 +84,8 @@ switching activity, the stack macros at 1.5 mW each and every partition at
 36 mW (its own estimate of 24 mW of cells and 12 mW of ways), fed at the 15
 points a rail. The rows up to the 16 um pads are on the partition of depth
 12 (placement runs 1 to 3), where the top's cells drew 34.5 mW in
-``report_power``, and the last three on run 8, where they drew 28.5 mW. The
+``report_power``, and the last six on runs 8 and 9, where they drew 28.5 mW
+and 32.4 mW. The
 first feed map started each rail's array at 25 um and 50 um from the die's
 corner, the final one is centred on the die. Every row but the first has the
 band's M5 pairs at 2.7 um.
@@ -102,6 +103,9 @@ with partitions, 16 um pads, first feed map, band cell      1.28     2.01
 run 8, top cells alone                                      2.21     1.52
 run 8, with partitions, worst band cell                     2.85     2.46
 run 8, with partitions, partition node                      3.96     3.73
+run 9, top cells alone                                      1.60     1.70
+run 9, with partitions, worst band cell                     2.30     2.67
+run 9, with partitions, partition node                      3.99     3.75
 =========================================================== ======== ========
 
 The band's worst points were rail ends beside the stack macros, as in the
@@ -112,8 +116,9 @@ and the top's share of 1.5% is not met. Fed instead over the M9 straps under
 a 16 um pad at each point, the worst band cell of the first feed map
 improved by about two fifths. The partition node is where the estimate hangs each partition's power, at its
 middle, so those rows overstate the drop at the partition's straps. In run 8
-the worst VDD cells lie in one row at y 88.83 um, between the halo of lane 1's
-macro and the top of lane 2's, where the band's M5 straps stop at both halos.
+the worst VDD cells lay in one row at y 88.83 um beside lane 2's macro, whose
+halo ended 22 nm below the row's rail, so the band's M5 straps stopped short
+of it over 10 um. Run 9 keeps the halo edges at least 59 nm from a rail.
 
 Not checked
 -----------

@@ -11,3 +11,4 @@ kpd_top_place_5,kpd_top,place,451b04c,117.9,0.0,2.1,0,,3786.2,22974,34.0,utiliza
 kpd_top_place_6,kpd_top,place,41aff1a,127.2,0.0,-2.8,0,,3771.0,22626,39.7,utilization of the band; partition of queue depth 14; band 41.85 um; trial global route 1142 edges over the adjusted capacity; 23 cells in the south edge channel
 kpd_top_place_7,kpd_top,place,933762c,122.4,0.0,1.1,0,,3762.6,22505,39.6,utilization of the band; rows out of the edge channels (change of a48608e); trial global route 1175 edges over the adjusted capacity at the stacked macro pairs and 55 ps lost
 kpd_top_place_8,kpd_top,place,a48608e,111.2,0.0,2.2,0,,3834.6,21451,40.2,utilization of the band; stack macro pairs staggered; trial global route 3 edges over the adjusted capacity and +87.0 ps; drop estimate 2.21% VDD and 1.52% VSS from the top cells alone; early sign-off passes
+kpd_top_place_9,kpd_top,place,26846b9,127.6,0.0,1.5,0,,3732.3,22264,39.3,utilization of the band; stack macro halos off the rails; trial global route 48 edges over the adjusted capacity and +119.9 ps; drop estimate 1.60% VDD and 1.70% VSS from the top cells alone and 2.30% and 2.67% with the partitions; early sign-off passes
