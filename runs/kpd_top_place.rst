@@ -82,8 +82,9 @@ stack macros one above the other, only about 4 um of the band's height stayed
 open to horizontal routing at x 40 to 60 um. A trial global route of run 7,
 with a layer adjustment of 0.2, left 1,175 gcell edges over their adjusted
 capacity. Of the 812 places in its congestion report, 809 were horizontal and
-all lay at x 40 to 60 um, and its estimate lost 55 ps against placement. Run 8 puts lanes 2 and
-3 on the south edge to the east of lanes 0 and 1, and the same trial left 3.
+all lay at x 40 to 60 um, and its estimate lost 55 ps against placement.
+Run 8 puts lanes 2 and 3 on the south edge to the east of lanes 0 and 1, and
+the same trial left 3.
 
 Run 6 also left 23 cells in rows between the moved south row and the die
 edge. Those rows are removed since run 7, which ran with that change of
