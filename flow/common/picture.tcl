@@ -1,6 +1,13 @@
 source flow/common/procs.tcl
 
+source flow/[file tail $::env(BUILD_DIR)]/config.tcl
+
 read_physical
+
+# a top reads its partitions' abstracts
+if {[info exists bank_master]} {
+  read_lef $::env(FLOW_BANK_VIEWS)/$bank_master.lef
+}
 read_def $::env(PICTURE_DEF)
 
 # supply wires off, or they hide the cells

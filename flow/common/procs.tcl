@@ -165,14 +165,33 @@ proc check_supplies {} {
   }
 }
 
-# no endpoint left untimed
+# no endpoint left untimed; an endpoint that only a path-delay bound times
+# (an asynchronous input into its synchronizer) is listed by check_setup,
+# so it passes when a path to it is found under that bound
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
   set file [open $report]
-  set text [read $file]
+  set lines [split [read $file] \n]
   close $file
-  if {[string trim $text] ne ""} {
-    error "constraints leave paths untimed, see $report:\n$text"
+  set untimed {}
+  set other {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+      continue
+    }
+    set pins [get_pins -quiet $line]
+    if {$pins eq ""} {
+      set pins [get_ports -quiet $line]
+    }
+    if {$pins eq ""} {
+      lappend other $line
+    } elseif {[find_timing_paths -to $pins -path_delay max] eq ""} {
+      lappend untimed $line
+    }
+  }
+  if {$untimed ne "" || $other ne ""} {
+    error "constraints leave paths untimed, see $report:\n[join [concat $untimed $other] \n]"
   }
 }
 
