@@ -267,7 +267,7 @@ measured on the RTL at its own ``QUEUE_DEPTH``.
      - ``workload``
      - 3,000 cycles after 300 of warm-up
      - at least 3.5
-     - 3.564
+     - 3.740
    * - ``bank_drain_per_cycle``
      - ``single_bank``
      - 1,000 cycles after 200 of warm-up

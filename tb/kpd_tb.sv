@@ -351,10 +351,9 @@ module kpd_tb;
     check_lookup(entry, result.id, result.new_path, result.conflict, result.table_full, exact);
   endfunction
 
-  // a group is the set of values accepted in one cycle while nothing else was
-  // in flight; its results are checked in queue order once all have arrived.
-  // Later values can come out first on another class, so their results wait
-  // until the group has been checked.
+  // a group is the values accepted in one cycle with nothing else in flight.
+  // its results are checked in lane order once all have arrived, and results
+  // of later values that come out first on another class wait for it
   function automatic void release_group(longint group);
     if (held.size() < group_members[group])
       return;
@@ -400,7 +399,7 @@ module kpd_tb;
     if (int'(entry.value_type[2:1]) != class_index)
       fail($sformatf("value %h of type %0d left on class %0d", value, entry.value_type, class_index));
 
-    // one lane, one path: order of acceptance on each class
+    // order of acceptance per lane and path on each class
     queue_index = int'(entry.lane) * CLASSES + class_index;
     position = -1;
     foreach (order_queue[queue_index][i])
@@ -1337,7 +1336,7 @@ module kpd_tb;
     $display("bank %0d gave %0d results in the 1000-cycle window, lanes took %0d %0d %0d %0d tokens", bank,
              window_results, window_lane_tokens[0], window_lane_tokens[1], window_lane_tokens[2], window_lane_tokens[3]);
 
-    // single_bank_rotation: the rotating priority shares the bank between the lanes
+    // single_bank_rotation
     for (int lane = 0; lane < LANES; lane++)
       if (window_lane_tokens[lane] * 100 < window_tokens * 15)
         fail($sformatf("lane %0d took %0d of %0d tokens against a single bank", lane, window_lane_tokens[lane], window_tokens));
@@ -1404,7 +1403,7 @@ module kpd_tb;
     logic [63:0] lane1_keys [$];
     logic [127:0] tokens [$];
 
-    // lane 0: depth 0, a full stack, excess depth and its unwinding, close at depth 0
+    // lane 0 from depth 0 to excess depth and back, then format errors
     deep_keys(0, keys);
     tokens.push_back(value_for(0, 3'd0));
     foreach (keys[level]) begin
@@ -1433,7 +1432,7 @@ module kpd_tb;
     tokens.push_back(value_for(0, 3'd4));
     send(0, tokens);
 
-    // lane 1: lane 0's path again, then its own one in bank 1
+    // lane 1 on the path of lane 0, then on its own in bank 1
     tokens.delete();
     foreach (keys[level])
       tokens.push_back(key_for(keys[level]));
@@ -1457,7 +1456,7 @@ module kpd_tb;
     tick(40);
     send(1, tokens);
 
-    // lane 2: format errors first, then a long excess run in bank 2
+    // lane 2 with format errors, then a long excess run in bank 2
     tokens.delete();
     repeat (4)
       tokens.push_back(reserved_for());
@@ -1481,8 +1480,8 @@ module kpd_tb;
     end
     send(2, tokens);
 
-    // lane 3: the excess count runs into its limit in bank 3, while the other
-    // lanes run their format counters up
+    // lane 3 to the excess limit in bank 3, while the others run their format
+    // counters up
     deep_keys(3, keys);
     tokens.delete();
     foreach (keys[level])
@@ -1668,7 +1667,7 @@ module kpd_tb;
     end
     send_again(again);
 
-    // table_full_ids: the free ways of every bank filled up to 512 ids
+    // table_full_ids, free ways filled up to 512 ids
     epoch = lane_epoch[0];
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int i = 0; i < BUCKETS; i++)
@@ -1710,7 +1709,7 @@ module kpd_tb;
       group.push_back(all_ids[random_below(all_ids.size())]);
     send_again(group);
 
-    // crossbar_rotation: four banks behind one class share it in turn
+    // crossbar_rotation, four banks behind one class
     for (int lane = 0; lane < LANES; lane++)
       lane_queue[lane].push_back(key_for(full_paths[lane]));
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
@@ -1733,7 +1732,7 @@ module kpd_tb;
         tick(16);
     end
 
-    // full_count_flood: each table-full counter past 2 to the 14th
+    // full_count_flood
     for (int lane = 0; lane < LANES; lane++)
       repeat (FULL_VALUES - CLASSES * ROTATION_VALUES)
         lane_queue[lane].push_back(value_for(lane, 3'(2 * lane + random_below(2))));
@@ -1855,7 +1854,7 @@ module kpd_tb;
     return lane_queue[lane].size() == 0 && (!tok_tvalid[lane] || lane_fired[lane]);
   endfunction
 
-  // the core has taken a clear: each lane changes epoch at its next stop at depth 0
+  // a clear taken by the core moves each lane to the new epoch at its next stop at depth 0
   function automatic void arm_clear(logic [45:0] seed, bit watch);
     clear_active = 1'b1;
     clear_seed = seed;
@@ -1893,7 +1892,7 @@ module kpd_tb;
     end while (armed);
   endtask
 
-  // f5_clear_in_traffic: every lane is inside a record while the clear is taken
+  // f5_clear_in_traffic, written while every lane is inside a record
   task automatic clear_in_traffic();
     int old_epoch;
     longint start;
@@ -2085,7 +2084,7 @@ module kpd_tb;
     send(0, first_tokens);
   endtask
 
-  // an access in the first APB cycle after a reset; a core register may refuse it
+  // an access in the first APB cycle after a reset, which a core register may refuse
   task automatic access_after_reset(input bit core);
     logic [31:0] data;
     bit error;
@@ -2102,7 +2101,7 @@ module kpd_tb;
     end
   endtask
 
-  // is the path still in the table, or did a clear run that the bench did not ask for
+  // whether the path is still in the table, or a clear ran unasked
   task automatic probe_clear(input logic [63:0] key, input bit must_have_cleared);
     logic [127:0] tokens [$];
     held_t result;
@@ -2127,7 +2126,7 @@ module kpd_tb;
     check_result(result, 1'b1);
   endtask
 
-  // f8_handshake_reset: a reset lands in one cycle of an APB access to a core register
+  // f8_handshake_reset, a reset in one cycle of a core register access
   task automatic handshake_case(input bit core, input bit apb, input bit write, input real offset_ns);
     logic [31:0] data;
     bit error;

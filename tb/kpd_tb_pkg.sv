@@ -78,7 +78,7 @@ package kpd_tb_pkg;
     return hash[43:37];
   endfunction
 
-  // token words; the filler goes into bits that the lane must ignore
+  // token words, with filler in the bits that the lane must ignore
   function automatic logic [127:0] key_token(input logic [63:0] key, input logic [61:0] filler);
     return {KIND_KEY, filler, key};
   endfunction
