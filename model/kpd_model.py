@@ -822,6 +822,8 @@ class Checker:
 
 
 def check(trace):
+    if not any(line.verb in ("col", "read") for line in trace.lines):
+        raise ModelError("the trace holds no result and no register read to check")
     return Checker(trace).run()
 
 

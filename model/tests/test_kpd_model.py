@@ -416,6 +416,8 @@ def test_trace_parse_errors_are_loud():
         kpd.parse_trace("tok 5 0x1")
     with pytest.raises(kpd.ModelError):
         kpd.parse_trace("tok 0 0x1\nreset")
+    with pytest.raises(kpd.ModelError, match="nothing|no result"):
+        check_text(f"tok 0 {kpd.key_token(1):#x}")
 
 
 def run_cli(*arguments):
