@@ -576,7 +576,7 @@ class Checker:
 
     def split_candidates(self, lane, accepted, line_number):
         # a lane can stop up to three tokens before the count it had accepted when the
-        # clear write ended: two in its input buffer and one at the fold
+        # clear write ended, two in its input buffer and one in processing
         positions = self.boundaries[lane]
         later = [q for q in positions if q >= accepted]
         if not later:
