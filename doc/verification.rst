@@ -302,11 +302,11 @@ the bank has drained.
      - Result
      - Bar
    * - bench, ``kpd_top``
-     - all 10 runs pass, 3.9 s of processor time
+     - all 10 runs pass, 2.7 s of processor time
      - every run, 40 s
    * - bench, ``kpd_bank`` at ``dut.u_bank0``
-     - all 10 runs pass
-     - every run
+     - all 10 runs pass, 3.3 s of processor time
+     - every run, 40 s
    * - line coverage
      - 100% (566 of 566)
      - 90%
