@@ -234,4 +234,7 @@ $(foreach level,kpd_bank kpd_top,$(eval $(call flow_level,$(level))))
 check-layout-cases:
 	$(PYTHON) -m pytest -q tests/test_check_layout.py
 
+# the top's stages after placement read the partition's views
+include flow/kpd_top/top.mk
+
 endif

@@ -48,3 +48,28 @@ set max_routing_layer M7
 set layer_limit M9
 set place_density 0.65
 set setup_margin 60
+
+# clock tree
+set clock_port clk
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 20
+set root_distance_limit 10.0
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set bank_clock_buffer BUFx12_ASAP7_75t_R
+set bank_arrival_window 30
+set port_buffer BUFx2_ASAP7_75t_R
+set repair_corners {SS FF}
+set setup_margin_cts 45
+set hold_margin_cts 10
+set hold_buffer_percent 30
+
+# global route
+set min_routing_layer M2
+set setup_margin_grt 35
+
+# detailed route
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed database
+set hold_margin_eco 10
