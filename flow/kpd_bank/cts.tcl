@@ -40,7 +40,7 @@ proc ungated {net root buffers} {
 }
 
 # Each way macro gets a buffer of its own beside its clock pins. On a leaf
-# net its 50 fF came in up to 190 ps late, and even its own buffer is slow,
+# net its 50 fF came in about 170 ps late, and even its own buffer is slow,
 # so the buffer is fed from the net up the register tree that brings the
 # macro's clock nearest the mean arrival of the registers.
 set root [[$block findBTerm $clock_port] getNet]
@@ -153,6 +153,13 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "$port_buffers inputs buffered at their pins"
+
+# scan_en is held by case analysis in both modes, so repair leaves its tree
+# alone, while sign-off still holds it to the slew limit. The case analysis
+# is lifted for one repair of slew and load.
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
 
 # Port budgets follow the tree: the constraints are read again so that
 # at_mean_arrival takes the mean arrival of the built tree.

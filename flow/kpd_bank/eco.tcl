@@ -14,6 +14,13 @@ report_worst_slack -min
 remove_fillers
 close_over_macros M5
 global_route -start_incremental
+
+# slew and load on extracted wires, the scan_en tree included
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
