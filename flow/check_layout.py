@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import re
 import sys
+from pathlib import Path
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 LEGAL_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
@@ -11,6 +12,13 @@ HEADER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS",
 SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES", "NONDEFAULTRULES",
             "PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "STYLES", "FILLS", "COMPONENTMASKSHIFT",
             "PINPROPERTIES", "SCANCHAINS"}
+
+
+# the top's floorplan targets, from the requirements
+TOP_ASPECT = 1.5
+TOP_CHANNEL_LIMIT = 12.0
+TOP_PIN_EDGES = {"tok*": "left", "col*": "right", "apb_*": "top"}
+TOP_ROUTING_LAYER = "M7"
 
 
 class LayoutError(Exception):
@@ -270,6 +278,8 @@ class Checker:
                       key=lambda name: self.box(name)[0])
 
     def check_utilization(self, figures):
+        if "bank_master" in self.settings and "utilization" not in self.settings:
+            return
         target = 100 * float(need(self.settings, "utilization"))
         value = figures.get("utilization_with_scan")
         if value is None:
@@ -299,6 +309,68 @@ class Checker:
                         + (f" ({len(inside)}, such as {inside[0]})" if inside else ""))
         for first, second in zip(macros, macros[1:]):
             self.result(not overlaps(self.box(first), self.box(second)), f"macros {first} and {second} are apart")
+
+    def check_partitions(self):
+        """Die shape, partition places and orientations, and the channels around them."""
+        master = need(self.settings, "bank_master")
+        names = need(self.settings, "bank_instances")
+        orientations = need(self.settings, "bank_orients")
+        if len(names) != 4 or len(orientations) != 4:
+            raise LayoutError("the top's settings need four partition instances and orientations")
+        die = [value / self.units for value in self.design["die"]]
+        width, height = die[2] - die[0], die[3] - die[1]
+        self.result(width > height and abs(width / height - TOP_ASPECT) <= 0.01,
+                    f"die {width:.3f} x {height:.3f} um is {width / height:.3f}:1, long side horizontal")
+
+        boxes = []
+        for name, wanted in zip(names, orientations):
+            component = self.design["components"].get(name)
+            if component is None or component["master"] != master:
+                raise LayoutError(f"no partition {name} of {master} in the layout")
+            orientation = ORIENTATIONS.get(component["placed"][2], "rotated")
+            self.result(orientation == wanted and orientation in LEGAL_ORIENTATIONS,
+                        f"partition {name} is placed as {orientation}, {wanted} wanted")
+            boxes.append(self.box(name))
+        middle = (die[1] + die[3]) / 2
+        north = [box[1] >= middle for box in boxes]
+        self.result(north == [True, True, False, False],
+                    f"partitions {names[0]} and {names[1]} stand north, {names[2]} and {names[3]} south")
+        self.result(boxes[0][2] <= boxes[1][0] and boxes[2][2] <= boxes[3][0],
+                    f"{names[0]} and {names[2]} stand west of {names[1]} and {names[3]}")
+        for index, first in enumerate(boxes):
+            for second, other in zip(boxes[index + 1:], names[index + 1:]):
+                if overlaps(first, second):
+                    self.result(False, f"partitions {names[index]} and {other} overlap")
+        stacks = [name for name in self.macros()]
+        touching = [f"{stack} and {name}" for stack in stacks for name, box in zip(names, boxes)
+                    if overlaps(self.box(stack), box)]
+        self.result(not touching, "no stack macro overlaps a partition" + (f" ({touching[0]})" if touching else ""))
+
+        channels = {
+            "west": min(boxes[0][0], boxes[2][0]) - die[0],
+            "east": die[2] - max(boxes[1][2], boxes[3][2]),
+            "north": die[3] - max(boxes[0][3], boxes[1][3]),
+            "south": min(boxes[2][1], boxes[3][1]) - die[1],
+            "centre north": boxes[1][0] - boxes[0][2],
+            "centre south": boxes[3][0] - boxes[2][2],
+        }
+        for name, value in channels.items():
+            self.result(0 <= value <= TOP_CHANNEL_LIMIT + 1e-3,
+                        f"{name} channel {value:.3f} um within {TOP_CHANNEL_LIMIT:.0f} um")
+
+    def check_top_pins(self):
+        """Token, result and APB ports on the edges that the floorplan gives them."""
+        die = self.design["die"]
+        for pattern, wanted in TOP_PIN_EDGES.items():
+            pins = [(name.replace("\\", ""), pin) for name, pin in self.design["pins"].items()
+                    if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+            if not pins:
+                raise LayoutError(f"no ports {pattern} in the layout")
+            wrong = [name for name, pin in pins if pin["placed"] is None or edge_of(pin["placed"], die) != wanted]
+            self.result(not wrong, f"{len(pins)} ports {pattern} on the {wanted} edge"
+                        + (f" ({len(wrong)} not, such as {wrong[0]})" if wrong else ""))
+        layer = need(self.settings, "max_routing_layer")
+        self.result(layer == TOP_ROUTING_LAYER, f"the top routes up to {layer}, {TOP_ROUTING_LAYER} wanted")
 
     def check_pairs(self):
         pairs = int(need(self.settings, "facing_pairs"))
@@ -519,15 +591,28 @@ def main():
     parser.add_argument("--figures", required=True, help="figures written by the floorplan")
     parser.add_argument("--chains", required=True, help="chain report written by the stitch")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--views", help="folder of the partition's abstract, for a top"
+                        " (default: build/PARTITION/views)")
     args = parser.parse_args()
 
     try:
         settings = read_config(args.config)
-        checker = Checker(read_def(args.def_file), read_lef(args.lef), settings)
+        lefs = list(args.lef)
+        if "bank_master" in settings:
+            master = settings["bank_master"]
+            views = Path(args.views) if args.views else Path("build") / master / "views"
+            abstract = views / f"{master}.lef"
+            if not abstract.is_file():
+                raise LayoutError(f"no LEF for {master}: {abstract} is missing")
+            lefs.append(str(abstract))
+        checker = Checker(read_def(args.def_file), read_lef(lefs), settings)
         checker.check_utilization(read_figures(args.figures))
         checker.check_macros()
         if "facing_pairs" in settings:
             checker.check_pairs()
+        if "bank_master" in settings:
+            checker.check_partitions()
+            checker.check_top_pins()
         checker.check_pins()
         checker.check_layers()
         checker.check_chains(args.chains)
