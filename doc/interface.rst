@@ -80,7 +80,8 @@ close, ``E > 0``             ``E = E - 1``
 close, ``E = 0``, ``D > 0``  ``H`` = popped hash, ``D = D - 1``
 close, ``D = 0``             dropped, format error
 value, ``E = 0``             looked up with hash ``H``
-value, ``E > 0``             passed through its bank without lookup, too deep
+value, ``E > 0``             passed through its bank without lookup, too deep,
+                             in order with the values of its lane and hash
 reserved                     dropped, format error
 ============================ =================================================
 
@@ -110,7 +111,9 @@ in the stash. On a hit, the result carries the entry's path ID. If the entry
 has seen a type other than the value's and not the value's own, the entry's
 conflict count is raised (saturating at 127), the result is flagged
 type-conflict and the bank counts a conflict event. The value's type bit is
-then set in the entry.
+then set in the entry. Because the count rises only when a type is seen
+for the first time, it never passes 7 and its saturation is not reached in
+use. The count is not visible at the ports.
 
 On a miss, the bank allocates the next path ID: ``{bank, count}`` with the
 bank number in bits 10:9 and a 9-bit count that starts at 0 after every
@@ -119,7 +122,8 @@ the lowest free stash slot. The result is flagged new-path and the bank counts
 an insert event. If no way and no stash slot is free, or all 512 IDs of the
 bank are used, nothing is written, the result is flagged table-full with path
 ID 0 and the bank counts a table-full event. A later value of that path tries
-again.
+again, and finds the table as full as before, since entries are removed only
+by a clear.
 
 A value at excess depth is not looked up. Its result is flagged too-deep,
 with path ID 0, and it takes no table or counter action. It still passes
@@ -221,8 +225,10 @@ waits (``apb_pready`` low) until the core side has answered through a request
 and acknowledge handshake. A read of a counter returns a snapshot taken when
 the core took the request.
 
-An access to an unmapped address, or a write to a read-only register, ends
-with ``apb_pslverr`` high and changes nothing. Unused register bits read zero.
+An access to an unmapped or unaligned address, or a write to a read-only
+register, ends with ``apb_pslverr`` high and changes nothing. Unused register
+bits read zero. A read of ``CTRL`` goes through the handshake and returns
+zero.
 
 SEED_LO and SEED_HI reset to zero with ``presetn``. To change the seed,
 software writes both halves and then sets ``CTRL.CLEAR``. The lanes use an active
@@ -248,8 +254,18 @@ zero, the active seed takes the pending seed, and the banks sweep (128 cycles).
 Each bank then returns its credits, and the lanes resume with the tokens they
 held. A clear therefore waits for every lane to reach a record boundary.
 
+The top decides that a bank has drained when every request it granted to that
+bank has come back as a result and no queue credit is on its way, so it needs
+no knowledge of the bank's queue depth. Results keep leaving the outputs
+during a clear, and ``STATUS.CLEAR_BUSY`` stays 1 while an output is held by
+its ``colN_tready``. A token that waits in a stopped lane is processed after
+the sweep, under the new seed. For the last three tokens that a lane accepted
+before the ``CTRL`` write ended, the order against the sweep is free.
+
 A clear written while another is in progress is run after it, with the seed
-of its own write.
+of its own write. A third write waits on the bus until the queued clear
+starts. Whether a ``CTRL`` write cut short by an APB reset starts a clear is
+free.
 
 Resets
 ------
