@@ -10,7 +10,7 @@ include sim/sim.mk
 include scripts/checks.mk
 
 LEVELS := kpd_bank kpd_top
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 
 .PHONY: help test test-model test-function test-flow test-early signoff-function
 
@@ -25,10 +25,10 @@ help:
 test-model:
 	$(PYTHON) -m pytest -q model/tests tests
 
-# lock, design and bench of both levels, as sign-off runs them
+# lock, design, bench and mutants of both levels, as sign-off runs them
 signoff-function:
 	@for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants \
 			--out build/signoff/$$level.function || exit 1; \
 	done
 
