@@ -12,3 +12,12 @@ kpd_top_place_6,kpd_top,place,41aff1a,127.2,0.0,-2.8,0,,3771.0,22626,39.7,utiliz
 kpd_top_place_7,kpd_top,place,933762c,122.4,0.0,1.1,0,,3762.6,22505,39.6,utilization of the band; rows out of the edge channels (change of a48608e); trial global route 1175 edges over the adjusted capacity at the stacked macro pairs and 55 ps lost
 kpd_top_place_8,kpd_top,place,a48608e,111.2,0.0,2.2,0,,3834.6,21451,40.2,utilization of the band; stack macro pairs staggered; trial global route 3 edges over the adjusted capacity and +87.0 ps; drop estimate 2.21% VDD and 1.52% VSS from the top cells alone; early sign-off passes
 kpd_top_place_9,kpd_top,place,26846b9,127.6,0.0,1.5,0,,3732.3,22264,39.3,utilization of the band; stack macro halos off the rails; trial global route 48 edges over the adjusted capacity and +119.9 ps; drop estimate 1.60% VDD and 1.70% VSS from the top cells alone and 2.30% and 2.67% with the partitions; early sign-off passes
+kpd_bank_place_5,kpd_bank,place,8028382,173.4,0.0,-5.6,,,2838.2,14906,56.0,netlist at queue depth 14 (13788 cells); die 124.344 x 60.750 um; hold with ideal clocks; SLVT 7.3%
+kpd_bank_cts_1,kpd_bank,cts,451b04c,70.0,0.0,5.2,,,3200.0,18666,61.0,trial in the working tree; way macros hung on the nearest leaf net which lay behind a stash clock gate; macro clock 418 ps late-derated against registers near 310
+kpd_bank_cts_2,kpd_bank,cts,451b04c,17.8,0.0,-2.1,,,3237.9,18843,61.6,trial in the working tree; way macros on the nearest ungated leaf up to 48 um away and about 170 ps late
+kpd_bank_route_1,kpd_bank,route,451b04c,81.7,0.0,10.0,0,359,3276.3,19626,62.1,trial in the working tree; macro clock buffers balanced to the mean arrival; WNS and hold at global route; violations at the pins of g_way[3] where M5 tracks cross them
+kpd_bank_route_2,kpd_bank,route,451b04c,80.3,0.0,,0,645,,,,trial in the working tree; pair pitch a whole number of M5 tracks but both R0 macros' pins crossed by tracks; WNS at global route
+kpd_bank_route_3,kpd_bank,route,a8e3029,,,,0,68,,,,macro pins between M5 tracks; violations where wires come down through M5 inside the inner macros' pin edge
+kpd_bank_signoff_1,kpd_bank,signoff,980aba6,144.1,0.0,9.8,0,0,3282.0,19648,62.2,M5 closed over the macros while routing; hold ECO on extracted wires; WNS 124.1 at global route; sign-off fails electrical on six inputs that drive logic without a buffer
+kpd_bank_signoff_2,kpd_bank,signoff,e0d5538,129.0,0.0,10.0,0,0,3288.9,19853,62.3,inputs buffered at their pins; WNS 110.2 at global route; sign-off fails electrical on 13 pins of the scan_en tree up to 42 ps over the slew limit
+kpd_bank_signoff_3,kpd_bank,signoff,984a8f0,129.0,0.0,10.0,0,0,3289.5,19850,62.3,scan_en tree repaired for slew with its case analysis lifted; WNS 110.2 at global route and 18.8 ps under sign-off; SIGNOFF PASS; port skew 27.7 ps; IR drop 0.90%; capacitance within 10% on 51.4% of nets over 20 um
