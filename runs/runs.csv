@@ -21,3 +21,5 @@ kpd_bank_route_3,kpd_bank,route,a8e3029,,,,0,68,,,,macro pins between M5 tracks;
 kpd_bank_signoff_1,kpd_bank,signoff,980aba6,144.1,0.0,9.8,0,0,3282.0,19648,62.2,M5 closed over the macros while routing; hold ECO on extracted wires; WNS 124.1 at global route; sign-off fails electrical on six inputs that drive logic without a buffer
 kpd_bank_signoff_2,kpd_bank,signoff,e0d5538,129.0,0.0,10.0,0,0,3288.9,19853,62.3,inputs buffered at their pins; WNS 110.2 at global route; sign-off fails electrical on 13 pins of the scan_en tree up to 42 ps over the slew limit
 kpd_bank_signoff_3,kpd_bank,signoff,984a8f0,129.0,0.0,10.0,0,0,3289.5,19850,62.3,scan_en tree repaired for slew with its case analysis lifted; WNS 110.2 at global route and 18.8 ps under sign-off; SIGNOFF PASS; port skew 27.7 ps; IR drop 0.90%; capacitance within 10% on 51.4% of nets over 20 um
+kpd_top_route_1,kpd_top,cts,133d210,,,,,,,,,trial of the clock tree with the partitions' buffers free to take the port's net; partitions -26.4 to -13.7 ps from a band mean of 538.2 ps; not saved
+kpd_top_route_2,kpd_top,final,734e338,75.6,0.0,9.4,0,0,4121.1,27293,42.6,utilization of the band; partitions fed from the centre buffer at +14.5 to +15.1 ps of the band's mean; global route +61.2 ps; sign-off timing +81.2 ps setup and +8.3 ps hold
