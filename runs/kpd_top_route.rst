@@ -67,12 +67,17 @@ Global and detailed route
 -------------------------
 
 Global routing to M7 ends with no overflow. The first routes were short of
-tracks on 4,801 gcell edges, and the extra iterations cleared them::
+tracks on 4,746 gcell edges, and the extra iterations cleared them::
 
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M4              471570        160747           34.09%             0 /  0 /  0
+    M6              332771        101752           30.58%             0 /  0 /  0
+    M7             1150807         50653            4.40%             0 /  0 /  0
     Total          3497291        559027           15.98%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (82.1, 74.1) (84.4, 76.4) um: 121% of what detailed routing can fill
 
-The tightest place lies beside the stack macros of lanes 2 and 3. Hold repair
+The router put its tightest place beside the stack macros of lanes 2 and 3
+(x 82 um, y 74 um), at 121% of what detailed routing can fill, with 1.6% of
+the die above 100%. Hold repair
 on the global routes added 1,660 buffers. Detailed routing took 34 s on four
 threads and ends with no violation, before and after fill. ASAP7's LEF has no
 antenna rules, so the antenna check finds nothing by construction.
