@@ -7,8 +7,8 @@ kpd_bank-gds kpd_bank-views``. The netlist is the one at queue depth 14
 again. The die grew to 124.344 x 60.750 um. Timing is at SS and FF in one
 session for repair, with 30 ps of setup and 8 ps of hold uncertainty and 5%
 OCV. The stage margins are those of the specification, section Stage
-margins. Every stage of the flow from floorplan to GDS takes under a minute
-in all.
+margins. The flow from floorplan to the GDS and the views takes about a
+minute.
 
 Clock tree
 ----------
@@ -26,9 +26,10 @@ The nearest leaf lay behind a stash clock gate, so the macros would have been
 gated by it. With leaves behind gates left out, the nearest free leaf was up
 to 48 um away and the macros came about 170 ps late. Each macro's two clock
 pins load its buffer with 50 fF, so even a buffer of its own beside the pins
-was 57 to 91 ps late when it was fed from the leaf's input net. The stage now gives
-each macro a BUFx12 beside its pins and feeds it from the net up the register
-tree whose arrival brings the macro nearest the registers' mean. The four
+was 57 to 91 ps late when it was fed from the leaf's input net. The stage
+now gives each macro a BUFx12 beside its pins and feeds it from the net up
+the register tree whose arrival brings the macro nearest the registers'
+mean. The four
 macros then lie between -3.8 and +4.6 ps of the mean arrival.
 
 Six inputs (``ctl_clear``, ``req_valid[3:0]``, ``rsp_credit``) drove logic
@@ -49,18 +50,19 @@ The first route ended with 359 violations, nearly all at the pins of the
 fourth way macro. Its signal pins are 24 nm squares at the macro edge, with
 the macro's M4 supply pins 48 nm inside. An M5 track crossed each pin of that
 macro, and the router dropped vias onto the pins next to the supply pins.
-The violation report showed the signal wires ending inside the macro::
-
-    violation type: Short
-        srcs: net:u_lookup._1570_ net:VSS
-        bbox = (53.8320, 25.9680) - (53.8680, 25.9920) on Layer M4
 
 The floorplan now widens the compare strip from 18.000 to 18.032 um, which
 makes the pair pitch a whole number of M5 tracks, and moves the macro row so
 that every macro's pins lie between two tracks. That left 68 violations at
 the two inner macros, where wires came down through M5 just inside the pin
-edge. M5 is now closed over the macros during global and detailed routing,
-and the route ends with no violation.
+edge and ended on the supply pins::
+
+    violation type: Short
+        srcs: net:u_lookup._1570_ net:VSS
+        bbox = (53.8320, 25.9680) - (53.8680, 25.9920) on Layer M4
+
+M5 is now closed over the macros during global and detailed routing, and
+the route ends with no violation.
 
 Slew on the scan_en tree
 ------------------------
@@ -115,10 +117,15 @@ from the flow's own extraction with the kit's rules, and the sign-off
 column from the sign-off run below.
 
 Estimated capacitance after global route lies within 10% of extraction on
-51.3% of the 1,950 nets longer than 20 um, against the 90% that the
+51.4% of the 1,949 nets longer than 20 um, against the 90% that the
 requirements ask for. The estimate is 7.8% high at the median. This figure
 comes from the project's figures script on ``6_grt_ss.spef`` and
-``final.spef``.
+``final.spef``, and stands open in the pending list. A trial in which the
+router's estimate followed the kit's extraction rules, in place of the
+set-up's per-layer values, reached 70.2% with the median 1.9% low. It also
+took the global-route WNS down to +92.0 ps against +110.4 ps extracted
+after routing, which would spend most of the 25 ps allowed between global
+route and sign-off, so it was not kept.
 
 Runs
 ----
@@ -169,7 +176,8 @@ power (mW)               36.5
 ======================== ============ ======================================
 
 The global-route WNS of +110.2 ps lies 18.8 ps below the sign-off WNS of
-+129.0 ps, within the 25 ps of the requirements. The first two sign-off
++129.0 ps, within the 25 ps of the requirements. A second run on the same
+layout without ``--record`` passed all 29 checks, the record included. The first two sign-off
 runs failed only the electrical check, as described above, with setup
 slacks of +144.1 and +129.0 ps.
 
