@@ -311,7 +311,7 @@ def signoff_setup_ps(path):
     if not path or not Path(path).is_file():
         return None, f"no sign-off report at {path}"
     figures = json.loads(Path(path).read_text()).get("figures", {})
-    keys = [key for key in figures if re.fullmatch(r"setup_slack_func_\w*(ss|slow)\w*_ns", key)]
+    keys = [key for key in figures if re.fullmatch(r"setup_slack_func_\w*(ss|slow)\w*_ns", key, re.IGNORECASE)]
     if len(keys) != 1:
         return None, f"{path} has {len(keys)} functional slow-corner setup figures"
     return 1000.0 * float(figures[keys[0]]), None
