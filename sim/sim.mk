@@ -18,7 +18,7 @@ VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wn
 	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module kpd_tb \
 	--output-groups $(SIM_THREADS) --output-split-cfuncs 1000 -o bench
 
-.PHONY: sim sim-build sim-cases sim-check-design $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-case-,$(SIM_CASES))
+.PHONY: sim-depths sim sim-build sim-cases sim-check-design $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-case-,$(SIM_CASES))
 
 sim-check-design:
 	@test -n "$(SIM_RTL)" -a -n "$(SIM_BENCH)" -a -n "$(SIM_RUNS)" || { echo "cannot read $(SIM_DESIGN)"; exit 1; }
@@ -84,5 +84,28 @@ $(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) 
 	grep -q 'BENCH FAIL' $$case_dir/run.log || { echo "$*: run $$run did not fail"; exit 1; }; \
 	grep -q -F "$$says" $$case_dir/run.log || { echo "$*: run $$run failed without '$$says'"; grep -m 3 '^ERROR' $$case_dir/run.log; exit 1; }; \
 	echo "$*: run $$run fails as expected"; grep -m 1 -F "$$says" $$case_dir/run.log
+
+# the workload and the single-bank drain at other accepted queue depths, on a
+# copy of the RTL, since the bench may not override the bank's parameter
+SIM_DEPTHS ?= 8 10 12 14
+
+sim-depths: $(addprefix sim-depth-,$(SIM_DEPTHS))
+
+$(addprefix sim-depth-,$(SIM_DEPTHS)): sim-depth-%: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) | sim-check-design
+	@set -e; \
+	depth_dir=$(SIM_DIR)/depth$*; \
+	rm -rf $$depth_dir; mkdir -p $$depth_dir; \
+	cp -r rtl $$depth_dir/rtl; \
+	sed -i 's/parameter int QUEUE_DEPTH = [0-9]*/parameter int QUEUE_DEPTH = $*/' $$depth_dir/rtl/kpd_bank.sv; \
+	grep -q 'QUEUE_DEPTH = $*$$' $$depth_dir/rtl/kpd_bank.sv || { echo "kpd_bank.sv: no QUEUE_DEPTH parameter to set"; exit 1; }; \
+	verilator $(VERILATOR_FLAGS) --Mdir $$depth_dir/obj $(addprefix $$depth_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) \
+		> $$depth_dir/build.log 2>&1 || { grep -m 5 '%Error' $$depth_dir/build.log; exit 1; }; \
+	$(MAKE) -s -C $$depth_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$depth_dir/compile.log 2>&1 \
+		|| { tail -n 20 $$depth_dir/compile.log; exit 1; }; \
+	for run in workload single_bank; do \
+		timeout 300 $$depth_dir/obj/bench +test=$$run +period_ns=1 > $$depth_dir/run.$$run.log 2>&1 || true; \
+		grep -v '^- ' $$depth_dir/run.$$run.log | tail -n 1 | grep -q '^BENCH PASS' || { echo "depth $*: run $$run failed"; exit 1; }; \
+		echo "depth $*: $$run $$(grep -E '^FIGURE (tokens_per_cycle|bank_drain_per_cycle)' $$depth_dir/run.$$run.log)"; \
+	done
 
 endif
