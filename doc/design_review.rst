@@ -5,12 +5,12 @@ The plan was reviewed before design work against the requirements alone. Each
 finding is a concrete case, worked through the plan step by step, that fails.
 The plan was changed for each finding, and the specification describes the
 design after those changes. Rows F1 to F11 come from the first review and rows
-R1 to R4 from a second reading of the plan. The last column says whether the
-covering test or run exists and has been run.
+R1 to R4 from a second reading of the plan. The last column gives the
+outcome of the covering test or run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 27 16 10
+   :widths: 5 26 7 22 16 24
 
    * - ID
      - Failing case
@@ -27,7 +27,7 @@ covering test or run exists and has been run.
      - The response port runs on credits, with a four-entry landing buffer
        per bank at the top.
      - ``test=single_bank``, ``test=workload``
-     - not yet run
+     - passes: drain 1.000 per cycle, 3.74 tokens per cycle (bank sign-off run, commit e344844)
    * - F2
      - Lanes 0, 1 and 2 send new path P, path Q and P again to one bank in one
        cycle. The insert of the first lands on the edge on which the third
@@ -36,8 +36,8 @@ covering test or run exists and has been run.
      - high
      - Each way is forwarded from both the decision register and the
        write-back stage.
-     - ``make model``, ``test=single_bank``, ``test=conflict``
-     - not yet run
+     - ``make model``, ``test=table_full``, ``test=conflict``
+     - passes: ``test=table_full`` and ``test=conflict``; the pipeline model fails without write-back forwarding; the fault case ``bench_f2_no_far_forward`` is caught
    * - F3
      - Two full buckets insert into the stash on consecutive cycles. The
        second decides before the first has written, sees the same slot free
@@ -45,7 +45,7 @@ covering test or run exists and has been run.
      - medium
      - A stash slot is reserved at the decision edge.
      - ``test=table_full``, ``make model``
-     - not yet run
+     - passes: ``test=table_full``; the pipeline model fails without the stash write at the decision edge; the fault case ``bench_f3_late_stash_slot`` is caught
    * - F4
      - A bank has one credit and lanes 0 and 1 offer the same new path.
        Rotation grants lane 1 first, against a rule that ordered same-cycle
@@ -53,8 +53,8 @@ covering test or run exists and has been run.
      - low
      - Queue order is grant order, lane order applies only within one grant
        cycle, and the order between lanes is free.
-     - ``test=workload`` at ``QUEUE_DEPTH`` 8 and 12
-     - not yet run
+     - ``test=workload`` and ``test=single_bank`` at depths 8 to 14 (``make sim-depths``)
+     - passes: ``make sim-depths`` gives 3.57 to 3.74 tokens per cycle at depths 8 to 14, with the per-path rules checked
    * - F5
      - After a clear and a seed change in mid-traffic, a lane inside a record
        keeps hashing under the old seed, and queued requests insert after the
@@ -63,7 +63,7 @@ covering test or run exists and has been run.
      - The clear drains the queues and pipelines before the sweep, and a lane
        at depth 0 takes its hash from the seed.
      - ``test=apb``
-     - not yet run
+     - passes: ``test=apb`` with clears and a seed write in traffic; the message model fails when the sweep starts before the lanes reach depth 0
    * - F6
      - A register behind a leaf clock gate sees no enable during the
        synchronous reset and keeps its power-up value.
@@ -71,7 +71,7 @@ covering test or run exists and has been run.
      - The synchronized reset is ORed into each gate enable.
      - four-state reset simulation, ``test=resets`` on the netlist from a
        random start
-     - not yet run
+     - passes: four-state reset simulation of RTL and netlists at both levels (runs/checks.rst); ``test=idle``
    * - F7
      - The top grants from credits while a bank is still in reset or sweeping,
        so requests and their credits are lost.
@@ -79,7 +79,7 @@ covering test or run exists and has been run.
      - Credit counters start at zero and each bank returns its own depth
        after the sweep.
      - ``test=resets``
-     - not yet run
+     - passes: ``test=resets``
    * - F8
      - A core reset meets an APB write to ``CTRL``. The core leaves reset with
        the request still high and runs a clear that was already refused,
@@ -88,14 +88,14 @@ covering test or run exists and has been run.
      - Each side acts on a request or acknowledge only after seeing it low
        since its own reset.
      - ``test=resets``
-     - not yet run
+     - passes: ``test=resets``; the guard itself is not observable at the ports with resets of minimum length, and its removal is not caught (doc/verification.rst)
    * - F9
      - Two columns of two way macros need 67.2 um of height in a 62 um
        partition.
      - medium
      - The way macros stand in one row of two facing pairs.
      - ``flow/check_layout.py``
-     - not yet run
+     - passes: layout check, 49 of 49 items on the placed bank
    * - F10
      - The partition IR run is fed along every M6 strap and the top run stops
        at its via stacks, so the M6 drop between stacks (0.8% to 1.7% for a
@@ -104,14 +104,14 @@ covering test or run exists and has been run.
      - The partition run is fed only at the points where the top via stacks
        land.
      - ``signoff run`` on ``kpd_bank`` and ``kpd_top``
-     - not yet run
+     - bank run fed at the stack points: 0.90% against 1.0% (bank sign-off run); top run open at 3.73% against 1.5%
    * - F11
      - Global-route WNS of +20 ps meets a 20 ps margin and sign-off WNS of
        -5 ps lies within the correlation allowance, yet sign-off fails.
      - medium
      - The global-route margin is set above the correlation allowance.
      - stage-margin and correlation tables in ``runs/``
-     - not yet run
+     - bank: 173.4, 121.4, 110.2 and 129.0 ps against 60, 45, 35 and 0 ps, global route 18.8 ps below sign-off; top open
    * - R1
      - A seed written in mid-traffic takes effect at once. The next record of
        a known path hashes under the new seed and gets a second ID, and
@@ -120,7 +120,7 @@ covering test or run exists and has been run.
      - The active seed sits in the core domain and is loaded only by a clear
        or a core reset. An APB reset leaves it.
      - ``test=apb``, ``test=resets``
-     - not yet run
+     - passes: ``test=apb`` (a seed write alone changes no result) and ``test=resets`` (an APB reset alone in traffic)
    * - R2
      - A clear arrives while a lane is inside a record with values in its
        input buffer. Forcing the lane to depth 0 sends those values to the
@@ -129,7 +129,7 @@ covering test or run exists and has been run.
      - Each lane runs to depth 0 and stops there, keeping its buffered
        tokens. Drain and sweep start when all four lanes have stopped.
      - ``test=apb``
-     - not yet run
+     - passes: ``test=apb``; the message model fails when the sweep starts before the lanes reach depth 0
    * - R3
      - The IR run of the top has no load for the four partitions and passes
        while their current flows through the top grid.
@@ -138,7 +138,7 @@ covering test or run exists and has been run.
        measured cell power at its M6 supply pins, and the run fails if an
        instance has no load.
      - ``signoff run`` on ``kpd_top``
-     - not yet run
+     - open: the top run shows 28.1 mW of macro power against the 54 mW of all macros, so the partitions' load is being checked
    * - R4
      - A core reset during a counter read clears the snapshot register, and
        the APB side returns zero without PSLVERR.
@@ -146,4 +146,4 @@ covering test or run exists and has been run.
      - The snapshot register is outside the core reset and is loaded only for
        a new request.
      - ``test=resets``
-     - not yet run
+     - passes: ``test=resets``; the fault case ``bench_r4_snapshot_reset`` is caught
