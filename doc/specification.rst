@@ -103,10 +103,14 @@ and synchronizers are instantiated only through their wrappers
 The bank is instantiated without parameters, and its bank number arrives on a
 tied input port.
 
-The conflict-queue depth ``QUEUE_DEPTH`` moves the size most. It is 12 as
-planned, and any value from 8 to 14 is accepted. It is fixed after the first
-synthesis at the value that brings the total nearest 108,000 placed cells. The
-throughput target assumes 12.
+The conflict-queue depth ``QUEUE_DEPTH`` moves the size most. It was 12 as
+planned, and any value from 8 to 14 is accepted. After the first synthesis it
+was set to 14, the accepted value nearest every size target. At that depth a
+partition synthesizes to 13,788 cells and the top to 17,130, so the design
+stays below the estimates of 23,000 per partition and 108,000 placed cells in
+all (runs/synthesis.rst). The partition's cell area of 3,512 um2 is close to
+its estimate, because its cells are mostly flops and wide gates. No logic is
+added for size.
 
 Request and response path
 -------------------------
@@ -353,6 +357,26 @@ queue and stash strip    62 - 33.6                                           28.
 partition pin edge       673 pins x 0.096 um on M5                           65 of 125 um
 north channel pins       85 APB, clock and reset pins x 0.096 um on M5       8.2 of 12 um
 ======================== =================================================== ===============
+
+The layout replaced the first cut with the figures below, taken from the
+routed partition and the placed top.
+
+======================== ==================================== ===============
+Quantity                 Source                               Result
+======================== ==================================== ===============
+partition                cell area at 54% utilization         124.344 x 60.750 um
+macro row                4 x 8.36 + 2 compare strips of       69.4 x 33.6 um
+                         18.032 um
+die                      four partitions, band and channels   258.444 x 172.260 um
+band                     between the partition rows           41.85 um high
+channels                 edge and centre                      2.05 to 6.75 um
+======================== ==================================== ===============
+
+The compare strips are wider than the first cut so that the rows beside the
+macros are at least 14 um wide and get tap cells, and their width is a whole
+number of M5 tracks so that every macro pin lies between two tracks. The band
+is lower than the first cut because the partition is smaller and the token
+pins use both M4 and M6.
 
 The die width is two partitions, the 12 um channel between them and a 2 um
 channel at each edge. The height is two partitions, the band and the same edge
