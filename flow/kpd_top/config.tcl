@@ -27,11 +27,13 @@ set strap_offset_m5 0.3
 set macro_strap_pitch_m5 1.8
 set strap_width_m6 0.288
 set strap_width_m8 1.6
-set strap_width_m9 1.6
+set strap_width_m9 1.5
 set strap_gap_m9 1.0
+set m9_pair_pitch 5.0
 set stack_column_pitch 20.0
 set feed_pitch 50.0
-set cut_pitch_upper 0.114
+set cut_pitch_upper {0.34 0.1}
+set stack_columns_upper 2
 set typical_supply 0.70
 # a partition draws its own drop estimate's 24 mW of cells and 12 mW of ways
 set macro_power {fakeregfile_32x46 0.0015 kpd_bank 0.036}

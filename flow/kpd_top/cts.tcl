@@ -255,16 +255,50 @@ foreach iterm $bank_clock_pins {
   choose_source [$iterm getInst] [list $iterm] [dict get $bank_candidates $iterm] $bank_library
 }
 
-# offsets as built, against the final mean of the band's registers
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival $clock_port ss]
-set bank_offsets {}
-foreach iterm $bank_clock_pins {
-  set pin [[$iterm getInst] getName]/clk
-  set offset [expr {[arrival_midpoint $pin ss] \
-    + [view_insertion $bank_library clk [get_property [get_pins $pin] slew_max]] - $register_mean}]
+# offsets as built, against the mean of the band's registers
+proc measure_banks {pins library} {
+  global clock_port
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock_port ss]
+  set offsets {}
+  foreach iterm $pins {
+    set pin [[$iterm getInst] getName]/clk
+    lappend offsets [expr {[arrival_midpoint $pin ss] \
+      + [view_insertion $library clk [get_property [get_pins $pin] slew_max]] - $mean}]
+  }
+  return [list $mean $offsets]
+}
+
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+# The band's tree below the root is close to a partition's insertion delay,
+# and the partitions came from 15 to 36 ps late in different placements. A
+# buffer of the root's size ahead of the band's root delays the band by one
+# stage, and it is kept where it brings the partitions nearer.
+lassign [measure_banks $bank_clock_pins $bank_library] plain_mean plain_offsets
+set root_input [$root_buffer findITerm A]
+insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$root_buffer getName]/A] -location $centre \
+  -buffer_name clock_band -net_name clock_band
+set band_buffer [[[$root_input getNet] getFirstOutput] getInst]
+detailed_placement
+lassign [measure_banks $bank_clock_pins $bank_library] delayed_mean delayed_offsets
+puts [format "partitions at worst %.1f ps from the band's mean with the root on the centre net, %.1f ps one stage later" \
+  [worst_offset $plain_offsets] [worst_offset $delayed_offsets]]
+if {[worst_offset $plain_offsets] <= [worst_offset $delayed_offsets]} {
+  set band_net [$root_input getNet]
+  $root_input disconnect
+  $root_input connect $centre_net
+  odb::dbInst_destroy $band_buffer
+  odb::dbNet_destroy $band_net
+  lassign [measure_banks $bank_clock_pins $bank_library] register_mean bank_offsets
+} else {
+  set register_mean $delayed_mean
+  set bank_offsets $delayed_offsets
+}
+foreach iterm $bank_clock_pins offset $bank_offsets {
   puts [format "%s: registers %+.1f ps from the band's mean of %.1f ps" [[$iterm getInst] getName] $offset $register_mean]
-  lappend bank_offsets $offset
 }
 
 # An input that drives logic gets a buffer at its pin, as sign-off asks of
@@ -301,7 +335,7 @@ report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -
 
 # repair at the slow and the fast corner
 repair_timing -setup -setup_margin $setup_margin_cts -skip_vt_swap -skip_buffering
-repair_timing -hold -hold_margin $hold_margin_cts -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_cts -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 global_connect

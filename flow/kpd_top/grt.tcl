@@ -20,7 +20,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 # repair on the routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_grt -skip_vt_swap -skip_buffering
-repair_timing -hold -hold_margin $hold_margin_cts -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_grt -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -78,8 +78,14 @@ if {abs(fmod([lindex $vss 0] - [lindex $vdd 0] + $supply_pitch, $supply_pitch) -
   error "$bank_master VSS straps are not half a pitch from its VDD straps"
 }
 
-# M9 pairs, VDD left of VSS, centred on the partitions' stack columns
-set pair_pitch [expr {$stack_column_pitch / 2}]
+# M9 pairs, VDD left of VSS, centred on the partitions' stack columns and
+# on every point between them at the pair pitch. The pairs stand twice as
+# dense as the columns, so that the via stacks, which the deck holds to two
+# V6 bars each, land twice as often on the M6 straps.
+set pair_pitch $m9_pair_pitch
+if {abs(fmod($stack_column_pitch / 2, $pair_pitch)) > 1e-6} {
+  error "M9 pairs every $pair_pitch um miss the partitions' stack columns every [expr {$stack_column_pitch / 2}] um"
+}
 set bank_box [[lindex $banks 0] getBBox]
 set column [expr {([microns [$bank_box xMin]] + [microns [$bank_box xMax]]) / 2 + $pair_pitch}]
 set pair_offset [expr {($strap_width_m9 + $strap_gap_m9) / 2}]
@@ -106,11 +112,15 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width_m9 -spacing $strap_gap_m9
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $cut_pitch_upper
+# A stack from M6 to M9 is two V6 bars wide, so that its M7 pad stays
+# under the deck's 640 nm limit on the width of M7, with the bars 52 nm
+# apart for the 45 nm that V6 needs. Stacks across the whole M9 strap broke
+# both rules.
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $cut_pitch_upper -max_columns $stack_columns_upper
 
 # partitions, from M9 down to their M6 straps
 define_pdn_grid -name partitions -macro -cells $bank_master -voltage_domains CORE -halo 0
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_upper
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_upper -max_columns $stack_columns_upper
 
 # stack macros get M5 straps of their own across their M4 supply pins
 define_pdn_grid -name stacks -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo -starts_with POWER
@@ -162,7 +172,7 @@ foreach inst $banks {
       }
     }
     set local [lsort -real $local]
-    for {set column [expr {($x1 - $x0) / 2 - $pair_pitch}]} {$column > 0} {set column [expr {$column - $stack_column_pitch}]} {
+    for {set column [expr {($x1 - $x0) / 2 - $stack_column_pitch / 2}]} {$column > 0} {set column [expr {$column - $stack_column_pitch}]} {
       foreach wanted [list $column [expr {$x1 - $x0 - $column}]] {
         set nearest [nearest $local $wanted]
         if {$nearest eq "" || abs($nearest - $wanted) > $pair_offset + 0.1} {
