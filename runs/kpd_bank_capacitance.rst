@@ -85,8 +85,10 @@ spare::
 
 The largest remaining errors are lone wires that the estimate still prices
 as crowded, such as ``u_lookup._1954_`` (13.95 fF estimated, 8.12 fF
-extracted). The change is kept on this branch, because it raises (a) by 19
-points and keeps (b).
+extracted). The change was not adopted. It raises (a) by 19 points but
+leaves (a) missed, costs 13 ps of sign-off slack and leaves only 1.3 ps of
+the 25 ps allowance of (b), and the bank had already passed sign-off with
+the per-layer values.
 
 Attempt 2: per-layer values from the rules at the layers' track use
 --------------------------------------------------------------------
