@@ -23,5 +23,5 @@ kpd_bank_signoff_2,kpd_bank,signoff,e0d5538,129.0,0.0,10.0,0,0,3288.9,19853,62.3
 kpd_bank_signoff_3,kpd_bank,signoff,984a8f0,129.0,0.0,10.0,0,0,3289.5,19850,62.3,scan_en tree repaired for slew with its case analysis lifted; WNS 110.2 at global route and 18.8 ps under sign-off; SIGNOFF PASS; port skew 27.7 ps; IR drop 0.90%; capacitance within 10% on 51.4% of nets over 20 um
 kpd_top_route_1,kpd_top,cts,133d210,,,,,,,,,trial of the clock tree with the partitions' buffers free to take the port's net; partitions -26.4 to -13.7 ps from a band mean of 538.2 ps; not saved
 kpd_top_route_2,kpd_top,final,734e338,75.6,0.0,9.4,0,0,4121.1,27293,42.6,utilization of the band; partitions fed from the centre buffer at +14.5 to +15.1 ps of the band's mean; global route +61.2 ps; sign-off timing +81.2 ps setup and +8.3 ps hold
-kpd_bank_capacitance_1,kpd_bank,signoff,b59df30,115.7,0.0,10.1,0,0,3268.6,19745,62.0,global-route estimate from the kit's extraction rules; capacitance within 10% on 70.2% of 1936 nets over 20 um; WNS 92.0 at global route and 23.7 ps under sign-off; sign-off run for slack only
-kpd_bank_capacitance_2,kpd_bank,final,b59df30,106.8,0.0,11.3,0,0,,,,per-layer capacitance from the extraction rules at each layer's track use in the global route; capacitance within 10% on 37.9% of nets with the median 11.9% low; WNS 99.1 at global route; not kept and no sign-off run
+kpd_bank_capacitance_1,kpd_bank,signoff,ff45f00,115.7,0.0,10.1,0,0,3268.6,19745,62.0,trial on ff45f00 not merged: global-route estimate from the kit's extraction rules; capacitance within 10% on 70.2% of 1936 nets over 20 um; WNS 92.0 at global route and 23.7 ps under sign-off; sign-off run for slack only
+kpd_bank_capacitance_2,kpd_bank,final,ff45f00,106.8,0.0,11.3,0,0,,,,trial on ff45f00 not merged: per-layer capacitance from the extraction rules at each layer's track use in the global route; capacitance within 10% on 37.9% of nets with the median 11.9% low; WNS 99.1 at global route; not kept and no sign-off run
