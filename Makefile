@@ -25,10 +25,11 @@ help:
 test-model:
 	$(PYTHON) -m pytest -q model/tests tests
 
-# lock, design, bench and mutants of both levels, as sign-off runs them
+# lock, design, bench, mutants and, since the RTL freeze, coverage of both
+# levels, as sign-off runs them
 signoff-function:
 	@for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 			--out build/signoff/$$level.function || exit 1; \
 	done
 

@@ -535,6 +535,15 @@ gated-flop share, idle against full power, and the capacitance and WNS
 correlation. The floorplan check (``flow/check_layout.py``) holds the placed
 design and the flow settings to the floorplan and scan targets in CI.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``c9b0cf3``, once both levels had reached GDS and
+been through a whole sign-off run, with coverage at 100% of lines and more
+than 98% of branches at both levels. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and CI checks
+coverage from the freeze on.
+
 Flow
 ----
 
