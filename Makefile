@@ -20,6 +20,7 @@ help:
 	@echo "make synth LEVEL=L    synthesis of kpd_bank or kpd_top"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
+	@echo "make signoff          both levels to GDS, their whole sign-off and the own checks"
 
 # reference model tests
 test-model:
@@ -48,3 +49,13 @@ test-early:
 	signoff run signoff/kpd_top.toml -j $(SIGNOFF_THREADS) --early build/synth/kpd_top/synth.v --out build/signoff/kpd_top.early
 
 test: test-model signoff-function test-flow test-early
+
+# every level from a clean checkout to GDS, its whole sign-off, then the
+# project's own checks; outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) kpd_bank-gds kpd_bank-views
+	$(MAKE) kpd_bank-signoff
+	$(MAKE) kpd_top-gds
+	$(MAKE) kpd_top-signoff
+	$(MAKE) -f scripts/checks.mk checks CHECKS_STAGE=final
