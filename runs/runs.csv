@@ -25,3 +25,6 @@ kpd_top_route_1,kpd_top,cts,133d210,,,,,,,,,trial of the clock tree with the par
 kpd_top_route_2,kpd_top,final,734e338,75.6,0.0,9.4,0,0,4121.1,27293,42.6,utilization of the band; partitions fed from the centre buffer at +14.5 to +15.1 ps of the band's mean; global route +61.2 ps; sign-off timing +81.2 ps setup and +8.3 ps hold
 kpd_bank_capacitance_1,kpd_bank,signoff,ff45f00,115.7,0.0,10.1,0,0,3268.6,19745,62.0,trial on ff45f00 not merged: global-route estimate from the kit's extraction rules; capacitance within 10% on 70.2% of 1936 nets over 20 um; WNS 92.0 at global route and 23.7 ps under sign-off; sign-off run for slack only
 kpd_bank_capacitance_2,kpd_bank,final,ff45f00,106.8,0.0,11.3,0,0,,,,trial on ff45f00 not merged: per-layer capacitance from the extraction rules at each layer's track use in the global route; capacitance within 10% on 37.9% of nets with the median 11.9% low; WNS 99.1 at global route; not kept and no sign-off run
+kpd_top_signoff_1,kpd_top,signoff,44741dc,81.2,0.0,8.3,0,0,4121.1,27293,42.6,utilization of the band; sign-off fails drc (M7 width and V6 spacing in the M6-to-M9 stacks); ir 3.4% VDD and 3.7% VSS without the partitions' power; levels and goals while the bank's report was being rebuilt
+kpd_top_signoff_2,kpd_top,signoff,f56afd7,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; two-bar via stacks and M9 pairs every 5 um; partitions -1.7 to -1.1 ps from the band's mean; global route +62.4 ps; sign-off fails ir only at 5.2% VDD and 6.0% VSS; capacitance within 10% on 52.8% of nets over 20 um
+kpd_top_signoff_3,kpd_top,signoff,ab2a37c,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; bump rows shared by both rails (VDD 6 by 4, VSS 5 by 4); sign-off fails ir only at 4.35% VDD and 5.17% VSS
