@@ -72,7 +72,8 @@ CHECKS_FIGURES_STAGE ?= $(CHECKS_STAGE)
 CHECKS_SIGNOFF_DIR ?= build/signoff
 
 .PHONY: checks-figures checks-figures-routed $(foreach level,kpd_bank kpd_top, \
-	checks-area-$(level) checks-capacitance-$(level) checks-margins-$(level)) checks-gating checks-power
+	checks-area-$(level) checks-capacitance-$(level) checks-margins-$(level) checks-power-$(level) \
+	checks-idle-signoff-$(level)) checks-gating checks-power
 
 checks-figures: checks-area-kpd_bank checks-area-kpd_top checks-gating
 
@@ -107,12 +108,20 @@ $(foreach level,kpd_bank kpd_top,checks-margins-$(level)): checks-margins-%:
 	@$(call checks_run,$(PYTHON) scripts/figures.py margins --level $* \
 		--stages build/$* --signoff $(CHECKS_SIGNOFF_DIR)/$*/report.json,$(CHECKS_DIR)/figures/margins_$*.txt)
 
-# the sustained run is sign-off's own; the idle run is a second sign-off
-# run of the top with the bench's idle run as its workload
-checks-power:
-	@$(call checks_run,$(PYTHON) scripts/figures.py power --level kpd_top \
-		--sustained $(CHECKS_SIGNOFF_DIR)/kpd_top/report.json \
-		--idle $(CHECKS_SIGNOFF_DIR)/kpd_top.idle/report.json,$(CHECKS_DIR)/figures/power.txt)
+# The sustained figures come from each level's whole sign-off run. The idle
+# ones come from a power-only run of signoff/LEVEL.idle.toml, which takes the
+# bench's idle run as its workload. Each such run uses four cores and several
+# GB, so start it only when at most one other sign-off run is going.
+$(foreach level,kpd_bank kpd_top,checks-idle-signoff-$(level)): checks-idle-signoff-%:
+	signoff validate signoff/$*.idle.toml
+	signoff run signoff/$*.idle.toml --only power -j $(CHECKS_THREADS) --out $(CHECKS_SIGNOFF_DIR)/$*.idle
+
+$(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%:
+	@$(call checks_run,$(PYTHON) scripts/figures.py power --level $* \
+		--sustained $(CHECKS_SIGNOFF_DIR)/$*/report.json \
+		--idle $(CHECKS_SIGNOFF_DIR)/$*.idle/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
+
+checks-power: checks-power-kpd_bank checks-power-kpd_top
 
 # Flat timing links the bank's netlist into each of the top's black boxes.
 # A level without routed parasitics gets an estimate from its database.
@@ -121,9 +130,14 @@ CHECKS_FLAT_BANK_STAGE ?= final
 CHECKS_FLAT_MODES := func shift
 CHECKS_FLAT_CORNERS := SS FF
 
-flat_spef = $(if $(filter final,$2),build/$1/final.spef,$(CHECKS_DIR)/flat/$1_$2.spef)
-flat_netlist = $(if $(filter final,$2),build/$1/final.v,$(CHECKS_DIR)/flat/$1_$2.v)
-flat_kind = $(if $(filter final,$2),extracted from the routed layout,estimated from the $2 database)
+# The stage "signoff" takes a level's netlist and its parasitics at each
+# corner from that level's last sign-off run, which extracted them from the
+# routed layout that it judged.
+flat_signoff = $(CHECKS_SIGNOFF_DIR)/$1
+flat_spef = $(if $(filter signoff,$2),$(flat_signoff)/parasitics/$${corner}.spef,$(if $(filter final,$2),build/$1/final.spef,$(CHECKS_DIR)/flat/$1_$2.spef))
+flat_netlist = $(if $(filter signoff,$2),$(flat_signoff)/layout/final.v,$(if $(filter final,$2),build/$1/final.v,$(CHECKS_DIR)/flat/$1_$2.v))
+flat_inputs = $(if $(filter signoff,$2),$(flat_signoff)/layout/final.v,$(call flat_spef,$1,$2))
+flat_kind = $(if $(filter signoff,$2),extracted by sign-off from $(shell sed -n 's/^set ::so::def "\(.*\)"/\1/p' $(flat_signoff)/layout/export.tcl 2>/dev/null),$(if $(filter final,$2),extracted from the routed layout,estimated from the $2 database))
 flat_estimate = $(if $(filter 6_grt,$1),-global_routing,-placement)
 flat_propagated = $(if $(filter 4_place,$(CHECKS_FLAT_TOP_STAGE)),0,1)
 
@@ -142,7 +156,7 @@ endef
 $(foreach level,kpd_bank kpd_top,$(foreach stage,4_place 5_cts 6_grt,$(eval $(call checks_flat_estimate,$(level),$(stage)))))
 
 .PHONY: checks-flat-timing
-checks-flat-timing: $(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call flat_spef,kpd_bank,$(CHECKS_FLAT_BANK_STAGE))
+checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call flat_inputs,kpd_bank,$(CHECKS_FLAT_BANK_STAGE))
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
 	@failed=""; \
 	for mode in $(CHECKS_FLAT_MODES); do for corner in $(CHECKS_FLAT_CORNERS); do \
@@ -157,7 +171,8 @@ checks-flat-timing: $(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call fl
 			FLAT_BANK_PARASITICS="$(call flat_kind,kpd_bank,$(CHECKS_FLAT_BANK_STAGE))" \
 			$(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1; \
 		status=$$?; \
-		grep -E '^FLAT' $$log | grep -v -E '^FLAT (parasitics|clocks)' ; \
+		grep -E '^FLAT' $$log | grep -v -E '^FLAT (parasitics|clocks|PATH)' ; \
+		grep -E '^FLAT PATH' $$log | head -n 10; \
 		if [ $$status -ne 0 ] || ! grep -q '^FLAT PASS' $$log; then failed="$$failed $$mode/$$corner"; fi; \
 	done; done; \
 	grep -h -E '^FLAT (parasitics|clocks)' $(CHECKS_DIR)/flat/time_func_SS.log; \

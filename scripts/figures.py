@@ -17,6 +17,7 @@ CORRELATION_PS = 25.0
 STAGE_MARGINS_PS = (("4_place", "placement", 60), ("5_cts", "clock tree", 45),
                     ("6_grt", "global route", 35), ("final", "sign-off", 0))
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 FLOP_CELLS = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
 CLOCK_PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
@@ -85,7 +86,7 @@ def area_figures(arguments):
     rows = sum(int(columns) * int(lines) for columns, lines in
                re.findall(r"^ROW \S+ \S+ \S+ \S+ \S+ DO (\d+) BY (\d+)", text, re.M)) * width * height
 
-    cells = macros = physical = 0.0
+    cells = macros = physical = fill = 0.0
     logic_count = slvt_count = 0
     for name, master, x, y, orientation in components:
         if master not in sizes:
@@ -101,6 +102,8 @@ def area_figures(arguments):
             left, bottom = min(left, x), min(bottom, y)
             right, top = max(right, x + width), max(top, y + height)
             macros += area
+        elif FILL_CELLS.match(master):
+            fill += area
         elif PHYSICAL_CELLS.match(master):
             physical += area
         else:
@@ -111,7 +114,8 @@ def area_figures(arguments):
         fail(f"{arguments.def_file} places no standard cells")
 
     # the core is the box around the rows and the macros, since rows stop
-    # short of the macros and the top has rows in its band only
+    # short of the macros and the top has rows in its band only; fill cells
+    # of a routed layout count as free area, as in sign-off's utilisation
     core = (right - left) * (top - bottom)
     level = arguments.level
     utilization = 100.0 * (cells + physical + macros) / core
@@ -120,6 +124,7 @@ def area_figures(arguments):
     figure(level, "core_um2", f"{core:.1f}")
     figure(level, "cell_um2", f"{cells:.1f}")
     figure(level, "macro_um2", f"{macros:.1f}")
+    figure(level, "fill_um2", f"{fill:.1f}")
     figure(level, "utilization_pct", f"{utilization:.2f}")
     figure(level, "row_um2", f"{rows:.1f}")
     figure(level, "row_utilization_pct", f"{density:.2f}")
@@ -194,6 +199,10 @@ def gating_figures(arguments):
     return {"flops": total, "gated": gated}
 
 
+# Standard-cell power is the total less the macro group (macros' Liberty power,
+# the limits' power.macro_mw and hardened blocks' own runs) and pads. It must
+# equal sign-off's clock, sequential and combinational groups, which count the
+# standard cells alone.
 def power_figures(arguments):
     powers = {}
     for kind, path in (("sustained", arguments.sustained), ("idle", arguments.idle)):
@@ -201,12 +210,21 @@ def power_figures(arguments):
             fail(f"{kind} power not measured: no sign-off report at {path}")
         report = json.loads(Path(path).read_text())
         figures = report.get("figures", {})
-        if "power_mw" not in figures:
-            fail(f"{kind} power not measured: {path} has no power_mw figure")
-        total = float(figures["power_mw"])
-        macro = float(figures.get("macro_power_mw", 0.0)) + float(figures.get("pad_power_mw", 0.0))
-        powers[kind] = total - macro
-        figure(arguments.level, f"{kind}_cell_power_mw", f"{powers[kind]:.3f}")
+        wanted = ("power_mw", "macro_power_mw", "pad_power_mw", "clock_power_mw", "sequential_power_mw",
+                  "combinational_power_mw")
+        missing = [name for name in wanted if name not in figures]
+        if missing:
+            fail(f"{kind} power not measured: {path} has no {missing[0]} figure")
+        values = {name: float(figures[name]) for name in wanted}
+        cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
+        groups = values["clock_power_mw"] + values["sequential_power_mw"] + values["combinational_power_mw"]
+        if abs(cells - groups) > 0.01 * max(abs(groups), 1e-3):
+            fail(f"{kind} power of {path} does not add up: total less macros and pads gives {cells:.4f} mW, "
+                 f"the clock, sequential and combinational groups {groups:.4f} mW")
+        powers[kind] = cells
+        for name in wanted:
+            figure(arguments.level, f"{kind}_{name}", f"{values[name]:.4f}")
+        figure(arguments.level, f"{kind}_cell_power_mw", f"{cells:.4f}")
     if powers["sustained"] <= 0:
         fail("sustained standard-cell power is not positive")
     share = 100.0 * powers["idle"] / powers["sustained"]

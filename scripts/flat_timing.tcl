@@ -33,9 +33,11 @@ proc read_corner_libraries {corner} {
 
 # worst slack and total negative slack over the worst path to each endpoint
 proc slack_figures {delay args} {
+  global failing_paths
   set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
   set worst ""
   set total 0.0
+  set failing_paths {}
   foreach end $ends {
     set slack [$end slack]
     if {$worst eq "" || $slack < $worst} {
@@ -43,19 +45,37 @@ proc slack_figures {delay args} {
     }
     if {$slack < 0} {
       set total [expr {$total + $slack}]
+      lappend failing_paths [list $slack [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
     }
   }
   if {$worst eq ""} {
-    return [list none none 0]
+    return [list none none 0 0]
   }
-  return [list [format %.1f [sta::time_sta_ui $worst]] [format %.1f [sta::time_sta_ui $total]] [llength $ends]]
+  return [list [format %.1f [sta::time_sta_ui $worst]] [format %.1f [sta::time_sta_ui $total]] [llength $ends] \
+    [llength $failing_paths]]
+}
+
+proc report_failing_paths {scope kind} {
+  global mode corner failing_paths
+  set shown 0
+  foreach path [lsort -real -index 0 $failing_paths] {
+    lassign $path slack start end
+    puts "FLAT PATH $mode $corner $scope $kind start $start end $end slack_ps [format %.1f [sta::time_sta_ui $slack]]"
+    if {[incr shown] == 20} {
+      break
+    }
+  }
 }
 
 proc report_scope {scope args} {
   global mode corner violations
-  lassign [slack_figures max {*}$args] setup_wns setup_tns setup_ends
-  lassign [slack_figures min {*}$args] hold_wns hold_tns hold_ends
+  lassign [slack_figures max {*}$args] setup_wns setup_tns setup_ends setup_failing
+  report_failing_paths $scope setup
+  lassign [slack_figures min {*}$args] hold_wns hold_tns hold_ends hold_failing
+  report_failing_paths $scope hold
   puts "FLAT $mode $corner $scope setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns hold_tns_ps $hold_tns endpoints $setup_ends"
+  puts "FLAT $mode $corner $scope failing_endpoints setup $setup_failing hold $hold_failing"
   if {$setup_ends == 0} {
     puts "FLAT ERROR no path is timed for $scope"
     exit 1
@@ -110,17 +130,22 @@ if {[llength $banks] != 4} {
   exit 1
 }
 
+read_spef [require_file [require FLAT_TOP_SPEF]]
+foreach bank $banks {
+  read_spef -path [get_full_name $bank] [require_file [require FLAT_BANK_SPEF]]
+}
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints read from the propagated tree only when they are told that
+# it is built. Parasitics are read first, so that the mean is the extracted one.
+set propagated [require FLAT_PROPAGATED]
+set ::clock_tree_built $propagated
 read_sdc [require_file [require FLAT_SDC]]
-if {[require FLAT_PROPAGATED] eq "1"} {
+if {$propagated eq "1"} {
   set_propagated_clock [all_clocks]
   puts "FLAT clocks propagated through both levels' trees"
 } else {
   puts "FLAT clocks ideal, since the top has no clock tree yet"
-}
-
-read_spef [require_file [require FLAT_TOP_SPEF]]
-foreach bank $banks {
-  read_spef -path [get_full_name $bank] [require_file [require FLAT_BANK_SPEF]]
 }
 puts "FLAT parasitics of the top: $::env(FLAT_TOP_SPEF) ($::env(FLAT_TOP_PARASITICS))"
 puts "FLAT parasitics of each bank: $::env(FLAT_BANK_SPEF) ($::env(FLAT_BANK_PARASITICS))"

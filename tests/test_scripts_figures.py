@@ -19,6 +19,14 @@ def test_slvt_share_over_the_limit_fails():
     assert "MISS  case: SLVT 50.00% of 4 cells, limit 28%" in result.stdout
 
 
+def test_fill_cells_are_free_area():
+    result = figures("area", "--def", CASES / "checks_figures_filled.def", "--lef", CASES / "checks_figures.lef")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FIGURE case fill_um2 0.3" in result.stdout
+    assert "FIGURE case utilization_pct 27.02" in result.stdout
+    assert "FIGURE case slvt_share_pct 50.00" in result.stdout
+
+
 def test_cut_def_stops_the_figures():
     result = figures("area", "--def", CASES / "checks_figures_cut.def", "--lef", CASES / "checks_figures.lef")
     assert result.returncode == 2
@@ -44,6 +52,21 @@ def test_idle_power_over_the_limit_fails():
                      "--idle", CASES / "checks_figures_power_idle.json")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "MISS  case: idle standard-cell power 25.00% of sustained, limit 15%" in result.stdout
+
+
+def test_power_without_macro_figure_is_not_measured():
+    result = figures("power", "--sustained", CASES / "checks_figures_power_sustained.json",
+                     "--idle", CASES / "checks_figures_power_idle_no_macros.json")
+    assert result.returncode == 2
+    assert "has no macro_power_mw figure" in result.stderr
+
+
+def test_power_that_does_not_add_up_stops():
+    result = figures("power", "--sustained", CASES / "checks_figures_power_sustained.json",
+                     "--idle", CASES / "checks_figures_power_idle_unbalanced.json")
+    assert result.returncode == 2
+    assert "does not add up" in result.stderr
+    assert "FIGURE case idle_share_pct" not in result.stdout
 
 
 def test_missing_power_report_is_not_measured():

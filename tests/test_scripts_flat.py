@@ -43,6 +43,8 @@ def test_failing_path_across_the_banks_fails(router):
     status, lines = flat(router, "checks_flat_top.v", "checks_flat_tight.sdc")
     assert status != 0
     assert lines[-1].startswith("FLAT FAIL func SS: all setup -23.8 ps, into_banks setup -23.8 ps")
+    assert "FLAT PATH func SS into_banks setup start a end y[0] slack_ps -23.8" in lines
+    assert "FLAT func SS into_banks failing_endpoints setup 4 hold 0" in lines
 
 
 def test_top_with_missing_banks_stops(router):
