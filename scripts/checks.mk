@@ -78,7 +78,7 @@ CHECKS_SIGNOFF_DIR ?= build/signoff
 checks-figures: checks-area-kpd_bank checks-area-kpd_top checks-gating
 
 checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
-	checks-margins-kpd_bank checks-margins-kpd_top checks-power
+	checks-margins-kpd_bank checks-margins-kpd_top checks-power checks-ir
 
 checks-area-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_bank \
@@ -122,6 +122,12 @@ $(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%:
 		--idle $(CHECKS_SIGNOFF_DIR)/$*.idle/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
 
 checks-power: checks-power-kpd_bank checks-power-kpd_top
+
+.PHONY: checks-ir
+checks-ir:
+	@$(call checks_run,$(PYTHON) scripts/figures.py ir --level kpd_top \
+		--report $(CHECKS_SIGNOFF_DIR)/kpd_top/report.json \
+		--report $(CHECKS_SIGNOFF_DIR)/kpd_bank/report.json,$(CHECKS_DIR)/figures/ir.txt)
 
 # Flat timing links the bank's netlist into each of the top's black boxes.
 # A level without routed parasitics gets an estimate from its database.

@@ -10,6 +10,7 @@ from netlist_sim import CheckError, fail, read_text
 SLVT_LIMIT_PCT = 28.0
 GATED_LIMIT_PCT = 90.0
 IDLE_LIMIT_PCT = 15.0
+IR_SUM_LIMIT_PCT = 2.5
 CAPACITANCE_NET_UM = 20.0
 CAPACITANCE_TOLERANCE_PCT = 10.0
 CAPACITANCE_SHARE_PCT = 90.0
@@ -233,6 +234,39 @@ def power_figures(arguments):
                    share <= IDLE_LIMIT_PCT)
 
 
+# The levels' drops add, since a partition's rails hang from the top's via
+# stacks, so each supply net's drop is summed over the levels' reports.
+def ir_figures(arguments):
+    totals = {}
+    for path in arguments.report:
+        if not Path(path).is_file():
+            fail(f"drop not measured: no sign-off report at {path}")
+        report = json.loads(Path(path).read_text())
+        items = report.get("checks", {}).get("ir", {}).get("items", [])
+        drops = {}
+        for item in items:
+            match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+            value = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+            if match and value:
+                drops[match.group(1)] = float(value.group(1))
+            elif match:
+                fail(f"{path}: cannot read the drop of {match.group(1)} in '{item.get('text')}'")
+        if not drops:
+            fail(f"drop not measured: {path} has no ir items")
+        if totals and set(drops) != set(totals):
+            fail(f"{path} gives the drop of {sorted(drops)}, the other reports of {sorted(totals)}")
+        name = report.get("name", path)
+        for net, value in sorted(drops.items()):
+            figure(arguments.level, f"ir_drop_{name}_{net}_pct", f"{value:.3f}")
+            totals[net] = totals.get(net, 0.0) + value
+    met = True
+    for net, value in sorted(totals.items()):
+        figure(arguments.level, f"ir_drop_sum_{net}_pct", f"{value:.3f}")
+        met &= verdict(arguments.level, f"drop on {net} summed over {len(arguments.report)} levels {value:.2f}%, "
+                                        f"limit {IR_SUM_LIMIT_PCT:g}%", value <= IR_SUM_LIMIT_PCT)
+    return met
+
+
 def spef_capacitance(path):
     text = read_text(path, "SPEF")
     unit = re.search(r"^\*C_UNIT\s+([0-9.]+)\s+(\w+)", text, re.M)
@@ -393,6 +427,9 @@ def main():
     power.add_argument("--sustained", required=True, help="sign-off report of the workload run")
     power.add_argument("--idle", required=True, help="sign-off report of the idle run")
 
+    ir = commands.add_parser("ir", help="static drop of each supply net summed over the levels")
+    ir.add_argument("--report", action="append", required=True, help="sign-off report of each level")
+
     capacitance = commands.add_parser("capacitance", help="global-route estimate against extraction")
     capacitance.add_argument("--estimate", required=True)
     capacitance.add_argument("--extracted", required=True)
@@ -402,7 +439,7 @@ def main():
     margins.add_argument("--stages", required=True, help="folder with the stages' figures")
     margins.add_argument("--signoff", required=True, help="sign-off report")
 
-    for command in (area, gating, power, capacitance, margins):
+    for command in (area, gating, power, ir, capacitance, margins):
         command.add_argument("--level", required=True)
     arguments = parser.parse_args()
 
@@ -425,7 +462,7 @@ def main():
             met = verdict(level, f"{gated} of {flops} flops behind clock gates, {share:.2f}%, "
                                  f"limit {GATED_LIMIT_PCT:g}%", share >= GATED_LIMIT_PCT)
         else:
-            met = {"area": area_figures, "power": power_figures, "capacitance": capacitance_figures,
+            met = {"area": area_figures, "power": power_figures, "ir": ir_figures, "capacitance": capacitance_figures,
                    "margins": margin_figures}[arguments.command](arguments)
     except CheckError as error:
         print(f"ERROR {arguments.level}: {error}", file=sys.stderr)

@@ -89,3 +89,18 @@ def test_missing_signoff_report_is_not_measured():
     assert result.returncode == 2
     assert "sign-off WNS not measured" in result.stderr
     assert "not measured" in result.stdout
+
+
+def test_drop_summed_over_the_levels_fails():
+    result = figures("ir", "--report", CASES / "checks_figures_ir_top.json",
+                     "--report", CASES / "checks_figures_ir_partition.json")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "PASS  case: drop on VSS summed over 2 levels 2.00%, limit 2.5%" in result.stdout
+    assert "MISS  case: drop on VDD summed over 2 levels 2.65%, limit 2.5%" in result.stdout
+
+
+def test_level_without_drop_is_not_measured():
+    result = figures("ir", "--report", CASES / "checks_figures_ir_top.json",
+                     "--report", CASES / "checks_figures_ir_not_run.json")
+    assert result.returncode == 2
+    assert "has no ir items" in result.stderr
