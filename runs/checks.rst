@@ -2,12 +2,23 @@ Project checks
 ==============
 
 These are the checks that sign-off does not make: the scan shift simulation,
-the four-state reset simulation, flat timing across the partition edge and
-the figures of the targets. They ran at commit ``8bf01c3`` on the databases
-then in ``build/``: the bank routed through its final stage (from
-``8_eco``), the top placed (``4_place``) and both synthesized netlists.
-Each is a target of ``scripts/checks.mk`` and writes its output to
-``build/checks/``.
+the four-state reset simulation, flat timing across the partition edge, idle
+against sustained power, the drop of both levels together and the figures of
+the other targets. Each is a target of ``scripts/checks.mk`` and writes its
+output to ``build/checks/``.
+
+The figures below were taken on the routed databases of both levels, with
+the scripts of commit ``ba7dba9``:
+
+======== ================================= ====================== =====================
+Level    Database                          ``final.def`` (sha256) Sign-off report
+======== ================================= ====================== =====================
+kpd_bank ``build/kpd_bank``, routed, ECO   ``bade1028``           whole run, PASS
+kpd_top  ``build/kpd_top``, routed         ``509ae3c4``           whole run, running 
+======== ================================= ====================== =====================
+
+The bank's report names the same DEF hash among its inputs. The top's layout is
+that of ``f56afd7``, which its second and third whole sign-off runs judged.
 
 =============================== ==========================================
 Target                          Check
@@ -16,13 +27,34 @@ Target                          Check
 ``checks-reset``                reset simulation of RTL and netlists
 ``checks-flat-timing``          flat timing, both modes at SS and FF
 ``checks-figures``              utilization, SLVT share, gated flops
-``checks-figures-routed``       capacitance, stage margins, idle power
+``checks-figures-routed``       capacitance, stage margins, power, drop
+``checks-idle-signoff-LEVEL``   power-only sign-off run on the idle run
 ``checks-test``                 every script on its bad inputs
 =============================== ==========================================
 
 ``CHECKS_STAGE`` selects the netlist and DEF (``4_place`` by default,
-``final`` once a level is routed), and ``CHECKS_FLAT_TOP_STAGE`` and
-``CHECKS_FLAT_BANK_STAGE`` the databases of flat timing.
+``final`` for the routed levels). ``CHECKS_FLAT_TOP_STAGE`` and
+``CHECKS_FLAT_BANK_STAGE`` select the databases of flat timing, where
+``signoff`` takes each level's netlist and parasitics from its last sign-off
+run.
+
+Results
+-------
+
+=================================== ================= ================= ============= ======
+Figure                              kpd_bank          kpd_top           Target        Result
+=================================== ================= ================= ============= ======
+scan shift, routed netlist          2 chains pass     12 chains pass                  pass
+reset simulation, routed netlist    pass              pass                            pass
+flat timing, both modes, SS and FF  (in the top's)    all paths met                   pass
+utilization (routed, without fill)  62.28%            83.79%            54% at start
+SLVT share (routed)                 5.03%             2.48%             at most 28%   pass
+flops behind clock gates            99.62%            98.69%            at least 90%  pass
+capacitance within 10%              51.4% of 1949     52.8% of 5924     90% of nets   miss
+global route to sign-off WNS        18.8 ps           not yet measured  25 ps         pass
+idle standard-cell power            22.50%            not yet measured  at most 15%   miss
+static drop, both levels summed     not yet measured                    2.5%
+=================================== ================= ================= ============= ======
 
 Scan shift
 ----------
@@ -30,20 +62,20 @@ Scan shift
 With ``scan_en`` at 1 every chain is filled with a marker bit and 64
 pseudo-random bits, and each bit must reach ``scan_out`` after as many
 cycles as the chain has flops, inverted when the chain list says so. The
-netlist runs in the four-state simulator with the kit's cell models and the
-project's clock-gate and macro models. At the top the banks are black boxes,
-so each stands in with a short shift register on each scan port whose length
-follows from its tied bank number. A top chain that reaches the wrong bank
-or port then shows the wrong length.
+routed netlists (``final.v``) run in the four-state simulator with the kit's
+cell models and the project's clock-gate and macro models. At the top the
+banks are black boxes, so each stands in with a short shift register on
+each scan port whose length follows from its tied bank number. A top chain
+that reaches the wrong bank or port then shows the wrong length.
 
 =========== ============================ ========== ========== ========
 Level       Netlist                      Chain      Flops      Result
 =========== ============================ ========== ========== ========
 kpd_bank    routed (``final.v``)         0, 1       2265 each  pass
-kpd_top     placed (``4_place.v``)       8          1794       pass
-kpd_top     placed (``4_place.v``)       9, 10      1795 each  pass
-kpd_top     placed (``4_place.v``)       11 (pclk)  149        pass
-kpd_top     placed, through stand-ins    0 to 7     1 to 8     pass
+kpd_top     routed (``final.v``)         8, 9       1797 each  pass
+kpd_top     routed (``final.v``)         10         1798       pass
+kpd_top     routed (``final.v``)         11 (pclk)  149        pass
+kpd_top     routed, through stand-ins    0 to 7     1 to 8     pass
 =========== ============================ ========== ========== ========
 
 Reset simulation
@@ -55,133 +87,145 @@ bank alone), releases them and runs 400 clk cycles with idle inputs. The
 outputs ``tokN_tready``, ``colN_tvalid``, ``apb_pready``, ``apb_pslverr`` and
 each bank's ``req_credit``, ``rsp_valid``, ``ctl_busy`` and ``evt_*`` must be
 known in every cycle. Every clock gate's enable must be known in every cycle,
-and every register with a reset must be known at release and at the end. The
-register groups come from Yosys: each register is put with the clock gate
-that drives its clock, and it counts as reset when its reset condition is a
-reset net or an OR with one.
-
-The first version of the check passed a copy of the bank whose response
-control gate had lost ``| reset`` from its enable. In four-state RTL
-simulation an unknown gated clock counts as an edge, and the reset branch of
-the registers behind the gate ran on such edges. The check now also requires
-every gate with reset registers behind it to be seen open, with a known
-enable, while the resets are asserted.
-
-=================================== ============= ============= =============
-Copy of the bank                    First version Final version Netlist
-=================================== ============= ============= =============
-as written                          pass          pass          pass
-control gate without ``| reset``    pass          fail          fail
-=================================== ============= ============= =============
-
-The netlist column is the synthesized bank with that gate's enable tied low,
-which also left the response pointers, count and credits unknown.
+every gate with reset registers behind it must be seen open while the resets
+are asserted, and every register with a reset must be known at release and
+at the end.
 
 ======== ======================================= ====== ========== ======
 Level    Design                                  Gates  Reset bits Result
 ======== ======================================= ====== ========== ======
-kpd_bank RTL                                     45     81         pass
-kpd_bank synthesized netlist                     45     81         pass
 kpd_bank routed netlist (``final.v``)            45     81         pass
-kpd_top  RTL                                     253    1367       pass
-kpd_top  synthesized netlists of both levels     253    1351       pass
-kpd_top  placed top with the routed bank         253    1351       pass
+kpd_top  routed netlists of both levels          253    1367       pass
 ======== ======================================= ====== ========== ======
 
-Of the gates, 4 in the bank and 43 at the top have reset registers behind
-them. In the top's netlists, 16 reset bits of the RTL (``upper`` of the
-response crossbar) have no flop of that name: the netlist in ``build/synth``
-was written before the crossbar's RTL changed, and holds ``pointer`` instead.
+The top's run links the bank's routed netlist into each of the four bank
+instances. All 1367 reset bits of the RTL now have their flop in the routed
+netlist.
 
 Flat timing
 -----------
 
-The top's placed netlist is linked with the bank's routed netlist in each of
-the four black boxes, and each bank instance reads the bank's extracted SPEF
-with ``read_spef -path``. The top has no routed parasitics yet, so its SPEF is
-estimated from its placed database, and clocks are ideal because the top has
-no clock tree. These figures are estimates until both levels are routed.
+The top's netlist is linked with the bank's netlist in each of the four
+black boxes, both as sign-off exported them from the routed layouts. The top
+reads its own extracted SPEF and each bank instance the bank's with
+``read_spef -path``, at the corner being timed, and clocks are propagated
+through both levels' trees. The constraints are the top's, with 5% OCV and
+the stack macros' 10% derate. Paths into the banks are those through a bank
+input pin, and paths out of the banks those through a bank output pin.
 
-====== ====== ========================= ========================= =========================
-Mode   Corner All paths (setup / hold)  Into banks (setup / hold) Out of banks (setup / hold)
-====== ====== ========================= ========================= =========================
-func   SS     98.6 / 2.1 ps             98.6 / 173.5 ps           151.5 / 116.9 ps
-func   FF     285.4 / -5.7 ps           285.4 / 82.0 ps           294.7 / 51.7 ps
-shift  SS     729.6 / 3.2 ps            5598.6 / 173.5 ps         5651.5 / 116.9 ps
-shift  FF     871.0 / -5.7 ps           5785.2 / 82.0 ps          5794.7 / 53.7 ps
-====== ====== ========================= ========================= =========================
+======= ====== ================== ================== ================== =========
+Mode    Corner All paths          Into banks         Out of banks       Failing
+                setup / hold (ps) setup / hold (ps)  setup / hold (ps)  endpoints
+======= ====== ================== ================== ================== =========
+func    SS     +78.5 / +21.4      +107.7 / +120.4    +130.7 / +87.2     0
+func    FF     +285.9 / +8.0      +295.8 / +48.6     +289.2 / +37.6     0
+shift   SS     +742.7 / +21.4     +5607.7 / +120.4   +5630.7 / +87.2    0
+shift   FF     +879.0 / +8.0      +5795.8 / +48.6    +5789.2 / +37.6    0
+======= ====== ================== ================== ================== =========
 
-Every path across the partition edge meets setup and hold. The check fails
-at FF on hold inside the top (TNS -81.7 ps), on the inputs of the stack
-macros, which placement has not repaired::
+TNS is zero in every case. The worst setup path runs from a lane's hash into
+the admission's credit check (``u_admission.has_credit[12]``), as in the top's
+own sign-off (+78.9 ps), and the worst hold path is a token input into a lane
+buffer at FF (``g_lane[3].u_lane.u_input.head_data[55]``, +8.0 ps against the
+top's own +9.3 ps). The worst path into a bank launches at
+``u_admission.g_slot[1].slot[23]`` and ends at
+``u_bank1/u_queue.g_slot[1].captured[23]``::
 
-    g_lane[1].u_lane.u_stack.u_macro/raddr_in[0] (fakeregfile_32x46)   58.0   52.3   -5.7 (VIOLATED)
-    g_lane[2].u_lane.u_stack.u_macro/wdata_in[33] (fakeregfile_32x46)  58.0   55.4   -2.6 (VIOLATED)
+    1162.9   data arrival time
+    1375.7   data required time
+     212.7   slack (MET)
+
+The parasitics leave 311 drivers unannotated. They drive no load: 140 are
+the unread token bits ``tok*_tdata[122:88]`` and the rest are unused outputs
+of half adders in the lanes, the admission and the response buffers.
+
+The first flat run failed by far, with setup at -308.1 ps on ``scan_out``
+and ``tokN_tready`` and hold at -403.2 ps on the token inputs. The port
+budgets count from the mean clock arrival at the registers, and the
+constraints take that mean from the propagated tree only when
+``::clock_tree_built`` is set, which the flat script did not do. The ports
+were then timed from an ideal clock edge against registers clocked about
+460 ps later. The script now sets it, and reads the parasitics before the
+constraints so that the mean is the extracted one.
+
+============== ====================== ======================
+Mode, corner   Port budgets from an   Port budgets from the
+               ideal edge (ps)        mean arrival (ps)
+============== ====================== ======================
+func SS setup  -308.1                 +78.5
+func SS hold   -403.2                 +21.4
+func FF hold   -212.2                 +8.0
+============== ====================== ======================
 
 Figures
 -------
 
-Utilization is the area of all cells and macros over the box around the rows
-and macros. The SLVT share counts cells, without taps. A flop is behind a
-gate when its clock traces through buffers and inverters to a clock gate. The
-top's gated share counts its own flops and those of its four banks.
+Utilization is the area of all cells, taps and macros over the box around
+the rows and macros, with fill cells counted as free area. The bank's figure
+equals sign-off's ``utilisation_pct``. At the top the box holds the four
+partitions as macros. The SLVT share counts cells without taps and fill. A
+flop is behind a gate when its clock traces through buffers and inverters to
+a clock gate. The top's gated share counts its own 5541 flops and those of
+its four banks (23,351 of 23,661 flops).
 
-=============================== ============= ============= ============ ======
-Figure                          kpd_bank      kpd_top       Target       Result
-=============================== ============= ============= ============ ======
-utilization (placed)            55.98%        80.28%        54% at start
-standard cells in rows (placed) 49.89%        36.12%
-SLVT share (placed)             7.32%         2.96%         at most 28%  pass
-flops behind clock gates        99.62%        98.72%        at least 90% pass
-                                (4513/4530)   (23351/23653)
-=============================== ============= ============= ============ ======
+Capacitance after global route (``6_grt_ss.spef``) was compared with the
+flow's extraction of the routed layout (``final.spef``) on the nets longer
+than 20 um. At the top it misses the target as the bank's does, with the
+median net estimated 3.8% high::
 
-The top's figures take the bank's block size from its current LEF, which
-comes from the routed bank (7554 um2), while the top's placement used the
-earlier, smaller bank. The gated share reads the same in the bank's placed and
-routed netlists.
+    net84434: estimated 11.63 fF, extracted 5.71 fF, 103.7% off
+    net84690: estimated 11.14 fF, extracted 6.25 fF, 78.3% off
 
-Capacitance after global route was compared with the bank's OpenRCX
-extraction on the 1958 nets longer than 20 um of its routed layout. It misses
-the target: 49.8% of nets are within 10% against 90% required, and the
-median net is estimated 7.8% high. The estimate takes the set-up's per-layer
-values, which read high against extraction::
+Idle power
+----------
 
-    u_lookup._1633_: estimated 10.02 fF, extracted 5.74 fF, 74.6% off
-    net394: estimated 4.96 fF, extracted 2.97 fF, 67.0% off
+Standard-cell power is sign-off's ``power_mw`` less ``macro_power_mw`` and
+``pad_power_mw``. The macro group holds the macros' Liberty power (internal,
+switching and leakage), the limits' ``power.macro_mw`` for each macro and,
+at the top, each partition's power from its own run. What is left is the
+standard cells' internal, switching and leakage power, and the script
+requires it to equal the sum of sign-off's clock, sequential and
+combinational groups within 1%. The sustained figure comes from each
+level's whole sign-off run (``test=workload``). The idle figure comes from
+``signoff run signoff/LEVEL.idle.toml --only power -j 4 --out
+build/signoff/LEVEL.idle``, whose configuration includes the level's own and
+sets ``[power] workload = "test=idle"``. Both are at TT, in func mode, over
+the whole run.
 
-The bank's stage margins are met up to global route. Sign-off WNS is not yet
-measured, so the correlation with global route is open. The flow's own
-timing of the routed bank reads 138.3 ps.
+========================= ============ ============ ============
+kpd_bank (mW)             Sustained    Idle         Idle share
+========================= ============ ============ ============
+total                     36.545       34.594
+macros (4 way macros)     34.057       34.034
+standard cells            2.488        0.560        22.50%
+clock group               0.747        0.451
+sequential group          0.795        0.077
+combinational group       0.945        0.031
+========================= ============ ============ ============
 
-=============== ========= ==========
-Stage           WNS (ps)  Margin (ps)
-=============== ========= ==========
-placement       173.4     60
-clock tree      109.2     45
-global route    124.1     35
-sign-off        not run   0
-=============== ========= ==========
+The bank misses the 15% target. In the idle run 0.339 mW keeps running
+because no gate stops it: the tree from the ``clk`` pin to the 45 leaf
+gates (0.219 mW) and the four way macros' own BUFx12 clock buffers, each
+driving 50 fF of macro clock pins (0.120 mW). That alone is 13.6% of the
+sustained figure. Gating the way macros' clock while the lookup pipeline is
+empty would remove the second part and the macros' own clock power, which is
+not counted here. The figure stands in ``signoff/pending`` as
+``kpd_bank_idle_power``.
+
+The top's idle run gave 176.666 mW in total, 174.214 mW of macros and
+partitions, and 2.452 mW of standard cells (clock 0.715, sequential 0.530,
+combinational 1.207 mW). The bench's idle run drives random ``tokN_tdata``
+with ``tokN_tvalid`` low in every cycle, so the hold buffers on the token
+inputs (0.706 mW) and the lane input logic switch with it.
 
 Not run
 -------
 
-- Idle against sustained power: neither sign-off run of the top exists yet.
-  ``checks-power`` reads ``build/signoff/kpd_top/report.json`` and
-  ``build/signoff/kpd_top.idle/report.json``, the second from a sign-off run
-  with the bench's idle run as its workload.
-- The top's capacitance, stage margins and scan shift on its routed netlist,
-  since the top is placed only.
-- Flat timing with propagated clocks and extracted parasitics at the top.
+- The top's sustained power, its sign-off WNS and the drop of both levels
+  together wait for the top's whole sign-off run, which was running on the
+  same layout when these figures were taken.
 
-Bad inputs
-----------
-
-Each script is shown to fail on inputs kept in ``tests/cases/checks_*``
-(``make checks-test``, 24 tests in about 4 s): a chain that skips a flop, a
-chain list with the wrong polarity and one cut short, two partition chains
-crossed at the top, a clock gate without the reset in its enable, a netlist
-of other RTL, a missing netlist, a DEF with a component missing, SLVT and
-gated shares and idle power beyond their limits, capacitance off on half the
-nets, global route 29 ps from sign-off, a top with one bank, a path across
-the banks that misses setup, and missing parasitics or sign-off reports.
+- ASAP7's LEF has no antenna rules and the macros have no layout, so neither
+  level's capacitance or timing figures cover the macros' own wiring.
+- Flat timing reads the stack and way macros by their typical-only views with
+  the derate, so its figures are estimates in that sense.
