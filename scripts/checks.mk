@@ -37,8 +37,8 @@ CHECKS_RESET_TOP := --clock clk:1 --clock pclk:10 --reset rst_n:40 --reset prese
 		--output u_bank$(bank).$(port)))
 CHECKS_RESET_BANK := --clock clk:1 --reset rst_n:8 \
 	--output req_credit --output rsp_valid --output ctl_busy --output 'evt_*'
-CHECKS_BANK_NETLIST ?= build/synth/kpd_bank/synth.v
-CHECKS_TOP_NETLIST ?= build/synth/kpd_top/synth.v
+CHECKS_BANK_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),build/kpd_bank/final.v,build/synth/kpd_bank/synth.v)
+CHECKS_TOP_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),build/kpd_top/final.v,build/synth/kpd_top/synth.v)
 
 .PHONY: checks-reset checks-reset-kpd_bank-rtl checks-reset-kpd_bank-netlist \
 	checks-reset-kpd_top-rtl checks-reset-kpd_top-netlist
@@ -116,7 +116,10 @@ $(foreach level,kpd_bank kpd_top,checks-idle-signoff-$(level)): checks-idle-sign
 	signoff validate signoff/$*.idle.toml
 	signoff run signoff/$*.idle.toml --only power -j $(CHECKS_THREADS) --out $(CHECKS_SIGNOFF_DIR)/$*.idle
 
-$(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%:
+$(CHECKS_SIGNOFF_DIR)/%.idle/report.json: build/%/final.def signoff/%.idle.toml
+	$(MAKE) -f scripts/checks.mk checks-idle-signoff-$*
+
+$(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%: $(CHECKS_SIGNOFF_DIR)/%.idle/report.json
 	@$(call checks_run,$(PYTHON) scripts/figures.py power --level $* \
 		--sustained $(CHECKS_SIGNOFF_DIR)/$*/report.json \
 		--idle $(CHECKS_SIGNOFF_DIR)/$*.idle/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
@@ -131,8 +134,8 @@ checks-ir:
 
 # Flat timing links the bank's netlist into each of the top's black boxes.
 # A level without routed parasitics gets an estimate from its database.
-CHECKS_FLAT_TOP_STAGE ?= 4_place
-CHECKS_FLAT_BANK_STAGE ?= final
+CHECKS_FLAT_TOP_STAGE ?= $(if $(filter final,$(CHECKS_STAGE)),signoff,4_place)
+CHECKS_FLAT_BANK_STAGE ?= $(if $(filter final,$(CHECKS_STAGE)),signoff,final)
 CHECKS_FLAT_MODES := func shift
 CHECKS_FLAT_CORNERS := SS FF
 
@@ -184,7 +187,7 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 	grep -h -E '^FLAT (parasitics|clocks)' $(CHECKS_DIR)/flat/time_func_SS.log; \
 	test -z "$$failed" || { echo "flat timing failed in$$failed, see $(CHECKS_DIR)/flat"; exit 1; }
 
-checks: checks-scan checks-reset checks-figures checks-flat-timing
+checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)
 
 # each script fails on its bad inputs in tests/cases; flat timing reads the
 # set-up's Liberty list
