@@ -99,7 +99,10 @@ its lowest figure::
     SIGNOFF FAIL kpd_top (not signed off): 29 passed; failed: ir
 
 The miss stands in the pending list with its figure. Timing and the other
-figures equal the second run's.
+figures equal the second run's. A fourth whole run on the same commit, with
+the pending rows and the recorded figures in place, ended::
+
+    SIGNOFF OPEN kpd_top (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, faults
 
 Results
 -------

@@ -28,3 +28,4 @@ kpd_bank_capacitance_2,kpd_bank,final,ff45f00,106.8,0.0,11.3,0,0,,,,trial on ff4
 kpd_top_signoff_1,kpd_top,signoff,44741dc,81.2,0.0,8.3,0,0,4121.1,27293,42.6,utilization of the band; sign-off fails drc (M7 width and V6 spacing in the M6-to-M9 stacks); ir 3.4% VDD and 3.7% VSS without the partitions' power; levels and goals while the bank's report was being rebuilt
 kpd_top_signoff_2,kpd_top,signoff,f56afd7,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; two-bar via stacks and M9 pairs every 5 um; partitions -1.7 to -1.1 ps from the band's mean; global route +62.4 ps; sign-off fails ir only at 5.2% VDD and 6.0% VSS; capacitance within 10% on 52.8% of nets over 20 um
 kpd_top_signoff_3,kpd_top,signoff,ab2a37c,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; bump rows shared by both rails (VDD 6 by 4, VSS 5 by 4); sign-off fails ir only at 4.35% VDD and 5.17% VSS
+kpd_top_signoff_4,kpd_top,signoff,7857186,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; same layout as run 3 with the pending rows; SIGNOFF OPEN with ir open at 4.35% VDD and 5.17% VSS; record passes
