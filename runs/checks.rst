@@ -14,11 +14,12 @@ the scripts of commit ``ba7dba9``:
 Level    Database                          ``final.def`` (sha256) Sign-off report
 ======== ================================= ====================== =====================
 kpd_bank ``build/kpd_bank``, routed, ECO   ``bade1028``           whole run, PASS
-kpd_top  ``build/kpd_top``, routed         ``509ae3c4``           whole run, running 
+kpd_top  ``build/kpd_top``, routed         ``509ae3c4``           whole run, OPEN     
 ======== ================================= ====================== =====================
 
-The bank's report names the same DEF hash among its inputs. The top's layout is
-that of ``f56afd7``, which its second and third whole sign-off runs judged.
+Each report names the same DEF hash among its inputs. The top's layout is
+that of ``f56afd7``, and its whole sign-off run ended OPEN with only ``ir``
+failing, as in the top's sign-off record.
 
 =============================== ==========================================
 Target                          Check
@@ -51,9 +52,9 @@ utilization (routed, without fill)  62.28%            83.79%            54% at s
 SLVT share (routed)                 5.03%             2.48%             at most 28%   pass
 flops behind clock gates            99.62%            98.69%            at least 90%  pass
 capacitance within 10%              51.4% of 1949     52.8% of 5924     90% of nets   miss
-global route to sign-off WNS        18.8 ps           not yet measured  25 ps         pass
-idle standard-cell power            22.50%            not yet measured  at most 15%   miss
-static drop, both levels summed     not yet measured                    2.5%
+global route to sign-off WNS        18.8 ps           16.5 ps           25 ps         pass
+idle standard-cell power            22.50%            31.34%            at most 15%   miss
+static drop, VDD / VSS              0.88 / 0.90%      4.35 / 5.17%      2.5% summed   miss
 =================================== ================= ================= ============= ======
 
 Scan shift
@@ -212,18 +213,68 @@ empty would remove the second part and the macros' own clock power, which is
 not counted here. The figure stands in ``signoff/pending`` as
 ``kpd_bank_idle_power``.
 
-The top's idle run gave 176.666 mW in total, 174.214 mW of macros and
-partitions, and 2.452 mW of standard cells (clock 0.715, sequential 0.530,
-combinational 1.207 mW). The bench's idle run drives random ``tokN_tdata``
-with ``tokN_tvalid`` low in every cycle, so the hold buffers on the token
-inputs (0.706 mW) and the lane input logic switch with it.
+========================= ============ ============ ============
+kpd_top (mW)              Sustained    Idle         Idle share
+========================= ============ ============ ============
+total                     182.080      176.666
+macros and partitions     174.259      174.214
+standard cells            7.822        2.451        31.34%
+clock group               1.348        0.715
+sequential group          2.505        0.530
+combinational group       3.968        1.207
+========================= ============ ============ ============
+
+The top misses the target by more. Each partition counts in the macro group
+with the 36.55 mW of its own sustained run in both of the top's runs, so the
+top's figure is its own cells alone. Three parts make most of its idle
+figure. The bench's idle run drives random ``tokN_tdata`` with
+``tokN_tvalid`` low in every cycle, as the interface allows, so the 4,352
+hold buffers, most of them on the token inputs, switch nearly as much as
+under load (0.706 mW idle, 0.877 mW sustained). The clock that no gate stops,
+from the root and the partition and stack macro buffers to the band's leaf
+gates, takes 0.584 mW in both runs. The flops take 0.530 mW. Taken with the
+four banks at their own figures, standard cells of the whole block draw
+4.691 mW idle against 17.773 mW sustained (26.4%), which rests on each bank
+drawing what ``u_bank0`` drew. The top's figure stands in
+``signoff/pending`` as ``kpd_top_idle_power``.
+
+Stage margins
+-------------
+
+The top meets every stage margin, and its global-route WNS lies 16.5 ps
+below sign-off's, within 25 ps.
+
+=============== ============= ============= ==========
+Stage           kpd_bank (ps) kpd_top (ps)  Margin (ps)
+=============== ============= ============= ==========
+placement       +173.4        +121.0        60
+clock tree      +121.4        +62.3         45
+global route    +110.2        +62.4         35
+sign-off        +129.0        +78.9         0
+=============== ============= ============= ==========
+
+Static drop
+-----------
+
+A partition's rails hang from the top's via stacks, so its drop adds to the
+top's at the stack points. The sum of each level's sign-off drop misses
+2.5% on both rails, because the top alone misses its 1.5% share
+(``kpd_top:ir`` in the pending list). The bank keeps to its 1.0%.
+
+========= ============== ============== ========== ======
+Rail      kpd_bank (%)   kpd_top (%)    Sum (%)    Limit
+========= ============== ============== ========== ======
+VDD       0.880          4.352          5.232      2.5
+VSS       0.902          5.172          6.074      2.5
+========= ============== ============== ========== ======
+
+The worst places of the two levels differ (a way macro of ``u_lookup`` in
+the bank, the lane 2 stack macro and ``u_bank0`` at the top), so the sum is
+a bound and not a drop seen at one point. Both levels were not solved as one
+grid. The sum stands in ``signoff/pending`` as ``kpd_top_ir_sum``.
 
 Not run
 -------
-
-- The top's sustained power, its sign-off WNS and the drop of both levels
-  together wait for the top's whole sign-off run, which was running on the
-  same layout when these figures were taken.
 
 - ASAP7's LEF has no antenna rules and the macros have no layout, so neither
   level's capacitance or timing figures cover the macros' own wiring.
