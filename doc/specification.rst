@@ -406,8 +406,11 @@ the supply pins of the partition. The top uses the same lower grid in the band
 and a mesh of M8 and M9 over the whole die. M7 carries no supply. M8 straps
 lie directly above the M6 straps of the partitions and the band and join them
 through stacked vias at every M9 crossing. The top is fed at M9 points on a
-50 um pitch for each rail, which chip integration must provide. The first-cut
-die takes 6 x 4 points per rail.
+50 um pitch for each rail, which chip integration must provide. As built, M9
+straps of 1.5 um stand in pairs every 5 um, and the stacks from M6 to M9 are
+two V6 bars wide, which keeps the M7 landing pads (0.628 um) within the
+deck's M7 width and the V6 spacing. The bump rows are shared by both rails,
+with 6 x 4 points for VDD and 5 x 4 for VSS.
 
 Static IR drop is limited to 2.5% of the supply in total. The drops of the two
 levels add, and the limit is split as 1.0% inside a partition (7 mV at the
@@ -430,7 +433,11 @@ The clock enters at the north channel and runs down to a root at the centre of
 the die. There the clock pins of the four partitions and the tree of the band
 meet. The tree reaches each partition clock pin early by the insertion delay
 of that partition, so that the flops on both sides of the partition edge see
-the same clock arrival within 30 ps. The crossbar paths are then timed as
+the same clock arrival within 30 ps. As built, each partition's clock is
+driven from a buffer of its own fed from the centre buffer ahead of the
+band's root, with the partition's insertion delay (306.5 ps at SS) read from
+its timing view. The partitions' registers lie within 2 ps of the band's mean
+arrival. The crossbar paths are then timed as
 ordinary single-cycle paths. Only leaf gates are used, as described under Scan
 and clock gating. The ``pclk`` tree serves only the APB registers and the APB
 side of the crossings under the north channel.
