@@ -276,7 +276,16 @@ grid. The sum stands in ``signoff/pending`` as ``kpd_top_ir_sum``.
 Not run
 -------
 
-- ASAP7's LEF has no antenna rules and the macros have no layout, so neither
-  level's capacitance or timing figures cover the macros' own wiring.
-- Flat timing reads the stack and way macros by their typical-only views with
-  the derate, so its figures are estimates in that sense.
+- The reset simulation of the RTL of both levels was not repeated, since
+  the RTL is unchanged since its freeze. Only the routed netlists were run.
+- No chain was shifted through the bank's own netlist inside the top. The
+  top's chains reach the banks' stand-ins, and the bank's chains were shifted
+  in the bank alone.
+- Flat timing ran at SS and FF only, and reads the stack and way macros by
+  their typical-only views with the derate, so its figures are estimates in
+  that sense.
+- The bank's idle and sustained figures are those of ``u_bank0`` in the
+  top's bench. The other three banks were not simulated for power.
+- ASAP7's LEF has no antenna rules and the macros have no layout, so
+  neither level's capacitance or timing figures cover the macros' own
+  wiring.
