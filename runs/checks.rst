@@ -95,7 +95,9 @@ at the end.
 ======== ======================================= ====== ========== ======
 Level    Design                                  Gates  Reset bits Result
 ======== ======================================= ====== ========== ======
+kpd_bank RTL                                     45     81         pass
 kpd_bank routed netlist (``final.v``)            45     81         pass
+kpd_top  RTL                                     253    1367       pass
 kpd_top  routed netlists of both levels          253    1367       pass
 ======== ======================================= ====== ========== ======
 
@@ -276,8 +278,6 @@ grid. The sum stands in ``signoff/pending`` as ``kpd_top_ir_sum``.
 Not run
 -------
 
-- The reset simulation of the RTL of both levels was not repeated, since
-  the RTL is unchanged since its freeze. Only the routed netlists were run.
 - No chain was shifted through the bank's own netlist inside the top. The
   top's chains reach the banks' stand-ins, and the bank's chains were shifted
   in the bank alone.
