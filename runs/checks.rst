@@ -14,7 +14,7 @@ the scripts of commit ``ba7dba9``:
 Level    Database                          ``final.def`` (sha256) Sign-off report
 ======== ================================= ====================== =====================
 kpd_bank ``build/kpd_bank``, routed, ECO   ``bade1028``           whole run, PASS
-kpd_top  ``build/kpd_top``, routed         ``509ae3c4``           whole run, OPEN     
+kpd_top  ``build/kpd_top``, routed         ``509ae3c4``           whole run, OPEN
 ======== ================================= ====================== =====================
 
 Each report names the same DEF hash among its inputs. The top's layout is
