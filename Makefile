@@ -58,4 +58,4 @@ signoff:
 	$(MAKE) kpd_bank-signoff
 	$(MAKE) kpd_top-gds
 	$(MAKE) kpd_top-signoff
-	$(MAKE) -f scripts/checks.mk checks CHECKS_STAGE=final
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final
