@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 34000
 
 [limits]
 ir_drop_pct = 1.5
@@ -76,3 +76,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 44520
