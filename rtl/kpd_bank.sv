@@ -88,6 +88,7 @@ module kpd_bank
     .reset        (reset),
     .scan_en      (scan_en),
     .bank_id      (bank_id),
+    .queued       (head_valid),
     .pop          (pop),
     .head_request (head_request),
     .head_lane    (head_lane),

@@ -5,6 +5,7 @@ module kpd_bank_lookup
   input  logic                   reset,
   input  logic                   scan_en,
   input  logic [1:0]             bank_id,
+  input  logic                   queued,
   input  logic                   pop,
   input  request_t               head_request,
   input  logic [1:0]             head_lane,
@@ -89,6 +90,8 @@ module kpd_bank_lookup
   logic [BUCKET_BITS-1:0] write_address;
   entry_t                 write_entry;
 
+  logic                   pipeline_clk;
+  logic                   allocator_clk;
   logic [9:0]             id_count;
   logic                   id_clk;
   logic [ID_BITS-1:0]     new_id;
@@ -118,6 +121,15 @@ module kpd_bank_lookup
   logic [STASH_SLOTS-1:0] hit_stash_target;
   payload_t               new_payload;
 
+  // pipeline and way macros, clocked while a request waits or is in flight
+  // and during the sweep
+  kpd_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (queued | read_valid | decision_valid | writeback_valid | sweep | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // way macros
   // a read of the address written on the same edge returns undefined data,
   // which the forwarding in the compare stage covers
@@ -132,7 +144,9 @@ module kpd_bank_lookup
     assign write_enable[w] = sweep || (decision_valid && decision.way_write[w]);
 
     kpd_ram_128x64 u_ram (
-      .clk           (clk),
+      .clk           (pipeline_clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
       .read_enable   (pop && !head_request.too_deep),
       .read_address  (head_request.bucket),
       .read_data     (read_data[w]),
@@ -147,6 +161,7 @@ module kpd_bank_lookup
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .active           (read_valid | sweep_start),
     .clear            (sweep_start),
     .search_bucket    (head_request.bucket),
     .search_tag       (head_request.tag),
@@ -183,7 +198,7 @@ module kpd_bank_lookup
   kpd_bank_stage #(
     .WIDTH ($bits(read_stage_t))
   ) u_read_stage (
-    .clk        (clk),
+    .clk        (pipeline_clk),
     .reset      (reset),
     .scan_en    (scan_en),
     .load       (pop),
@@ -296,7 +311,7 @@ module kpd_bank_lookup
   kpd_bank_stage #(
     .WIDTH ($bits(decision_t))
   ) u_decision (
-    .clk        (clk),
+    .clk        (pipeline_clk),
     .reset      (reset),
     .scan_en    (scan_en),
     .load       (read_valid),
@@ -305,9 +320,16 @@ module kpd_bank_lookup
     .data_out   (decision)
   );
 
-  // path ID count
-  kpd_clock_gate u_id_gate (
+  // path ID count, clocked while a lookup is decided and at the sweep
+  kpd_clock_gate u_allocator_gate (
     .clk         (clk),
+    .enable      (read_valid | sweep_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (allocator_clk)
+  );
+
+  kpd_clock_gate u_id_gate (
+    .clk         (allocator_clk),
     .enable      (insert | sweep_start | reset),
     .test_enable (scan_en),
     .gated_clk   (id_clk)
@@ -325,7 +347,7 @@ module kpd_bank_lookup
   kpd_bank_stage #(
     .WIDTH ($bits(writeback_t))
   ) u_writeback (
-    .clk        (clk),
+    .clk        (pipeline_clk),
     .reset      (reset),
     .scan_en    (scan_en),
     .load       (decision_valid && decision.written),

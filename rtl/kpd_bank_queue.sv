@@ -41,6 +41,7 @@ module kpd_bank_queue
   logic [DEPTH-1:0]      read_pointer;
   logic [COUNT_BITS-1:0] count;
   logic                  storage_empty;
+  logic                  storage_clk;
   logic                  pointer_clk;
 
   // input registers at the partition edge
@@ -69,6 +70,14 @@ module kpd_bank_queue
 
     assign slot_request[s] = captured;
   end
+
+  // storage and pointers, clocked while a request is captured or stored
+  kpd_clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      ((|slot_valid) | !storage_empty | flush | reset),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
 
   // rank of each slot among the valid ones
   always_comb begin
@@ -104,7 +113,7 @@ module kpd_bank_queue
     queued_t stored;
 
     kpd_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (storage_clk),
       .enable      (entry_load[e] | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -130,7 +139,7 @@ module kpd_bank_queue
   end
 
   kpd_clock_gate u_pointer_gate (
-    .clk         (clk),
+    .clk         (storage_clk),
     .enable      ((|written) | pop | flush | reset),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)

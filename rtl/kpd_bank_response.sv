@@ -30,6 +30,7 @@ module kpd_bank_response
   logic                   buffered;
   logic [NEEDED_BITS-1:0] needed;
   result_t                head;
+  logic                   buffer_clk;
   logic                   control_clk;
   logic                   output_clk;
 
@@ -45,13 +46,22 @@ module kpd_bank_response
   assign needed = NEEDED_BITS'(count) + NEEDED_BITS'(result_valid) + NEEDED_BITS'(read_valid) + NEEDED_BITS'(1);
   assign room = needed <= NEEDED_BITS'(DEPTH) + NEEDED_BITS'(send);
 
+  // entries and control, clocked while a result or a credit arrives or a
+  // result is held
+  kpd_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (result_valid | buffered | credit_in | reset),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
   // buffer entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic    entry_clk;
     result_t stored;
 
     kpd_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (buffer_clk),
       .enable      ((push && write_pointer[e]) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -75,7 +85,7 @@ module kpd_bank_response
 
   // pointers, count and credits
   kpd_clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (buffer_clk),
     .enable      (push | send | credit_in | reset),
     .test_enable (scan_en),
     .gated_clk   (control_clk)

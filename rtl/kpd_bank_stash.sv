@@ -4,6 +4,7 @@ module kpd_bank_stash
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic                   active,
   input  logic                   clear,
   input  logic [BUCKET_BITS-1:0] search_bucket,
   input  logic [TAG_BITS-1:0]    search_tag,
@@ -31,6 +32,15 @@ module kpd_bank_stash
 
   logic [STASH_SLOTS-1:0] slot_valid;
   slot_t                  slot [STASH_SLOTS];
+  logic                   stash_clk;
+
+  // slots change only at a decision or a sweep
+  kpd_clock_gate u_stash_gate (
+    .clk         (clk),
+    .enable      (active | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stash_clk)
+  );
 
   // slots
   for (genvar s = 0; s < STASH_SLOTS; s++) begin : g_slot
@@ -39,7 +49,7 @@ module kpd_bank_stash
     slot_t stored;
 
     kpd_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (stash_clk),
       .enable      (write_slot[s] | clear | reset),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)

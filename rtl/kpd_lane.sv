@@ -51,6 +51,7 @@ module kpd_lane
   logic                   excess_down;
   logic [HASH_BITS-1:0]   stack_read_data;
   logic [4:0]             stack_read_address;
+  logic                   lane_clk;
   logic                   hash_clk;
   logic                   level_clk;
 
@@ -59,6 +60,8 @@ module kpd_lane
   assign unused_token = ^tok_tdata[122:88];
 
   // input buffer
+  // token data is qualified by tvalid ahead of every other load, so that data
+  // which toggles under valid low stops at the first gate
   kpd_stream_buffer #(
     .WIDTH (TOKEN_BITS)
   ) u_input (
@@ -68,7 +71,7 @@ module kpd_lane
     .allow_next (allow_next),
     .in_valid   (tok_tvalid),
     .in_ready   (tok_tready),
-    .in_data    ({tok_tdata[127:123], tok_tdata[87:0]}),
+    .in_data    ({tok_tdata[127:123], tok_tdata[87:0]} & {TOKEN_BITS{tok_tvalid}}),
     .out_valid  (head_valid),
     .out_ready  (consume),
     .out_data   (head)
@@ -101,6 +104,14 @@ module kpd_lane
   assign stall = want & !grant;
   assign format_error = active & (is_reserved | (is_close & at_root) | (is_key & depth_full & excess_max));
 
+  // hash, stack and depth, clocked while a token waits and after a seed load
+  kpd_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (head_valid | seed_loaded | reset),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   kpd_fold u_fold (
     .hash   (hash),
     .key    (value),
@@ -111,7 +122,7 @@ module kpd_lane
   // depth 0 and in the cycle after each seed load, so at depth 0 it always
   // equals the seed and the fold needs no seed mux
   kpd_clock_gate u_hash_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (push | pop | seed_loaded | reset),
     .test_enable (scan_en),
     .gated_clk   (hash_clk)
@@ -135,7 +146,9 @@ module kpd_lane
   assign stack_read_address = push ? depth[4:0] - 5'd1 : depth[4:0] - 5'd3;
 
   kpd_ram_32x46 u_stack (
-    .clk           (clk),
+    .clk           (lane_clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
     .read_enable   (push | pop),
     .read_address  (stack_read_address),
     .read_data     (stack_read_data),
@@ -148,7 +161,7 @@ module kpd_lane
   assign depth_next = push ? depth + 6'd1 : depth - 6'd1;
 
   kpd_clock_gate u_level_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (push | pop | excess_up | excess_down | reset),
     .test_enable (scan_en),
     .gated_clk   (level_clk)

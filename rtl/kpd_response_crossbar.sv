@@ -3,6 +3,7 @@ module kpd_response_crossbar
 (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                scan_en,
   input  logic [BANKS-1:0]                    head_valid,
   input  logic [BANKS-1:0][1:0]               head_class,
   input  logic [BANKS-1:0][RESULT_BITS-1:0]   head_data,
@@ -18,6 +19,7 @@ module kpd_response_crossbar
   logic [CLASSES-1:0][BANKS-1:0] upper_candidate;
   logic [CLASSES-1:0][BANKS-1:0] chosen;
   logic [CLASSES-1:0][BANKS-1:0] upper_next;
+  logic                          arbiter_clk;
 
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
@@ -67,16 +69,31 @@ module kpd_response_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // arbiter state, clocked while a landing buffer holds a result
+  kpd_clock_gate u_arbiter_gate (
+    .clk         (clk),
+    .enable      ((|head_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (arbiter_clk)
+  );
+
+  always_ff @(posedge arbiter_clk) begin
     if (reset) begin
       upper <= '0;
-      rsp_credit <= '0;
     end else begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
         if (out_valid[class_index] && out_ready[class_index]) begin
           upper[class_index] <= upper_next[class_index];
         end
       end
+    end
+  end
+
+  // credit register at the partition edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_credit <= '0;
+    end else begin
       rsp_credit <= take;
     end
   end

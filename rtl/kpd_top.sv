@@ -300,6 +300,7 @@ module kpd_top
   kpd_response_crossbar u_response_crossbar (
     .clk        (clk),
     .reset      (core_reset),
+    .scan_en    (scan_en),
     .head_valid (head_valid),
     .head_class (head_class),
     .head_data  (head_data),
