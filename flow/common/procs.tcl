@@ -255,3 +255,22 @@ proc extract_for_timing {spef} {
   write_spef $spef
   read_spef $spef
 }
+
+# a clock pin reached from a clock gate through buffers alone
+proc behind_gate {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}

@@ -44,7 +44,6 @@ set clock_port clk
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 20
-set macro_clock_buffer BUFx12_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 set slew_margin 20
 set repair_corners {SS FF}

@@ -8,58 +8,7 @@ set block [ord::get_db_block]
 # set-up's average over M4 to M6 made the tree's own delay look longer.
 set_wire_rc -clock -layer M5
 
-# The way macros come off the clock before the tree is built. Left on, the
-# tree builder gives them a tree of their own, offset from the registers.
-set clock_net [$block findNet $clock_port]
-set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
-  }
-}
-if {[llength $macro_clock_pins] != 8} {
-  error "expected the read and write clock pins of four way macros on $clock_port, found [llength $macro_clock_pins]"
-}
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
-}
-
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# A leaf counts only if buffers alone lead back to the port, so that no
-# macro hangs behind a clock gate.
-proc ungated {net root buffers} {
-  while {$net ne $root} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $buffers} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
-# Each way macro gets a buffer of its own beside its clock pins. On a leaf
-# net its 50 fF came in about 170 ps late, and even its own buffer is slow,
-# so the buffer is fed from the net up the register tree that brings the
-# macro's clock nearest the mean arrival of the registers.
-set root [[$block findBTerm $clock_port] getNet]
-set leaf_buffers {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![ungated $net $root $clock_buffers]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaf_buffers [$driver getInst]
-      break
-    }
-  }
-}
-if {$leaf_buffers eq ""} {
-  error "the tree has no buffer that drives registers"
-}
 
 proc arrival_midpoint {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
@@ -72,66 +21,29 @@ proc arrival_midpoint {pin corner} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-set macros [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]]
-foreach macro $macros {
-  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
+# Each way macro's clock pins hang behind their own gates in the RAM
+# wrapper, which the tree balances with the registers' leaf gates.
+set macro_offsets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  set nearest ""
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $buffer
-      set nearest_distance $distance
+  foreach pin {rclk wclk} {
+    if {![behind_gate [$inst findITerm $pin]]} {
+      error "[$inst getName]/$pin is not driven by its clock gate"
     }
+    set offset [expr {[arrival_midpoint [$inst getName]/$pin ss] - [mean_clock_arrival $clock_port ss]}]
+    puts [format "%s/%s %+.1f ps from the mean" [$inst getName] $pin $offset]
+    lappend macro_offsets $offset
   }
-  set sources {}
-  for {set net [[$nearest findITerm A] getNet]} {1} {set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]} {
-    lappend sources $net
-    if {$net eq $root} {
-      break
-    }
-  }
-
-  foreach iterm $pins {
-    $iterm connect [lindex $sources 0]
-  }
-  set box [$macro getBBox]
-  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  set location [list [expr {[microns $x] + $side * ($macro_halo + 0.5)}] [microns $y]]
-  set name [regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
-  set pin_names [lmap iterm $pins {format %s/%s [$macro getName] [[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin_names -location $location \
-    -buffer_name ${name}_clock -net_name ${name}_clock
-  set input [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
-  set input [$input findITerm A]
-
-  set best ""
-  foreach net $sources {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set offset [expr {[arrival_midpoint [lindex $pin_names 0] ss] - [mean_clock_arrival $clock_port ss]}]
-    puts [format "%s from %s: %+.1f ps from the mean" [$macro getName] [$net getName] $offset]
-    if {$best eq "" || abs($offset) < abs($best_offset)} {
-      set best $net
-      set best_offset $offset
-    }
-    if {$offset < 0} {
-      break
-    }
-  }
-  $input disconnect
-  $input connect $best
-  puts [format "%s clocked from %s, %+.1f ps from the mean" [$macro getName] [$best getName] $best_offset]
 }
+if {[llength $macro_offsets] != 8} {
+  error "expected the read and write clock pins of four way macros, found [llength $macro_offsets]"
+}
+
+set root [[$block findBTerm $clock_port] getNet]
 
 # An input that drives logic gets a buffer at its pin, as sign-off asks of
 # every port that switches. Placement repair had left six such inputs.

@@ -57,7 +57,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 20
 set root_distance_limit 10.0
-set macro_clock_buffer BUFx12_ASAP7_75t_R
 set bank_clock_buffer BUFx12_ASAP7_75t_R
 set bank_arrival_window 30
 set port_buffer BUFx2_ASAP7_75t_R

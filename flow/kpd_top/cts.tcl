@@ -6,25 +6,24 @@ open_top_stage 4_place $repair_corners
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
-# The stack macros and the partitions come off the clock before the tree is
-# built. Left on, the tree builder puts them on a macro tree of their own,
-# which is not balanced against the band's registers.
+# The partitions come off the clock before the tree is built. Left on, the
+# tree builder puts them on a macro tree of their own, which is not balanced
+# against the band's registers. The stack macros hang behind their own
+# gates in the RAM wrapper, which the tree balances like leaf gates.
 set clock_net [$block findNet $clock_port]
-set macro_clock_pins {}
 set bank_clock_pins {}
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq $bank_master} {
     lappend bank_clock_pins $iterm
   } elseif {[$master isBlock]} {
-    lappend macro_clock_pins $iterm
+    error "macro [[$iterm getInst] getName] takes $clock_port without its clock gate"
   }
 }
-if {[llength $macro_clock_pins] != 8 || [llength $bank_clock_pins] != [llength $bank_instances]} {
-  error "expected the two clock pins of four stack macros and one of each partition on $clock_port,\
-    found [llength $macro_clock_pins] and [llength $bank_clock_pins]"
+if {[llength $bank_clock_pins] != [llength $bank_instances]} {
+  error "expected one clock pin of each partition on $clock_port, found [llength $bank_clock_pins]"
 }
-foreach iterm [concat $macro_clock_pins $bank_clock_pins] {
+foreach iterm $bank_clock_pins {
   $iterm disconnect
 }
 
@@ -214,22 +213,18 @@ proc pins_centre {pins} {
   return [list $x $y]
 }
 
-# stack macros, each beside its pin edge
-set macros [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]]
-foreach macro $macros {
-  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
-  lassign [pins_centre $pins] x y
-  set box [$macro getBBox]
-  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  set location [list [expr {[microns $x] + $side * ($macro_halo + 0.5)}] [microns $y]]
-  set name [regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
-  set candidates [tree_path [nearest_leaf $x $y $leaf_buffers] $centre_net]
-  foreach iterm $pins {
-    $iterm connect [lindex $candidates 0]
+# stack macro clock pins against the band's registers
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $bank_master} {
+    continue
   }
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [lmap iterm $pins {format %s/%s [$macro getName] [[$iterm getMTerm] getName]}] \
-    -location $location -buffer_name ${name}_clock -net_name ${name}_clock
-  choose_source $macro $pins $candidates ""
+  foreach pin {rclk wclk} {
+    if {![behind_gate [$inst findITerm $pin]]} {
+      error "[$inst getName]/$pin is not driven by its clock gate"
+    }
+    puts [format "%s/%s %+.1f ps from the mean" [$inst getName] $pin \
+      [expr {[arrival_midpoint [$inst getName]/$pin ss] - $register_mean}]]
+  }
 }
 
 # Partitions are reached early by their own insertion delay, so that the
