@@ -41,6 +41,10 @@ takes place on a rising clock edge at which valid and ready are both high. A
 lane's input and a class's output each have a two-entry buffer, so every
 tready and tvalid is driven from a flop.
 
+While ``tokN_tvalid`` is low, ``tokN_tdata`` may change in any cycle. It is
+ANDed with ``tokN_tvalid`` at the input, so such changes reach no register
+and switch nothing beyond the first gate.
+
 Scan chains 0 to 7 belong to the banks (bank B owns chains 2B and 2B+1),
 chains 8 to 10 to the top's ``clk`` registers and chain 11 to its ``pclk``
 registers. Chains 0 to 10 shift on ``clk`` and chain 11 on ``pclk``, both at

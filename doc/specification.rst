@@ -83,21 +83,31 @@ side is about to capture.
 Units
 -----
 
-========= ============= ====== ============================================= ================
-Level     Module        Copies Contents                                      Estimate (cells)
-========= ============= ====== ============================================= ================
-partition ``kpd_bank``  4      conflict queue, lookup pipeline with          23,000 each
-                               forwarding, four way macros, stash, ID
-                               allocator, sweep sequencer, response buffer
-top       ``kpd_top``   1      lanes with input buffers, fold and stack      19,000
-                               macros, admission and credit counters, one
-                               landing buffer per bank, response crossbar,
-                               output buffers, APB registers, counters and
-                               clock-domain crossings
-========= ============= ====== ============================================= ================
+========= ============= ====== ================================== ============= ==============
+Level     Module        Copies Contents                           Requirements' Corrected size
+                                                                  estimate      (synthesized)
+========= ============= ====== ================================== ============= ==============
+partition ``kpd_bank``  4      conflict queue, lookup pipeline    23,000 each   14,000 each
+                               with forwarding, four way macros,
+                               stash, ID allocator, sweep
+                               sequencer, response buffer
+top       ``kpd_top``   1      lanes with input buffers, fold and 16,000        17,000
+                               stack macros, admission and credit
+                               counters, one landing buffer per
+                               bank, response crossbar, output
+                               buffers, APB registers, counters
+                               and clock-domain crossings
+========= ============= ====== ================================== ============= ==============
 
-The top estimate is the 16,000 cells of the requirements plus about 3,000 for
-the landing buffers (4 banks by 4 entries by 108 bits). Macros, clock gates
+The plan added about 3,000 cells for the landing buffers (4 banks by 4
+entries by 108 bits) to the top's 16,000. The corrected sizes are those of
+the first synthesis at queue depth 14 (13,788 and 17,130 cells), rounded.
+The requirements' split between the levels was off, while their total holds:
+four partitions and the top come to about 73,000 synthesized cells, and
+placement with scan, the clock tree, hold and repair buffers and tap cells
+brings this to about 107,000 placed cells. The size limits in the sign-off
+configuration are ceilings against runaway synthesis at twice the corrected
+sizes (28,000 and 34,000), not estimates. Macros, clock gates
 and synchronizers are instantiated only through their wrappers
 (``kpd_ram_128x64``, ``kpd_ram_32x46``, ``kpd_clock_gate`` and ``kpd_sync``).
 The bank is instantiated without parameters, and its bank number arrives on a
@@ -106,9 +116,8 @@ tied input port.
 The conflict-queue depth ``QUEUE_DEPTH`` moves the size most. It was 12 as
 planned, and any value from 8 to 14 is accepted. After the first synthesis it
 was set to 14, the accepted value nearest every size target. At that depth a
-partition synthesizes to 13,788 cells and the top to 17,130, so the design
-stays below the estimates of 23,000 per partition and 108,000 placed cells in
-all (runs/synthesis.rst). The partition's cell area of 3,512 um2 is close to
+partition synthesizes to 13,788 cells and the top to 17,130
+(runs/synthesis.rst), which became the corrected sizes above. The partition's cell area of 3,512 um2 is close to
 its estimate, because its cells are mostly flops and wide gates. No logic is
 added for size.
 
@@ -301,11 +310,48 @@ and no chain ends on the first stage of a synchronizer. Each partition has
 separate chains with scan ports declared in its RTL, and the top passes them to
 top ports next to the chains of the top.
 
-Clock gates sit at the leaves, one per group of registers with a common
-enable, and their test enable is driven by ``scan_en``. At least 90% of the
-flops are behind gates. No gate is placed near the clock root or on the clock
-input of a partition, because a gate there lengthens the insertion delay on
-the crossbar paths.
+Clock gating has two levels. Leaf gates sit one per group of registers with
+a common enable. Above them the interior of each unit has one idle gate on its
+own branch of the tree, which runs while the unit holds work. Each macro's
+read and write clocks are gated inside its wrapper by the read and write
+enables, because the macro's Liberty charges every edge of each clock pin,
+whether the macro is accessed or not. Every gate's test enable is driven by
+``scan_en``, and the synchronized reset is in every enable, so that gated
+registers reach their reset values. At least 90% of the flops are behind
+gates.
+
+========================= ================================ =====================================
+Idle gate                 Registers behind it              Enable
+========================= ================================ =====================================
+``u_queue``               queue entries, pointers, count   request captured, queue not empty,
+                                                           sweep
+``u_lookup`` pipeline     read, decision and write-back    queue head valid, any stage valid,
+                          stages, way macros' gates        sweep
+``u_lookup`` allocator    path ID count                    read stage valid, sweep start
+``u_stash``               stash slots                      read stage valid, sweep start
+``u_response``            response entries, pointers,      result valid, entries held, credit
+                          credits                          returned
+``g_lane[N].u_lane``      hash, top of stack, depth,       input buffer head valid, seed loaded
+                          excess, stack macro's gates
+``u_response_crossbar``   arbiter state                    any landing buffer head valid
+========================= ================================ =====================================
+
+The idle gates cover only the interiors. Every register on a path across the
+partition edge, on both sides, and the top's token, sub-column and APB port
+registers stay behind leaf gates on the root's branches, so that their clock
+paths and the partition's port skew are those of a design without idle gates.
+At the top this leaves the landing buffers, which capture the partition's
+result port, and the output buffers, which drive and capture the sub-column
+ports, without an idle gate, and the group's gate covers the crossbar's
+arbiter. An idle gate's enable is formed from registers, never from a pin
+through logic, because the gate takes the clock early and its enable has less
+of the period than a leaf gate's. The registers left ungated are the
+synchronizers, the reset stages, the valid flags whose state forms the idle
+enables, and a few control flops that change in most cycles.
+
+Token data is ANDed with its ``tvalid`` at the lane's input, ahead of every
+other load, so that data which toggles under valid low stops at the first
+gate and does not reach the hold buffers and the capture registers.
 
 Floorplan
 ---------
@@ -438,8 +484,9 @@ driven from a buffer of its own fed from the centre buffer ahead of the
 band's root, with the partition's insertion delay (306.5 ps at SS) read from
 its timing view. The partitions' registers lie within 2 ps of the band's mean
 arrival. The crossbar paths are then timed as
-ordinary single-cycle paths. Only leaf gates are used, as described under Scan
-and clock gating. The ``pclk`` tree serves only the APB registers and the APB
+ordinary single-cycle paths. The idle gates stand on branches of their own
+below the root, and the registers at the partition edge stay on the root's
+branches, as described under Scan and clock gating. The ``pclk`` tree serves only the APB registers and the APB
 side of the crossings under the north channel.
 
 Budgets
@@ -505,7 +552,10 @@ Power and threshold voltage
 
 RVT is the base for flops and clock buffers. SLVT is swapped in only on failing
 paths after placement and is limited to 28% of the cells. Idle standard-cell
-power must stay at or below 15% of that of the sustained workload.
+power must stay at or below 15% of that of the sustained workload. Idle is the
+gap between load batches: both clocks run, no reset is asserted, every token
+``tvalid`` is low while its data toggles at random (AXI4-Stream leaves it
+undefined), every sub-column output is ready, and APB is not accessed.
 
 Verification and sign-off
 -------------------------
