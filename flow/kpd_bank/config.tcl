@@ -1,9 +1,10 @@
 set design kpd_bank
 set macro_masters {fakeregfile_128x64}
 
-# floorplan
+# floorplan, with the outline frozen with the RTL
+set frozen_die {124.344 60.750}
 set utilization 0.54
-set aspect_ratio 0.5
+set utilization_tolerance 0.005
 set core_margin 1.08
 set compare_strip 18.0
 set macro_halo 1.0

@@ -49,29 +49,36 @@ foreach library [$database getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height_target [expr {sqrt($core_area * $aspect_ratio)}]
+# The outline was frozen with the RTL. The core follows from it, and the
+# starting utilization is held to its target.
+lassign $frozen_die die_width die_height
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_rows [expr {int(round($core_height / $row_height))}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6 || [dbu $core_width] % [dbu $site_width] != 0} {
+  error "the frozen core of $core_width x $core_height um is not a whole number of rows and sites"
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.2f%% against %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+if {abs($start_utilization - $utilization) > $utilization_tolerance} {
+  error [format "starting utilization %.2f%% is more than %.1f points from %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+}
 
 # The macro row stands at the top of the core. Its lower edge lies on a row
 # boundary and on a multiple of 48 nm, which puts the macros' M4 pins on M4
-# tracks. The core height follows from that row.
-set rows_below [expr {int(($height_target - $macro_height) / $row_height)}]
-while {[dbu [expr {$core_margin + $rows_below * $row_height}]] % 48 != 0} {
-  incr rows_below -1
-}
+# tracks.
+set rows_below [expr {$core_rows - int(ceil($macro_height / $row_height - 1e-6))}]
 set macro_y [expr {$core_margin + $rows_below * $row_height}]
-set core_rows [expr {int(ceil(($rows_below * $row_height + $macro_height) / $row_height - 1e-6))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[dbu $macro_y] % 48 != 0} {
+  error "the macro row at $macro_y um is off the 48 nm grid"
+}
 
 # The die width is 24 nm off a multiple of 48 nm, so M5 tracks of a copy
 # placed as MY fall on the same grid as those of an R0 copy.
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-while {[dbu $die_width] % 48 != 24} {
-  set die_width [expr {$die_width + 0.001}]
+if {[dbu $die_width] % 48 != 24} {
+  error "the frozen die width $die_width um is not 24 nm off a multiple of 48 nm"
 }
-set die_width [microns [dbu $die_width]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -1,4 +1,5 @@
 set design kpd_top
+set frozen_die {258.444 172.260}
 set macro_masters {fakeregfile_32x46}
 set bank_master kpd_bank
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
@@ -59,6 +60,7 @@ set clock_max_skew 20
 set root_distance_limit 10.0
 set bank_clock_buffer BUFx12_ASAP7_75t_R
 set bank_arrival_window 30
+set band_stages_max 4
 set port_buffer BUFx2_ASAP7_75t_R
 set repair_corners {SS FF}
 set setup_margin_cts 45

@@ -268,27 +268,31 @@ proc worst_offset {offsets} {
   return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
 }
 
-# The band's tree below the root is close to a partition's insertion delay,
-# and the partitions came from 15 to 36 ps late in different placements. A
-# buffer of the root's size ahead of the band's root delays the band by one
-# stage, and it is kept where it brings the partitions nearer.
-lassign [measure_banks $bank_clock_pins $bank_library] plain_mean plain_offsets
+# The band's tree below the root is about as long as a partition's
+# insertion delay, and with the idle gates it came out longer by about 55 ps,
+# which left the partitions late even on the centre net. Buffers of the
+# root's size go in ahead of the band's root, one stage at a time, while
+# each brings the partitions nearer the band's mean.
+lassign [measure_banks $bank_clock_pins $bank_library] register_mean bank_offsets
 set root_input [$root_buffer findITerm A]
-insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$root_buffer getName]/A] -location $centre \
-  -buffer_name clock_band -net_name clock_band
-set band_buffer [[[$root_input getNet] getFirstOutput] getInst]
-detailed_placement
-lassign [measure_banks $bank_clock_pins $bank_library] delayed_mean delayed_offsets
-puts [format "partitions at worst %.1f ps from the band's mean with the root on the centre net, %.1f ps one stage later" \
-  [worst_offset $plain_offsets] [worst_offset $delayed_offsets]]
-if {[worst_offset $plain_offsets] <= [worst_offset $delayed_offsets]} {
-  set band_net [$root_input getNet]
-  $root_input disconnect
-  $root_input connect $centre_net
-  odb::dbInst_destroy $band_buffer
-  odb::dbNet_destroy $band_net
-  lassign [measure_banks $bank_clock_pins $bank_library] register_mean bank_offsets
-} else {
+for {set stage 1} {$stage <= $band_stages_max} {incr stage} {
+  set before [$root_input getNet]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$root_buffer getName]/A] -location $centre \
+    -buffer_name clock_band_$stage -net_name clock_band_$stage
+  set band_buffer [[[$root_input getNet] getFirstOutput] getInst]
+  detailed_placement
+  lassign [measure_banks $bank_clock_pins $bank_library] delayed_mean delayed_offsets
+  puts [format "partitions at worst %.1f ps from the band's mean with %d stages ahead of its root, %.1f ps with %d" \
+    [worst_offset $bank_offsets] [expr {$stage - 1}] [worst_offset $delayed_offsets] $stage]
+  if {[worst_offset $delayed_offsets] >= [worst_offset $bank_offsets]} {
+    set band_net [$root_input getNet]
+    $root_input disconnect
+    $root_input connect $before
+    odb::dbInst_destroy $band_buffer
+    odb::dbNet_destroy $band_net
+    lassign [measure_banks $bank_clock_pins $bank_library] register_mean bank_offsets
+    break
+  }
   set register_mean $delayed_mean
   set bank_offsets $delayed_offsets
 }

@@ -169,6 +169,11 @@ set core_width [expr {$site_width * round((2 * $bank_width + $centre_channel) / 
 set die_width [expr {$core_width + 2 * $core_x}]
 set core_height [expr {$row_height * round(($die_width / $aspect_ratio - 2 * $core_y) / $row_height)}]
 set die_height [expr {$core_height + 2 * $core_y}]
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+  error [format "the die of %.3f x %.3f um differs from the outline frozen with the RTL, %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
