@@ -53,10 +53,10 @@ set row_height [microns [$site getHeight]]
 # starting utilization is held to its target.
 lassign $frozen_die die_width die_height
 set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {$die_width - 2 * $core_margin}]
+set core_width [expr {$site_width * int(($die_width - 2 * $core_margin) / $site_width + 1e-9)}]
 set core_rows [expr {int(round($core_height / $row_height))}]
-if {abs($core_rows * $row_height - $core_height) > 1e-6 || [dbu $core_width] % [dbu $site_width] != 0} {
-  error "the frozen core of $core_width x $core_height um is not a whole number of rows and sites"
+if {abs($core_rows * $row_height - $core_height) > 1e-6} {
+  error "the frozen core height of $core_height um is not a whole number of rows"
 }
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "starting utilization %.2f%% against %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $utilization}]]

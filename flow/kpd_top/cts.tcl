@@ -333,7 +333,11 @@ report_checks -path_delay min -group_path_count 30 -format full_clock_expanded -
 report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -digits 1 > $build_dir/5_cts_setup_before.rpt
 
 # repair at the slow and the fast corner
-repair_timing -setup -setup_margin $setup_margin_cts -skip_vt_swap -skip_buffering
+# Buffering is allowed here, unlike at placement. Behind the idle gates the
+# tree is longer, and the few ends under the margin are the partitions'
+# scan outputs on their long wires to the die edge and the token valids,
+# which now also drive the qualifying gates of their lane's data.
+repair_timing -setup -setup_margin $setup_margin_cts -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_cts -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
