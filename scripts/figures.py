@@ -158,9 +158,9 @@ def net_map(text, module):
     return drivers, loads, assigns
 
 
-def gating_figures(arguments):
-    text = read_text(arguments.netlist, "netlist")
-    drivers, cells, assigns = net_map(text, arguments.top)
+def gated_flops(path, top):
+    text = read_text(path, "netlist")
+    drivers, cells, assigns = net_map(text, top)
     gated = ungated = 0
     unknown = []
     for name, (master, connections) in cells.items():
@@ -193,39 +193,85 @@ def gating_figures(arguments):
         fail(f"the clock of {len(unknown)} flops traces to neither a port nor a clock gate, such as {unknown[0]}")
     total = gated + ungated
     if total == 0:
-        fail(f"{arguments.netlist} holds no flops")
-    level = arguments.level
-    figure(level, "flops", total)
-    figure(level, "gated_flops", gated)
+        fail(f"{path} holds no flops")
     return {"flops": total, "gated": gated}
+
+
+# Cells that every edge of a clock port reaches: the buffers and inverters
+# from the port down to the first clock gate, and the gates themselves,
+# whose clock pin switches whether or not they open.
+def ungated_clock_cells(path, top, clock_ports):
+    text = read_text(path, "netlist")
+    _, cells, assigns = net_map(text, top)
+    aliases = {}
+    for left, right in assigns.items():
+        aliases.setdefault(right, []).append(left)
+    loads = {}
+    for name, (master, connections) in cells.items():
+        if CLOCK_PASS_CELLS.match(master) and "A" in connections:
+            loads.setdefault(connections["A"], []).append(name)
+        elif master.startswith("ICG") and "CLK" in connections:
+            loads.setdefault(connections["CLK"], []).append(name)
+    found = {}
+    waiting = list(clock_ports)
+    seen = set()
+    while waiting:
+        net = waiting.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        waiting += aliases.get(net, [])
+        for name in loads.get(net, []):
+            master, connections = cells[name]
+            found[name] = master
+            if not master.startswith("ICG") and "Y" in connections:
+                waiting.append(connections["Y"])
+    if not found:
+        fail(f"no buffer or clock gate of {path} hangs on the clock ports {', '.join(clock_ports)}")
+    return found
+
+
+def gating_figures(arguments):
+    counts = gated_flops(arguments.netlist, arguments.top)
+    figure(arguments.level, "flops", counts["flops"])
+    figure(arguments.level, "gated_flops", counts["gated"])
+    return counts
 
 
 # Standard-cell power is the total less the macro group (macros' Liberty power,
 # the limits' power.macro_mw and hardened blocks' own runs) and pads. It must
 # equal sign-off's clock, sequential and combinational groups, which count the
 # standard cells alone.
+POWER_FIGURES = ("power_mw", "macro_power_mw", "pad_power_mw", "clock_power_mw", "sequential_power_mw",
+                 "combinational_power_mw")
+
+
+def cell_power(kind, path):
+    if not path or not Path(path).is_file():
+        fail(f"{kind} power not measured: no sign-off report at {path}")
+    report = json.loads(Path(path).read_text())
+    figures = report.get("figures", {})
+    missing = [name for name in POWER_FIGURES if name not in figures]
+    if missing:
+        fail(f"{kind} power not measured: {path} has no {missing[0]} figure")
+    values = {name: float(figures[name]) for name in POWER_FIGURES}
+    cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
+    groups = values["clock_power_mw"] + values["sequential_power_mw"] + values["combinational_power_mw"]
+    if abs(cells - groups) > 0.01 * max(abs(groups), 1e-3):
+        fail(f"{kind} power of {path} does not add up: total less macros and pads gives {cells:.4f} mW, "
+             f"the clock, sequential and combinational groups {groups:.4f} mW")
+    values["cell_power_mw"] = cells
+    return values
+
+
 def power_figures(arguments):
     powers = {}
     for kind, path in (("sustained", arguments.sustained), ("idle", arguments.idle)):
-        if not path or not Path(path).is_file():
-            fail(f"{kind} power not measured: no sign-off report at {path}")
-        report = json.loads(Path(path).read_text())
-        figures = report.get("figures", {})
-        wanted = ("power_mw", "macro_power_mw", "pad_power_mw", "clock_power_mw", "sequential_power_mw",
-                  "combinational_power_mw")
-        missing = [name for name in wanted if name not in figures]
-        if missing:
-            fail(f"{kind} power not measured: {path} has no {missing[0]} figure")
-        values = {name: float(figures[name]) for name in wanted}
-        cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
-        groups = values["clock_power_mw"] + values["sequential_power_mw"] + values["combinational_power_mw"]
-        if abs(cells - groups) > 0.01 * max(abs(groups), 1e-3):
-            fail(f"{kind} power of {path} does not add up: total less macros and pads gives {cells:.4f} mW, "
-                 f"the clock, sequential and combinational groups {groups:.4f} mW")
-        powers[kind] = cells
-        for name in wanted:
+        values = cell_power(kind, path)
+        powers[kind] = values["cell_power_mw"]
+        for name in POWER_FIGURES:
             figure(arguments.level, f"{kind}_{name}", f"{values[name]:.4f}")
-        figure(arguments.level, f"{kind}_cell_power_mw", f"{cells:.4f}")
+        figure(arguments.level, f"{kind}_cell_power_mw", f"{values['cell_power_mw']:.4f}")
     if powers["sustained"] <= 0:
         fail("sustained standard-cell power is not positive")
     share = 100.0 * powers["idle"] / powers["sustained"]
@@ -288,18 +334,22 @@ def spef_capacitance(path):
     return capacitance
 
 
-def routed_lengths(path):
+def routed_nets(path):
     text, scale, _ = read_def_components(path)
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         fail(f"{path} has no NETS section")
-    lengths = {}
+    nets = {}
     for statement in section.group(1).split(";"):
         head = re.match(r"\s*-\s+(\S+)", statement)
         if not head:
             continue
-        total = 0
-        for piece in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
+        pieces = re.split(r"\+\s*ROUTED|\bNEW\b", statement)
+        use = re.search(r"\+\s*USE\s+(\w+)", pieces[0])
+        layers = {}
+        for piece in pieces[1:]:
+            layer = piece.split()[0] if piece.split() else "?"
+            total = 0
             previous = None
             for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece.split("RECT")[0]):
                 if previous is None:
@@ -308,45 +358,65 @@ def routed_lengths(path):
                 point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
                 total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
                 previous = point
-        lengths[head.group(1).replace("\\", "")] = total / scale
-    if not any(lengths.values()):
+            layers[layer] = layers.get(layer, 0.0) + total / scale
+        nets[head.group(1).replace("\\", "")] = {"length": sum(layers.values()), "layers": layers,
+                                                  "use": use.group(1).upper() if use else "SIGNAL"}
+    if not any(net["length"] for net in nets.values()):
         fail(f"{path} holds no routed wires")
-    return lengths
+    return nets
 
 
-def capacitance_figures(arguments):
-    estimate = spef_capacitance(arguments.estimate)
-    extracted = spef_capacitance(arguments.extracted)
-    lengths = routed_lengths(arguments.def_file)
-    long_nets = [net for net, length in lengths.items() if length > CAPACITANCE_NET_UM]
-    compared = within = 0
+def routed_lengths(path):
+    return {name: net["length"] for name, net in routed_nets(path).items()}
+
+
+# Each long net is compared once, under its use in the DEF and the layer that
+# carries most of its length.
+def capacitance_compare(estimate_path, extracted_path, def_path):
+    estimate = spef_capacitance(estimate_path)
+    extracted = spef_capacitance(extracted_path)
+    nets = routed_nets(def_path)
+    records = []
     unmatched = []
-    worst = []
-    for net in long_nets:
+    for net, routed in nets.items():
+        if routed["length"] <= CAPACITANCE_NET_UM:
+            continue
         if net not in estimate or net not in extracted:
             unmatched.append(net)
             continue
         if extracted[net] <= 0:
             continue
-        error = 100.0 * (estimate[net] - extracted[net]) / extracted[net]
-        compared += 1
-        within += abs(error) <= CAPACITANCE_TOLERANCE_PCT
-        worst.append((abs(error), net, estimate[net], extracted[net]))
-    if compared == 0:
+        layer = max(sorted(routed["layers"]), key=lambda name: routed["layers"][name])
+        records.append({"net": net, "estimate": estimate[net], "extracted": extracted[net],
+                        "error": 100.0 * (estimate[net] - extracted[net]) / extracted[net],
+                        "use": routed["use"], "layer": layer, "length": routed["length"]})
+    if not records:
         fail(f"no net longer than {CAPACITANCE_NET_UM:g} um is in both parasitics files")
+    return records, unmatched
+
+
+def capacitance_summary(records):
+    within = sum(abs(record["error"]) <= CAPACITANCE_TOLERANCE_PCT for record in records)
+    signed = sorted(record["error"] for record in records)
+    return {"nets": len(records), "within": within, "share": 100.0 * within / len(records),
+            "median": signed[len(signed) // 2]}
+
+
+def capacitance_figures(arguments):
+    records, unmatched = capacitance_compare(arguments.estimate, arguments.extracted, arguments.def_file)
+    summary = capacitance_summary(records)
     level = arguments.level
-    share = 100.0 * within / compared
-    figure(level, "capacitance_nets", compared)
-    figure(level, "capacitance_within_pct", f"{share:.2f}")
-    signed = sorted(100.0 * (guess - value) / value for _, _, guess, value in worst)
-    figure(level, "capacitance_median_error_pct", f"{signed[len(signed) // 2]:.2f}")
+    figure(level, "capacitance_nets", summary["nets"])
+    figure(level, "capacitance_within_pct", f"{summary['share']:.2f}")
+    figure(level, "capacitance_median_error_pct", f"{summary['median']:.2f}")
     if unmatched:
         print(f"note: {len(unmatched)} long nets are missing from one parasitics file, such as {unmatched[0]}")
-    for error, net, guess, value in sorted(worst, reverse=True)[:5]:
-        print(f"  {net}: estimated {guess:.2f} fF, extracted {value:.2f} fF, {error:.1f}% off")
-    return verdict(level, f"{share:.1f}% of {compared} nets over {CAPACITANCE_NET_UM:g} um within "
+    for record in sorted(records, key=lambda record: (abs(record["error"]), record["net"]), reverse=True)[:5]:
+        print(f"  {record['net']}: estimated {record['estimate']:.2f} fF, extracted {record['extracted']:.2f} fF, "
+              f"{abs(record['error']):.1f}% off")
+    return verdict(level, f"{summary['share']:.1f}% of {summary['nets']} nets over {CAPACITANCE_NET_UM:g} um within "
                           f"{CAPACITANCE_TOLERANCE_PCT:g}%, limit {CAPACITANCE_SHARE_PCT:g}%",
-                   share >= CAPACITANCE_SHARE_PCT)
+                   summary["share"] >= CAPACITANCE_SHARE_PCT)
 
 
 def read_figures(path):
