@@ -187,6 +187,13 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 	grep -h -E '^FLAT (parasitics|clocks)' $(CHECKS_DIR)/flat/time_func_SS.log; \
 	test -z "$$failed" || { echo "flat timing failed in$$failed, see $(CHECKS_DIR)/flat"; exit 1; }
 
+# The tables of runs/tables are written from the reports of the last layouts
+# and sign-off runs, and fail when one of them is missing or out of date.
+.PHONY: tables
+tables:
+	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --build build \
+		--signoff $(CHECKS_SIGNOFF_DIR) --designs designs --out runs/tables
+
 checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)
 
 # each script fails on its bad inputs in tests/cases; flat timing reads the

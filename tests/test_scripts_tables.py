@@ -1,0 +1,111 @@
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+GOOD = CASES / "tables"
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import tables
+
+
+def run_tables(out, *words, build=GOOD / "layouts", signoff=GOOD / "signoff"):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "tables.py"), *map(str, words),
+                           "--build", str(build), "--signoff", str(signoff), "--designs", str(GOOD / "designs"),
+                           "--out", str(out)],
+                          cwd=ROOT, capture_output=True, text=True, timeout=120)
+
+
+def rows(path):
+    return [" ".join(line.split()) for line in path.read_text().splitlines()]
+
+
+def test_capacitance_and_margins_of_a_small_layout(tmp_path):
+    result = run_tables(tmp_path, "capacitance", "margins", "--level", "case_part")
+    assert result.returncode == 0, result.stdout + result.stderr
+    capacitance = rows(tmp_path / "capacitance.rst")
+    assert "all 4 2 50.0 +4.8 missed" in capacitance
+    assert "clock 2 1 50.0 +25.0" in capacitance
+    assert "signal 2 1 50.0 +4.8" in capacitance
+    assert "M3 1 0 0.0 -14.3" in capacitance
+    assert "``clk_leaf`` clock M5 25.0 5.00 4.00 +25.0" in capacitance
+    assert any(line.startswith("1 long net is missing") for line in capacitance)
+    margins = rows(tmp_path / "margins.rst")
+    assert "placement 60 +75.0 met not timed ``4_place.figures``" in margins
+    assert "clock tree 45 +44.0 missed +6.5 ``5_cts.figures``" in margins
+    assert "sign-off 0 +30.0 met +8.0 sign-off" in margins
+    assert "WNS at SS +40.0 +30.0 +10.0 25 met" in margins
+
+
+def test_idle_power_and_gating_count_the_partitions(tmp_path):
+    result = run_tables(tmp_path, "power", "--level", "case_part", "--level", "case_top")
+    assert result.returncode == 0, result.stdout + result.stderr
+    power = rows(tmp_path / "power.rst")
+    assert "idle over sustained (%) 13.3 25.0 at most 15" in power
+    assert "idle result met missed" in power
+    assert "ungated clock, idle (mW) 0.330 0.420" in power
+    assert "flops behind gates 3 8" in power
+    assert "share behind gates (%) 100.0 88.9 at least 90" in power
+    assert "gating result met missed" in power
+
+
+def test_signoff_run_without_fast_hold_stops(tmp_path):
+    result = run_tables(tmp_path, "margins", "--level", "case_part", signoff=CASES / "tables_no_hold" / "signoff")
+    assert result.returncode == 2
+    assert "has no hold figure at the fast corner" in result.stderr
+    assert not (tmp_path / "margins.rst").exists()
+
+
+def test_stage_made_again_stops(tmp_path):
+    result = run_tables(tmp_path, "capacitance", "--level", "case_part", build=CASES / "tables_replaced" / "layouts")
+    assert result.returncode == 2
+    assert "final.sha256 names 6_grt.odb" in result.stderr
+    assert "since replaced" in result.stderr
+
+
+def test_idle_run_of_another_layout_stops(tmp_path):
+    signoff = tmp_path / "signoff"
+    for run in ("case_part", "case_part.idle"):
+        (signoff / run).mkdir(parents=True)
+    text = (GOOD / "signoff" / "case_part" / "report.json").read_text()
+    (signoff / "case_part" / "report.json").write_text(text)
+    digest = hashlib.sha256((GOOD / "layouts" / "case_part" / "final.def").read_bytes()).hexdigest()
+    (signoff / "case_part.idle" / "report.json").write_text(text.replace(digest, "0" * 64))
+    result = run_tables(tmp_path, "power", "--level", "case_part", signoff=signoff)
+    assert result.returncode == 2
+    assert "the idle run is older than the layout" in result.stderr
+
+
+def test_commit_of_sources(tmp_path):
+    environment = {**os.environ, "GIT_AUTHOR_NAME": "case", "GIT_AUTHOR_EMAIL": "case@localhost",
+                   "GIT_COMMITTER_NAME": "case", "GIT_COMMITTER_EMAIL": "case@localhost"}
+
+    def git(*words):
+        return subprocess.run(["git", "-C", str(tmp_path), *words], env=environment, check=True,
+                              capture_output=True, text=True).stdout.strip()
+
+    def commit(name, text):
+        (tmp_path / name).write_text(text)
+        git("add", name)
+        git("commit", "-q", "-m", f"change {name}")
+        return git("rev-parse", "--short=7", "HEAD")
+
+    def digest(text):
+        return hashlib.sha256(text.encode()).hexdigest()
+
+    git("init", "-q")
+    first = commit("stage.tcl", "place\n")
+    second = commit("config.tcl", "density 0.6\n")
+    third = commit("stage.tcl", "place again\n")
+    assert tables.source_commit({"stage.tcl": digest("place\n")}, tmp_path)[0] == first
+    assert tables.source_commit({"stage.tcl": digest("place\n"), "config.tcl": digest("density 0.6\n")},
+                                tmp_path) == (second, "2 tracked sources, changed since")
+    assert tables.source_commit({"stage.tcl": digest("place again\n"), "config.tcl": digest("density 0.6\n")},
+                                tmp_path) == (third, "2 tracked sources, unchanged at HEAD")
+    commit_found, note = tables.source_commit({"stage.tcl": digest("placed by hand\n")}, tmp_path)
+    assert commit_found is None
+    assert re.search(r"no commit holds the 1 tracked sources", note)
