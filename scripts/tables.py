@@ -89,12 +89,13 @@ def source_commit(wanted, root=ROOT):
             states[-1][1] = dict(state)
     blobs = {blob for _, files in states for blob in files.values() if blob.strip("0")}
     digests = blob_digests(root, blobs)
+    count = f"{len(paths)} tracked {'source' if len(paths) == 1 else 'sources'}"
     for index in range(len(states) - 1, -1, -1):
         commit, files = states[index]
         if all(digests.get(files.get(path, "")) == wanted[path] for path in paths):
             since = "unchanged at HEAD" if index == len(states) - 1 else "changed since"
-            return commit[:7], f"{len(paths)} tracked sources, {since}"
-    return None, f"no commit holds the {len(paths)} tracked sources as the run read them"
+            return commit[:7], f"{count}, {since}"
+    return None, f"no commit holds the {count} as the run read them"
 
 
 def commit_text(commit, note):

@@ -108,4 +108,4 @@ def test_commit_of_sources(tmp_path):
                                 tmp_path) == (third, "2 tracked sources, unchanged at HEAD")
     commit_found, note = tables.source_commit({"stage.tcl": digest("placed by hand\n")}, tmp_path)
     assert commit_found is None
-    assert re.search(r"no commit holds the 1 tracked sources", note)
+    assert re.search(r"no commit holds the 1 tracked source", note)
