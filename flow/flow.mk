@@ -8,9 +8,9 @@ PYTHON_EXE ?= python3
 FLOW_CORNERS := ss tt ff
 FLOW_STAGES := floorplan pdn scan place cts grt route
 
-# the bank's views come from its routed database, the top's from its placement
+# hand-off views of both levels, from their routed databases
 FLOW_VIEWS_FROM_kpd_bank ?= final
-FLOW_VIEWS_FROM_kpd_top ?= 4_place
+FLOW_VIEWS_FROM_kpd_top ?= final
 flow_views_from = $(or $(FLOW_VIEWS_FROM),$(FLOW_VIEWS_FROM_$1))
 
 # an ECO script on the routed database, where a level has one
@@ -193,6 +193,10 @@ build/%/views/done: build/%/views.sha256
 			|| { tail -n 30 build/$*/views/$$view.log; exit 1; }; \
 	done
 	@touch $@
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels
+.PHONY: views
+views: kpd_bank-gds kpd_bank-views kpd_top-gds kpd_top-views
 
 # static drop of the placed level, fed only at the top's stack points
 build/%/ir.figures: build/%/4_place.odb flow/common/ir_estimate.tcl

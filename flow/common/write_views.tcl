@@ -4,8 +4,17 @@ source flow/$::env(FLOW_LEVEL)/config.tcl
 set view $::env(FLOW_VIEW)
 set views_from $::env(FLOW_VIEWS_FROM)
 set views_dir $build_dir/views
+set corner [expr {$view in {lef netlist} ? "SS" : [string toupper $view]}]
+
+# a top reads its partition's abstract and the partition's view at the corner
 read_physical
-read_libraries [expr {$view in {lef netlist} ? "SS" : [string toupper $view]}]
+if {[info exists bank_master]} {
+  read_lef $::env(FLOW_BANK_VIEWS)/$bank_master.lef
+}
+read_libraries $corner
+if {[info exists bank_master]} {
+  read_liberty $::env(FLOW_BANK_VIEWS)/${bank_master}_[string tolower $corner].lib
+}
 read_db $build_dir/$views_from.odb
 read_setup
 read_layers

@@ -29,6 +29,10 @@ build/kpd_top/final.odb: build/kpd_top/final.sha256
 		|| { tail -n 30 build/kpd_top/final.log; rm -f $@; exit 1; }
 	@for file in $@ build/kpd_top/final.def build/kpd_top/final.v; do test -s $$file || { echo "$$file was not written"; exit 1; }; done
 
+# the top's views also read the partition's
+build/kpd_top/views.sha256: build/kpd_top/$(call flow_views_from,kpd_top).odb build/kpd_bank/views/done kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/common/write_views.tcl
+
 # GDS of the top with the routed partition's GDS in each partition instance
 build/kpd_top/gds.sha256: build/kpd_top/final.def kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< build/kpd_bank/final.gds build/kpd_bank/views/kpd_bank.lef \
