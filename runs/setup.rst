@@ -59,8 +59,8 @@ signal layers       M2 to M7                           ``kpd_bank`` M2 to M6, ``
                                                        to M7
 clock layers        from M4                            ``kpd_bank`` M4 to M6, ``kpd_top`` M4
                                                        to M7
-supply layers       none set                           ``kpd_bank`` M1, M2 rails and M5, M6
-                                                       straps, ``kpd_top`` adds M8 and M9
+supply layers       M1 and M2 rails, M5 and M6 straps  the same layers, and M8 and M9 at
+                    in the platform's grid script      ``kpd_top``
 layer R and C       ``setRC.tcl`` for M1 to M7         the same values; M8 and M9 resistance
                                                        from the kit's OpenRCX rules, since
                                                        ``setRC.tcl`` gives none, for the
