@@ -1,34 +1,121 @@
 Integration
 ===========
 
-``kpd_top`` is delivered as a hard block. The ingest chip places eight of them,
-one per ingest port, each between a tokenizer and its column writers. The
-block takes four token streams on its west edge, gives four sub-column streams
-on its east edge, and has its APB port, clocks and resets on its north edge.
-Its first-cut size is derived in the specification, section Sizes.
+``kpd_top`` is delivered as a hard block. The ingest chip places eight of
+them, one per ingest port, each between a tokenizer and its column writers.
+The block takes four token streams on its west edge and gives four
+sub-column streams on its east edge. Its APB port, clocks and resets sit on
+its north edge and its scan ports on its south edge.
 
-The block occupies all metal layers up to M9, with signals up to M7 and power
-on M8 and M9. Chip-level wiring must therefore pass around the block.
+Figures in this chapter come from the last routed layouts and sign-off runs
+of both levels. The top's layout holds the sources of commit ``ab2a37c`` and
+its whole sign-off run ended SIGNOFF OPEN, with the static drop open (top
+sign-off record, fourth run). The bank's layout holds the sources of commit
+``984a8f0`` and its whole run passed. The views described here were written
+by ``make views`` at commit ``82b5b00`` on copies of those databases. Both
+levels are rebuilt
+after each change of the RTL or the flow, and figures marked as such below
+must then be read again from the new reports. The tables in ``runs/tables``
+are regenerated from the reports by ``make -f scripts/checks.mk tables``.
+
+Outline and pins
+----------------
+
+The die is 258.444 x 172.260 um (44,520 um2), a 1.5:1 rectangle with its
+long side horizontal, and is frozen with the RTL. The block occupies every
+metal layer up to M9: signals route on M1 to M7, and M8 and M9 carry the
+supply. Chip-level wiring must therefore pass around the block. The
+coordinates below are taken from the block's LEF, with the origin at the
+lower left corner of the die.
+
+=============== ===== ======= ============= =========================
+Pins            Count Edge    Layers        Span along the edge (um)
+=============== ===== ======= ============= =========================
+``tok*``        520   west    M4, M6        y 68.51 to 108.35
+``col*``        456   east    M4, M6        y 72.25 to 105.56
+APB, clocks,    85    north   M3, M5, M7    x 127.41 to 131.02
+resets
+``scan_*``      25    south   M3, M5, M7    x 127.41 to 131.02
+=============== ===== ======= ============= =========================
+
+The pins of each group are spread over its span at every second track of
+their layers. Pin positions follow from the floorplan stage and must be read
+again from the LEF after a rebuild.
 
 Hand-off views
 --------------
 
-=========== ======================================================= ================
-View        Content                                                 Variants
-=========== ======================================================= ================
-GDS         merged layout with the four bank partitions and all     one
-            macros
-LEF         abstract with pins, routing blockages and M9 supply     one
-            pins
-Liberty     timing model of the block                               SS, TT and FF
-netlist     gate-level Verilog with the bank hierarchy kept         one
-SPEF        extracted parasitics                                    one
-SDC         clocks, port budgets and modes                          ``func``,
-                                                                    ``shift``
-=========== ======================================================= ================
+``make views`` builds the views of both levels from their routed databases,
+each view in a session of its own, so that every corner's Liberty is timed
+with that corner's libraries alone. The partition's views are written
+first, because the top's are made with them.
 
-The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
-0.7 V and 25 C, and FF at 0.77 V and 0 C.
+======================= ==================================================
+File                    Content
+======================= ==================================================
+``final.gds``           merged layout, with the bank's own GDS in each
+                        partition cell and the macros as empty cells
+``kpd_top.lef``         abstract: signal pins, ``VDD`` and ``VSS`` as
+                        their M9 straps, and obstructions over the whole
+                        die on M1 to M9
+``kpd_top_ss.lib``,     timing model at SS, TT and FF, from the routed
+``_tt.lib``,            layout with the flow's extraction, in mode
+``_ff.lib``             ``func``
+``kpd_top.v``           gate-level netlist, with the four partitions as
+                        instances of ``kpd_bank``
+``kpd_top.spef``        extracted parasitics of the top's own nets
+``kpd_top.sdc``         the constraints of mode ``func`` as the timer read
+                        them
+======================= ==================================================
+
+The GDS lies in ``build/kpd_top/`` and the other views in
+``build/kpd_top/views/``. The partition's views (``kpd_bank.lef``,
+``kpd_bank_ss.lib`` to ``_ff.lib``, ``kpd_bank.v``, ``kpd_bank.spef``,
+``kpd_bank.sdc``) lie in ``build/kpd_bank/views/`` and complete the netlist
+and parasitics of the top. The corners are those of the ASAP7 libraries: SS
+at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C.
+
+The timing models are made without the input driving cells, since a model
+would otherwise count the slow corner's driver into every arc of every
+corner. Path exceptions with a ``-to`` or ``-through`` (the bounds between
+``clk`` and ``pclk``) are not carried into the models, so a model can be
+tighter than the block on such paths. The shift mode has no timing model.
+Its constraints come from ``constraints/kpd_top.sdc`` with ``KPD_MODE`` set
+to ``shift``.
+
+Supply
+------
+
+The block has one supply (``VDD``) and one ground (``VSS``). The top's M9
+straps are 1.5 um wide and stand in pairs every 5 um, ``VDD`` to the left of
+``VSS`` with 1.0 um between them, and run the full height of the die. Chip integration must feed them at bump points on a 50 um pitch for
+each rail, in four rows shared by both rails at y = 11.13, 61.13, 111.13 and
+161.13 um. Along each row the ``VDD`` points lie at x = 2.986 um and every
+50 um from there (6 points a row, 24 in all), and the ``VSS`` points at
+x = 30.486 um and every 50 um from there (5 a row, 20 in all). Each point
+sits on the M9 strap of its rail nearest the 50 um grid. The points are
+listed in ``signoff/kpd_top.power.toml``, which the power-grid stage
+writes, and must be read again from it after a change of the grid.
+
+The drop analysis takes each point as an ideal source, so the drop of the
+chip grid above the bumps comes on top of the block's. The static limit is
+2.5% per rail for the block, shared as 1.0% inside a partition and 1.5% at
+the top, because the drops of the levels add. The analysis draws the
+workload's power at TT (182.1 mW): each partition at its own sustained
+figure (36.55 mW), and each macro at its Liberty power plus the figure of
+the limits, 3 mW for a 128x64 and 1.5 mW for a 32x46. The partition's own
+run is fed only at the points where the top's via stacks land.
+
+======== ============== ============= ========== ======
+Rail     kpd_bank (%)   kpd_top (%)   Sum (%)    Limit
+======== ============== ============= ========== ======
+``VDD``  0.88           4.35          5.23       2.5
+``VSS``  0.90           5.17          6.07       2.5
+======== ============== ============= ========== ======
+
+The top misses its share and the sum misses the limit on both rails. The
+figures are those of the two sign-off runs named above and change with
+every rebuild.
 
 Clocks
 ------
@@ -36,56 +123,42 @@ Clocks
 ``clk`` drives the core and ``pclk`` the APB registers. The two are
 asynchronous, and their rates in each mode are given in the specification,
 section Modes. Both enter on the north edge. The tree of ``clk`` is balanced
-inside the block from a root at its centre, and the Liberty view gives its
-insertion delay. The chip tree treats the ``clk`` pin as a single sink.
+inside the block from a root at the die centre, and each partition's clock
+pin is reached early by the partition's own insertion delay (306.5 ps at SS),
+so that the registers on both sides of the partition edge see one arrival.
+The chip tree treats each clock pin as a single sink.
 
-``pclk`` must run whenever the core is in use or in reset. The minimum length
-of a core reset is counted partly in ``pclk`` periods, core register accesses
-cross to the core through a handshake clocked by both sides, and the APB side
-must see a core reset to end the accesses that meet it with an error.
+The mean arrival at the registers, from the top's sign-off run:
 
-Resets
-------
+========= ============= ============= =============
+Clock     SS (ps)       TT (ps)       FF (ps)
+========= ============= ============= =============
+``clk``   461.3         318.4         237.2
+``pclk``  265.0         180.8         133.6
+========= ============= ============= =============
 
-``rst_n`` resets the core and ``presetn`` the APB side. Both are active low.
-They may be asserted and released at any time relative to their clocks,
-because they are synchronized inside the block. Each may be asserted alone,
-and the effect of each is described in the interface specification, section
-Resets, together with the minimum length of each. Both clocks must run for the
-whole of that length.
+Port skew at SS is 23.8 ps on ``clk`` and 2.2 ps on ``pclk``, over the
+1,206 and 91 port registers. These figures change with every rebuild of
+the clock tree.
 
-After a core reset the banks sweep their tables and then return their credits,
-and the token inputs stay not ready until then. No port accepts a transfer
-while the logic behind it is in reset. The tokenizers and column writers
-therefore need no reset sequencing with the block.
-
-Scan and modes
---------------
-
-``scan_en`` selects the mode as given in the specification, section Modes, and
-must be held steady within a mode. All flops are muxed scan flops on the scan
-chains, whose assignment to the partitions and clock domains is given in the
-interface specification, section Ports of kpd_top. ``scan_en`` also drives the
-test enable of each clock gate, which lets the gated flops shift. Chain lengths
-are known only after scan stitching.
-
-Supply
-------
-
-The block has one supply and one ground. Chip integration must feed both at
-the M9 points given in the specification, section Power grid. The IR limit of
-the block takes those points as ideal sources. The drop of the chip grid above
-them comes on top of it.
+``pclk`` must run whenever the core is in use or in reset. The minimum
+length of a core reset is counted partly in ``pclk`` periods, core register
+accesses cross to the core through a handshake clocked by both sides, and the
+APB side must see a core reset to end the accesses that meet it with an
+error.
 
 Port timing
 -----------
 
-The token, sub-column and APB ports are registered inside the block, and each
-tvalid and tready is driven from a flop. The budgets give the time the outside
-uses after the launching clock edge (input delay) or before the capturing edge
-(output delay). The block meets them with the setup uncertainty and OCV of the
-specification, section Timing. The driver and load are the ones the block is
-timed with.
+The token, sub-column and APB ports are registered inside the block, and
+each tvalid and tready is driven from a flop. The budgets give the time that
+the outside uses after the launching clock edge (input delay) or before the
+capturing edge (output delay). They count from the clock as it arrives at
+the block's registers, so the chip's tree must bring the neighbours'
+registers to the same arrival, which puts the block's clock pin early by the
+arrival above. The block meets the budgets with the setup uncertainty and
+OCV of the specification, section Timing. The driver and load are those that
+the block is timed with.
 
 =============== ============== ====== ========= ======== ===================== ======
 Interface       Ports          Clock  Mode      In, out  Driver                Load
@@ -100,23 +173,82 @@ scan            ``scan_*``     clk,   ``shift`` 4 ns     BUFx2_ASAP7_75t_R     1
 
 The token budget assumes that the tokenizer abuts the block. At 1.0 GHz a
 450 ps input delay leaves 520 ps inside the block after the setup
-uncertainty, before OCV. Minimum input and output delays are 0.
+uncertainty, before OCV. Minimum input and output delays are 0. In mode
+``func`` the scan ports take the sub-column budget.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low.
+They may be asserted and released at any time relative to their clocks,
+because they are synchronized inside the block, and only the wire to the
+first synchronizer stage is timed (1 ns). Each may be asserted alone, with
+the effect given in the interface specification, section Resets. Both
+clocks must run for the whole of each minimum length.
+
+=========== ========================================== ==================
+Reset       Minimum assertion                          At func clocks
+=========== ========================================== ==================
+``rst_n``   8 ``clk`` and 4 ``pclk`` periods, the      40 ns
+            longer of the two
+``presetn`` 4 ``pclk`` periods                         40 ns
+=========== ========================================== ==================
+
+After a core reset the banks sweep their tables and then return their
+credits, and the token inputs stay not ready until then. No port accepts a
+transfer while the logic behind it is in reset, so the tokenizers and column
+writers need no reset sequencing with the block.
+
+Scan
+----
+
+``scan_en`` selects the mode as given in the specification, section Modes,
+and must be held steady within a mode. Every flop is a muxed scan flop, and
+``scan_en`` also drives the test enable of each clock gate, which lets the
+gated flops shift. Chains shift at 10 ns. A chain inverts when it holds an
+odd number of flops, since every scan flop gives its inverted output.
+
+=========== ================= ======= ======= ========
+Chains      Owner             Clock   Flops   Inverts
+=========== ================= ======= ======= ========
+0 to 7      bank B: 2B, 2B+1  clk     2,265   yes
+8, 9        top               clk     1,797   yes
+10          top               clk     1,798   no
+11          top               pclk    149     yes
+=========== ================= ======= ======= ========
+
+Chain lengths come from the scan stitching of the layouts named above and
+change with every rebuild that changes the flops.
+
+Macros
+------
+
+=========================== ======= ======== ======================================
+Macro                       Count   Level    Views
+=========================== ======= ======== ======================================
+``fakeregfile_128x64``      16      kpd_bank LEF and typical Liberty, no layout
+``fakeregfile_32x46``       4       kpd_top  LEF and typical Liberty, no layout
+=========================== ======= ======== ======================================
+
+Both macros have a typical view only. Their timing carries a 10% derate at
+SS and FF, and they stand as empty cells in the GDS, which is therefore not
+complete until the macros have a layout.
 
 Software
 --------
 
 The register map is given in the interface specification, section Registers.
-``STATUS``, ``SEED_LO`` and ``SEED_HI`` answer at once. An access to ``CTRL``
-or to a counter waits for the handshake to the core and back, which takes a
-few cycles of each clock.
+``STATUS``, ``SEED_LO`` and ``SEED_HI`` answer at once. An access to
+``CTRL`` or to a counter waits for the handshake to the core and back, which
+takes a few cycles of each clock.
 
 Start-up
 ~~~~~~~~
 
 No register write is needed to start traffic. After the resets the seed
-registers hold zero, the core loads its active seed from them, the banks sweep,
-and the token inputs become ready. ``STATUS.CLEAR_BUSY`` reads 1 during that
-sweep.
+registers hold zero, the core loads its active seed from them, the banks
+sweep, and the token inputs become ready. ``STATUS.CLEAR_BUSY`` reads 1
+during that sweep.
 
 Seed change and clear
 ~~~~~~~~~~~~~~~~~~~~~
@@ -127,41 +259,41 @@ A new seed takes effect only through a clear. Software takes these steps:
 #. Write 1 to ``CTRL.CLEAR``.
 #. Poll ``STATUS`` until ``CLEAR_BUSY`` reads 0.
 
-A clear waits until all four lanes stand at a record boundary. Each tokenizer
-must therefore finish the record it is sending. A lane whose stream stops
-inside a record holds the clear, and the other lanes stop at their next
-boundary and wait with it. The banks give their path IDs afresh after each
-clear, starting from zero, and a table of IDs that the column writers keep must
-be started afresh too.
+A clear waits until all four lanes stand at a record boundary. Each
+tokenizer must therefore finish the record it is sending. A lane whose
+stream stops inside a record holds the clear, and the other lanes stop at
+their next boundary and wait with it. The banks give their path IDs afresh
+after each clear, starting from zero, and a table of IDs that the column
+writers keep must be started afresh too.
 
-A core reset loads the active seed from whatever the seed registers hold, so a
-reset between the two seed writes leaves a seed that is half old and half new.
-The clear of step 2 then loads the full seed, which is why it must not be
-skipped.
+A core reset loads the active seed from whatever the seed registers hold, so
+a reset between the two seed writes leaves a seed that is half old and half
+new. The clear of step 2 then loads the full seed, which is why it must not
+be skipped.
 
 Counters
 ~~~~~~~~
 
-The counters count from the end of a core reset, saturate at ``FFFF_FFFF`` and
-are not cleared by a read or by a clear. Software takes the difference between
-two reads and treats a saturated value as lost. A read returns a snapshot taken
-when the core took the request. A counter access that meets a core reset ends
-with ``apb_pslverr`` high and should be retried once ``STATUS.CORE_IN_RESET``
-reads 0, and the counters then start again from zero.
+The counters count from the end of a core reset, saturate at ``FFFF_FFFF``
+and are not cleared by a read or by a clear. Software takes the difference
+between two reads and treats a saturated value as lost. A read returns a
+snapshot taken when the core took the request. A counter access that meets a
+core reset ends with ``apb_pslverr`` high and should be retried once
+``STATUS.CORE_IN_RESET`` reads 0, and the counters then start again from
+zero.
 
-Estimates and open items
-------------------------
+Estimates
+---------
 
-The block has not yet been synthesized, laid out or signed off. The views, pin
-positions, chain lengths, power and IR figures therefore do not exist yet. The
-size and cell count in the specification are first-cut estimates.
+These figures are estimates and stay so after sign-off:
 
-Three kinds of figure rest on the typical-only SRAM model, which is derated by
-10%, and remain estimates after sign-off. These are the SS and FF timing of
-each path through a macro in the Liberty views, the macro power used in the
-IR runs, and any power figure that includes the macros.
+- every timing figure of a path through a macro, and so the SS and FF
+  Liberty arcs of such paths, since the macros' views are typical only;
+- the macro power, the drop figures and every power figure that includes the
+  macros;
+- the partitions' power in the top's runs, which is that of ``u_bank0`` in
+  the top's bench for all four;
+- the capacitance of the macros' own wiring, which neither extraction sees.
 
-The interface specification does not yet say whether every result of a value
-accepted before a clear leaves each output ahead of the first result after it.
-Until it does, chip software must not infer the clear boundary from the order
-of the results.
+The top is not signed off. Its static drop misses its share, as listed in
+the table above.
