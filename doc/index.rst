@@ -11,6 +11,7 @@ built as the bank partition ``kpd_bank``, placed four times, and the top level
    specification
    interface
    integration
+   flow
    verification
    model_checking
    design_review

@@ -1,0 +1,120 @@
+Flow
+====
+
+The flow takes a level from its RTL to GDS and hand-off views in separate
+stages. Each stage is a Tcl script run by the router in a session of its
+own, opens the database of the stage before it, and saves its own database
+under ``build/LEVEL/``. A stage reruns only when the content of one of its
+inputs changes, because each keeps a stamp of the hashes of its database,
+scripts, constraints and set-up (``flow/setup/stamp.py``). The tools that run
+each step are listed in ``tools/README.rst``.
+
+Stages
+------
+
+======================= =================================== ======================== ============================
+Stage                   Script                              Result                   Target
+======================= =================================== ======================== ============================
+technology set-up       ``flow/setup/make_setup.py``        ``build/setup/``         ``make setup``
+synthesis               ``tools/synth.tcl``                 ``build/synth/LEVEL/``   ``make synth LEVEL=LEVEL``
+floorplan               ``flow/LEVEL/floorplan.tcl``        ``1_floorplan.odb``      ``make LEVEL-floorplan``
+power grid              ``flow/LEVEL/pdn.tcl``              ``2_pdn.odb``            ``make LEVEL-pdn``
+scan swap               ``flow/LEVEL/scan.tcl``             ``3_scan.odb``           ``make LEVEL-scan``
+placement and stitching ``flow/LEVEL/place.tcl``            ``4_place.odb``, DEF,    ``make LEVEL-place``
+                                                            chains
+clock tree              ``flow/LEVEL/cts.tcl``              ``5_cts.odb``            ``make LEVEL-cts``
+global route            ``flow/LEVEL/grt.tcl``              ``6_grt.odb``, SPEF      ``make LEVEL-grt``
+detailed route          ``flow/LEVEL/route.tcl``            ``7_route.odb``          ``make LEVEL-route``
+ECO                     ``flow/LEVEL/eco.tcl``, where one   ``8_eco.odb``
+                        exists
+final database          ``flow/common/final.tcl``           ``final.odb``, DEF,      ``make LEVEL-final``
+                                                            netlist, SPEF
+GDS merge               ``flow/common/gds_merge.py``        ``final.gds``            ``make LEVEL-gds``
+hand-off views          ``flow/common/write_views.tcl``     ``views/``               ``make LEVEL-views``
+======================= =================================== ======================== ============================
+
+``make views`` builds the GDS and views of every level. A top with
+partitions has its own final database and GDS merge scripts, and its stages
+after placement count the partition's views among their inputs. The checks
+of a placed level are ``make LEVEL-check-layout`` (floorplan and scan
+targets) and ``make LEVEL-early`` (sign-off's early check), and ``make
+LEVEL-signoff`` runs the whole sign-off on the routed level. The project's
+own checks and the result tables are targets of ``scripts/checks.mk``.
+
+From placement on, each stage repairs timing to its setup margin and
+reports its WNS against that margin. A stage stops on a constraint that
+matches nothing, and from placement on also on an untimed endpoint, an
+unconnected supply pin or an illegal macro. The set-up generator stops when
+a value would reach beyond the kit.
+
+A block's own files
+-------------------
+
+=============================== ==================================================
+File                            Content
+=============================== ==================================================
+``designs/LEVEL.json``          design file: top module, RTL files, clocks and
+                                resets
+``rtl/``, ``tb/``               RTL and testbench
+``constraints/LEVEL.sdc``       constraints of every mode, chosen by ``KPD_MODE``
+``flow/LEVEL/config.tcl``       floorplan, grid, scan, placement, clock tree and
+                                route settings, grouped by stage
+``flow/LEVEL/floorplan.tcl``    die, macro and pin placement, found by query
+``flow/LEVEL/pdn.tcl``          power grid and the drop analysis's feed points
+``flow/LEVEL/*.tcl``            the other stage scripts
+``signoff/LEVEL.toml``          sign-off configuration, with the locked
+                                ``LEVEL.limits.toml``, the grid's
+                                ``LEVEL.power.toml`` and the idle variant
+``tools/eqcheck/LEVEL.yaml.in`` equivalence job
+=============================== ==================================================
+
+A top with partitions adds ``flow/LEVEL/top.mk`` (its stages' inputs),
+``open.tcl`` (opening a stage with the partition's abstract and views),
+``final.tcl`` and ``merge_gds.py``.
+
+Common files
+------------
+
+=============================== ==================================================
+File                            Content
+=============================== ==================================================
+``flow/flow.mk``                stage rules and the targets of each level
+``flow/common/``                procedures, scan swap and stitching, stage
+                                checks, final database, views, pictures, drop
+                                estimate and GDS merge
+``flow/setup/``                 set-up generator, kit reader and stamps
+``flow/check_layout.py``        floorplan and scan check of a placed level
+``tools/``                      synthesis script and the tools' make include
+``scripts/``                    the project's own checks and the result tables
+``sim/models/``                 macro and clock-gate models for simulation
+=============================== ==================================================
+
+A few common files name the levels: the layer plan of each level in
+``flow/setup/make_setup.py``, the level list, view sources and ``views``
+target in ``flow/flow.mk``, ``LEVELS`` and the test and sign-off targets in
+the ``Makefile``, the check and table targets of ``scripts/checks.mk``, and
+the partition that the synthesis script reads as a black box at a top.
+
+Starting the next block
+-----------------------
+
+#. Write the RTL, the testbench, ``designs/LEVEL.json`` and
+   ``constraints/LEVEL.sdc`` for every mode.
+#. Add the level's layer plan (signal and clock layers, rails, straps,
+   supply pins and pin layers) to ``flow/setup/make_setup.py`` and run
+   ``make setup``, which writes ``build/setup/layers_LEVEL.tcl``.
+#. Copy ``flow/kpd_bank/`` for a partition, or ``flow/kpd_top/`` for a top
+   with partitions, to ``flow/LEVEL/``, and change the path of
+   ``config.tcl`` that each script sources. Set the floorplan, grid, scan and
+   clock-tree values in ``config.tcl``, and rewrite ``floorplan.tcl`` and
+   ``pdn.tcl`` from the block's data flow. The later stages mostly keep their
+   steps.
+#. Add the level to the level list and the ``views`` target of
+   ``flow/flow.mk`` and to ``LEVELS`` of the ``Makefile``, and write its
+   equivalence job in ``tools/eqcheck/``.
+#. Write ``signoff/LEVEL.toml``, which includes the locked limits.
+#. Run ``make synth LEVEL=LEVEL``, ``make equiv LEVEL=LEVEL``, ``make
+   LEVEL-place LEVEL-check-layout LEVEL-early``, then ``make LEVEL-final
+   LEVEL-gds LEVEL-views LEVEL-signoff``, and add the level to the targets of
+   ``scripts/checks.mk``.
+#. Record each run that decides something in ``runs/``.
