@@ -366,10 +366,6 @@ def routed_nets(path):
     return nets
 
 
-def routed_lengths(path):
-    return {name: net["length"] for name, net in routed_nets(path).items()}
-
-
 # Each long net is compared once, under its use in the DEF and the layer that
 # carries most of its length.
 def capacitance_compare(estimate_path, extracted_path, def_path):
