@@ -7,6 +7,7 @@ module kpd_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
   localparam int RESET_GRACE = 8;
+  localparam int LATENCY_CYCLES = 7;
   localparam int MAX_ERRORS = 20;
 
   // clocks and resets
@@ -191,6 +192,10 @@ module kpd_tb;
   longint results_taken = 0;
   longint results_exact = 0;
   int latency_max_exact = 0;
+
+  // while set, every result must leave exactly LATENCY_CYCLES after its value
+  bit latency_watch = 1'b0;
+  int latency_watched = 0;
 
   function automatic logic [63:0] path_key(int epoch, logic [45:0] hash);
     return {epoch[15:0], 2'b00, hash};
@@ -423,6 +428,12 @@ module kpd_tb;
     latency = int'(valid_edge - entry.accept_edge);
     if (entry.group > 0 && latency > latency_max_exact)
       latency_max_exact = latency;
+    if (latency_watch) begin
+      latency_watched++;
+      if (latency != LATENCY_CYCLES)
+        fail($sformatf("value %h of lane %0d left on class %0d %0d cycles after it was taken, not %0d, without contention",
+                       value, entry.lane, class_index, latency, LATENCY_CYCLES));
+    end
 
     if (entry.group < 0) begin
       probe_result = result;
@@ -1348,6 +1359,8 @@ module kpd_tb;
   task automatic run_latency();
     int lane;
     int depth;
+    longint values_exact;
+    int values_latency;
     logic [127:0] tokens [$];
     longint stalls [LANES];
 
@@ -1371,6 +1384,10 @@ module kpd_tb;
       wait_idle(200, "a single value");
       tick(random_below(3));
     end
+    values_exact = results_exact;
+    values_latency = latency_max_exact;
+
+    idle_wakeup_cases();
 
     finish_run();
     check_counters();
@@ -1378,11 +1395,75 @@ module kpd_tb;
     for (int i = 0; i < LANES; i++)
       if (stalls[i] != 0)
         fail($sformatf("STALL_COUNT%0d is %0d without contention", i, stalls[i]));
-    if (results_exact != 80)
-      fail($sformatf("only %0d of 80 values went through uncontended", results_exact));
-    $display("FIGURE latency_cycles %0d", latency_max_exact);
-    if (latency_max_exact > 10)
-      fail($sformatf("latency of %0d cycles without contention, above 10", latency_max_exact));
+    if (values_exact != 80)
+      fail($sformatf("only %0d of 80 values went through uncontended", values_exact));
+    $display("FIGURE latency_cycles %0d", values_latency);
+    if (values_latency > 10)
+      fail($sformatf("latency of %0d cycles without contention, above 10", values_latency));
+  endtask
+
+  // two values of one bank from two lanes, the second gap cycles behind the first
+  task automatic value_behind(input int gap, input logic [63:0] first_key, input logic [63:0] second_key,
+                              input int first_lane, input int second_lane);
+    logic [127:0] tokens [$];
+
+    tokens = {key_for(first_key), value_for(first_lane, 3'(random_below(8))), close_for()};
+    send(first_lane, tokens);
+    tick(gap);
+    tokens = {key_for(second_key), value_for(second_lane, 3'(random_below(8))), close_for()};
+    send(second_lane, tokens);
+    wait_idle(200, "a value behind another of its bank");
+    tick(20);
+  endtask
+
+  task automatic idle_wakeup_cases();
+    localparam int GAPS = 12;
+    logic [63:0] group [$];
+    logic [63:0] used [$];
+    logic [63:0] first_key;
+    logic [63:0] second_key;
+    int types [$];
+    int bank;
+    int lane;
+
+    latency_watch = 1'b1;
+    latency_watched = 0;
+
+    // first_token_after_idle
+    tick(3000);
+    group = {key_in(random_below(BANKS), -1)};
+    send_same_type(group, -1);
+    used = group;
+
+    // idle_banks_together, every bank and class at once after a long idle
+    tick(2000);
+    bank = random_below(BANKS);
+    group.delete();
+    for (int i = 0; i < LANES; i++) begin
+      group.push_back(key_in((bank + i) % BANKS, -1));
+      types.push_back(2 * i + random_below(2));
+    end
+    send_group(group, types);
+    used = {used, group};
+
+    // idle_bank_first_cycle, with the second value 1 to 12 cycles behind the
+    // first, so that one of the gaps puts it in the first cycle after each
+    // part of the bank has emptied
+    for (int gap = 1; gap <= GAPS; gap++) begin
+      bank = gap % BANKS;
+      lane = random_below(LANES);
+      first_key = key_in(bank, -1);
+      value_behind(gap, first_key, first_key, lane, (lane + 1) % LANES);
+      first_key = key_in(bank, -1);
+      second_key = key_in(bank, path_bucket(first_key));
+      value_behind(gap, first_key, second_key, (lane + 2) % LANES, (lane + 3) % LANES);
+      used = {used, first_key, second_key};
+    end
+
+    latency_watch = 1'b0;
+    if (latency_watched != 1 + LANES + 4 * GAPS)
+      fail($sformatf("only %0d results were timed after an idle bank woke", latency_watched));
+    send_again(used);
   endtask
 
   // keys to depth 32 whose last fold lands in the bank asked for
