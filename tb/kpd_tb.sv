@@ -2133,6 +2133,8 @@ module kpd_tb;
     group = {group, group};
     send_same_type(group, -1);
 
+    idle_clear_cases();
+
     finish_run();
     check_counters();
 
@@ -2141,6 +2143,53 @@ module kpd_tb;
     for (int bank = 0; bank < BANKS; bank++)
       if (longint'(seen[bank]) > insert_events[bank])
         fail($sformatf("INSERT_COUNT%0d read %0d in traffic, more than the %0d inserts in all", bank, seen[bank], insert_events[bank]));
+  endtask
+
+  // a clear written while every unit is idle, which the next values must see
+  task automatic idle_clear(input string what);
+    logic [31:0] status;
+    int old_epoch;
+
+    tick(500);
+    old_epoch = lane_epoch[0];
+    write_register(ADDR_CTRL, 32'h1);
+    arm_clear(seed_register, 1'b1);
+    read_status(status);
+    if (!status[0])
+      fail($sformatf("STATUS reads %h right after %s", status, what));
+    wait_clear_done(SWEEP_CYCLES + 400);
+    clear_active = 1'b0;
+    finish_epoch(old_epoch, 1'b0);
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %h after %s", status, what));
+    tick(500);
+  endtask
+
+  task automatic idle_clear_cases();
+    logic [63:0] group [$];
+    logic [127:0] tokens [$];
+
+    // idle_counter_read, once traffic has moved the counters
+    for (int bank = 0; bank < BANKS; bank++)
+      group.push_back(key_in(bank, -1));
+    send_same_type(group, -1);
+    tick(500);
+    check_counters();
+    expect_register(ADDR_CTRL, 32'h0, "CTRL read while idle");
+
+    // idle_clear, after which the same paths are new again
+    idle_clear("a clear written while idle");
+    send_same_type(group, -1);
+
+    // idle_clear_new_seed, values at depth 0 take the seed of the clear
+    write_seed(seed_in_bank(random_below(BANKS)));
+    idle_clear("a clear with a new seed written while idle");
+    for (int lane = 0; lane < LANES; lane++) begin
+      tokens = {value_for(lane, 3'(random_below(8)))};
+      send(lane, tokens);
+    end
+    wait_idle(400, "values at depth 0 after an idle clear");
   endtask
 
   // resets
