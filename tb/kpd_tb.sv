@@ -1037,6 +1037,8 @@ module kpd_tb;
       return;
     if (error !== expect_error)
       fail($sformatf("APB read of %h ended with pslverr %b", address, error));
+    if (error && data !== 32'h0)
+      fail($sformatf("APB read of %h ended with pslverr and data %h", address, data));
     if (!error && !core_register(address) && waits != 0)
       fail($sformatf("APB read of %h took %0d wait states", address, waits));
   endtask
@@ -2224,6 +2226,8 @@ module kpd_tb;
       apb_access(1'b0, ADDR_FORMAT, 32'h0, data, error, aborted, waits);
       if (!error && !aborted && longint'(data) > format_events[0])
         fail($sformatf("FORMAT_COUNT0 read %0d right after a core reset", data));
+      if (error && data !== 32'h0)
+        fail($sformatf("FORMAT_COUNT0 read right after a core reset ended with pslverr and data %h", data));
     end else begin
       apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, aborted, waits);
       if (error || aborted)
@@ -2259,6 +2263,7 @@ module kpd_tb;
   // f8_handshake_reset, a reset in one cycle of a core register access
   task automatic handshake_case(input bit core, input bit apb, input bit write, input real offset_ns);
     logic [31:0] data;
+    logic [31:0] status;
     bit error;
     bit aborted;
     int waits;
@@ -2294,14 +2299,19 @@ module kpd_tb;
       fail($sformatf("APB access cut short by a core reset at %.1f ns", offset_ns));
     if (!aborted && !write && !error && data != 32'(count_before))
       fail($sformatf("FORMAT_COUNT0 read %0d across a reset at %.1f ns, the count was %0d", data, offset_ns, count_before));
+    if (!aborted && !write && error && data !== 32'h0)
+      fail($sformatf("FORMAT_COUNT0 read across a reset at %.1f ns ended with pslverr and data %h", offset_ns, data));
 
     if (core) begin
-      // r4_stale_request
+      // r4_stale_request, f8_refused_write
       wait_ready(SWEEP_CYCLES + 400);
       ready_must_hold = 1'b1;
       wait_idle(200, "the value after a reset");
       tick(250);
       ready_must_hold = 1'b0;
+      read_status(status);
+      if (status != 0)
+        fail($sformatf("STATUS reads %h after a core reset at %.1f ns into a %s", status, offset_ns, write ? "CTRL write" : "read"));
       group = {first_tokens[0][63:0]};
       send_same_type(group, -1);
     end else begin
@@ -2318,7 +2328,61 @@ module kpd_tb;
     expect_register(ADDR_FORMAT, 32'(format_events[0]), "FORMAT_COUNT0 after a reset in a handshake");
   endtask
 
+  // the values after an idle reset go to paths from before it, which a core
+  // reset removes and an APB reset keeps
+  task automatic idle_reset_case(input bit core, input bit apb);
+    logic [63:0] group [$];
+    logic [127:0] tokens [$];
+    logic [127:0] none [$];
+    int types [$];
+    int watched;
+    real length_ns;
+
+    unwind_lanes();
+    if (seed_register != lane_seed[0])
+      fail("bench fault: an idle reset case needs the seed registers equal to the active seed");
+    for (int lane = 0; lane < LANES; lane++) begin
+      group.push_back(key_in(lane, -1));
+      types.push_back(2 * lane + random_below(2));
+    end
+    send_group(group, types);
+    tokens = {reserved_for()};
+    send(1, tokens);
+    wait_idle(100, "a format error");
+    tick(300);
+
+    length_ns = core ? core_reset_ns() : APB_RESET_CYCLES * PCLK_PERIOD_NS;
+    watched = latency_watched;
+    #(0.25);
+    fork
+      begin
+        pulse_resets(core, apb, length_ns, none);
+        latency_watch = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          tokens = {key_for(group[lane]), value_for(lane, 3'(types[lane])), close_for()};
+          send(lane, tokens);
+        end
+      end
+      begin
+        #(length_ns);
+        if (apb && !core)
+          expect_register(ADDR_FORMAT + 12'h4, 32'(format_events[1]), "FORMAT_COUNT1 right after an APB reset");
+        else
+          access_after_reset(core && !apb);
+      end
+    join
+    if (core)
+      wait_ready(SWEEP_CYCLES + 400);
+    wait_idle(400, "values right after an idle reset");
+    latency_watch = 1'b0;
+    if (latency_watched != watched + LANES)
+      fail($sformatf("%0d of the %0d values after an idle reset were timed", latency_watched - watched, LANES));
+    wait_clear_done(SWEEP_CYCLES + 400);
+    check_counters();
+  endtask
+
   task automatic run_resets();
+    localparam int HANDSHAKE_NS = 80;
     real offsets [$];
     logic [1:0] kinds [$];
     logic [31:0] status;
@@ -2329,15 +2393,16 @@ module kpd_tb;
     logic [127:0] none [$];
 
     // handshakes first, while the seed registers and the active seed are both zero
-    offsets = {0.0, 5.0, 10.0, 13.0, 16.0, 20.0, 25.0, 30.0, 40.0, 50.0};
-    foreach (offsets[i])
+    // a core reset starts in each clk cycle of a handshake and its return to
+    // zero (about 75 ns), an APB reset alone or with it in each pclk cycle
+    for (int ns = 0; ns <= HANDSHAKE_NS; ns++) begin
+      offsets.push_back(real'(ns));
       kinds.push_back(2'b01);
-    offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0, 50.0};
-    while (kinds.size() < offsets.size())
-      kinds.push_back(2'b10);
-    offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0, 50.0};
-    while (kinds.size() < offsets.size())
-      kinds.push_back(2'b11);
+    end
+    for (int ns = 0; ns <= HANDSHAKE_NS; ns += 10) begin
+      offsets = {offsets, real'(ns), real'(ns)};
+      kinds = {kinds, 2'b10, 2'b11};
+    end
     for (int i = 0; i < 2 * offsets.size(); i++)
       handshake_case(kinds[i / 2][0], kinds[i / 2][1], i % 2 == 0, offsets[i / 2]);
 
@@ -2382,6 +2447,13 @@ module kpd_tb;
     join
     wait_ready(SWEEP_CYCLES + 400);
     tick(300);
+
+    // idle_core_reset, idle_apb_reset, idle_both_resets
+    idle_reset_case(1'b1, 1'b0);
+    idle_reset_case(1'b0, 1'b1);
+    idle_reset_case(1'b1, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_generate[lane] = 1'b1;
 
     // random_start
     repeat (3) begin
@@ -2439,7 +2511,7 @@ module kpd_tb;
   function automatic real watchdog_limit(string name);
     case (name)
       "deep": return 400000.0;
-      "resets": return 200000.0;
+      "resets": return 400000.0;
       "table_full": return 100000.0;
       default: return 60000.0;
     endcase
