@@ -6,10 +6,18 @@ open_stage 5_cts 1 $repair_corners
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# estimate from the kit's extraction rules
+source tools/hooks/grt_estimate.tcl
+
 # M5 is closed over the way macros while routing. Left open, the router
 # came down through it just inside the macros' pin edge, onto M4 beside
 # their supply pins, and left about 70 violations there.
 close_over_macros M5
+
+# Detailed routing keeps much of M2 for pin access. With the whole layer
+# open the global route laid 1.7 times the routed M2 length on the long
+# nets, and with 0.8 of it cut 1.2 times.
+set_global_routing_layer_adjustment M2 0.8
 
 global_route -congestion_report_file $build_dir/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -7,9 +7,17 @@ open_top_stage 5_cts $repair_corners
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# estimate from the kit's extraction rules
+source tools/hooks/grt_estimate.tcl
+
 # M5 is closed over the stack macros, whose pins are 24 nm squares on M4
 # with their supply pins beside them, as over the bank's way macros.
 close_over_macros M5
+
+# Detailed routing keeps much of M2 for pin access, so half of it is cut.
+# Deeper cuts brought the M2 length nearer the routed one but moved the
+# wires onto M4, and the estimate drew further from extraction.
+set_global_routing_layer_adjustment M2 0.5
 
 global_route -congestion_report_file $build_dir/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
