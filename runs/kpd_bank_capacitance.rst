@@ -165,7 +165,9 @@ neighbours and planes. The lower price of the unmatched route had offset
 the 4.7% by which a signal net's global route is longer than its routed
 length.
 
-The M2 cut by 0.8 with the rules was adopted in ``flow/kpd_bank/grt.tcl``.
+The M2 cut by 0.8 with the rules was adopted in ``flow/kpd_bank/grt.tcl``
+(d11c629), whose stage, run again from the same database, wrote the trial's
+DEF again.
 The router's own command for the rules stays in
 ``tools/hooks/grt_estimate.tcl``, sourced after the stage's last
 ``set_wire_rc``. The stage margins and (b) hold::

@@ -95,7 +95,9 @@ none      58.6       +1.0     +51.9        +63.0
 0.9       51.1       +6.6     +47.0        +61.8
 ========= ========== ======== ============ ============
 
-The M2 cut by 0.5 with the rules was adopted in ``flow/kpd_top/grt.tcl``.
+The M2 cut by 0.5 with the rules was adopted in ``flow/kpd_top/grt.tcl``
+(d11c629), whose stage, run again from the same database, wrote the trial's
+DEF again.
 It is 0.4 points above the rules alone, which is within the spread that any
 change of the route brings. The stage margins and (b) hold::
 
