@@ -7,6 +7,7 @@ module kpd_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
   localparam int RESET_GRACE = 8;
+  localparam int LATENCY_CYCLES = 7;
   localparam int MAX_ERRORS = 20;
 
   // clocks and resets
@@ -191,6 +192,10 @@ module kpd_tb;
   longint results_taken = 0;
   longint results_exact = 0;
   int latency_max_exact = 0;
+
+  // while set, every result must leave exactly LATENCY_CYCLES after its value
+  bit latency_watch = 1'b0;
+  int latency_watched = 0;
 
   function automatic logic [63:0] path_key(int epoch, logic [45:0] hash);
     return {epoch[15:0], 2'b00, hash};
@@ -423,6 +428,12 @@ module kpd_tb;
     latency = int'(valid_edge - entry.accept_edge);
     if (entry.group > 0 && latency > latency_max_exact)
       latency_max_exact = latency;
+    if (latency_watch) begin
+      latency_watched++;
+      if (latency != LATENCY_CYCLES)
+        fail($sformatf("value %h of lane %0d left on class %0d %0d cycles after it was taken, not %0d, without contention",
+                       value, entry.lane, class_index, latency, LATENCY_CYCLES));
+    end
 
     if (entry.group < 0) begin
       probe_result = result;
@@ -1026,6 +1037,8 @@ module kpd_tb;
       return;
     if (error !== expect_error)
       fail($sformatf("APB read of %h ended with pslverr %b", address, error));
+    if (error && data !== 32'h0)
+      fail($sformatf("APB read of %h ended with pslverr and data %h", address, data));
     if (!error && !core_register(address) && waits != 0)
       fail($sformatf("APB read of %h took %0d wait states", address, waits));
   endtask
@@ -1348,6 +1361,8 @@ module kpd_tb;
   task automatic run_latency();
     int lane;
     int depth;
+    longint values_exact;
+    int values_latency;
     logic [127:0] tokens [$];
     longint stalls [LANES];
 
@@ -1371,6 +1386,10 @@ module kpd_tb;
       wait_idle(200, "a single value");
       tick(random_below(3));
     end
+    values_exact = results_exact;
+    values_latency = latency_max_exact;
+
+    idle_wakeup_cases();
 
     finish_run();
     check_counters();
@@ -1378,11 +1397,75 @@ module kpd_tb;
     for (int i = 0; i < LANES; i++)
       if (stalls[i] != 0)
         fail($sformatf("STALL_COUNT%0d is %0d without contention", i, stalls[i]));
-    if (results_exact != 80)
-      fail($sformatf("only %0d of 80 values went through uncontended", results_exact));
-    $display("FIGURE latency_cycles %0d", latency_max_exact);
-    if (latency_max_exact > 10)
-      fail($sformatf("latency of %0d cycles without contention, above 10", latency_max_exact));
+    if (values_exact != 80)
+      fail($sformatf("only %0d of 80 values went through uncontended", values_exact));
+    $display("FIGURE latency_cycles %0d", values_latency);
+    if (values_latency > 10)
+      fail($sformatf("latency of %0d cycles without contention, above 10", values_latency));
+  endtask
+
+  // two values of one bank from two lanes, the second gap cycles behind the first
+  task automatic value_behind(input int gap, input logic [63:0] first_key, input logic [63:0] second_key,
+                              input int first_lane, input int second_lane);
+    logic [127:0] tokens [$];
+
+    tokens = {key_for(first_key), value_for(first_lane, 3'(random_below(8))), close_for()};
+    send(first_lane, tokens);
+    tick(gap);
+    tokens = {key_for(second_key), value_for(second_lane, 3'(random_below(8))), close_for()};
+    send(second_lane, tokens);
+    wait_idle(200, "a value behind another of its bank");
+    tick(20);
+  endtask
+
+  task automatic idle_wakeup_cases();
+    localparam int GAPS = 12;
+    logic [63:0] group [$];
+    logic [63:0] used [$];
+    logic [63:0] first_key;
+    logic [63:0] second_key;
+    int types [$];
+    int bank;
+    int lane;
+
+    latency_watch = 1'b1;
+    latency_watched = 0;
+
+    // first_token_after_idle
+    tick(3000);
+    group = {key_in(random_below(BANKS), -1)};
+    send_same_type(group, -1);
+    used = group;
+
+    // idle_banks_together, every bank and class at once after a long idle
+    tick(2000);
+    bank = random_below(BANKS);
+    group.delete();
+    for (int i = 0; i < LANES; i++) begin
+      group.push_back(key_in((bank + i) % BANKS, -1));
+      types.push_back(2 * i + random_below(2));
+    end
+    send_group(group, types);
+    used = {used, group};
+
+    // idle_bank_first_cycle, with the second value 1 to 12 cycles behind the
+    // first, so that one of the gaps puts it in the first cycle after each
+    // part of the bank has emptied
+    for (int gap = 1; gap <= GAPS; gap++) begin
+      bank = gap % BANKS;
+      lane = random_below(LANES);
+      first_key = key_in(bank, -1);
+      value_behind(gap, first_key, first_key, lane, (lane + 1) % LANES);
+      first_key = key_in(bank, -1);
+      second_key = key_in(bank, path_bucket(first_key));
+      value_behind(gap, first_key, second_key, (lane + 2) % LANES, (lane + 3) % LANES);
+      used = {used, first_key, second_key};
+    end
+
+    latency_watch = 1'b0;
+    if (latency_watched != 1 + LANES + 4 * GAPS)
+      fail($sformatf("only %0d results were timed after an idle bank woke", latency_watched));
+    send_again(used);
   endtask
 
   // keys to depth 32 whose last fold lands in the bank asked for
@@ -2052,6 +2135,8 @@ module kpd_tb;
     group = {group, group};
     send_same_type(group, -1);
 
+    idle_clear_cases();
+
     finish_run();
     check_counters();
 
@@ -2060,6 +2145,53 @@ module kpd_tb;
     for (int bank = 0; bank < BANKS; bank++)
       if (longint'(seen[bank]) > insert_events[bank])
         fail($sformatf("INSERT_COUNT%0d read %0d in traffic, more than the %0d inserts in all", bank, seen[bank], insert_events[bank]));
+  endtask
+
+  // a clear written while every unit is idle, which the next values must see
+  task automatic idle_clear(input string what);
+    logic [31:0] status;
+    int old_epoch;
+
+    tick(500);
+    old_epoch = lane_epoch[0];
+    write_register(ADDR_CTRL, 32'h1);
+    arm_clear(seed_register, 1'b1);
+    read_status(status);
+    if (!status[0])
+      fail($sformatf("STATUS reads %h right after %s", status, what));
+    wait_clear_done(SWEEP_CYCLES + 400);
+    clear_active = 1'b0;
+    finish_epoch(old_epoch, 1'b0);
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %h after %s", status, what));
+    tick(500);
+  endtask
+
+  task automatic idle_clear_cases();
+    logic [63:0] group [$];
+    logic [127:0] tokens [$];
+
+    // idle_counter_read, once traffic has moved the counters
+    for (int bank = 0; bank < BANKS; bank++)
+      group.push_back(key_in(bank, -1));
+    send_same_type(group, -1);
+    tick(500);
+    check_counters();
+    expect_register(ADDR_CTRL, 32'h0, "CTRL read while idle");
+
+    // idle_clear, after which the same paths are new again
+    idle_clear("a clear written while idle");
+    send_same_type(group, -1);
+
+    // idle_clear_new_seed, values at depth 0 take the seed of the clear
+    write_seed(seed_in_bank(random_below(BANKS)));
+    idle_clear("a clear with a new seed written while idle");
+    for (int lane = 0; lane < LANES; lane++) begin
+      tokens = {value_for(lane, 3'(random_below(8)))};
+      send(lane, tokens);
+    end
+    wait_idle(400, "values at depth 0 after an idle clear");
   endtask
 
   // resets
@@ -2094,6 +2226,8 @@ module kpd_tb;
       apb_access(1'b0, ADDR_FORMAT, 32'h0, data, error, aborted, waits);
       if (!error && !aborted && longint'(data) > format_events[0])
         fail($sformatf("FORMAT_COUNT0 read %0d right after a core reset", data));
+      if (error && data !== 32'h0)
+        fail($sformatf("FORMAT_COUNT0 read right after a core reset ended with pslverr and data %h", data));
     end else begin
       apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, aborted, waits);
       if (error || aborted)
@@ -2129,6 +2263,7 @@ module kpd_tb;
   // f8_handshake_reset, a reset in one cycle of a core register access
   task automatic handshake_case(input bit core, input bit apb, input bit write, input real offset_ns);
     logic [31:0] data;
+    logic [31:0] status;
     bit error;
     bit aborted;
     int waits;
@@ -2164,14 +2299,19 @@ module kpd_tb;
       fail($sformatf("APB access cut short by a core reset at %.1f ns", offset_ns));
     if (!aborted && !write && !error && data != 32'(count_before))
       fail($sformatf("FORMAT_COUNT0 read %0d across a reset at %.1f ns, the count was %0d", data, offset_ns, count_before));
+    if (!aborted && !write && error && data !== 32'h0)
+      fail($sformatf("FORMAT_COUNT0 read across a reset at %.1f ns ended with pslverr and data %h", offset_ns, data));
 
     if (core) begin
-      // r4_stale_request
+      // r4_stale_request, f8_refused_write
       wait_ready(SWEEP_CYCLES + 400);
       ready_must_hold = 1'b1;
       wait_idle(200, "the value after a reset");
       tick(250);
       ready_must_hold = 1'b0;
+      read_status(status);
+      if (status != 0)
+        fail($sformatf("STATUS reads %h after a core reset at %.1f ns into a %s", status, offset_ns, write ? "CTRL write" : "read"));
       group = {first_tokens[0][63:0]};
       send_same_type(group, -1);
     end else begin
@@ -2188,7 +2328,61 @@ module kpd_tb;
     expect_register(ADDR_FORMAT, 32'(format_events[0]), "FORMAT_COUNT0 after a reset in a handshake");
   endtask
 
+  // the values after an idle reset go to paths from before it, which a core
+  // reset removes and an APB reset keeps
+  task automatic idle_reset_case(input bit core, input bit apb);
+    logic [63:0] group [$];
+    logic [127:0] tokens [$];
+    logic [127:0] none [$];
+    int types [$];
+    int watched;
+    real length_ns;
+
+    unwind_lanes();
+    if (seed_register != lane_seed[0])
+      fail("bench fault: an idle reset case needs the seed registers equal to the active seed");
+    for (int lane = 0; lane < LANES; lane++) begin
+      group.push_back(key_in(lane, -1));
+      types.push_back(2 * lane + random_below(2));
+    end
+    send_group(group, types);
+    tokens = {reserved_for()};
+    send(1, tokens);
+    wait_idle(100, "a format error");
+    tick(300);
+
+    length_ns = core ? core_reset_ns() : APB_RESET_CYCLES * PCLK_PERIOD_NS;
+    watched = latency_watched;
+    #(0.25);
+    fork
+      begin
+        pulse_resets(core, apb, length_ns, none);
+        latency_watch = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          tokens = {key_for(group[lane]), value_for(lane, 3'(types[lane])), close_for()};
+          send(lane, tokens);
+        end
+      end
+      begin
+        #(length_ns);
+        if (apb && !core)
+          expect_register(ADDR_FORMAT + 12'h4, 32'(format_events[1]), "FORMAT_COUNT1 right after an APB reset");
+        else
+          access_after_reset(core && !apb);
+      end
+    join
+    if (core)
+      wait_ready(SWEEP_CYCLES + 400);
+    wait_idle(400, "values right after an idle reset");
+    latency_watch = 1'b0;
+    if (latency_watched != watched + LANES)
+      fail($sformatf("%0d of the %0d values after an idle reset were timed", latency_watched - watched, LANES));
+    wait_clear_done(SWEEP_CYCLES + 400);
+    check_counters();
+  endtask
+
   task automatic run_resets();
+    localparam int HANDSHAKE_NS = 80;
     real offsets [$];
     logic [1:0] kinds [$];
     logic [31:0] status;
@@ -2199,15 +2393,16 @@ module kpd_tb;
     logic [127:0] none [$];
 
     // handshakes first, while the seed registers and the active seed are both zero
-    offsets = {0.0, 5.0, 10.0, 13.0, 16.0, 20.0, 25.0, 30.0, 40.0, 50.0};
-    foreach (offsets[i])
+    // a core reset starts in each clk cycle of a handshake and its return to
+    // zero (about 75 ns), an APB reset alone or with it in each pclk cycle
+    for (int ns = 0; ns <= HANDSHAKE_NS; ns++) begin
+      offsets.push_back(real'(ns));
       kinds.push_back(2'b01);
-    offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0, 50.0};
-    while (kinds.size() < offsets.size())
-      kinds.push_back(2'b10);
-    offsets = {offsets, 0.0, 10.0, 20.0, 30.0, 40.0, 50.0};
-    while (kinds.size() < offsets.size())
-      kinds.push_back(2'b11);
+    end
+    for (int ns = 0; ns <= HANDSHAKE_NS; ns += 10) begin
+      offsets = {offsets, real'(ns), real'(ns)};
+      kinds = {kinds, 2'b10, 2'b11};
+    end
     for (int i = 0; i < 2 * offsets.size(); i++)
       handshake_case(kinds[i / 2][0], kinds[i / 2][1], i % 2 == 0, offsets[i / 2]);
 
@@ -2252,6 +2447,13 @@ module kpd_tb;
     join
     wait_ready(SWEEP_CYCLES + 400);
     tick(300);
+
+    // idle_core_reset, idle_apb_reset, idle_both_resets
+    idle_reset_case(1'b1, 1'b0);
+    idle_reset_case(1'b0, 1'b1);
+    idle_reset_case(1'b1, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_generate[lane] = 1'b1;
 
     // random_start
     repeat (3) begin
@@ -2309,7 +2511,7 @@ module kpd_tb;
   function automatic real watchdog_limit(string name);
     case (name)
       "deep": return 400000.0;
-      "resets": return 200000.0;
+      "resets": return 400000.0;
       "table_full": return 100000.0;
       default: return 60000.0;
     endcase
