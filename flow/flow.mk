@@ -101,7 +101,7 @@ build/%/5_cts.sha256: build/%/4_place.odb kpd-force
 
 build/%/6_grt.sha256: build/%/5_cts.odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \
-		$(call flow_common,$*) flow/$*/grt.tcl
+		$(call flow_common,$*) flow/$*/grt.tcl tools/hooks/grt_estimate.tcl
 
 build/%/7_route.sha256: build/%/6_grt.odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< constraints/$*.sdc /opt/signoff/sdc.tcl \

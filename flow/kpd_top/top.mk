@@ -9,7 +9,7 @@ build/kpd_top/5_cts.sha256: build/kpd_top/4_place.odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/kpd_top/cts.tcl
 
 build/kpd_top/6_grt.sha256: build/kpd_top/5_cts.odb kpd-force
-	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/kpd_top/grt.tcl
+	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/kpd_top/grt.tcl tools/hooks/grt_estimate.tcl
 
 build/kpd_top/7_route.sha256: build/kpd_top/6_grt.odb kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/kpd_top/route.tcl
