@@ -234,6 +234,26 @@ register, ends with ``apb_pslverr`` high and changes nothing. Unused register
 bits read zero. A read of ``CTRL`` goes through the handshake and returns
 zero.
 
+A core register access ends in one of three ways.
+
+=========================== ===================================================
+End of the access           Effect
+=========================== ===================================================
+``apb_pslverr`` low         taken by the core exactly once: a read returns its
+                            snapshot, and a write of 1 to CLEAR starts one
+                            clear
+``apb_pslverr`` high        the access met a core reset, or started while the
+                            APB side still saw the core in reset, and the core
+                            never takes it after that reset has ended
+cut short by ``presetn``    a write of 1 to CLEAR starts one clear or none
+=========================== ===================================================
+
+A ``CTRL`` write that ends with ``apb_pslverr`` high may have been taken by the
+core before the reset, but nothing of it outlasts the reset. No clear runs
+because of it once the reset has ended, and the tables, the active seed and the
+counters are those that the reset alone gives. Every access that ends with
+``apb_pslverr`` high returns zero on ``apb_prdata``.
+
 SEED_LO and SEED_HI reset to zero with ``presetn``. To change the seed,
 software writes both halves and then sets ``CTRL.CLEAR``. The lanes use an active
 seed held in the core domain, which is loaded from the seed registers only by a
