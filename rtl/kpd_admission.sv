@@ -33,6 +33,7 @@ module kpd_admission
   logic [BANKS-1:0][2:0]              requested;
   logic [BANKS-1:0][2:0]              granted;
   logic [LANES-1:0][1:0]              rank;
+  logic                               count_clk;
 
   // rotating priority, one lane further each cycle
   always_ff @(posedge clk) begin
@@ -97,12 +98,27 @@ module kpd_admission
     if (reset) begin
       credit_return <= '0;
       landed <= '0;
+    end else begin
+      credit_return <= req_credit;
+      landed <= rsp_valid;
+    end
+  end
+
+  // credits and requests in flight change only with a request, a grant, a
+  // credit or a result
+  kpd_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((|want) | (|credit_return) | (|landed) | (|req_valid) | zero_credits | reset),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset) begin
       credit <= '0;
       has_credit <= '0;
       outstanding <= '0;
     end else begin
-      credit_return <= req_credit;
-      landed <= rsp_valid;
       credit <= credit_next;
       for (int target = 0; target < BANKS; target++) begin
         for (int count = 0; count < LANES; count++) begin

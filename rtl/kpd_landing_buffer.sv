@@ -22,6 +22,7 @@ module kpd_landing_buffer
   logic [1:0]               stay_class;
   logic                     after_valid;
   logic [1:0]               after_class;
+  logic                     control_clk;
 
   // the bank sends only against a credit, so a write never finds the entry in use
   always_comb begin
@@ -39,7 +40,16 @@ module kpd_landing_buffer
   assign after_valid = entry_valid[read_pointer_after] | (rsp_valid & (write_pointer == read_pointer_after));
   assign after_class = entry_valid[read_pointer_after] ? entry[read_pointer_after][101:100] : rsp_data[101:100];
 
-  always_ff @(posedge clk) begin
+  // pointers and head change only with a result in or one taken, and a take
+  // needs a valid head
+  kpd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (rsp_valid | head_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
