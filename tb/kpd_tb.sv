@@ -690,7 +690,7 @@ module kpd_tb;
     row = random64();
     filler = random64();
     value_count++;
-    return value_token(value_type, row[23:0], {upper[63:40], 6'd0, 2'(lane), value_count}, filler[34:0]);
+    return value_token(value_type, row[23:0], {upper[63:34], 2'(lane), value_count}, filler[34:0]);
   endfunction
 
   function automatic logic [127:0] key_for(logic [63:0] key);
