@@ -25,8 +25,9 @@ set strap_width_m5 0.12
 set strap_pitch_m5 2.7
 set strap_offset_m5 0.3
 set macro_strap_pitch_m5 1.8
+set macro_strap_width_m5 0.216
 set strap_width_m6 0.288
-set strap_width_m8 1.6
+set strap_width_m8 1.7
 set strap_width_m9 1.5
 set strap_gap_m9 1.0
 set m9_pair_pitch 5.0
@@ -34,9 +35,12 @@ set stack_column_pitch 20.0
 set feed_pitch 50.0
 set cut_pitch_upper {0.34 0.1}
 set stack_columns_upper 2
+set cut_pitch_v7 0.078
+set cut_pitch_v8 0.114
+set v8_block 4
 set typical_supply 0.70
-# a partition draws its own drop estimate's 24 mW of cells and 12 mW of ways
-set macro_power {fakeregfile_32x46 0.0015 kpd_bank 0.036}
+# a partition draws its cells' 2.49 mW of the bank's sign-off power and 3 mW for each of its four ways
+set macro_power {fakeregfile_32x46 0.0015 kpd_bank 0.0145}
 
 # scan
 set scan_enable scan_en

@@ -67,6 +67,35 @@ proc nearest {values target} {
   return $best
 }
 
+# a via of the kit's generate rule, rows by columns of square cuts
+proc make_via {name rule rows cols cut pitch enclosure} {
+  set tech [[ord::get_db] getTech]
+  set generate [$tech findViaGenerateRule $rule]
+  set params [odb::dbViaParams]
+  lassign [split $rule _] top bottom
+  $params setTopLayer [$tech findLayer $top]
+  $params setBottomLayer [$tech findLayer $bottom]
+  $params setCutLayer [[$tech findLayer $bottom] getUpperLayer]
+  $params setXCutSize [dbu $cut]
+  $params setYCutSize [dbu $cut]
+  $params setXCutSpacing [dbu [expr {$pitch - $cut}]]
+  $params setYCutSpacing [dbu [expr {$pitch - $cut}]]
+  $params setNumCutRows $rows
+  $params setNumCutCols $cols
+  foreach side {Top Bottom} {
+    $params setX${side}Enclosure [dbu [lindex $enclosure 0]]
+    $params setY${side}Enclosure [dbu [lindex $enclosure 1]]
+  }
+  set via [odb::dbVia_create [ord::get_db_block] $name]
+  $via setViaGenerateRule $generate
+  $via setViaParams $params
+  return $via
+}
+
+proc cut_count {span cut pitch} {
+  return [expr {int(floor(($span - $cut) / $pitch + 1e-6)) + 1}]
+}
+
 # The band's M6 straps continue those of the partitions. A strap offset is
 # taken from the core's edge to the strap's centre line.
 set banks [lmap name $bank_instances {$block findInst $name}]
@@ -124,8 +153,8 @@ add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_upper -ma
 
 # stack macros get M5 straps of their own across their M4 supply pins
 define_pdn_grid -name stacks -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo -starts_with POWER
-add_pdn_stripe -grid stacks -layer M5 -width $strap_width_m5 -pitch $macro_strap_pitch_m5 \
-  -spacing [expr {$macro_strap_pitch_m5 / 2 - $strap_width_m5}] -offset [expr {$macro_strap_pitch_m5 / 4}]
+add_pdn_stripe -grid stacks -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
+  -spacing [expr {$macro_strap_pitch_m5 / 2 - $macro_strap_width_m5}] -offset [expr {$macro_strap_pitch_m5 / 4}]
 add_pdn_connect -grid stacks -layers {M4 M5}
 add_pdn_connect -grid stacks -layers {M5 M6}
 
@@ -138,7 +167,9 @@ if {[file exists $build_dir/2_pdn_failed_vias.rpt] && [file size $build_dir/2_pd
 # M8 straps over every M6 strap of the band and the partitions, across the die.
 # They are drawn here rather than by pdngen, which stops on channels it cannot
 # repair (PDN-0179) as soon as M8 straps lie over M6 straps that it stacks to M9.
-# Each strap joins the M8 landing of every stack beneath it.
+# Each strap joins the M8 landing of every stack beneath it, and is 1 um
+# from the next, the deck's spacing for long M8 edges.
+set m8_rows [dict create]
 foreach net {VDD VSS} {
   set m6 [supply_boxes $net M6]
   foreach inst $banks {
@@ -146,14 +177,130 @@ foreach net {VDD VSS} {
   }
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set m8 [[[ord::get_db] getTech] findLayer M8]
-  set count 0
-  foreach centre [centres_y $m6] {
+  dict set m8_rows $net [centres_y $m6]
+  foreach centre [dict get $m8_rows $net] {
     odb::dbSBox_create $swire $m8 0 [dbu [expr {$centre - $strap_width_m8 / 2}]] \
       [dbu $die_width] [dbu [expr {$centre + $strap_width_m8 / 2}]] STRIPE
-    incr count
   }
-  puts "$net: $count M8 straps"
+  puts "$net: [llength [dict get $m8_rows $net]] M8 straps"
 }
+
+# pdngen gives every cut layer of a stack the two columns of its V6 bars,
+# which leaves six V7 and six V8 cuts and most of the stack's resistance.
+# The V7 cuts of every stack with two V6 bars are redrawn at the kit's V7
+# pitch across its M7 pad, and the V8 cuts go, for the arrays below.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set stack_v6 ""
+set full [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"
+          && [[[$box getBlockVia] getBottomLayer] getName] eq "M6"
+          && [[[$box getBlockVia] getViaParams] getNumCutCols] == $stack_columns_upper} {
+        dict set full [$box getViaXY] 1
+        set stack_v6 [$box getBlockVia]
+      }
+    }
+  }
+}
+foreach box [$stack_v6 getBoxes] {
+  if {[$box getTechLayer] eq $m7} {
+    set pad_width [microns [expr {[$box xMax] - [$box xMin]}]]
+  }
+}
+set v7_cut 0.032
+set v7_enclosure 0.011
+set v7_columns [cut_count [expr {$pad_width - 2 * $v7_enclosure}] $v7_cut $cut_pitch_v7]
+set v7_rows [cut_count [expr {$strap_width_m6 - 2 * $v7_enclosure}] $v7_cut $cut_pitch_v7]
+set stack_v7 [make_via stack_v7 M8_M7 $v7_rows $v7_columns $v7_cut $cut_pitch_v7 [list \
+  [expr {($pad_width - ($v7_columns - 1) * $cut_pitch_v7 - $v7_cut) / 2}] \
+  [expr {($strap_width_m6 - ($v7_rows - 1) * $cut_pitch_v7 - $v7_cut) / 2}]]]
+set redrawn 0
+set dropped 0
+foreach net {VDD VSS} {
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach old_wire [[$block findNet $net] getSWires] {
+    if {$old_wire eq $swire} {
+      continue
+    }
+    foreach box [$old_wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set bottom [[[$box getBlockVia] getBottomLayer] getName]
+      if {$bottom eq "M7" && [dict exists $full [$box getViaXY]]} {
+        odb::dbSBox_create $swire $stack_v7 {*}[$box getViaXY] STRIPE
+        odb::dbSBox_destroy $box
+        incr redrawn
+      } elseif {$bottom eq "M8"} {
+        odb::dbSBox_destroy $box
+        incr dropped
+      }
+    }
+  }
+}
+puts "stacks: $redrawn V7 arrays of ${v7_rows} by ${v7_columns} cuts, $dropped V8 vias taken out"
+
+# Every crossing of an M8 and an M9 strap of a net gets blocks of 4 by 4 V8
+# cuts down the middle of the M9 strap, across the M8 strap. One array
+# across the whole crossing holds more cuts, but the drop analysis then
+# splits the M9 strap into unjoined pieces beside it, so its figure would
+# not stand for the layout.
+set v8_cut 0.04
+set v8_enclosure 0.02
+set stack_v8 [make_via stack_v8 M9_M8 $v8_block $v8_block $v8_cut $cut_pitch_v8 [list $v8_enclosure $v8_enclosure]]
+set v8_step [expr {$v8_block * $cut_pitch_v8}]
+set v8_span [expr {($v8_block - 1) * $cut_pitch_v8 + $v8_cut + 2 * $v8_enclosure}]
+set v8_count [expr {2 * int(floor(($strap_width_m8 - $v8_span) / $v8_step / 2 + 1e-6)) + 1}]
+set crossings 0
+foreach net {VDD VSS} {
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach box [supply_boxes $net M9] {
+    set x [dbu [expr {([lindex $box 0] + [lindex $box 2]) / 2}]]
+    foreach y [dict get $m8_rows $net] {
+      if {$y - $strap_width_m8 / 2 < [lindex $box 1] || $y + $strap_width_m8 / 2 > [lindex $box 3]} {
+        continue
+      }
+      for {set block_index 0} {$block_index < $v8_count} {incr block_index} {
+        set dy [expr {($block_index - ($v8_count - 1) / 2) * $v8_step}]
+        odb::dbSBox_create $swire $stack_v8 $x [dbu [expr {$y + $dy}]] STRIPE
+      }
+      incr crossings
+    }
+  }
+}
+puts "V8: $v8_count blocks of $v8_block by $v8_block cuts at each of $crossings crossings"
+
+# The partition's own drop run is fed on its stack columns, every half
+# column pitch from its middle, half way between the two straps of an M9
+# pair. A stack from M6 to M8 of each net is put on every column, so that
+# each feed point of that run is a landing in the layout. The column at
+# the partition's middle is also where the top's drop analysis hangs the
+# partition's current on its straps.
+set column_stacks 0
+foreach inst $banks {
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [$box xMax]]
+  set middle [expr {($x0 + $x1) / 2}]
+  set step [expr {$stack_column_pitch / 2}]
+  set columns [list $middle]
+  for {set k 1} {$k * $step <= ($x1 - $x0) / 2 - $step / 4} {incr k} {
+    lappend columns [expr {$middle - $k * $step}] [expr {$middle + $k * $step}]
+  }
+  foreach net {VDD VSS} {
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach y [centres_y [pin_boxes $inst $net M6]] {
+      foreach x $columns {
+        odb::dbSBox_create $swire $stack_v6 [dbu $x] [dbu $y] STRIPE
+        odb::dbSBox_create $swire $stack_v7 [dbu $x] [dbu $y] STRIPE
+        incr column_stacks
+      }
+    }
+  }
+}
+puts "partitions: $column_stacks stacks from M6 to M8 on the pair centre lines"
 
 # Each stack column of a partition, symmetric about its middle, has an M9
 # strap of both nets within a pair offset. The landing points, in the
