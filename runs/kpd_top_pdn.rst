@@ -2,11 +2,13 @@ Top power grid
 ==============
 
 The top's grid has M1 and M2 rails, M5 straps and M6 straps in the band, M8
-straps over every M6 strap of the band and of the four partitions, and M9
-straps in VDD and VSS pairs over the whole die. Stacked vias join M6 to M9
-wherever an M9 strap crosses an M6 strap of its net, and M7 carries only the
-landings of those stacks. The runs below were made with ``flow/kpd_top/pdn.tcl``
-on the floorplan of the same commit.
+straps of 1.7 um over every M6 strap of the band and of the four partitions,
+and M9 straps of 1.5 um in VDD and VSS pairs every 5 um over the whole die.
+Stacked vias join M6 to M8 wherever an M9 strap crosses an M6 strap of its net
+and on every stack column of a partition, V8 arrays join M8 to M9 at every
+crossing of a net's straps, and M7 carries only the landings of the stacks.
+The runs below were made with ``flow/kpd_top/pdn.tcl`` on the floorplan of the
+same commit.
 
 M8 over stacked M6
 ------------------
@@ -120,12 +122,187 @@ the worst VDD cells lay in one row at y 88.83 um beside lane 2's macro, whose
 halo ended 22 nm below the row's rail, so the band's M5 straps stopped short
 of it over 10 um. Run 9 keeps the halo edges at least 59 nm from a rail.
 
+Drop of the routed top
+----------------------
+
+The third sign-off run of the top (Top sign-off, Third run) read 4.35% on
+VDD and 5.17% on VSS against 1.5%, at 182.1 mW. Its analysis was repeated on
+the same routed layout with OpenROAD's ``analyze_power_grid``, the sign-off
+run's power of each instance, the sheet and cut resistances that sign-off uses
+(0.401 ohm a square on M7 to M9) and the 44 bump points, which gave the same
+4.35% and 5.17%. The solver's resistor network was then solved again with the
+same sinks to give the voltage of every node, which reproduced the worst VSS
+drop of 36.2 mV at ``u_bank0`` and splits it along its path as follows.
+
+================================================================ ==========
+Part of the path to ``u_bank0`` on VSS                           Drop (mV)
+================================================================ ==========
+M9 and M8 from the bump at (80.486, 111.13) to the stack          25.7
+V8, six cuts                                                      0.3
+V7, six cuts (1.37 ohm)                                           3.6
+V6, six bars                                                      0.5
+M6 from the stack to the partition's middle, 1.27 um              6.1
+================================================================ ==========
+
+The drop analysis hangs each partition's current at the partition's middle on
+every one of its M6 straps, and the nearest stack stood 1.27 um away. On the
+M9 strap of the bump the drop reached 7.6 mV within 3.7 um of the bump and
+11.2 mV within 6 um: the bump's 13 mA leave through one 1.5 um strap
+(0.27 ohm/um), which reaches the M8 straps below only through six V8 cuts at
+each crossing. With M8 and M9 taken as ideal the worst drops fell to 11.8 mV
+and 12.5 mV, and with V6 to V8 ideal to 24.2 mV and 28.1 mV.
+
+M8 and M9 are already close to what the deck allows. Long edges on both
+layers need 1 um of spacing and a strap is at most 2 um wide, so no pattern
+covers more than two thirds of either layer. The 1.5 um pairs every 5 um
+cover 60% of M9, and their pitch is held by the partitions' stack columns
+every 10 um. The M8 straps over the M6 straps, 2.7 um apart, were 1.6 um wide
+(59%).
+
+The grid now changes the vias and M8 and keeps the bump array and the M9
+pairs:
+
+- Every stack with two V6 bars has a V7 array of 4 by 8 cuts at 78 nm
+  across its M7 pad, where pdngen gave six cuts.
+- Every crossing of a net's M8 and M9 straps, with or without a stack below,
+  has three blocks of 4 by 4 V8 cuts at 114 nm down the middle of the M9
+  strap (48 cuts), where the stacks had six.
+- The M8 straps are 1.7 um wide and 1 um apart.
+- A stack from M6 to M8 of each net stands on every stack column of every
+  partition (924 stacks). That puts one at the middle of each partition and
+  makes every feed point of the partition's own run a landing.
+- The stack macros' own M5 straps are 0.216 um wide instead of 0.12 um.
+
+pdngen's own arrays over the whole crossing (V8 of 14 by 13 cuts, V7 of 21
+by 8 in a pad as tall as the M8 strap) read lower, 3.65% on both rails. The
+solver then splits every M9 strap into unjoined pieces beside such arrays
+(1,989 breaks along the VDD straps, against none with the blocks of 4 by 4),
+so that figure does not stand for the layout and the blocks are used instead.
+
+Each grid below was built by a variant of the stage script on a copy of the
+floorplan in ``build/ir3`` and put into the routed layout of the third run in
+place of its grid. The drop at 182 mW is the sign-off power of that run. The
+gated column uses the power that the macro clocks gated by their enables will
+leave (next section), and the requirements' column the estimate below. The
+adopted grid is that of f772950. Its sign-off figure is from ``signoff run
+--only ir`` on a private copy of ``signoff/kpd_top.toml`` that points at the
+spliced layout (``build/ir3/so_ir_1``). The rest are from the same solver
+run by hand.
+
+================================================== ============= ============= =============
+Grid                                               182 mW (%)    99 mW (%)     72 mW (%)
+                                                   VDD / VSS     VDD / VSS     VDD / VSS
+================================================== ============= ============= =============
+grid of the third run                              4.35 / 5.17   2.24 / 2.80   1.61 / 2.01
+V7 of 4 by 8 cuts                                  4.17 / 4.88   2.08 / 2.64
+and V8 of 3 blocks at each stack                   3.61 / 4.22   1.77 / 2.28
+and V8 at every crossing, partition column stacks  3.53 / 3.63   1.67 / 1.73
+and M8 of 1.7 um                                   3.48 / 3.56   1.64 / 1.69
+and stack macro M5 of 0.216 um (adopted)           3.13 / 3.06   1.50 / 1.55   1.12 / 1.11
+adopted, with M9 of the bump's net beside bumps    3.06 / 2.95   1.46 / 1.48
+adopted, with the rails' bump columns swapped      3.34 / 2.70   1.61 / 1.35
+================================================== ============= ============= =============
+
+The column stacks gave the same drops with one column at each partition's
+middle as with all of them. Giving the bump's net both M9 straps beside each
+bump over 24 um gained less than 0.1 point and cut the other net's straps, and
+swapping the rails' bump columns (VSS with six, VDD with five) only moved the
+worst point to VDD, so neither was kept. Feeding the third run's grid at the
+nearest M8 crossing instead of the bump rows moved the drop from 4.35% and
+5.17% to 4.25% and 4.99% and would have broken the 50 um pitch. At the adopted
+grid the worst VSS point at 99 mW, at ``u_bank0``, has 9.95 mV of its
+10.85 mV in M9 and M8, so the spreading from the 50 um bumps is now the limit.
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty charges 1.345 pJ on each edge of both clocks, so every
+macro counts 5.38 mW of clock power at 1 GHz in the third run. With each clock
+gated by its enable, a macro counts 2.69 pJ for every cycle in which that
+enable is high. The enable duties of the workload in the third run's activity
+are 0.405 for the read of every way, 0.103, 0.051, 0.039 and 0.036 for the
+writes of ways 0 to 3, and about 0.30 and 0.15 for the read and write of a
+stack macro.
+
+======================= ================= ================= ===============
+Instance                third run (mW)    gated (mW)        requirements (mW)
+======================= ================= ================= ===============
+each partition          36.55             20.0              14.49
+each stack macro        7.02              2.85              1.5
+top cells               7.82              7.82              7.82
+total                   182.1             99.2              71.8
+======================= ================= ================= ===============
+
+A partition in the gated case is its 2.49 mW of cells, 4.98 mW of way clocks,
+0.52 mW of way leakage and the 12 mW that sign-off adds for its ways. The
+duties are averages over the whole workload, which is what sign-off's power
+measures. In the steady part of the run (about 0.6 lookups a cycle a bank,
+every activity 1.48 times the average) the top draws 119.7 mW, and the drop is
+1.86% and 1.85% on the adopted grid against 2.67% and 3.34% on the third run's.
+
+Estimate at the requirements' power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop analysis adds ``power.macro_mw`` (3 mW a 128x64 and 1.5 mW a
+32x46 macro) to each macro's Liberty power at the workload, in the bank's
+run as in the top's, and the top counts each partition with its own run's
+36.55 mW. ``scripts/ir_estimate.py`` runs the same solver with every macro at
+exactly the requirements' power and the cells at their sign-off power
+(``make -f scripts/checks.mk checks-ir-estimate``). With the sign-off power
+put back in, it gives the sign-off figures of both levels (4.35% and 5.17% at
+the top, 0.88% and 0.90% in the bank), so the two differ only by the power.
+The make target ran on the built layouts (``build/checks/ir_estimate``), and
+the script ran by hand on the layout with the adopted grid put in.
+
+=================================== ============ ============ ============
+Level                               VDD (%)      VSS (%)      Limit (%)
+=================================== ============ ============ ============
+partition, its own run's layout     0.50         0.32         1.0
+top, grid of the third run          1.61         2.01         1.5
+top, adopted grid                   1.12         1.11         1.5
+sum with the adopted grid           1.63         1.43         2.5
+=================================== ============ ============ ============
+
+The partition's run of its own layout is unchanged by the top's grid. With the
+gated clocks the partition reads 0.51% and 0.46%, so the levels sum to about
+2.0% on each rail. At the sign-off power of the third run they sum to 4.01%
+and 3.96% with the adopted grid.
+
+Routing
+~~~~~~~
+
+The top's global route was run again on the clock-tree database of the third
+run with each grid in place, as in the stage, with M5 closed over the macros.
+
+==================================== =============== =============== ===============
+Figure                               third run grid  centre columns  adopted
+==================================== =============== =============== ===============
+M7 tracks (global-route capacity)    1,160,492       1,155,164       1,138,164
+M7 use                               4.45%           4.40%           4.46%
+extra iterations to no overflow      3               2               2
+overflow at the end                  0               0               0
+tightest area                        121%            121%            121%
+==================================== =============== =============== ===============
+
+The tightest area, at (82.1, 74.1) um beside the lane 3 stack macro, is on
+the lower layers and is the same in all three.
+
 Not checked
 -----------
 
 The first run used a partition view made by hand at the plan's first cut and
 the second an abstract of an earlier bank placement, so only the last two,
-on the bank's own views, stand for the design. No drop analysis with the
-workload's activity and no DRC of the upper vias were run. The cut pitch of
-0.114 um on V6 to V8 follows the kit's notes on the sign-off deck and has not
-been through it yet.
+on the bank's own views, stand for the design. The rows of the drop estimate
+on placed databases were made with the default switching activity.
+
+The adopted grid has not been through a routed build, detailed routing or a
+whole sign-off: its figures are from the third run's routed layout with the
+new grid put in, where the signal wires were routed around the old one. Its
+V7 and V8 arrays went through only the kit's KLayout deck, on two clipped
+windows (55 to 75 by 60 to 150 um, and 0.5 to 20 by 1 to 120 um) of a GDS
+merged from that layout. No class of marker appeared that the third run's
+layout did not already have, but V7.M8.AUX.2 (a V7 as wide as its M8)
+rose from 744 to 4,992 and from 852 to 4,974 markers. The third run's layout
+passed sign-off's deck with that class, so sign-off's deck is taken not to
+check it. The gated column rests on enable duties from the activity of the
+ungated netlist, not on a gated netlist.
