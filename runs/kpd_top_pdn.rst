@@ -205,7 +205,8 @@ adopted, with the rails' bump columns swapped      3.34 / 2.70   1.61 / 1.35
 
 The column stacks gave the same drops with one column at each partition's
 middle as with all of them. Giving the bump's net both M9 straps beside each
-bump over 24 um gained less than 0.1 point and cut the other net's straps, and
+bump over 24 um gained 0.04 and 0.07 points at 99 mW and cut the other net's
+straps, and
 swapping the rails' bump columns (VSS with six, VDD with five) only moved the
 worst point to VDD, so neither was kept. Feeding the third run's grid at the
 nearest M8 crossing instead of the bump rows moved the drop from 4.35% and
