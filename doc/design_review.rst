@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work against the requirements alone. Each
 finding is a concrete case, worked through the plan step by step, that fails.
 The plan was changed for each finding, and the specification describes the
-design after those changes. Rows F1 to F11 come from the first review and rows
-R1 to R4 from a second reading of the plan. The last column gives the
-outcome of the covering test or run.
+design after those changes. Rows F1 to F11 come from the first review, rows
+R1 to R4 from a second reading of the plan, and rows F12 to F15 from the
+review of the changes after the first full pass (idle gates, gated macro
+clocks, the top's grid). The last column gives the outcome of the covering
+test or run.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +149,52 @@ outcome of the covering test or run.
        a new request.
      - ``test=resets``
      - passes: ``test=resets``; the fault case ``bench_r4_snapshot_reset`` is caught
+   * - F12
+     - A top fed over the whole length of its M9 straps counts none of the
+       spreading from the 50 um bump points through the top's M9 and M8,
+       which gave most of the first pass's 4.4% and 5.2%, at either level.
+     - high
+     - The point feed on a 50 um pitch per rail stays. The power behind the
+       drop is cut at its cause by gating the macro clocks, and the mesh is
+       strengthened where the drop map shows its worst points.
+     - the top's ``signoff run`` fed at the 50 um points, with both levels'
+       drops and their sum per rail
+     - STATUS_F12
+   * - F13
+     - The plan had a lane at depth 0 take its hash from the seed register.
+       A lane that returns to depth 0 after a seed write then starts its
+       next record under the new seed, and a known path is inserted again
+       with a second ID.
+     - high
+     - The plan states the design as built: an active seed in the core
+       domain, loaded only during a clear's sweep or a core reset, which an
+       APB reset leaves alone.
+     - ``test=apb`` (seed write without a clear), ``test=resets`` (seed at
+       a core reset)
+     - passes: both runs (bank sign-off run, commit c4ef6f9)
+   * - F14
+     - An idle gate over the partition's event registers, or over the
+       queue's capture registers, puts the port registers of one edge on two
+       branches that part at the clock pin and do not track across SS, TT
+       and FF, against the little margin of the port skew.
+     - medium
+     - Idle gates cover only the interiors. Every register on a path across
+       the partition edge, on both sides, and the top's port registers stay
+       behind leaf gates on the root's branches, and idle enables come from
+       registers.
+     - port skew at both levels' port registers at every corner in
+       ``signoff run``; ``test=latency`` with a value into an idle bank in
+       its first idle cycle
+     - STATUS_F14
+   * - F15
+     - Holding token data still in the idle run removes the 0.71 mW that
+       toggling data cost in the top's input hold buffers, about half the
+       idle allowance, so the target would be met by changing the
+       measurement.
+     - medium
+     - Idle keeps the data toggling at random, and the design ANDs token
+       data with tvalid at the lane input, so that the toggling stops at the
+       first gate.
+     - the idle run with random token data under valid low, against the
+       sustained run, at both levels
+     - STATUS_F15

@@ -453,10 +453,14 @@ and a mesh of M8 and M9 over the whole die. M7 carries no supply. M8 straps
 lie directly above the M6 straps of the partitions and the band and join them
 through stacked vias at every M9 crossing. The top is fed at M9 points on a
 50 um pitch for each rail, which chip integration must provide. As built, M9
-straps of 1.5 um stand in pairs every 5 um, and the stacks from M6 to M9 are
-two V6 bars wide, which keeps the M7 landing pads (0.628 um) within the
-deck's M7 width and the V6 spacing. The bump rows are shared by both rails,
-with 6 x 4 points for VDD and 5 x 4 for VSS.
+straps of 1.5 um stand in pairs every 5 um and M8 straps of 1.7 um lie over
+every M6 strap. The stacks from M6 to M8 are two V6 bars wide, which keeps the
+M7 landing pads (0.628 um) within the deck's M7 width and the V6 spacing, and
+carry V7 arrays of 4 by 8 cuts. Every crossing of an M8 and an M9 strap of one
+net has three V8 arrays of 4 by 4 cuts. Stacks also stand on every stack
+column of each partition, including its middle. The bump rows are shared by
+both rails, with 6 x 4 points for VDD and 5 x 4 for VSS
+(``runs/kpd_top_pdn.rst``).
 
 Static IR drop is limited to 2.5% of the supply in total. The drops of the two
 levels add, and the limit is split as 1.0% inside a partition (7 mV at the

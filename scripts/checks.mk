@@ -78,7 +78,7 @@ CHECKS_SIGNOFF_DIR ?= build/signoff
 checks-figures: checks-area-kpd_bank checks-area-kpd_top checks-gating
 
 checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
-	checks-margins-kpd_bank checks-margins-kpd_top checks-power checks-ir
+	checks-margins-kpd_bank checks-margins-kpd_top checks-power checks-ir checks-ir-estimate
 
 checks-area-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_bank \

@@ -54,6 +54,7 @@ set sync_first_stage *stage1*
 set max_routing_layer M7
 set layer_limit M9
 set place_density 0.65
+set qualify_inset 1.5
 set setup_margin 60
 
 # clock tree

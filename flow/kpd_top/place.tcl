@@ -22,6 +22,34 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 stitch_scan_chains $scan_chain_ports $scan_enable $scan_stripe $sync_first_stage $build_dir/scan_chains.txt
 
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Each token data pin drives only gates that qualify it by tvalid (synthesis
+# merges some into the head entry's select), and those gates are moved beside
+# the pin, so that data toggling under valid low switches no long wire and no
+# buffer behind them. The placer had put them up to 68 um inland beside the
+# input buffers, and the wires from the pins had taken repeaters and hold
+# buffers.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set qualified 0
+foreach bterm [$block getBTerms] {
+  if {![string match {tok*_tdata*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + [dbu $qualify_inset]), [$core xMax] - [dbu $qualify_inset])}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] isBlock] || [is_scan_flop [[$gate getMaster] getName]]} {
+      error "[$bterm getName] reaches [$gate getName] without a qualifying gate"
+    }
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+    $gate setLocation $x $y
+    incr qualified
+  }
+}
+puts "$qualified token data gates beside their pins"
+detailed_placement
 estimate_parasitics -placement
 
 # repair
