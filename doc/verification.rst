@@ -100,7 +100,12 @@ The port rules are checked in every cycle. While ``colN_tvalid`` is high and
 ``tokN_tready`` and ``colN_tvalid`` must be low, and no ready may rise within
 128 cycles of the end of the reset. After 4 ``pclk`` edges of an APB reset,
 ``apb_pready`` must be low. STATUS, SEED_LO and SEED_HI must answer without a
-wait state.
+wait state. Every access that ends with ``apb_pslverr`` high must read zero.
+
+Some cases time their values. A timed value is sent while nothing else waits
+for its bank or its class, and its result must leave exactly 7 cycles after the
+value was taken, as the interface specification gives. The bench counts the
+results it has timed, and a case fails if that count falls short.
 
 Runs
 ----
@@ -127,7 +132,9 @@ Each run is one entry of the bench in ``designs/kpd_top.json`` and ends with
        lane must get at least 15% of the tokens under the rotating priority.
    * - ``latency``
      - 80 single values on random lanes and depths, one in flight at a time,
-       all predicted exactly. The stall counters stay 0.
+       all predicted exactly. The stall counters stay 0. Then timed values
+       after 3,000 and 2,000 idle cycles and pairs of values into one bank 1
+       to 12 cycles apart.
    * - ``deep``
      - Values at depth 0 and 32, excess depth up to the limit of 65,535 and
        its unwinding, a close at depth 0, reserved kinds and the format
@@ -147,11 +154,12 @@ Each run is one entry of the bench in ``designs/kpd_top.json`` and ends with
        token inputs.
    * - ``apb``
      - Register values after reset, reads and writes, errors, a seed write
-       alone, clears in traffic and a clear written during a clear.
+       alone, clears in traffic and a clear written during a clear, then
+       counter reads and two clears while every unit is idle.
    * - ``resets``
-     - Each reset alone and both together in traffic at their minimum
-       lengths, resets in every cycle of an APB handshake, and the seed taken
-       by a core reset.
+     - Each reset alone and both together at their minimum lengths, in
+       traffic and while every unit is idle, resets in every cycle of an APB
+       handshake, and the seed taken by a core reset.
 
 Named cases
 -----------
@@ -225,11 +233,34 @@ Each case has a comment label of the same name in the bench.
      - ``resets``
      - F7
      - a token taken before every bank has returned its credits
-   * - ``f8_handshake_reset``, ``r4_stale_request``, ``f8_stale_ack``
+   * - ``f8_handshake_reset``, ``r4_stale_request``, ``f8_stale_ack``,
+       ``f8_refused_write``
      - ``resets``
      - F8, R4
      - a refused write that still clears, a read that completes with wrong
-       data, or an access that completes on an old acknowledge
+       data or is refused with data, or an access that completes on an old
+       acknowledge
+   * - ``first_token_after_idle``, ``idle_banks_together``
+     - ``latency``
+     - F14, F15
+     - a token after thousands of idle cycles with toggling data, or a
+       request into a bank idle that long, that is lost, changed or late
+   * - ``idle_bank_first_cycle``
+     - ``latency``
+     - F14
+     - a request that reaches a bank in the first cycle after the bank has
+       emptied and is lost, changed or late, or misses the entry just written
+   * - ``idle_counter_read``, ``idle_clear``, ``idle_clear_new_seed``
+     - ``apb``
+     - F14
+     - a counter read or a clear that fails while every unit is idle, or an
+       idle clear that leaves the tables or the seed
+   * - ``idle_core_reset``, ``idle_apb_reset``, ``idle_both_resets``
+     - ``resets``
+     - F6, F7
+     - a reset that misses a unit with its clock stopped, a path that
+       outlives a core reset or is lost by an APB reset, or a port or access
+       that fails in the first cycle after an idle reset
 
 A clear in traffic is written only while every lane stands inside a record,
 at least six tokens past its last visit to depth 0. The lanes then return to
@@ -238,21 +269,185 @@ acknowledged is the boundary of the epoch. A lane may take at most two tokens
 past its boundary (its input buffer) until at least 128 cycles after the last
 lane has stopped.
 
-In ``f8_handshake_reset`` a core reset starts 0, 5, 10, 13, 16, 20, 25, 30, 40
-and 50 ns after the start of a write to ``CTRL`` and of a read of
-``FORMAT_COUNT0``. An APB reset, and both resets together, start at every
-``pclk`` cycle from 0 to 50 ns. A read that ends without an error must return
-the count from before the reset. After a core reset, a path inserted in the
-first cycle must still be found 250 cycles later, and every ready must stay
-high meanwhile. After an APB reset a write to ``CTRL`` may or may not have
-reached the core, so a probe value shows whether the tables were cleared. A
-write that completed before the APB reset must have cleared them.
+In ``f8_handshake_reset`` a core reset starts in every ``clk`` cycle from 0 to
+80 ns after the start of a write to ``CTRL`` and of a read of
+``FORMAT_COUNT0``. The access with its return to zero takes about 75 ns. An APB
+reset, and both resets together, start at every ``pclk`` cycle from 0 to 80 ns.
+A read that ends without an error must return the count from before the reset.
+After a core reset, a path inserted in the first cycle must still be found 250
+cycles later, and every ready must stay high meanwhile (``r4_stale_request``).
+STATUS must then read 0, so no clear is left running from a refused write
+(``f8_refused_write``). After an APB reset a write to ``CTRL`` may or may not
+have reached the core, so a probe value shows whether the tables were cleared.
+A write that completed before the APB reset must have cleared them.
+
+In the idle reset cases every lane has first sent one value to a path of its own
+bank, and nothing has moved for 300 cycles. The reset is then asserted at its
+minimum length. From the first cycle after it, every lane offers the same path
+again and a register access starts: a read of ``FORMAT_COUNT1`` after an APB
+reset, which must return the count from before it, and otherwise the access of
+``core_reset_alone`` or ``both_resets``. The four values are predicted exactly
+and timed, so a core reset must have removed the paths and an APB reset must
+have kept them.
+
+In ``idle_bank_first_cycle`` two lanes send one value each into the same bank,
+the second 1 to 12 cycles after the first, once on the same path and once on
+another path of the same bucket. A value spends fewer than 7 cycles in a bank,
+so for each part of the bank one of the gaps brings the second request in the
+first cycle after that part has emptied. Every path is sent again at the end
+and must keep its ID.
+
+Reset cases
+-----------
+
+The requirements name the reset cases below, and each of them is tested in the
+``resets`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Where it is tested
+   * - each reset alone
+     - ``core_reset_alone`` and ``idle_core_reset`` for ``rst_n``,
+       ``apb_reset_alone`` and ``idle_apb_reset`` for ``presetn``, and each
+       alone in ``f8_handshake_reset``
+   * - each reset in mid-traffic
+     - ``core_reset_alone``, ``apb_reset_alone``, ``both_resets`` and
+       ``random_start``, with all four lanes sending
+   * - an access in the first cycle after each reset ends
+     - ``core_reset_alone``, ``apb_reset_alone``, ``both_resets`` and the
+       three idle reset cases, with tokens offered from the first ``clk``
+       cycle and an APB access from the first ``pclk`` cycle
+   * - the minimum length, alone and together
+     - every reset of the run except ``long_core_reset`` lasts 40 ns, which is
+       4 ``pclk`` periods and longer than 8 ``clk`` periods
+   * - from a random start state
+     - ``random_start``, three core resets at random points of traffic, each
+       joined by an APB reset at random
+   * - in each cycle of a transfer between clocks
+     - ``f8_handshake_reset``, over a register access and its return to zero
+
+A power-up from random register values is not part of ``make sim``. It was run
+by hand at commit ``f0898b5``, and all ten runs passed from three random starts
+(``+verilator+rand+reset+2`` with ``+verilator+seed+1``, ``2`` and ``3``).
+Sign-off's netlist simulations start every run from three random states and
+from all ones, and were not run for these cases.
+
+Two kinds of reset are not tested. A reset shorter than its minimum length is
+outside the specification, and a reset in each cycle of a clear's drain and
+sweep is not named by the requirements.
+
+Handshake guards
+----------------
+
+Each side of the register handshake takes a request or an acknowledge only
+after it has seen that signal low since its own reset (design review, finding
+F8). No port shows either guard while every reset lasts at least its minimum
+length, so the bench cannot catch their removal. Each guard was removed in turn
+on a copy of the RTL at commit ``f0898b5``, and all ten runs still passed, from
+zero and from three random starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Guard
+     - Removed by
+     - Stale signal that it stops
+   * - core side
+     - ``armed <= 1'b1`` for ``armed <= !reset`` in the reset branch of
+       ``kpd_apb_core``
+     - a request still high when the core leaves reset
+   * - APB side
+     - ``armed <= 1'b1`` for ``armed <= 1'b0`` in the reset branch of
+       ``kpd_apb_regs``
+     - an acknowledge still high when the APB side leaves reset
+
+The core's guard matters only if a core reset ends while the request is still
+high. The case below is one case of ``f8_handshake_reset``, a core reset that
+starts 13 ns into a write to ``CTRL``. Times are counted from the rise of
+``apb_psel``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Time (ns)
+     - Edge
+     - Event
+   * - 5.0
+     - ``pclk``
+     - The APB side takes the access as a core access.
+   * - 13.3
+     -
+     - ``rst_n`` falls.
+   * - 15.0
+     - ``pclk``
+     - The request rises.
+   * - 16.1
+     - ``clk``
+     - The core's reset rises, three ``clk`` edges after ``rst_n``.
+   * - 17.1
+     - ``clk``
+     - The core's synchronizer shows the request high. The core is in reset
+       and takes nothing.
+   * - 25.0
+     - ``pclk``
+     - The APB side's synchronizer takes the core's reset.
+   * - 35.0
+     - ``pclk``
+     - The APB side sees the core in reset.
+   * - 45.0
+     - ``pclk``
+     - The APB side withdraws the request and ends the access with
+       ``apb_pslverr``.
+   * - 46.1
+     - ``clk``
+     - The core's synchronizer shows the request low.
+   * - 53.3
+     -
+     - ``rst_n`` rises, 40 ns after it fell.
+   * - 56.1
+     - ``clk``
+     - The core's reset falls.
+   * - 57.1
+     - ``clk``
+     - The first edge out of reset finds the request low, so the core arms for
+       the next request whether the guard is there or not.
+
+The APB side withdraws the request at its third ``pclk`` edge after the core's
+reset rises, at most 30 ns later, and the core sees the request low one or two
+``clk`` cycles after that. The core's reset lasts 40 ``clk`` cycles, so the
+request has been low for at least 9 cycles when it ends. A new request cannot
+rise in that time, because the APB side raises none while it sees the core in
+reset, and it sees the reset until 2 or 3 ``pclk`` edges after its end. Over the
+96 core resets of the ``resets`` run that met a raised request, a monitor in a
+copy of the bench saw the request low 30 or 31 cycles after the core's reset
+rose, and never later.
+
+The APB side's guard is held off in the same way. The request falls at the
+first ``pclk`` edge of the APB side's reset, the core drops its acknowledge
+within 3 ``clk`` cycles, and the APB side's synchronizer shows it low two
+``pclk`` edges later, while that reset lasts four edges. The monitor saw the
+acknowledge low 10 to 30 ns after the APB side's reset rose, and at least one
+``pclk`` period before it ended.
+
+A bench that shortens the core reset to 25 ns or 20 ns, on a copy, fails the
+RTL without the core's guard in ``r4_stale_request`` (``tok0_tready fell on an
+idle lane with no clear asked for``) and passes the real RTL. Such a reset is
+outside the specification, so the bench does not apply it. Neither removal is
+kept as a fault case, because ``make sim-cases`` needs each case to fail.
 
 Figures
 -------
 
 Three runs print a figure for a goal of the requirements. The values were
-measured on the RTL at its own ``QUEUE_DEPTH``.
+measured on the RTL at its own ``QUEUE_DEPTH``, by ``make sim`` and by
+sign-off's bench check at commit ``f0898b5``, on the RTL with the idle gates
+(commit ``bd3eda6``). The same bench gave the same three figures, and passed
+all ten runs, on the RTL before the idle gates (commit ``c9b0cf3``).
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +482,15 @@ Running
 
 ``make sim`` builds the bench with the project's own macro and clock-gate
 models and runs every entry. ``make sim-NAME`` runs one of them, and the logs
-are kept in ``build/sim``.
+are kept in ``build/sim``. ``make sim`` took 4.0 s of processor time at commit
+``f0898b5``, 1.3 s of it in the ``resets`` run.
 
 The results of sign-off's function checks on the RTL were as follows. The
-uncovered branch is the wait of the bank's sweep sequence for its pipeline to
-empty, which the top never uses, because it sends a bank its clear only after
-the bank has drained.
+bench and mutant figures are from commit ``f0898b5``. Coverage was not run
+again for the idle and reset cases, and its figures are those of the RTL
+freeze. The uncovered branch is the wait of the bank's sweep sequence for its
+pipeline to empty, which the top never uses, because it sends a bank its clear
+only after the bank has drained.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +500,10 @@ the bank has drained.
      - Result
      - Bar
    * - bench, ``kpd_top``
-     - all 10 runs pass, 2.7 s of processor time
+     - all 10 runs pass, 4.9 s of processor time
      - every run, 40 s
    * - bench, ``kpd_bank`` at ``dut.u_bank0``
-     - all 10 runs pass, 3.3 s of processor time
+     - all 10 runs pass, 6.4 s of processor time
      - every run, 40 s
    * - line coverage
      - 100% (566 of 566)
@@ -314,17 +512,48 @@ the bank has drained.
      - 99.5% (219 of 220)
      - 90%
    * - mutants, all modules
-     - 28 of 30 caught
+     - 26 of 30 caught at ``kpd_top``, 27 of 30 at ``kpd_bank``
      - 26 of 30
    * - mutants, control logic
-     - 19 of 20 caught
+     - 19 of 20 caught at ``kpd_top``, 17 of 20 at ``kpd_bank``
      - 14 of 20
 
-The three survivors change no behaviour at the ports. One compares the depth
-with 0 where a pop from depth 1 loads the seed, which the top of the stack
-already equals. One drops a bank's credit from the clear's quiet condition,
-where the outstanding count of that bank already holds the clear. One reads a
-way macro for a too-deep request whose data is never used.
+The survivors change no behaviour at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Level
+     - Survivor and why no port shows it
+   * - both
+     - A macro's read or write clock gate held open, by its enable stuck at 1
+       or by the reset term of its enable inverted (``kpd_ram_32x46`` and
+       ``kpd_ram_128x64``). The macro still reads and writes only on its
+       enables, so only its clock power changes.
+   * - ``kpd_top``
+     - A way macro read for a too-deep request, whose data is never used.
+   * - ``kpd_top``
+     - The depth compared with 0 where a pop from depth 1 loads the seed,
+       which the top of the stack already equals.
+   * - ``kpd_top``
+     - A bank's credit dropped from the clear's quiet condition, where the
+       outstanding count of that bank already holds the clear.
+   * - ``kpd_bank``
+     - Bit 0 of the sweep's credit count held at 0, so a bank returns 8
+       credits instead of 14. The bank still drains one request per cycle,
+       and the bench does not measure how many requests a bank holds.
+   * - ``kpd_bank``
+     - The read stage left out of the clear's wait for an empty pipeline,
+       which the top never meets, because it sends a clear only to a drained
+       bank.
+   * - ``kpd_bank``
+     - The table-full event output not reset, whose last pulse before a
+       reset falls while the top's counters are still in reset.
+
+A bank mutant that held value bit 34 of a queued request at 0 survived until
+commit ``f0898b5``, because every value carried zeros in bits 39:34. Those bits
+are now random.
 
 ``make sim-cases`` shows that the bench fails on known faults. Each case in
 ``tests/cases/bench_*.patch`` patches a copy of the RTL, and the run named in
@@ -346,6 +575,44 @@ the patch must end with ``BENCH FAIL`` and print the message named there.
    * - ``bench_r4_snapshot_reset``
      - ``resets``
      - ``across a reset at``
+   * - ``bench_latency_no_bypass``
+     - ``latency``
+     - ``cycles after it was taken, not 7``
+   * - ``bench_refused_read_data``
+     - ``resets``
+     - ``ended with pslverr and data``
+
+All five failed as expected at commit ``f0898b5``. The bench of commit
+``b5c70c3``, before the timed values and the rule on refused reads, passed
+both new cases, ``bench_latency_no_bypass`` with a ``latency_cycles`` figure
+of 8.
+
+The other new checks were each seen to fail once on a copy of the bench or of
+the RTL made at commit ``d2e2abc``, as below. These copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Fault and message
+   * - ``idle_bank_first_cycle``
+     - The bank's input registers skip a request in the first cycle after the
+       queue has emptied, with the 80 values of ``latency`` left out:
+       ``results still outstanding 200 cycles after a value behind another of
+       its bank``.
+   * - count of timed results
+     - No result is counted: ``only 0 results were timed after an idle bank
+       woke`` and ``0 of the 4 values after an idle reset were timed``.
+   * - ``idle_clear``
+     - The write to ``CTRL`` is left out: ``STATUS reads 00000000 right after
+       a clear written while idle``, then each path comes back with its old ID.
+   * - ``idle_apb_reset`` counter read
+     - One more format error expected: ``FORMAT_COUNT1 right after an APB
+       reset (144) reads 00000001, expected 00000002``.
+   * - ``f8_refused_write``
+     - STATUS expected to show the core in reset: ``STATUS reads 00000000
+       after a core reset at 0.0 ns into a CTRL write``.
 
 Known limits
 ------------
@@ -373,7 +640,14 @@ leaves the active seed undefined, and is not tested.
 
 A reset is judged from the 8th ``clk`` cycle or the 4th ``pclk`` edge after it
 is asserted, the minimum lengths of the interface specification, because the
-specification gives no earlier point.
+specification gives no earlier point. No reset is shorter than its minimum
+length, so neither guard of the register handshake is tested (see Handshake
+guards).
+
+The bench drives the ports alone and cannot see whether a unit's clock is
+stopped. The idle cases wait 300 to 3,000 cycles with no traffic, which is far
+longer than any unit holds work, so every idle gate should be closed when they
+start.
 
 The four-state reset simulation and the scan shift simulation are separate
 checks of the project and are not part of this bench.
