@@ -21,6 +21,7 @@ help:
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
 	@echo "make signoff          both levels to GDS, their whole sign-off and the own checks"
+	@echo "make views            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # reference model tests
 test-model:
@@ -58,4 +59,5 @@ signoff:
 	$(MAKE) kpd_bank-signoff
 	$(MAKE) kpd_top-gds
 	$(MAKE) kpd_top-signoff
+	$(MAKE) kpd_top-views
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final

@@ -27,5 +27,13 @@ kpd_bank_capacitance_1,kpd_bank,signoff,ff45f00,115.7,0.0,10.1,0,0,3268.6,19745,
 kpd_bank_capacitance_2,kpd_bank,final,ff45f00,106.8,0.0,11.3,0,0,,,,trial on ff45f00 not merged: per-layer capacitance from the extraction rules at each layer's track use in the global route; capacitance within 10% on 37.9% of nets with the median 11.9% low; WNS 99.1 at global route; not kept and no sign-off run
 kpd_top_signoff_1,kpd_top,signoff,44741dc,81.2,0.0,8.3,0,0,4121.1,27293,42.6,utilization of the band; sign-off fails drc (M7 width and V6 spacing in the M6-to-M9 stacks); ir 3.4% VDD and 3.7% VSS without the partitions' power; levels and goals while the bank's report was being rebuilt
 kpd_top_signoff_2,kpd_top,signoff,f56afd7,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; two-bar via stacks and M9 pairs every 5 um; partitions -1.7 to -1.1 ps from the band's mean; global route +62.4 ps; sign-off fails ir only at 5.2% VDD and 6.0% VSS; capacitance within 10% on 52.8% of nets over 20 um
-kpd_top_signoff_3,kpd_top,signoff,ab2a37c,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; bump rows shared by both rails (VDD 6 by 4, VSS 5 by 4); sign-off fails ir only at 4.35% VDD and 5.17% VSS
+kpd_top_signoff_3,kpd_top,signoff,ab2a37c,78.9,0.0,9.3,0,0,4148.3,27366,42.8,"utilization of the band; bump rows shared by both rails (VDD 6 by 4, VSS 5 by 4); sign-off fails ir only at 4.35% VDD and 5.17% VSS"
 kpd_top_signoff_4,kpd_top,signoff,7857186,78.9,0.0,9.3,0,0,4148.3,27366,42.8,utilization of the band; same layout as run 3 with the pending rows; SIGNOFF OPEN with ir open at 4.35% VDD and 5.17% VSS; record passes
+kpd_bank_gating_1,kpd_bank,final,6d9bac9,76.7,0.0,10.2,0,0,3400.8,21068,63.8,"gated RTL; macro clock pins behind their wrappers' gates at 1.6 to 5.3 ps from the mean; insertion 411 to 423 ps from 307 to 327; die 124.392 um wide, one site over the frozen outline; not kept"
+kpd_bank_signoff_4,kpd_bank,signoff,c4ef6f9,68.8,0.0,9.7,0,0,3418.8,21200,64.1,gated RTL on the frozen outline at 54.02% starting utilization; global-route estimate from the extraction rules with M2 cut by 0.8; WNS 53.1 at global route and 15.7 ps under sign-off; SIGNOFF PASS; port skew 7.5 ps; drop 0.46%; idle 10.7% of sustained; capacitance within 10% on 70.2% of 1987 nets
+kpd_top_gating_1,kpd_top,cts,6d9bac9,,,,,,,,,gated RTL; partitions 86 ps late on the centre net and 57 ps with one stage ahead of the band's root; stops outside the 30 ps window
+kpd_top_gating_2,kpd_top,final,b8b5a53,61.6,0.0,8.9,0,0,,27656,,three stages then two ahead of the band's root as they bring the partitions nearer (5.5 ps); stage WNS 86.1/54.2/62.4 ps
+kpd_top_gating_3,kpd_top,final,c4ef6f9,50.2,0.0,9.0,0,0,,27223,,bank views of the rules-based estimate; clock tree 35.9 ps against 45 at the partitions' scan outputs and colN_tready gate enables behind hold buffers
+kpd_top_gating_4,kpd_top,final,c25939e,63.3,0.0,5.7,0,0,,27652,,"second setup pass after hold repair at the clock tree, scan ports at 400 ps in func (later reverted: sign-off's port bar is 500 ps); stage WNS 120.6/63.6/63.9; idle 1.304 against 7.542 mW sustained"
+kpd_top_gating_5,kpd_top,final,8e35e6a,71.9,0.0,7.0,0,0,,27934,,leaf gates on the admission counts and the landing buffers' control; idle 1.318 against 7.664 mW (17.2%) with 0.20 mW in repeaters and hold buffers ahead of the qualifying gates
+kpd_top_signoff_5,kpd_top,signoff,3d71184,71.1,0.0,9.3,0,0,4234.5,28641,,"qualifying gates beside the token pins and the strengthened grid; stage WNS 112.3/63.6/54.2; drop 1.51% VDD and 1.56% VSS; idle 1.052 against 7.910 mW (13.3%); fails sdc at scan ports in func held to 400 ps against the 500 ps bar, and levels (the bank's run predates the top's RTL change)"
