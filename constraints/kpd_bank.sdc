@@ -48,13 +48,10 @@ set_output_delay {*}$core_edge -max 400 $partition_outputs
 set_output_delay {*}$core_edge -min 0 $partition_outputs
 
 # scan chains, both on clk
-# In func the ports carry no meaning and stay timed without an exception. The
-# top passes chains 0 to 7 straight to its own scan ports at 500 ps, so a
-# chain's last flop leaves 700 ps outside, for that budget and the band's wire.
-set scan_in_budget [expr {$kpd_mode eq "shift" ? 4000 : 400}]
-set scan_out_budget [expr {$kpd_mode eq "shift" ? 4000 : 700}]
+# in func the ports carry no meaning and take the partition budget, so they stay timed without an exception
+set scan_budget [expr {$kpd_mode eq "shift" ? 4000 : 400}]
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -max $scan_in_budget $scan_inputs
+set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -64,8 +64,11 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # scan chains 0 to 10 on clk, chain 11 on pclk
-# in func the ports carry no meaning and take the sub-column budget, so they stay timed without an exception
-set scan_budget [expr {$kpd_mode eq "shift" ? 4000 : 500}]
+# In func the ports carry no meaning and stay timed, without an exception, at
+# the partitions' budget for their own scan ports, since chains 0 to 7 run
+# from a partition's scan port straight to the top's. The sub-column budget
+# of 500 ps left such a path 470 ps for what the partition may use of 570 ps.
+set scan_budget [expr {$kpd_mode eq "shift" ? 4000 : 400}]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10}
 set core_scan_in [get_ports [list scan_en {*}[lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]

@@ -42,17 +42,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# In func the top passes chains 0 to 7 straight to its own scan ports, which
-# take 500 ps there, so 700 ps of the period lie outside the partition after
-# a chain's last flop
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.7]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.4]

@@ -64,11 +64,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# in func the scan ports carry no meaning; chains 0 to 7 run from a
+# partition's scan port straight to the top's, so they take the partition's
+# 400 ps, which the partition's own configuration holds its scan ports to
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -46,6 +46,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 20
 set port_buffer BUFx2_ASAP7_75t_R
+set scan_out_buffer BUFx6f_ASAP7_75t_R
 set slew_margin 20
 set repair_corners {SS FF}
 set setup_margin_cts 45

@@ -66,6 +66,34 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers inputs buffered at their pins"
 
+# A chain's last flop is wherever the stitch by location ends, and its pin
+# wire at the top runs on to the die edge. At the partition's 400 ps budget a
+# BUFx3 beside that flop drove the whole wire to the pin at 120 ps of slew,
+# which left the top's path under its clock-tree margin. Each scan output
+# gets a strong buffer of its own beside the driver of its pin wire, kept from
+# repair, which takes out buffers where the partition's own slack is large.
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set wire [$bterm getNet]
+  set driver [$wire getFirstOutput]
+  for {set source $driver} {$source ne "NULL" && [regexp {^(BUF|INV)} [[[$source getInst] getMaster] getName]]} {} {
+    set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$source eq "NULL" || ![is_scan_flop [[[$source getInst] getMaster] getName]]} {
+    error "[$bterm getName] is not driven by a scan flop through buffers"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  insert_buffer -buffer_cell $scan_out_buffer -net [$wire getName] -location [list [microns $x] [microns $y]] \
+    -buffer_name ${name}_drive -net_name ${name}_drive
+  set_dont_touch [[[[$bterm getNet] getFirstOutput] getInst] getName]
+  incr scan_buffers
+}
+puts "$scan_buffers scan outputs driven from beside their last flops"
+
 # scan_en is held by case analysis in both modes, so repair leaves its tree
 # alone, while sign-off still holds it to the slew limit. The case analysis
 # is lifted for one repair of slew and load.

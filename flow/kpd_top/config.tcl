@@ -67,6 +67,7 @@ set bank_clock_buffer BUFx12_ASAP7_75t_R
 set bank_arrival_window 30
 set band_stages_max 4
 set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_strong BUFx4_ASAP7_75t_R
 set repair_corners {SS FF}
 set setup_margin_cts 45
 set hold_margin_cts 10

@@ -323,6 +323,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers inputs buffered at their pins"
 
+# A partition's scan output reaches the die edge through the partition's own
+# small driver, which the partition sizes for its 400 ps budget. Each gets a
+# buffer just outside its pin, so that the partition's arc sees the load of
+# that buffer alone rather than the long wire.
+set scan_buffers 0
+foreach name $bank_instances {
+  set bank [$block findInst $name]
+  set box [$bank getBBox]
+  foreach iterm [$bank getITerms] {
+    if {![string match {scan_out*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [pins_centre [list $iterm]] x y
+    set side [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+    set label [regsub -all {[^A-Za-z0-9]+} "${name}_[[$iterm getMTerm] getName]" _]
+    insert_buffer -buffer_cell $port_buffer_strong -net [[$iterm getNet] getName] \
+      -location [list [microns $x] [expr {[microns $y] + $side * 1.5}]] -buffer_name ${label}_out -net_name ${label}_out
+    incr scan_buffers
+  }
+}
+puts "$scan_buffers partition scan outputs buffered at their pins"
+
 # Port budgets follow the tree: the constraints are read again so that
 # at_mean_arrival takes the mean arrival of the built tree.
 read_sdc $::env(FLOW_SDC)
