@@ -70,6 +70,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_strong BUFx4_ASAP7_75t_R
 set repair_corners {SS FF}
 set setup_margin_cts 45
+# Setup repair after the tree aims 10 ps above the margin. The token valids
+# fan out along the west edge to their qualifying gates, and the hold
+# buffers behind those gates left the repair's last ends 1.6 ps short.
+set setup_target_cts 55
 set hold_margin_cts 10
 set hold_buffer_percent 30
 

@@ -359,12 +359,12 @@ report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -
 # tree is longer, and the few ends under the margin are the partitions'
 # scan outputs on their long wires to the die edge and the token valids,
 # which now also drive the qualifying gates of their lane's data.
-repair_timing -setup -setup_margin $setup_margin_cts -skip_vt_swap
+repair_timing -setup -setup_margin $setup_target_cts -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_cts -max_buffer_percent $hold_buffer_percent
 
 # Hold buffers at an input pin serve every load of the pin, the clock gate
 # enables too, which see the early clock. A second setup pass mends those.
-repair_timing -setup -setup_margin $setup_margin_cts -skip_vt_swap
+repair_timing -setup -setup_margin $setup_target_cts -skip_vt_swap
 detailed_placement
 check_placement
 global_connect
