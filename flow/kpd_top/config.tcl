@@ -45,6 +45,7 @@ set macro_power {fakeregfile_32x46 0.0015 kpd_bank 0.0145}
 
 # scan
 set scan_enable scan_en
+set slew_margin 20
 set scan_chains 4
 set scan_chain_ports {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} {scan_in[10] scan_out[10] clk} {scan_in[11] scan_out[11] pclk}}
 set scan_stripe 2.16

@@ -365,6 +365,16 @@ repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_ct
 # Hold buffers at an input pin serve every load of the pin, the clock gate
 # enables too, which see the early clock. A second setup pass mends those.
 repair_timing -setup -setup_margin $setup_target_cts -skip_vt_swap
+
+# scan_en is held by case analysis in both modes, so setup repair sized its
+# tree down with every cell off the timed paths, and its last buffers
+# reached 348 ps of slew at the landing buffers' flops against 320. The case
+# analysis is lifted for one repair of slew and load.
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 global_connect
