@@ -21,16 +21,16 @@ kpd_top,bench_latency_cycles,7
 kpd_top,bench_steady_end_ns,3488
 kpd_top,bench_steady_start_ns,488
 kpd_top,bench_tokens_per_cycle,3.74
-kpd_top,cell_area_um2,4148.35
+kpd_top,cell_area_um2,4197.58
 kpd_top,core_area_um2,9545.38
 kpd_top,die_area_um2,44519.6
 kpd_top,excepted_endpoints,552
 kpd_top,exceptions,7
-kpd_top,hold_slack_ns,0.009299
+kpd_top,hold_slack_ns,0.007214
 kpd_top,max_delays_ns,1
 kpd_top,period_ns,1
-kpd_top,power_mw,182.08
-kpd_top,setup_slack_ns,0.078909
-kpd_top,synth_cells,17122
-kpd_top,timed_endpoints,28170
-kpd_top,wire_length_um,319513
+kpd_top,power_mw,99.6412
+kpd_top,setup_slack_ns,0.058467
+kpd_top,synth_cells,17708
+kpd_top,timed_endpoints,28206
+kpd_top,wire_length_um,321719
