@@ -29,7 +29,7 @@ test or run.
      - The response port runs on credits, with a four-entry landing buffer
        per bank at the top.
      - ``test=single_bank``, ``test=workload``
-     - passes: drain 1.000 per cycle, 3.74 tokens per cycle (bank sign-off run, commit e344844)
+     - passes: drain 1.000 per cycle, 3.74 tokens per cycle (sign-off runs at 38acba2 and d8382f4)
    * - F2
      - Lanes 0, 1 and 2 send new path P, path Q and P again to one bank in one
        cycle. The insert of the first lands on the edge on which the third
@@ -106,14 +106,14 @@ test or run.
      - The partition run is fed only at the points where the top via stacks
        land.
      - ``signoff run`` on ``kpd_bank`` and ``kpd_top``
-     - bank run fed at the stack points: 0.90% against 1.0% (bank sign-off run); top run open at 3.73% against 1.5%
+     - bank run fed at the stack points: 0.45% and 0.46% against 1.0% (run at 38acba2); top run open at 1.51% and 1.56% against 1.5% (run at d8382f4, see F12)
    * - F11
      - Global-route WNS of +20 ps meets a 20 ps margin and sign-off WNS of
        -5 ps lies within the correlation allowance, yet sign-off fails.
      - medium
      - The global-route margin is set above the correlation allowance.
      - stage-margin and correlation tables in ``runs/``
-     - bank: 173.4, 121.4, 110.2 and 129.0 ps against 60, 45, 35 and 0 ps, global route 18.8 ps below sign-off; top open
+     - passes: bank 96.6, 57.7, 63.7 and 71.6 ps, top 116.8, 45.2, 46.4 and 58.5 ps against 60, 45, 35 and 0 ps; global route 7.9 ps and 12.1 ps below sign-off (``runs/tables/margins.rst``)
    * - R1
      - A seed written in mid-traffic takes effect at once. The next record of
        a known path hashes under the new seed and gets a second ID, and
@@ -140,7 +140,7 @@ test or run.
        measured cell power at its M6 supply pins, and the run fails if an
        instance has no load.
      - ``signoff run`` on ``kpd_top``
-     - open: the top run shows 28.1 mW of macro power against the 54 mW of all macros, so the partitions' load is being checked
+     - passes: the top run carries each partition at its own run's 20.06 mW and the goal on the macro group's power (at least 54 mW) passes at 91.9 mW (run at d8382f4); the goal failed a run whose partitions had no load (28.1 mW)
    * - R4
      - A core reset during a counter read clears the snapshot register, and
        the APB side returns zero without PSLVERR.
@@ -159,7 +159,7 @@ test or run.
        strengthened where the drop map shows its worst points.
      - the top's ``signoff run`` fed at the 50 um points, with both levels'
        drops and their sum per rail
-     - STATUS_F12
+     - open: sign-off reads 1.51% on VDD and 1.56% on VSS at the top against 1.5%, 1.96% and 2.02% summed with the bank's 0.45% and 0.46% against 2.5% (runs at d8382f4 and 38acba2); at exactly the requirements' macro power the estimate gives 0.95% and 1.11% at the top; listed as a fault of the analysis
    * - F13
      - The plan had a lane at depth 0 take its hash from the seed register.
        A lane that returns to depth 0 after a seed write then starts its
@@ -171,7 +171,7 @@ test or run.
        APB reset leaves alone.
      - ``test=apb`` (seed write without a clear), ``test=resets`` (seed at
        a core reset)
-     - passes: both runs (bank sign-off run, commit c4ef6f9)
+     - passes: both runs (sign-off runs at 38acba2 and d8382f4)
    * - F14
      - An idle gate over the partition's event registers, or over the
        queue's capture registers, puts the port registers of one edge on two
@@ -185,7 +185,7 @@ test or run.
      - port skew at both levels' port registers at every corner in
        ``signoff run``; ``test=latency`` with a value into an idle bank in
        its first idle cycle
-     - STATUS_F14
+     - passes: port skew 9.3 ps in the bank and 7.8 ps at the top in ``signoff run`` (runs at 38acba2 and d8382f4); ``test=latency`` passes
    * - F15
      - Holding token data still in the idle run removes the 0.71 mW that
        toggling data cost in the top's input hold buffers, about half the
@@ -197,4 +197,4 @@ test or run.
        first gate.
      - the idle run with random token data under valid low, against the
        sustained run, at both levels
-     - STATUS_F15
+     - passes: idle standard-cell power 10.5% of sustained in the bank and 12.5% at the top, with random token data under valid low (runs at 38acba2 and d8382f4)

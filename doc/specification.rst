@@ -599,9 +599,12 @@ design and the flow settings to the floorplan and scan targets in CI.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``c9b0cf3``, once both levels had reached GDS and
-been through a whole sign-off run, with coverage at 100% of lines and more
-than 98% of branches at both levels. After the freeze an RTL change needs a
+The RTL was first frozen at commit ``c9b0cf3``, once both levels had
+reached GDS and been through a whole sign-off run, with coverage at 100% of
+lines and more than 98% of branches at both levels. The idle runs of that
+pass gave the reason for the clock-gating change (section Scan and clock
+gating), and the RTL is now frozen at commit ``8e35e6a``, with the outlines
+of both levels frozen beside it. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, and CI checks
 coverage from the freeze on.
 

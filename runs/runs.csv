@@ -37,3 +37,8 @@ kpd_top_gating_3,kpd_top,final,c4ef6f9,50.2,0.0,9.0,0,0,,27223,,bank views of th
 kpd_top_gating_4,kpd_top,final,c25939e,63.3,0.0,5.7,0,0,,27652,,"second setup pass after hold repair at the clock tree, scan ports at 400 ps in func (later reverted: sign-off's port bar is 500 ps); stage WNS 120.6/63.6/63.9; idle 1.304 against 7.542 mW sustained"
 kpd_top_gating_5,kpd_top,final,8e35e6a,71.9,0.0,7.0,0,0,,27934,,leaf gates on the admission counts and the landing buffers' control; idle 1.318 against 7.664 mW (17.2%) with 0.20 mW in repeaters and hold buffers ahead of the qualifying gates
 kpd_top_signoff_5,kpd_top,signoff,3d71184,71.1,0.0,9.3,0,0,4234.5,28641,,"qualifying gates beside the token pins and the strengthened grid; stage WNS 112.3/63.6/54.2; drop 1.51% VDD and 1.56% VSS; idle 1.052 against 7.910 mW (13.3%); fails sdc at scan ports in func held to 400 ps against the 500 ps bar, and levels (the bank's run predates the top's RTL change)"
+kpd_bank_signoff_5,kpd_bank,signoff,38acba2,71.6,0.0,9.5,0,0,3400.1,21046,63.8,final bank: a BUFx6f beside the driver of each scan output's pin wire; WNS 63.7 at global route and 7.9 ps under sign-off; SIGNOFF PASS; port skew 9.3 ps; drop 0.45% VDD and 0.46% VSS; idle 10.5% of sustained; capacitance within 10% on 69.4% of 1973 nets
+kpd_top_gating_6,kpd_top,final,4315486,51.5,0.0,8.5,0,0,,28477,,scan ports at 400 ps in func at both levels; clock tree 43.4 ps against 45 at the token valids' fan-out to their qualifying gates
+kpd_top_signoff_6,kpd_top,signoff,40fd097,49.9,0.0,7.4,0,0,4239.1,28728,,"setup repair after the tree aims at 55 ps; stage WNS 116.8/45.2/46.4; fails electrical at 38 scan-enable pins of the landing buffers at 348 ps of slew against 320, where setup repair had sized the case-held tree down; drop 1.51% and 1.56%"
+kpd_top_gating_7,kpd_top,final,40fd097,18.3,0.0,4.2,0,0,,30536,,"scan_en's slew repaired at the clock tree and at global route; the repair at global route added 1,900 buffers and left -0.5 ps; not kept"
+kpd_top_signoff_7,kpd_top,signoff,d8382f4,58.5,0.0,7.2,0,0,4197.6,28517,,"final top: scan_en's slew repaired at the clock tree alone; stage WNS 116.8/45.2/46.4, 12.1 ps under sign-off; SIGNOFF OPEN with ir open at 1.51% VDD and 1.56% VSS; port skew 7.8 ps; idle 12.5% of sustained; capacitance within 10% on 61.4% of 6098 nets; flat timing met in both modes at SS and FF"

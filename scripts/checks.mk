@@ -195,6 +195,7 @@ $(foreach level,kpd_bank kpd_top,$(foreach stage,4_place 5_cts 6_grt,$(eval $(ca
 .PHONY: checks-flat-timing
 checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call flat_inputs,kpd_bank,$(CHECKS_FLAT_BANK_STAGE))
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/flat
 	@failed=""; \
 	for mode in $(CHECKS_FLAT_MODES); do for corner in $(CHECKS_FLAT_CORNERS); do \
 		log=$(CHECKS_DIR)/flat/time_$${mode}_$${corner}.log; \
