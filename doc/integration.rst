@@ -8,11 +8,10 @@ sub-column streams on its east edge. Its APB port, clocks and resets sit on
 its north edge and its scan ports on its south edge.
 
 Figures in this chapter come from the last routed layouts and sign-off runs
-of both levels. The top's layout holds the sources of commit ``ab2a37c`` and
-its whole sign-off run ended SIGNOFF OPEN, with the static drop open (top
-sign-off record, fourth run). The bank's layout holds the sources of commit
-``984a8f0`` and its whole run passed. The views described here were written
-by ``make views`` at commit ``82b5b00`` on copies of those databases. Both
+of both levels. The top's whole sign-off run at commit ``d8382f4`` ended
+SIGNOFF OPEN, with the static drop alone open (``runs/signoff_gated.rst``).
+The bank's whole run at commit ``38acba2`` passed. The views described here
+were written by ``make views`` from those databases. Both
 levels are rebuilt
 after each change of the RTL or the flow, and figures marked as such below
 must then be read again from the new reports. The tables in ``runs/tables``
@@ -88,7 +87,10 @@ Supply
 
 The block has one supply (``VDD``) and one ground (``VSS``). The top's M9
 straps are 1.5 um wide and stand in pairs every 5 um, ``VDD`` to the left of
-``VSS`` with 1.0 um between them, and run the full height of the die. Chip integration must feed them at bump points on a 50 um pitch for
+``VSS`` with 1.0 um between them, and run the full height of the die. M8
+straps of 1.7 um lie over every M6 strap, and every crossing of an M8 and an
+M9 strap of one net is joined by three V8 arrays. Chip integration must feed
+them at bump points on a 50 um pitch for
 each rail, in four rows shared by both rails at y = 11.13, 61.13, 111.13 and
 161.13 um. Along each row the ``VDD`` points lie at x = 2.986 um and every
 50 um from there (6 points a row, 24 in all), and the ``VSS`` points at
@@ -101,21 +103,24 @@ The drop analysis takes each point as an ideal source, so the drop of the
 chip grid above the bumps comes on top of the block's. The static limit is
 2.5% per rail for the block, shared as 1.0% inside a partition and 1.5% at
 the top, because the drops of the levels add. The analysis draws the
-workload's power at TT (182.1 mW): each partition at its own sustained
-figure (36.55 mW), and each macro at its Liberty power plus the figure of
-the limits, 3 mW for a 128x64 and 1.5 mW for a 32x46. The partition's own
+workload's power at TT (99.6 mW): each partition at its own sustained
+figure (20.06 mW), and each macro at its Liberty power plus the figure of
+the limits, 3 mW for a 128x64 and 1.5 mW for a 32x46. The macros' clocks are
+gated by their enables, so their Liberty power follows their accesses. The partition's own
 run is fed only at the points where the top's via stacks land.
 
 ======== ============== ============= ========== ======
 Rail     kpd_bank (%)   kpd_top (%)   Sum (%)    Limit
 ======== ============== ============= ========== ======
-``VDD``  0.88           4.35          5.23       2.5
-``VSS``  0.90           5.17          6.07       2.5
+``VDD``  0.45           1.51          1.96       2.5
+``VSS``  0.46           1.56          2.02       2.5
 ======== ============== ============= ========== ======
 
-The top misses its share and the sum misses the limit on both rails. The
-figures are those of the two sign-off runs named above and change with
-every rebuild.
+The sum meets the limit on both rails, and the top misses its 1.5% share by
+0.01 and 0.06 points. With every macro at exactly 3 mW and 1.5 mW the
+project's estimate gives 0.95% and 1.11% at the top and 1.26% and 1.43% in
+all (``runs/kpd_top_pdn.rst``). The figures are those of the two sign-off
+runs named above and change with every rebuild.
 
 Clocks
 ------
@@ -124,7 +129,7 @@ Clocks
 asynchronous, and their rates in each mode are given in the specification,
 section Modes. Both enter on the north edge. The tree of ``clk`` is balanced
 inside the block from a root at the die centre, and each partition's clock
-pin is reached early by the partition's own insertion delay (306.5 ps at SS),
+pin is reached early by the partition's own insertion delay (386.6 ps at SS),
 so that the registers on both sides of the partition edge see one arrival.
 The chip tree treats each clock pin as a single sink.
 
@@ -133,12 +138,12 @@ The mean arrival at the registers, from the top's sign-off run:
 ========= ============= ============= =============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========= ============= ============= =============
-``clk``   461.3         318.4         237.2
-``pclk``  265.0         180.8         133.6
+``clk``   546.1         378.1         281.9
+``pclk``  234.8         159.6         117.7
 ========= ============= ============= =============
 
-Port skew at SS is 23.8 ps on ``clk`` and 2.2 ps on ``pclk``, over the
-1,206 and 91 port registers. These figures change with every rebuild of
+Port skew at SS is 4.9 ps on ``clk`` and 1.6 ps on ``pclk``, over the
+1,206 and 92 port registers. These figures change with every rebuild of
 the clock tree.
 
 ``pclk`` must run whenever the core is in use or in reset. The minimum
@@ -174,7 +179,8 @@ scan            ``scan_*``     clk,   ``shift`` 4 ns     BUFx2_ASAP7_75t_R     1
 The token budget assumes that the tokenizer abuts the block. At 1.0 GHz a
 450 ps input delay leaves 520 ps inside the block after the setup
 uncertainty, before OCV. Minimum input and output delays are 0. In mode
-``func`` the scan ports take the sub-column budget.
+``func`` the scan ports carry no meaning and take the partition's budget of
+400 ps.
 
 Resets
 ------
@@ -295,5 +301,6 @@ These figures are estimates and stay so after sign-off:
   the top's bench for all four;
 - the capacitance of the macros' own wiring, which neither extraction sees.
 
-The top is not signed off. Its static drop misses its share, as listed in
-the table above.
+The top is not signed off. Its static drop misses its share in sign-off by
+0.01 and 0.06 points, as the table above lists, with the project's estimate
+at the requirements' macro power well within it.

@@ -485,10 +485,10 @@ models and runs every entry. ``make sim-NAME`` runs one of them, and the logs
 are kept in ``build/sim``. ``make sim`` took 4.0 s of processor time at commit
 ``f0898b5``, 1.3 s of it in the ``resets`` run.
 
-The results of sign-off's function checks on the RTL were as follows. The
-bench and mutant figures are from commit ``f0898b5``. Coverage was not run
-again for the idle and reset cases, and its figures are those of the RTL
-freeze. The uncovered branch is the wait of the bank's sweep sequence for its
+The results of sign-off's function checks on the RTL were as follows, from
+the whole sign-off runs of the bank at commit ``38acba2`` and of the top at
+``d8382f4``, on the RTL frozen at ``8e35e6a``. The bench figures in processor
+time are from commit ``f0898b5``. The uncovered branch is the wait of the bank's sweep sequence for its
 pipeline to empty, which the top never uses, because it sends a bank its clear
 only after the bank has drained.
 
@@ -506,10 +506,10 @@ only after the bank has drained.
      - all 10 runs pass, 6.4 s of processor time
      - every run, 40 s
    * - line coverage
-     - 100% (566 of 566)
+     - 100% at both levels
      - 90%
    * - branch coverage
-     - 99.5% (219 of 220)
+     - 98.9% at ``kpd_bank``, 99.6% at ``kpd_top``
      - 90%
    * - mutants, all modules
      - 26 of 30 caught at ``kpd_top``, 27 of 30 at ``kpd_bank``

@@ -306,3 +306,19 @@ database of RTL without the interior idle gates, so the adopted setting
 must be measured again on the rebuilt bank. The differences between the M2
 shares are of the size that any change of the route brings, and no share
 was tried on more than this one layout.
+
+On the gated RTL
+----------------
+
+The bank was rebuilt on the gated RTL with the adopted global-route stage,
+and its whole sign-off run at 38acba2 passed. On that layout
+``make -f scripts/checks.mk checks-capacitance-kpd_bank`` gave::
+
+    FIGURE kpd_bank capacitance_within_pct 69.44
+    FIGURE kpd_bank capacitance_median_error_pct -0.79
+    MISS  kpd_bank: 69.4% of 1973 nets over 20 um within 10%, limit 90%
+
+Clock nets came to 81.5% and signal nets to 66.6%
+(``runs/tables/capacitance.rst``). The global route read +63.7 ps and
+sign-off +71.6 ps, 7.9 ps apart, and every stage margin held. The share
+stays pending with this figure, the adopted flow's, and the cause above.

@@ -201,3 +201,21 @@ started from the database of RTL without the interior idle gates, so the
 adopted setting must be measured again on the rebuilt top. The adopted
 global route leaves 3.8 ps of the 25 ps allowance of (b), which a rebuild
 can spend. The M2 shares were tried on this one layout only.
+
+On the gated RTL
+----------------
+
+The top was rebuilt on the gated RTL and the strengthened grid with the
+adopted global-route stage, and its whole sign-off run at d8382f4 left only
+the static drop open. On that layout
+``make -f scripts/checks.mk checks-capacitance-kpd_top`` gave::
+
+    FIGURE kpd_top capacitance_within_pct 61.40
+    FIGURE kpd_top capacitance_median_error_pct 0.62
+    MISS  kpd_top: 61.4% of 6098 nets over 20 um within 10%, limit 90%
+
+Clock nets came to 81.9% and signal nets to 60.3%
+(``runs/tables/capacitance.rst``). The global route read +46.4 ps and
+sign-off +58.5 ps, 12.1 ps apart, so the rebuild spent none of the
+allowance that the trial had feared. The share stays pending with this
+figure and the cause above.
