@@ -4,6 +4,7 @@ KPD_FLOW_MK := 1
 include tools/tools.mk
 
 FLOW_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 PYTHON_EXE ?= python3
 FLOW_CORNERS := ss tt ff
 FLOW_STAGES := floorplan pdn scan place cts grt route
@@ -223,7 +224,7 @@ $1-views: build/$1/views/done
 $1-ir: build/$1/ir.figures
 
 $1-signoff: build/$1/final.def build/$1/final.gds
-	signoff run signoff/$1.toml -j $(FLOW_THREADS)
+	signoff run signoff/$1.toml -j $(SIGNOFF_THREADS)
 
 $1-early: build/$1/4_place.def
 	signoff run signoff/$1.toml -j $(FLOW_THREADS) --early build/$1/4_place.def --out build/$1/early
