@@ -484,14 +484,19 @@ the die. There the clock pins of the four partitions and the tree of the band
 meet. The tree reaches each partition clock pin early by the insertion delay
 of that partition, so that the flops on both sides of the partition edge see
 the same clock arrival within 30 ps. As built, each partition's clock is
-driven from a buffer of its own fed from the centre buffer ahead of the
-band's root, with the partition's insertion delay (306.5 ps at SS) read from
-its timing view. The partitions' registers lie within 2 ps of the band's mean
-arrival. The crossbar paths are then timed as
-ordinary single-cycle paths. The idle gates stand on branches of their own
-below the root, and the registers at the partition edge stay on the root's
-branches, as described under Scan and clock gating. The ``pclk`` tree serves only the APB registers and the APB
-side of the crossings under the north channel.
+driven from a buffer of its own fed from the centre buffer, with the
+partition's insertion delay read from its timing view. The band's own tree
+is as deep as a partition's, and behind two levels of gates both grew, so
+buffers of the root's size stand ahead of the band's root, as many as bring
+the partitions nearest the band's mean (three in the final layout, with the
+partition's insertion delay at 386.6 ps at SS and its registers within 1 ps
+of the band's mean). The crossbar paths are then timed as ordinary
+single-cycle paths. The idle gates stand on branches of their own below the
+root, and the registers at the partition edge stay on the root's branches,
+as described under Scan and clock gating. Each macro's clock pins hang
+behind the two gates of its wrapper, which the tree balances like leaf
+gates. The ``pclk`` tree serves only the APB registers and the APB side of
+the crossings under the north channel.
 
 Budgets
 -------

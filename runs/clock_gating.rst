@@ -37,7 +37,8 @@ The layout needed four changes that the first trials showed:
       Error: cts.tcl, 352 the registers of u_bank3 are +57.0 ps from the band's, outside 30 ps
 
   The stage now adds stages ahead of the band's root while each brings the
-  partitions nearer. Two stages left them 2.8 to 4.7 ps early.
+  partitions nearer. In the final layout three stages left them within
+  1.0 ps of the band's mean arrival (550.7 ps).
 - The placer put the qualifying gates of the token data up to 68 um inland,
   next to the input buffers. The wires from the pins took repeaters and hold
   buffers that switched with the data under valid low, 0.20 mW of a trial's
