@@ -42,3 +42,5 @@ kpd_top_gating_6,kpd_top,final,4315486,51.5,0.0,8.5,0,0,,28477,,scan ports at 40
 kpd_top_signoff_6,kpd_top,signoff,40fd097,49.9,0.0,7.4,0,0,4239.1,28728,,"setup repair after the tree aims at 55 ps; stage WNS 116.8/45.2/46.4; fails electrical at 38 scan-enable pins of the landing buffers at 348 ps of slew against 320, where setup repair had sized the case-held tree down; drop 1.51% and 1.56%"
 kpd_top_gating_7,kpd_top,final,40fd097,18.3,0.0,4.2,0,0,,30536,,"scan_en's slew repaired at the clock tree and at global route; the repair at global route added 1,900 buffers and left -0.5 ps; not kept"
 kpd_top_signoff_7,kpd_top,signoff,d8382f4,58.5,0.0,7.2,0,0,4197.6,28517,,"final top: scan_en's slew repaired at the clock tree alone; stage WNS 116.8/45.2/46.4, 12.1 ps under sign-off; SIGNOFF OPEN with ir open at 1.51% VDD and 1.56% VSS; port skew 7.8 ps; idle 12.5% of sustained; capacitance within 10% on 61.4% of 6098 nets; flat timing met in both modes at SS and FF"
+release_1_0_kpd_bank,kpd_bank,signoff,6a4f8ec,71.6,0.0,9.5,0,0,3400.1,21046,63.8,release run from a clean checkout (make signoff); routed DEF identical to kpd_bank_signoff_5; SIGNOFF PASS; record passes
+release_1_0_kpd_top,kpd_top,signoff,6a4f8ec,58.5,0.0,7.2,0,0,4197.6,28517,,release run from a clean checkout (make signoff); routed DEF identical to kpd_top_signoff_7; SIGNOFF OPEN with ir open at 1.51% VDD and 1.56% VSS; record passes; own checks pass but capacitance (69.4% and 61.4%)

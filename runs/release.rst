@@ -1,0 +1,75 @@
+Release run
+===========
+
+Release 1.0 is commit ``6a4f8ec``. Its release run was ``make signoff`` in a
+clean clone of that commit with ``build/`` empty and ``HOME`` empty, on the
+machine's 15 cores with the layout stages pinned at four threads and the
+sign-off runs at eight. It built both levels from synthesis to GDS (the
+bank's ECO stage included), ran the whole sign-off of the bank and then of
+the top, wrote the views of both levels and ran the project's own checks.
+It took 31 min 25 s and ended with make's status 2, because the capacitance
+check misses its target at both levels, as ``signoff/pending`` lists.
+
+The clone stood outside the folder that holds the locked limits, so
+sign-off's lock check had nothing to compare and reads not applicable; the
+committed limits were compared with the lock in the runs at ``38acba2`` and
+``d8382f4``. The routed DEF of each level came out identical to that of
+those runs (sha256 ``b037c349f4a0`` for the bank, ``13d6d894fdee`` for the
+top). The GDS files differ in their bytes and were not compared further.
+
+Verdicts::
+
+    SIGNOFF PASS kpd_bank: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF OPEN kpd_top (not signed off): 29 passed; open: ir; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PARTIAL kpd_bank.idle (not signed off): 1 passed; not run: lock, design, bench, ..., record
+    SIGNOFF PARTIAL kpd_top.idle (not signed off): 1 passed; not run: lock, design, bench, ..., record
+
+The two partial runs are the power checks of the idle runs. The record
+check passed at both levels, so every main figure lies within 2%
+of ``runs/signoff.csv``. The top's only open item is the static drop,
+1.5094% on VDD and 1.559% on VSS against 1.5%, listed as a fault of the drop
+analysis.
+
+Own checks::
+
+    2 passed, 0 failed
+    12 passed, 0 failed
+    RESET CHECK PASS
+    RESET CHECK PASS
+    RESET CHECK PASS
+    RESET CHECK PASS
+    PASS  kpd_bank: SLVT 1.23% of 21046 cells, limit 28%
+    PASS  kpd_top: SLVT 2.35% of 28517 cells, limit 28%
+    PASS  kpd_bank: 4516 of 4530 flops behind clock gates, 99.69%, limit 90%
+    PASS  kpd_top: 23483 of 23661 flops behind clock gates, 99.25%, limit 90%
+    FLAT PASS func SS
+    FLAT PASS func FF
+    FLAT PASS shift SS
+    FLAT PASS shift FF
+    MISS  kpd_bank: 69.4% of 1973 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top: 61.4% of 6098 nets over 20 um within 10%, limit 90%
+    PASS  kpd_bank: placement WNS 96.6 ps against a margin of 60 ps
+    PASS  kpd_bank: clock tree WNS 57.7 ps against a margin of 45 ps
+    PASS  kpd_bank: global route WNS 63.7 ps against a margin of 35 ps
+    PASS  kpd_bank: sign-off WNS 71.6 ps against a margin of 0 ps
+    PASS  kpd_bank: global-route WNS 63.7 ps against sign-off 71.6 ps, limit 25 ps
+    PASS  kpd_top: placement WNS 116.8 ps against a margin of 60 ps
+    PASS  kpd_top: clock tree WNS 45.2 ps against a margin of 45 ps
+    PASS  kpd_top: global route WNS 46.4 ps against a margin of 35 ps
+    PASS  kpd_top: sign-off WNS 58.5 ps against a margin of 0 ps
+    PASS  kpd_top: global-route WNS 46.4 ps against sign-off 58.5 ps, limit 25 ps
+    PASS  kpd_bank: idle standard-cell power 10.51% of sustained, limit 15%
+    PASS  kpd_top: idle standard-cell power 12.50% of sustained, limit 15%
+    PASS  kpd_top: drop on VDD summed over 2 levels 1.96%, limit 2.5%
+    PASS  kpd_top: drop on VSS summed over 2 levels 2.02%, limit 2.5%
+    PASS  kpd_bank: drop on VDD 0.31% (2.2 mV at u_lookup.g_way[1].u_ram.u_macro (57.9640, 42.8640)), limit 1%
+    PASS  kpd_bank: drop on VSS 0.32% (2.2 mV at u_lookup.g_way[1].u_ram.u_macro (57.9640, 42.4800)), limit 1%
+    PASS  kpd_top: drop on VDD 0.95% (6.7 mV at g_lane[2].u_lane.u_stack.u_macro (59.7380, 78.3600)), limit 1.5%
+    PASS  kpd_top: drop on VSS 1.11% (7.8 mV at u_bank0 (64.2180, 139.7250)), limit 1.5%
+    PASS  encoder: drop on VDD summed over 2 levels 1.26%, limit 2.5%
+    PASS  encoder: drop on VSS summed over 2 levels 1.43%, limit 2.5%
+
+Every figure of the README's table is that of this run. The design is not
+signed off: the top's drop and the capacitance correlation at both levels
+stay open, each in ``signoff/pending`` with its best figure and cause.
+``signoff run --release`` was not run, since items are open.
