@@ -65,7 +65,7 @@ File                            Content
 ``signoff/LEVEL.toml``          sign-off configuration, with the locked
                                 ``LEVEL.limits.toml``, the grid's
                                 ``LEVEL.power.toml`` and the idle variant
-``tools/eqcheck/LEVEL.yaml.in`` equivalence job
+``tools/``                       the level's equivalence job, beside the others
 =============================== ==================================================
 
 A top with partitions adds ``flow/LEVEL/top.mk`` (its stages' inputs),
@@ -111,7 +111,7 @@ Starting the next block
    steps.
 #. Add the level to the level list and the ``views`` target of
    ``flow/flow.mk`` and to ``LEVELS`` of the ``Makefile``, and write its
-   equivalence job in ``tools/eqcheck/``.
+   equivalence job beside the others in ``tools/``.
 #. Write ``signoff/LEVEL.toml``, which includes the locked limits.
 #. Run ``make synth LEVEL=LEVEL``, ``make equiv LEVEL=LEVEL``, ``make
    LEVEL-place LEVEL-check-layout LEVEL-early``, then ``make LEVEL-final
