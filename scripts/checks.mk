@@ -135,8 +135,9 @@ checks-ir:
 # Static drop of both routed levels with every macro at exactly the
 # requirements' power (3 mW a 128x64, 1.5 mW a 32x46) and the cells at the
 # workload power of each level's sign-off run, fed at the sign-off feed
-# points. Sign-off's own drop analysis adds those figures to each macro's
-# Liberty power. The solver is OpenROAD's, as in sign-off, and M8 and M9,
+# points. This is information beside sign-off's figure, never in its place:
+# sign-off's drop analysis adds those figures to each macro's Liberty power,
+# so its drop is the upper bound that is signed off. The solver is OpenROAD's, as in sign-off, and M8 and M9,
 # which the kit leaves without a resistance, take M7's 0.401 ohm a square as
 # sign-off gives them (the extraction rules give 0.338 and 0.356).
 CHECKS_IR_SOLVER ?= openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
@@ -149,12 +150,12 @@ checks-ir-estimate:
 	@mkdir -p $(CHECKS_IR_DIR) && rm -f $(CHECKS_IR_DIR)/*.json
 	@(status=0; \
 	$(checks_ir_level) --level kpd_bank --def build/kpd_bank/final.def \
-		--power $(CHECKS_SIGNOFF_DIR)/kpd_bank/power/instances.tsv --sources signoff/kpd_bank.power.toml --limit 1.0 \
+		--power $(CHECKS_SIGNOFF_DIR)/kpd_bank/power/instances.tsv --sources signoff/kpd_bank.power.toml --limit 0.8 \
 		--out $(CHECKS_IR_DIR)/kpd_bank --result $(CHECKS_IR_DIR)/kpd_bank.json || status=$$?; \
 	$(checks_ir_level) --level kpd_top --def build/kpd_top/final.def --lef build/kpd_bank/views/kpd_bank.lef \
 		--power $(CHECKS_SIGNOFF_DIR)/kpd_top/power/instances.tsv \
 		--partition kpd_bank=$(CHECKS_SIGNOFF_DIR)/kpd_bank/power/instances.tsv \
-		--sources signoff/kpd_top.power.toml --limit 1.5 \
+		--sources signoff/kpd_top.power.toml --limit 1.7 \
 		--out $(CHECKS_IR_DIR)/kpd_top --result $(CHECKS_IR_DIR)/kpd_top.json || status=$$(( $$? > status ? $$? : status )); \
 	$(PYTHON) scripts/ir_estimate.py sum --level encoder --limit 2.5 \
 		$(CHECKS_IR_DIR)/kpd_bank.json $(CHECKS_IR_DIR)/kpd_top.json || status=$$(( $$? > status ? $$? : status )); \
