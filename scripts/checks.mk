@@ -73,12 +73,12 @@ CHECKS_SIGNOFF_DIR ?= build/signoff
 
 .PHONY: checks-figures checks-figures-routed $(foreach level,kpd_bank kpd_top, \
 	checks-area-$(level) checks-capacitance-$(level) checks-margins-$(level) checks-power-$(level) \
-	checks-idle-signoff-$(level)) checks-gating checks-power
+	checks-idle-signoff-$(level)) checks-gating checks-power checks-stacks
 
 checks-figures: checks-area-kpd_bank checks-area-kpd_top checks-gating
 
 checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
-	checks-margins-kpd_bank checks-margins-kpd_top checks-power checks-ir checks-ir-estimate
+	checks-margins-kpd_bank checks-margins-kpd_top checks-power checks-ir checks-ir-estimate checks-stacks
 
 checks-area-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_bank \
@@ -103,6 +103,14 @@ $(foreach level,kpd_bank kpd_top,checks-capacitance-$(level)): checks-capacitanc
 	@$(call checks_run,$(PYTHON) scripts/figures.py capacitance --level $* \
 		--estimate build/$*/6_grt_ss.spef --extracted build/$*/final.spef --def build/$*/final.def,\
 		$(CHECKS_DIR)/figures/capacitance_$*.txt)
+
+# The summed drop bounds a bank cell's drop only while every feed point of
+# the bank's own drop run lands on a via stack from M6 to M8 in the top, in
+# each of its four copies.
+checks-stacks:
+	@$(call checks_run,$(PYTHON) scripts/feed_stacks.py --def build/kpd_top/final.def $(checks_lefs) \
+		--lef build/kpd_bank/views/kpd_bank.lef --macro kpd_bank --copies 4 \
+		--sources signoff/kpd_bank.power.toml,$(CHECKS_DIR)/figures/stacks.txt)
 
 $(foreach level,kpd_bank kpd_top,checks-margins-$(level)): checks-margins-%:
 	@$(call checks_run,$(PYTHON) scripts/figures.py margins --level $* \
@@ -230,6 +238,6 @@ checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter
 # set-up's Liberty list
 checks-test: $(KPD_SETUP)/setup.json
 	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py \
-		tests/test_scripts_flat.py
+		tests/test_scripts_flat.py tests/test_scripts_stacks.py
 
 endif
