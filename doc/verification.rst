@@ -3,7 +3,11 @@ Verification
 
 The top-level testbench ``kpd_tb`` (``tb/kpd_tb.sv`` with the package
 ``tb/kpd_tb_pkg.sv``) drives ``kpd_top`` through its ports alone and checks
-every result, flag, ready and register against a model of its own. The model
+every result, flag, ready and register against a model of its own. Run with
+``+watch`` and the watchers of ``tb/kpd_tb_watch.sv``, which are bound into
+the macro models and into ``kpd_bank``, it also checks the macro clock pins
+and the credits that each bank returns, which no port of the top shows. The
+model
 is written from the interface specification and shares no code with the RTL or
 with the reference model in ``model/``. The bench runs in Verilator, and
 sign-off runs the same bench on the RTL, on the netlists and on mutants. The
@@ -107,6 +111,127 @@ for its bank or its class, and its result must leave exactly 7 cycles after the
 value was taken, as the interface specification gives. The bench counts the
 results it has timed, and a case fails if that count falls short.
 
+Macro and partition checks
+--------------------------
+
+Clock gating of the macros is a requirement, but a gate held open, a way
+macro read for a too-deep request and a bank that returns too few credits
+change nothing at the ports of the top. Three checks therefore look at the
+pins of the macro models (``fakeregfile_128x64`` and ``fakeregfile_32x46``)
+and at the ports of ``kpd_bank``. These keep their names in the RTL and in
+both netlists, where the hierarchy inside each level is flattened. A watcher
+module is bound into each macro model and into ``kpd_bank``, and takes its
+bank, way or lane from its own instance path (``u_bankN``, ``g_way[N]``,
+``g_lane[N]``), which holds those names in every setting. No internal RTL
+name is referenced.
+
+At the end of every run the bench requires 16 way macros and 4 stack macros
+to be watched, at least one edge at each of the 40 macro clock pins (every
+pin pulses during the power-up reset), and all four banks with at least four
+judged credit returns where the banks are watched (see Returned credits). A
+watcher that is not bound, or a path that names no bank, way or lane,
+therefore fails the run.
+
+Sign-off's design check bars the bench of the design from reaching inside
+it (item ``bench/inside``), and the three ``bind`` statements do. The watchers
+therefore stand in a second bench: the same ``kpd_tb`` with
+``tb/kpd_tb_watch.sv`` added and ``+watch`` on each of the ten runs, entered
+under ``[[extra_bench]]`` in both sign-off configurations. Sign-off counts
+that bench for coverage and mutants but not at a release, where the mutant
+bars bind on the design's own bench alone. Its netlist simulation runs the
+design's own bench. Without ``+watch`` the bench judges no
+macro pin or credit and says so, and a run with watchers bound but no
+``+watch`` fails. ``make sim`` runs every run both ways.
+
+To see that the watchers hold on the netlists as well, the bench with them
+was built by hand, as sign-off's netlist simulation builds it, on the flattened synthesized and final netlists of the
+last whole sign-off runs at both levels. All ten runs passed on each from all
+ones and from three random starts, 160 runs in all, and each printed the same
+edge and credit counts as on the RTL.
+
+Core reset model
+~~~~~~~~~~~~~~~~
+
+Every macro wrapper ORs the synchronized core reset into both gate enables,
+so each macro clock pin pulses in every cycle of a core reset with its access
+enable low. The bench rebuilds that reset from ``rst_n``, which it samples at
+each rising edge of ``clk`` as the synchronizer's first stage does, with the
+register delays of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 40 12
+
+   * - Wrapper
+     - Reset input
+     - Path from ``rst_n``
+     - Edges
+   * - ``kpd_ram_32x46`` of each lane
+     - ``core_reset``
+     - two-stage synchronizer, ``core_reset`` flop
+     - 3
+   * - ``kpd_ram_128x64`` of each bank
+     - the bank's ``reset``
+     - two-stage synchronizer, ``bank_reset_n``, the bank's reset flop
+     - 4
+
+Nothing is judged before ``rst_n`` has been sampled three or four times, so a
+random start state is never judged. The allowance is exact, not a window. On
+copies of the bench, a model one edge early failed the ``idle`` and
+``resets`` runs at the first edge after the power-up reset, and a model one
+edge late failed the ``resets`` run at the first edge of a reset in traffic.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+At every rising edge of a macro's ``rclk`` and ``wclk`` the watcher reads
+``ren_in`` or ``wen_in`` at that edge, as the macro model reads it, and so
+sees the enable as it stood before the edge. Each edge must have its enable
+set or fall within the wrapper's reset. The enable is not sampled at the
+bench's falling edge, which reads the next cycle's value, nor taken from the
+gate's own enable net, which a gate held open forces (design review, finding
+F17). The first bad edge of each pin fails the run and later ones are only
+counted. Every run prints its edge counts for the way and stack macros' read
+and write pins.
+
+In the ``idle`` run no macro clock pin may pulse in the 3,000-cycle steady
+window (``idle_macro_clocks``), which is idle as the specification defines it.
+
+Way macro reads
+~~~~~~~~~~~~~~~
+
+A read edge with ``ren_in`` set outside the bank's reset is counted for its
+way. The scoreboard counts, for each bank, the values sent to it that are
+not too deep, from its own lane model. Whenever no result of a bank is
+outstanding, each of its four ways must have been read exactly that many
+times. A clear needs no correction, because no value is looked up across
+the sweep and the sweep reads nothing. A core reset drops the lookups in
+flight, so both counts start again in every cycle of the bank's reset. The
+count is needed because a read clock that follows a raised enable passes the
+clock check (finding F19).
+
+Returned credits
+~~~~~~~~~~~~~~~~
+
+The watcher in each bank samples ``ctl_clear``, ``ctl_busy``, ``req_credit``
+and ``req_valid`` at every rising edge of ``clk``. A count of ``req_credit``
+pulses starts afresh in every cycle of the bank's reset and at each
+``ctl_clear`` pulse. It is judged at the first valid request slot after it, because the top
+grants nothing until every bank has returned its credits, so that all pulses
+before it are returned credits. A bank that gets no request is judged at the
+next clear or at the end of the run, once ``ctl_busy`` has risen and fallen. The
+count must be exactly the queue depth, 14, or the value given with
+``+queue_depth=N``. A count cut short by a reset is dropped, and a bank that
+has not finished its return at the end of a run fails. A count is used
+because the first stall of a run to one bank cannot tell 12 to 14 credits
+apart (finding F18).
+
+Sign-off's mutant simulation of the top flattens ``kpd_top`` with its banks
+into one module, so no ``kpd_bank`` instance is left to watch. A run with no
+bank watcher prints that no credit return is judged and goes on, while a run
+with one to three bank watchers fails. The credit logic is covered by the
+bank's own mutant run, in which the bank stands as a module.
+
 Runs
 ----
 
@@ -124,8 +249,8 @@ Each run is one entry of the bench in ``designs/kpd_top.json`` and ends with
        paths spread evenly over the banks, all eight types and outputs always
        ready. Throughput is measured over 3,000 cycles.
    * - ``idle``
-     - 3,000 cycles with no traffic. Nothing leaves, no ready falls, and the
-       counters and STATUS read 0.
+     - 3,000 cycles with no traffic. Nothing leaves, no ready falls, no
+       macro clock pin pulses, and the counters and STATUS read 0.
    * - ``single_bank``
      - All lanes send values of paths in one bank. The drain rate is measured
        over 1,000 cycles, every lane must stall and drop its ready, and each
@@ -228,6 +353,11 @@ Each case has a comment label of the same name in the bench.
      - F6
      - a counter, valid bit or ready that keeps its power-up value through
        reset
+   * - ``idle_macro_clocks``
+     - ``idle``
+     - F17
+     - a macro clock pin that pulses while the block is idle, even with its
+       enable set
    * - ``f7_token_after_reset``, ``core_reset_alone``, ``both_resets``,
        ``random_start``
      - ``resets``
@@ -483,73 +613,135 @@ Running
 ``make sim`` builds the bench with the project's own macro and clock-gate
 models and runs every entry. ``make sim-NAME`` runs one of them, and the logs
 are kept in ``build/sim``. ``make sim`` took 4.0 s of processor time at commit
-``f0898b5``, 1.3 s of it in the ``resets`` run.
+``f0898b5``, 1.3 s of it in the ``resets`` run. With the macro and partition
+checks it takes 3.5 s, 1.3 s of it in ``resets``.
 
-The results of sign-off's function checks on the RTL were as follows, from
-the whole sign-off runs of the bank at commit ``38acba2`` and of the top at
-``d8382f4``, on the RTL frozen at ``8e35e6a``. The bench figures in processor
-time are from commit ``f0898b5``. The uncovered branch is the wait of the bank's sweep sequence for its
-pipeline to empty, which the top never uses, because it sends a bank its clear
-only after the bank has drained.
+The results of sign-off's function checks on the RTL frozen at ``8e35e6a``
+were as follows. The earlier figures come from the whole sign-off runs of the
+bank at commit ``38acba2`` and of the top at ``d8382f4``, with bench times
+from commit ``f0898b5``. The figures with the macro and partition checks come
+from runs of the design, bench, coverage and mutant checks alone, each level's
+mutants on four threads. The uncovered branch is the wait of the bank's sweep
+sequence for its pipeline to empty, which the top never uses, because it sends
+a bank its clear only after the bank has drained.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 30 30 18
 
    * - Check
-     - Result
+     - Earlier bench
+     - With macro and partition checks
      - Bar
+   * - design
+     - passed
+     - fails on ``bench/inside``, the three ``bind`` statements
+     - every item
    * - bench, ``kpd_top``
      - all 10 runs pass, 4.9 s of processor time
+     - all 10 runs pass, 4.3 s
      - every run, 40 s
    * - bench, ``kpd_bank`` at ``dut.u_bank0``
      - all 10 runs pass, 6.4 s of processor time
+     - all 10 runs pass, 4.3 s
      - every run, 40 s
    * - line coverage
+     - 100% at both levels
      - 100% at both levels
      - 90%
    * - branch coverage
      - 98.9% at ``kpd_bank``, 99.6% at ``kpd_top``
+     - 98.9% at ``kpd_bank``, 99.6% at ``kpd_top``
      - 90%
    * - mutants, all modules
      - 26 of 30 caught at ``kpd_top``, 27 of 30 at ``kpd_bank``
+     - 28 of 30 at ``kpd_top``, 30 of 30 at ``kpd_bank``
      - 26 of 30
    * - mutants, control logic
      - 19 of 20 caught at ``kpd_top``, 17 of 20 at ``kpd_bank``
+     - 20 of 20 at ``kpd_top``, 18 of 20 at ``kpd_bank``
      - 14 of 20
 
-The survivors change no behaviour at the ports.
+The new checks caught the seven mutants below, which the earlier bench let
+survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Level
+     - Mutant
+     - Run
+     - Check
+   * - ``kpd_bank``
+     - bit 0 of the sweep's credit count held at 0 (``kpd_bank_clear.sv``
+       line 85), 8 credits instead of 14
+     - ``idle``
+     - returned credits
+   * - ``kpd_bank``
+     - read gate enable of way 0 stuck at 1
+     - ``idle``
+     - macro clock pins
+   * - ``kpd_bank``
+     - reset term inverted in the read gate enable of way 1
+     - ``idle``
+     - macro clock pins
+   * - ``kpd_bank``
+     - write gate enable of way 0 stuck at 1
+     - ``conflict``
+     - macro clock pins
+   * - ``kpd_top``
+     - write gate enable of lane 0's stack macro stuck at 1
+     - ``single_bank``
+     - macro clock pins
+   * - ``kpd_top``
+     - reset term inverted in the read gate enable of bank 3, way 1
+     - ``single_bank``
+     - macro clock pins
+   * - ``kpd_top``
+     - ``!head_request.too_deep`` stuck at 1 in bank 3's way read enable
+     - ``deep``
+     - way macro reads
+
+Four mutants survive. None of them changes what is seen at the ports of
+either level or at the macro pins, as each case below works through.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
    * - Level
-     - Survivor and why no port shows it
-   * - both
-     - A macro's read or write clock gate held open, by its enable stuck at 1
-       or by the reset term of its enable inverted (``kpd_ram_32x46`` and
-       ``kpd_ram_128x64``). The macro still reads and writes only on its
-       enables, so only its clock power changes.
+     - Survivor and why no check shows it
    * - ``kpd_top``
-     - A way macro read for a too-deep request, whose data is never used.
+     - The depth compared with 0 instead of 1 where a pop loads the next
+       hash (``last_level`` in ``kpd_lane``), so a pop from depth 1 takes
+       the top of the stack instead of the active seed. At depth 1 the top of
+       the stack holds the hash pushed at depth 0, which is the active seed.
+       The seed changes only by a clear or a core reset, and a clear takes
+       effect only once every lane stands at depth 0, so the two sources
+       always agree. The stack macro's enables and addresses do not use the
+       compare, so its pins do not change either.
    * - ``kpd_top``
-     - The depth compared with 0 where a pop from depth 1 loads the seed,
-       which the top of the stack already equals.
-   * - ``kpd_top``
-     - A bank's credit dropped from the clear's quiet condition, where the
-       outstanding count of that bank already holds the clear.
+     - Bank 0's credit dropped from the clear's quiet condition
+       (``credit_arriving``). A request's credit leaves the bank when the
+       request leaves the queue, before its result is sent, so once the
+       outstanding count of bank 0 is zero no credit of it is on its way and
+       the term never decides. The clear starts on the same cycle, and the
+       bank returns the same 14 credits after its sweep.
    * - ``kpd_bank``
-     - Bit 0 of the sweep's credit count held at 0, so a bank returns 8
-       credits instead of 14. The bank still drains one request per cycle,
-       and the bench does not measure how many requests a bank holds.
+     - The read stage left out of the clear's wait for an empty pipeline
+       (``pipeline_empty``). The top sends a clear only to a drained bank,
+       after four quiet cycles, so the read stage is empty whenever the
+       sweep sequence waits. The sequence, the sweep's macro writes and the
+       returned credits are those of the real RTL. This is the branch that
+       coverage does not reach.
    * - ``kpd_bank``
-     - The read stage left out of the clear's wait for an empty pipeline,
-       which the top never meets, because it sends a clear only to a drained
-       bank.
-   * - ``kpd_bank``
-     - The table-full event output not reset, whose last pulse before a
-       reset falls while the top's counters are still in reset.
+     - The reset of the table-full event output removed. At the first edge
+       at which the bank's reset acts, the output takes the last decision of
+       the pipeline, and any pulse reaches the top's counters at the next
+       edge, while the core reset, which leads the bank's by one cycle,
+       holds them cleared. Later edges of the reset give 0, because the
+       decision stage is reset with the bank. No macro pin depends on it.
 
 A bank mutant that held value bit 34 of a queued request at 0 survived until
 commit ``f0898b5``, because every value carried zeros in bits 39:34. Those bits
@@ -581,11 +773,33 @@ the patch must end with ``BENCH FAIL`` and print the message named there.
    * - ``bench_refused_read_data``
      - ``resets``
      - ``ended with pslverr and data``
+   * - ``bench_way_read_gate_open``
+     - ``workload``
+     - ``read clock rose at``
+   * - ``bench_way_gate_reset_inverted``
+     - ``idle``
+     - ``read clock rose at``
+   * - ``bench_stack_write_gate_open``
+     - ``deep``
+     - ``stack write clock rose at``
+   * - ``bench_idle_stack_reads``
+     - ``idle``
+     - ``macro clock edges in 3000 idle cycles``
+   * - ``bench_too_deep_read``
+     - ``deep``
+     - ``lookups that were not too deep``
+   * - ``bench_credit_count_bit``
+     - ``idle``
+     - ``returned 8 credits after its reset, not 14``
 
-All five failed as expected at commit ``f0898b5``. The bench of commit
+The first five failed as expected at commit ``f0898b5``. The bench of commit
 ``b5c70c3``, before the timed values and the rule on refused reads, passed
-both new cases, ``bench_latency_no_bypass`` with a ``latency_cycles`` figure
-of 8.
+the latency and refused-read cases, ``bench_latency_no_bypass`` with a
+``latency_cycles`` figure of 8.
+
+The last six cases belong to the macro and partition checks. They fail as
+expected with those checks, and the bench of commit ``34a598e``, which lacks
+them, passed every one in the run named in its case.
 
 The other new checks were each seen to fail once on a copy of the bench or of
 the RTL made at commit ``d2e2abc``, as below. These copies are not kept.
@@ -644,10 +858,14 @@ specification gives no earlier point. No reset is shorter than its minimum
 length, so neither guard of the register handshake is tested (see Handshake
 guards).
 
-The bench drives the ports alone and cannot see whether a unit's clock is
-stopped. The idle cases wait 300 to 3,000 cycles with no traffic, which is far
-longer than any unit holds work, so every idle gate should be closed when they
-start.
+Apart from the 40 macro clock pins, the bench cannot see whether a unit's
+clock is stopped. The idle cases wait 300 to 3,000 cycles with no traffic,
+which is far longer than any unit holds work, so every idle gate should be
+closed when they start.
+
+The credit check expects 14 credits unless the run is given
+``+queue_depth=N``, which ``make sim-depths`` passes with the depth that it
+builds.
 
 The four-state reset simulation and the scan shift simulation are separate
 checks of the project and are not part of this bench.

@@ -52,3 +52,10 @@ load_ff = 10
 [[rebuilt]]
 committed = "signoff/kpd_bank.power.toml"
 built = "build/kpd_bank/power_sources.toml"
+
+# the bench again with watchers bound into the macros and the banks, which
+# judge the macro clock pins and the credits returned at the partition port
+[[extra_bench]]
+top = "kpd_tb"
+files = ["rtl/kpd_sync.sv", "rtl/kpd_ram_32x46.sv", "rtl/kpd_fold.sv", "rtl/kpd_stream_buffer.sv", "rtl/kpd_lane.sv", "rtl/kpd_admission.sv", "rtl/kpd_landing_buffer.sv", "rtl/kpd_response_crossbar.sv", "rtl/kpd_counters.sv", "rtl/kpd_clear_control.sv", "rtl/kpd_apb_regs.sv", "rtl/kpd_apb_core.sv", "rtl/kpd_top.sv", "tb/kpd_tb_pkg.sv", "tb/kpd_tb.sv", "tb/kpd_tb_watch.sv"]
+plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +watch", "+test=latency +watch", "+test=deep +watch", "+test=table_full +watch", "+test=conflict +watch", "+test=backpressure +watch", "+test=apb +watch", "+test=resets +watch"]

@@ -162,3 +162,10 @@ scheme = "static"
 from = ["u_apb_regs.seed_low", "u_apb_regs.seed_high"]
 to = ["u_clear_control.active_seed"]
 reason = "the active seed is loaded from SEED_LO and SEED_HI only while the core is held in reset, when the seed registers do not change; a seed write that ends less than 4 pclk periods before the reset ends leaves the seed undefined, as the interface specification states"
+
+# the bench again with watchers bound into the macros and the banks, which
+# judge the macro clock pins and the credits returned at the partition port
+[[extra_bench]]
+top = "kpd_tb"
+files = ["tb/kpd_tb_pkg.sv", "tb/kpd_tb.sv", "tb/kpd_tb_watch.sv"]
+plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +watch", "+test=latency +watch", "+test=deep +watch", "+test=table_full +watch", "+test=conflict +watch", "+test=backpressure +watch", "+test=apb +watch", "+test=resets +watch"]

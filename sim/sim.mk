@@ -13,6 +13,8 @@ SIM_BENCH := $(call sim_design,d['bench']['files'])
 SIM_RUNS := $(call sim_design,[run.split('=', 1)[1] for run in d['bench']['plusargs']])
 SIM_MODELS := $(wildcard sim/models/*.v)
 SIM_CASES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+# watchers bound into the macros and banks, run with +watch beside the bench
+SIM_WATCH := tb/kpd_tb_watch.sv
 
 VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module kpd_tb \
@@ -23,7 +25,7 @@ VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wn
 sim-check-design:
 	@test -n "$(SIM_RTL)" -a -n "$(SIM_BENCH)" -a -n "$(SIM_RUNS)" || { echo "cannot read $(SIM_DESIGN)"; exit 1; }
 
-sim-build: $(SIM_DIR)/obj/bench
+sim-build: $(SIM_DIR)/obj/bench $(SIM_DIR)/watch/bench
 
 # verilator with the project's own macro and clock-gate models
 $(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) $(SIM_DESIGN) sim/sim.mk | sim-check-design
@@ -34,40 +36,53 @@ $(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) $(SIM_DESIGN) sim/si
 	$(MAKE) -s -C $(SIM_DIR)/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(SIM_DIR)/compile.log 2>&1 \
 		|| { tail -n 20 $(SIM_DIR)/compile.log; exit 1; }
 
-# a run passes on BENCH PASS as its last line, with no failure printed
+$(SIM_DIR)/watch/bench: $(SIM_RTL) $(SIM_BENCH) $(SIM_WATCH) $(SIM_MODELS) $(SIM_DESIGN) sim/sim.mk | sim-check-design
+	@rm -rf $(SIM_DIR)/watch
+	@mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/watch $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH) > $(SIM_DIR)/build_watch.log 2>&1 \
+		|| { grep -m 5 '%Error' $(SIM_DIR)/build_watch.log; exit 1; }
+	$(MAKE) -s -C $(SIM_DIR)/watch -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(SIM_DIR)/compile_watch.log 2>&1 \
+		|| { tail -n 20 $(SIM_DIR)/compile_watch.log; exit 1; }
+
+# a run passes on BENCH PASS as its last line, with no failure printed; a
+# second argument "watch" runs it with the watchers
 define SIM_CHECK_RUN
 check_run() { \
-	log=$(SIM_DIR)/run.$$1.log; \
-	timeout 300 $(SIM_DIR)/obj/bench +test=$$1 +period_ns=1 > $$log 2>&1; \
+	if [ "$$2" = watch ]; then log=$(SIM_DIR)/run.$$1.watch.log; bench="$(SIM_DIR)/watch/bench +watch"; \
+	else log=$(SIM_DIR)/run.$$1.log; bench=$(SIM_DIR)/obj/bench; fi; \
+	timeout 300 $$bench +test=$$1 +period_ns=1 > $$log 2>&1; \
 	status=$$?; \
 	grep -E '^FIGURE |^ERROR ' $$log | head -n 5; \
 	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
 	cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
-		echo "$$1 passed, $$cpu s"; \
+		echo "$$1 $$2 passed, $$cpu s"; \
 	else \
-		echo "$$1 FAILED (exit $$status, last line: $$last), see $$log"; return 1; \
+		echo "$$1 $$2 FAILED (exit $$status, last line: $$last), see $$log"; return 1; \
 	fi; \
 }
 endef
 
-$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/obj/bench
-	@$(SIM_CHECK_RUN); check_run $*
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/obj/bench $(SIM_DIR)/watch/bench
+	@$(SIM_CHECK_RUN); check_run $* && check_run $* watch
 
-sim: $(SIM_DIR)/obj/bench
+sim: $(SIM_DIR)/obj/bench $(SIM_DIR)/watch/bench
 	@$(SIM_CHECK_RUN); \
 	failed=""; \
-	for run in $(SIM_RUNS); do check_run $$run || failed="$$failed $$run"; done; \
-	total=$$(cat $(addprefix $(SIM_DIR)/run.,$(addsuffix .log,$(SIM_RUNS))) \
+	for run in $(SIM_RUNS); do \
+		check_run $$run || failed="$$failed $$run"; \
+		check_run $$run watch || failed="$$failed $$run+watch"; \
+	done; \
+	total=$$(cat $(addprefix $(SIM_DIR)/run.,$(addsuffix .log,$(SIM_RUNS))) $(addprefix $(SIM_DIR)/run.,$(addsuffix .watch.log,$(SIM_RUNS))) \
 		| sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' | awk '{sum += $$1} END {printf "%.2f", sum}'); \
 	echo "all runs: $$total s of processor time"; \
 	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
 
-# each case patches a copy of the RTL with a known fault, and its run must fail
-# with the message named in the patch
+# each case patches a copy of the RTL with a known fault, and its run, with
+# the watchers, must fail with the message named in the patch
 sim-cases: $(addprefix sim-case-,$(SIM_CASES))
 
-$(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) | sim-check-design
+$(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) $(SIM_BENCH) $(SIM_WATCH) $(SIM_MODELS) | sim-check-design
 	@set -e; \
 	case_dir=$(SIM_DIR)/cases/$*; \
 	run=$$(sed -n 's/^run: //p' $<); \
@@ -76,11 +91,11 @@ $(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) 
 	rm -rf $$case_dir; mkdir -p $$case_dir; \
 	cp -r rtl $$case_dir/rtl; \
 	patch -s -p1 -d $$case_dir < $< || { echo "$<: does not apply to the RTL"; exit 1; }; \
-	verilator $(VERILATOR_FLAGS) --Mdir $$case_dir/obj $(addprefix $$case_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) \
+	verilator $(VERILATOR_FLAGS) --Mdir $$case_dir/obj $(addprefix $$case_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH) \
 		> $$case_dir/build.log 2>&1 || { grep -m 5 '%Error' $$case_dir/build.log; exit 1; }; \
 	$(MAKE) -s -C $$case_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$case_dir/compile.log 2>&1 \
 		|| { tail -n 20 $$case_dir/compile.log; exit 1; }; \
-	timeout 300 $$case_dir/obj/bench +test=$$run +period_ns=1 > $$case_dir/run.log 2>&1 || true; \
+	timeout 300 $$case_dir/obj/bench +test=$$run +watch +period_ns=1 > $$case_dir/run.log 2>&1 || true; \
 	grep -q 'BENCH FAIL' $$case_dir/run.log || { echo "$*: run $$run did not fail"; exit 1; }; \
 	grep -q -F "$$says" $$case_dir/run.log || { echo "$*: run $$run failed without '$$says'"; grep -m 3 '^ERROR' $$case_dir/run.log; exit 1; }; \
 	echo "$*: run $$run fails as expected"; grep -m 1 -F "$$says" $$case_dir/run.log
@@ -91,19 +106,19 @@ SIM_DEPTHS ?= 8 10 12 14
 
 sim-depths: $(addprefix sim-depth-,$(SIM_DEPTHS))
 
-$(addprefix sim-depth-,$(SIM_DEPTHS)): sim-depth-%: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) | sim-check-design
+$(addprefix sim-depth-,$(SIM_DEPTHS)): sim-depth-%: $(SIM_RTL) $(SIM_BENCH) $(SIM_WATCH) $(SIM_MODELS) | sim-check-design
 	@set -e; \
 	depth_dir=$(SIM_DIR)/depth$*; \
 	rm -rf $$depth_dir; mkdir -p $$depth_dir; \
 	cp -r rtl $$depth_dir/rtl; \
 	sed -i 's/parameter int QUEUE_DEPTH = [0-9]*/parameter int QUEUE_DEPTH = $*/' $$depth_dir/rtl/kpd_bank.sv; \
 	grep -q 'QUEUE_DEPTH = $*$$' $$depth_dir/rtl/kpd_bank.sv || { echo "kpd_bank.sv: no QUEUE_DEPTH parameter to set"; exit 1; }; \
-	verilator $(VERILATOR_FLAGS) --Mdir $$depth_dir/obj $(addprefix $$depth_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) \
+	verilator $(VERILATOR_FLAGS) --Mdir $$depth_dir/obj $(addprefix $$depth_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH) \
 		> $$depth_dir/build.log 2>&1 || { grep -m 5 '%Error' $$depth_dir/build.log; exit 1; }; \
 	$(MAKE) -s -C $$depth_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$depth_dir/compile.log 2>&1 \
 		|| { tail -n 20 $$depth_dir/compile.log; exit 1; }; \
 	for run in workload single_bank; do \
-		timeout 300 $$depth_dir/obj/bench +test=$$run +period_ns=1 > $$depth_dir/run.$$run.log 2>&1 || true; \
+		timeout 300 $$depth_dir/obj/bench +test=$$run +watch +queue_depth=$* +period_ns=1 > $$depth_dir/run.$$run.log 2>&1 || true; \
 		grep -v '^- ' $$depth_dir/run.$$run.log | tail -n 1 | grep -q '^BENCH PASS' || { echo "depth $*: run $$run failed"; exit 1; }; \
 		echo "depth $*: $$run $$(grep -E '^FIGURE (tokens_per_cycle|bank_drain_per_cycle)' $$depth_dir/run.$$run.log)"; \
 	done

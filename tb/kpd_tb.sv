@@ -85,6 +85,8 @@ module kpd_tb;
   );
 
   string test_name = "workload";
+  // the macro and partition-port watchers are bound only with +watch
+  bit watching = $test$plusargs("watch");
   int errors = 0;
   longint cycle = 0;
   event core_tick;
@@ -128,6 +130,13 @@ module kpd_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // core reset model for the macro and credit watchers
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (reset_samples < 4)
+      reset_samples <= reset_samples + 1;
+  end
 
   // expected results and path bookkeeping
 
@@ -181,6 +190,11 @@ module kpd_tb;
   held_t probe_result;
   bit ready_must_hold = 1'b0;
   int epoch_counter = 0;
+
+  // lookups sent to each bank and results still due from it, for the count
+  // of the way macros' reads
+  longint bank_lookups [BANKS];
+  int bank_outstanding [BANKS];
 
   // events since the last core reset, as the counters should hold them
   longint insert_events [BANKS];
@@ -422,6 +436,7 @@ module kpd_tb;
       order_queue[queue_index].delete(position);
     end
     expected.delete(value);
+    bank_outstanding[bank_of(entry.hash)]--;
 
     if (window_open)
       window_bank_results[bank_of(entry.hash)]++;
@@ -587,6 +602,9 @@ module kpd_tb;
     if (expected.exists(entry.value))
       fail($sformatf("bench sent value %h twice", entry.value));
     expected[entry.value] = entry;
+    bank_outstanding[bank_of(entry.hash)]++;
+    if (!entry.too_deep)
+      bank_lookups[bank_of(entry.hash)]++;
     order_queue[lane * CLASSES + int'(entry.value_type[2:1])].push_back(entry.value);
     if (group > 0)
       group_members[group] = group_members.exists(group) ? group_members[group] + 1 : 1;
@@ -788,6 +806,8 @@ module kpd_tb;
         epochs.push_back(lane_epoch[lane]);
     foreach (values[i])
       expected.delete(values[i]);
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_outstanding[bank] = 0;
     for (int i = 0; i < LANES * CLASSES; i++)
       order_queue[i].delete();
     held.delete();
@@ -918,8 +938,39 @@ module kpd_tb;
       end
     end
 
+    check_watchers();
+
     -> core_tick;
   end
+
+  // every lookup reads all four ways of its bank once and a too-deep value
+  // reads none. The counts are compared whenever no result of the bank is
+  // due, and start again with each reset of the bank.
+  function automatic void check_watchers();
+    if (!watching)
+      return;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!wrapper_reset_known(WAY_MACRO))
+        continue;
+      if (wrapper_reset(WAY_MACRO)) begin
+        bank_lookups[bank] = 0;
+        for (int way = 0; way < WAYS; way++)
+          way_reads[bank][way] = 0;
+        continue;
+      end
+      if (bank_outstanding[bank] != 0)
+        continue;
+      for (int way = 0; way < WAYS; way++)
+        if (way_reads[bank][way] != bank_lookups[bank]) begin
+          fail($sformatf("bank %0d way %0d was read %0d times for %0d lookups that were not too deep", bank, way,
+                         way_reads[bank][way], bank_lookups[bank]));
+          way_reads[bank][way] = bank_lookups[bank];
+        end
+    end
+
+    while (watch_faults.size() != 0 && errors < MAX_ERRORS)
+      fail(watch_faults.pop_front());
+  endfunction
 
   task automatic tick(int count = 1);
     repeat (count) @(core_tick);
@@ -1271,12 +1322,22 @@ module kpd_tb;
     real start_ns;
     logic [31:0] status;
     longint stalls [LANES];
+    longint edges;
 
     tick(200);
     start_ns = $realtime;
+    edges = macro_edges_total();
     tick(3000);
     $display("FIGURE steady_start_ns %.1f", start_ns);
     $display("FIGURE steady_end_ns %.1f", $realtime);
+
+    // idle_macro_clocks
+    if (watching) begin
+      edges = macro_edges_total() - edges;
+      $display("macro clock edges while idle: %0d", edges);
+      if (edges != 0)
+        fail($sformatf("%0d macro clock edges in 3000 idle cycles", edges));
+    end
 
     // f6_reset_values
     if (transfers_out != 0 || accepted_total != 0)
@@ -2529,7 +2590,49 @@ module kpd_tb;
 
   bit started = 1'b0;
 
+  // every watcher bound and every macro clock pin seen, since each one pulses
+  // through the power-up reset
+  function automatic void report_watchers();
+    if (!watching) begin
+      if (macro_watchers[WAY_MACRO] + macro_watchers[STACK_MACRO] + credit_watchers != 0)
+        fail("watchers are bound but the run has no +watch");
+      else
+        $display("macro clock pins and partition credits are not watched in this run");
+      return;
+    end
+    close_credits();
+    while (watch_faults.size() != 0 && errors < MAX_ERRORS)
+      fail(watch_faults.pop_front());
+    if (macro_watchers[WAY_MACRO] != BANKS * WAYS || macro_watchers[STACK_MACRO] != LANES)
+      fail($sformatf("%0d way macros and %0d stack macros watched, not %0d and %0d",
+                     macro_watchers[WAY_MACRO], macro_watchers[STACK_MACRO], BANKS * WAYS, LANES));
+
+    // The top's mutant simulation flattens kpd_top with its banks into one
+    // module, which leaves no partition port to watch. The credits are then
+    // not judged, and the bank's own mutant run covers them.
+    if (credit_watchers == 0)
+      $display("no kpd_bank instance to watch, so no credit return is judged");
+    else if (credit_watchers != BANKS)
+      fail($sformatf("%0d banks watched, not %0d", credit_watchers, BANKS));
+    else if (credit_windows < BANKS)
+      fail($sformatf("only %0d credit returns judged", credit_windows));
+
+    for (int pin = READ_PIN; pin <= WRITE_PIN; pin++) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int way = 0; way < WAYS; way++)
+          if (way_edges[bank][way][pin] == 0)
+            fail($sformatf("no %s clock edge seen at %s", pin_name(pin), macro_name(WAY_MACRO, bank, way)));
+      for (int lane = 0; lane < LANES; lane++)
+        if (stack_edges[lane][pin] == 0)
+          fail($sformatf("no %s clock edge seen at %s", pin_name(pin), macro_name(STACK_MACRO, lane, 0)));
+    end
+    $display("macro clock edges: way read %0d, way write %0d, stack read %0d, stack write %0d; %0d credit returns of %0d judged",
+             macro_edges[WAY_MACRO][READ_PIN], macro_edges[WAY_MACRO][WRITE_PIN], macro_edges[STACK_MACRO][READ_PIN],
+             macro_edges[STACK_MACRO][WRITE_PIN], credit_windows, queue_depth);
+  endfunction
+
   task automatic end_run();
+    report_watchers();
     $display("run %s: %0d tokens taken, %0d results checked, %0d predicted exactly, %0d errors",
              test_name, accepted_total, results_taken, results_exact, errors);
     if (errors == 0)
@@ -2545,6 +2648,7 @@ module kpd_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'($value$plusargs("queue_depth=%d", queue_depth));
     if (!(test_name inside {"workload", "idle", "single_bank", "latency", "deep", "table_full", "conflict",
                             "backpressure", "apb", "resets"})) begin
       fail($sformatf("no run named %s", test_name));
@@ -2665,6 +2769,9 @@ module kpd_tb;
       conflict_events[bank] = 0;
       full_events[bank] = 0;
       window_bank_results[bank] = 0;
+      bank_lookups[bank] = 0;
+      bank_outstanding[bank] = 0;
     end
+    clear_macro_counts();
   end
 endmodule
