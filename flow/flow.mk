@@ -163,6 +163,12 @@ runs/%_routed.png: build/%/final.def flow/common/picture.tcl
 		|| { tail -n 20 build/$*/routed_picture_small.log; exit 1; }
 	magick build/$*/routed_small.png -colors 32 -strip $@
 
+# the routed top from its GDS with M8 and M9 hidden, so that the partitions'
+# contents and the band's routing show beneath the supply mesh
+runs/%_routed_below_m8.png: build/%/final.gds flow/common/gds_picture.py
+	$(PYTHON_EXE) flow/common/gds_picture.py --gds $< --out build/$*/routed_below_m8.png --hide M8 --hide M9
+	magick build/$*/routed_below_m8.png -colors 32 -strip $@
+
 # picture, drawn by OpenROAD since the router draws none
 build/%/4_place.png: build/%/4_place.def flow/common/picture.tcl
 	@echo "picture of $*"
