@@ -620,8 +620,10 @@ The results of sign-off's function checks on the RTL frozen at ``8e35e6a``
 were as follows. The earlier figures come from the whole sign-off runs of the
 bank at commit ``38acba2`` and of the top at ``d8382f4``, with bench times
 from commit ``f0898b5``. The figures with the macro and partition checks come
-from runs of the design, bench, coverage and mutant checks alone, each level's
-mutants on four threads. The uncovered branch is the wait of the bank's sweep
+from the whole sign-off runs of both levels at commit ``6b08b82``, which count
+the watcher bench for coverage and mutants. The release runs at the same
+commit count the design's own bench alone and gave the earlier scores again
+(``runs/signoff_1_1.rst``). The uncovered branch is the wait of the bank's sweep
 sequence for its pipeline to empty, which the top never uses, because it sends
 a bank its clear only after the bank has drained.
 
@@ -635,7 +637,7 @@ a bank its clear only after the bank has drained.
      - Bar
    * - design
      - passed
-     - fails on ``bench/inside``, the three ``bind`` statements
+     - passes; the ``bind`` statements stand in the watcher bench
      - every item
    * - bench, ``kpd_top``
      - all 10 runs pass, 4.9 s of processor time

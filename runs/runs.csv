@@ -44,3 +44,7 @@ kpd_top_gating_7,kpd_top,final,40fd097,18.3,0.0,4.2,0,0,,30536,,"scan_en's slew 
 kpd_top_signoff_7,kpd_top,signoff,d8382f4,58.5,0.0,7.2,0,0,4197.6,28517,,"final top: scan_en's slew repaired at the clock tree alone; stage WNS 116.8/45.2/46.4, 12.1 ps under sign-off; SIGNOFF OPEN with ir open at 1.51% VDD and 1.56% VSS; port skew 7.8 ps; idle 12.5% of sustained; capacitance within 10% on 61.4% of 6098 nets; flat timing met in both modes at SS and FF"
 release_1_0_kpd_bank,kpd_bank,signoff,6a4f8ec,71.6,0.0,9.5,0,0,3400.1,21046,63.8,release run from a clean checkout (make signoff); routed DEF identical to kpd_bank_signoff_5; SIGNOFF PASS; record passes
 release_1_0_kpd_top,kpd_top,signoff,6a4f8ec,58.5,0.0,7.2,0,0,4197.6,28517,,release run from a clean checkout (make signoff); routed DEF identical to kpd_top_signoff_7; SIGNOFF OPEN with ir open at 1.51% VDD and 1.56% VSS; record passes; own checks pass but capacitance (69.4% and 61.4%)
+kpd_bank_signoff_8,kpd_bank,signoff,6b08b82,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"whole run under the 0.8% drop share and with the watcher bench: SIGNOFF PASS; drop 0.45%/0.46%; mutants 30/30 and 18/20; layout of kpd_bank_signoff_5 unchanged"
+kpd_bank_release_1_1,kpd_bank,signoff,6b08b82,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"signoff run --release: SIGNOFF PASS; mutants on the design's own bench 27/30 and 17/20; record passes"
+kpd_top_signoff_8,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"whole run under the 1.7% drop share and with the watcher bench: SIGNOFF PASS; drop 1.51%/1.56%, summed 1.96%/2.02%; mutants 28/30 and 20/20; layout of kpd_top_signoff_7 unchanged"
+kpd_top_release_1_1,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"signoff run --release: SIGNOFF PASS; mutants on the design's own bench 26/30 and 19/20; record passes"
