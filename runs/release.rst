@@ -1,6 +1,55 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``6b08b82``. Its release run was ``make signoff`` in a
+clean clone of that commit standing beside the project's checkout, so that
+sign-off's lock check had the locked limits to compare, with ``build/``
+empty and ``HOME`` empty, on the machine's 15 cores with the layout stages
+pinned at four threads and the sign-off runs at eight. It built both levels
+from synthesis to GDS, ran the whole sign-off of the bank and then of the
+top, wrote the views and ran the project's own checks. It took 28 min 53 s
+and ended with make's status 2, because the capacitance check misses its
+target at both levels, as ``signoff/pending`` lists.
+
+Verdicts::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PARTIAL kpd_bank.idle (not signed off): 1 passed; not run: lock, design, bench, ..., record
+    SIGNOFF PARTIAL kpd_top.idle (not signed off): 1 passed; not run: lock, design, bench, ..., record
+
+The lock check passed at both levels (0 of 2 locked files missing or
+changed), and so did the record check, so every main figure lies within 2%
+of ``runs/signoff.csv``. The routed DEF of each level came out identical to
+that of release 1.0 and of the whole runs at ``6b08b82`` (sha256
+``b037c349f4a0`` for the bank, ``13d6d894fdee`` for the top), so every
+figure in the README stands as that run gave it.
+
+Own checks, in the order the run printed them (excerpt)::
+
+    RESET CHECK PASS (four times)
+    PASS  kpd_top: 23483 of 23661 flops behind clock gates, 99.25%, limit 90%
+    MISS  kpd_bank: 69.4% of 1973 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top: 61.4% of 6098 nets over 20 um within 10%, limit 90%
+    PASS  kpd_top: global-route WNS 46.4 ps against sign-off 58.5 ps, limit 25 ps
+    PASS  kpd_top: idle standard-cell power 12.50% of sustained, limit 15%
+    PASS  kpd_top: drop on VDD summed over 2 levels 1.96%, limit 2.5%
+    PASS  kpd_top: drop on VSS summed over 2 levels 2.02%, limit 2.5%
+    PASS  kpd_top: 924 of 924 feed points of kpd_bank in 4 instances on via stacks from M6 to M8
+    FLAT func SS all setup_wns_ps 54.7 setup_tns_ps 0.0 hold_wns_ps 17.1 hold_tns_ps 0.0 endpoints 49713
+    FLAT func FF all setup_wns_ps 270.3 setup_tns_ps 0.0 hold_wns_ps 7.1 hold_tns_ps 0.0 endpoints 49713
+
+Every own check passed apart from the capacitance correlation, including
+flat timing in both modes at SS and FF. The release bars
+(``signoff run --release``) were run on the main checkout at the same
+commit and passed at both levels (``runs/signoff_1_1.rst``).
+
+Release 1.0
+-----------
+
 Release 1.0 is commit ``6a4f8ec``. Its release run was ``make signoff`` in a
 clean clone of that commit with ``build/`` empty and ``HOME`` empty, on the
 machine's 15 cores with the layout stages pinned at four threads and the

@@ -48,3 +48,5 @@ kpd_bank_signoff_8,kpd_bank,signoff,6b08b82,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"
 kpd_bank_release_1_1,kpd_bank,signoff,6b08b82,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"signoff run --release: SIGNOFF PASS; mutants on the design's own bench 27/30 and 17/20; record passes"
 kpd_top_signoff_8,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"whole run under the 1.7% drop share and with the watcher bench: SIGNOFF PASS; drop 1.51%/1.56%, summed 1.96%/2.02%; mutants 28/30 and 20/20; layout of kpd_top_signoff_7 unchanged"
 kpd_top_release_1_1,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"signoff run --release: SIGNOFF PASS; mutants on the design's own bench 26/30 and 19/20; record passes"
+release_1_1_kpd_bank,kpd_bank,signoff,6b08b82,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"release run from a clean clone beside the checkout (make signoff): lock compared and passes; routed DEF identical to kpd_bank_signoff_5; SIGNOFF PASS; record passes"
+release_1_1_kpd_top,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"release run from a clean clone beside the checkout (make signoff): lock compared and passes; routed DEF identical to kpd_top_signoff_7; SIGNOFF PASS; record passes; own checks pass but capacitance (69.4% and 61.4%)"
