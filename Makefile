@@ -8,6 +8,7 @@ include flow/flow.mk
 include sim/sim.mk
 -include model/model.mk
 include scripts/checks.mk
+include eco/count_clear/eco.mk
 
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 8
