@@ -26,3 +26,67 @@ $(ECO_CC)/src/done: $(ECO_CC)/src/sources.sha256
 	touch $@; echo "patched sources in $(ECO_CC)/src"
 
 endif
+
+# The ECO on release 1.1's final top. Its stages read the base's database
+# and the partition's views, and write build/kpd_top_count_clear.
+ECO_CC_LEVEL := build/kpd_top_count_clear
+ECO_CC_ENV = BUILD_DIR=$(ECO_CC_LEVEL) ECO_BASE_DIR=build/kpd_top SETUP_DIR=$(KPD_SETUP) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=constraints/kpd_top.sdc FLOW_BANK_VIEWS=build/kpd_bank/views
+ECO_CC_INPUTS = build/kpd_top/final.odb build/kpd_top/scan_chains.txt $(kpd_top_inputs) \
+	eco/count_clear/eco.tcl eco/count_clear/procs.tcl flow/common/scan_stitch.tcl
+
+.PHONY: eco-count-clear eco-count-clear-gds eco-count-clear-views
+.PRECIOUS: $(ECO_CC_LEVEL)/eco.sha256 $(ECO_CC_LEVEL)/eco.odb $(ECO_CC_LEVEL)/final.sha256 \
+	$(ECO_CC_LEVEL)/final.odb $(ECO_CC_LEVEL)/final.def $(ECO_CC_LEVEL)/final.v \
+	$(ECO_CC_LEVEL)/gds.sha256 $(ECO_CC_LEVEL)/final.gds
+
+eco-count-clear: $(ECO_CC_LEVEL)/final.odb
+eco-count-clear-gds: $(ECO_CC_LEVEL)/final.gds
+eco-count-clear-views: $(ECO_CC_LEVEL)/views/done
+
+$(ECO_CC_LEVEL)/eco.sha256: build/kpd_top/final.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $(ECO_CC_INPUTS)
+
+$(ECO_CC_LEVEL)/eco.odb: $(ECO_CC_LEVEL)/eco.sha256
+	@mkdir -p $(ECO_CC_LEVEL)
+	@echo "counter-clear ECO on the final top"
+	@env $(ECO_CC_ENV) $(PNR_RUN) eco/count_clear/eco.tcl > $(ECO_CC_LEVEL)/eco.log 2>&1 \
+		|| { tail -n 30 $(ECO_CC_LEVEL)/eco.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# final database, DEF, netlist and parasitics by the top's own final script
+$(ECO_CC_LEVEL)/final.sha256: $(ECO_CC_LEVEL)/eco.odb kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/kpd_top/final.tcl
+
+$(ECO_CC_LEVEL)/final.odb: $(ECO_CC_LEVEL)/final.sha256
+	@echo "final database of the counter-clear top"
+	@env $(ECO_CC_ENV) FLOW_FINAL_FROM=eco $(PNR_RUN) flow/kpd_top/final.tcl > $(ECO_CC_LEVEL)/final.log 2>&1 \
+		|| { tail -n 30 $(ECO_CC_LEVEL)/final.log; rm -f $@; exit 1; }
+	@for file in $@ $(ECO_CC_LEVEL)/final.def $(ECO_CC_LEVEL)/final.v; do test -s $$file || { echo "$$file was not written"; exit 1; }; done
+
+$(ECO_CC_LEVEL)/final.def $(ECO_CC_LEVEL)/final.v $(ECO_CC_LEVEL)/scan_chains.txt: $(ECO_CC_LEVEL)/final.odb ;
+
+$(ECO_CC_LEVEL)/gds.sha256: $(ECO_CC_LEVEL)/final.def kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< build/kpd_bank/final.gds build/kpd_bank/views/kpd_bank.lef \
+		flow/kpd_top/merge_gds.py $(KPD_SETUP)/setup.tcl
+
+$(ECO_CC_LEVEL)/final.gds: $(ECO_CC_LEVEL)/gds.sha256
+	@echo "GDS of the counter-clear top"
+	@$(PYTHON_EXE) flow/kpd_top/merge_gds.py --setup $(KPD_SETUP)/setup.tcl --platform $(KPD_PLATFORM) \
+		--def $(ECO_CC_LEVEL)/final.def --top kpd_top --block build/kpd_bank/views/kpd_bank.lef build/kpd_bank/final.gds \
+		--allow-empty 'fakeregfile_*' --out $@ > $(ECO_CC_LEVEL)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_CC_LEVEL)/gds.log; rm -f $@; exit 1; }
+
+# hand-off views of the counter-clear top
+$(ECO_CC_LEVEL)/views.sha256: $(ECO_CC_LEVEL)/final.odb build/kpd_bank/views/done kpd-force
+	@$(PYTHON) flow/setup/stamp.py $@ $< $(kpd_top_inputs) flow/common/write_views.tcl
+
+$(ECO_CC_LEVEL)/views/done: $(ECO_CC_LEVEL)/views.sha256
+	@rm -rf $(ECO_CC_LEVEL)/views && mkdir -p $(ECO_CC_LEVEL)/views
+	@for view in lef netlist $(FLOW_CORNERS); do \
+		echo "$$view view of the counter-clear top"; \
+		env $(ECO_CC_ENV) FLOW_LEVEL=kpd_top FLOW_VIEW=$$view FLOW_VIEWS_FROM=final \
+			$(PNR_RUN) flow/common/write_views.tcl > $(ECO_CC_LEVEL)/views/$$view.log 2>&1 \
+			|| { tail -n 30 $(ECO_CC_LEVEL)/views/$$view.log; exit 1; }; \
+	done
+	@touch $@

@@ -102,20 +102,30 @@ diff -ruN a/rtl/kpd_clear_control.sv b/rtl/kpd_clear_control.sv
    end
  
    // seed of the clear in progress
-@@ -137,6 +143,7 @@
- 
-   always_ff @(posedge pending_clk) begin
+@@ -139,6 +145,15 @@
      pending_seed <= slot_seed;
-+    pending_count_clear <= slot_count_clear;
    end
  
++  // cleared in reset, when seed_loaded is high, so that no counter clear follows a reset
++  always_ff @(posedge pending_clk) begin
++    if (reset) begin
++      pending_count_clear <= 1'b0;
++    end else begin
++      pending_count_clear <= slot_count_clear;
++    end
++  end
++
    // active seed; the seed registers are sampled without a synchronizer in every
-@@ -152,4 +159,7 @@
+   // reset cycle, because they are static while the core is held in reset
+   kpd_clock_gate u_active_gate (
+@@ -152,4 +167,9 @@
      active_seed <= reset ? register_seed : pending_seed;
    end
  
-+  // counters are zeroed by a counter clear alone, or at the sweep start of a clear that carries one
-+  assign count_clear = count_clear_take | (sweep_start & pending_count_clear);
++  // A clear that carries a counter clear zeroes the counters in the first
++  // sweep cycle, when seed_loaded is high. The registered pulse is taken
++  // because sweep_start settles too late for the counters' gate enables.
++  assign count_clear = count_clear_take | (seed_loaded & pending_count_clear);
 +
  endmodule
 diff -ruN a/rtl/kpd_counters.sv b/rtl/kpd_counters.sv
