@@ -417,7 +417,7 @@ proc write_chain_file {chains path} {
   set out [open $path w]
   foreach chain $chains {
     set length [llength [dict get $chain flops]]
-    puts $out "chain [dict get $chain header] $length [expr {$length % 2}]"
+    puts $out "chain [join [dict get $chain header]] $length [expr {$length % 2}]"
     foreach flop [dict get $chain flops] {
       puts $out "  $flop"
     }
