@@ -95,6 +95,40 @@ target in ``flow/flow.mk``, ``LEVELS`` and the test and sign-off targets in
 the ``Makefile``, the check and table targets of ``scripts/checks.mk``, and
 the partition that the synthesis script reads as a black box at a top.
 
+Functional ECO on a routed level
+--------------------------------
+
+A late functional change is made on the routed database, not by a new run of
+the flow. The frozen release keeps its RTL, bench, model and scripts, so that
+make still rebuilds its database. The change sits in ``eco/NAME/``:
+
+=============================== ==================================================
+File                            Content
+=============================== ==================================================
+``rtl.patch``, ``tb.patch``,    the RTL, bench and model changes, applied by make
+``model.patch``                 to copies under ``build/eco/NAME/src/``
+``eco.mk``                      the rules of the patched copies, the ECO stage,
+                                its final database, GDS merge and views
+``eco.tcl``, ``procs.tcl``      the edit on the base's final database
+``eco_picture.py``              picture of the added cells and new nets
+=============================== ==================================================
+
+The patched design has its own design file (``designs/LEVEL_NAME.json``) and
+sign-off configuration (``signoff/LEVEL_NAME.toml``), which includes the
+level's locked limits and adds a ``[frozen]`` table against the base's final
+DEF. The edit script opens the base's ``final.odb``, locks every placed cell,
+finds the objects that the change needs by query, adds cells and moves pins at
+the net level, legalizes the new cells into free sites, unlocks the base cells
+and takes up the wires of exactly the nets whose pins changed. Global routing
+runs incrementally, detailed routing completes the changed nets, and the fill,
+supply and antenna checks follow as in the routed stage. Its database goes
+through the level's own final script into ``build/LEVEL_NAME/``.
+
+The counter clear of release 1.2 (``eco/count_clear/``) is the first such
+change. Its targets are ``make eco-count-clear`` (database, DEF, netlist,
+parasitics and the new scan chain list), ``make eco-count-clear-gds`` and
+``make eco-count-clear-views``.
+
 Starting the next block
 -----------------------
 

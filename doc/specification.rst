@@ -80,6 +80,32 @@ the APB side. The snapshot register is not reset and is loaded only for a new
 request, so a core reset during a read cannot change the data that the APB
 side is about to capture.
 
+Counter clear
+~~~~~~~~~~~~~
+
+Release 1.2 adds ``CTRL.COUNT_CLEAR`` (bit 1), made as a functional ECO on
+the routed top of release 1.1. The bit rides the register handshake in a new
+request field and a new command flop. Written alone, it zeroes all twenty
+counters on the core edge at which the core performs the write, through a
+pulse ``count_clear_take``. Written together with ``CLEAR``, it travels with
+the clear's seed through a slot and a pending flop, and the counters are zeroed
+in the first cycle of that clear's own sweep, when ``seed_loaded`` is high.
+The lanes have then stopped and the banks and landing buffers are empty, so
+no event is in flight.
+
+The plan zeroed them at ``sweep_start`` itself. That signal settles about
+380 ps into the cycle, and the format counters' clock-gate enables sit
+behind two buffers across the lanes' 40 um, so the path through the new
+reset tree missed by 30 ps at placement. The registered ``seed_loaded`` is the
+same edge one cycle later, in which no event can reach a counter. The pending
+flop is cleared in reset, because ``seed_loaded`` is high in reset and in the
+first cycle after it.
+
+In ``kpd_counters`` each count's synchronous reset and its clock gate's
+enable take ``reset | count_clear``. ``event_seen`` keeps the plain reset, so
+an event registered in the clear cycle is lost, which the counting rule of the
+interface specification allows.
+
 Units
 -----
 
@@ -642,6 +668,16 @@ detailed route           final routing and repair
 finishing                fill, GDS merge and the hand-off views
 ECO                      changes on the frozen database
 ======================== ==========================================================
+
+The counter clear is made on the routed top at the net level. One OA211 gate
+drives the new active-low counter-reset net from the core reset, the take
+pulse and ``seed_loaded & pending_count_clear``. Trunk buffers and inverters
+feed new leaf buffers, which take the counter pins of reset nets shared with
+other logic, and the reset tree's buffers that drive counter pins alone,
+whose inputs move onto the trunk. Every clock gate, count flop and incrementer
+stays in place with only its reset input moved, so no base cell is removed.
+The four new flops are scan flops on the existing gated clocks, each stitched
+into a chain of its own clock ahead of its nearest chain flop.
 
 Each stage is a separate Tcl script that saves its database. Python scripts
 generate the technology set-up from the installed kit: the dont-use list with
