@@ -20,7 +20,11 @@ QUEUE_DEPTH ?=
 synth_level = $(word 1,$(subst _queue, ,$1))
 synth_parameters = $(if $(word 2,$(subst _queue, ,$1)),QUEUE_DEPTH $(word 2,$(subst _queue, ,$1)))
 
-# a level's sources come from its design file once that exists
+# a level's top module and sources come from its design file once that
+# exists, so a level such as kpd_top_count_clear builds kpd_top from patched copies
+synth_design = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c \
+	"import json; print(json.load(open('designs/$1.json'))['$2'])"))
+synth_top = $(or $(call synth_design,$1,top),$1)
 synth_sources = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c \
 	"import json; print(' '.join(json.load(open('designs/$1.json'))['files']))"),\
 	rtl/kpd_pkg.sv $(filter-out rtl/kpd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -42,7 +46,7 @@ equiv: build/synth/$(LEVEL)$(if $(QUEUE_DEPTH),_queue$(QUEUE_DEPTH))/equiv/pass
 # synthesis
 build/synth/%/inputs.sha256: $(KPD_SETUP)/setup.json kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $(call synth_sources,$(call synth_level,$*)) \
-		constraints/$(call synth_level,$*).sdc /opt/signoff/sdc.tcl tools/synth.tcl \
+		constraints/$(call synth_top,$(call synth_level,$*)).sdc /opt/signoff/sdc.tcl tools/synth.tcl \
 		$(KPD_SETUP)/setup.tcl $(KPD_SETUP)/rc.tcl $(KPD_SETUP)/setup.json \
 		--text "$$($(SYNTH) --version)" --text "parameters $(call synth_parameters,$*)"
 
@@ -52,7 +56,7 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 	rm -rf $@ build/synth/$*/equiv; mkdir -p build/synth/$*/equiv/in; \
 	echo "synthesis of $(call synth_level,$*) $(call synth_parameters,$*) into build/synth/$*"; \
 	KPD_RTL_FILES="$(call synth_sources,$(call synth_level,$*))" KPD_PARAMETERS="$(call synth_parameters,$*)" \
-		$(SYNTH) --run-record build/synth/$*/run.json tools/synth.tcl $(call synth_level,$*) build/synth/$* \
+		$(SYNTH) --run-record build/synth/$*/run.json tools/synth.tcl $(call synth_top,$(call synth_level,$*)) build/synth/$* \
 		> build/synth/$*/synth.log 2>&1 || { tail -n 30 build/synth/$*/synth.log; rm -f $@; exit 1; }; \
 	grep -q 'FLOW-040' build/synth/$*/synth.log || { echo "build/synth/$*/synth.log: no summary"; rm -f $@; exit 1; }; \
 	test -s build/synth/$*/units.tsv || { echo "build/synth/$*/units.tsv: no cell counts"; rm -f $@; exit 1; }; \
@@ -62,7 +66,7 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 build/synth/%/equiv/inputs.sha256: build/synth/%/synth.v kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ build/synth/$*/synth.v build/synth/$*/equiv/in/reference.v \
 		build/synth/$*/equiv/in/findings.txt build/synth/$*/equiv/in/stages/hints.lec \
-		tools/eqcheck/$(call synth_level,$*).yaml.in \
+		tools/eqcheck/$(call synth_top,$(call synth_level,$*)).yaml.in \
 		--text "$$($(EQUIV) --version)"
 
 build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
@@ -75,7 +79,7 @@ build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' build/synth/$*/equiv/in/findings.txt; then golden_x=dont_care; fi; \
 	sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
-		tools/eqcheck/$(call synth_level,$*).yaml.in > build/synth/$*/equiv/job.yaml; \
+		tools/eqcheck/$(call synth_top,$(call synth_level,$*)).yaml.in > build/synth/$*/equiv/job.yaml; \
 	echo "equivalence of build/synth/$*/synth.v with the RTL"; \
 	cd $$(realpath build/synth/$*/equiv); \
 	status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
