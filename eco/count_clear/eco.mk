@@ -25,4 +25,7 @@ $(ECO_CC)/src/done: $(ECO_CC)/src/sources.sha256
 	done; \
 	touch $@; echo "patched sources in $(ECO_CC)/src"
 
+# synthesis of the patched RTL, the reference for the ECO netlist
+build/synth/kpd_top_count_clear/inputs.sha256: $(ECO_CC)/src/done
+
 endif
