@@ -178,8 +178,10 @@ plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +wa
 # The ECO edits the routed top of release 1.1 at the net level. The four new
 # flops are scan flops stitched into existing chains, so they join the clock
 # tree as sinks.
+# Sign-off cannot read the router's database (schema 0.139 against 0.129),
+# so the start is the DEF that the base top's final stage writes from final.odb.
 [frozen]
-start = "build/kpd_top/final.odb"
+start = "build/kpd_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["u_apb_regs.request_count_clear$_DFF_P_", "u_apb_core.command_count_clear$_DFF_P_", "u_clear_control.slot_count_clear$_DFF_P_", "u_clear_control.pending_count_clear$_DFF_P_"]
