@@ -87,6 +87,71 @@ build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
 	if [ $$status -ne 0 ]; then tail -n 20 run.log; echo "equivalence check exited $$status"; exit 1; fi; \
 	cp run.log pass
 
+# Equivalence of a routed netlist with the synthesized netlist of its level
+# and with that level's RTL, one proof in each folder below EQUIV_LAYOUT_OUT.
+# Scan outputs are taken off every side and scan_en is held at 0. The
+# variables can point the proofs at a netlist of another build.
+EQUIV_LAYOUT_LEVEL ?= $(LEVEL)
+EQUIV_LAYOUT_NETLIST ?= build/$(EQUIV_LAYOUT_LEVEL)/final.v
+EQUIV_LAYOUT_SYNTH ?= build/synth/$(EQUIV_LAYOUT_LEVEL)
+EQUIV_LAYOUT_OUT ?= build/$(EQUIV_LAYOUT_LEVEL)/equiv_final
+equiv_layout_top = $(call synth_top,$(EQUIV_LAYOUT_LEVEL))
+
+.PHONY: equiv-layout
+equiv-layout:
+	@for file in $(EQUIV_LAYOUT_NETLIST) $(EQUIV_LAYOUT_SYNTH)/synth.v tools/eqcheck/$(equiv_layout_top)_layout.yaml.in; do \
+		test -s $$file || { echo "$$file: not found"; exit 1; }; done
+	@rm -rf $(EQUIV_LAYOUT_OUT) && mkdir -p $(EQUIV_LAYOUT_OUT)/synth/in $(EQUIV_LAYOUT_OUT)/rtl/in
+	@libs="$$(sed -n 's/^KPD_LIBS_SS_RVT := //p; s/^KPD_LIBS_SS_SLVT := //p; s/^KPD_MACRO_LIBS := //p' $(KPD_SETUP)/setup.mk)"; \
+		test -n "$$libs" || { echo "$(KPD_SETUP)/setup.mk: no Liberty files"; exit 1; }; \
+		$(SYNTH) ref --top $(equiv_layout_top) $$(printf -- '--lib %s ' $$libs) \
+			$(if $(filter kpd_top,$(equiv_layout_top)),--blackbox kpd_bank) --remove-port scan_out \
+			-o $(EQUIV_LAYOUT_OUT)/rtl/in/reference.v --findings $(EQUIV_LAYOUT_OUT)/rtl/in/findings.txt \
+			$(call synth_sources,$(EQUIV_LAYOUT_LEVEL)) > $(EQUIV_LAYOUT_OUT)/rtl/reference.log 2>&1 \
+			|| { tail -n 20 $(EQUIV_LAYOUT_OUT)/rtl/reference.log; exit 1; }; \
+		list=$$(printf "'%s', " $$libs); \
+		golden_x=free; \
+		if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_LAYOUT_OUT)/rtl/in/findings.txt; then golden_x=dont_care; fi; \
+		sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@GOLDEN@|reference.v|" -e "s|@GOLDEN_X@|$$golden_x|" \
+			-e "s|@COARSE@|true|" -e "s|@HINTS@|hints: ['in/stages']|" \
+			tools/eqcheck/$(equiv_layout_top)_layout.yaml.in > $(EQUIV_LAYOUT_OUT)/rtl/job.yaml; \
+		sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@GOLDEN@|synth.v|" -e "s|@GOLDEN_X@|free|" \
+			-e "s|@COARSE@|false|" -e "/@HINTS@/d" \
+			tools/eqcheck/$(equiv_layout_top)_layout.yaml.in > $(EQUIV_LAYOUT_OUT)/synth/job.yaml
+	@cp $(EQUIV_LAYOUT_OUT)/rtl/in/reference.v.boxes $(EQUIV_LAYOUT_OUT)/synth/in/
+	@cp -r $(EQUIV_LAYOUT_SYNTH)/equiv/in/stages $(EQUIV_LAYOUT_OUT)/rtl/in/stages
+	@$(PYTHON) flow/common/drop_port.py $(EQUIV_LAYOUT_SYNTH)/synth.v scan_out $(EQUIV_LAYOUT_OUT)/synth/in/synth.v
+	@for golden in synth rtl; do \
+		$(PYTHON) flow/common/drop_port.py $(EQUIV_LAYOUT_NETLIST) scan_out $(EQUIV_LAYOUT_OUT)/$$golden/in/netlist.v || exit 1; \
+	done
+	@failed=""; \
+	for golden in synth rtl; do \
+		echo "equivalence of $(EQUIV_LAYOUT_NETLIST) with the $$golden of $(EQUIV_LAYOUT_LEVEL)"; \
+		status=0; (cd $$(realpath $(EQUIV_LAYOUT_OUT)/$$golden) && $(EQUIV) --config job.yaml > run.log 2>&1) || status=$$?; \
+		echo $$status > $(EQUIV_LAYOUT_OUT)/$$golden/status; \
+		grep -h 'Verdict' $(EQUIV_LAYOUT_OUT)/$$golden/run.log || true; \
+		if [ $$status -eq 0 ]; then cp $(EQUIV_LAYOUT_OUT)/$$golden/run.log $(EQUIV_LAYOUT_OUT)/$$golden/pass; \
+		else tail -n 20 $(EQUIV_LAYOUT_OUT)/$$golden/run.log; echo "equivalence check exited $$status"; failed="$$failed $$golden"; fi; \
+	done; \
+	test -z "$$failed" || { echo "$(EQUIV_LAYOUT_NETLIST) differs from the$$failed of $(EQUIV_LAYOUT_LEVEL)"; exit 1; }
+
+
+# Both proofs must find a difference, with exit 1 and not a failure to
+# answer, once one gate's input in the netlist is moved to another net.
+.PHONY: equiv-layout-fault
+equiv-layout-fault:
+	@mkdir -p $(EQUIV_LAYOUT_OUT)_fault
+	@$(PYTHON) tests/move_gate_input.py $(EQUIV_LAYOUT_NETLIST) $(EQUIV_LAYOUT_OUT)_fault/moved.v --unit u_apb_core
+	@! $(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(EQUIV_LAYOUT_OUT)_fault/moved.v \
+		EQUIV_LAYOUT_OUT=$(EQUIV_LAYOUT_OUT)_fault/equiv > $(EQUIV_LAYOUT_OUT)_fault/run.log 2>&1 \
+		|| { echo "the moved input went unnoticed"; exit 1; }
+	@grep -h 'Verdict' $(EQUIV_LAYOUT_OUT)_fault/equiv/*/run.log || true
+	@for golden in synth rtl; do \
+		test "$$(cat $(EQUIV_LAYOUT_OUT)_fault/equiv/$$golden/status 2>/dev/null)" = 1 \
+			|| { echo "the proof against the $$golden ended otherwise than with a difference"; exit 1; }; \
+	done
+	@echo "caught the moved input against the synthesized netlist and the RTL"
+
 endif
 
 # equivalence of a placed netlist with the RTL: scan outputs are taken off
@@ -111,3 +176,4 @@ build/%/equiv/pass: build/%/4_place.odb tools/eqcheck/placed.yaml.in
 		status=$$?; grep -h 'Verdict' run.log; \
 		if [ $$status -ne 0 ]; then tail -n 20 run.log; echo "equivalence check exited $$status"; exit 1; fi
 	@cp build/$*/equiv/run.log $@
+
