@@ -28,4 +28,13 @@ $(ECO_CC)/src/done: $(ECO_CC)/src/sources.sha256
 # synthesis of the patched RTL, the reference for the ECO netlist
 build/synth/kpd_top_count_clear/inputs.sha256: $(ECO_CC)/src/done
 
+# the ECO netlist against the patched synthesis and the patched RTL, and the
+# same proofs on a copy with one gate's input moved, which must fail
+.PHONY: eco-count-clear-equiv eco-count-clear-equiv-fault
+eco-count-clear-equiv: build/synth/kpd_top_count_clear/synth.v
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
+
+eco-count-clear-equiv-fault: build/synth/kpd_top_count_clear/synth.v
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
+
 endif
