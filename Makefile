@@ -13,7 +13,7 @@ include eco/count_clear/eco.mk
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 8
 
-.PHONY: help test test-model test-function test-flow test-early signoff-function
+.PHONY: help test test-model test-function test-flow test-early test-eco signoff-function
 
 help:
 	@echo "make test             the checks that CI runs (see README.rst)"
@@ -50,7 +50,13 @@ test-early:
 	$(MAKE) synth LEVEL=kpd_top
 	signoff run signoff/kpd_top.toml -j $(SIGNOFF_THREADS) --early build/synth/kpd_top/synth.v --out build/signoff/kpd_top.early
 
-test: test-model signoff-function test-flow test-early
+# the counter-clear ECO's design and testbench on the patched copies; its
+# layout and whole sign-off run outside CI
+test-eco: eco-count-clear-sources
+	signoff run signoff/kpd_top_count_clear.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+		--out build/signoff/kpd_top_count_clear.function
+
+test: test-model signoff-function test-flow test-early test-eco
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks; outside CI
