@@ -5,8 +5,25 @@ include tools/tools.mk
 include tools/checks.mk
 
 PYTHON ?= python3
-CHECKS_DIR := build/checks
 CHECKS_STAGE ?= 4_place
+
+# The top under check. CHECKS_TOP=kpd_top_count_clear takes the ECO'd top
+# with its patched RTL, its own sign-off runs and the base top's stages.
+# Each folder can also point at the build of another checkout.
+CHECKS_TOP ?= kpd_top
+CHECKS_TOP_BUILD ?= build/$(CHECKS_TOP)
+CHECKS_TOP_STAGES ?= $(CHECKS_TOP_BUILD)
+CHECKS_TOP_DESIGN ?= designs/$(CHECKS_TOP).json
+CHECKS_TOP_CONFIG ?= signoff/$(CHECKS_TOP).toml
+CHECKS_BANK_BUILD ?= build/kpd_bank
+CHECKS_SIGNOFF_DIR ?= build/signoff
+CHECKS_TOP_SIGNOFF ?= $(CHECKS_SIGNOFF_DIR)/$(CHECKS_TOP)
+CHECKS_BANK_SIGNOFF ?= $(CHECKS_SIGNOFF_DIR)/kpd_bank
+CHECKS_DIR ?= build/checks$(if $(filter-out kpd_top,$(CHECKS_TOP)),/$(CHECKS_TOP))
+
+# a level's build folder and sign-off run
+checks_build = $(if $(filter kpd_top,$1),$(CHECKS_TOP_BUILD),$(CHECKS_BANK_BUILD))
+checks_signoff = $(if $(filter kpd_top,$1),$(CHECKS_TOP_SIGNOFF),$(CHECKS_BANK_SIGNOFF))
 
 # run a script, keep its output beside the run and pass on its status
 checks_run = mkdir -p $(dir $2) && { $1 > $2 2>&1; status=$$?; cat $2; exit $$status; }
@@ -17,15 +34,15 @@ checks-scan: checks-scan-kpd_bank checks-scan-kpd_top
 
 checks-scan-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/scan_shift.py --top kpd_bank \
-		--netlist build/kpd_bank/$(CHECKS_STAGE).v --chains build/kpd_bank/scan_chains.txt \
+		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_STAGE).v --chains $(CHECKS_BANK_BUILD)/scan_chains.txt \
 		--out $(CHECKS_DIR)/scan/kpd_bank --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_bank.txt)
 
 # the banks are black boxes in the top's netlist, so each stands in with
 # short chains whose length tells which top chain reached it
 checks-scan-kpd_top:
 	@$(call checks_run,$(PYTHON) scripts/scan_shift.py --top kpd_top \
-		--netlist build/kpd_top/$(CHECKS_STAGE).v --chains build/kpd_top/scan_chains.txt \
-		--partition kpd_bank=build/kpd_bank/$(CHECKS_STAGE).v:scan_in:scan_out:clk:ctl_bank_id:2 \
+		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_STAGE).v --chains $(CHECKS_TOP_BUILD)/scan_chains.txt \
+		--partition kpd_bank=$(CHECKS_BANK_BUILD)/$(CHECKS_STAGE).v:scan_in:scan_out:clk:ctl_bank_id:2 \
 		--out $(CHECKS_DIR)/scan/kpd_top --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_top.txt)
 
 # Both resets are held for their minimum length, 8 clk or 4 pclk periods,
@@ -37,8 +54,8 @@ CHECKS_RESET_TOP := --clock clk:1 --clock pclk:10 --reset rst_n:40 --reset prese
 		--output u_bank$(bank).$(port)))
 CHECKS_RESET_BANK := --clock clk:1 --reset rst_n:8 \
 	--output req_credit --output rsp_valid --output ctl_busy --output 'evt_*'
-CHECKS_BANK_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),build/kpd_bank/final.v,build/synth/kpd_bank/synth.v)
-CHECKS_TOP_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),build/kpd_top/final.v,build/synth/kpd_top/synth.v)
+CHECKS_BANK_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_BANK_BUILD)/final.v,build/synth/kpd_bank/synth.v)
+CHECKS_TOP_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_TOP_BUILD)/final.v,build/synth/$(CHECKS_TOP)/synth.v)
 
 .PHONY: checks-reset checks-reset-kpd_bank-rtl checks-reset-kpd_bank-netlist \
 	checks-reset-kpd_top-rtl checks-reset-kpd_top-netlist
@@ -55,12 +72,12 @@ checks-reset-kpd_bank-netlist:
 		--out $(CHECKS_DIR)/reset/kpd_bank_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_bank_netlist.txt)
 
 checks-reset-kpd_top-rtl:
-	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_top.json $(CHECKS_RESET_TOP) \
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design $(CHECKS_TOP_DESIGN) $(CHECKS_RESET_TOP) \
 		--out $(CHECKS_DIR)/reset/kpd_top_rtl --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_top_rtl.txt)
 
 # the bank's netlist stands in for each black box of the top's
 checks-reset-kpd_top-netlist:
-	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_top.json $(CHECKS_RESET_TOP) \
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design $(CHECKS_TOP_DESIGN) $(CHECKS_RESET_TOP) \
 		--netlist $(CHECKS_TOP_NETLIST) \
 		$(foreach bank,0 1 2 3,--partition u_bank$(bank)=kpd_bank:$(CHECKS_BANK_NETLIST)) \
 		--out $(CHECKS_DIR)/reset/kpd_top_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_top_netlist.txt)
@@ -69,7 +86,6 @@ checks-reset-kpd_top-netlist:
 checks_lefs = $$(sed -n 's/^KPD_TECH_LEF := //p; s/^KPD_CELL_LEF_[A-Z]* := //p; s/^KPD_MACRO_LEFS := //p' \
 	build/setup/setup.mk | tr ' ' '\n' | sed -n 's/^./--lef &/p')
 CHECKS_FIGURES_STAGE ?= $(CHECKS_STAGE)
-CHECKS_SIGNOFF_DIR ?= build/signoff
 
 .PHONY: checks-figures checks-figures-routed $(foreach level,kpd_bank kpd_top, \
 	checks-area-$(level) checks-capacitance-$(level) checks-margins-$(level) checks-power-$(level) \
@@ -82,63 +98,72 @@ checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
 
 checks-area-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_bank \
-		--def build/kpd_bank/$(CHECKS_FIGURES_STAGE).def $(checks_lefs),$(CHECKS_DIR)/figures/area_kpd_bank.txt)
+		--def $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs),$(CHECKS_DIR)/figures/area_kpd_bank.txt)
 
 checks-area-kpd_top:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_top \
-		--def build/kpd_top/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) --lef build/kpd_bank/views/kpd_bank.lef,\
+		--def $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) --lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef,\
 		$(CHECKS_DIR)/figures/area_kpd_top.txt)
 
 # the top's share counts its own flops and those of its four banks
 checks-gating:
 	@$(call checks_run,$(PYTHON) scripts/figures.py gating --level kpd_bank \
-		--netlist build/kpd_bank/$(CHECKS_FIGURES_STAGE).v --top kpd_bank \
+		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_bank \
 		&& $(PYTHON) scripts/figures.py gating --level kpd_top \
-		--netlist build/kpd_top/$(CHECKS_FIGURES_STAGE).v --top kpd_top \
-		--netlist build/kpd_bank/$(CHECKS_FIGURES_STAGE).v:4 --top kpd_bank,$(CHECKS_DIR)/figures/gating.txt)
+		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_top \
+		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v:4 --top kpd_bank,$(CHECKS_DIR)/figures/gating.txt)
 
 # estimate after global route against the flow's OpenRCX extraction of the
 # routed layout
 $(foreach level,kpd_bank kpd_top,checks-capacitance-$(level)): checks-capacitance-%:
 	@$(call checks_run,$(PYTHON) scripts/figures.py capacitance --level $* \
-		--estimate build/$*/6_grt_ss.spef --extracted build/$*/final.spef --def build/$*/final.def,\
+		--estimate $(if $(filter kpd_top,$*),$(CHECKS_TOP_STAGES),$(CHECKS_BANK_BUILD))/6_grt_ss.spef \
+		--extracted $(call checks_build,$*)/final.spef --def $(call checks_build,$*)/final.def,\
 		$(CHECKS_DIR)/figures/capacitance_$*.txt)
 
 # The summed drop bounds a bank cell's drop only while every feed point of
 # the bank's own drop run lands on a via stack from M6 to M8 in the top, in
 # each of its four copies.
 checks-stacks:
-	@$(call checks_run,$(PYTHON) scripts/feed_stacks.py --def build/kpd_top/final.def $(checks_lefs) \
-		--lef build/kpd_bank/views/kpd_bank.lef --macro kpd_bank --copies 4 \
+	@$(call checks_run,$(PYTHON) scripts/feed_stacks.py --def $(CHECKS_TOP_BUILD)/final.def $(checks_lefs) \
+		--lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef --macro kpd_bank --copies 4 \
 		--sources signoff/kpd_bank.power.toml,$(CHECKS_DIR)/figures/stacks.txt)
 
 $(foreach level,kpd_bank kpd_top,checks-margins-$(level)): checks-margins-%:
 	@$(call checks_run,$(PYTHON) scripts/figures.py margins --level $* \
-		--stages build/$* --signoff $(CHECKS_SIGNOFF_DIR)/$*/report.json,$(CHECKS_DIR)/figures/margins_$*.txt)
+		--stages $(if $(filter kpd_top,$*),$(CHECKS_TOP_STAGES),$(CHECKS_BANK_BUILD)) \
+		--signoff $(call checks_signoff,$*)/report.json,$(CHECKS_DIR)/figures/margins_$*.txt)
 
 # The sustained figures come from each level's whole sign-off run. The idle
 # ones come from a power-only run of signoff/LEVEL.idle.toml, which takes the
 # bench's idle run as its workload. Each such run uses four cores and several
 # GB, so start it only when at most one other sign-off run is going.
+checks_idle_config = $(if $(filter kpd_top,$1),$(basename $(CHECKS_TOP_CONFIG)).idle.toml,signoff/kpd_bank.idle.toml)
+
 $(foreach level,kpd_bank kpd_top,checks-idle-signoff-$(level)): checks-idle-signoff-%:
-	signoff validate signoff/$*.idle.toml
-	signoff run signoff/$*.idle.toml --only power -j $(CHECKS_THREADS) --out $(CHECKS_SIGNOFF_DIR)/$*.idle
+	signoff validate $(call checks_idle_config,$*)
+	signoff run $(call checks_idle_config,$*) --only power -j $(CHECKS_THREADS) --out $(call checks_signoff,$*).idle
 
-$(CHECKS_SIGNOFF_DIR)/%.idle/report.json: build/%/final.def signoff/%.idle.toml
-	$(MAKE) -f scripts/checks.mk checks-idle-signoff-$*
+$(CHECKS_BANK_SIGNOFF).idle/report.json: $(CHECKS_BANK_BUILD)/final.def $(call checks_idle_config,kpd_bank)
+	$(MAKE) -f scripts/checks.mk checks-idle-signoff-kpd_bank
 
-$(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%: $(CHECKS_SIGNOFF_DIR)/%.idle/report.json
+$(CHECKS_TOP_SIGNOFF).idle/report.json: $(CHECKS_TOP_BUILD)/final.def $(call checks_idle_config,kpd_top)
+	$(MAKE) -f scripts/checks.mk checks-idle-signoff-kpd_top
+
+checks-power-kpd_bank: $(CHECKS_BANK_SIGNOFF).idle/report.json
+checks-power-kpd_top: $(CHECKS_TOP_SIGNOFF).idle/report.json
+$(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%:
 	@$(call checks_run,$(PYTHON) scripts/figures.py power --level $* \
-		--sustained $(CHECKS_SIGNOFF_DIR)/$*/report.json \
-		--idle $(CHECKS_SIGNOFF_DIR)/$*.idle/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
+		--sustained $(call checks_signoff,$*)/report.json \
+		--idle $(call checks_signoff,$*).idle/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
 
 checks-power: checks-power-kpd_bank checks-power-kpd_top
 
 .PHONY: checks-ir
 checks-ir:
 	@$(call checks_run,$(PYTHON) scripts/figures.py ir --level kpd_top \
-		--report $(CHECKS_SIGNOFF_DIR)/kpd_top/report.json \
-		--report $(CHECKS_SIGNOFF_DIR)/kpd_bank/report.json,$(CHECKS_DIR)/figures/ir.txt)
+		--report $(CHECKS_TOP_SIGNOFF)/report.json \
+		--report $(CHECKS_BANK_SIGNOFF)/report.json,$(CHECKS_DIR)/figures/ir.txt)
 
 # Static drop of both routed levels with every macro at exactly the
 # requirements' power (3 mW a 128x64, 1.5 mW a 32x46) and the cells at the
@@ -157,12 +182,12 @@ checks_ir_level = $(PYTHON) scripts/ir_estimate.py level --rc $(KPD_SETUP)/rc.tc
 checks-ir-estimate:
 	@mkdir -p $(CHECKS_IR_DIR) && rm -f $(CHECKS_IR_DIR)/*.json
 	@(status=0; \
-	$(checks_ir_level) --level kpd_bank --def build/kpd_bank/final.def \
-		--power $(CHECKS_SIGNOFF_DIR)/kpd_bank/power/instances.tsv --sources signoff/kpd_bank.power.toml --limit 0.8 \
+	$(checks_ir_level) --level kpd_bank --def $(CHECKS_BANK_BUILD)/final.def \
+		--power $(CHECKS_BANK_SIGNOFF)/power/instances.tsv --sources signoff/kpd_bank.power.toml --limit 0.8 \
 		--out $(CHECKS_IR_DIR)/kpd_bank --result $(CHECKS_IR_DIR)/kpd_bank.json || status=$$?; \
-	$(checks_ir_level) --level kpd_top --def build/kpd_top/final.def --lef build/kpd_bank/views/kpd_bank.lef \
-		--power $(CHECKS_SIGNOFF_DIR)/kpd_top/power/instances.tsv \
-		--partition kpd_bank=$(CHECKS_SIGNOFF_DIR)/kpd_bank/power/instances.tsv \
+	$(checks_ir_level) --level kpd_top --def $(CHECKS_TOP_BUILD)/final.def --lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef \
+		--power $(CHECKS_TOP_SIGNOFF)/power/instances.tsv \
+		--partition kpd_bank=$(CHECKS_BANK_SIGNOFF)/power/instances.tsv \
 		--sources signoff/kpd_top.power.toml --limit 1.7 \
 		--out $(CHECKS_IR_DIR)/kpd_top --result $(CHECKS_IR_DIR)/kpd_top.json || status=$$(( $$? > status ? $$? : status )); \
 	$(PYTHON) scripts/ir_estimate.py sum --level encoder --limit 2.5 \
@@ -179,21 +204,22 @@ CHECKS_FLAT_CORNERS := SS FF
 # The stage "signoff" takes a level's netlist and its parasitics at each
 # corner from that level's last sign-off run, which extracted them from the
 # routed layout that it judged.
-flat_signoff = $(CHECKS_SIGNOFF_DIR)/$1
-flat_spef = $(if $(filter signoff,$2),$(flat_signoff)/parasitics/$${corner}.spef,$(if $(filter final,$2),build/$1/final.spef,$(CHECKS_DIR)/flat/$1_$2.spef))
-flat_netlist = $(if $(filter signoff,$2),$(flat_signoff)/layout/final.v,$(if $(filter final,$2),build/$1/final.v,$(CHECKS_DIR)/flat/$1_$2.v))
+flat_signoff = $(call checks_signoff,$1)
+flat_stages = $(if $(filter kpd_top,$1),$(CHECKS_TOP_STAGES),$(CHECKS_BANK_BUILD))
+flat_spef = $(if $(filter signoff,$2),$(flat_signoff)/parasitics/$${corner}.spef,$(if $(filter final,$2),$(call checks_build,$1)/final.spef,$(CHECKS_DIR)/flat/$1_$2.spef))
+flat_netlist = $(if $(filter signoff,$2),$(flat_signoff)/layout/final.v,$(if $(filter final,$2),$(call checks_build,$1)/final.v,$(CHECKS_DIR)/flat/$1_$2.v))
 flat_inputs = $(if $(filter signoff,$2),$(flat_signoff)/layout/final.v,$(call flat_spef,$1,$2))
 flat_kind = $(if $(filter signoff,$2),extracted by sign-off from $(shell sed -n 's/^set ::so::def "\(.*\)"/\1/p' $(flat_signoff)/layout/export.tcl 2>/dev/null),$(if $(filter final,$2),extracted from the routed layout,estimated from the $2 database))
 flat_estimate = $(if $(filter 6_grt,$1),-global_routing,-placement)
 flat_propagated = $(if $(filter 4_place,$(CHECKS_FLAT_TOP_STAGE)),0,1)
 
 define checks_flat_estimate
-$(CHECKS_DIR)/flat/$1_$2.spef: build/$1/$2.odb scripts/flat_timing.tcl
+$(CHECKS_DIR)/flat/$1_$2.spef: $(call flat_stages,$1)/$2.odb scripts/flat_timing.tcl
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/flat
 	@echo "parasitics of $1 estimated from $2"
 	@env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=estimate FLAT_CORNER=SS \
-		FLAT_EXTRA_LEFS=$(if $(filter kpd_top,$1),build/kpd_bank/views/kpd_bank.lef,-) FLAT_DATABASE=$$< \
+		FLAT_EXTRA_LEFS=$(if $(filter kpd_top,$1),$(CHECKS_BANK_BUILD)/views/kpd_bank.lef,-) FLAT_DATABASE=$$< \
 		FLAT_ESTIMATE=$(call flat_estimate,$2) FLAT_SPEF=$$@ FLAT_NETLIST=$(CHECKS_DIR)/flat/$1_$2.v \
 		$(PNR_RUN) scripts/flat_timing.tcl \
 		> $(CHECKS_DIR)/flat/$1_$2.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/flat/$1_$2.log; rm -f $$@; exit 1; }

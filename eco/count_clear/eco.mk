@@ -37,4 +37,11 @@ eco-count-clear-equiv: build/synth/kpd_top_count_clear/synth.v
 eco-count-clear-equiv-fault: build/synth/kpd_top_count_clear/synth.v
 	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
 
+# the project's own checks on the ECO'd top, with the patched RTL, the ECO's
+# sign-off runs and the base top's stages, beside the unchanged bank
+.PHONY: eco-count-clear-checks
+eco-count-clear-checks:
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final CHECKS_TOP=kpd_top_count_clear \
+		CHECKS_TOP_STAGES=build/kpd_top
+
 endif
