@@ -18,7 +18,9 @@ SIGNOFF_THREADS ?= 8
 help:
 	@echo "make test             the checks that CI runs (see README.rst)"
 	@echo "make sim              every testbench run in Verilator"
-	@echo "make synth LEVEL=L    synthesis of kpd_bank or kpd_top"
+	@echo "make synth LEVEL=L    synthesis of kpd_bank, kpd_top or kpd_top_count_clear (the ECO's patched RTL)"
+	@echo "make eco-count-clear-equiv   the ECO netlist against the patched synthesis and RTL"
+	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
 	@echo "make signoff          both levels to GDS, their whole sign-off and the own checks"
