@@ -25,6 +25,25 @@ $(ECO_CC)/src/done: $(ECO_CC)/src/sources.sha256
 	done; \
 	touch $@; echo "patched sources in $(ECO_CC)/src"
 
+# synthesis of the patched RTL, the reference for the ECO netlist
+build/synth/kpd_top_count_clear/inputs.sha256: $(ECO_CC)/src/done
+
+# the ECO netlist against the patched synthesis and the patched RTL, and the
+# same proofs on a copy with one gate's input moved, which must fail
+.PHONY: eco-count-clear-equiv eco-count-clear-equiv-fault
+eco-count-clear-equiv: build/synth/kpd_top_count_clear/synth.v
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
+
+eco-count-clear-equiv-fault: build/synth/kpd_top_count_clear/synth.v
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
+
+# the project's own checks on the ECO'd top, with the patched RTL, the ECO's
+# sign-off runs and the base top's stages, beside the unchanged bank
+.PHONY: eco-count-clear-checks
+eco-count-clear-checks:
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final CHECKS_TOP=kpd_top_count_clear \
+		CHECKS_TOP_STAGES=build/kpd_top
+
 endif
 
 # The ECO on release 1.1's final top. Its stages read the base's database
