@@ -197,7 +197,9 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# provisional, to be set from the ECO's own count of added flops, gates and buffers
+# What the edit needs: 4 flops; 2 inverters into the command and slot flops,
+# the pending flop's reset gate and 3 gates of the take; the counter-reset
+# gate; 5 trunk drivers and 17 leaf buffers of its tree. 33 in all.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 33
