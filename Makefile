@@ -70,3 +70,7 @@ signoff:
 	$(MAKE) kpd_top-signoff
 	$(MAKE) kpd_top-views
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final
+	$(MAKE) eco-count-clear-gds eco-count-clear-views
+	$(MAKE) eco-count-clear-equiv
+	$(MAKE) eco-count-clear-signoff
+	$(MAKE) eco-count-clear-checks

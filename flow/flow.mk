@@ -201,9 +201,9 @@ build/%/views/done: build/%/views.sha256
 	done
 	@touch $@
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels and the ECO'd top
 .PHONY: views
-views: kpd_bank-gds kpd_bank-views kpd_top-gds kpd_top-views
+views: kpd_bank-gds kpd_bank-views kpd_top-gds kpd_top-views eco-count-clear-gds eco-count-clear-views
 
 # static drop of the placed level, fed only at the top's stack points
 build/%/ir.figures: build/%/4_place.odb flow/common/ir_estimate.tcl

@@ -44,8 +44,6 @@ eco-count-clear-checks:
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final CHECKS_TOP=kpd_top_count_clear \
 		CHECKS_TOP_STAGES=build/kpd_top
 
-endif
-
 # The ECO on release 1.1's final top. Its stages read the base's database
 # and the partition's views, and write build/kpd_top_count_clear.
 ECO_CC_LEVEL := build/kpd_top_count_clear
@@ -109,3 +107,11 @@ $(ECO_CC_LEVEL)/views/done: $(ECO_CC_LEVEL)/views.sha256
 			|| { tail -n 30 $(ECO_CC_LEVEL)/views/$$view.log; exit 1; }; \
 	done
 	@touch $@
+
+# whole sign-off of the ECO'd top, on the patched RTL and bench
+.PHONY: eco-count-clear-signoff
+eco-count-clear-signoff: $(ECO_CC)/src/done build/synth/kpd_top_count_clear/synth.v $(ECO_CC_LEVEL)/final.def \
+		$(ECO_CC_LEVEL)/final.gds
+	signoff run signoff/kpd_top_count_clear.toml -j $(SIGNOFF_THREADS)
+
+endif
