@@ -183,6 +183,11 @@ different lanes or paths           no order between them
 clear against traffic              see Clear; no value is looked up across
                                    the sweep, and each value keeps the path
                                    on which it was sent
+counter clear against events       see Counter clear; an event whose value
+                                   or token was taken after the access
+                                   ended is counted, one that was done
+                                   before the access started is not, the
+                                   rest and every stall cycle are free
 APB against core reset             see Resets
 ================================== ==========================================
 
@@ -207,12 +212,15 @@ Registers
 ---------
 
 All registers are 32 bits wide, at word addresses. Counters saturate at
-``FFFF_FFFF``, are zeroed by a core reset only, and are not changed by a read.
+``FFFF_FFFF``, are zeroed by a core reset and by COUNT_CLEAR, and are not
+changed by a read.
 
 ======= ====================== ====== =========================================
 Address Name                   Access Description
 ======= ====================== ====== =========================================
-0x000   ``CTRL``               W      bit 0 CLEAR: 1 starts a clear; reads 0
+0x000   ``CTRL``               W      bit 0 CLEAR: 1 starts a clear, bit 1
+                                      COUNT_CLEAR: 1 zeroes the counters;
+                                      reads 0
 0x004   ``STATUS``             R      bit 0 CLEAR_BUSY, bit 1 CORE_IN_RESET
 0x008   ``SEED_LO``            RW     seed bits 31:0
 0x00C   ``SEED_HI``            RW     seed bits 45:32 in bits 13:0
@@ -240,18 +248,22 @@ A core register access ends in one of three ways.
 End of the access           Effect
 =========================== ===================================================
 ``apb_pslverr`` low         taken by the core exactly once: a read returns its
-                            snapshot, and a write of 1 to CLEAR starts one
-                            clear
+                            snapshot, a write of 1 to CLEAR starts one
+                            clear, and a write of 1 to COUNT_CLEAR zeroes
+                            the counters once
 ``apb_pslverr`` high        the access met a core reset, or started while the
                             APB side still saw the core in reset, and the core
                             never takes it after that reset has ended
-cut short by ``presetn``    a write of 1 to CLEAR starts one clear or none
+cut short by ``presetn``    a write of 1 to CLEAR starts one clear or none,
+                            and a write of 1 to COUNT_CLEAR zeroes the
+                            counters or not
 =========================== ===================================================
 
 A ``CTRL`` write that ends with ``apb_pslverr`` high may have been taken by the
 core before the reset, but nothing of it outlasts the reset. No clear runs
-because of it once the reset has ended, and the tables, the active seed and the
-counters are those that the reset alone gives. Every access that ends with
+because of it once the reset has ended, no counter is zeroed because of it
+after that, and the tables, the active seed and the counters are those that
+the reset alone gives. Every access that ends with
 ``apb_pslverr`` high returns zero on ``apb_prdata``.
 
 SEED_LO and SEED_HI reset to zero with ``presetn``. To change the seed,
@@ -291,6 +303,57 @@ of its own write. A third write waits on the bus until the queued clear
 starts. Whether a ``CTRL`` write cut short by an APB reset starts a clear is
 free.
 
+Counter clear
+-------------
+
+A write of 1 to ``CTRL.COUNT_CLEAR`` (bit 1) zeroes all twenty counters,
+saturated ones included. It goes through the core handshake like every
+``CTRL`` write. COUNT_CLEAR was added in release 1.2. Release 1.1 ignores
+bit 1, so a write of 2 changes nothing there and a write of 3 acts as a
+write of 1.
+
+With bit 1 alone, the core zeroes the counters when it takes the write. Such
+a write needs no clear slot, so it takes effect at once even while a clear
+is in progress or queued, and never waits for one. It starts no clear, stops
+no traffic, changes neither STATUS bit and leaves a clear in progress or
+queued as it was.
+
+No port shows when an event reaches its counter, so the outcome is stated
+at the ports, against the access that carries the write. The access starts
+with the rise of ``apb_psel`` and ends at the ``pclk`` edge at which
+``apb_pready`` is seen high. A token or value is taken at the ``clk`` edge of
+its transfer, and a result leaves at the ``clk`` edge of its transfer.
+
+=============================== ================================= ===================================
+Event                           Counted if                        Not counted if
+=============================== ================================= ===================================
+insert, conflict or table-full  its value was taken after the     its result left before the access
+of bank B                       access ended                      started
+format error of lane N          its token was taken after the     lane N took three further tokens
+                                access ended                      before the access started
+stall cycle of lane N           free                              free
+=============================== ================================= ===================================
+
+An event that meets neither condition may be counted or not. The three
+tokens are the two of the lane's input buffer and the one in processing.
+A stall count reads zero after a counter clear made while every lane was
+idle, until a lane stalls again. A too-deep value counts nothing.
+
+A write with bits 0 and 1 set starts a clear as CLEAR alone does, and the
+counters are zeroed at the start of that write's own sweep, when every lane
+has stopped and the banks and landing buffers are empty. Every event of a
+value or token that the lanes process after that sweep is counted and none
+before it, so the counters then hold exactly the events of the new tables.
+If another clear is in progress, the write is queued and the counters are
+zeroed at the sweep of its own clear, not at the one in progress. For the
+last three tokens that a lane took before the write ended, the order against
+the sweep is free, as for CLEAR.
+
+A write of 1 to COUNT_CLEAR that is cut short by ``presetn`` zeroes the
+counters or not. A write that ends with ``apb_pslverr`` high may have been
+taken before the core reset, which zeroes the counters in any case, and
+zeroes nothing after the reset has ended, as for CLEAR.
+
 Resets
 ------
 
@@ -314,7 +377,7 @@ periods.
 
 An APB reset (``presetn``) alone clears the APB registers and the APB side of
 the handshakes and leaves traffic, the active seed and the counters
-unchanged. While the APB side is in reset ``apb_pready`` is low. The minimum
+unchanged, apart from a ``CTRL`` write that it cuts short (see Registers). While the APB side is in reset ``apb_pready`` is low. The minimum
 assertion is 4 ``pclk`` periods.
 
 Each side of a handshake acts on a request or acknowledge only after it has
