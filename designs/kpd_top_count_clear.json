@@ -70,7 +70,10 @@
       "+test=backpressure",
       "+test=apb",
       "+test=resets",
-      "+test=count_clear"
+      "+test=count_clear",
+      "+test=count_clear_traffic",
+      "+test=count_clear_sweep",
+      "+test=count_clear_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,7 +12,11 @@ SIM_RTL := $(call sim_design,d['files'])
 SIM_BENCH := $(call sim_design,d['bench']['files'])
 SIM_RUNS := $(call sim_design,[run.split('=', 1)[1] for run in d['bench']['plusargs']])
 SIM_MODELS := $(wildcard sim/models/*.v)
-SIM_CASES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+# the RTL folder that a fault case copies and patches, and the cases' names;
+# a patched copy under build/ is given here from the command line
+SIM_RTL_DIR := rtl
+SIM_CASE_PREFIX := bench_
+SIM_CASES := $(basename $(notdir $(wildcard tests/cases/$(SIM_CASE_PREFIX)*.patch)))
 # watchers bound into the macros and banks, run with +watch beside the bench
 SIM_WATCH := tb/kpd_tb_watch.sv
 
@@ -88,9 +92,9 @@ $(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) 
 	run=$$(sed -n 's/^run: //p' $<); \
 	says=$$(sed -n 's/^says: //p' $<); \
 	test -n "$$run" -a -n "$$says" || { echo "$<: needs 'run:' and 'says:' lines"; exit 1; }; \
-	rm -rf $$case_dir; mkdir -p $$case_dir; \
-	cp -r rtl $$case_dir/rtl; \
-	patch -s -p1 -d $$case_dir < $< || { echo "$<: does not apply to the RTL"; exit 1; }; \
+	rm -rf $$case_dir; mkdir -p $$case_dir/$(dir $(SIM_RTL_DIR)); \
+	cp -r $(SIM_RTL_DIR) $$case_dir/$(SIM_RTL_DIR); \
+	patch -s -p1 -d $$case_dir/$(dir $(SIM_RTL_DIR)) < $< || { echo "$<: does not apply to the RTL"; exit 1; }; \
 	verilator $(VERILATOR_FLAGS) --Mdir $$case_dir/obj $(addprefix $$case_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH) \
 		> $$case_dir/build.log 2>&1 || { grep -m 5 '%Error' $$case_dir/build.log; exit 1; }; \
 	$(MAKE) -s -C $$case_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$case_dir/compile.log 2>&1 \

@@ -25,4 +25,26 @@ $(ECO_CC)/src/done: $(ECO_CC)/src/sources.sha256
 	done; \
 	touch $@; echo "patched sources in $(ECO_CC)/src"
 
+# the patched bench on the patched RTL, every run with and without the
+# watchers, and the fault cases tests/cases/eco_count_clear_*.patch on copies
+# of the patched RTL
+ECO_CC_SIM = $(MAKE) --no-print-directory -f sim/sim.mk SIM_DESIGN=designs/kpd_top_count_clear.json \
+	SIM_DIR=$(ECO_CC)/sim SIM_WATCH=$(ECO_CC)/src/tb/kpd_tb_watch.sv \
+	SIM_RTL_DIR=$(ECO_CC)/src/rtl SIM_CASE_PREFIX=eco_count_clear_
+
+.PHONY: eco-count-clear-sim eco-count-clear-sim-cases eco-count-clear-test-model
+
+eco-count-clear-sim: $(ECO_CC)/src/done
+	@$(ECO_CC_SIM) sim
+
+eco-count-clear-sim-%: $(ECO_CC)/src/done
+	@$(ECO_CC_SIM) sim-$*
+
+eco-count-clear-sim-cases: $(ECO_CC)/src/done
+	@$(ECO_CC_SIM) -k sim-cases
+
+# the patched model's tests, run from the root for the traces in tests/cases
+eco-count-clear-test-model: $(ECO_CC)/src/done
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_CC)/src/model/tests
+
 endif
