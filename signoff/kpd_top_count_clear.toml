@@ -173,7 +173,7 @@ reason = "the active seed is loaded from SEED_LO and SEED_HI only while the core
 [[extra_bench]]
 top = "kpd_tb"
 files = ["$bench/kpd_tb_pkg.sv", "$bench/kpd_tb.sv", "$bench/kpd_tb_watch.sv"]
-plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +watch", "+test=latency +watch", "+test=deep +watch", "+test=table_full +watch", "+test=conflict +watch", "+test=backpressure +watch", "+test=apb +watch", "+test=resets +watch", "+test=count_clear +watch"]
+plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +watch", "+test=latency +watch", "+test=deep +watch", "+test=table_full +watch", "+test=conflict +watch", "+test=backpressure +watch", "+test=apb +watch", "+test=resets +watch", "+test=count_clear +watch", "+test=count_clear_traffic +watch", "+test=count_clear_sweep +watch", "+test=count_clear_resets +watch"]
 
 # The ECO edits the routed top of release 1.1 at the net level. The four new
 # flops are scan flops stitched into existing chains, so they join the clock
