@@ -95,6 +95,11 @@ EQUIV_LAYOUT_LEVEL ?= $(LEVEL)
 EQUIV_LAYOUT_NETLIST ?= build/$(EQUIV_LAYOUT_LEVEL)/final.v
 EQUIV_LAYOUT_SYNTH ?= build/synth/$(EQUIV_LAYOUT_LEVEL)
 EQUIV_LAYOUT_OUT ?= build/$(EQUIV_LAYOUT_LEVEL)/equiv_final
+# The RTL proof takes synthesis's stage hints unless EQUIV_LAYOUT_HINTS is
+# empty. After a net-level ECO they pair the moved reset pins wrongly, and
+# the search ended with no answer after 6 and 20 minutes; without them it
+# proved the ECO netlist in about a minute.
+EQUIV_LAYOUT_HINTS ?= in/stages
 equiv_layout_top = $(call synth_top,$(EQUIV_LAYOUT_LEVEL))
 
 .PHONY: equiv-layout
@@ -113,7 +118,7 @@ equiv-layout:
 		golden_x=free; \
 		if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_LAYOUT_OUT)/rtl/in/findings.txt; then golden_x=dont_care; fi; \
 		sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@GOLDEN@|reference.v|" -e "s|@GOLDEN_X@|$$golden_x|" \
-			-e "s|@COARSE@|true|" -e "s|@HINTS@|hints: ['in/stages']|" \
+			-e "s|@COARSE@|true|" $(if $(EQUIV_LAYOUT_HINTS),-e "s|@HINTS@|hints: ['$(EQUIV_LAYOUT_HINTS)']|",-e "/@HINTS@/d") \
 			tools/eqcheck/$(equiv_layout_top)_layout.yaml.in > $(EQUIV_LAYOUT_OUT)/rtl/job.yaml; \
 		sed -e "s|@LIBERTY@|$${list%, }|" -e "s|@GOLDEN@|synth.v|" -e "s|@GOLDEN_X@|free|" \
 			-e "s|@COARSE@|false|" -e "/@HINTS@/d" \
