@@ -54,10 +54,10 @@ build/synth/kpd_top_count_clear/inputs.sha256: $(ECO_CC)/src/done
 # same proofs on a copy with one gate's input moved, which must fail
 .PHONY: eco-count-clear-equiv eco-count-clear-equiv-fault
 eco-count-clear-equiv: build/synth/kpd_top_count_clear/synth.v
-	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=kpd_top_count_clear EQUIV_LAYOUT_HINTS=
 
 eco-count-clear-equiv-fault: build/synth/kpd_top_count_clear/synth.v
-	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=kpd_top_count_clear
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=kpd_top_count_clear EQUIV_LAYOUT_HINTS=
 
 # the project's own checks on the ECO'd top, with the patched RTL, the ECO's
 # sign-off runs and the base top's stages, beside the unchanged bank
