@@ -130,6 +130,13 @@ $(ECO_CC_LEVEL)/views/done: $(ECO_CC_LEVEL)/views.sha256
 	done
 	@touch $@
 
+# picture of the ECO'd top around the counters, added cells red and the
+# counter-reset nets yellow, drawn from the GDS and DEF
+runs/kpd_top_count_clear_eco.png: $(ECO_CC_LEVEL)/final.gds $(ECO_CC_LEVEL)/final.def eco/count_clear/eco_picture.py
+	$(PYTHON_EXE) eco/count_clear/eco_picture.py --gds $(ECO_CC_LEVEL)/final.gds --def $(ECO_CC_LEVEL)/final.def \
+		--cells $(ECO_CC_LEVEL)/eco_cells.txt --area 70 65 180 112 --width 900 --height 420 --out $(ECO_CC_LEVEL)/eco_zoom.png
+	magick $(ECO_CC_LEVEL)/eco_zoom.png -colors 32 -strip $@
+
 # whole sign-off of the ECO'd top, on the patched RTL and bench
 .PHONY: eco-count-clear-signoff
 eco-count-clear-signoff: $(ECO_CC)/src/done build/synth/kpd_top_count_clear/synth.v $(ECO_CC_LEVEL)/final.def \

@@ -133,3 +133,10 @@ extract_for_timing $build_dir/eco.spef
 set figures [report_stage eco 0]
 dict set figures router_violations $violations
 write_figures eco $figures
+
+# worst paths through the new counter-reset net and the take
+set counter_reset_net [get_nets eco_counter_reset_n_out]
+report_checks -path_delay max -through $counter_reset_net -format full_clock_expanded -fields {cap fanout} -digits 1 > $build_dir/eco_counter_reset.rpt
+report_checks -path_delay max -through $counter_reset_net -format end -group_path_count 10 -digits 1 >> $build_dir/eco_counter_reset.rpt
+report_checks -path_delay min -through $counter_reset_net -format end -group_path_count 5 -digits 1 >> $build_dir/eco_counter_reset.rpt
+report_checks -path_delay max -through [get_nets eco_count_clear_take_n_out] -format end -digits 1 >> $build_dir/eco_counter_reset.rpt
