@@ -9,8 +9,9 @@ R1 to R4 from a second reading of the plan, and rows F12 to F15 from the
 review of the changes after the first full pass (idle gates, gated macro
 clocks, the top's grid), and rows F16 to F19 from the review of the changes
 after release 1.0 (the drop split and the bench's checks at the macro pins
-and partition ports). The last column gives the outcome of the covering
-test or run.
+and partition ports), and rows F20, F21 and F23 from the review of the
+counter-clear ECO of release 1.2. The last column gives the outcome of the
+covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,50 @@ test or run.
      - watcher bench, fault case ``bench_too_deep_read``
      - passes on the frozen RTL; the case and the mutant are caught (whole
        run of kpd_top at 6b08b82)
+   * - F20
+     - With ``col0_tready`` low, a value of a new path is counted and its
+       result waits in the output buffer through a COUNT_CLEAR access, so a
+       bench that times events by results expects ``INSERT_COUNT0`` = 1 and
+       reads 0. A reserved token held in a stopped lane is processed after a
+       COUNT_CLEAR that did not wait, so a bench that times events by
+       acceptance expects 0 and reads 1.
+     - high
+     - The rule is stated at the ports. A bank event counts if its value was
+       taken after the access ended and not if its result left before the
+       access started. A format error counts if its token was taken after
+       the access ended and not if its lane took three further tokens before
+       the access started. Other events are free, and stall counts are
+       checked only as zero after a clear made with every lane idle.
+     - ``test=count_clear`` (exact, in an idle gap), ``test=count_clear_traffic``
+       (bounds), fault cases ``eco_count_clear_no_request_bit`` and
+       ``eco_count_clear_stale_command``
+     - passes on the patched RTL with and without the watchers; each bound
+       fails on its fault case (``make eco-count-clear-sim`` and
+       ``eco-count-clear-sim-cases``)
+   * - F21
+     - The core takes ``CTRL`` = 3 mid-record and zeroes the counters. Lane 0
+       runs on to depth 0 and adds 40 paths to the old table, which the sweep
+       erases, so the next batch's 250 new paths read as 304 inserts. With a
+       clear already running and the slot free, the write is taken at once
+       but its own sweep starts later.
+     - high
+     - With bit 0 set, the counters are zeroed at the start of that write's
+       own sweep, and bit 1 travels with the seed through the slot and
+       pending stages.
+     - ``test=count_clear_sweep``, fault cases ``eco_count_clear_at_take``,
+       ``eco_count_clear_pending_dropped`` and
+       ``eco_count_clear_pending_from_command``
+     - passes on the patched RTL: the counts after each sweep equal the new
+       tables' events; the three cases fail as expected
+   * - F23
+     - A counter with no event in the clear cycle keeps its gate closed, so
+       the new D of zero is never loaded and the register still reads 5 after
+       the access.
+     - high
+     - Every clock gate stays in place, and only the data input of its
+       enable moves to the new counter-reset net.
+     - bench part: ``test=count_clear``, which clears all twenty counters,
+       ``FORMAT_COUNT2`` at 5, in a cycle without events; fault case
+       ``eco_count_clear_gate_old_reset``
+     - passes on the patched RTL; the case fails with ``INSERT_COUNT0 reads
+       20 after a COUNT_CLEAR written while idle, not 0``

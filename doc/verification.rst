@@ -830,6 +830,174 @@ the RTL made at commit ``d2e2abc``, as below. These copies are not kept.
      - STATUS expected to show the core in reset: ``STATUS reads 00000000
        after a core reset at 0.0 ns into a CTRL write``.
 
+Counter clear of release 1.2
+----------------------------
+
+Release 1.2 adds COUNT_CLEAR (``CTRL`` bit 1) as an ECO on release 1.1, so
+``tb/`` stays as release 1.1 has it. The bench of release 1.2 is
+``eco/count_clear/tb.patch``, which make applies with the RTL and model
+patches to copies under ``build/eco/count_clear/src``. The patched bench runs
+on the patched RTL, with the ten runs of release 1.1 and four runs of its own,
+each with and without ``+watch``. Its runs are the bench entries of
+``designs/kpd_top_count_clear.json``.
+
+The scoreboard counts every event with the epoch in which its value or token
+is processed. With ``+test=count_clear*`` it also keeps, for each event, the
+time at which its value or token was taken and the time at which its result
+left, and each APB access keeps the time of the rise of ``apb_psel``, the
+``pclk`` edge that ends it and the number of tokens that each lane had taken
+before it started. The counting rule of the interface specification (section
+Counter clear) then gives two bounds for each count after a COUNT_CLEAR
+alone. The lower bound is the number of events whose value or token was taken
+after the access ended, and the upper bound leaves out the events whose result
+left before the access started, or whose lane took three further tokens
+before it. The counts are read once every result is out. Within the bounds
+the value read becomes the expected count, and every later event is counted
+exactly. After a write with both bits, the expected count is the sum of the
+events of the clear's own epoch and later ones. Stall counts are checked only
+as zero, after a COUNT_CLEAR made while every lane is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``count_clear``
+     - Every counter is moved (a bucket and the stash of each bank filled,
+       one table-full path per bank, conflicts, stalls against one bank, and
+       ``FORMAT_COUNT2`` at 5), then COUNT_CLEAR is written while idle. All
+       twenty counters must read 0 and STATUS 0, and the same paths then hit
+       with exact counts. Then COUNT_CLEAR is written while one clear waits
+       for lane 0 inside a record and a second clear is queued. It must end
+       within 8 wait states, leave STATUS at 1 and zero every counter, and
+       both clears then run with their own seeds.
+   * - ``count_clear_traffic``
+     - COUNT_CLEAR at three random points of sustained traffic on all four
+       lanes, with 3% reserved tokens and a table-full path in each bank among
+       the first-level keys. Each of the sixteen counts must lie within its
+       bounds, and each bound must have events on both sides of it.
+   * - ``count_clear_sweep``
+     - ``CTRL`` = 3 written while every lane stands inside a record, with two
+       format errors per lane queued behind it, and ``CTRL`` = 3 taken into
+       the slot while a clear waits for the lanes, after which every lane
+       inserts a path, flags a conflict and counts a format error under the
+       old tables. A counter read follows the second write. After each sweep
+       and 600 cycles of traffic, the counts must equal the events of the new
+       tables.
+   * - ``count_clear_resets``
+     - An APB reset 0 to 80 ns into a COUNT_CLEAR write, every 10 ns, after
+       which all sixteen counts are zero or all are as before, and zero if
+       the write completed. A core reset 0 to 80 ns into one, every 2 ns, with
+       format errors and a new path from the first ``clk`` cycle after it,
+       whose counts must be exact. A COUNT_CLEAR write in the first ``pclk``
+       cycle after a core reset, an APB reset and both, with tokens from the
+       first ``clk`` cycle after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 10 44
+
+   * - Case
+     - Run
+     - Finding
+     - What it catches
+   * - ``f23_no_event``
+     - ``count_clear``
+     - F23
+     - a counter with no event in the clear cycle that keeps its count
+   * - ``f20_idle_exact``
+     - ``count_clear``
+     - F20
+     - a COUNT_CLEAR that clears a table or loses a later event
+   * - ``count_clear_queued``
+     - ``count_clear``
+     - F21
+     - a COUNT_CLEAR that waits for the clear slot, starts a clear or
+       changes STATUS
+   * - ``f20_traffic``, ``f20_bounds``
+     - ``count_clear_traffic``
+     - F20
+     - counters zeroed too late, too early or not at all
+   * - ``f21_mid_record``, ``f21_during_clear``
+     - ``count_clear_sweep``
+     - F21
+     - counters zeroed at the take of ``CTRL`` = 3 rather than at its own
+       sweep, or not at all
+   * - ``count_clear_apb_reset``, ``count_clear_core_reset``,
+       ``count_clear_after_reset``
+     - ``count_clear_resets``
+     - F20
+     - a write cut short by ``presetn`` that zeroes part of the counters, or
+       a write that meets a core reset and zeroes anything after it
+
+``make eco-count-clear-sim-cases`` runs the fault cases in
+``tests/cases/eco_count_clear_*.patch``, which patch a copy of the patched
+RTL. Each run named in a case must end with ``BENCH FAIL`` and print the
+message named there. All eight failed as expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Case
+     - Fault
+     - Message
+   * - ``eco_count_clear_no_request_bit``
+     - bit 1 not loaded into the request
+     - ``above the 14 events that were not done before the access started``
+   * - ``eco_count_clear_gate_old_reset``
+     - the counters' gate enables left on the core reset
+     - ``INSERT_COUNT0 reads 20 after a COUNT_CLEAR written while idle, not 0``
+   * - ``eco_count_clear_stale_command``
+     - the clear decoded at the take of the next access, from the command
+       before it
+     - ``below the 9 events whose value or token was taken after the access
+       ended``
+   * - ``eco_count_clear_at_take``
+     - with both bits, the counters zeroed at the take and not at the sweep
+     - ``INSERT_COUNT0 reads 40 after the sweep of CTRL = 3 written in
+       mid-record, expected 35``
+   * - ``eco_count_clear_pending_dropped``
+     - bit 1 dropped in the pending stage
+     - ``reads 67 after the sweep of CTRL = 3 written in mid-record``
+   * - ``eco_count_clear_pending_from_command``
+     - the pending stage loaded from the command register instead of the slot
+     - ``after the sweep of CTRL = 3 written while a clear ran``
+   * - ``eco_count_clear_waits_for_slot``
+     - every ``CTRL`` write waits for a free slot
+     - ``COUNT_CLEAR behind a queued clear ended with pslverr 0 after 47 wait
+       states``
+   * - ``eco_count_clear_starts_clear``
+     - bit 1 alone also starts a clear
+     - ``STATUS reads 00000001 after a COUNT_CLEAR written while idle``
+
+Two checks were not seen to fail on a fault case. The presetn check allows
+both outcomes, and no fault of the counter clear was found that zeroes only
+part of the counters. The core reset zeroes the counters itself, and a write
+that meets it has been withdrawn before the reset ends (see Handshake guards),
+so no single fault of the counter clear acts after it. Moving ``event_seen``
+onto the counter clear is not caught either, and cannot be at the ports. It
+drops only an event that reaches the counters in the cycle of the clear. The
+core performs the write after the access starts and before it ends, so every
+such event belongs to a value or token that the rule leaves free.
+
+A saturated counter cannot be reached from the ports, since it takes 2\
+:sup:`32` events, and no counter is set near saturation from inside the
+design, because the watcher bench also runs on the flattened mutant model,
+where the counters' instance names are gone. That COUNT_CLEAR zeroes a
+saturated count is therefore not checked by the bench.
+
+``make eco-count-clear-sim`` builds the patched bench and runs every entry
+both ways, ``make eco-count-clear-sim-NAME`` runs one, and the logs are kept
+in ``build/eco/count_clear/sim``. ``make eco-count-clear-test-model`` runs
+the patched reference model's tests. On the patched RTL merged at commit
+``4708843``, every run passed both ways, the four new runs took 0.2 to 1.7 s
+of processor time each, and all 28 runs together 16.1 s. The three
+COUNT_CLEAR accesses of ``count_clear_traffic`` lasted 55 ns each and left
+87, 56 and 37 events free, against 345, 287 and 292 that had to be counted.
+The bench of release 1.1 still passes on release 1.1's RTL (``make sim``).
+
 Known limits
 ------------
 
