@@ -71,9 +71,7 @@
       "+test=apb",
       "+test=resets",
       "+test=count_clear",
-      "+test=count_clear_traffic",
-      "+test=count_clear_sweep",
-      "+test=count_clear_resets"
+      "+test=count_clear_traffic"
     ]
   },
   "spec": "doc/interface.rst",

@@ -265,7 +265,7 @@ covering test or run.
        the access started. Other events are free, and stall counts are
        checked only as zero after a clear made with every lane idle.
      - ``test=count_clear`` (exact, in an idle gap), ``test=count_clear_traffic``
-       (bounds), fault cases ``eco_count_clear_no_request_bit`` and
+       (bounds under traffic), fault cases ``eco_count_clear_no_request_bit`` and
        ``eco_count_clear_stale_command``
      - passes on the patched RTL with and without the watchers; each bound
        fails on its fault case (``make eco-count-clear-sim`` and
@@ -280,7 +280,7 @@ covering test or run.
      - With bit 0 set, the counters are zeroed at the start of that write's
        own sweep, and bit 1 travels with the seed through the slot and
        pending stages.
-     - ``test=count_clear_sweep``, fault cases ``eco_count_clear_at_take``,
+     - ``test=count_clear_traffic`` (second part), fault cases ``eco_count_clear_at_take``,
        ``eco_count_clear_pending_dropped`` and
        ``eco_count_clear_pending_from_command``
      - passes on the patched RTL: the counts after each sweep equal the new

@@ -837,12 +837,13 @@ Release 1.2 adds COUNT_CLEAR (``CTRL`` bit 1) as an ECO on release 1.1, so
 ``tb/`` stays as release 1.1 has it. The bench of release 1.2 is
 ``eco/count_clear/tb.patch``, which make applies with the RTL and model
 patches to copies under ``build/eco/count_clear/src``. The patched bench runs
-on the patched RTL, with the ten runs of release 1.1 and four runs of its own,
-each with and without ``+watch``. Its runs are the bench entries of
+on the patched RTL, with the ten runs of release 1.1 and two runs of its own,
+each with and without ``+watch``. Each new run has two parts, with a reset of
+both domains between them, so that the second part starts on empty tables. Its runs are the bench entries of
 ``designs/kpd_top_count_clear.json``.
 
 The scoreboard counts every event with the epoch in which its value or token
-is processed. With ``+test=count_clear*`` it also keeps, for each event, the
+is processed. In the two new runs it also keeps, for each event, the
 time at which its value or token was taken and the time at which its result
 left, and each APB access keeps the time of the rise of ``apb_psel``, the
 ``pclk`` edge that ends it and the number of tokens that each lane had taken
@@ -863,7 +864,7 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
 
    * - Run
      - What it checks
-   * - ``count_clear``
+   * - ``count_clear``, first part
      - Every counter is moved (a bucket and the stash of each bank filled,
        one table-full path per bank, conflicts, stalls against one bank, and
        ``FORMAT_COUNT2`` at 5), then COUNT_CLEAR is written while idle. All
@@ -872,12 +873,12 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
        for lane 0 inside a record and a second clear is queued. It must end
        within 8 wait states, leave STATUS at 1 and zero every counter, and
        both clears then run with their own seeds.
-   * - ``count_clear_traffic``
+   * - ``count_clear_traffic``, first part
      - COUNT_CLEAR at three random points of sustained traffic on all four
        lanes, with 3% reserved tokens and a table-full path in each bank among
        the first-level keys. Each of the sixteen counts must lie within its
        bounds, and each bound must have events on both sides of it.
-   * - ``count_clear_sweep``
+   * - ``count_clear_traffic``, second part
      - ``CTRL`` = 3 written while every lane stands inside a record, with two
        format errors per lane queued behind it, and ``CTRL`` = 3 taken into
        the slot while a clear waits for the lanes, after which every lane
@@ -885,7 +886,7 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
        old tables. A counter read follows the second write. After each sweep
        and 600 cycles of traffic, the counts must equal the events of the new
        tables.
-   * - ``count_clear_resets``
+   * - ``count_clear``, second part
      - An APB reset 0 to 80 ns into a COUNT_CLEAR write, every 10 ns, after
        which all sixteen counts are zero or all are as before, and zero if
        the write completed. A core reset 0 to 80 ns into one, every 2 ns, with
@@ -920,13 +921,13 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
      - F20
      - counters zeroed too late, too early or not at all
    * - ``f21_mid_record``, ``f21_during_clear``
-     - ``count_clear_sweep``
+     - ``count_clear_traffic``
      - F21
      - counters zeroed at the take of ``CTRL`` = 3 rather than at its own
        sweep, or not at all
    * - ``count_clear_apb_reset``, ``count_clear_core_reset``,
        ``count_clear_after_reset``
-     - ``count_clear_resets``
+     - ``count_clear``
      - F20
      - a write cut short by ``presetn`` that zeroes part of the counters, or
        a write that meets a core reset and zeroes anything after it

@@ -777,28 +777,40 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
        "deep": return 400000.0;
        "resets": return 400000.0;
        "table_full": return 100000.0;
-+      "count_clear_resets": return 200000.0;
++      "count_clear": return 200000.0;
        default: return 60000.0;
      endcase
    endfunction
-@@ -2650,7 +3289,8 @@
+@@ -2650,7 +3289,7 @@
        random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
      void'($value$plusargs("queue_depth=%d", queue_depth));
      if (!(test_name inside {"workload", "idle", "single_bank", "latency", "deep", "table_full", "conflict",
 -                            "backpressure", "apb", "resets"})) begin
-+                            "backpressure", "apb", "resets", "count_clear", "count_clear_traffic", "count_clear_sweep",
-+                            "count_clear_resets"})) begin
++                            "backpressure", "apb", "resets", "count_clear", "count_clear_traffic"})) begin
        fail($sformatf("no run named %s", test_name));
        end_run();
      end
-@@ -2741,12 +3381,47 @@
+@@ -2740,6 +3379,38 @@
+     end
    end
  
-   initial begin
++  // two parts of a run, with a reset of both domains between them, from
++  // which the second starts on empty tables
++  task automatic reset_between_parts();
++    logic [127:0] none [$];
++    #(0.25);
++    pulse_resets(1'b1, 1'b1, core_reset_ns(), none);
++    wait_ready(SWEEP_CYCLES + 400);
++    tick(100);
++  endtask
++
++  initial begin
 +    wait (started);
 +    if (test_name == "count_clear") begin
 +      count_log_on = 1'b1;
 +      run_count_clear();
++      reset_between_parts();
++      run_count_clear_resets();
 +      end_run();
 +    end
 +  end
@@ -808,30 +820,16 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
 +    if (test_name == "count_clear_traffic") begin
 +      count_log_on = 1'b1;
 +      run_count_clear_traffic();
-+      end_run();
-+    end
-+  end
-+
-+  initial begin
-+    wait (started);
-+    if (test_name == "count_clear_sweep") begin
++      reset_between_parts();
 +      run_count_clear_sweep();
 +      end_run();
 +    end
 +  end
 +
-+  initial begin
-+    wait (started);
-+    if (test_name == "count_clear_resets") begin
-+      run_count_clear_resets();
-+      end_run();
-+    end
-+  end
-+
-+  initial begin
+   initial begin
      for (int lane = 0; lane < LANES; lane++) begin
        tok_tvalid[lane] = 1'b0;
-       tok_tdata[lane] = '0;
+@@ -2747,6 +3418,7 @@
        lane_generate[lane] = 1'b0;
        lane_fired[lane] = 1'b0;
        lane_accepted[lane] = 0;
