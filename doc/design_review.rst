@@ -267,8 +267,9 @@ covering test or run.
      - ``test=count_clear`` (exact, in an idle gap), ``test=count_clear_traffic``
        (bounds under traffic), fault cases ``eco_count_clear_no_request_bit`` and
        ``eco_count_clear_stale_command``
-     - passes on the patched RTL with and without the watchers; each bound
-       fails on its fault case (``make eco-count-clear-sim`` and
+     - passes on the patched RTL with and without the watchers, and in
+       sign-off's bench check of the ECO's configuration (run at c944d97);
+       each bound fails on its fault case (``make eco-count-clear-sim`` and
        ``eco-count-clear-sim-cases``)
    * - F21
      - The core takes ``CTRL`` = 3 mid-record and zeroes the counters. Lane 0

@@ -957,11 +957,12 @@ message named there. All eight failed as expected.
        ended``
    * - ``eco_count_clear_at_take``
      - with both bits, the counters zeroed at the take and not at the sweep
-     - ``INSERT_COUNT0 reads 40 after the sweep of CTRL = 3 written in
-       mid-record, expected 35``
+     - ``INSERT_COUNT1 reads 41 after the sweep of CTRL = 3 written in
+       mid-record, expected 38``
    * - ``eco_count_clear_pending_dropped``
      - bit 1 dropped in the pending stage
-     - ``reads 67 after the sweep of CTRL = 3 written in mid-record``
+     - ``INSERT_COUNT0 reads 60 after the sweep of CTRL = 3 written in
+       mid-record, expected 30``
    * - ``eco_count_clear_pending_from_command``
      - the pending stage loaded from the command register instead of the slot
      - ``after the sweep of CTRL = 3 written while a clear ran``
@@ -992,12 +993,51 @@ saturated count is therefore not checked by the bench.
 ``make eco-count-clear-sim`` builds the patched bench and runs every entry
 both ways, ``make eco-count-clear-sim-NAME`` runs one, and the logs are kept
 in ``build/eco/count_clear/sim``. ``make eco-count-clear-test-model`` runs
-the patched reference model's tests. On the patched RTL merged at commit
-``4708843``, every run passed both ways, the four new runs took 0.2 to 1.7 s
-of processor time each, and all 28 runs together 16.1 s. The three
-COUNT_CLEAR accesses of ``count_clear_traffic`` lasted 55 ns each and left
+the patched reference model's tests. On the patched RTL of commit
+``0c16241``, every run passed both ways, ``count_clear`` took 1.8 s of
+processor time and ``count_clear_traffic`` 0.2 s, and all 24 runs together
+13.0 s. The three COUNT_CLEAR accesses in traffic lasted 55 ns each and left
 87, 56 and 37 events free, against 345, 287 and 292 that had to be counted.
 The bench of release 1.1 still passes on release 1.1's RTL (``make sim``).
+
+Sign-off's function checks of the ECO's configuration (``signoff run
+signoff/kpd_top_count_clear.toml --only design,bench,coverage,mutants``, run
+``build/signoff/cc.function``) gave the results below at commit ``c944d97``.
+Every item passed, and the verdict was SIGNOFF PARTIAL for the checks left
+out. The bars are those of the base top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Measured
+     - Bar
+   * - design
+     - 14 of 14 items
+     - every item
+   * - bench
+     - all 12 runs of the design's bench and the 11 of the watcher bench pass
+     - every run
+   * - line coverage
+     - 100%
+     - 90%
+   * - branch coverage
+     - 99.6%, 225 of 226, without the bank's wait for an empty pipeline
+     - 90%
+   * - mutants, all modules
+     - 28 of 30 caught (93.3%), 26 of 30 by the design's own bench
+     - 85%
+   * - mutants, control logic
+     - 20 of 20 caught, 19 of 20 by the design's own bench
+     - 70%
+
+Three mutants changed the counter clear itself (the sweep's term of
+``count_clear`` stuck at 1, ``count_reset`` stuck at 0, and a counter gate's
+clock), and all three were caught. The two survivors are the two of the base
+top's run, the depth compared with 0 in ``last_level`` and bank 0's credit
+dropped from ``credit_arriving``, for which no check can exist as worked
+through above.
 
 Known limits
 ------------
