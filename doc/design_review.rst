@@ -9,8 +9,9 @@ R1 to R4 from a second reading of the plan, and rows F12 to F15 from the
 review of the changes after the first full pass (idle gates, gated macro
 clocks, the top's grid), and rows F16 to F19 from the review of the changes
 after release 1.0 (the drop split and the bench's checks at the macro pins
-and partition ports), and rows F20, F21 and F23 from the review of the
-counter-clear ECO of release 1.2. The last column gives the outcome of the
+and partition ports), and rows F20 to F24 from the review of the
+counter-clear ECO of release 1.2, with F22 and F24 for its layout and
+sign-off. The last column gives the outcome of the
 covering test or run.
 
 .. list-table::
@@ -278,14 +279,31 @@ covering test or run.
        clear already running and the slot free, the write is taken at once
        but its own sweep starts later.
      - high
-     - With bit 0 set, the counters are zeroed at the start of that write's
-       own sweep, and bit 1 travels with the seed through the slot and
-       pending stages.
+     - With bit 0 set, the counters are zeroed in the first cycle of that
+       write's own sweep, when ``seed_loaded`` is high and no event is in
+       flight, and bit 1 travels with the seed through the slot and pending
+       stages. The plan's ``sweep_start`` edge was left because it settles
+       too late for the counters' gate enables (runs/eco_count_clear.rst).
      - ``test=count_clear_traffic`` (second part), fault cases ``eco_count_clear_at_take``,
        ``eco_count_clear_pending_dropped`` and
        ``eco_count_clear_pending_from_command``
      - passes on the patched RTL: the counts after each sweep equal the new
        tables' events; the three cases fail as expected
+   * - F22
+     - Every count flop's D function changes, so copying the counters' fan-in
+       cones from the new synthesis replaces all twenty incrementers and
+       sweeps the old ones, and the frozen placement fails on every removed
+       cell.
+     - high
+     - The ECO is a net-level edit. New flops and gates are added, one gate
+       drives a new counter-reset net with its own trunk and leaf buffers,
+       and the counter pins of the reset tree move onto it. A removed cell
+       would be listed under ``except``.
+     - ``frozen`` and ``goals`` in the whole sign-off run of
+       ``signoff/kpd_top_count_clear.toml``
+     - passes: cells_moved 0, cells_removed 0, cells_resized 0, cells_added
+       33 against its bound of 33, placement and clock tree unchanged but the
+       four new sinks (whole run at 3c9a142)
    * - F23
      - A counter with no event in the clear cycle keeps its gate closed, so
        the new D of zero is never loaded and the register still reads 5 after
@@ -297,4 +315,18 @@ covering test or run.
        ``FORMAT_COUNT2`` at 5, in a cycle without events; fault case
        ``eco_count_clear_gate_old_reset``
      - passes on the patched RTL; the case fails with ``INSERT_COUNT0 reads
-       20 after a COUNT_CLEAR written while idle, not 0``
+       20 after a COUNT_CLEAR written while idle, not 0``. The ECO netlist
+       is proved equal to the patched synthesis and RTL (``equiv`` and
+       ``rtl`` of the whole run at 3c9a142, and ``make
+       eco-count-clear-equiv``), and the frozen clock tree holds.
+   * - F24
+     - ``request_count_clear`` crosses from pclk to clk, and the crossing
+       entry of release 1.1 names only the other request fields, so the
+       crossings check fails.
+     - low
+     - The ECO's configuration names the new field in that entry, and the
+       ECO runs every check at every corner of the base.
+     - ``crossings`` of the ECO's sign-off run
+     - passes with the entry (whole run at 3c9a142); a trial run with
+       release 1.1's entry failed on the unlisted crossing
+       ``u_apb_regs.request_count_clear`` to ``u_apb_core.command_count_clear``
