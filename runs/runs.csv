@@ -50,7 +50,7 @@ kpd_top_signoff_8,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"whole 
 kpd_top_release_1_1,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"signoff run --release: SIGNOFF PASS; mutants on the design's own bench 26/30 and 19/20; record passes"
 release_1_1_kpd_bank,kpd_bank,signoff,6b08b82,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"release run from a clean clone beside the checkout (make signoff): lock compared and passes; routed DEF identical to kpd_bank_signoff_5; SIGNOFF PASS; record passes"
 release_1_1_kpd_top,kpd_top,signoff,6b08b82,58.5,0.0,7.2,0,0,4197.6,28517,,"release run from a clean clone beside the checkout (make signoff): lock compared and passes; routed DEF identical to kpd_top_signoff_7; SIGNOFF PASS; record passes; own checks pass but capacitance (69.4% and 61.4%)"
-kpd_top_count_clear_place_trial,kpd_top_count_clear,eco,6938da8,48.5,,10.3,,,,,,"first placement of the counter-clear edit with the gate on sweep_start & pending_count_clear (new nets estimated, base nets from release 1.1's SPEF): format counters' gate enables at -30.3 ps; the sweep term moved to seed_loaded, then +133.0 ps"
+kpd_top_count_clear_place_trial,kpd_top_count_clear,eco,before 6938da8,48.5,,10.3,,,,,,"first placement of the counter-clear edit with the gate on sweep_start & pending_count_clear (new nets estimated, base nets from release 1.1's SPEF): format counters' gate enables at -30.3 ps; the sweep term moved to seed_loaded, then +133.0 ps"
 kpd_top_count_clear_eco_1,kpd_top_count_clear,eco,6938da8,58.4,0.0,7.8,0,0,4201.8,28550,,"ECO stage on release 1.1's final top: 33 cells added, none moved or removed; router violations 0; 17 s for edit, route and final database"
 kpd_top_count_clear_signoff_1,kpd_top_count_clear,signoff,b1ccd72,56.9,0.0,7.1,0,0,4201.8,28550,,"whole run: SIGNOFF FAIL on design alone, 14 bench runs against at most 12; every other check passes (frozen: 33 added, 0 moved, 0 removed, 129 nets rerouted)"
 kpd_top_count_clear_signoff_2,kpd_top_count_clear,signoff,3c9a142,56.9,0.0,7.1,0,0,4201.8,28550,,"whole run --record with the counter-clear bench in two runs: SIGNOFF PASS; drop 1.51%/1.56%; mutants 28/30 and 20/20 (26/30, 19/20 own bench); layout as signoff_1"
