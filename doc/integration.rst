@@ -68,7 +68,11 @@ File                    Content
 ======================= ==================================================
 
 The GDS lies in ``build/kpd_top/`` and the other views in
-``build/kpd_top/views/``. The partition's views (``kpd_bank.lef``,
+``build/kpd_top/views/``. From release 1.2 the delivered top is the
+counter-clear top, with the same file names in ``build/kpd_top_count_clear/``
+and ``build/kpd_top_count_clear/views/``. Its outline, pins and pin order,
+placement of the release 1.1 cells and supply mesh are those of release 1.1,
+so a floorplan or grid made for release 1.1 takes it unchanged. The partition's views (``kpd_bank.lef``,
 ``kpd_bank_ss.lib`` to ``_ff.lib``, ``kpd_bank.v``, ``kpd_bank.spef``,
 ``kpd_bank.sdc``) lie in ``build/kpd_bank/views/`` and complete the netlist
 and parasitics of the top. The corners are those of the ASAP7 libraries: SS
@@ -222,10 +226,15 @@ odd number of flops, since every scan flop gives its inverted output.
 Chains      Owner             Clock   Flops   Inverts
 =========== ================= ======= ======= ========
 0 to 7      bank B: 2B, 2B+1  clk     2,265   yes
-8, 9        top               clk     1,797   yes
+8           top               clk     1,797   yes
+9           top               clk     1,800   no
 10          top               clk     1,798   no
-11          top               pclk    149     yes
+11          top               pclk    150     no
 =========== ================= ======= ======= ========
+
+These are the lengths of release 1.2's top, whose four counter-clear flops
+joined chains 9 and 11. In release 1.1 chain 9 holds 1,797 flops and
+inverts, and chain 11 holds 149 and inverts.
 
 Chain lengths come from the scan stitching of the layouts named above and
 change with every rebuild that changes the flops.
@@ -285,8 +294,12 @@ Counters
 ~~~~~~~~
 
 The counters count from the end of a core reset, saturate at ``FFFF_FFFF``
-and are not cleared by a read or by a clear. Software takes the difference
-between two reads and treats a saturated value as lost. A read returns a
+and are not cleared by a read or by a clear alone. From release 1.2 a write
+of ``CTRL.COUNT_CLEAR`` zeroes all twenty without stopping traffic, and
+written with ``CTRL.CLEAR`` it zeroes them with the new tables, as the
+interface specification states. Release 1.1 ignores the bit, so software
+for both releases takes the difference between two reads and treats a
+saturated value as lost. A read returns a
 snapshot taken when the core took the request. A counter access that meets a
 core reset ends with ``apb_pslverr`` high and should be retried once
 ``STATUS.CORE_IN_RESET`` reads 0, and the counters then start again from
