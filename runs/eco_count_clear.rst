@@ -7,9 +7,10 @@ of release 1.1. ``make eco-count-clear`` runs ``eco/count_clear/eco.tcl`` on
 writes ``build/kpd_top_count_clear/``. The whole edit, incremental route,
 fill, extraction and final database took 17 s. The bank partition and its
 GDS are those of release 1.1. The figures below come from the whole sign-off
-run of ``signoff/kpd_top_count_clear.toml`` at b1ccd72 and from the ECO
-stage's own reports. The layout has not changed since (the final DEF's
-SHA-256 begins 4e343f40f158 in every build since).
+runs of ``signoff/kpd_top_count_clear.toml`` at b1ccd72 and 3c9a142, which
+saw the same layout (the final DEF's SHA-256 begins 4e343f40f158 in every
+build since the chain list's fix), and from the ECO stage's own reports. The
+run at 3c9a142 ends SIGNOFF PASS with 31 checks passed.
 
 .. image:: kpd_top_count_clear_eco.png
 
@@ -96,7 +97,7 @@ Before and after
 
 =========================== ============================ ==========================
 Figure                      Release 1.1 (whole run,      ECO'd top (whole run,
-                            6b08b82)                     b1ccd72)
+                            6b08b82)                     3c9a142)
 =========================== ============================ ==========================
 setup, func SS              58.5 ps                      56.9 ps
 hold, func FF               7.2 ps                       7.1 ps
@@ -130,7 +131,29 @@ Failed or unchecked
 
 - The first whole run at b1ccd72 failed only on ``design``: the patched
   design file listed 14 bench runs, and sign-off allows at most 12. The four
-  counter-clear runs were joined into two.
+  counter-clear runs were joined into two (``count_clear`` and
+  ``count_clear_traffic``), and the run at 3c9a142 passed every check.
+- Sign-off excerpt of the run at 3c9a142::
+
+    PASS  frozen       10 of 10 items passed
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS kpd_top_count_clear: 31 passed; not applicable: antenna, faults, record
+
+- The own checks on the ECO'd top (``make eco-count-clear-checks``) pass
+  but the capacitance correlation, which reads 61.5% of 6094 nets against
+  90%, as release 1.1's top did. Scan shift passes through all 12 chains,
+  the four reset runs pass, flat timing passes in both modes at SS and FF
+  (func SS setup 53.1 ps, FF hold 7.2 ps), 99.25% of flops are behind
+  gates, idle is 12.50% of sustained, the summed drop 1.96% and 2.02%,
+  and 924 of 924 feed points land on via stacks.
 - The watcher bench bound into the macros runs on the RTL in sign-off; on the
   ECO netlist only the design's own bench runs (gatesim).
 - The mutant survivors are those of release 1.1's top, the depth==1 compare
