@@ -340,8 +340,8 @@ A stall count reads zero after a counter clear made while every lane was
 idle, until a lane stalls again. A too-deep value counts nothing.
 
 A write with bits 0 and 1 set starts a clear as CLEAR alone does, and the
-counters are zeroed at the start of that write's own sweep, when every lane
-has stopped and the banks and landing buffers are empty. Every event of a
+counters are zeroed in the first cycle of that write's own sweep, when every
+lane has stopped and the banks and landing buffers are empty. Every event of a
 value or token that the lanes process after that sweep is counted and none
 before it, so the counters then hold exactly the events of the new tables.
 If another clear is in progress, the write is queued and the counters are
