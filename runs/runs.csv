@@ -54,3 +54,4 @@ kpd_top_count_clear_place_trial,kpd_top_count_clear,eco,before 6938da8,48.5,,10.
 kpd_top_count_clear_eco_1,kpd_top_count_clear,eco,6938da8,58.4,0.0,7.8,0,0,4201.8,28550,,"ECO stage on release 1.1's final top: 33 cells added, none moved or removed; router violations 0; 17 s for edit, route and final database"
 kpd_top_count_clear_signoff_1,kpd_top_count_clear,signoff,b1ccd72,56.9,0.0,7.1,0,0,4201.8,28550,,"whole run: SIGNOFF FAIL on design alone, 14 bench runs against at most 12; every other check passes (frozen: 33 added, 0 moved, 0 removed, 129 nets rerouted)"
 kpd_top_count_clear_signoff_2,kpd_top_count_clear,signoff,3c9a142,56.9,0.0,7.1,0,0,4201.8,28550,,"whole run --record with the counter-clear bench in two runs: SIGNOFF PASS; drop 1.51%/1.56%; mutants 28/30 and 20/20 (26/30, 19/20 own bench); layout as signoff_1"
+kpd_top_count_clear_release_1_2,kpd_top_count_clear,signoff,42ab256,56.9,0.0,7.1,0,0,4201.8,28550,,"signoff run --release: SIGNOFF PASS (32 passed); lock and record pass; mutants on the design's own bench 26/30 and 19/20"
