@@ -61,7 +61,7 @@ test-eco: eco-count-clear-sources
 test: test-model signoff-function test-flow test-early test-eco
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
-# project's own checks; outside CI
+# project's own checks, which all run even when one of them misses; outside CI
 .PHONY: signoff
 signoff:
 	$(MAKE) kpd_bank-gds kpd_bank-views
@@ -69,8 +69,10 @@ signoff:
 	$(MAKE) kpd_top-gds
 	$(MAKE) kpd_top-signoff
 	$(MAKE) kpd_top-views
-	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final
 	$(MAKE) eco-count-clear-gds eco-count-clear-views
 	$(MAKE) eco-count-clear-equiv
 	$(MAKE) eco-count-clear-signoff
-	$(MAKE) eco-count-clear-checks
+	@status=0; \
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final || status=$$?; \
+	$(MAKE) eco-count-clear-checks || status=$$?; \
+	exit $$status
