@@ -1,6 +1,60 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``42ab256``, with the counter-clear top as the
+delivered top. Its release run began as ``make signoff`` in a clean clone of
+that commit beside the project's checkout, with ``build/`` and ``HOME``
+empty, on the machine's 15 cores with the layout stages at four threads and
+the sign-off runs at eight. That run built both levels from synthesis to
+GDS, signed off the bank and the base top, wrote their views and ran the
+base's own checks, in 37 min 10 s. The capacitance check missed as listed,
+and because the recipe ran the ECO's part after the own checks, make
+stopped there with status 2. Commit ``81868bc`` changes only the order of
+that recipe, so that the ECO's part runs before the own checks and both
+tops' checks run even when one misses. The same clone was brought to that
+commit, and the ECO's part was run by the recipe's own targets
+(``eco-count-clear-gds``, ``-views``, ``-equiv``, ``-signoff`` and
+``-checks``), in 23 min 56 s. It ended with status 2, because the capacitance check of
+the ECO'd top misses as listed. The ECO's stages were built in that part,
+from release 1.1's final top as the clone had rebuilt it.
+
+Verdicts::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+
+The lock check passed in each run, and so did the record check of the bank,
+the base top and the ECO'd top. The routed DEFs are identical to those of the project's
+checkout: ``b037c349f4a0`` for the bank and ``13d6d894fdee`` for the base
+top, as in releases 1.0 and 1.1, and ``4e343f40f158`` for the ECO'd top, as
+in its sign-off runs at ``3c9a142`` and ``42ab256``. The ECO netlist was proved
+equal to the patched synthesis and to the patched RTL (both EQUIVALENT, exit
+0).
+
+Own checks of the ECO'd top (excerpt)::
+
+    12 passed, 0 failed
+    RESET CHECK PASS (four times)
+    PASS  kpd_top: 23487 of 23665 flops behind clock gates, 99.25%, limit 90%
+    FLAT PASS func SS
+    FLAT PASS func FF
+    FLAT PASS shift SS
+    FLAT PASS shift FF
+    MISS  kpd_top: 61.5% of 6094 nets over 20 um within 10%, limit 90%
+    PASS  kpd_top: sign-off WNS 56.9 ps against a margin of 0 ps
+    PASS  kpd_top: global-route WNS 46.4 ps against sign-off 56.9 ps, limit 25 ps
+    PASS  kpd_top: idle standard-cell power 12.50% of sustained, limit 15%
+    PASS  kpd_top: drop on VDD summed over 2 levels 1.96%, limit 2.5%
+    PASS  kpd_top: drop on VSS summed over 2 levels 2.02%, limit 2.5%
+    PASS  kpd_top: 924 of 924 feed points of kpd_bank in 4 instances on via stacks from M6 to M8
+
+The base's own checks gave the figures of release 1.1 below, with the
+capacitance at 69.4% in the bank and 61.4% at the base top.
+
 Release 1.1
 -----------
 

@@ -55,3 +55,6 @@ kpd_top_count_clear_eco_1,kpd_top_count_clear,eco,6938da8,58.4,0.0,7.8,0,0,4201.
 kpd_top_count_clear_signoff_1,kpd_top_count_clear,signoff,b1ccd72,56.9,0.0,7.1,0,0,4201.8,28550,,"whole run: SIGNOFF FAIL on design alone, 14 bench runs against at most 12; every other check passes (frozen: 33 added, 0 moved, 0 removed, 129 nets rerouted)"
 kpd_top_count_clear_signoff_2,kpd_top_count_clear,signoff,3c9a142,56.9,0.0,7.1,0,0,4201.8,28550,,"whole run --record with the counter-clear bench in two runs: SIGNOFF PASS; drop 1.51%/1.56%; mutants 28/30 and 20/20 (26/30, 19/20 own bench); layout as signoff_1"
 kpd_top_count_clear_release_1_2,kpd_top_count_clear,signoff,42ab256,56.9,0.0,7.1,0,0,4201.8,28550,,"signoff run --release: SIGNOFF PASS (32 passed); lock and record pass; mutants on the design's own bench 26/30 and 19/20"
+release_1_2_kpd_bank,kpd_bank,signoff,42ab256,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"release run from a clean clone beside the checkout (make signoff): lock and record pass; routed DEF identical to release 1.1; SIGNOFF PASS"
+release_1_2_kpd_top,kpd_top,signoff,42ab256,58.5,0.0,7.2,0,0,4197.6,28517,,"release run, base top: lock and record pass; routed DEF identical to release 1.1; SIGNOFF PASS"
+release_1_2_kpd_top_count_clear,kpd_top_count_clear,signoff,81868bc,56.9,0.0,7.1,0,0,4201.8,28550,,"release run, ECO part in the same clone after the recipe's reorder: DEF identical to 3c9a142; both proofs EQUIVALENT; SIGNOFF PASS (32 passed); own checks pass but capacitance 61.5%"
