@@ -52,11 +52,13 @@ test-early:
 	$(MAKE) synth LEVEL=kpd_top
 	signoff run signoff/kpd_top.toml -j $(SIGNOFF_THREADS) --early build/synth/kpd_top/synth.v --out build/signoff/kpd_top.early
 
-# the counter-clear ECO's design and testbench on the patched copies; its
-# layout and whole sign-off run outside CI
+# the counter-clear ECO's design and testbench on the patched copies, and
+# the runs with the deposit watcher; its layout and whole sign-off run
+# outside CI
 test-eco: eco-count-clear-sources
 	signoff run signoff/kpd_top_count_clear.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
 		--out build/signoff/kpd_top_count_clear.function
+	$(MAKE) eco-count-clear-sim-deposit
 
 test: test-model signoff-function test-flow test-early test-eco
 

@@ -267,11 +267,16 @@ covering test or run.
        checked only as zero after a clear made with every lane idle.
      - ``test=count_clear`` (exact, in an idle gap), ``test=count_clear_traffic``
        (bounds under traffic), fault cases ``eco_count_clear_no_request_bit`` and
-       ``eco_count_clear_stale_command``
+       ``eco_count_clear_stale_command``; for the resets
+       ``eco_count_clear_reset_from_clear``, ``eco_count_clear_posted_write``
+       and ``eco_count_clear_apb_reset_events``
      - passes on the patched RTL with and without the watchers, and in
        sign-off's bench check of the ECO's configuration (run at c944d97);
-       each bound fails on its fault case (``make eco-count-clear-sim`` and
-       ``eco-count-clear-sim-cases``)
+       each bound fails on its fault case, and so do the core-reset and
+       presetn checks (``make eco-count-clear-sim`` and
+       ``eco-count-clear-sim-cases``). Two parts of the presetn check and the
+       check after each reset were not seen to fail
+       (``doc/verification.rst``)
    * - F21
      - The core takes ``CTRL`` = 3 mid-record and zeroes the counters. Lane 0
        runs on to depth 0 and adds 40 paths to the old table, which the sweep

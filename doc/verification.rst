@@ -935,7 +935,9 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
 ``make eco-count-clear-sim-cases`` runs the fault cases in
 ``tests/cases/eco_count_clear_*.patch``, which patch a copy of the patched
 RTL. Each run named in a case must end with ``BENCH FAIL`` and print the
-message named there. All eight failed as expected.
+message named there. Twelve of the thirteen cases fail as expected, and
+``eco_count_clear_apb_armed_at_reset`` is a listed miss, so the target ends
+with one failed case (see below).
 
 .. list-table::
    :header-rows: 1
@@ -973,22 +975,114 @@ message named there. All eight failed as expected.
    * - ``eco_count_clear_starts_clear``
      - bit 1 alone also starts a clear
      - ``STATUS reads 00000001 after a COUNT_CLEAR written while idle``
+   * - ``eco_count_clear_reset_from_clear``
+     - the counters' reset net driven by the counter clear alone, so that a
+       core reset no longer zeroes the counts
+     - ``INSERT_COUNT0 reads 1 after a core reset 0 ns into a COUNT_CLEAR
+       write, expected 0``
+   * - ``eco_count_clear_posted_write``
+     - a COUNT_CLEAR alone answered at the start of its access, as a posted
+       write, with the core taking it later
+     - ``INSERT_COUNT1 reads 0 after a core reset 0 ns into a COUNT_CLEAR
+       write, expected 1``
+   * - ``eco_count_clear_apb_reset_events``
+     - a bad input made for the presetn check: the APB reset leaks into the
+       format-error events
+     - ``FORMAT_COUNT0 reads 23 after an APB reset 0 ns into a COUNT_CLEAR
+       write, neither 0 nor 1``
+   * - ``eco_count_clear_reset_sync_value``
+     - the APB side's copy of the core reset reset by ``presetn`` to "core in
+       reset", so that the first accesses after an APB reset are refused
+     - ``APB read of 100 ended with pslverr 1``, from the counter reads after
+       the first APB reset of the run's second part
+   * - ``eco_count_clear_apb_armed_at_reset``
+     - the APB side armed by its own reset, without seeing the core's
+       acknowledge low
+     - not caught (listed miss)
 
-Two checks were not seen to fail on a fault case. The presetn check allows
-both outcomes, and no fault of the counter clear was found that zeroes only
-part of the counters. The core reset zeroes the counters itself, and a write
-that meets it has been withdrawn before the reset ends (see Handshake guards),
-so no single fault of the counter clear acts after it. Moving ``event_seen``
+The core-reset check fails on two faults of the change, the counters'
+reset net without the core reset and the posted write. The presetn check
+fails on a bad input made for it, where the APB reset moves the format
+counters, and its two other parts (a mix of zeroed and kept counters, and a
+completed write that zeroed nothing) were not seen to fail. No fault of the
+counter clear was found for them: the APB reset acts only at ``pclk`` edges,
+and the core takes and performs a request within a few ``clk`` cycles, well
+inside one ``pclk`` cycle, so a request is either not raised or already
+performed when the reset arrives. A posted write, tried for the second part,
+was not caught there for that reason, and is caught by the core-reset part
+instead. The check of an access in the first ``pclk`` cycle after each reset
+was not seen to fail either. The only fault found that refuses such an
+access, ``eco_count_clear_reset_sync_value``, is caught first by the counter
+reads after each APB reset of the presetn part.
+
+``eco_count_clear_apb_armed_at_reset`` takes the "seen low" guard out of the
+APB side, the counterpart of the core's guard of F8, and no run catches it
+(``count_clear``, ``resets`` and ``apb`` were tried). The guard matters only
+when the core's acknowledge is still high as the APB reset ends, and with an
+APB reset of the specified length the core has long seen the request fall
+and dropped its acknowledge. The case stays in as a listed miss.
+
+Moving ``event_seen``
 onto the counter clear is not caught either, and cannot be at the ports. It
 drops only an event that reaches the counters in the cycle of the clear. The
 core performs the write after the access starts and before it ends, so every
 such event belongs to a value or token that the rule leaves free.
 
 A saturated counter cannot be reached from the ports, since it takes 2\
-:sup:`32` events, and no counter is set near saturation from inside the
-design, because the watcher bench also runs on the flattened mutant model,
-where the counters' instance names are gone. That COUNT_CLEAR zeroes a
-saturated count is therefore not checked by the bench.
+:sup:`32` events. A deposit watcher, ``eco/count_clear/kpd_tb_deposit.sv``,
+sets the counters near saturation from inside the design instead. It is
+bound into ``kpd_counters`` beside the other watchers and runs with
+``+deposit``, only in ``make eco-count-clear-sim-deposit``: sign-off's bench
+and mutant runs do not compile it, because the flattened mutant model has no
+counter instance names. At the start of the first COUNT_CLEAR access of a
+run it forces every count to a value and releases it after one ``clk``
+edge, and checks that each count reads back that value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run, with ``+watch +deposit``
+     - What it checks
+   * - ``count_clear``
+     - The counters read FFFF_FFFE (even) and FFFF_FFFF (odd) as the
+       COUNT_CLEAR written while idle starts. In the clear cycle each still
+       holds its value, and the bench then reads all twenty as 0.
+   * - ``count_clear_traffic``
+     - Every count reads FFFF_FFFE as the first COUNT_CLEAR under traffic
+       starts. The watcher counts each counter's events from
+       ``event_seen`` up to the clear cycle, where each count must equal
+       FFFF_FFFE plus its events, held at FFFF_FFFF, and at least one
+       counter must have had events past FFFF_FFFF. The bench then checks
+       each count against its bounds.
+
+Both runs passed both ways on the patched RTL (worktree of this change,
+``make eco-count-clear-sim-deposit``): in ``count_clear_traffic`` five
+counters took events past FFFF_FFFF before the clear cycle, 17 ns after the
+access started. ``make eco-count-clear-sim-deposit-cases`` runs two fault
+cases, and both fail as expected:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Case
+     - Fault
+     - Message
+   * - ``eco_saturate_wraps``
+     - the counters wrap to zero
+     - ``deposit watcher: counter 0 reads 00000000 in the clear cycle, after
+       2 events from fffffffe, not ffffffff``
+   * - ``eco_saturate_kept_over_clear``
+     - the saturation term applied over the clear, so a saturated count
+       survives a COUNT_CLEAR
+     - ``INSERT_COUNT1 reads 4294967295 after a COUNT_CLEAR written while
+       idle, not 0``
+
+The deposit stands in for 2\ :sup:`32` events and is not a state that the
+ports can set. The watcher's own model of the count (its value plus the
+events seen on ``event_seen``) reads an internal signal, so a fault in
+``event_seen`` itself is left to the bench's exact counts.
 
 ``make eco-count-clear-sim`` builds the patched bench and runs every entry
 both ways, ``make eco-count-clear-sim-NAME`` runs one, and the logs are kept
@@ -1044,7 +1138,9 @@ Known limits
 
 The format counters of three lanes are run past 100,000 and the table-full
 counters past 17,000, while the other counters reach a few thousand. Their
-higher bits and their saturation at ``FFFF_FFFF`` are not reached.
+higher bits and their saturation at ``FFFF_FFFF`` are not reached from the
+ports. On the patched RTL of release 1.2 the deposit watcher reaches
+saturation (section on the counter clear above).
 
 The conflict count of an entry is not visible at the ports. Under the rule of
 the interface specification it cannot pass 7, since it rises only for a type

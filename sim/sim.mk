@@ -19,6 +19,8 @@ SIM_CASE_PREFIX := bench_
 SIM_CASES := $(basename $(notdir $(wildcard tests/cases/$(SIM_CASE_PREFIX)*.patch)))
 # watchers bound into the macros and banks, run with +watch beside the bench
 SIM_WATCH := tb/kpd_tb_watch.sv
+# further plusargs of the runs with the watchers and of the fault cases
+SIM_WATCH_ARGS :=
 
 VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module kpd_tb \
@@ -52,7 +54,7 @@ $(SIM_DIR)/watch/bench: $(SIM_RTL) $(SIM_BENCH) $(SIM_WATCH) $(SIM_MODELS) $(SIM
 # second argument "watch" runs it with the watchers
 define SIM_CHECK_RUN
 check_run() { \
-	if [ "$$2" = watch ]; then log=$(SIM_DIR)/run.$$1.watch.log; bench="$(SIM_DIR)/watch/bench +watch"; \
+	if [ "$$2" = watch ]; then log=$(SIM_DIR)/run.$$1.watch.log; bench="$(SIM_DIR)/watch/bench +watch $(SIM_WATCH_ARGS)"; \
 	else log=$(SIM_DIR)/run.$$1.log; bench=$(SIM_DIR)/obj/bench; fi; \
 	timeout 300 $$bench +test=$$1 +period_ns=1 > $$log 2>&1; \
 	status=$$?; \
@@ -99,7 +101,7 @@ $(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) 
 		> $$case_dir/build.log 2>&1 || { grep -m 5 '%Error' $$case_dir/build.log; exit 1; }; \
 	$(MAKE) -s -C $$case_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$case_dir/compile.log 2>&1 \
 		|| { tail -n 20 $$case_dir/compile.log; exit 1; }; \
-	timeout 300 $$case_dir/obj/bench +test=$$run +watch +period_ns=1 > $$case_dir/run.log 2>&1 || true; \
+	timeout 300 $$case_dir/obj/bench +test=$$run +watch $(SIM_WATCH_ARGS) +period_ns=1 > $$case_dir/run.log 2>&1 || true; \
 	grep -q 'BENCH FAIL' $$case_dir/run.log || { echo "$*: run $$run did not fail"; exit 1; }; \
 	grep -q -F "$$says" $$case_dir/run.log || { echo "$*: run $$run failed without '$$says'"; grep -m 3 '^ERROR' $$case_dir/run.log; exit 1; }; \
 	echo "$*: run $$run fails as expected"; grep -m 1 -F "$$says" $$case_dir/run.log

@@ -43,6 +43,26 @@ eco-count-clear-sim-%: $(ECO_CC)/src/done
 eco-count-clear-sim-cases: $(ECO_CC)/src/done
 	@$(ECO_CC_SIM) -k sim-cases
 
+# the deposit watcher (eco/count_clear/kpd_tb_deposit.sv) beside the other
+# watchers: the counters set near saturation at the first COUNT_CLEAR of the
+# two counter-clear runs; its fault cases are tests/cases/eco_saturate_*.patch
+ECO_CC_DEPOSIT = $(MAKE) --no-print-directory -f sim/sim.mk SIM_DESIGN=designs/kpd_top_count_clear.json \
+	SIM_DIR=$(ECO_CC)/sim/deposit SIM_WATCH="$(ECO_CC)/src/tb/kpd_tb_watch.sv eco/count_clear/kpd_tb_deposit.sv" \
+	SIM_WATCH_ARGS=+deposit SIM_RTL_DIR=$(ECO_CC)/src/rtl SIM_CASE_PREFIX=eco_saturate_
+
+.PHONY: eco-count-clear-sim-deposit eco-count-clear-sim-deposit-cases
+
+eco-count-clear-sim-deposit: $(ECO_CC)/src/done
+	@$(ECO_CC_DEPOSIT) sim-count_clear sim-count_clear_traffic
+	@for run in count_clear count_clear_traffic; do \
+		log=$(ECO_CC)/sim/deposit/run.$$run.watch.log; \
+		grep -q '^deposit watcher: clear cycle' $$log || { echo "$$run: the deposit watcher met no clear cycle, see $$log"; exit 1; }; \
+		grep -h '^deposit watcher' $$log; \
+	done
+
+eco-count-clear-sim-deposit-cases: $(ECO_CC)/src/done
+	@$(ECO_CC_DEPOSIT) -k sim-cases
+
 # the patched model's tests, run from the root for the traces in tests/cases
 eco-count-clear-test-model: $(ECO_CC)/src/done
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_CC)/src/model/tests
