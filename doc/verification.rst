@@ -935,7 +935,8 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
 ``make eco-count-clear-sim-cases`` runs the fault cases in
 ``tests/cases/eco_count_clear_*.patch``, which patch a copy of the patched
 RTL. Each run named in a case must end with ``BENCH FAIL`` and print the
-message named there. Twelve of the thirteen cases fail as expected, and
+message named there. At commit ``3f694df`` twelve of the thirteen cases
+failed as expected, and
 ``eco_count_clear_apb_armed_at_reset`` is a listed miss, so the target ends
 with one failed case (see below).
 
@@ -1056,8 +1057,8 @@ edge, and checks that each count reads back that value.
        counter must have had events past FFFF_FFFF. The bench then checks
        each count against its bounds.
 
-Both runs passed both ways on the patched RTL (worktree of this change,
-``make eco-count-clear-sim-deposit``): in ``count_clear_traffic`` five
+Both runs passed both ways on the patched RTL at commit ``3f694df`` (``make
+eco-count-clear-sim-deposit``): in ``count_clear_traffic`` five
 counters took events past FFFF_FFFF before the clear cycle, 17 ns after the
 access started. ``make eco-count-clear-sim-deposit-cases`` runs two fault
 cases, and both fail as expected:

@@ -1,6 +1,42 @@
 Release run
 ===========
 
+Rebuild of release 1.2 on a replaced machine
+--------------------------------------------
+
+The machine was replaced after release 1.2, and its build folder was gone.
+At commit ``1fba47c`` (release 1.2 with its records), ``make signoff`` in the
+project's checkout, with a new empty ``build/``, rebuilt every result from the
+committed files: both levels from synthesis to GDS, the views, the
+counter-clear ECO on the rebuilt release 1.1 top, the ECO's proofs, the three
+whole sign-off runs and the own checks of both tops. A separate ``make
+kpd_bank-gds`` was started a minute before it and ran beside it, so no time
+is given for this rebuild.
+
+Verdicts (signoff 1.6d)::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+
+The routed DEFs are identical to those of the release run: ``b037c349f4a0``
+for the bank, ``13d6d894fdee`` for the base top and ``4e343f40f158`` for the
+ECO'd top. The lock and record checks passed in all three runs. Setup and
+hold at SS and FF are those of release 1.2 (bank +71.6
+and +9.5 ps, ECO'd top +56.9 and +7.1 ps), and so are the drop, power and
+mutant figures. Both proofs of the ECO netlist ended EQUIVALENT (exit 0). The
+own checks gave the figures of release 1.2, the capacitance check missing as
+listed (69.4% bank, 61.4% base top, 61.5% ECO'd top).
+
+A partition's fast-corner timing view that carries the slow corner's delays
+hides hold misses at the top. The bank's views are written one corner to a
+session (``flow/common/write_views.tcl``), and in the rebuilt views the
+clock-to-output of ``ctl_busy`` reads 549.5 ps at SS, 375.9 ps at TT and
+274.7 ps at FF (116 outputs from 463.9 to 585.3 ps at SS and 237.4 to 297.0 ps
+at FF). Flat timing, with the bank's netlist and parasitics in each
+partition, reads a hold WNS of 7.2 ps at FF in mode ``func`` at the ECO'd top,
+against 7.1 ps in sign-off's run with the views.
+
 Release 1.2
 -----------
 

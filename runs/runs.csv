@@ -58,3 +58,6 @@ kpd_top_count_clear_release_1_2,kpd_top_count_clear,signoff,42ab256,56.9,0.0,7.1
 release_1_2_kpd_bank,kpd_bank,signoff,42ab256,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"release run from a clean clone beside the checkout (make signoff): lock and record pass; routed DEF identical to release 1.1; SIGNOFF PASS"
 release_1_2_kpd_top,kpd_top,signoff,42ab256,58.5,0.0,7.2,0,0,4197.6,28517,,"release run, base top: lock and record pass; routed DEF identical to release 1.1; SIGNOFF PASS"
 release_1_2_kpd_top_count_clear,kpd_top_count_clear,signoff,81868bc,56.9,0.0,7.1,0,0,4201.8,28550,,"release run, ECO part in the same clone after the recipe's reorder: DEF identical to 3c9a142; both proofs EQUIVALENT; SIGNOFF PASS (32 passed); own checks pass but capacitance 61.5%"
+rebuild_1_2_kpd_bank,kpd_bank,signoff,1fba47c,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"rebuild on a replaced machine (make signoff, empty build/): routed DEF identical to release 1.2; lock and record pass; SIGNOFF PASS (30 passed)"
+rebuild_1_2_kpd_top,kpd_top,signoff,1fba47c,58.5,0.0,7.2,0,0,4197.6,28517,,"rebuild on a replaced machine, base top: routed DEF identical; SIGNOFF PASS (31 passed)"
+rebuild_1_2_kpd_top_count_clear,kpd_top_count_clear,signoff,1fba47c,56.9,0.0,7.1,0,0,4201.8,28550,,"rebuild on a replaced machine, ECO'd top: routed DEF identical; both proofs EQUIVALENT; SIGNOFF PASS (32 passed); own checks pass but capacitance 61.5%"
