@@ -157,6 +157,28 @@ runs/kpd_top_count_clear_eco.png: $(ECO_CC_LEVEL)/final.gds $(ECO_CC_LEVEL)/fina
 		--cells $(ECO_CC_LEVEL)/eco_cells.txt --area 70 65 180 112 --width 900 --height 420 --out $(ECO_CC_LEVEL)/eco_zoom.png
 	magick $(ECO_CC_LEVEL)/eco_zoom.png -colors 32 -strip $@
 
+# the bench with its watchers on the routed netlists of the ECO'd top and the
+# bank, from X and from a random start, every run, the watchers' counts from
+# X compared with the RTL's in the same simulator; the fault target opens one way macro's read clock gate in
+# the bank's netlist, and the idle run must fail on it
+ECO_CC_NETLIST_BENCH = $(PYTHON) scripts/netlist_bench.py --design designs/kpd_top_count_clear.json \
+	--watch $(ECO_CC)/src/tb/kpd_tb_watch.sv --netlist $(ECO_CC_LEVEL)/final.v --netlist build/kpd_bank/final.v \
+	--simulator '$(CHECKS_SIM) $(CHECKS_SIM_TIMESCALE)' --random-start '$(CHECKS_SIM_RANDOM_START)' --jobs 3
+
+.PHONY: eco-count-clear-netlist-bench eco-count-clear-netlist-bench-fault
+
+eco-count-clear-netlist-bench: $(ECO_CC)/src/done $(ECO_CC_LEVEL)/final.v build/kpd_bank/final.v
+	@$(ECO_CC_NETLIST_BENCH) --out $(ECO_CC)/netlist_bench | grep -v '^running: '
+
+eco-count-clear-netlist-bench-fault: $(ECO_CC)/src/done $(ECO_CC_LEVEL)/final.v build/kpd_bank/final.v
+	@$(ECO_CC_NETLIST_BENCH) --runs idle --starts x --out $(ECO_CC)/netlist_bench_fault \
+		--edit 1 '\u_lookup.g_way[0].u_ram.u_read_gate.u_icg  (.ENA(\u_lookup._2320_ ),' \
+		'\u_lookup.g_way[0].u_ram.u_read_gate.u_icg  (.ENA(1'"'"'b1),' \
+		> $(ECO_CC)/netlist_bench_fault.txt 2>&1; status=$$?; grep -v '^running: ' $(ECO_CC)/netlist_bench_fault.txt; \
+	test $$status -eq 1 && grep -q 'bank [0-3] way 0 read clock rose' $(ECO_CC)/netlist_bench_fault/run.idle.x.log \
+		&& echo "netlist bench fails on the opened read clock gate, as expected" \
+		|| { echo "netlist bench did not fail on the opened read clock gate"; exit 1; }
+
 # whole sign-off of the ECO'd top, on the patched RTL and bench
 .PHONY: eco-count-clear-signoff
 eco-count-clear-signoff: $(ECO_CC)/src/done build/synth/kpd_top_count_clear/synth.v $(ECO_CC_LEVEL)/final.def \
