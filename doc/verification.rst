@@ -149,6 +149,32 @@ last whole sign-off runs at both levels. All ten runs passed on each from all
 ones and from three random starts, 160 runs in all, and each printed the same
 edge and credit counts as on the RTL.
 
+For the counter-clear top of release 1.2 this is a make target, ``make
+eco-count-clear-netlist-bench`` (``scripts/netlist_bench.py``). It runs the
+patched bench with the watchers and ``+watch`` on the routed netlists of the
+ECO'd top and the bank (``final.v`` of each), with the kit's cell models and
+the project's macro models, every one of the twelve runs from X in four
+states and from a random two-state start of ``kpd_top``. A run passes when
+it ends with ``BENCH PASS`` and no ``ERROR`` line, the watchers print their
+summary, and, for the run from X, that summary (macro clock edges at each
+pin kind and credit returns judged) equals the one of the same run on the
+patched RTL, simulated from X by the same command. The RTL is run by the same
+simulator because Verilator starts the two clocks in another phase, which
+moves the crossings by a cycle: on the RTL, ``apb`` counts 27,840 way-read
+edges in Verilator and 27,888 in the checks' simulator, and the netlist
+27,888. ``make eco-count-clear-netlist-bench-fault`` ties the enable of way
+0's read clock gate in the bank's netlist high, and the ``idle`` run must
+fail with the watcher's message; it does (``bank 0 way 0 read clock rose at
+44.5 ns without ren_in or the core reset``).
+
+At commit ``6e20250`` all 24 runs passed (``NETLIST BENCH PASS: 24 runs``,
+about ten minutes at three runs side by side), and every run from X printed
+the RTL's counts, for example 640 way-read, 2,688 way-write, 160 stack-read
+and 160 stack-write edges in ``idle`` and 535 judged credit returns in
+``resets``. The runs from the random start printed the same counts. The
+fault target failed as expected. The deposit watcher is not run on the
+netlists, since the counters' names are gone there.
+
 Core reset model
 ~~~~~~~~~~~~~~~~
 

@@ -155,6 +155,8 @@ Failed or unchecked
   gates, idle is 12.50% of sustained, the summed drop 1.96% and 2.02%,
   and 924 of 924 feed points land on via stacks.
 - The watcher bench bound into the macros runs on the RTL in sign-off; on the
-  ECO netlist only the design's own bench runs (gatesim).
+  ECO netlist only the design's own bench runs (gatesim). The project's own
+  ``make eco-count-clear-netlist-bench`` runs it on the routed netlists of the
+  ECO'd top and the bank (``doc/verification.rst``).
 - The mutant survivors are those of release 1.1's top, the depth==1 compare
   and bank 0's credit return in the clear's quiet condition (doc/verification).
