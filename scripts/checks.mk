@@ -253,9 +253,10 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 
 # The tables of runs/tables are written from the reports of the last layouts
 # and sign-off runs, and fail when one of them is missing or out of date.
+# The counter-clear top's stages before the ECO are read from the base top.
 .PHONY: tables
 tables:
-	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --build build \
+	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --level kpd_top_count_clear --build build \
 		--signoff $(CHECKS_SIGNOFF_DIR) --designs designs --out runs/tables
 
 checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)

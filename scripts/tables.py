@@ -5,6 +5,7 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -115,53 +116,93 @@ def generated(what):
 
 
 # The final database's chain of stages, each stamp naming the database it
-# was made from. A stage made again since then breaks the chain.
-def layout_run(folder):
-    folder = Path(folder)
-    stage = "final"
+# was made from. A stage made again since then breaks the chain. An ECO's
+# chain goes on into the level it was made on, so stamps name databases as
+# build/LEVEL/STAGE.odb and are looked up under the build folder.
+def layout_run(build, level):
+    build = Path(build)
+    folder = build / level
+    link = (folder, "final")
     stamps = {}
-    while stage:
-        path = folder / f"{stage}.sha256"
+    chain = []
+    while link:
+        here, stage = link
+        path = here / f"{stage}.sha256"
         if not path.is_file():
             fail(f"the layout has no stamp {path}")
-        stamps[stage] = read_stamp(path)
+        stamps[link] = read_stamp(path)
+        chain.append(link)
         previous = None
-        for name, digest in stamps[stage]:
+        for name, digest in stamps[link]:
             if not name.endswith(".odb"):
                 continue
-            database = folder / Path(name).name
+            parts = Path(name).parts
+            database = build / parts[-2] / parts[-1] if len(parts) > 1 else here / name
             if not database.is_file():
-                fail(f"{path} names {database.name}, which {folder} does not hold")
+                fail(f"{path} names {name}, which {database.parent} does not hold")
             if sha256(database) != digest:
-                fail(f"{path} names {database.name} {digest[:8]}, and {folder} holds another one: "
+                fail(f"{path} names {database.name} {digest[:8]}, and {database.parent} holds another one: "
                      f"the stage was made from a database since replaced")
-            previous = database.stem
-        stage = previous if previous not in stamps else None
+            previous = (database.parent, database.stem)
+        link = previous if previous not in stamps else None
+
     sources = {}
     for entries in stamps.values():
         for name, digest in entries:
             if not name.startswith(("build/", "/")):
                 sources[name] = digest
+    stages = {}
+    for here, stage in chain:
+        stages.setdefault(stage, here)
+    bases = []
+    for here, _ in chain:
+        if here != folder and here not in bases:
+            bases.append(here)
     final_def = folder / "final.def"
     if not final_def.is_file():
         fail(f"{folder} has no final.def")
-    return {"folder": folder, "stages": sorted(stamps), "sources": sources, "def": sha256(final_def)}
+    return {"folder": folder, "chain": chain, "stages": stages, "bases": bases,
+            "sources": sources, "def": sha256(final_def)}
 
 
+# A level's run judges its own final.def. An ECO's run also reads the base
+# layout's DEF, which must be the one the chain holds.
 def signoff_run(folder, layout, what):
     folder = Path(folder)
     report = read_json(folder / "report.json", f"{what} report")
     inputs = report.get("inputs")
     if not isinstance(inputs, dict) or not isinstance(report.get("figures"), dict):
         fail(f"{folder / 'report.json'} has no inputs or figures")
-    judged = [digest for name, digest in inputs.items() if Path(name).name == "final.def"]
+    layouts = {}
+    for name, digest in inputs.items():
+        if Path(name).name == "final.def":
+            layouts.setdefault(Path(name).parent.name, []).append(digest)
+    judged = layouts.get(layout["folder"].name, [])
     if len(judged) != 1:
-        fail(f"{folder / 'report.json'} names {len(judged)} final.def inputs")
+        fail(f"{folder / 'report.json'} names {len(judged)} final.def inputs of {layout['folder']}")
     if judged[0] != layout["def"]:
         fail(f"{folder / 'report.json'} judged final.def {judged[0][:8]}, and {layout['folder']} holds "
              f"{layout['def'][:8]}: the {what} run is older than the layout")
+    for base in layout["bases"]:
+        for digest in layouts.get(base.name, []):
+            if not (base / "final.def").is_file():
+                fail(f"{base} has no final.def")
+            held = sha256(base / "final.def")
+            if digest != held:
+                fail(f"{folder / 'report.json'} read final.def {digest[:8]} of {base}, which now holds "
+                     f"{held[:8]}: the {what} run compared the ECO with another base")
     sources = {name: digest for name, digest in inputs.items() if not name.startswith(("build/", "/"))}
     return {"folder": folder, "report": report, "sources": sources, "verdict": report.get("verdict", "?")}
+
+
+def stage_folder(layout, stage):
+    if stage not in layout["stages"]:
+        fail(f"{layout['folder'] / (stage + '.figures')} is not in the chain of the final database")
+    return layout["stages"][stage]
+
+
+def made_on(layout):
+    return ", ".join(f"``{base}``" for base in layout["bases"]) or "none"
 
 
 def rst_table(header, rows):
@@ -175,6 +216,10 @@ def rst_table(header, rows):
         lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
     return lines
+
+
+def paragraph(text):
+    return [*textwrap.wrap(text, 78, break_on_hyphens=False), ""]
 
 
 def heading(text, mark):
@@ -211,15 +256,20 @@ def capacitance_table(levels, build, signoff):
     runs = []
     sections = []
     for level in levels:
-        layout = layout_run(build / level)
+        layout = layout_run(build, level)
         folder = layout["folder"]
-        records, unmatched = figures.capacitance_compare(folder / "6_grt_ss.spef", folder / "final.spef",
+        routed = stage_folder(layout, "6_grt")
+        records, unmatched = figures.capacitance_compare(routed / "6_grt_ss.spef", folder / "final.spef",
                                                          folder / "final.def")
         summary = figures.capacitance_summary(records)
-        runs.append([level, f"``{folder}``", f"``{layout['def'][:8]}``",
+        runs.append([level, f"``{folder}``", made_on(layout), f"``{layout['def'][:8]}``",
                      commit_text(*source_commit(layout["sources"]))])
 
         section = heading(level, "-")
+        if routed != folder:
+            section += paragraph(f"This layout has no global route of its own. The estimate is that of "
+                                 f"``{routed}``, the layout it was made on, so a net added since has no "
+                                 "estimate and one routed again since is compared with its estimate from before.")
         section += rst_table(["Nets", "Compared", "Within", "Share (%)", "Median error (%)", "Result"],
                              [["all", *capacitance_rows(records),
                                result(summary["share"] >= figures.CAPACITANCE_SHARE_PCT)]])
@@ -244,7 +294,7 @@ def capacitance_table(levels, build, signoff):
                         f"(such as ``{unmatched[0]}``).", ""]
         sections += section
     lines += heading("Runs", "-")
-    lines += rst_table(["Level", "Layout", "DEF (sha256)", "Sources as of commit"], runs)
+    lines += rst_table(["Level", "Layout", "Made on", "DEF (sha256)", "Sources as of commit"], runs)
     lines.append("")
     return lines + sections
 
@@ -271,14 +321,15 @@ def margins_table(levels, build, signoff):
     runs = []
     sections = []
     for level in levels:
-        layout = layout_run(build / level)
+        layout = layout_run(build, level)
         run = signoff_run(signoff / level, layout, "sign-off")
         report_path = run["folder"] / "report.json"
-        runs.append([level, f"``{layout['folder']}``", commit_text(*source_commit(layout["sources"])),
+        runs.append([level, f"``{layout['folder']}``", made_on(layout), commit_text(*source_commit(layout["sources"])),
                      f"``{run['folder']}``, {run['verdict']}", commit_text(*source_commit(run["sources"]))])
 
         rows = []
         wns = {}
+        borrowed = []
         for stage, title, margin in figures.STAGE_MARGINS_PS:
             if stage == "final":
                 value, reason = figures.signoff_setup_ps(report_path)
@@ -287,9 +338,8 @@ def margins_table(levels, build, signoff):
                 hold = signoff_hold_ps(run["report"], report_path)
                 source = "sign-off"
             else:
-                path = layout["folder"] / f"{stage}.figures"
-                if stage not in layout["stages"]:
-                    fail(f"{path} is not in the chain of the final database")
+                folder = stage_folder(layout, stage)
+                path = folder / f"{stage}.figures"
                 values = figures.read_figures(path)
                 key = "wns_ss_ps" if "wns_ss_ps" in values else "wns_ps"
                 if key not in values:
@@ -302,11 +352,19 @@ def margins_table(levels, build, signoff):
                 else:
                     fail(f"{path} has no hold figure at FF")
                 source = f"``{stage}.figures``"
+                if folder != layout["folder"]:
+                    source += f" of ``{folder}``"
+                    borrowed.append(title)
             wns[stage] = value
             rows.append([title, margin, signed(value), result(value >= margin),
                          "not timed" if hold is None else signed(hold), source])
-        difference = wns["6_grt"] - wns["final"]
         section = heading(level, "-")
+        if borrowed:
+            names = borrowed[0] if len(borrowed) == 1 else f"{', '.join(borrowed[:-1])} or {borrowed[-1]}"
+            base, stage = next(link for link in layout["chain"] if link[0] != layout["folder"])
+            section += paragraph(f"This layout has no {names} of its own. It was made from ``{base / stage}.odb``, "
+                                 "so those rows and the global-route side of the correlation are that layout's.")
+        difference = wns["6_grt"] - wns["final"]
         section += rst_table(["Stage", "Margin (ps)", "WNS at SS (ps)", "Result", "Hold at FF (ps)", "From"], rows)
         section.append("")
         section += rst_table(["Correlation", "Global route (ps)", "Sign-off (ps)", "Difference (ps)",
@@ -316,7 +374,8 @@ def margins_table(levels, build, signoff):
         section.append("")
         sections += section
     lines += heading("Runs", "-")
-    lines += rst_table(["Level", "Layout", "Layout as of commit", "Sign-off run", "Sign-off as of commit"], runs)
+    lines += rst_table(["Level", "Layout", "Made on", "Layout as of commit", "Sign-off run", "Sign-off as of commit"],
+                       runs)
     lines.append("")
     return lines + sections
 
@@ -335,25 +394,44 @@ def instance_power(path):
     return power
 
 
-def clock_ports(designs, level):
-    design = read_json(Path(designs) / f"{level}.json", "design file")
+# A level is named by its run, a netlist by its module: an ECO'd top keeps
+# the module of the top it was made on.
+def read_design(designs, level):
+    path = Path(designs) / f"{level}.json"
+    design = read_json(path, "design file")
     ports = [clock.get("port") for clock in design.get("clocks", [])]
     if not ports or not all(ports):
-        fail(f"{Path(designs) / (level + '.json')} names no clock ports")
-    return ports
+        fail(f"{path} names no clock ports")
+    if not design.get("top"):
+        fail(f"{path} names no top module")
+    return design["top"], ports
 
 
-def partitions_of(netlist, top, levels):
+def partitions_of(netlist, top, modules):
     body = figures.net_map(read_text(netlist, "netlist"), top)[1]
-    return {level: sum(master == level for master, _ in body.values()) for level in levels if level != top}
+    copies = {}
+    for level, module in modules.items():
+        count = sum(master == module for master, _ in body.values())
+        if module != top and count:
+            copies[level] = count
+    held = {}
+    for level in copies:
+        held.setdefault(modules[level], []).append(level)
+    for module, names in held.items():
+        if len(names) > 1:
+            fail(f"{netlist} holds {module}, which is the module of {' and '.join(names)}")
+    return copies
 
 
 def power_table(levels, build, signoff, designs):
     columns = []
     runs = []
     netlists = {}
+    designs_of = {level: read_design(designs, level) for level in levels}
+    modules = {level: design[0] for level, design in designs_of.items()}
     for level in levels:
-        layout = layout_run(build / level)
+        top, ports = designs_of[level]
+        layout = layout_run(build, level)
         sustained = signoff_run(signoff / level, layout, "sustained")
         idle = signoff_run(signoff / f"{level}.idle", layout, "idle")
         values = {kind: figures.cell_power(kind, run["folder"] / "report.json")
@@ -362,7 +440,7 @@ def power_table(levels, build, signoff, designs):
             fail(f"sustained standard-cell power of {level} is not positive")
         netlist = sustained["folder"] / "layout" / "final.v"
         netlists[level] = netlist
-        cells = figures.ungated_clock_cells(netlist, level, clock_ports(designs, level))
+        cells = figures.ungated_clock_cells(netlist, top, ports)
         ungated = {}
         for kind, run in (("sustained", sustained), ("idle", idle)):
             power = instance_power(run["folder"] / "power" / "instances.tsv")
@@ -371,16 +449,15 @@ def power_table(levels, build, signoff, designs):
                 fail(f"{run['folder'] / 'power' / 'instances.tsv'} has no power of {len(missing)} clock cells, "
                      f"such as {missing[0]}")
             ungated[kind] = 1000.0 * sum(power[name] for name in cells)
-        counts = figures.gated_flops(netlist, level)
-        copies = partitions_of(netlist, level, levels)
+        counts = figures.gated_flops(netlist, top)
+        copies = partitions_of(netlist, top, modules)
         for partition, count in copies.items():
-            if count:
-                if partition not in netlists:
-                    fail(f"{level} holds {partition}, which must come before it in the levels")
-                inner = figures.gated_flops(netlists[partition], partition)
-                counts = {key: counts[key] + count * inner[key] for key in counts}
+            if partition not in netlists:
+                fail(f"{level} holds {partition}, which must come before it in the levels")
+            inner = figures.gated_flops(netlists[partition], modules[partition])
+            counts = {key: counts[key] + count * inner[key] for key in counts}
         columns.append({"level": level, "values": values, "ungated": ungated, "cells": len(cells),
-                        "counts": counts, "copies": {name: count for name, count in copies.items() if count}})
+                        "counts": counts, "copies": copies})
         runs.append([level, f"``{sustained['folder']}``, {sustained['verdict']}",
                      commit_text(*source_commit(sustained["sources"])), f"``{idle['folder']}``",
                      commit_text(*source_commit(idle["sources"]))])

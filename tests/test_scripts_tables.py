@@ -1,6 +1,8 @@
 import hashlib
+import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -11,6 +13,7 @@ GOOD = CASES / "tables"
 
 sys.path.insert(0, str(ROOT / "scripts"))
 import tables
+from netlist_sim import CheckError
 
 
 def run_tables(out, *words, build=GOOD / "layouts", signoff=GOOD / "signoff"):
@@ -78,6 +81,95 @@ def test_idle_run_of_another_layout_stops(tmp_path):
     result = run_tables(tmp_path, "power", "--level", "case_part", signoff=signoff)
     assert result.returncode == 2
     assert "the idle run is older than the layout" in result.stderr
+
+
+def copy_cases(tmp_path):
+    for folder in ("layouts", "signoff"):
+        shutil.copytree(GOOD / folder, tmp_path / folder)
+    return tmp_path / "layouts", tmp_path / "signoff"
+
+
+def test_eco_level_takes_the_stages_of_its_base(tmp_path):
+    result = run_tables(tmp_path, "capacitance", "margins", "--level", "case_part", "--level", "case_top_eco")
+    assert result.returncode == 0, result.stdout + result.stderr
+    base = f"``{GOOD / 'layouts' / 'case_top'}``"
+    margins = rows(tmp_path / "margins.rst")
+    assert f"placement 60 +110.0 met not timed ``4_place.figures`` of {base}" in margins
+    assert f"clock tree 45 +50.0 met +8.0 ``5_cts.figures`` of {base}" in margins
+    assert f"global route 35 +38.0 met +9.0 ``6_grt.figures`` of {base}" in margins
+    assert "sign-off 0 +27.5 met +8.5 sign-off" in margins
+    assert "WNS at SS +38.0 +27.5 +10.5 25 met" in margins
+    assert "no placement, clock tree or global route of its own" in " ".join(margins)
+    assert any(line.startswith(f"case_top_eco ``{GOOD / 'layouts' / 'case_top_eco'}`` {base} ") for line in margins)
+    capacitance = rows(tmp_path / "capacitance.rst")
+    assert "all 4 2 50.0 +3.4 missed" in capacitance
+    assert "clock 1 1 100.0 -3.2" in capacitance
+    assert "``reset_n`` signal M6 60.0 8.00 10.00 -20.0" in capacitance
+    assert "(such as ``eco_clear``)." in capacitance
+    assert f"The estimate is that of {base}," in " ".join(capacitance)
+
+
+def test_eco_level_counts_flops_by_its_module(tmp_path):
+    result = run_tables(tmp_path, "power", "--level", "case_part", "--level", "case_top", "--level", "case_top_eco")
+    assert result.returncode == 0, result.stdout + result.stderr
+    power = rows(tmp_path / "power.rst")
+    assert "idle over sustained (%) 13.3 25.0 24.8 at most 15" in power
+    assert "ungated clock, sustained (mW) 0.350 0.450 0.460" in power
+    assert "flops 3 9 10" in power
+    assert "flops behind gates 3 8 9" in power
+    assert "share behind gates (%) 100.0 88.9 90.0 at least 90" in power
+    assert "The flops of ``case_top_eco`` include 2 copies of ``case_part``." in power
+
+
+def test_eco_before_its_partition_stops(tmp_path):
+    result = run_tables(tmp_path, "power", "--level", "case_top_eco", "--level", "case_part")
+    assert result.returncode == 2
+    assert "case_top_eco holds case_part, which must come before it" in result.stderr
+
+
+def test_partition_module_of_two_levels_stops():
+    netlist = GOOD / "signoff" / "case_top" / "layout" / "final.v"
+    assert tables.partitions_of(netlist, "case_top", {"case_part": "case_part", "case_top": "case_top"}) == \
+        {"case_part": 2}
+    try:
+        tables.partitions_of(netlist, "case_top", {"case_part": "case_part", "case_part_eco": "case_part"})
+    except CheckError as error:
+        assert "case_part, which is the module of case_part and case_part_eco" in str(error)
+    else:
+        raise AssertionError("two levels of one partition module were taken")
+
+
+def test_eco_on_a_replaced_base_stops(tmp_path):
+    layouts, signoff = copy_cases(tmp_path)
+    (layouts / "case_top" / "final.odb").write_text("stand-in for the top's final database, routed again\n")
+    result = run_tables(tmp_path / "out", "margins", "--level", "case_top_eco", build=layouts, signoff=signoff)
+    assert result.returncode == 2
+    assert "eco.sha256 names final.odb" in result.stderr
+    assert "since replaced" in result.stderr
+    assert not (tmp_path / "out" / "margins.rst").exists()
+
+
+def test_eco_report_without_its_own_layout_stops(tmp_path):
+    layouts, signoff = copy_cases(tmp_path)
+    path = signoff / "case_top_eco" / "report.json"
+    report = json.loads(path.read_text())
+    del report["inputs"]["build/case_top_eco/final.def"]
+    path.write_text(json.dumps(report))
+    result = run_tables(tmp_path / "out", "margins", "--level", "case_top_eco", build=layouts, signoff=signoff)
+    assert result.returncode == 2
+    assert "names 0 final.def inputs of" in result.stderr
+
+
+def test_eco_report_against_another_base_stops(tmp_path):
+    layouts, signoff = copy_cases(tmp_path)
+    path = signoff / "case_top_eco" / "report.json"
+    report = json.loads(path.read_text())
+    report["inputs"]["build/case_top/final.def"] = "0" * 64
+    path.write_text(json.dumps(report))
+    result = run_tables(tmp_path / "out", "power", "--level", "case_part", "--level", "case_top_eco",
+                        build=layouts, signoff=signoff)
+    assert result.returncode == 2
+    assert "compared the ECO with another base" in result.stderr
 
 
 def test_commit_of_sources(tmp_path):
