@@ -25,6 +25,12 @@ synth_parameters = $(if $(word 2,$(subst _queue, ,$1)),QUEUE_DEPTH $(word 2,$(su
 synth_design = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c \
 	"import json; print(json.load(open('designs/$1.json'))['$2'])"))
 synth_top = $(or $(call synth_design,$1,top),$1)
+# a speed grade's level synthesizes its base level's top with its own
+# constraints, by the same script under tools/synth_grade.tcl
+synth_grade = $(filter $(GRADE_LEVELS),$1)
+synth_sdc = constraints/$(or $(call synth_grade,$1),$(call synth_top,$1)).sdc
+synth_scripts = $(if $(call synth_grade,$1),tools/synth_grade.tcl )tools/synth.tcl
+
 synth_sources = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c \
 	"import json; print(' '.join(json.load(open('designs/$1.json'))['files']))"),\
 	rtl/kpd_pkg.sv $(filter-out rtl/kpd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -46,7 +52,7 @@ equiv: build/synth/$(LEVEL)$(if $(QUEUE_DEPTH),_queue$(QUEUE_DEPTH))/equiv/pass
 # synthesis
 build/synth/%/inputs.sha256: $(KPD_SETUP)/setup.json kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ $(call synth_sources,$(call synth_level,$*)) \
-		constraints/$(call synth_top,$(call synth_level,$*)).sdc /opt/signoff/sdc.tcl tools/synth.tcl \
+		$(call synth_sdc,$(call synth_level,$*)) /opt/signoff/sdc.tcl $(call synth_scripts,$(call synth_level,$*)) \
 		$(KPD_SETUP)/setup.tcl $(KPD_SETUP)/rc.tcl $(KPD_SETUP)/setup.json \
 		--text "$$($(SYNTH) --version)" --text "parameters $(call synth_parameters,$*)"
 
@@ -56,7 +62,8 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 	rm -rf $@ build/synth/$*/equiv; mkdir -p build/synth/$*/equiv/in; \
 	echo "synthesis of $(call synth_level,$*) $(call synth_parameters,$*) into build/synth/$*"; \
 	KPD_RTL_FILES="$(call synth_sources,$(call synth_level,$*))" KPD_PARAMETERS="$(call synth_parameters,$*)" \
-		$(SYNTH) --run-record build/synth/$*/run.json tools/synth.tcl $(call synth_top,$(call synth_level,$*)) build/synth/$* \
+		$(SYNTH) --run-record build/synth/$*/run.json $(firstword $(call synth_scripts,$(call synth_level,$*))) \
+			$(call synth_top,$(call synth_level,$*)) build/synth/$* $(call synth_grade,$(call synth_level,$*)) \
 		> build/synth/$*/synth.log 2>&1 || { tail -n 30 build/synth/$*/synth.log; rm -f $@; exit 1; }; \
 	grep -q 'FLOW-040' build/synth/$*/synth.log || { echo "build/synth/$*/synth.log: no summary"; rm -f $@; exit 1; }; \
 	test -s build/synth/$*/units.tsv || { echo "build/synth/$*/units.tsv: no cell counts"; rm -f $@; exit 1; }; \
