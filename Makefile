@@ -5,6 +5,7 @@ export PYTHON
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/grades.mk
 include sim/sim.mk
 -include model/model.mk
 include scripts/checks.mk
@@ -13,7 +14,7 @@ include eco/count_clear/eco.mk
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 8
 
-.PHONY: help test test-model test-function test-flow test-early test-eco signoff-function
+.PHONY: help test test-model test-function test-flow test-early test-eco test-grade signoff-function
 
 help:
 	@echo "make test             the checks that CI runs (see README.rst)"
@@ -60,7 +61,14 @@ test-eco: eco-count-clear-sources
 		--out build/signoff/kpd_top_count_clear.function
 	$(MAKE) eco-count-clear-sim-deposit
 
-test: test-model signoff-function test-flow test-early test-eco
+# the 1.0 GHz grade's set-up and stage inputs as release 1.2 has them, and
+# the lock and design checks of the 1100 grade's levels
+test-grade: setup eco-count-clear-sources
+	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1_2.txt
+	signoff run signoff/kpd_bank_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_bank_1100.function
+	signoff run signoff/kpd_top_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_top_1100.function
+
+test: test-model signoff-function test-flow test-early test-eco test-grade
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks, which all run even when one of them misses; outside CI

@@ -78,3 +78,33 @@ def test_partition_stays_below_m7(setup):
     bank = setup["layers"]["kpd_bank"]
     assert bank["signal_layers"][-1] == "M6" and bank["clock_layers"][-1] == "M6"
     assert setup["layers"]["kpd_top"]["signal_layers"][-1] == "M7"
+
+
+@pytest.fixture(scope="module")
+def grade_setup(tmp_path_factory):
+    out = tmp_path_factory.mktemp("kit") / "setup_1100"
+    result = subprocess.run([sys.executable, str(GENERATOR), "--platform", str(KIT), "--out", str(out),
+                             "--vts", "RVT", "LVT", "SLVT"], capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stderr
+    return out
+
+
+def test_grade_adds_lvt_with_the_same_dont_use_rules(setup, grade_setup):
+    data = json.loads((grade_setup / "setup.json").read_text())
+    assert [(rule["pattern"], rule["reason"]) for rule in data["dont_use"]] == \
+        [(rule["pattern"], rule["reason"]) for rule in setup["dont_use"]]
+    assert data["vt"]["swap_first"] == "LVT"
+    assert "LVT" not in data["vt"]["unused"]
+    pairs = dict(data["vt"]["lvt_swap_pairs"])
+    assert pairs["NAND2x1_ASAP7_75t_R"] == "NAND2x1_ASAP7_75t_L"
+    assert not any(name.startswith(("DFF", "SDF", "ICG")) for name in pairs)
+    tcl = (grade_setup / "setup.tcl").read_text()
+    assert "set kpd_libs(SS,LVT)" in tcl and "set kpd_lvt_cells *_ASAP7_75t_L" in tcl
+    assert "KPD_CELL_LEF_LVT" in (grade_setup / "setup.mk").read_text()
+
+
+def test_vt_mix_without_rvt_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(GENERATOR), "--platform", str(KIT), "--out", str(tmp_path / "setup"),
+                             "--vts", "LVT", "SLVT"], capture_output=True, text=True, timeout=600)
+    assert result.returncode == 1
+    assert "starts with RVT" in result.stderr

@@ -14,6 +14,7 @@ from pathlib import Path
 import kit
 from kit import KitError
 
+KIT_VTS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
 VTS = {"RVT": "R", "SLVT": "SL"}
 CORNERS = {"SS": "WC", "TT": "TC", "FF": "BC"}
 MACROS = ["fakeregfile_128x64", "fakeregfile_32x46"]
@@ -175,17 +176,17 @@ def barred(name, rules):
     return any(fnmatch.fnmatchcase(name, rule["pattern"]) for rule in rules)
 
 
-def swap_pairs(cells_by_vt, lefs_by_vt, rules):
-    rvt, slvt = cells_by_vt["RVT"], cells_by_vt["SLVT"]
+def swap_pairs(cells_by_vt, lefs_by_vt, rules, target="SLVT"):
+    rvt, slvt = cells_by_vt["RVT"], cells_by_vt[target]
     pairs = []
     for name in sorted(rvt):
         cell = rvt[name]
         if storage(cell) or barred(name, rules) or not cell.outputs:
             continue
-        twin = name[:-len("_R")] + "_SL"
+        twin = name[:-len("_R")] + "_" + KIT_VTS[target]
         if twin not in slvt:
-            raise KitError(f"{name} has no SLVT twin {twin}")
-        left, right = lefs_by_vt["RVT"].get(name), lefs_by_vt["SLVT"].get(twin)
+            raise KitError(f"{name} has no {target} twin {twin}")
+        left, right = lefs_by_vt["RVT"].get(name), lefs_by_vt[target].get(twin)
         if not left or not right:
             raise KitError(f"{name} or {twin} has no LEF macro")
         if left["size"] != right["size"] or set(left["pins"]) != set(right["pins"]):
@@ -237,17 +238,15 @@ def write_outputs(out, data, plan):
                              for rule in data["dont_use"]]
 
     lines["vt_swap_pairs.txt"] = [f"{rvt} {slvt}" for rvt, slvt in data["vt"]["swap_pairs"]]
+    if "lvt_swap_pairs" in data["vt"]:
+        lines["lvt_swap_pairs.txt"] = [f"{rvt} {lvt}" for rvt, lvt in data["vt"]["lvt_swap_pairs"]]
 
     patterns = [rule["pattern"] for rule in data["dont_use"] if rule["read"]]
-    make = [
-        f"KPD_TECH_LEF := {files['tech_lef']}",
-        f"KPD_CELL_LEF_RVT := {files['cell_lef']['RVT']}",
-        f"KPD_CELL_LEF_SLVT := {files['cell_lef']['SLVT']}",
-        f"KPD_MACRO_LEFS := {' '.join(files['macro_lef'].values())}",
-        f"KPD_GDS_RVT := {files['gds']['RVT']}",
-        f"KPD_GDS_SLVT := {files['gds']['SLVT']}",
-        f"KPD_MACRO_LIBS := {' '.join(files['macro_lib'].values())}",
-    ]
+    make = [f"KPD_TECH_LEF := {files['tech_lef']}"]
+    make += [f"KPD_CELL_LEF_{vt} := {files['cell_lef'][vt]}" for vt in VTS]
+    make.append(f"KPD_MACRO_LEFS := {' '.join(files['macro_lef'].values())}")
+    make += [f"KPD_GDS_{vt} := {files['gds'][vt]}" for vt in VTS]
+    make.append(f"KPD_MACRO_LIBS := {' '.join(files['macro_lib'].values())}")
     for corner in CORNERS:
         for vt in VTS:
             make.append(f"KPD_LIBS_{corner}_{vt} := {' '.join(files['liberty'][corner][vt])}")
@@ -274,6 +273,11 @@ def write_outputs(out, data, plan):
         f"set kpd_slvt_share_max {SLVT_SHARE_MAX}",
         f"set kpd_swap_pairs {out / 'vt_swap_pairs.txt'}",
     ]
+    if "LVT" in VTS:
+        tcl += [
+            "set kpd_lvt_cells *_ASAP7_75t_L",
+            f"set kpd_lvt_swap_pairs {out / 'lvt_swap_pairs.txt'}",
+        ]
     lines["setup.tcl"] = tcl
 
     rc = data["rc"]
@@ -335,7 +339,13 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "")
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms", "asap7") if flow_home else None)
     parser.add_argument("--out", default="build/setup")
+    parser.add_argument("--vts", nargs="+", default=list(VTS), choices=list(KIT_VTS),
+                        help="the Vt mix, RVT first; LVT goes in for the 1100 grade")
     args = parser.parse_args()
+    if args.vts[0] != "RVT" or "SLVT" not in args.vts:
+        raise KitError("the Vt mix starts with RVT and holds SLVT")
+    VTS.clear()
+    VTS.update({vt: KIT_VTS[vt] for vt in KIT_VTS if vt in args.vts})
     if not args.platform:
         raise KitError("FLOW_HOME is not set and no --platform was given")
     platform = Path(args.platform).resolve()
@@ -419,7 +429,7 @@ def main():
 
     extra_cells = set()
     for path in sorted(lib_dir.glob("*_FAKE.lib")):
-        if re.search(r"_(RVT|SLVT)_SS_", path.name):
+        if re.search(rf"_({'|'.join(VTS)})_SS_", path.name):
             _, cells = kit.read_liberty(path)
             extra_cells |= set(cells)
             inputs.append(path)
@@ -438,6 +448,7 @@ def main():
     pairs = swap_pairs(cells_by_vt, lefs_by_vt, rules)
     if not pairs:
         raise KitError("no RVT cell has an SLVT twin")
+    lvt_pairs = swap_pairs(cells_by_vt, lefs_by_vt, rules, "LVT") if "LVT" in VTS else []
 
     plan = layer_plan(tech_layers, settings)
     for level, spec in plan.items():
@@ -468,12 +479,18 @@ def main():
             "rcx_resistance": rcx,
         },
     }
+    if lvt_pairs:
+        data["vt"]["swap_first"] = "LVT"
+        data["vt"]["unused"].pop("LVT")
+        data["vt"]["lvt_swap_pairs"] = lvt_pairs
     write_outputs(out, data, plan)
 
     print(f"setup: {len(data['inputs'])} kit files read into {out}")
     for rule in rules:
         scope = "" if rule["read"] else " (in no library that the flow reads)"
         print(f"setup: dont-use {rule['pattern']:24} {len(rule['matches']):3} cells  {rule['reason']}{scope}")
+    if lvt_pairs:
+        print(f"setup: {len(lvt_pairs)} RVT to LVT swap pairs, taken before SLVT")
     print(f"setup: {len(pairs)} RVT to SLVT swap pairs, SLVT share at most {SLVT_SHARE_MAX:.0%}")
     for level, spec in plan.items():
         print(f"setup: {level} signal {spec['signal'][0]}-{spec['signal'][1]}, clock {spec['clock'][0]}-{spec['clock'][1]}, "

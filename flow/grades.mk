@@ -1,0 +1,156 @@
+ifndef KPD_GRADES_MK
+KPD_GRADES_MK := 1
+
+# Speed grades. A grade level runs the stage scripts of its base level with
+# its own netlist, constraints, set-up and settings (flow/LEVEL/config.tcl,
+# read after the base configuration by flow/common/grade_stage.tcl). The
+# 1.0 GHz levels keep their rules and inputs.
+GRADE_LEVELS := kpd_bank_1100 kpd_top_1100
+grade_base = $(patsubst %_1100,%,$1)
+grade_setup = build/setup_1100
+
+# pinned, since a stage repeats exactly only at the same thread count
+GRADE_THREADS ?= 8
+grade_bank = $(subst kpd_top,kpd_bank,$1)
+
+grade_env = BUILD_DIR=build/$1 SETUP_DIR=$(grade_setup) FLOW_THREADS=$(GRADE_THREADS) \
+	FLOW_NETLIST=build/synth/$1/synth.v FLOW_SDC=constraints/$1.sdc \
+	FLOW_BANK_VIEWS=build/$(call grade_bank,$1)/views \
+	FLOW_GRADE_LEVEL=$1 FLOW_BASE=$(call grade_base,$1)
+
+grade_common = flow/common/procs.tcl flow/$(call grade_base,$1)/config.tcl flow/$1/config.tcl \
+	flow/common/grade_stage.tcl $(grade_setup)/setup.tcl $(grade_setup)/rc.tcl \
+	$(grade_setup)/layers_$(call grade_base,$1).tcl
+
+# the top's stages read the partition's abstract and views from the floorplan on
+grade_views = $(if $(filter kpd_top%,$1),flow/kpd_top/open.tcl $(foreach view,kpd_bank.lef kpd_bank_ss.lib \
+	kpd_bank_tt.lib kpd_bank_ff.lib,build/$(call grade_bank,$1)/views/$(view)))
+
+grade_inputs = constraints/$1.sdc /opt/signoff/sdc.tcl $(call grade_common,$1) $(call grade_views,$1)
+
+# one stage: level, script, database
+define grade_stage
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
+	@mkdir -p build/$1
+	@echo "$2 of $1"
+	@env $(call grade_env,$1) FLOW_STAGE_SCRIPT=flow/$(call grade_base,$1)/$2.tcl \
+		$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/$3.log 2>&1 \
+		|| { tail -n 30 build/$1/$3.log; rm -f build/$1/$3.odb; exit 1; }
+	@test -s build/$1/$3.odb || { echo "build/$1/$3.odb was not written"; exit 1; }
+	@! grep -E '$(UNMATCHED_PATTERN)' build/$1/$3.log \
+		|| { echo "build/$1/$3.log: a constraint matches nothing"; rm -f build/$1/$3.odb; exit 1; }
+endef
+
+define grade_level
+build/$1/1_floorplan.sha256: $(grade_setup)/setup.json build/synth/$1/synth.v $(if $(filter kpd_top%,$1),build/$(call grade_bank,$1)/views/done) kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ build/synth/$1/synth.v $(call grade_inputs,$1) flow/$(call grade_base,$1)/floorplan.tcl
+
+build/$1/2_pdn.sha256: build/$1/1_floorplan.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/pdn.tcl
+
+build/$1/3_scan.sha256: build/$1/2_pdn.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/common/scan_swap.tcl flow/$(call grade_base,$1)/scan.tcl
+
+build/$1/4_place.sha256: build/$1/3_scan.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/common/scan_stitch.tcl flow/common/checks.tcl \
+		flow/$(call grade_base,$1)/place.tcl
+
+build/$1/5_cts.sha256: build/$1/4_place.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/cts.tcl
+
+build/$1/6_grt.sha256: build/$1/5_cts.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/grt.tcl tools/hooks/grt_estimate.tcl
+
+build/$1/7_route.sha256: build/$1/6_grt.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/route.tcl
+
+build/$1/8_eco.sha256: build/$1/7_route.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/eco.tcl
+
+build/$1/1_floorplan.odb: build/$1/1_floorplan.sha256
+	$$(call grade_stage,$1,floorplan,1_floorplan)
+build/$1/2_pdn.odb: build/$1/2_pdn.sha256
+	$$(call grade_stage,$1,pdn,2_pdn)
+build/$1/3_scan.odb: build/$1/3_scan.sha256
+	$$(call grade_stage,$1,scan,3_scan)
+build/$1/4_place.odb: build/$1/4_place.sha256
+	$$(call grade_stage,$1,place,4_place)
+build/$1/5_cts.odb: build/$1/5_cts.sha256
+	$$(call grade_stage,$1,cts,5_cts)
+build/$1/6_grt.odb: build/$1/6_grt.sha256
+	$$(call grade_stage,$1,grt,6_grt)
+build/$1/7_route.odb: build/$1/7_route.sha256
+	$$(call grade_stage,$1,route,7_route)
+build/$1/8_eco.odb: build/$1/8_eco.sha256
+	$$(call grade_stage,$1,eco,8_eco)
+
+# the final database and the hand-off views, by the base level's scripts
+build/$1/final.sha256: build/$1/$(call flow_final_from,$(call grade_base,$1)).odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) \
+		$(if $(filter kpd_top%,$1),flow/kpd_top/final.tcl,flow/common/final.tcl)
+
+build/$1/final.odb: build/$1/final.sha256
+	@echo "final database of $1"
+	@env $(call grade_env,$1) FLOW_LEVEL=$(call grade_base,$1) \
+		FLOW_FINAL_FROM=$(call flow_final_from,$(call grade_base,$1)) \
+		FLOW_STAGE_SCRIPT=$(if $(filter kpd_top%,$1),flow/kpd_top/final.tcl,flow/common/final.tcl) \
+		$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/final.log 2>&1 \
+		|| { tail -n 30 build/$1/final.log; rm -f $$@; exit 1; }
+	@for file in $$@ build/$1/final.def build/$1/final.v; do test -s $$$$file || { echo "$$$$file was not written"; exit 1; }; done
+
+build/$1/views.sha256: build/$1/final.odb kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/common/write_views.tcl
+
+build/$1/views/done: build/$1/views.sha256
+	@rm -rf build/$1/views && mkdir -p build/$1/views
+	@for view in lef netlist $(FLOW_CORNERS); do \
+		echo "$$$$view view of $1"; \
+		env $(call grade_env,$1) FLOW_LEVEL=$(call grade_base,$1) FLOW_VIEW=$$$$view FLOW_VIEWS_FROM=final \
+			FLOW_STAGE_SCRIPT=flow/common/write_views.tcl \
+			$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/views/$$$$view.log 2>&1 \
+			|| { tail -n 30 build/$1/views/$$$$view.log; exit 1; }; \
+	done
+	@touch $$@
+
+# drop estimate of the placed level
+build/$1/ir.figures: build/$1/4_place.odb flow/common/ir_estimate.tcl flow/$1/config.tcl
+	@echo "drop estimate of $1"
+	@env $(call grade_env,$1) FLOW_LEVEL=$(call grade_base,$1) FLOW_STAGE_SCRIPT=flow/common/ir_estimate.tcl \
+		$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/ir.log 2>&1 \
+		|| { tail -n 30 build/$1/ir.log; rm -f $$@; exit 1; }
+
+# worst path of each class and the Vt shares at a stage
+build/$1/%_classes.txt: build/$1/%.odb scripts/stage_paths.tcl
+	@env $(call grade_env,$1) STAGE_NAME=$$* FLOW_STAGE_SCRIPT=scripts/stage_paths.tcl \
+		$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/$$*_classes.log 2>&1 \
+		|| { tail -n 30 build/$1/$$*_classes.log; rm -f $$@; exit 1; }
+
+$1-classes: $(foreach stage,4_place 5_cts 6_grt,build/$1/$(stage)_classes.txt)
+
+.PHONY: $1-place $1-cts $1-grt $1-route $1-final $1-views $1-ir $1-early $1-classes
+$1-place: build/$1/4_place.odb
+$1-cts: build/$1/5_cts.odb
+$1-grt: build/$1/6_grt.odb
+$1-route: build/$1/7_route.odb
+$1-final: build/$1/final.odb
+$1-views: build/$1/views/done
+$1-ir: build/$1/ir.figures
+endef
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level,$(level))))
+
+# the grade's set-up, with LVT in its Vt mix
+GRADE_SETUP_STAMP = $(PYTHON) flow/setup/stamp.py $(grade_setup)/inputs.sha256 $(KPD_SETUP_SOURCES) \
+	--text "platform $(KPD_PLATFORM)" --text "vts RVT LVT SLVT" --inputs-of $(grade_setup)/setup.json
+
+$(grade_setup)/inputs.sha256: kpd-force
+	@$(GRADE_SETUP_STAMP)
+
+$(grade_setup)/setup.json: $(grade_setup)/inputs.sha256
+	$(PYTHON) flow/setup/make_setup.py --platform $(KPD_PLATFORM) --out $(grade_setup) --vts RVT LVT SLVT
+	@$(GRADE_SETUP_STAMP) >/dev/null
+	@touch $@
+
+.PRECIOUS: $(foreach level,$(GRADE_LEVELS),$(addprefix build/$(level)/,1_floorplan.odb 2_pdn.odb 3_scan.odb \
+	4_place.odb 5_cts.odb 6_grt.odb 7_route.odb 8_eco.odb final.odb))
+
+endif

@@ -1,0 +1,5 @@
+# 1100 grade, 909 ps in func
+set macro_power {fakeregfile_128x64 0.0033}
+
+# detailed route, with fillers for the LVT implant too
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,6 @@
+# 1100 grade, 909 ps in func
+# a partition draws its cells' 2.49 mW of the 1.0 GHz bank, scaled by rate, and 3.3 mW for each way
+set macro_power {fakeregfile_32x46 0.00165 kpd_bank 0.0159}
+
+# detailed route, with fillers for the LVT implant too
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
