@@ -127,6 +127,14 @@ build/$1/%_classes.txt: build/$1/%.odb scripts/stage_paths.tcl
 
 $1-classes: $(foreach stage,4_place 5_cts 6_grt,build/$1/$(stage)_classes.txt)
 
+# small placed picture for the run records, drawn by OpenROAD
+runs/$1_placed.png: build/$1/4_place.def flow/common/picture.tcl
+	@env $(call grade_env,$1) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_WIDTH=640 \
+		PICTURE_FILE=build/$1/placed_small.png FLOW_STAGE_SCRIPT=flow/common/picture.tcl \
+		openroad -no_init -exit flow/common/grade_stage.tcl > build/$1/picture_small.log 2>&1 \
+		|| { tail -n 20 build/$1/picture_small.log; exit 1; }
+	magick build/$1/placed_small.png -colors 32 -strip $$@
+
 .PHONY: $1-place $1-cts $1-grt $1-route $1-final $1-views $1-ir $1-early $1-classes
 $1-place: build/$1/4_place.odb
 $1-cts: build/$1/5_cts.odb

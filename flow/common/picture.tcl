@@ -1,6 +1,8 @@
 source flow/common/procs.tcl
 
-source flow/[file tail $::env(BUILD_DIR)]/config.tcl
+# a speed grade's level takes its base level's settings
+set level [expr {[info exists ::env(FLOW_BASE)] ? $::env(FLOW_BASE) : [file tail $::env(BUILD_DIR)]}]
+source flow/$level/config.tcl
 
 read_physical
 
