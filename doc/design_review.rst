@@ -11,8 +11,8 @@ clocks, the top's grid), and rows F16 to F19 from the review of the changes
 after release 1.0 (the drop split and the bench's checks at the macro pins
 and partition ports), and rows F20 to F24 from the review of the
 counter-clear ECO of release 1.2, with F22 and F24 for its layout and
-sign-off. The last column gives the outcome of the
-covering test or run.
+sign-off, and rows F25 to F29 from the review of the 1100 speed grade. The
+last column gives the outcome of the covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +335,68 @@ covering test or run.
      - passes with the entry (whole run at 3c9a142); a trial run with
        release 1.1's entry failed on the unlisted crossing
        ``u_apb_regs.request_count_clear`` to ``u_apb_core.command_count_clear``
+   * - F25
+     - Placement is timed with ideal clocks, and the tree cost 39 ps in the
+       bank and 72 ps at the top, so at 909 ps the bank would be about 78 ps
+       and the top about 91 ps short of the 45 ps tree margin. The top's
+       worst path after the tree, ``col*_tready`` into an output buffer's
+       gate enable, appears only once the gate's early clock exists.
+     - high
+     - The gap is judged per stage. Each setup repair after placement, tree
+       and global route takes LVT first and then SLVT, within the 28% cap.
+       The ``tready`` gate path is planned: own branch timed to its
+       arrival, gate by its port, an RTL patch only if the report still
+       shows it short.
+     - the grade's trial record, with WNS and the worst path of each class
+       at placement, tree and global route
+     - met in the first trial at 91e784a: bank +118.3, +67.9, +48.4 ps,
+       top +96.8, +51.3, +47.2 ps against 60, 45 and 35 ps, with LVT on
+       2.8 to 7.5% and SLVT on at most 4.0% of the cells; the ``tready``
+       gate path leads at the top after the tree (+49.8 ps in the top's own
+       timing of the saved database), so its planned fix was not needed
+   * - F26
+     - The top's worst sign-off path was taken to be the core reset into
+       ``u_apb_regs.u_core_reset_sync`` at +56.9 ps under the 1,000 ps
+       bound, which a 909 ps bound would cut to about -34 ps.
+     - high
+     - The synchronizer takes its own branch from the core reset register
+       or sits beside it. Every crossing is timed against 909 ps before
+       placement.
+     - the crossing paths of the synthesis estimate and of the trial, and
+       the grade top's sign-off timing
+     - the premise does not hold: at the release 1.2 sign-off that path
+       had +731.2 ps (235 ps of arrival), and +56.9 ps belongs to
+       ``col2_tready`` into output buffer 2's head gate (F25). Under 909 ps
+       every crossing had at least +417 ps in synthesis and +629.5 ps after
+       global route, with no branch change; sign-off of the grade top is
+       still to come
+   * - F28
+     - The set-up maps only RVT and SLVT, and every stage reads it. The
+       top's constraints write 1,000 ps in the clock and in three max-delay
+       lines. Adding LVT or a period parameter to the shared files would
+       rerun every 1.0 GHz stage with another netlist, and the
+       counter-clear ECO, which names base cells, would no longer apply.
+     - high
+     - The grade has its own set-up output with LVT, its own constraints
+       and settings, and runs the base stage scripts unchanged. A CI test
+       compares the 1.0 GHz set-up and stage inputs with release 1.2's
+       hashes.
+     - ``make test-grade`` (``scripts/stage_inputs.py`` on
+       ``tests/stage_inputs_1_2.txt``), and the routed DEFs of
+       ``make signoff``
+     - 88 of 88 files as recorded, after the set-up was written again by
+       the changed generator; fails with one added line in
+       ``flow/kpd_bank/place.tcl``; make found every 1.0 GHz stage up to
+       date after the change, the ECO'd top's GDS included
+   * - F29
+     - Scaled by rate alone, the top's VSS drop goes from 1.56% to about
+       1.72% against a 1.7% share, before low-Vt leakage and upsizing,
+       while the partition's 0.51% leaves most of its 0.8% unused.
+     - medium
+     - The grade's limits split the 2.5% as 0.65% partition and 1.85% top
+       before any grade run. The 1.0 GHz grade keeps 0.8% and 1.7%.
+     - the drop of both grade levels at sign-off and the summed drop per
+       rail
+     - not yet measured at sign-off; the placed-level estimate rose by
+       +11% (VDD) in the bank and +7 to +9% at the top over the 1.0 GHz
+       estimate, which puts the grade near 0.5% and 1.6 to 1.7%

@@ -129,6 +129,52 @@ change. Its targets are ``make eco-count-clear`` (database, DEF, netlist,
 parasitics and the new scan chain list), ``make eco-count-clear-gds`` and
 ``make eco-count-clear-views``.
 
+Speed grades
+------------
+
+A speed grade is a level of its own that runs the stage scripts of a base
+level with other inputs. The 1100 grade has two such levels, ``kpd_bank_1100``
+and ``kpd_top_1100``, defined in ``flow/grades.mk``. A grade is chosen by
+naming its level in a target, for example ``make kpd_bank_1100-views`` or
+``make kpd_top_1100-grt``. ``make synth LEVEL=kpd_top_1100`` synthesizes the
+base level's top with the grade's constraints.
+
+=============================== ==================================================
+Input                           1100 grade
+=============================== ==================================================
+constraints                     ``constraints/LEVEL_1100.sdc`` (909 ps, budgets
+                                derived again)
+set-up                          ``build/setup_1100/``, written by
+                                ``make_setup.py --vts RVT LVT SLVT``
+settings                        ``flow/LEVEL_1100/config.tcl``, only what the
+                                grade changes
+netlist                         ``build/synth/LEVEL_1100/synth.v``
+partition views at the top      ``build/kpd_bank_1100/views/``
+stage scripts                   the base level's, unchanged
+=============================== ==================================================
+
+Each stage runs through ``flow/common/grade_stage.tcl``, which sources the
+base level's script after two changes. The grade's settings are read right
+after the base configuration. Where the set-up holds LVT, each setup repair
+that the base script makes without Vt swaps runs twice with swaps, first with
+SLVT barred and then with it, so that LVT is taken before SLVT. The stamps of
+a grade's stages hash the grade's own inputs beside the base scripts, and the
+grade's threads are pinned at 8 (``GRADE_THREADS``).
+
+The 1.0 GHz levels keep their rules, and their set-up, constraints and stage
+inputs keep the content of release 1.2. ``make test-grade`` compares them with
+the hashes in ``tests/stage_inputs_1_2.txt``, which ``scripts/stage_inputs.py
+write`` made from the stamps of the release 1.2 build and the files of commit
+``42ab256``. The set-up's generator gained the ``--vts`` option, so the test
+checks the set-up that it writes rather than the generator. With one added
+line in ``flow/kpd_bank/place.tcl`` the check fails with "1 of 88 files differ
+from the reference".
+
+At each trial stage, ``make LEVEL_1100-classes`` times the stage's database
+as the stage did and writes the worst path of each planned class and the Vt
+shares to ``build/LEVEL_1100/STAGE_classes.txt``. ``make LEVEL_1100-ir`` gives
+the drop estimate of the placed level.
+
 Starting the next block
 -----------------------
 

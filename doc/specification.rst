@@ -605,6 +605,110 @@ gap between load batches: both clocks run, no reset is asserted, every token
 ``tvalid`` is low while its data toggles at random (AXI4-Stream leaves it
 undefined), every sub-column output is ready, and APB is not accessed.
 
+Speed grade 1100
+----------------
+
+The faster part of the ingest chip runs its tokenizers and column writers at
+1.1 GHz. Release 1.3 adds a speed grade for it: the function of release 1.2,
+counter clear included, implemented again from RTL and closed at a 909 ps core
+clock at SS (0.63 V, 100 C). The 1.0 GHz grade stays as it is. Its set-up,
+constraints and stage inputs keep the content of release 1.2, because the
+counter-clear ECO names base cells and starts from the base's final DEF.
+
+Levels
+~~~~~~
+
+======================= ====================================== ===========================
+Level                   RTL                                    Limits
+======================= ====================================== ===========================
+``kpd_bank_1100``       ``rtl/``                               ``kpd_bank_1100.limits.toml``
+``kpd_top_1100``        ``rtl/`` with the counter-clear patch  ``kpd_top_1100.limits.toml``
+======================= ====================================== ===========================
+
+Clocks, modes, ports, partition pins, outlines, die areas, layer ranges, scan
+chains and the power-grid plan are those of the 1.0 GHz grade. The top holds
+four copies of ``kpd_bank_1100``.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Every target of the 1.0 GHz grade holds at the new period. Uncertainty stays
+30 ps for setup and 8 ps for hold, with 5% OCV and hold also checked at FF.
+A register-to-register path then has 879 ps at SS.
+
+============================== ============ ============ ===============================================
+Budget                         1.0 GHz      1100 grade   Derivation
+============================== ============ ============ ===============================================
+core clock in func             1,000 ps     909 ps       1 / 1.1 GHz
+token input, outside           450 ps       450 ps       the requirements, in ps
+token input, inside            550 ps       459 ps       period less the outside share
+sub-column output, outside     500 ps       500 ps       the requirements, in ps
+sub-column output, inside      500 ps       409 ps       period less the outside share
+APB ports                      4 ns         4 ns         on ``pclk``, unchanged
+``clk``/``pclk`` crossings     1,000 ps     909 ps       one core period
+``rst_n``, ``presetn`` to sync 1,000 ps     909 ps       one core period
+partition port, top share      400 ps       400 ps       kept, see below
+partition port, bank share     570 ps       479 ps       879 ps less the top's share
+way macro, access              3.0 mW       3.3 mW       scaled by access rate
+stack macro, access            1.5 mW       1.65 mW      scaled by access rate
+drop, partition share          0.8%         0.65%        moved to the top before the first run
+drop, top share                1.7%         1.85%        summed at most 2.5% per rail
+============================== ============ ============ ===============================================
+
+The bank takes the whole cut of the partition ports. At the 1.0 GHz sign-off
+of release 1.2, its port paths used at most 314 ps of their 570 ps (inputs
+256 ps of slack, outputs 302 ps), while the top's side carries clock to
+output, the band's wire and a landing buffer's setup, none of which shrink
+with the period. The scan ports in func keep the partition's 400 ps.
+
+At the 1.0 GHz grade the partition read 0.46% of drop and the top 1.56% on VSS.
+Scaled by rate they become about 0.51% and 1.72%. The top's grid is limited by
+the spreading from its 50 um feed points, so the partition's unused share
+moves to the top.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The grade has its own set-up, with LVT beside RVT and SLVT and the same
+dont-use rules for each Vt. RVT stays the base of synthesis, of flops, clock
+gates and clock-tree cells. Each setup repair after placement, after the tree
+and after global route first runs with SLVT barred, so that LVT is taken
+first, and then again with SLVT for the ends that LVT leaves short. SLVT stays
+within 28% of the cells. Idle standard-cell power must stay at or below 15% of
+sustained, on the grade's own layouts, and is estimated at every trial stage
+because LVT and SLVT raise the leakage that idle keeps.
+
+Gap by stage
+~~~~~~~~~~~~
+
+Placement is timed with ideal clocks, and the tree then cost 39 ps in the bank
+and 72 ps at the top at 1.0 GHz. The gap to the grade is therefore judged per
+stage. With the 1.0 GHz figures less 91 ps, the bank would have been 78 ps
+short of its margin after the tree and the top 91 ps. The worst paths were
+planned by class:
+
+================================================== ==================================================
+Class                                              Plan
+================================================== ==================================================
+a lane's hash into the admission's credit check    synthesis at 909 ps, sizing, buffering, LVT first
+counters' carry                                    as above
+landing buffer head through the response crossbar  as above
+bank queue slot state into the read stage          as above
+``col*_tready`` into an output buffer's gate       the gate's own clock branch and place by its port
+core reset into the APB side's synchronizer        own branch from the core reset register
+``clk``/``pclk`` crossings                         timed against 909 ps before placement
+================================================== ==================================================
+
+The first trial met every stage margin at both levels without the last two
+measures, with LVT on 3 to 8% of the cells (runs/grade_1100_trial.rst). The
+core reset into ``u_apb_regs.u_core_reset_sync`` is not a near path. It had
+731 ps of slack under the 1,000 ps bound at the 1.0 GHz sign-off. The worst
+path of that sign-off, +56.9 ps, is ``col2_tready`` into the head gate of
+output buffer 2. The RTL of release 1.2 is used as it stands. A change needs
+a report that shows a path the implementation cannot close, and then goes in
+as a patch of the grade applied to a copy, with equivalence proved against
+the RTL that it builds.
+
 Verification and sign-off
 -------------------------
 
