@@ -97,6 +97,20 @@ partition inputs                  +362.2      +164.8       +166.6
 partition outputs                 +229.2      +174.0       +186.7
 ================================= =========== ============ ==============
 
+Every crossing of the top's crossing list, under its 909 ps bound:
+
+====================================================== ========= ========== ============
+Crossing, bounded to 909 ps                            Placement Clock tree Global route
+====================================================== ========= ========== ============
+``core_reset`` into ``u_apb_regs.u_core_reset_sync``   +676.8    +669.8     +636.6
+``request`` into ``u_apb_core.u_request_sync``         +730.5    +717.3     +694.5
+``acknowledge`` into ``u_apb_regs.u_acknowledge_sync`` +756.8    +741.6     +740.5
+``clear_busy`` into ``u_apb_regs.u_clear_busy_sync``   +765.5    +755.4     +754.3
+command fields (``request_*``) into the core           +720.7    +721.6     +705.7
+``snapshot`` into ``apb_prdata``                       +705.3    +693.5     +690.5
+seed registers into ``active_seed``                    +644.4    +633.9     +629.5
+====================================================== ========= ========== ============
+
 Bold marks the level's worst path at the stage. At the top, the paths into
 the admission's credit check lead after placement, and ``col0_tready`` into
 output buffer 0's head gate leads once the tree exists, as the plan expected.
