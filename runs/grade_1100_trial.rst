@@ -59,7 +59,10 @@ top   global route 90.5    6.6     3.0      28,414 81.6%
 ===== ============ ======= ======= ======== ====== =========== =========================
 
 Every stage margin is met at both levels in the first run. The 1.0 GHz
-column is the release 1.2 build's. The routed bank has no router violations.
+column is the release 1.2 build's. Global route leaves no edge short of
+tracks at either level (the router's last summary: 11 tracks of congestion
+on 9 edges in the bank, 5 on 5 at the top, usage within capacity), and the
+routed bank has no router violations.
 The top's own timing of its saved tree database reads +49.8 ps, against the
 stage's +51.3 ps, since the stage's figure is taken before it is saved.
 

@@ -61,3 +61,11 @@ release_1_2_kpd_top_count_clear,kpd_top_count_clear,signoff,81868bc,56.9,0.0,7.1
 rebuild_1_2_kpd_bank,kpd_bank,signoff,1fba47c,71.6,0.0,9.5,0,0,3400.1,21046,63.8,"rebuild on a replaced machine (make signoff, empty build/): routed DEF identical to release 1.2; lock and record pass; SIGNOFF PASS (30 passed)"
 rebuild_1_2_kpd_top,kpd_top,signoff,1fba47c,58.5,0.0,7.2,0,0,4197.6,28517,,"rebuild on a replaced machine, base top: routed DEF identical; SIGNOFF PASS (31 passed)"
 rebuild_1_2_kpd_top_count_clear,kpd_top_count_clear,signoff,1fba47c,56.9,0.0,7.1,0,0,4201.8,28550,,"rebuild on a replaced machine, ECO'd top: routed DEF identical; both proofs EQUIVALENT; SIGNOFF PASS (32 passed); own checks pass but capacitance 61.5%"
+grade_1100_trial_1_kpd_bank_1100_place,kpd_bank_1100,place,91e784a,118.3,0.0,-5.5,,,2874.3,15060,56.5,1100 grade trial 1 at 909 ps; LVT-then-SLVT repair; SLVT 1.1%
+grade_1100_trial_1_kpd_bank_1100_cts,kpd_bank_1100,cts,91e784a,67.9,0.0,9.2,,,3235.0,18815,61.5,1100 grade trial 1; margin 45 met; SLVT 0.6%
+grade_1100_trial_1_kpd_bank_1100_grt,kpd_bank_1100,grt,91e784a,48.4,0.0,10.9,0,,3264.2,19333,61.9,1100 grade trial 1; margin 35 met; SLVT 0.3%
+grade_1100_trial_1_kpd_bank_1100_route,kpd_bank_1100,route,91e784a,54.1,0.0,8.7,0,0,3264.2,19333,61.9,1100 grade bank routed for the top's views; SLVT 0.3%
+grade_1100_trial_1_kpd_bank_1100_eco,kpd_bank_1100,eco,91e784a,54.0,0.0,12.1,0,0,3292.5,19702,62.3,1100 grade bank after its hold ECO stage; views written; SLVT 0.4%
+grade_1100_trial_1_kpd_top_1100_place,kpd_top_1100,place,91e784a,96.8,0.0,24.8,,,3758.6,22711,80.6,1100 grade trial 1 at 909 ps; LVT-then-SLVT repair; SLVT 3.9%
+grade_1100_trial_1_kpd_top_1100_cts,kpd_top_1100,cts,91e784a,51.3,0.0,9.5,,,4045.1,26994,81.3,1100 grade trial 1; margin 45 met; SLVT 3.5%
+grade_1100_trial_1_kpd_top_1100_grt,kpd_top_1100,grt,91e784a,47.2,0.0,11.5,0,,4182.4,28414,81.6,1100 grade trial 1; margin 35 met; SLVT 3.0%
