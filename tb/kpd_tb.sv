@@ -117,10 +117,18 @@ module kpd_tb;
   endfunction
 
   // clocks
+  // The high phase is cut to whole picoseconds and the low phase takes the
+  // rest, so that a period of 909 ps stays exact. Equal halves would each
+  // round to 455 ps at the bench's 1 ps precision and run clk at 910 ps.
   initial begin
+    real high_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
   end
 
   initial begin
