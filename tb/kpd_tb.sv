@@ -2285,6 +2285,63 @@ module kpd_tb;
     send(0, first_tokens);
   endtask
 
+  // handshake window
+  // A core register handshake and its return to zero take about 75 ns. The
+  // window's clk cycles are counted from the edges after its first reset
+  // start, so that a sweep is judged by the clock rather than by its offsets.
+  localparam int HANDSHAKE_NS = 80;
+  event handshake_started;
+  int handshake_cycles;
+  int handshake_reset_cycle;
+
+  always @(handshake_started) begin
+    longint first_cycle;
+    first_cycle = cycle;
+    handshake_cycles = 0;
+    #(HANDSHAKE_NS);
+    handshake_cycles = int'(cycle - first_cycle) + 1;
+  end
+
+  // The core-reset starts are k * period_ns, and the last lies at or just
+  // past the window's end. At 909 ps the window can reach 8 ps into a 90th
+  // cycle, which the start at 88 periods would leave out.
+  function automatic int last_core_start();
+    return int'($ceil(real'(HANDSHAKE_NS) / period_ns - 1.0e-6));
+  endfunction
+
+  // a reset offset_ns into an access that starts at the next pclk fall
+  task automatic reset_in_handshake(input bit core, input bit apb, input real length_ns, input real offset_ns,
+                                    input logic [127:0] first_tokens [$]);
+    longint first_cycle;
+    @(negedge pclk);
+    #(0.25);
+    first_cycle = cycle;
+    -> handshake_started;
+    #(offset_ns);
+    handshake_reset_cycle = int'(cycle - first_cycle);
+    pulse_resets(core, apb, length_ns, first_tokens);
+  endtask
+
+  task automatic count_reset_cycle(ref bit started [int], ref int span);
+    if (handshake_cycles == 0)
+      fail("bench fault: a handshake case ended before its clk cycles were counted");
+    started[handshake_reset_cycle] = 1'b1;
+    if (handshake_cycles > span)
+      span = handshake_cycles;
+  endtask
+
+  function automatic void check_reset_cycles(string what, bit started [int], int span);
+    int missed [$];
+    for (int index = 0; index < span; index++)
+      if (!started.exists(index))
+        missed.push_back(index);
+    $display("reset sweep: core resets started in %0d of the %0d clk cycles of %s at %.3f ns",
+             span - missed.size(), span, what, period_ns);
+    if (missed.size() != 0)
+      fail($sformatf("no core reset started in %0d of the %0d clk cycles of %s, the first is cycle %0d",
+                     missed.size(), span, what, missed[0]));
+  endfunction
+
   // an access in the first APB cycle after a reset, which a core register may refuse
   task automatic access_after_reset(input bit core);
     logic [31:0] data;
@@ -2357,11 +2414,7 @@ module kpd_tb;
       first_tokens = {key_for(find_key(lane_seed[0], -1, -1)), value_for(0, 3'(random_below(8))), close_for()};
     fork
       apb_access(write, write ? ADDR_CTRL : ADDR_FORMAT, write ? 32'h1 : 32'h0, data, error, aborted, waits);
-      begin
-        @(negedge pclk);
-        #(offset_ns + 0.25);
-        pulse_resets(core, apb, core_reset_ns(), first_tokens);
-      end
+      reset_in_handshake(core, apb, core_reset_ns(), offset_ns, first_tokens);
     join
 
     if (aborted && !apb)
@@ -2451,9 +2504,11 @@ module kpd_tb;
   endtask
 
   task automatic run_resets();
-    localparam int HANDSHAKE_NS = 80;
     real offsets [$];
     logic [1:0] kinds [$];
+    bit write_starts [int];
+    bit read_starts [int];
+    int span = 0;
     logic [31:0] status;
     logic [31:0] data;
     logic [45:0] seed;
@@ -2462,18 +2517,27 @@ module kpd_tb;
     logic [127:0] none [$];
 
     // handshakes first, while the seed registers and the active seed are both zero
-    // a core reset starts in each clk cycle of a handshake and its return to
-    // zero (about 75 ns), an APB reset alone or with it in each pclk cycle
-    for (int ns = 0; ns <= HANDSHAKE_NS; ns++) begin
-      offsets.push_back(real'(ns));
+    // a core reset starts in each clk cycle of a handshake, an APB reset alone
+    // or with it in each pclk cycle
+    for (int k = 0; k <= last_core_start(); k++) begin
+      offsets.push_back(real'(k) * period_ns);
       kinds.push_back(2'b01);
     end
     for (int ns = 0; ns <= HANDSHAKE_NS; ns += 10) begin
       offsets = {offsets, real'(ns), real'(ns)};
       kinds = {kinds, 2'b10, 2'b11};
     end
-    for (int i = 0; i < 2 * offsets.size(); i++)
+    for (int i = 0; i < 2 * offsets.size(); i++) begin
       handshake_case(kinds[i / 2][0], kinds[i / 2][1], i % 2 == 0, offsets[i / 2]);
+      if (kinds[i / 2] != 2'b01)
+        continue;
+      if (i % 2 == 0)
+        count_reset_cycle(write_starts, span);
+      else
+        count_reset_cycle(read_starts, span);
+    end
+    check_reset_cycles("a CTRL write handshake", write_starts, span);
+    check_reset_cycles("a FORMAT_COUNT0 read handshake", read_starts, span);
 
     // core_reset_alone
     new_key_pool();
