@@ -21,6 +21,9 @@ SIM_CASES := $(basename $(notdir $(wildcard tests/cases/$(SIM_CASE_PREFIX)*.patc
 SIM_WATCH := tb/kpd_tb_watch.sv
 # further plusargs of the runs with the watchers and of the fault cases
 SIM_WATCH_ARGS :=
+# core clock period of the runs, which names the logs of runs at another period than 1 ns
+SIM_PERIOD_NS ?= 1
+SIM_LOG_TAG := $(if $(filter-out 1 1.0 1.000,$(SIM_PERIOD_NS)),.period$(SIM_PERIOD_NS))
 
 VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module kpd_tb \
@@ -54,11 +57,11 @@ $(SIM_DIR)/watch/bench: $(SIM_RTL) $(SIM_BENCH) $(SIM_WATCH) $(SIM_MODELS) $(SIM
 # second argument "watch" runs it with the watchers
 define SIM_CHECK_RUN
 check_run() { \
-	if [ "$$2" = watch ]; then log=$(SIM_DIR)/run.$$1.watch.log; bench="$(SIM_DIR)/watch/bench +watch $(SIM_WATCH_ARGS)"; \
-	else log=$(SIM_DIR)/run.$$1.log; bench=$(SIM_DIR)/obj/bench; fi; \
-	timeout 300 $$bench +test=$$1 +period_ns=1 > $$log 2>&1; \
+	if [ "$$2" = watch ]; then log=$(SIM_DIR)/run.$$1.watch$(SIM_LOG_TAG).log; bench="$(SIM_DIR)/watch/bench +watch $(SIM_WATCH_ARGS)"; \
+	else log=$(SIM_DIR)/run.$$1$(SIM_LOG_TAG).log; bench=$(SIM_DIR)/obj/bench; fi; \
+	timeout 300 $$bench +test=$$1 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; \
-	grep -E '^FIGURE |^ERROR ' $$log | head -n 5; \
+	grep -E '^FIGURE |^ERROR |^reset sweep: ' $$log | head -n 5; \
 	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
 	cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
@@ -79,13 +82,13 @@ sim: $(SIM_DIR)/obj/bench $(SIM_DIR)/watch/bench
 		check_run $$run || failed="$$failed $$run"; \
 		check_run $$run watch || failed="$$failed $$run+watch"; \
 	done; \
-	total=$$(cat $(addprefix $(SIM_DIR)/run.,$(addsuffix .log,$(SIM_RUNS))) $(addprefix $(SIM_DIR)/run.,$(addsuffix .watch.log,$(SIM_RUNS))) \
+	total=$$(cat $(addprefix $(SIM_DIR)/run.,$(addsuffix $(SIM_LOG_TAG).log,$(SIM_RUNS))) $(addprefix $(SIM_DIR)/run.,$(addsuffix .watch$(SIM_LOG_TAG).log,$(SIM_RUNS))) \
 		| sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' | awk '{sum += $$1} END {printf "%.2f", sum}'); \
 	echo "all runs: $$total s of processor time"; \
 	test -z "$$failed" || { echo "failed runs:$$failed"; exit 1; }
 
-# each case patches a copy of the RTL with a known fault, and its run, with
-# the watchers, must fail with the message named in the patch
+# each case patches a copy of the RTL, or of the bench, with a known fault,
+# and its run, with the watchers, must fail with the message named in the patch
 sim-cases: $(addprefix sim-case-,$(SIM_CASES))
 
 $(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) $(SIM_BENCH) $(SIM_WATCH) $(SIM_MODELS) | sim-check-design
@@ -96,12 +99,14 @@ $(addprefix sim-case-,$(SIM_CASES)): sim-case-%: tests/cases/%.patch $(SIM_RTL) 
 	test -n "$$run" -a -n "$$says" || { echo "$<: needs 'run:' and 'says:' lines"; exit 1; }; \
 	rm -rf $$case_dir; mkdir -p $$case_dir/$(dir $(SIM_RTL_DIR)); \
 	cp -r $(SIM_RTL_DIR) $$case_dir/$(SIM_RTL_DIR); \
-	patch -s -p1 -d $$case_dir/$(dir $(SIM_RTL_DIR)) < $< || { echo "$<: does not apply to the RTL"; exit 1; }; \
-	verilator $(VERILATOR_FLAGS) --Mdir $$case_dir/obj $(addprefix $$case_dir/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) $(SIM_WATCH) \
+	for file in $(SIM_BENCH); do mkdir -p $$case_dir/$$(dirname $$file); cp $$file $$case_dir/$$file; done; \
+	patch -s -p1 -d $$case_dir/$(dir $(SIM_RTL_DIR)) < $< || { echo "$<: does not apply to the RTL or the bench"; exit 1; }; \
+	verilator $(VERILATOR_FLAGS) --Mdir $$case_dir/obj $(addprefix $$case_dir/,$(SIM_RTL)) $(SIM_MODELS) \
+		$(addprefix $$case_dir/,$(SIM_BENCH)) $(SIM_WATCH) \
 		> $$case_dir/build.log 2>&1 || { grep -m 5 '%Error' $$case_dir/build.log; exit 1; }; \
 	$(MAKE) -s -C $$case_dir/obj -f Vkpd_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $$case_dir/compile.log 2>&1 \
 		|| { tail -n 20 $$case_dir/compile.log; exit 1; }; \
-	timeout 300 $$case_dir/obj/bench +test=$$run +watch $(SIM_WATCH_ARGS) +period_ns=1 > $$case_dir/run.log 2>&1 || true; \
+	timeout 300 $$case_dir/obj/bench +test=$$run +watch $(SIM_WATCH_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$case_dir/run.log 2>&1 || true; \
 	grep -q 'BENCH FAIL' $$case_dir/run.log || { echo "$*: run $$run did not fail"; exit 1; }; \
 	grep -q -F "$$says" $$case_dir/run.log || { echo "$*: run $$run failed without '$$says'"; grep -m 3 '^ERROR' $$case_dir/run.log; exit 1; }; \
 	echo "$*: run $$run fails as expected"; grep -m 1 -F "$$says" $$case_dir/run.log
