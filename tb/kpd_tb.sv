@@ -2332,6 +2332,10 @@ module kpd_tb;
 
   function automatic void check_reset_cycles(string what, bit started [int], int span);
     int missed [$];
+    if (span == 0) begin
+      fail($sformatf("bench fault: no reset start of %s was counted", what));
+      return;
+    end
     for (int index = 0; index < span; index++)
       if (!started.exists(index))
         missed.push_back(index);
