@@ -1,7 +1,7 @@
 diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
 --- a/tb/kpd_tb.sv
 +++ b/tb/kpd_tb.sv
-@@ -151,6 +151,8 @@
+@@ -159,6 +159,8 @@
      int epoch;
      longint accept_edge;
      longint group;
@@ -10,7 +10,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
    } expect_t;
  
    typedef struct {
-@@ -202,6 +204,65 @@
+@@ -210,6 +212,65 @@
    longint full_events [BANKS];
    longint format_events [LANES];
  
@@ -76,7 +76,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
    // figures
    longint results_taken = 0;
    longint results_exact = 0;
-@@ -307,7 +368,7 @@
+@@ -315,7 +376,7 @@
        if (path.has_id)
          fail($sformatf("path %h has id %h but value %h came back table-full", entry.hash, path.id, entry.value));
        path.was_full = 1'b1;
@@ -85,7 +85,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      end else begin
        if (id[10:9] != bank)
          fail($sformatf("value %h of bank %0d got id %h from another bank", entry.value, bank, id));
-@@ -340,7 +401,7 @@
+@@ -348,7 +409,7 @@
          if (fill >= WAYS)
            bank_stash[bank_key(entry.epoch, bank)] = stash + 1;
          bucket_fill[bucket_key(entry.epoch, bank, bucket)] = fill + 1;
@@ -94,7 +94,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
        end
        if (conflict) begin
          if (path.types_flagged[value_type])
-@@ -348,7 +409,7 @@
+@@ -356,7 +417,7 @@
          if (path.new_type == value_type)
            fail($sformatf("path %h flagged a conflict for its own first type %0d", entry.hash, value_type));
          path.types_flagged[value_type] = 1'b1;
@@ -103,7 +103,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
        end
        path.types_seen[value_type] = 1'b1;
      end
-@@ -410,6 +471,7 @@
+@@ -418,6 +479,7 @@
        return;
      end
      entry = expected[value];
@@ -111,7 +111,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      result.entry = entry;
  
      if (word[87:64] != entry.row || word[101:99] != entry.value_type || word[103:102] != entry.lane)
-@@ -599,6 +661,8 @@
+@@ -607,6 +669,8 @@
      entry.epoch = lane_epoch[lane];
      entry.accept_edge = edge_;
      entry.group = group;
@@ -120,7 +120,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      if (expected.exists(entry.value))
        fail($sformatf("bench sent value %h twice", entry.value));
      expected[entry.value] = entry;
-@@ -624,6 +688,7 @@
+@@ -632,6 +696,7 @@
      longint last_boundary;
  
      lane_accepted[lane]++;
@@ -128,7 +128,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      accepted_total++;
  
      // a stopped lane holds at most its two-entry buffer until the sweep is over
-@@ -653,7 +718,7 @@
+@@ -661,7 +726,7 @@
          end else if (lane_excess[lane] < EXCESS_LIMIT) begin
            lane_excess[lane]++;
          end else begin
@@ -137,7 +137,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
          end
        end
        KIND_CLOSE: begin
-@@ -663,13 +728,13 @@
+@@ -671,13 +736,13 @@
            lane_depth[lane]--;
            lane_hash[lane] = lane_depth[lane] == 0 ? lane_seed[lane] : lane_stack[lane][lane_depth[lane]];
          end else begin
@@ -153,7 +153,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      endcase
  
      if (lane_depth[lane] == 0 && lane_excess[lane] == 0)
-@@ -688,6 +753,7 @@
+@@ -696,6 +761,7 @@
    bit lane_fired [LANES];
    int offer_percent = 100;
    int value_percent = 60;
@@ -161,7 +161,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
    int max_depth = 3;
    logic [63:0] pool_keys [4][8];
    bit bank_only = 1'b0;
-@@ -746,6 +812,8 @@
+@@ -754,6 +820,8 @@
      int roll;
      int depth;
  
@@ -170,7 +170,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      depth = lane_depth[lane];
      roll = random_below(100);
      if (roll < value_percent && (depth != 0 || root_values))
-@@ -828,6 +896,8 @@
+@@ -836,6 +904,8 @@
        conflict_events[bank] = 0;
        full_events[bank] = 0;
      end
@@ -179,7 +179,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
    endfunction
  
    always @(negedge clk) begin
-@@ -999,6 +1069,9 @@
+@@ -1007,6 +1077,9 @@
    bit apb_reply_error;
    bit apb_reply_aborted;
    int apb_reply_waits;
@@ -189,7 +189,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
    event apb_done;
  
    initial forever begin
-@@ -1010,6 +1083,13 @@
+@@ -1018,6 +1091,13 @@
      @(negedge pclk);
      apb_psel = 1'b1;
      apb_penable = 1'b0;
@@ -203,7 +203,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
      apb_pwrite = apb_request_write;
      apb_paddr = apb_request_address;
      apb_pwdata = apb_request_data;
-@@ -1024,6 +1104,7 @@
+@@ -1032,6 +1112,7 @@
        if (apb_pready === 1'b1) begin
          apb_reply_data = apb_prdata;
          apb_reply_error = apb_pslverr;
@@ -211,7 +211,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
          break;
        end
        apb_reply_waits++;
-@@ -2569,11 +2650,569 @@
+@@ -2645,11 +2726,570 @@
      check_counters();
    endtask
  
@@ -668,7 +668,6 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
 +  endtask
 +
 +  task automatic run_count_clear_resets();
-+    localparam int HANDSHAKE_NS = 80;
 +    logic [63:0] filled [$];
 +    logic [63:0] full_keys [$];
 +    logic [127:0] first_tokens [$];
@@ -680,6 +679,9 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
 +    bit error;
 +    bit aborted;
 +    int waits;
++    real offset_ns;
++    bit starts [int];
++    int span = 0;
 +
 +    fill_buckets(filled, full_keys);
 +
@@ -722,24 +724,23 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
 +    // count_clear_core_reset: a core reset in each clk cycle of a COUNT_CLEAR
 +    // write, with format errors and a new path from the first cycle after it;
 +    // the write zeroes nothing once the reset has ended
-+    for (int ns = 0; ns <= HANDSHAKE_NS; ns += 2) begin
++    for (int k = 0; k <= last_core_start(); k++) begin
++      offset_ns = real'(k) * period_ns;
 +      move_counters(full_keys);
 +      first_tokens = {reserved_for(), key_for(random64()), value_for(0, 3'(random_below(8))), close_for(), reserved_for()};
 +      fork
 +        apb_access(1'b1, ADDR_CTRL, CTRL_COUNT_CLEAR, data, error, aborted, waits);
-+        begin
-+          @(negedge pclk);
-+          #(real'(ns) + 0.25);
-+          pulse_resets(1'b1, 1'b0, core_reset_ns(), first_tokens);
-+        end
++        reset_in_handshake(1'b1, 1'b0, core_reset_ns(), offset_ns, first_tokens);
 +      join
 +      if (aborted)
-+        fail($sformatf("COUNT_CLEAR write cut short by a core reset at %0d ns", ns));
++        fail($sformatf("COUNT_CLEAR write cut short by a core reset at %.1f ns", offset_ns));
 +      wait_ready(SWEEP_CYCLES + 400);
 +      wait_idle(400, "tokens after a core reset");
 +      tick(8);
-+      check_counts($sformatf("after a core reset %0d ns into a COUNT_CLEAR write", ns));
++      check_counts($sformatf("after a core reset %.1f ns into a COUNT_CLEAR write", offset_ns));
++      count_reset_cycle(starts, span);
 +    end
++    check_reset_cycles("a COUNT_CLEAR write handshake", starts, span);
 +
 +    // count_clear_after_reset: a COUNT_CLEAR write in the first pclk cycle
 +    // after each reset, and tokens from the first clk cycle
@@ -777,11 +778,11 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
        "deep": return 400000.0;
        "resets": return 400000.0;
        "table_full": return 100000.0;
-+      "count_clear": return 200000.0;
++      "count_clear": return 300000.0;
        default: return 60000.0;
      endcase
    endfunction
-@@ -2650,7 +3289,7 @@
+@@ -2726,7 +3366,7 @@
        random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
      void'($value$plusargs("queue_depth=%d", queue_depth));
      if (!(test_name inside {"workload", "idle", "single_bank", "latency", "deep", "table_full", "conflict",
@@ -790,7 +791,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
        fail($sformatf("no run named %s", test_name));
        end_run();
      end
-@@ -2740,6 +3379,38 @@
+@@ -2816,6 +3456,38 @@
      end
    end
  
@@ -829,7 +830,7 @@ diff -ruN a/tb/kpd_tb.sv b/tb/kpd_tb.sv
    initial begin
      for (int lane = 0; lane < LANES; lane++) begin
        tok_tvalid[lane] = 1'b0;
-@@ -2747,6 +3418,7 @@
+@@ -2823,6 +3495,7 @@
        lane_generate[lane] = 1'b0;
        lane_fired[lane] = 1'b0;
        lane_accepted[lane] = 0;
