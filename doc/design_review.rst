@@ -11,7 +11,8 @@ clocks, the top's grid), and rows F16 to F19 from the review of the changes
 after release 1.0 (the drop split and the bench's checks at the macro pins
 and partition ports), and rows F20 to F24 from the review of the
 counter-clear ECO of release 1.2, with F22 and F24 for its layout and
-sign-off. The last column gives the outcome of the
+sign-off, and row F27 from the review of the bench for a faster speed grade
+with a 909 ps core clock. The last column gives the outcome of the
 covering test or run.
 
 .. list-table::
@@ -335,3 +336,27 @@ covering test or run.
      - passes with the entry (whole run at 3c9a142); a trial run with
        release 1.1's entry failed on the unlisted crossing
        ``u_apb_regs.request_count_clear`` to ``u_apb_core.command_count_clear``
+   * - F27
+     - The bench's reset sweep misses core cycles at 909 ps. The core-reset
+       starts of the handshake cases step 1 ns from 0 to 80 ns, which gives
+       one start in each ``clk`` cycle only at 1.0 ns. At 0.909 ns the 81
+       starts fall over about 88 cycles and about 7 cycles of each handshake
+       get none, and the counter-clear sweep stepped 2 ns, so it reached
+       every other cycle even at 1.0 ns.
+     - medium
+     - The sweeps step by the bench's own core period, to the first start at
+       or past 80 ns, and each run counts from the ``clk`` edges the distinct
+       cycles of the handshake that saw a start and fails if one saw none.
+       The bench's clock keeps a 909 ps period exactly, where the halves had
+       rounded to 455 ps.
+     - ``test=resets`` and ``test=count_clear`` at 1.0 and 0.909 ns, which
+       print the distinct-cycle count; fault cases
+       ``bench_reset_sweep_two_periods`` and
+       ``eco_count_clear_reset_sweep_two_periods``
+     - passes: 81 of 81 cycles at 1.0 ns and 90 of 90 at 0.909 ns for the
+       ``CTRL`` write and ``FORMAT_COUNT0`` read of ``resets`` and the
+       COUNT_CLEAR write of ``count_clear``, with the starts of ``resets``
+       at 1.0 ns as before (commit 9103676). The 1 ns steps reached 70 and 71 of 89
+       cycles at 0.909 ns. Both fault cases fail on the count (40 of 81
+       cycles missed), and sign-off's function checks of the three levels
+       pass with unchanged figures

@@ -19,7 +19,10 @@ Testbench
 
 ``clk`` takes its period from ``+period_ns`` (1.0 ns in functional mode), and
 ``pclk`` runs at 10 ns with a phase offset of 0.37 ns, so that no edge of one
-clock meets an edge of the other. Scan inputs are held at 0.
+clock meets an edge of the other. Scan inputs are held at 0. The high phase of
+``clk`` is cut to whole picoseconds and the low phase takes the rest, so that
+the 0.909 ns period of the faster speed grade is kept exactly. With two equal
+halves, each rounded to 455 ps, ``clk`` ran at 0.910 ns.
 
 The core side of the bench works once per cycle at the falling edge of
 ``clk``. It drives ``tokN_tvalid``, ``tokN_tdata`` and ``colN_tready``, and a
@@ -425,10 +428,11 @@ acknowledged is the boundary of the epoch. A lane may take at most two tokens
 past its boundary (its input buffer) until at least 128 cycles after the last
 lane has stopped.
 
-In ``f8_handshake_reset`` a core reset starts in every ``clk`` cycle from 0 to
-80 ns after the start of a write to ``CTRL`` and of a read of
-``FORMAT_COUNT0``. The access with its return to zero takes about 75 ns. An APB
-reset, and both resets together, start at every ``pclk`` cycle from 0 to 80 ns.
+In ``f8_handshake_reset`` a core reset starts in every ``clk`` cycle of the
+80 ns from the start of a write to ``CTRL`` and of a read of ``FORMAT_COUNT0``
+(see Reset sweep). The access with its return to zero takes about 75 ns. An
+APB reset, and both resets together, start at every ``pclk`` cycle from 0 to
+80 ns.
 A read that ends without an error must return the count from before the reset.
 After a core reset, a path inserted in the first cycle must still be found 250
 cycles later, and every ready must stay high meanwhile (``r4_stale_request``).
@@ -494,6 +498,138 @@ from all ones, and were not run for these cases.
 Two kinds of reset are not tested. A reset shorter than its minimum length is
 outside the specification, and a reset in each cycle of a clear's drain and
 sweep is not named by the requirements.
+
+Reset sweep
+-----------
+
+The core-reset starts of ``f8_handshake_reset`` are whole multiples of the
+bench's own ``clk`` period, from 0 to the first multiple at or past 80 ns
+after the access starts. At 1.0 ns these are the 81 starts from 0 to 80 ns,
+as before. At 0.909 ns they are 90 starts from 0 to 80.9 ns, because 80 ns is
+88.01 periods and can reach 8 ps into a 90th cycle. The core-reset part of
+``count_clear`` sweeps a COUNT_CLEAR write in the same way. The APB-reset
+starts stay at every 10 ns, one in each ``pclk`` cycle.
+
+The sweep is judged by the clock rather than by its offsets. Each case counts
+the ``clk`` rising edges from its first possible start, 0.25 ns after the
+falling edge of ``pclk`` at which ``apb_psel`` rises, to the moment its core
+reset is asserted, which gives the cycle of the access in which the reset
+started. The same count over 80 ns gives the number of cycles that the access
+spans, and the largest over the cases is the span of the sweep. At its end
+the run prints the distinct cycles that saw a start, for each kind of access,
+and fails if a cycle of the span saw none::
+
+   reset sweep: core resets started in 90 of the 90 clk cycles of a CTRL write handshake at 0.909 ns
+
+The counts below come from ``make sim-resets`` and ``make
+eco-count-clear-sim-count_clear``, each also with ``SIM_PERIOD_NS=0.909``, at
+commit ``9103676``. Every run passed with and without ``+watch``, and the
+counts were the same both ways. The bank is tested where it stands in the
+top, so its ``resets`` run is the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 26 14 14
+
+   * - Bench
+     - Run
+     - Access
+     - 1.0 ns
+     - 0.909 ns
+   * - ``kpd_tb``, ``kpd_top`` and ``kpd_bank``
+     - ``resets``
+     - ``CTRL`` write
+     - 81 of 81
+     - 90 of 90
+   * - ``kpd_tb``, ``kpd_top`` and ``kpd_bank``
+     - ``resets``
+     - ``FORMAT_COUNT0`` read
+     - 81 of 81
+     - 90 of 90
+   * - counter-clear bench
+     - ``count_clear``
+     - COUNT_CLEAR write
+     - 81 of 81
+     - 90 of 90
+
+The same count on copies of the bench made at commit ``2c83146``, which are
+not kept, shows what the earlier sweeps left out. With one fixed phase the 81 starts of 1 ns steps would reach 81 distinct
+cycles at 0.909 ns. They reach fewer, because each start belongs to an access
+of its own and the phase of ``clk`` to ``pclk`` moves from one access to the
+next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Sweep
+     - 1.0 ns
+     - 0.909 ns
+   * - 1 ns steps, ``clk`` at 0.910 ns (the bench before)
+     - 81 of 81
+     - 70 and 71 of 89
+   * - 1 ns steps, exact clock
+     - 81 of 81
+     - 73 and 74 of 90
+   * - steps of 0.909 ns, ``clk`` at 0.910 ns
+     - 81 of 81
+     - 83 and 82 of 89
+   * - steps of two periods, the counter-clear bench's 2 ns at 1.0 ns
+     - 41 of 81
+     - 45 of 90
+
+The last row is the fault case ``bench_reset_sweep_two_periods``, and
+``eco_count_clear_reset_sweep_two_periods`` does the same in ``count_clear``,
+where it gives 41 of 81. Both runs fail on the count alone, with every case
+passing. A copy that counted no start failed as a bench fault instead of
+passing with 0 of 0 cycles.
+
+``count_clear`` now takes 81 core-reset cases at 1.0 ns instead of 41 and ends
+at 173 us (186 us at 0.909 ns), so its watchdog was raised from 200 us to
+300 us.
+
+Sign-off's function checks were then run at commit ``9103676``, one level
+after the other, with ``signoff run signoff/NAME.toml -j 4 --only
+design,bench,coverage,mutants`` (the counter-clear top after ``make
+eco-count-clear-sources``). Every item passed at the three levels, and the
+verdict was SIGNOFF PARTIAL for the checks left out. The figures equal those
+of the earlier runs. The bench figures are those of ``runs/signoff.csv``
+(3.74 tokens per cycle, a drain of 1.000 and a latency of 7 cycles), so the
+record was not renewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 18 14 14
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all
+     - Control
+   * - ``kpd_bank``
+     - 10 of 10 runs
+     - 100%
+     - 98.9%, 93 of 94
+     - 30 of 30
+     - 18 of 20
+   * - ``kpd_top``
+     - 10 of 10 runs
+     - 100%
+     - 99.6%, 223 of 224
+     - 28 of 30
+     - 20 of 20
+   * - ``kpd_top_count_clear``
+     - 12 of 12 runs
+     - 100%
+     - 99.6%, 225 of 226
+     - 28 of 30
+     - 20 of 20
+
+The mutant scores count the watcher bench. The design's own bench alone
+caught 27 of 30 and 17 of 20 in the bank, and 26 of 30 and 19 of 20 at both
+tops. The survivors are the four of the base levels, worked through under
+Running.
 
 Handshake guards
 ----------------
@@ -638,7 +774,8 @@ Running
 
 ``make sim`` builds the bench with the project's own macro and clock-gate
 models and runs every entry. ``make sim-NAME`` runs one of them, and the logs
-are kept in ``build/sim``. ``make sim`` took 4.0 s of processor time at commit
+are kept in ``build/sim``. With ``SIM_PERIOD_NS=0.909`` the runs take that
+core period, and their logs carry it in their names. ``make sim`` took 4.0 s of processor time at commit
 ``f0898b5``, 1.3 s of it in the ``resets`` run. With the macro and partition
 checks it takes 3.5 s, 1.3 s of it in ``resets``.
 
@@ -776,8 +913,9 @@ commit ``f0898b5``, because every value carried zeros in bits 39:34. Those bits
 are now random.
 
 ``make sim-cases`` shows that the bench fails on known faults. Each case in
-``tests/cases/bench_*.patch`` patches a copy of the RTL, and the run named in
-the patch must end with ``BENCH FAIL`` and print the message named there.
+``tests/cases/bench_*.patch`` patches a copy of the RTL or of the bench, and
+the run named in the patch must end with ``BENCH FAIL`` and print the message
+named there.
 
 .. list-table::
    :header-rows: 1
@@ -819,15 +957,20 @@ the patch must end with ``BENCH FAIL`` and print the message named there.
    * - ``bench_credit_count_bit``
      - ``idle``
      - ``returned 8 credits after its reset, not 14``
+   * - ``bench_reset_sweep_two_periods``
+     - ``resets``
+     - ``no core reset started in 40 of the 81 clk cycles of a CTRL write
+       handshake``
 
 The first five failed as expected at commit ``f0898b5``. The bench of commit
 ``b5c70c3``, before the timed values and the rule on refused reads, passed
 the latency and refused-read cases, ``bench_latency_no_bypass`` with a
 ``latency_cycles`` figure of 8.
 
-The last six cases belong to the macro and partition checks. They fail as
+The next six cases belong to the macro and partition checks. They fail as
 expected with those checks, and the bench of commit ``34a598e``, which lacks
-them, passed every one in the run named in its case.
+them, passed every one in the run named in its case. The last case patches
+the bench and belongs to the reset sweep.
 
 The other new checks were each seen to fail once on a copy of the bench or of
 the RTL made at commit ``d2e2abc``, as below. These copies are not kept.
@@ -915,8 +1058,8 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
    * - ``count_clear``, second part
      - An APB reset 0 to 80 ns into a COUNT_CLEAR write, every 10 ns, after
        which all sixteen counts are zero or all are as before, and zero if
-       the write completed. A core reset 0 to 80 ns into one, every 2 ns, with
-       format errors and a new path from the first ``clk`` cycle after it,
+       the write completed. A core reset in every ``clk`` cycle of one (see
+       Reset sweep), with format errors and a new path from the first ``clk`` cycle after it,
        whose counts must be exact. A COUNT_CLEAR write in the first ``pclk``
        cycle after a core reset, an APB reset and both, with tokens from the
        first ``clk`` cycle after a core reset.
@@ -960,11 +1103,14 @@ as zero, after a COUNT_CLEAR made while every lane is idle.
 
 ``make eco-count-clear-sim-cases`` runs the fault cases in
 ``tests/cases/eco_count_clear_*.patch``, which patch a copy of the patched
-RTL. Each run named in a case must end with ``BENCH FAIL`` and print the
+RTL or bench. Each run named in a case must end with ``BENCH FAIL`` and print the
 message named there. At commit ``3f694df`` twelve of the thirteen cases
 failed as expected, and
 ``eco_count_clear_apb_armed_at_reset`` is a listed miss, so the target ends
-with one failed case (see below).
+with one failed case (see below). At commit ``9103676``, with the sweep by the
+core period and the fourteenth case, which patches the bench, thirteen cases
+failed as expected with the messages below, and the listed miss was again
+not caught.
 
 .. list-table::
    :header-rows: 1
@@ -1005,12 +1151,12 @@ with one failed case (see below).
    * - ``eco_count_clear_reset_from_clear``
      - the counters' reset net driven by the counter clear alone, so that a
        core reset no longer zeroes the counts
-     - ``INSERT_COUNT0 reads 1 after a core reset 0 ns into a COUNT_CLEAR
+     - ``INSERT_COUNT0 reads 1 after a core reset 0.0 ns into a COUNT_CLEAR
        write, expected 0``
    * - ``eco_count_clear_posted_write``
      - a COUNT_CLEAR alone answered at the start of its access, as a posted
        write, with the core taking it later
-     - ``INSERT_COUNT1 reads 0 after a core reset 0 ns into a COUNT_CLEAR
+     - ``INSERT_COUNT1 reads 0 after a core reset 0.0 ns into a COUNT_CLEAR
        write, expected 1``
    * - ``eco_count_clear_apb_reset_events``
      - a bad input made for the presetn check: the APB reset leaks into the
@@ -1026,6 +1172,11 @@ with one failed case (see below).
      - the APB side armed by its own reset, without seeing the core's
        acknowledge low
      - not caught (listed miss)
+   * - ``eco_count_clear_reset_sweep_two_periods``
+     - a bad input for the reset sweep: the core-reset starts step by two
+       ``clk`` periods
+     - ``no core reset started in 40 of the 81 clk cycles of a COUNT_CLEAR
+       write handshake``
 
 The core-reset check fails on two faults of the change, the counters'
 reset net without the core reset and the posted write. The presetn check
