@@ -370,6 +370,30 @@ last column gives the outcome of the covering test or run.
        every crossing had at least +417 ps in synthesis and +629.5 ps after
        global route, with no branch change; sign-off of the grade top is
        still to come
+   * - F27
+     - The bench's reset sweep misses core cycles at 909 ps. The core-reset
+       starts of the handshake cases step 1 ns from 0 to 80 ns, which gives
+       one start in each ``clk`` cycle only at 1.0 ns. At 0.909 ns the 81
+       starts fall over about 88 cycles and about 7 cycles of each handshake
+       get none, and the counter-clear sweep stepped 2 ns, so it reached
+       every other cycle even at 1.0 ns.
+     - high
+     - The sweeps step by the bench's own core period, to the first start at
+       or past 80 ns, and each run counts from the ``clk`` edges the distinct
+       cycles of the handshake that saw a start and fails if one saw none.
+       The bench's clock keeps a 909 ps period exactly, where the halves had
+       rounded to 455 ps.
+     - ``test=resets`` and ``test=count_clear`` at 1.0 and 0.909 ns, which
+       print the distinct-cycle count; fault cases
+       ``bench_reset_sweep_two_periods`` and
+       ``eco_count_clear_reset_sweep_two_periods``
+     - passes: 81 of 81 cycles at 1.0 ns and 90 of 90 at 0.909 ns for the
+       ``CTRL`` write and ``FORMAT_COUNT0`` read of ``resets`` and the
+       COUNT_CLEAR write of ``count_clear``, with the starts of ``resets``
+       at 1.0 ns as before (commit 9103676). The 1 ns steps reached 70 and 71 of 89
+       cycles at 0.909 ns. Both fault cases fail on the count (40 of 81
+       cycles missed), and sign-off's function checks of the three levels
+       pass with unchanged figures
    * - F28
      - The set-up maps only RVT and SLVT, and every stage reads it. The
        top's constraints write 1,000 ps in the clock and in three max-delay
