@@ -1,13 +1,9 @@
 include = ["signoff/kpd_bank_1100.limits.toml", "signoff/kpd_bank_1100.power.toml"]
 design = "designs/kpd_bank_1100.json"
 
-# a trial's power estimate reads a stage's layout in place of the final one
-[vars]
-layout = "build/kpd_bank_1100/final.def"
-
 [files]
 synth = "build/synth/kpd_bank_1100/synth.v"
-def = "$layout"
+def = "build/kpd_bank_1100/final.def"
 gds = "build/kpd_bank_1100/final.gds"
 
 [[mode]]
