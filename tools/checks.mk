@@ -14,6 +14,9 @@ CHECKS_SIM_TIMESCALE = --timescale 1ns/1ps
 # options that start a run from a random two-state value of every register
 # of one module, seed and module filled in by the check
 CHECKS_SIM_RANDOM_START = --two-state=random:{seed} --two-state-module {module}
+# option that dumps every signal of a run to a value-change file, the file
+# filled in by the check
+CHECKS_SIM_VCD = -vcd {vcd}
 
 # flat timing runs in laypnr, which reads both levels in seconds
 .PHONY: checks-simulator checks-router
