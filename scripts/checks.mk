@@ -265,6 +265,6 @@ checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter
 # set-up's Liberty list
 checks-test: $(KPD_SETUP)/setup.json
 	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py \
-		tests/test_scripts_flat.py tests/test_scripts_stacks.py
+		tests/test_scripts_flat.py tests/test_scripts_stacks.py tests/test_scripts_power.py
 
 endif
