@@ -47,10 +47,14 @@ def read_power(text):
         if not isinstance(entry, dict) or not isinstance(entry.get("total"), (int, float)):
             fail(f"the power report has no total of the group {name}")
         groups[name] = 1e3 * entry["total"]
+    leakage = [data[name].get("leakage") for name in CELL_GROUPS]
+    if not all(isinstance(value, (int, float)) for value in leakage):
+        fail("the power report gives no leakage of a cell group")
     parts = sum(groups[name] for name in (*CELL_GROUPS, *OTHER_GROUPS))
     if abs(parts - groups["Total"]) > 1e-3 * abs(groups["Total"]) + 1e-6:
         fail(f"the groups add up to {parts:.4f} mW, the report's total is {groups['Total']:.4f} mW")
     groups["cells"] = sum(groups[name] for name in CELL_GROUPS)
+    groups["leakage"] = 1e3 * sum(leakage)
     return groups
 
 
@@ -73,14 +77,15 @@ def judge(results, least_share):
 def report_lines(title, notes, results, ratio, problems):
     lines = [title, *notes, ""]
     lines.append(f"{'run':<9} {'annotated pins':<26} {'clock':>8} {'sequential':>11} {'combinational':>14} "
-                 f"{'cells':>8} {'macros':>8}")
+                 f"{'cells':>8} {'leakage':>8} {'macros':>8}")
     for run in RUNS:
         annotated, total = results[run]["annotation"]
         power = results[run]["power"]
         pins = f"{annotated} of {total} ({100.0 * annotated / total:.1f}%)"
         lines.append(f"{run:<9} {pins:<26} {power['Clock']:8.4f} {power['Sequential']:11.4f} "
-                     f"{power['Combinational']:14.4f} {power['cells']:8.4f} {power['Macro']:8.4f}")
-    lines.append("power in mW; cells are the clock, sequential and combinational groups")
+                     f"{power['Combinational']:14.4f} {power['cells']:8.4f} {power['leakage']:8.4f} "
+                     f"{power['Macro']:8.4f}")
+    lines.append("power in mW; cells are the clock, sequential and combinational groups, leakage their part of it")
     lines.append("")
     if ratio is not None:
         state = "within" if ratio <= LIMIT_PERCENT else "over"

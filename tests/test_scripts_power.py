@@ -23,7 +23,8 @@ def test_ratio_of_the_cell_groups():
     result = judge("power_estimate_workload.json", "power_estimate_idle.json")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "idle over sustained 10.00% (within the specification's 15%)" in result.stdout
-    assert "73576 of 73576 (100.0%)" in result.stdout
+    assert "workload  73576 of 73576 (100.0%)      0.5000      0.9000         0.6000   2.0000   0.0200   6.0000" \
+        in result.stdout
     assert "POWER ESTIMATE PASS" in result.stdout
 
 
