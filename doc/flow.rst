@@ -95,6 +95,75 @@ target in ``flow/flow.mk``, ``LEVELS`` and the test and sign-off targets in
 the ``Makefile``, the check and table targets of ``scripts/checks.mk``, and
 the partition that the synthesis script reads as a black box at a top.
 
+Power estimate before routing
+-----------------------------
+
+Sign-off measures idle against sustained standard-cell power on the routed
+layout alone. Before routing, ``scripts/power_estimate.py`` estimates the
+same ratio at any level and at any stage from placement on:
+
+#. The router writes the stage's netlist from its database
+   (``scripts/power_estimate.tcl``). After the clock tree it holds the tree's
+   buffers.
+#. The simulator of the own checks runs the bench's ``workload`` and
+   ``idle`` runs with that netlist in place of the level's RTL, with the kit's
+   cell models and the project's macro models, at the level's clock period
+   (``+period_ns`` from the design file). The kit models RVT cells only, so
+   each LVT or SLVT cell is simulated as its RVT twin. A run that does not end
+   with ``BENCH PASS`` stops the estimate.
+#. Each run dumps every signal. The dump is cut down to the instance under
+   estimate before the router reads it. A partition is priced as
+   ``kpd_tb/dut/u_bank0``, as sign-off prices it. At a top the partitions are
+   simulated as their RTL and kept by their ports alone.
+#. The router opens the stage at TT (0.70 V) with the partition's TT view,
+   sets propagated clocks from the clock tree on, estimates parasitics from
+   the placement (``estimate_parasitics -placement``, also at the
+   global-route stage), reads the dump (``read_vcd -scope``) and reports
+   power by group.
+
+Standard-cell power is the sum of the clock, sequential and combinational
+groups, which is the total less the macro and pad groups. At a top the
+macro group holds the partitions. The figure is the idle run's standard-cell
+power over the workload run's, each averaged over the whole run as
+sign-off averages it.
+
+======================================= ==========================================
+Target                                  Result
+======================================= ==========================================
+``build/LEVEL/STAGE_power.txt``         the estimate of one stage (``4_place``,
+                                        ``5_cts``, ``6_grt`` or ``final``)
+``power-estimate-LEVEL``                the three stages before routing of a level
+``power-estimate``                      the same for ``kpd_bank_1100`` and
+                                        ``kpd_top_1100``
+``power-estimate-calibration``          the 1.0 GHz levels, their final databases
+                                        included
+``power-estimate-fault``                the bank's dump read at the top's scope,
+                                        which must be refused
+======================================= ==========================================
+
+The rules are in ``scripts/power.mk``. ``POWER_STAGES`` names the folder that
+holds the levels' databases (``build`` by default), which may be the build
+of another checkout, and ``POWER_THREADS`` the threads of each simulation and
+router session (3). The working files of a stage stay in
+``build/LEVEL/STAGE_power/``, without the dumps, which reach 500 MB for the
+top's workload run.
+
+An estimate fails when a run fails, when the router exits with an error or
+writes a report that cannot be read, or when the dump gives activity to fewer
+than 50% of the pins of the level. The router propagates activity into an
+unannotated pin from the pins before it, so a share of unmatched names moves
+the figure little, while a dump read at the wrong scope gives activity to the
+ports alone and leaves the rest to the default. The run record named below
+shows both cases. A ratio over the specification's 15% is reported and does not
+fail the estimate.
+
+The estimate after the clock tree and after global route came within 1 point
+of sign-off's ratio on the routed 1.0 GHz levels. At placement the clock
+tree is missing, and the ratio came out at less than half of sign-off's, so
+the placement figure must not be read as a prediction. The calibration, the
+bound's trial and the figures of the 1100 grade are given in the run record
+Power estimate of the 1100 grade.
+
 Functional ECO on a routed level
 --------------------------------
 
