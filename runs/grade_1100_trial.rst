@@ -72,6 +72,31 @@ The drop estimate is the flow's placed-level estimate with default activity
 those ratios the grade's drop lies near 0.5% in the bank and 1.6/1.7% at the
 top, against 0.65% and 1.85%.
 
+Idle against sustained power
+----------------------------
+
+The estimate runs the bench's workload and idle tests on each stage's netlist
+and prices the activity at TT (``make power-estimate``, commit ``ebbd66d``,
+``runs/power_estimate.rst``). On the routed 1.0 GHz levels it lies within
+0.3 points of sign-off's measured ratio from the tree on. At placement there
+is no clock tree yet, so that figure reads about half the routed ratio and
+is no prediction.
+
+===== ============ ================ =========== ===========
+Level Stage        Sustained (mW)   Idle (mW)   Idle ratio
+===== ============ ================ =========== ===========
+bank  placement    1.935            0.110       5.7%
+bank  clock tree   2.586            0.246       9.5%
+bank  global route 2.587            0.246       9.5%
+top   placement    6.723            0.295       4.4%
+top   clock tree   8.141            0.929       11.4%
+top   global route 8.290            0.966       11.7%
+===== ============ ================ =========== ===========
+
+Both levels lie within the 15% limit. Leakage is 0.019 mW of the top's idle
+power after global route, against 0.011 mW at 1.0 GHz. The idle power is the
+clock tree's, not the LVT and SLVT cells' leakage.
+
 Worst path by class
 -------------------
 
