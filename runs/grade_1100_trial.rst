@@ -171,6 +171,16 @@ after global route::
 No RTL change was needed, and no fix beyond the grade's settings was put into
 a second run, because no class was short of its stage margin.
 
+Bench at 909 ps
+---------------
+
+``signoff run signoff/kpd_top_1100.toml --only bench,goals`` on the RTL at
+commit ``96914cc`` ran all 12 bench runs at ``+period_ns=0.909`` and passed
+them. The performance goals read 3.81 tokens per cycle (at least 3.5), which
+is 4.19 tokens per ns (at least 3.85), a single-bank drain of 1 per cycle
+and a latency of 7 cycles. Die area and macro power are figures of a layout
+and were not measured by this run, so those two goals stayed undecided.
+
 Early sign-off runs
 -------------------
 
