@@ -112,6 +112,25 @@ build/$1/views/done: build/$1/views.sha256
 	done
 	@touch $$@
 
+# GDS by KLayout with the kit's RVT, LVT and SLVT cell layouts; the top
+# puts the grade bank's own GDS in each partition instance
+build/$1/gds.sha256: build/$1/final.def kpd-force
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(grade_setup)/setup.tcl $(if $(filter kpd_top%,$1),\
+		flow/kpd_top/merge_gds.py build/$(call grade_bank,$1)/final.gds build/$(call grade_bank,$1)/views/kpd_bank.lef,\
+		flow/common/gds_merge.py)
+
+build/$1/final.gds: build/$1/gds.sha256
+	@echo "GDS of $1"
+	@$$(PYTHON_EXE) $(if $(filter kpd_top%,$1),flow/kpd_top/merge_gds.py,flow/common/gds_merge.py) \
+		--setup $(grade_setup)/setup.tcl --platform $$(KPD_PLATFORM) --def build/$1/final.def --top $(call grade_base,$1) \
+		$(if $(filter kpd_top%,$1),--block build/$(call grade_bank,$1)/views/kpd_bank.lef build/$(call grade_bank,$1)/final.gds) \
+		--allow-empty 'fakeregfile_*' --out $$@ > build/$1/gds.log 2>&1 \
+		|| { tail -n 20 build/$1/gds.log; rm -f $$@; exit 1; }
+
+# whole sign-off of the level, from its GDS
+$1-signoff: build/$1/final.def build/$1/final.gds
+	signoff run signoff/$1.toml -j $$(SIGNOFF_THREADS)
+
 # drop estimate of the placed level
 build/$1/ir.figures: build/$1/4_place.odb flow/common/ir_estimate.tcl flow/$1/config.tcl
 	@echo "drop estimate of $1"
@@ -127,6 +146,14 @@ build/$1/%_classes.txt: build/$1/%.odb scripts/stage_paths.tcl
 
 $1-classes: $(foreach stage,4_place 5_cts 6_grt,build/$1/$(stage)_classes.txt)
 
+# small routed picture for the run records, drawn by OpenROAD
+runs/$1_routed.png: build/$1/final.def flow/common/picture.tcl
+	@env $(call grade_env,$1) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_WIDTH=640 \
+		PICTURE_FILE=build/$1/routed_small.png FLOW_STAGE_SCRIPT=flow/common/picture.tcl \
+		openroad -no_init -exit flow/common/grade_stage.tcl > build/$1/routed_picture_small.log 2>&1 \
+		|| { tail -n 20 build/$1/routed_picture_small.log; exit 1; }
+	magick build/$1/routed_small.png -colors 32 -strip $$@
+
 # small placed picture for the run records, drawn by OpenROAD
 runs/$1_placed.png: build/$1/4_place.def flow/common/picture.tcl
 	@env $(call grade_env,$1) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_WIDTH=640 \
@@ -135,7 +162,8 @@ runs/$1_placed.png: build/$1/4_place.def flow/common/picture.tcl
 		|| { tail -n 20 build/$1/picture_small.log; exit 1; }
 	magick build/$1/placed_small.png -colors 32 -strip $$@
 
-.PHONY: $1-place $1-cts $1-grt $1-route $1-final $1-views $1-ir $1-early $1-classes
+.PHONY: $1-place $1-cts $1-grt $1-route $1-final $1-views $1-ir $1-early $1-classes $1-gds $1-signoff
+$1-gds: build/$1/final.gds
 $1-place: build/$1/4_place.odb
 $1-cts: build/$1/5_cts.odb
 $1-grt: build/$1/6_grt.odb
@@ -159,6 +187,6 @@ $(grade_setup)/setup.json: $(grade_setup)/inputs.sha256
 	@touch $@
 
 .PRECIOUS: $(foreach level,$(GRADE_LEVELS),$(addprefix build/$(level)/,1_floorplan.odb 2_pdn.odb 3_scan.odb \
-	4_place.odb 5_cts.odb 6_grt.odb 7_route.odb 8_eco.odb final.odb))
+	4_place.odb 5_cts.odb 6_grt.odb 7_route.odb 8_eco.odb final.odb final.def final.v gds.sha256 final.gds))
 
 endif
