@@ -12,6 +12,7 @@ grade_setup = build/setup_1100
 # pinned, since a stage repeats exactly only at the same thread count
 GRADE_THREADS ?= 8
 grade_bank = $(subst kpd_top,kpd_bank,$1)
+grade_top = $(filter kpd_top%,$(GRADE_LEVELS))
 
 grade_env = BUILD_DIR=build/$1 SETUP_DIR=$(grade_setup) FLOW_THREADS=$(GRADE_THREADS) \
 	FLOW_NETLIST=build/synth/$1/synth.v FLOW_SDC=constraints/$1.sdc \
@@ -149,6 +150,11 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level,$(level))))
 # the grade's set-up, with LVT in its Vt mix
 GRADE_SETUP_STAMP = $(PYTHON) flow/setup/stamp.py $(grade_setup)/inputs.sha256 $(KPD_SETUP_SOURCES) \
 	--text "platform $(KPD_PLATFORM)" --text "vts RVT LVT SLVT" --inputs-of $(grade_setup)/setup.json
+
+# the grade top synthesizes the counter-clear copies, and the proofs of
+# both levels read the grade's set-up
+build/synth/$(grade_top)/inputs.sha256: build/eco/count_clear/src/done
+$(foreach level,$(GRADE_LEVELS),build/synth/$(level)/equiv/inputs.sha256): $(grade_setup)/setup.json
 
 $(grade_setup)/inputs.sha256: kpd-force
 	@$(GRADE_SETUP_STAMP)
