@@ -35,6 +35,15 @@ synth_sources = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c \
 	"import json; print(' '.join(json.load(open('designs/$1.json'))['files']))"),\
 	rtl/kpd_pkg.sv $(filter-out rtl/kpd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
+# Liberty of a level's proofs: the SS files of the given Vts and the macros'.
+# A speed grade's level reads its own set-up with every Vt that its layout
+# may place, also where the netlist holds RVT cells alone.
+equiv_setup = $(if $(call synth_grade,$1),$(grade_setup),$(KPD_SETUP))
+equiv_vts = $(if $(call synth_grade,$1),RVT LVT SLVT,$2)
+equiv_grade_setup = $(if $(call synth_grade,$1),$(grade_setup)/setup.mk )
+equiv_liberty = sed -n '$(foreach vt,$(call equiv_vts,$1,$2),s/^KPD_LIBS_SS_$(vt) := //p;) s/^KPD_MACRO_LIBS := //p' \
+	$(call equiv_setup,$1)/setup.mk
+
 .PHONY: tools-present synth equiv
 .PRECIOUS: build/synth/%/inputs.sha256 build/synth/%/synth.v build/synth/%/equiv/inputs.sha256
 
@@ -74,14 +83,14 @@ build/synth/%/equiv/inputs.sha256: build/synth/%/synth.v kpd-force
 	@$(PYTHON) flow/setup/stamp.py $@ build/synth/$*/synth.v build/synth/$*/equiv/in/reference.v \
 		build/synth/$*/equiv/in/findings.txt build/synth/$*/equiv/in/stages/hints.lec \
 		tools/eqcheck/$(call synth_top,$(call synth_level,$*)).yaml.in \
-		--text "$$($(EQUIV) --version)"
+		$(call equiv_grade_setup,$(call synth_level,$*))--text "$$($(EQUIV) --version)"
 
 build/synth/%/equiv/pass: build/synth/%/equiv/inputs.sha256
 	@set -e; exec 9> build/synth/$*.lock; flock 9; \
 	rm -f $@ build/synth/$*/equiv/report.json; \
 	cp build/synth/$*/synth.v build/synth/$*/equiv/in/netlist.v; \
-	libs=$$(sed -n 's/^KPD_LIBS_SS_RVT := //p; s/^KPD_MACRO_LIBS := //p' $(KPD_SETUP)/setup.mk); \
-	test -n "$$libs" || { echo "$(KPD_SETUP)/setup.mk: no Liberty files"; exit 1; }; \
+	libs=$$($(call equiv_liberty,$(call synth_level,$*),RVT)); \
+	test -n "$$libs" || { echo "$(call equiv_setup,$(call synth_level,$*))/setup.mk: no Liberty files"; exit 1; }; \
 	list=$$(printf "'%s', " $$libs); \
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' build/synth/$*/equiv/in/findings.txt; then golden_x=dont_care; fi; \
@@ -107,6 +116,8 @@ EQUIV_LAYOUT_OUT ?= build/$(EQUIV_LAYOUT_LEVEL)/equiv_final
 # the search ended with no answer after 6 and 20 minutes; without them it
 # proved the ECO netlist in about a minute.
 EQUIV_LAYOUT_HINTS ?= in/stages
+# proofs to run, of synth and rtl; a placed netlist is proved against the RTL alone
+EQUIV_LAYOUT_GOLDENS ?= synth rtl
 equiv_layout_top = $(call synth_top,$(EQUIV_LAYOUT_LEVEL))
 
 .PHONY: equiv-layout
@@ -114,8 +125,8 @@ equiv-layout:
 	@for file in $(EQUIV_LAYOUT_NETLIST) $(EQUIV_LAYOUT_SYNTH)/synth.v tools/eqcheck/$(equiv_layout_top)_layout.yaml.in; do \
 		test -s $$file || { echo "$$file: not found"; exit 1; }; done
 	@rm -rf $(EQUIV_LAYOUT_OUT) && mkdir -p $(EQUIV_LAYOUT_OUT)/synth/in $(EQUIV_LAYOUT_OUT)/rtl/in
-	@libs="$$(sed -n 's/^KPD_LIBS_SS_RVT := //p; s/^KPD_LIBS_SS_SLVT := //p; s/^KPD_MACRO_LIBS := //p' $(KPD_SETUP)/setup.mk)"; \
-		test -n "$$libs" || { echo "$(KPD_SETUP)/setup.mk: no Liberty files"; exit 1; }; \
+	@libs="$$($(call equiv_liberty,$(EQUIV_LAYOUT_LEVEL),RVT SLVT))"; \
+		test -n "$$libs" || { echo "$(call equiv_setup,$(EQUIV_LAYOUT_LEVEL))/setup.mk: no Liberty files"; exit 1; }; \
 		$(SYNTH) ref --top $(equiv_layout_top) $$(printf -- '--lib %s ' $$libs) \
 			$(if $(filter kpd_top,$(equiv_layout_top)),--blackbox kpd_bank) --remove-port scan_out \
 			-o $(EQUIV_LAYOUT_OUT)/rtl/in/reference.v --findings $(EQUIV_LAYOUT_OUT)/rtl/in/findings.txt \
@@ -133,11 +144,11 @@ equiv-layout:
 	@cp $(EQUIV_LAYOUT_OUT)/rtl/in/reference.v.boxes $(EQUIV_LAYOUT_OUT)/synth/in/
 	@cp -r $(EQUIV_LAYOUT_SYNTH)/equiv/in/stages $(EQUIV_LAYOUT_OUT)/rtl/in/stages
 	@$(PYTHON) flow/common/drop_port.py $(EQUIV_LAYOUT_SYNTH)/synth.v scan_out $(EQUIV_LAYOUT_OUT)/synth/in/synth.v
-	@for golden in synth rtl; do \
+	@for golden in $(EQUIV_LAYOUT_GOLDENS); do \
 		$(PYTHON) flow/common/drop_port.py $(EQUIV_LAYOUT_NETLIST) scan_out $(EQUIV_LAYOUT_OUT)/$$golden/in/netlist.v || exit 1; \
 	done
 	@failed=""; \
-	for golden in synth rtl; do \
+	for golden in $(EQUIV_LAYOUT_GOLDENS); do \
 		echo "equivalence of $(EQUIV_LAYOUT_NETLIST) with the $$golden of $(EQUIV_LAYOUT_LEVEL)"; \
 		status=0; (cd $$(realpath $(EQUIV_LAYOUT_OUT)/$$golden) && $(EQUIV) --config job.yaml > run.log 2>&1) || status=$$?; \
 		echo $$status > $(EQUIV_LAYOUT_OUT)/$$golden/status; \
@@ -158,11 +169,53 @@ equiv-layout-fault:
 		EQUIV_LAYOUT_OUT=$(EQUIV_LAYOUT_OUT)_fault/equiv > $(EQUIV_LAYOUT_OUT)_fault/run.log 2>&1 \
 		|| { echo "the moved input went unnoticed"; exit 1; }
 	@grep -h 'Verdict' $(EQUIV_LAYOUT_OUT)_fault/equiv/*/run.log || true
-	@for golden in synth rtl; do \
+	@for golden in $(EQUIV_LAYOUT_GOLDENS); do \
 		test "$$(cat $(EQUIV_LAYOUT_OUT)_fault/equiv/$$golden/status 2>/dev/null)" = 1 \
 			|| { echo "the proof against the $$golden ended otherwise than with a difference"; exit 1; }; \
 	done
 	@echo "caught the moved input against the synthesized netlist and the RTL"
+
+# Proofs of a speed grade's levels: synthesis against the RTL, the placed
+# netlist against the RTL, the routed netlist against synthesis and the RTL,
+# and the moved input on the grade's top. GRADE_LAYOUTS is the build that
+# holds the placed and routed netlists. Its synthesized netlists must equal
+# those built here, or the routed proofs would start from another netlist.
+GRADE_LAYOUTS ?= build
+
+define equiv_grade_inputs
+	@test -n "$(call synth_grade,$1)" || { echo "$1 is not a speed grade's level ($(GRADE_LEVELS))"; exit 1; }
+	@$(MAKE) --no-print-directory build/synth/$1/synth.v $(grade_setup)/setup.json
+	@cmp -s build/synth/$1/synth.v $(GRADE_LAYOUTS)/synth/$1/synth.v \
+		|| { echo "$(GRADE_LAYOUTS)/synth/$1/synth.v differs from build/synth/$1/synth.v"; exit 1; }
+endef
+
+.PHONY: equiv-grade-placed equiv-grade-final equiv-grade-fault grade-equiv
+equiv-grade-placed:
+	$(call equiv_grade_inputs,$(LEVEL))
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_GOLDENS=rtl \
+		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(LEVEL)/4_place.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_placed
+
+equiv-grade-final:
+	$(call equiv_grade_inputs,$(LEVEL))
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) \
+		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(LEVEL)/final.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_final
+
+equiv-grade-fault:
+	$(call equiv_grade_inputs,$(grade_top))
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=$(grade_top) \
+		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(grade_top)/final.v EQUIV_LAYOUT_OUT=build/$(grade_top)/equiv_final
+
+# every proof runs, also after one has failed
+grade-equiv:
+	@failed=""; \
+	for level in $(GRADE_LEVELS); do \
+		$(MAKE) --no-print-directory equiv LEVEL=$$level || failed="$$failed $$level:synth"; \
+		$(MAKE) --no-print-directory equiv-grade-placed LEVEL=$$level || failed="$$failed $$level:placed"; \
+		$(MAKE) --no-print-directory equiv-grade-final LEVEL=$$level || failed="$$failed $$level:final"; \
+	done; \
+	$(MAKE) --no-print-directory equiv-grade-fault || failed="$$failed $(grade_top):fault"; \
+	test -z "$$failed" || { echo "grade proofs failed:$$failed"; exit 1; }; \
+	echo "every proof of $(GRADE_LEVELS) passed, and the moved input was caught"
 
 endif
 
