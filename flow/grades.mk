@@ -151,10 +151,13 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level,$(level))))
 GRADE_SETUP_STAMP = $(PYTHON) flow/setup/stamp.py $(grade_setup)/inputs.sha256 $(KPD_SETUP_SOURCES) \
 	--text "platform $(KPD_PLATFORM)" --text "vts RVT LVT SLVT" --inputs-of $(grade_setup)/setup.json
 
-# the grade top synthesizes the counter-clear copies, and the proofs of
-# both levels read the grade's set-up
+# The grade top synthesizes the counter-clear copies, and the proofs of both
+# levels read the grade's set-up. The netlist is named here because make
+# would otherwise take the synthesis stamp's rule for the proof's stamp in an
+# empty build/.
 build/synth/$(grade_top)/inputs.sha256: build/eco/count_clear/src/done
-$(foreach level,$(GRADE_LEVELS),build/synth/$(level)/equiv/inputs.sha256): $(grade_setup)/setup.json
+$(foreach level,$(GRADE_LEVELS),build/synth/$(level)/equiv/inputs.sha256): build/synth/%/equiv/inputs.sha256: \
+	build/synth/%/synth.v $(grade_setup)/setup.json
 
 $(grade_setup)/inputs.sha256: kpd-force
 	@$(GRADE_SETUP_STAMP)
