@@ -244,6 +244,13 @@ as the stage did and writes the worst path of each planned class and the Vt
 shares to ``build/LEVEL_1100/STAGE_classes.txt``. ``make LEVEL_1100-ir`` gives
 the drop estimate of the placed level.
 
+``make grade-equiv`` proves each grade level's synthesized, placed and
+routed netlists equal to its RTL, and the routed one also to its
+synthesized netlist. The proofs read the grade's set-up, whose Liberty holds
+the LVT cells that layout places, and they take whatever placed and routed
+netlists the build holds when they run, also after an ECO. The targets and
+their options are described in the tools' README, section Equivalence.
+
 Starting the next block
 -----------------------
 
