@@ -77,6 +77,25 @@ net. Against synthesis the first difference is
 ``g_lane[0].u_lane.u_stack.u_macro.wen_in``, and against the RTL it is
 ``apb_pready``.
 
+Top routed again at b3a544a
+---------------------------
+
+After the run, the main build's grade top was laid out again by commit
+``b3a544a``, which changes the grade's setup repair. Its placed netlist is
+unchanged, and its routed netlist is new (final stamp ``65d67e44e79f``,
+netlist ``0d542e47fa71``, every stamped input matching ``b3a544a``). The
+bank's netlists are unchanged. The same targets, at ``6e3c5d9`` of this
+branch with the make files of ``18636f3``, proved the new netlist:
+
+=================== =========== ==================================== ========
+Target, top         Against     Verdict                              Time (s)
+=================== =========== ==================================== ========
+equiv-grade-final   synthesized ``Verdict: EQUIVALENT (exit 0)``     5.3
+equiv-grade-final   RTL         ``Verdict: EQUIVALENT (exit 0)``     4.3
+equiv-grade-fault   synthesized ``Verdict: NOT-EQUIVALENT (exit 1)`` 8.4
+equiv-grade-fault   RTL         ``Verdict: NOT-EQUIVALENT (exit 1)`` 27.3
+=================== =========== ==================================== ========
+
 Checks of the targets
 ---------------------
 
