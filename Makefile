@@ -25,7 +25,7 @@ help:
 	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
-	@echo "make signoff          both levels to GDS, their whole sign-off and the own checks"
+	@echo "make signoff          all five levels to GDS, their whole sign-off, proofs and the own checks"
 	@echo "make views            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # reference model tests
@@ -83,7 +83,14 @@ signoff:
 	$(MAKE) eco-count-clear-gds eco-count-clear-views
 	$(MAKE) eco-count-clear-equiv
 	$(MAKE) eco-count-clear-signoff
+	$(MAKE) kpd_bank_1100-gds kpd_bank_1100-views
+	$(MAKE) kpd_bank_1100-signoff
+	$(MAKE) kpd_top_1100-gds
+	$(MAKE) kpd_top_1100-signoff
+	$(MAKE) kpd_top_1100-views
+	$(MAKE) grade-equiv
 	@status=0; \
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final || status=$$?; \
 	$(MAKE) eco-count-clear-checks || status=$$?; \
+	$(MAKE) grade-checks || status=$$?; \
 	exit $$status
