@@ -145,7 +145,14 @@ build/$1/%_classes.txt: build/$1/%.odb scripts/stage_paths.tcl
 		$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/$$*_classes.log 2>&1 \
 		|| { tail -n 30 build/$1/$$*_classes.log; rm -f $$@; exit 1; }
 
-$1-classes: $(foreach stage,4_place 5_cts 6_grt,build/$1/$(stage)_classes.txt)
+# the same on the final database with the parasitics of the level's sign-off run
+build/$1/signoff_classes.txt: build/$1/final.odb build/signoff/$1/report.json scripts/stage_paths.tcl
+	@env $(call grade_env,$1) STAGE_NAME=final STAGE_LABEL=signoff STAGE_SPEF_DIR=build/signoff/$1/parasitics \
+		FLOW_STAGE_SCRIPT=scripts/stage_paths.tcl \
+		$$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/signoff_classes.log 2>&1 \
+		|| { tail -n 30 build/$1/signoff_classes.log; rm -f $$@; exit 1; }
+
+$1-classes: $(foreach stage,4_place 5_cts 6_grt 7_route,build/$1/$(stage)_classes.txt) build/$1/signoff_classes.txt
 
 # small routed picture for the run records, drawn by OpenROAD
 runs/$1_routed.png: build/$1/final.def flow/common/picture.tcl

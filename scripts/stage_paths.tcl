@@ -23,10 +23,20 @@ if {$stage ne "4_place"} {
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
 }
-if {$stage eq "6_grt"} {
+# a routed stage reads its own extraction, or that of a sign-off run
+set label [expr {[info exists ::env(STAGE_LABEL)] ? $::env(STAGE_LABEL) : $stage}]
+if {[info exists ::env(STAGE_SPEF_DIR)]} {
+  foreach corner $corners {
+    read_spef -corner [string tolower $corner] $::env(STAGE_SPEF_DIR)/$corner.spef
+  }
+} elseif {$stage eq "6_grt"} {
   foreach corner $corners {
     set scene [string tolower $corner]
     read_spef -corner $scene $build_dir/6_grt_$scene.spef
+  }
+} elseif {$stage in {7_route 8_eco final}} {
+  foreach corner $corners {
+    read_spef -corner [string tolower $corner] $build_dir/$stage.spef
   }
 } else {
   estimate_parasitics -placement
@@ -45,8 +55,8 @@ proc worst {name args} {
   puts $out [format "%-22s %9.1f  %s -> %s" $name [expr {[$end slack] * 1e12}] $from $to]
 }
 
-set out [open $build_dir/${stage}_classes.txt w]
-puts $out "# worst setup slack at SS (ps) by class, $level, stage $stage"
+set out [open $build_dir/${label}_classes.txt w]
+puts $out "# worst setup slack at SS (ps) by class, $level, $label"
 worst all
 if {$is_top} {
   worst hash_to_credit -from [get_cells g_lane*] -to [get_cells u_admission.*]
@@ -54,6 +64,8 @@ if {$is_top} {
   worst landing_to_crossbar -from [get_cells g_landing*] -through [get_cells u_response_crossbar.*]
   worst tready_to_gate -from [get_ports col*_tready] -to [get_pins g_output*.u_output.*u_icg/ENA]
   worst reset_to_apb_sync -to [get_pins u_apb_regs.u_core_reset_sync.stage1*/D]
+  worst rst_n_pin -from [get_ports rst_n]
+  worst presetn_pin -from [get_ports presetn]
   worst clk_to_pclk -from [get_clocks clk] -to [get_clocks pclk]
   worst pclk_to_clk -from [get_clocks pclk] -to [get_clocks clk]
   worst x_request_sync -from [get_clocks pclk] -to [get_pins u_apb_core.u_request_sync.stage1*/D]
@@ -98,4 +110,4 @@ foreach name {RVT LVT SLVT other} {
   puts $out [format "%-22s %9.2f  %d of %d cells" share_$name [expr {100.0 * $vt($name) / $count}] $vt($name) $count]
 }
 close $out
-puts [read [open $build_dir/${stage}_classes.txt]]
+puts [read [open $build_dir/${label}_classes.txt]]
