@@ -256,7 +256,8 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 # The counter-clear top's stages before the ECO are read from the base top.
 .PHONY: tables
 tables:
-	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --level kpd_top_count_clear --build build \
+	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --level kpd_top_count_clear \
+		--level kpd_bank_1100 --level kpd_top_1100 --build build \
 		--signoff $(CHECKS_SIGNOFF_DIR) --designs designs --out runs/tables
 
 checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)

@@ -407,19 +407,29 @@ def read_design(designs, level):
     return design["top"], ports
 
 
-def partitions_of(netlist, top, modules):
+# Where two levels build one module, as a partition does in each speed
+# grade, a top holds the one of its own grade (the level name's suffix after
+# the module), and a top of no grade the base level.
+def partitions_of(netlist, top, modules, level):
     body = figures.net_map(read_text(netlist, "netlist"), top)[1]
     copies = {}
-    for level, module in modules.items():
+    for partition, module in modules.items():
         count = sum(master == module for master, _ in body.values())
         if module != top and count:
-            copies[level] = count
+            copies[partition] = count
     held = {}
-    for level in copies:
-        held.setdefault(modules[level], []).append(level)
+    for partition in copies:
+        held.setdefault(modules[partition], []).append(partition)
+    grade = level[len(top):] if level.startswith(top) else ""
     for module, names in held.items():
-        if len(names) > 1:
+        if len(names) == 1:
+            continue
+        chosen = [name for name in names if name == module + grade] or [name for name in names if name == module]
+        if len(chosen) != 1:
             fail(f"{netlist} holds {module}, which is the module of {' and '.join(names)}")
+        for name in names:
+            if name != chosen[0]:
+                del copies[name]
     return copies
 
 
@@ -450,7 +460,7 @@ def power_table(levels, build, signoff, designs):
                      f"such as {missing[0]}")
             ungated[kind] = 1000.0 * sum(power[name] for name in cells)
         counts = figures.gated_flops(netlist, top)
-        copies = partitions_of(netlist, top, modules)
+        copies = partitions_of(netlist, top, modules, level)
         for partition, count in copies.items():
             if partition not in netlists:
                 fail(f"{level} holds {partition}, which must come before it in the levels")

@@ -129,14 +129,23 @@ def test_eco_before_its_partition_stops(tmp_path):
 
 def test_partition_module_of_two_levels_stops():
     netlist = GOOD / "signoff" / "case_top" / "layout" / "final.v"
-    assert tables.partitions_of(netlist, "case_top", {"case_part": "case_part", "case_top": "case_top"}) == \
-        {"case_part": 2}
+    assert tables.partitions_of(netlist, "case_top", {"case_part": "case_part", "case_top": "case_top"},
+                                "case_top") == {"case_part": 2}
     try:
-        tables.partitions_of(netlist, "case_top", {"case_part": "case_part", "case_part_eco": "case_part"})
+        tables.partitions_of(netlist, "case_top", {"case_part_a": "case_part", "case_part_b": "case_part"},
+                             "case_top")
     except CheckError as error:
-        assert "case_part, which is the module of case_part and case_part_eco" in str(error)
+        assert "case_part, which is the module of case_part_a and case_part_b" in str(error)
     else:
         raise AssertionError("two levels of one partition module were taken")
+
+
+def test_partition_of_the_top_grade():
+    netlist = GOOD / "signoff" / "case_top" / "layout" / "final.v"
+    modules = {"case_part": "case_part", "case_part_1100": "case_part"}
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top_1100") == {"case_part_1100": 2}
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top") == {"case_part": 2}
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top_eco") == {"case_part": 2}
 
 
 def test_eco_on_a_replaced_base_stops(tmp_path):
