@@ -353,7 +353,11 @@ last column gives the outcome of the covering test or run.
        top +96.8, +51.3, +47.2 ps against 60, 45 and 35 ps, with LVT on
        2.8 to 7.5% and SLVT on at most 4.0% of the cells; the ``tready``
        gate path leads at the top after the tree (+49.8 ps in the top's own
-       timing of the saved database), so its planned fix was not needed
+       timing of the saved database), so its planned fix was not needed.
+       Closed at sign-off (runs at b3a544a): bank +57.6 ps, top +68.8 ps
+       setup at SS, hold at FF +10.6 and +8.0 ps, with global route 9.2 and
+       16.8 ps below sign-off. The gate path has +66.1 ps under sign-off's
+       parasitics and no RTL changed (``runs/grade_1100.rst``)
    * - F26
      - The top's worst sign-off path was taken to be the core reset into
        ``u_apb_regs.u_core_reset_sync`` at +56.9 ps under the 1,000 ps
@@ -368,8 +372,11 @@ last column gives the outcome of the covering test or run.
        had +731.2 ps (235 ps of arrival), and +56.9 ps belongs to
        ``col2_tready`` into output buffer 2's head gate (F25). Under 909 ps
        every crossing had at least +417 ps in synthesis and +629.5 ps after
-       global route, with no branch change; sign-off of the grade top is
-       still to come
+       global route, with no branch change. The grade top's sign-off
+       (run at b3a544a) passes ``crossings`` and ``constrained``, and under
+       its parasitics the worst crossing has +634.4 ps (seed), the core reset
+       level +683.3 ps and the reset pins +781.4 and +797.6 ps against
+       909 ps (``runs/grade_1100.rst``)
    * - F27
      - The bench's reset sweep misses core cycles at 909 ps. The core-reset
        starts of the handshake cases step 1 ns from 0 to 80 ns, which gives
@@ -421,6 +428,8 @@ last column gives the outcome of the covering test or run.
        before any grade run. The 1.0 GHz grade keeps 0.8% and 1.7%.
      - the drop of both grade levels at sign-off and the summed drop per
        rail
-     - not yet measured at sign-off; the placed-level estimate rose by
-       +11% (VDD) in the bank and +7 to +9% at the top over the 1.0 GHz
-       estimate, which puts the grade near 0.5% and 1.6 to 1.7%
+     - passes at sign-off (runs at b3a544a): bank 0.50% on VDD and 0.51%
+       on VSS against 0.65%, top 1.65% and 1.70% against 1.85%, summed
+       2.15% and 2.21% against 2.5%. The top's VSS drop of 1.697% would
+       have stayed under the 1.0 GHz share of 1.7% by only 0.003 points.
+       The estimate by ratio (near 0.5% and 1.6 to 1.7%) held

@@ -230,6 +230,20 @@ SLVT barred and then with it, so that LVT is taken before SLVT. The stamps of
 a grade's stages hash the grade's own inputs beside the base scripts, and the
 grade's threads are pinned at 8 (``GRADE_THREADS``).
 
+Setup repair restructures logic, and in the grade top it once hung two
+gates on an input port's own net beside the buffer that the clock-tree stage
+had put at the pin, which sign-off's electrical check fails. After every
+timing repair of a grade stage, loads on an input port's net are moved back
+behind that port's buffer (``keep_port_buffers``). The 1.0 GHz top never
+met the case, and its scripts keep it out.
+
+The grade's constraint files are copies of the base's in which three values
+differ: the clock period (909 ps) at both levels, the bound on the
+crossings and reset pins (909 ps) at the top, and in the bank the top's share
+of a partition port path, which stays 400 ps but is named once, so that the
+share inside the partition falls to 479 ps. Every other line is the same. A change to a constraint must therefore be made in
+both files of a level, and the grade's stages and sign-off run again.
+
 The 1.0 GHz levels keep their rules, and their set-up, constraints and stage
 inputs keep the content of release 1.2. ``make test-grade`` compares them with
 the hashes in ``tests/stage_inputs_1_2.txt``, which ``scripts/stage_inputs.py
@@ -239,9 +253,17 @@ checks the set-up that it writes rather than the generator. With one added
 line in ``flow/kpd_bank/place.tcl`` the check fails with "1 of 88 files differ
 from the reference".
 
-At each trial stage, ``make LEVEL_1100-classes`` times the stage's database
-as the stage did and writes the worst path of each planned class and the Vt
-shares to ``build/LEVEL_1100/STAGE_classes.txt``. ``make LEVEL_1100-ir`` gives
+At each stage, ``make LEVEL_1100-classes`` times the stage's database
+as the stage did (routed stages with their extraction) and writes the worst
+path of each planned class and the Vt shares to
+``build/LEVEL_1100/STAGE_classes.txt``, and with the parasitics of the
+level's last sign-off run to ``signoff_classes.txt``. ``make LEVEL_1100-gds``
+merges the GDS with the kit's RVT, LVT and SLVT layouts (the top with the
+grade bank's GDS in each partition), and ``make LEVEL_1100-signoff`` runs
+the level's whole sign-off. The grade bank must be signed off, and its
+figures recorded, before the grade top, whose ``levels`` check needs the
+bank's run to say PASS and whose macro power counts each partition at that
+run's power. ``make LEVEL_1100-ir`` gives
 the drop estimate of the placed level.
 
 ``make grade-equiv`` proves each grade level's synthesized, placed and
