@@ -8,14 +8,14 @@ sub-column streams on its east edge. Its APB port, clocks and resets sit on
 its north edge and its scan ports on its south edge.
 
 Figures in this chapter come from the last routed layouts and sign-off runs
-of both levels. The top's whole sign-off run at commit ``d8382f4`` ended
-SIGNOFF OPEN, with the static drop alone open (``runs/signoff_gated.rst``).
-The bank's whole run at commit ``38acba2`` passed. The views described here
-were written by ``make views`` from those databases. Both
-levels are rebuilt
-after each change of the RTL or the flow, and figures marked as such below
-must then be read again from the new reports. The tables in ``runs/tables``
-are regenerated from the reports by ``make -f scripts/checks.mk tables``.
+of both levels, all of which end SIGNOFF PASS: the bank's at commit
+``6b08b82`` and the counter-clear top's at ``3c9a142`` for the 1.0 GHz
+grade, and both grade levels' at ``b3a544a`` for the 1100 grade (section
+Speed grade 1100). The views described here were written by ``make views``
+from those databases. Both levels are rebuilt after each change of the RTL
+or the flow, and figures marked as such below must then be read again from
+the new reports. The tables in ``runs/tables`` are regenerated from the
+reports by ``make -f scripts/checks.mk tables``.
 
 Outline and pins
 ----------------
@@ -305,6 +305,67 @@ core reset ends with ``apb_pslverr`` high and should be retried once
 ``STATUS.CORE_IN_RESET`` reads 0, and the counters then start again from
 zero.
 
+Speed grade 1100
+----------------
+
+The 1100 grade is the same block closed at a 909 ps core clock at SS, with
+the function, outline, pins, supply mesh and feed points of the 1.0 GHz
+grade. Its cells include LVT and SLVT flavours, so the chip's cell libraries
+must hold all three. Each grade is a set of files of its own, and a grade's
+top takes only its own grade's bank:
+
+=============================== ================================= ===================================
+View                            1.0 GHz grade                     1100 grade
+=============================== ================================= ===================================
+top GDS                         ``build/kpd_top_count_clear/``    ``build/kpd_top_1100/final.gds``
+                                ``final.gds``
+top LEF, Liberty, netlist,      ``build/kpd_top_count_clear/``    ``build/kpd_top_1100/views/``
+SPEF, SDC                       ``views/``
+bank GDS                        ``build/kpd_bank/final.gds``      ``build/kpd_bank_1100/final.gds``
+bank views                      ``build/kpd_bank/views/``         ``build/kpd_bank_1100/views/``
+constraints                     ``constraints/kpd_top.sdc``,      ``constraints/kpd_top_1100.sdc``,
+                                ``constraints/kpd_bank.sdc``      ``constraints/kpd_bank_1100.sdc``
+=============================== ================================= ===================================
+
+The file names inside each folder are the same in both grades
+(``kpd_top.lef``, ``kpd_top_ss.lib`` and so on, and ``kpd_bank.lef`` for the
+partition), because each grade builds the same modules. The grade's top GDS
+already holds the grade bank's layout in each partition cell, and its
+netlist and parasitics are completed by the grade bank's views, never the
+1.0 GHz ones. Mixing the grades breaks timing, since the banks' clock-to-output
+and insertion delays differ.
+
+The grade's constraints differ from the 1.0 GHz files only in the period of
+``clk`` in mode ``func`` (909 ps), the bound on the crossings and on the
+reset pins (909 ps), and the share of a partition port path inside the
+partition (479 ps, with the top's 400 ps unchanged). Shift mode, ``pclk``
+and every port budget of the table under Port timing are unchanged, so at
+909 ps a 450 ps token input delay leaves 429 ps inside the block after the
+setup uncertainty.
+
+================================= ================== ==================
+Figure, sign-off                  1.0 GHz            1100
+================================= ================== ==================
+setup slack at SS, top            +56.9 ps           +68.8 ps
+hold slack at FF, top             +7.1 ps            +8.0 ps
+mean ``clk`` arrival, SS/TT/FF    546.1/378.1/281.9  448.5/308.6/229.6
+                                  ps                 ps
+mean ``pclk`` arrival, SS/TT/FF   234.8/159.6/117.7  260.9/178.1/131.7
+                                  ps                 ps
+port skew                         7.8 ps             7.9 ps
+static drop VDD/VSS, top          1.51/1.56%         1.65/1.70%
+static drop VDD/VSS, partition    0.45/0.46%         0.50/0.51%
+workload power at TT              99.6 mW            108.6 mW
+================================= ================== ==================
+
+The 1.0 GHz figures are those of the counter-clear top's run at
+``3c9a142`` and the bank's at ``6b08b82``, the grade's those of the runs at
+``b3a544a`` (``runs/grade_1100.rst``). The grade splits the 2.5% drop as 0.65% in the
+partition and 1.85% at the top, where the 1.0 GHz grade splits it as 0.8%
+and 1.7%, and both sums stay under 2.5% (2.15% and 2.21% for the grade).
+The chip tree must bring the neighbours' registers to the grade's own
+arrival.
+
 Estimates
 ---------
 
@@ -318,6 +379,3 @@ These figures are estimates and stay so after sign-off:
   the top's bench for all four;
 - the capacitance of the macros' own wiring, which neither extraction sees.
 
-The top is not signed off. Its static drop misses its share in sign-off by
-0.01 and 0.06 points, as the table above lists, with the project's estimate
-at the requirements' macro power well within it.
