@@ -180,7 +180,18 @@ def testbench(top, ports, groups, clocks, resets, outputs, cycles):
     lines.append("  endtask")
     lines.append("")
     for clock, period in clocks.items():
-        lines.append(f"  always #{period / 2} {clock} = running ? ~{clock} : {clock};")
+        picoseconds = round(period * 1000)
+        high = picoseconds // 2
+        if 2 * high == picoseconds:
+            lines.append(f"  always #{period / 2} {clock} = running ? ~{clock} : {clock};")
+            continue
+        # Halves of an odd period round at the 1 ps precision and would
+        # lengthen it (909 ps would run at 910 ps), so the high phase takes the
+        # whole picoseconds and the low phase the rest.
+        lines.append("  always begin")
+        lines.append(f"    #{high / 1000} {clock} = running ? ~{clock} : {clock};")
+        lines.append(f"    #{(picoseconds - high) / 1000} {clock} = running ? ~{clock} : {clock};")
+        lines.append("  end")
     lines.append("")
 
     lines.append("  task automatic check_outputs();")

@@ -16,10 +16,10 @@ def simulator():
     return result.stdout.strip()
 
 
-def reset_run(simulator, tmp_path, design, *more):
+def reset_run(simulator, tmp_path, design, *more, clock="clk:1", reset="rst_n:8"):
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "reset_xcheck.py"), "--design", str(CASES / design),
-         "--clock", "clk:1", "--reset", "rst_n:8", "--output", "busy", "--cycles", "50",
+         "--clock", clock, "--reset", reset, "--output", "busy", "--cycles", "50",
          "--out", str(tmp_path), "--simulator", simulator, "--timeout", "120", *more],
         cwd=ROOT, capture_output=True, text=True, timeout=300)
 
@@ -29,6 +29,15 @@ def test_gate_opened_by_reset_passes(simulator, tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "u_count_gate: 4 flops, 4 reset bits" in result.stdout
     assert result.stdout.rstrip().endswith("RESET CHECK PASS")
+
+
+def test_odd_period_keeps_its_length(simulator, tmp_path):
+    result = reset_run(simulator, tmp_path, "checks_reset_good.json", clock="clk:0.909", reset="rst_n:7.272")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "RELEASE 25.452 ns" in result.stdout
+    bench = (tmp_path / "reset_xcheck_tb.sv").read_text()
+    assert "#0.454 clk = running ? ~clk : clk;" in bench
+    assert "#0.455 clk = running ? ~clk : clk;" in bench
 
 
 def test_gate_without_reset_in_its_enable_fails(simulator, tmp_path):
