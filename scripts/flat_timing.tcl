@@ -130,6 +130,24 @@ if {[llength $banks] != 4} {
   exit 1
 }
 
+# A cell that no Liberty file of the set-up holds is linked as an empty box,
+# and the paths through it are silently lost (an LVT cell of a speed grade
+# under a set-up without LVT), so the run stops on it.
+set masters {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  dict incr masters [get_property $cell ref_name]
+}
+set unknown {}
+dict for {master count} $masters {
+  if {[llength [get_lib_cells -quiet */$master]] == 0} {
+    lappend unknown "$master ($count instances)"
+  }
+}
+if {[llength $unknown]} {
+  puts "FLAT ERROR no Liberty file of the set-up holds [join [lrange [lsort $unknown] 0 4] {, }]"
+  exit 1
+}
+
 read_spef [require_file [require FLAT_TOP_SPEF]]
 foreach bank $banks {
   read_spef -path [get_full_name $bank] [require_file [require FLAT_BANK_SPEF]]

@@ -14,16 +14,19 @@ def router():
     setup = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/checks.mk", "build/setup/setup.json"],
                            cwd=ROOT, capture_output=True, text=True, timeout=600)
     assert setup.returncode == 0, setup.stdout + setup.stderr
+    grade = subprocess.run(["make", "-s", "--no-print-directory", "build/setup_1100/setup.json"],
+                           cwd=ROOT, capture_output=True, text=True, timeout=600)
+    assert grade.returncode == 0, grade.stdout + grade.stderr
     result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/checks.mk", "checks-router"],
                             cwd=ROOT, capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stderr
     return shlex.split(result.stdout.strip())
 
 
-def flat(router, top, constraints, top_parasitics="checks_flat.spef"):
-    environment = dict(os.environ, SETUP_DIR="build/setup", FLAT_THREADS="2", FLAT_STEP="time", FLAT_CORNER="SS",
+def flat(router, top, constraints, top_parasitics="checks_flat.spef", bank="checks_flat_bank.v", setup="build/setup"):
+    environment = dict(os.environ, SETUP_DIR=setup, FLAT_THREADS="2", FLAT_STEP="time", FLAT_CORNER="SS",
                        KPD_MODE="func", FLAT_TOP_NETLIST=str(CASES / top),
-                       FLAT_BANK_NETLIST=str(CASES / "checks_flat_bank.v"), FLAT_SDC=str(CASES / constraints),
+                       FLAT_BANK_NETLIST=str(CASES / bank), FLAT_SDC=str(CASES / constraints),
                        FLAT_PROPAGATED="0", FLAT_TOP_SPEF=str(CASES / top_parasitics), FLAT_TOP_PARASITICS="case",
                        FLAT_BANK_SPEF=str(CASES / "checks_flat.spef"), FLAT_BANK_PARASITICS="case")
     result = subprocess.run([*router, "scripts/flat_timing.tcl"], cwd=ROOT, env=environment,
@@ -57,3 +60,16 @@ def test_missing_parasitics_stop(router):
     status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", "no_such.spef")
     assert status != 0
     assert any(line.startswith("FLAT ERROR") and "no_such.spef does not exist" in line for line in lines)
+
+
+def test_lvt_bank_under_the_grade_setup_passes(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", bank="checks_flat_bank_lvt.v",
+                         setup="build/setup_1100")
+    assert status == 0, lines
+    assert lines[-1] == "FLAT PASS func SS"
+
+
+def test_lvt_bank_under_a_setup_without_lvt_stops(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", bank="checks_flat_bank_lvt.v")
+    assert status != 0
+    assert "FLAT ERROR no Liberty file of the set-up holds INVx1_ASAP7_75t_L (4 instances)" in lines
