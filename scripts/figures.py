@@ -280,14 +280,36 @@ def power_figures(arguments):
                    share <= IDLE_LIMIT_PCT)
 
 
+# A partition's run is summed with the top's only when the top's run placed
+# that partition: every GDS that the partition's run read must be among the
+# top's inputs with the same content. A run of another grade's or build's
+# partition would otherwise be added without notice.
+def check_partition_run(top_path, top, path, report):
+    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")}
+    if not layouts:
+        fail(f"{path} lists no GDS among its inputs, so it cannot be matched to the top's run {top_path}")
+    top_inputs = top.get("inputs", {})
+    for name, digest in sorted(layouts.items()):
+        if name not in top_inputs:
+            fail(f"{path} is not a run of a partition of {top_path}: the top's run did not read {name}")
+        if top_inputs[name] != digest:
+            fail(f"{path} is not a run of a partition of {top_path}: {name} differs from the one the top's run read")
+
+
 # The levels' drops add, since a partition's rails hang from the top's via
-# stacks, so each supply net's drop is summed over the levels' reports.
+# stacks, so each supply net's drop is summed over the levels' reports, the
+# top's first.
 def ir_figures(arguments):
     totals = {}
+    top = None
     for path in arguments.report:
         if not Path(path).is_file():
             fail(f"drop not measured: no sign-off report at {path}")
         report = json.loads(Path(path).read_text())
+        if top is None:
+            top = report
+        else:
+            check_partition_run(arguments.report[0], top, path, report)
         items = report.get("checks", {}).get("ir", {}).get("items", [])
         drops = {}
         for item in items:

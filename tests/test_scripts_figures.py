@@ -33,6 +33,20 @@ def test_cut_def_stops_the_figures():
     assert "declares 7 components and lists 6" in result.stderr
 
 
+def test_lvt_cell_without_its_lef_stops_the_figures():
+    result = figures("area", "--def", CASES / "checks_figures_lvt.def", "--lef", CASES / "checks_figures.lef")
+    assert result.returncode == 2
+    assert "INVx1_ASAP7_75t_L of inverter1 is not in the LEF files" in result.stderr
+
+
+def test_lvt_cell_with_the_grade_lefs_counts():
+    result = figures("area", "--def", CASES / "checks_figures_lvt.def", "--lef", CASES / "checks_figures.lef",
+                     "--lef", CASES / "checks_figures_lvt.lef")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "FIGURE case cells 4" in result.stdout
+    assert "PASS  case: SLVT 25.00% of 4 cells, limit 28%" in result.stdout
+
+
 def test_gated_share_under_the_limit_fails():
     result = figures("gating", "--netlist", CASES / "checks_scan_good.v", "--top", "checks_scan")
     assert result.returncode == 1, result.stdout + result.stderr
@@ -104,3 +118,19 @@ def test_level_without_drop_is_not_measured():
                      "--report", CASES / "checks_figures_ir_not_run.json")
     assert result.returncode == 2
     assert "has no ir items" in result.stderr
+
+
+def test_partition_run_that_the_top_did_not_place_stops_the_sum():
+    result = figures("ir", "--report", CASES / "checks_figures_ir_top.json",
+                     "--report", CASES / "checks_figures_ir_other_partition.json")
+    assert result.returncode == 2
+    assert "is not a run of a partition of" in result.stderr
+    assert "the top's run did not read build/case_other_partition/final.gds" in result.stderr
+    assert "FIGURE case ir_drop_sum_VDD_pct" not in result.stdout
+
+
+def test_partition_run_of_another_layout_stops_the_sum():
+    result = figures("ir", "--report", CASES / "checks_figures_ir_top.json",
+                     "--report", CASES / "checks_figures_ir_rebuilt_partition.json")
+    assert result.returncode == 2
+    assert "build/case_partition/final.gds differs from the one the top's run read" in result.stderr
