@@ -7,19 +7,35 @@ include tools/checks.mk
 PYTHON ?= python3
 CHECKS_STAGE ?= 4_place
 
-# The top under check. CHECKS_TOP=kpd_top_count_clear takes the ECO'd top
+# The levels under check. CHECKS_TOP=kpd_top_count_clear takes the ECO'd top
 # with its patched RTL, its own sign-off runs and the base top's stages.
-# Each folder can also point at the build of another checkout.
-CHECKS_TOP ?= kpd_top
-CHECKS_TOP_BUILD ?= build/$(CHECKS_TOP)
+# CHECKS_GRADE=1100 takes the speed grade's top kpd_top_1100, its partition
+# kpd_bank_1100 and the grade's set-up with LVT. CHECKS_BUILD, or each folder
+# alone, can point at the build of another checkout.
+CHECKS_GRADE ?=
+checks_grade = $(if $(CHECKS_GRADE),_$(CHECKS_GRADE))
+CHECKS_TOP ?= kpd_top$(checks_grade)
+CHECKS_BANK ?= kpd_bank$(checks_grade)
+CHECKS_SETUP ?= $(KPD_SETUP)$(checks_grade)
+CHECKS_BUILD ?= build
+CHECKS_TOP_BUILD ?= $(CHECKS_BUILD)/$(CHECKS_TOP)
 CHECKS_TOP_STAGES ?= $(CHECKS_TOP_BUILD)
 CHECKS_TOP_DESIGN ?= designs/$(CHECKS_TOP).json
 CHECKS_TOP_CONFIG ?= signoff/$(CHECKS_TOP).toml
-CHECKS_BANK_BUILD ?= build/kpd_bank
-CHECKS_SIGNOFF_DIR ?= build/signoff
+CHECKS_BANK_BUILD ?= $(CHECKS_BUILD)/$(CHECKS_BANK)
+CHECKS_BANK_DESIGN ?= designs/$(CHECKS_BANK).json
+CHECKS_BANK_CONFIG ?= signoff/$(CHECKS_BANK).toml
+CHECKS_SIGNOFF_DIR ?= $(CHECKS_BUILD)/signoff
 CHECKS_TOP_SIGNOFF ?= $(CHECKS_SIGNOFF_DIR)/$(CHECKS_TOP)
-CHECKS_BANK_SIGNOFF ?= $(CHECKS_SIGNOFF_DIR)/kpd_bank
+CHECKS_BANK_SIGNOFF ?= $(CHECKS_SIGNOFF_DIR)/$(CHECKS_BANK)
+CHECKS_IDLE_DIR ?= $(CHECKS_SIGNOFF_DIR)
 CHECKS_DIR ?= build/checks$(if $(filter-out kpd_top,$(CHECKS_TOP)),/$(CHECKS_TOP))
+
+# a setting of a level's sign-off configuration and the files it includes
+checks_setting = $(shell $(PYTHON) scripts/level_settings.py $1 $2)
+
+# level name in the reports: kpd_bank or kpd_top, with the grade
+checks_label = $1$(checks_grade)
 
 # a level's build folder and sign-off run
 checks_build = $(if $(filter kpd_top,$1),$(CHECKS_TOP_BUILD),$(CHECKS_BANK_BUILD))
@@ -46,16 +62,18 @@ checks-scan-kpd_top:
 		--out $(CHECKS_DIR)/scan/kpd_top --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_top.txt)
 
 # Both resets are held for their minimum length, 8 clk or 4 pclk periods,
-# whichever is longer (40 ns at the functional clocks). The bank alone is
-# held for 8 clk periods.
-CHECKS_RESET_TOP := --clock clk:1 --clock pclk:10 --reset rst_n:40 --reset presetn:40 \
+# whichever is longer (40 ns at the functional clocks of either grade). The
+# bank alone is held for 8 clk periods.
+CHECKS_RESET_TOP = --clock clk:$(call checks_setting,$(CHECKS_TOP_CONFIG),clock) --clock pclk:10 \
+	--reset rst_n:40 --reset presetn:40 \
 	--output 'tok*_tready' --output 'col*_tvalid' --output apb_pready --output apb_pslverr \
 	$(foreach bank,0 1 2 3,$(foreach port,req_credit rsp_valid ctl_busy evt_insert evt_conflict evt_full, \
 		--output u_bank$(bank).$(port)))
-CHECKS_RESET_BANK := --clock clk:1 --reset rst_n:8 \
+CHECKS_RESET_BANK = --clock clk:$(call checks_setting,$(CHECKS_BANK_CONFIG),clock) \
+	--reset rst_n:$(call checks_setting,$(CHECKS_BANK_CONFIG),clock --periods 8) \
 	--output req_credit --output rsp_valid --output ctl_busy --output 'evt_*'
-CHECKS_BANK_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_BANK_BUILD)/final.v,build/synth/kpd_bank/synth.v)
-CHECKS_TOP_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_TOP_BUILD)/final.v,build/synth/$(CHECKS_TOP)/synth.v)
+CHECKS_BANK_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_BANK_BUILD)/final.v,$(CHECKS_BUILD)/synth/$(CHECKS_BANK)/synth.v)
+CHECKS_TOP_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_TOP_BUILD)/final.v,$(CHECKS_BUILD)/synth/$(CHECKS_TOP)/synth.v)
 
 .PHONY: checks-reset checks-reset-kpd_bank-rtl checks-reset-kpd_bank-netlist \
 	checks-reset-kpd_top-rtl checks-reset-kpd_top-netlist
@@ -63,11 +81,11 @@ CHECKS_TOP_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_TOP_BUILD)/f
 checks-reset: checks-reset-kpd_bank-rtl checks-reset-kpd_bank-netlist checks-reset-kpd_top-rtl checks-reset-kpd_top-netlist
 
 checks-reset-kpd_bank-rtl:
-	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_bank.json $(CHECKS_RESET_BANK) \
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design $(CHECKS_BANK_DESIGN) $(CHECKS_RESET_BANK) \
 		--out $(CHECKS_DIR)/reset/kpd_bank_rtl --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_bank_rtl.txt)
 
 checks-reset-kpd_bank-netlist:
-	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design designs/kpd_bank.json $(CHECKS_RESET_BANK) \
+	@$(call checks_run,$(PYTHON) scripts/reset_xcheck.py --design $(CHECKS_BANK_DESIGN) $(CHECKS_RESET_BANK) \
 		--netlist $(CHECKS_BANK_NETLIST) \
 		--out $(CHECKS_DIR)/reset/kpd_bank_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_bank_netlist.txt)
 
@@ -82,9 +100,10 @@ checks-reset-kpd_top-netlist:
 		$(foreach bank,0 1 2 3,--partition u_bank$(bank)=kpd_bank:$(CHECKS_BANK_NETLIST)) \
 		--out $(CHECKS_DIR)/reset/kpd_top_netlist --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/reset/kpd_top_netlist.txt)
 
-# LEF files as the set-up lists them, read when the recipe runs
+# LEF files as the set-up lists them, every Vt of the grade's included,
+# read when the recipe runs
 checks_lefs = $$(sed -n 's/^KPD_TECH_LEF := //p; s/^KPD_CELL_LEF_[A-Z]* := //p; s/^KPD_MACRO_LEFS := //p' \
-	build/setup/setup.mk | tr ' ' '\n' | sed -n 's/^./--lef &/p')
+	$(CHECKS_SETUP)/setup.mk | tr ' ' '\n' | sed -n 's/^./--lef &/p')
 CHECKS_FIGURES_STAGE ?= $(CHECKS_STAGE)
 
 .PHONY: checks-figures checks-figures-routed $(foreach level,kpd_bank kpd_top, \
@@ -97,26 +116,26 @@ checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
 	checks-margins-kpd_bank checks-margins-kpd_top checks-power checks-ir checks-ir-estimate checks-stacks
 
 checks-area-kpd_bank:
-	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_bank \
+	@$(call checks_run,$(PYTHON) scripts/figures.py area --level $(call checks_label,kpd_bank) \
 		--def $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs),$(CHECKS_DIR)/figures/area_kpd_bank.txt)
 
 checks-area-kpd_top:
-	@$(call checks_run,$(PYTHON) scripts/figures.py area --level kpd_top \
+	@$(call checks_run,$(PYTHON) scripts/figures.py area --level $(call checks_label,kpd_top) \
 		--def $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) --lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef,\
 		$(CHECKS_DIR)/figures/area_kpd_top.txt)
 
 # the top's share counts its own flops and those of its four banks
 checks-gating:
-	@$(call checks_run,$(PYTHON) scripts/figures.py gating --level kpd_bank \
+	@$(call checks_run,$(PYTHON) scripts/figures.py gating --level $(call checks_label,kpd_bank) \
 		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_bank \
-		&& $(PYTHON) scripts/figures.py gating --level kpd_top \
+		&& $(PYTHON) scripts/figures.py gating --level $(call checks_label,kpd_top) \
 		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_top \
 		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v:4 --top kpd_bank,$(CHECKS_DIR)/figures/gating.txt)
 
 # estimate after global route against the flow's OpenRCX extraction of the
 # routed layout
 $(foreach level,kpd_bank kpd_top,checks-capacitance-$(level)): checks-capacitance-%:
-	@$(call checks_run,$(PYTHON) scripts/figures.py capacitance --level $* \
+	@$(call checks_run,$(PYTHON) scripts/figures.py capacitance --level $(call checks_label,$*) \
 		--estimate $(if $(filter kpd_top,$*),$(CHECKS_TOP_STAGES),$(CHECKS_BANK_BUILD))/6_grt_ss.spef \
 		--extracted $(call checks_build,$*)/final.spef --def $(call checks_build,$*)/final.def,\
 		$(CHECKS_DIR)/figures/capacitance_$*.txt)
@@ -127,70 +146,80 @@ $(foreach level,kpd_bank kpd_top,checks-capacitance-$(level)): checks-capacitanc
 checks-stacks:
 	@$(call checks_run,$(PYTHON) scripts/feed_stacks.py --def $(CHECKS_TOP_BUILD)/final.def $(checks_lefs) \
 		--lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef --macro kpd_bank --copies 4 \
-		--sources signoff/kpd_bank.power.toml,$(CHECKS_DIR)/figures/stacks.txt)
+		--sources $(call checks_setting,$(CHECKS_BANK_CONFIG),sources),$(CHECKS_DIR)/figures/stacks.txt)
 
 $(foreach level,kpd_bank kpd_top,checks-margins-$(level)): checks-margins-%:
-	@$(call checks_run,$(PYTHON) scripts/figures.py margins --level $* \
+	@$(call checks_run,$(PYTHON) scripts/figures.py margins --level $(call checks_label,$*) \
 		--stages $(if $(filter kpd_top,$*),$(CHECKS_TOP_STAGES),$(CHECKS_BANK_BUILD)) \
 		--signoff $(call checks_signoff,$*)/report.json,$(CHECKS_DIR)/figures/margins_$*.txt)
 
 # The sustained figures come from each level's whole sign-off run. The idle
 # ones come from a power-only run of signoff/LEVEL.idle.toml, which takes the
-# bench's idle run as its workload. Each such run uses four cores and several
-# GB, so start it only when at most one other sign-off run is going.
-checks_idle_config = $(if $(filter kpd_top,$1),$(basename $(CHECKS_TOP_CONFIG)).idle.toml,signoff/kpd_bank.idle.toml)
+# bench's idle run as its workload, into CHECKS_IDLE_DIR. Each such run uses
+# four cores and several GB, so start it only when at most one other sign-off
+# run is going. Note that it reads the level's files where its configuration
+# names them, under build/ of this checkout.
+checks_config = $(if $(filter kpd_top,$1),$(CHECKS_TOP_CONFIG),$(CHECKS_BANK_CONFIG))
+checks_idle_config = $(basename $(call checks_config,$1)).idle.toml
+checks_idle = $(CHECKS_IDLE_DIR)/$(if $(filter kpd_top,$1),$(CHECKS_TOP),$(CHECKS_BANK)).idle
 
 $(foreach level,kpd_bank kpd_top,checks-idle-signoff-$(level)): checks-idle-signoff-%:
 	signoff validate $(call checks_idle_config,$*)
-	signoff run $(call checks_idle_config,$*) --only power -j $(CHECKS_THREADS) --out $(call checks_signoff,$*).idle
+	signoff run $(call checks_idle_config,$*) --only power -j $(CHECKS_THREADS) --out $(call checks_idle,$*)
 
-$(CHECKS_BANK_SIGNOFF).idle/report.json: $(CHECKS_BANK_BUILD)/final.def $(call checks_idle_config,kpd_bank)
+$(call checks_idle,kpd_bank)/report.json: $(CHECKS_BANK_BUILD)/final.def $(call checks_idle_config,kpd_bank)
 	$(MAKE) -f scripts/checks.mk checks-idle-signoff-kpd_bank
 
-$(CHECKS_TOP_SIGNOFF).idle/report.json: $(CHECKS_TOP_BUILD)/final.def $(call checks_idle_config,kpd_top)
+$(call checks_idle,kpd_top)/report.json: $(CHECKS_TOP_BUILD)/final.def $(call checks_idle_config,kpd_top)
 	$(MAKE) -f scripts/checks.mk checks-idle-signoff-kpd_top
 
-checks-power-kpd_bank: $(CHECKS_BANK_SIGNOFF).idle/report.json
-checks-power-kpd_top: $(CHECKS_TOP_SIGNOFF).idle/report.json
+checks-power-kpd_bank: $(call checks_idle,kpd_bank)/report.json
+checks-power-kpd_top: $(call checks_idle,kpd_top)/report.json
 $(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%:
-	@$(call checks_run,$(PYTHON) scripts/figures.py power --level $* \
+	@$(call checks_run,$(PYTHON) scripts/figures.py power --level $(call checks_label,$*) \
 		--sustained $(call checks_signoff,$*)/report.json \
-		--idle $(call checks_signoff,$*).idle/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
+		--idle $(call checks_idle,$*)/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
 
 checks-power: checks-power-kpd_bank checks-power-kpd_top
 
 .PHONY: checks-ir
 checks-ir:
-	@$(call checks_run,$(PYTHON) scripts/figures.py ir --level kpd_top \
+	@$(call checks_run,$(PYTHON) scripts/figures.py ir --level $(call checks_label,kpd_top) \
 		--report $(CHECKS_TOP_SIGNOFF)/report.json \
 		--report $(CHECKS_BANK_SIGNOFF)/report.json,$(CHECKS_DIR)/figures/ir.txt)
 
-# Static drop of both routed levels with every macro at exactly the
-# requirements' power (3 mW a 128x64, 1.5 mW a 32x46) and the cells at the
-# workload power of each level's sign-off run, fed at the sign-off feed
-# points. This is information beside sign-off's figure, never in its place:
-# sign-off's drop analysis adds those figures to each macro's Liberty power,
-# so its drop is the upper bound that is signed off. The solver is OpenROAD's, as in sign-off, and M8 and M9,
-# which the kit leaves without a resistance, take M7's 0.401 ohm a square as
-# sign-off gives them (the extraction rules give 0.338 and 0.356).
+# Static drop of both routed levels with every macro at exactly the power
+# that the limits give it (power.macro_mw: the requirements' 3 mW a 128x64
+# and 1.5 mW a 32x46 at 1.0 GHz, 3.3 and 1.65 mW in the 1100 grade) and the
+# cells at the workload power of each level's sign-off run, fed at the
+# sign-off feed points, against each level's own drop limit. This is
+# information beside sign-off's figure, never in its place: sign-off's drop
+# analysis adds those figures to each macro's Liberty power, so its drop is
+# the upper bound that is signed off. The solver is OpenROAD's, as in
+# sign-off, and M8 and M9, which the kit leaves without a resistance, take
+# M7's 0.401 ohm a square as sign-off gives them (the extraction rules give
+# 0.338 and 0.356).
 CHECKS_IR_SOLVER ?= openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_IR_DIR := $(CHECKS_DIR)/ir_estimate
-checks_ir_level = $(PYTHON) scripts/ir_estimate.py level --rc $(KPD_SETUP)/rc.tcl --sheet M8=0.401 --sheet M9=0.401 \
-	--solver '$(CHECKS_IR_SOLVER)' --macro fakeregfile_128x64=3.0 --macro fakeregfile_32x46=1.5 $(checks_lefs)
+checks_ir_macros = $(foreach config,$(CHECKS_BANK_CONFIG) $(CHECKS_TOP_CONFIG),\
+	$(addprefix --macro ,$(call checks_setting,$(config),macro-power)))
+checks_ir_level = $(PYTHON) scripts/ir_estimate.py level --rc $(CHECKS_SETUP)/rc.tcl --sheet M8=0.401 --sheet M9=0.401 \
+	--solver '$(CHECKS_IR_SOLVER)' $(checks_ir_macros) $(checks_lefs)
 
 .PHONY: checks-ir-estimate
 checks-ir-estimate:
 	@mkdir -p $(CHECKS_IR_DIR) && rm -f $(CHECKS_IR_DIR)/*.json
 	@(status=0; \
-	$(checks_ir_level) --level kpd_bank --def $(CHECKS_BANK_BUILD)/final.def \
-		--power $(CHECKS_BANK_SIGNOFF)/power/instances.tsv --sources signoff/kpd_bank.power.toml --limit 0.8 \
+	$(checks_ir_level) --level $(call checks_label,kpd_bank) --def $(CHECKS_BANK_BUILD)/final.def \
+		--power $(CHECKS_BANK_SIGNOFF)/power/instances.tsv --sources $(call checks_setting,$(CHECKS_BANK_CONFIG),sources) \
+		--limit $(call checks_setting,$(CHECKS_BANK_CONFIG),ir-limit) \
 		--out $(CHECKS_IR_DIR)/kpd_bank --result $(CHECKS_IR_DIR)/kpd_bank.json || status=$$?; \
-	$(checks_ir_level) --level kpd_top --def $(CHECKS_TOP_BUILD)/final.def --lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef \
-		--power $(CHECKS_TOP_SIGNOFF)/power/instances.tsv \
+	$(checks_ir_level) --level $(call checks_label,kpd_top) --def $(CHECKS_TOP_BUILD)/final.def \
+		--lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef --power $(CHECKS_TOP_SIGNOFF)/power/instances.tsv \
 		--partition kpd_bank=$(CHECKS_BANK_SIGNOFF)/power/instances.tsv \
-		--sources signoff/kpd_top.power.toml --limit 1.7 \
+		--sources $(call checks_setting,$(CHECKS_TOP_CONFIG),sources) --limit $(call checks_setting,$(CHECKS_TOP_CONFIG),ir-limit) \
 		--out $(CHECKS_IR_DIR)/kpd_top --result $(CHECKS_IR_DIR)/kpd_top.json || status=$$(( $$? > status ? $$? : status )); \
-	$(PYTHON) scripts/ir_estimate.py sum --level encoder --limit 2.5 \
+	$(PYTHON) scripts/ir_estimate.py sum --level $(call checks_label,encoder) --limit 2.5 \
 		$(CHECKS_IR_DIR)/kpd_bank.json $(CHECKS_IR_DIR)/kpd_top.json || status=$$(( $$? > status ? $$? : status )); \
 	exit $$status) > $(CHECKS_IR_DIR).txt 2>&1; status=$$?; cat $(CHECKS_IR_DIR).txt; exit $$status
 
@@ -218,7 +247,7 @@ $(CHECKS_DIR)/flat/$1_$2.spef: $(call flat_stages,$1)/$2.odb scripts/flat_timing
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/flat
 	@echo "parasitics of $1 estimated from $2"
-	@env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=estimate FLAT_CORNER=SS \
+	@env SETUP_DIR=$(CHECKS_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=estimate FLAT_CORNER=SS \
 		FLAT_EXTRA_LEFS=$(if $(filter kpd_top,$1),$(CHECKS_BANK_BUILD)/views/kpd_bank.lef,-) FLAT_DATABASE=$$< \
 		FLAT_ESTIMATE=$(call flat_estimate,$2) FLAT_SPEF=$$@ FLAT_NETLIST=$(CHECKS_DIR)/flat/$1_$2.v \
 		$(PNR_RUN) scripts/flat_timing.tcl \
@@ -234,10 +263,10 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 	@failed=""; \
 	for mode in $(CHECKS_FLAT_MODES); do for corner in $(CHECKS_FLAT_CORNERS); do \
 		log=$(CHECKS_DIR)/flat/time_$${mode}_$${corner}.log; \
-		env SETUP_DIR=$(KPD_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=time FLAT_CORNER=$$corner KPD_MODE=$$mode \
+		env SETUP_DIR=$(CHECKS_SETUP) FLAT_THREADS=$(CHECKS_THREADS) FLAT_STEP=time FLAT_CORNER=$$corner KPD_MODE=$$mode \
 			FLAT_TOP_NETLIST=$(call flat_netlist,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
 			FLAT_BANK_NETLIST=$(call flat_netlist,kpd_bank,$(CHECKS_FLAT_BANK_STAGE)) \
-			FLAT_SDC=constraints/kpd_top.sdc FLAT_PROPAGATED=$(flat_propagated) \
+			FLAT_SDC=$(call checks_setting,$(CHECKS_TOP_CONFIG),sdc) FLAT_PROPAGATED=$(flat_propagated) \
 			FLAT_TOP_SPEF=$(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
 			FLAT_TOP_PARASITICS="$(call flat_kind,kpd_top,$(CHECKS_FLAT_TOP_STAGE))" \
 			FLAT_BANK_SPEF=$(call flat_spef,kpd_bank,$(CHECKS_FLAT_BANK_STAGE)) \
@@ -263,9 +292,9 @@ tables:
 checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)
 
 # each script fails on its bad inputs in tests/cases; flat timing reads the
-# set-up's Liberty list
+# Liberty lists of both grades' set-ups
 checks-test: $(KPD_SETUP)/setup.json
 	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py \
-		tests/test_scripts_flat.py tests/test_scripts_stacks.py tests/test_scripts_power.py
+		tests/test_scripts_flat.py tests/test_scripts_stacks.py tests/test_scripts_power.py tests/test_scripts_settings.py
 
 endif
