@@ -23,6 +23,7 @@ help:
 	@echo "make synth LEVEL=L    synthesis of kpd_bank, kpd_top or kpd_top_count_clear (the ECO's patched RTL)"
 	@echo "make eco-count-clear-equiv   the ECO netlist against the patched synthesis and RTL"
 	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
+	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
 	@echo "make signoff          all five levels to GDS, their whole sign-off, proofs and the own checks"
@@ -70,6 +71,29 @@ test-grade: setup eco-count-clear-sources
 	signoff run signoff/kpd_top_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_top_1100.function
 
 test: test-model signoff-function test-flow test-early test-eco test-grade
+
+# The project's own checks on the routed levels of the 1100 grade, each run
+# even when another misses. CHECKS_BUILD points them at the build of another
+# checkout, and CHECKS_IDLE_DIR then takes the idle power runs.
+.PHONY: grade-checks grade-checks-fault
+grade-checks: $(grade_setup)/setup.json eco-count-clear-sources
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final CHECKS_GRADE=1100
+
+# Given the 1.0 GHz set-up or partition, the grade's checks must stop: its
+# LVT cells are in no LEF or Liberty file of that set-up, and the 1.0 GHz
+# partition's run is not the one that the grade's top placed.
+GRADE_FAULT_DIR := build/checks/kpd_top_1100/fault
+grade_fault = @! $(MAKE) -s -f scripts/checks.mk $1 CHECKS_STAGE=final CHECKS_GRADE=1100 $2 \
+	CHECKS_DIR=$(GRADE_FAULT_DIR)/$1 > $(GRADE_FAULT_DIR)/$1.log 2>&1 \
+	|| { cat $(GRADE_FAULT_DIR)/$1.log; echo "$1 passed with $2"; exit 1; }; \
+	grep -q '$3' $(GRADE_FAULT_DIR)/$1.log || { cat $(GRADE_FAULT_DIR)/$1.log; echo "$1 failed for another reason"; exit 1; }; \
+	echo "$1 stops with $2: $$(grep -m 1 -o '$3.*' $(GRADE_FAULT_DIR)/$1.log)"
+
+grade-checks-fault: $(grade_setup)/setup.json
+	@mkdir -p $(GRADE_FAULT_DIR)
+	$(call grade_fault,checks-area-kpd_bank,CHECKS_SETUP=$(KPD_SETUP),is not in the LEF files)
+	$(call grade_fault,checks-flat-timing,CHECKS_SETUP=$(KPD_SETUP),no Liberty file of the set-up holds)
+	$(call grade_fault,checks-ir,CHECKS_BANK=kpd_bank,is not a run of a partition of)
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks, which all run even when one of them misses; outside CI
