@@ -273,6 +273,34 @@ the LVT cells that layout places, and they take whatever placed and routed
 netlists the build holds when they run, also after an ECO. The targets and
 their options are described in the tools' README, section Equivalence.
 
+The project's own checks run on the grade's routed levels with ``make
+grade-checks``, which writes to ``build/checks/kpd_top_1100``. It runs every
+check of the 1.0 GHz levels with ``CHECKS_GRADE=1100``, which takes
+``kpd_top_1100`` with four ``kpd_bank_1100`` partitions and reads cell LEF and
+Liberty files from ``build/setup_1100``, so that the LVT cells are found. The
+clock periods, the func constraints, the drop limits, the macros' power and
+the feed points are read from each level's sign-off configuration and the
+files that it includes. The idle power runs take
+``signoff/LEVEL_1100.idle.toml``.
+
+=============================== ==================================== ==============
+Check                           Limit at 909 ps                      Taken from
+=============================== ==================================== ==============
+bank reset, minimum length      8 ``clk`` periods, 7.272 ns          interface
+drop, partition and top         0.65% and 1.85%                      grade limits
+drop summed per rail            2.5%                                 requirements
+macro power of the estimate     3.3 mW a 128x64, 1.65 mW a 32x46     grade limits
+=============================== ==================================== ==============
+
+Every other limit is the 1.0 GHz grade's. ``CHECKS_BUILD`` points the checks
+at the build of another checkout, and ``CHECKS_IDLE_DIR`` then takes the idle
+runs. An idle run reads the level's files at the paths that its configuration
+names, under ``build/`` of the checkout that runs it. The summed drop stops
+when the partition's run did not read the GDS that the top's run placed, and
+flat timing stops on a cell that no Liberty file of the set-up holds. ``make
+grade-checks-fault`` shows both, with the 1.0 GHz set-up and with the 1.0 GHz
+partition's run.
+
 Starting the next block
 -----------------------
 
