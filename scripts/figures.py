@@ -298,18 +298,26 @@ def check_partition_run(top_path, top, path, report):
 
 # The levels' drops add, since a partition's rails hang from the top's via
 # stacks, so each supply net's drop is summed over the levels' reports, the
-# top's first.
+# top's first. The top's drop counts each partition with the power of the
+# partition's own run only when its levels check passed; otherwise the
+# partitions draw what their Liberty views state, and the sum would leave
+# most of their current out.
 def ir_figures(arguments):
-    totals = {}
-    top = None
+    reports = []
     for path in arguments.report:
         if not Path(path).is_file():
             fail(f"drop not measured: no sign-off report at {path}")
-        report = json.loads(Path(path).read_text())
-        if top is None:
-            top = report
-        else:
-            check_partition_run(arguments.report[0], top, path, report)
+        reports.append((path, json.loads(Path(path).read_text())))
+    top_path, top = reports[0]
+    for path, report in reports[1:]:
+        check_partition_run(top_path, top, path, report)
+    levels = top.get("checks", {}).get("levels", {}).get("status")
+    if len(reports) > 1 and levels != "pass":
+        fail(f"drop not measured: the levels check of {top_path} is '{levels}', so its drop does not count "
+             f"the partitions with their own runs' power")
+
+    totals = {}
+    for path, report in reports:
         items = report.get("checks", {}).get("ir", {}).get("items", [])
         drops = {}
         for item in items:

@@ -134,3 +134,11 @@ def test_partition_run_of_another_layout_stops_the_sum():
                      "--report", CASES / "checks_figures_ir_rebuilt_partition.json")
     assert result.returncode == 2
     assert "build/case_partition/final.gds differs from the one the top's run read" in result.stderr
+
+
+def test_top_whose_partitions_drew_no_power_of_their_own_stops_the_sum():
+    result = figures("ir", "--report", CASES / "checks_figures_ir_top_levels_failed.json",
+                     "--report", CASES / "checks_figures_ir_partition.json")
+    assert result.returncode == 2
+    assert "the levels check of" in result.stderr
+    assert "is 'fail'" in result.stderr
