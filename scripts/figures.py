@@ -264,6 +264,19 @@ def cell_power(kind, path):
     return values
 
 
+# The idle run must have judged the layout of the sustained run: every DEF
+# that it read is among the sustained run's inputs with the same content.
+def same_layout(sustained_path, idle_path):
+    sustained = json.loads(Path(sustained_path).read_text()).get("inputs", {})
+    idle = json.loads(Path(idle_path).read_text()).get("inputs", {})
+    layouts = {name: digest for name, digest in idle.items() if name.endswith(".def")}
+    if not layouts:
+        fail(f"idle power not comparable: {idle_path} lists no DEF among its inputs")
+    for name, digest in sorted(layouts.items()):
+        if sustained.get(name) != digest:
+            fail(f"idle power not comparable: {idle_path} read another {name} than {sustained_path}")
+
+
 def power_figures(arguments):
     powers = {}
     for kind, path in (("sustained", arguments.sustained), ("idle", arguments.idle)):
@@ -272,6 +285,7 @@ def power_figures(arguments):
         for name in POWER_FIGURES:
             figure(arguments.level, f"{kind}_{name}", f"{values[name]:.4f}")
         figure(arguments.level, f"{kind}_cell_power_mw", f"{values['cell_power_mw']:.4f}")
+    same_layout(arguments.sustained, arguments.idle)
     if powers["sustained"] <= 0:
         fail("sustained standard-cell power is not positive")
     share = 100.0 * powers["idle"] / powers["sustained"]

@@ -91,6 +91,14 @@ def test_missing_power_report_is_not_measured():
     assert "FIGURE case idle_share_pct" not in result.stdout
 
 
+def test_idle_run_of_another_layout_is_not_compared():
+    result = figures("power", "--sustained", CASES / "checks_figures_power_sustained.json",
+                     "--idle", CASES / "checks_figures_power_idle_other_layout.json")
+    assert result.returncode == 2
+    assert "read another build/case/final.def than" in result.stderr
+    assert "FIGURE case idle_share_pct" not in result.stdout
+
+
 def test_global_route_far_from_signoff_fails():
     result = figures("margins", "--stages", CASES / "checks_figures_stages", "--signoff", CASES / "checks_figures_signoff.json")
     assert result.returncode == 1, result.stdout + result.stderr
