@@ -87,7 +87,7 @@ grade_fault = @! $(MAKE) -s -f scripts/checks.mk $1 CHECKS_STAGE=final CHECKS_GR
 	CHECKS_DIR=$(GRADE_FAULT_DIR)/$1 > $(GRADE_FAULT_DIR)/$1.log 2>&1 \
 	|| { cat $(GRADE_FAULT_DIR)/$1.log; echo "$1 passed with $2"; exit 1; }; \
 	grep -q '$3' $(GRADE_FAULT_DIR)/$1.log || { cat $(GRADE_FAULT_DIR)/$1.log; echo "$1 failed for another reason"; exit 1; }; \
-	echo "$1 stops with $2: $$(grep -m 1 -o '$3.*' $(GRADE_FAULT_DIR)/$1.log)"
+	echo "$1 stops with $2:"; grep -m 1 '$3' $(GRADE_FAULT_DIR)/$1.log
 
 grade-checks-fault: $(grade_setup)/setup.json
 	@mkdir -p $(GRADE_FAULT_DIR)
