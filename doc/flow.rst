@@ -295,11 +295,17 @@ macro power of the estimate     3.3 mW a 128x64, 1.65 mW a 32x46     grade limit
 Every other limit is the 1.0 GHz grade's. ``CHECKS_BUILD`` points the checks
 at the build of another checkout, and ``CHECKS_IDLE_DIR`` then takes the idle
 runs. An idle run reads the level's files at the paths that its configuration
-names, under ``build/`` of the checkout that runs it. The summed drop stops
-when the partition's run did not read the GDS that the top's run placed, and
-flat timing stops on a cell that no Liberty file of the set-up holds. ``make
-grade-checks-fault`` shows both, with the 1.0 GHz set-up and with the 1.0 GHz
-partition's run.
+names, under ``build/`` of the checkout that runs it.
+
+Some checks stop rather than judge inputs that do not belong together. The
+idle figure stops when the idle run read another DEF than the sustained run.
+The summed drop stops when the partition's run did not read the GDS that the
+top's run placed, or when the top's levels check did not pass, since the
+top's drop then counts each partition at its Liberty view's power. Area and
+flat timing stop on a cell that no LEF or Liberty file of the set-up holds.
+``make grade-checks-fault`` runs area and flat timing with the 1.0 GHz
+set-up and the summed drop with the 1.0 GHz partition's run, and each must
+stop.
 
 Starting the next block
 -----------------------
