@@ -264,6 +264,19 @@ def cell_power(kind, path):
     return values
 
 
+# The idle run must have judged the layout of the sustained run: every DEF
+# that it read is among the sustained run's inputs with the same content.
+def same_layout(sustained_path, idle_path):
+    sustained = json.loads(Path(sustained_path).read_text()).get("inputs", {})
+    idle = json.loads(Path(idle_path).read_text()).get("inputs", {})
+    layouts = {name: digest for name, digest in idle.items() if name.endswith(".def")}
+    if not layouts:
+        fail(f"idle power not comparable: {idle_path} lists no DEF among its inputs")
+    for name, digest in sorted(layouts.items()):
+        if sustained.get(name) != digest:
+            fail(f"idle power not comparable: {idle_path} read another {name} than {sustained_path}")
+
+
 def power_figures(arguments):
     powers = {}
     for kind, path in (("sustained", arguments.sustained), ("idle", arguments.idle)):
@@ -272,6 +285,7 @@ def power_figures(arguments):
         for name in POWER_FIGURES:
             figure(arguments.level, f"{kind}_{name}", f"{values[name]:.4f}")
         figure(arguments.level, f"{kind}_cell_power_mw", f"{values['cell_power_mw']:.4f}")
+    same_layout(arguments.sustained, arguments.idle)
     if powers["sustained"] <= 0:
         fail("sustained standard-cell power is not positive")
     share = 100.0 * powers["idle"] / powers["sustained"]
@@ -280,14 +294,44 @@ def power_figures(arguments):
                    share <= IDLE_LIMIT_PCT)
 
 
+# A partition's run is summed with the top's only when the top's run placed
+# that partition: every GDS that the partition's run read must be among the
+# top's inputs with the same content. A run of another grade's or build's
+# partition would otherwise be added without notice.
+def check_partition_run(top_path, top, path, report):
+    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")}
+    if not layouts:
+        fail(f"{path} lists no GDS among its inputs, so it cannot be matched to the top's run {top_path}")
+    top_inputs = top.get("inputs", {})
+    for name, digest in sorted(layouts.items()):
+        if name not in top_inputs:
+            fail(f"{path} is not a run of a partition of {top_path}: the top's run did not read {name}")
+        if top_inputs[name] != digest:
+            fail(f"{path} is not a run of a partition of {top_path}: {name} differs from the one the top's run read")
+
+
 # The levels' drops add, since a partition's rails hang from the top's via
-# stacks, so each supply net's drop is summed over the levels' reports.
+# stacks, so each supply net's drop is summed over the levels' reports, the
+# top's first. The top's drop counts each partition with the power of the
+# partition's own run only when its levels check passed; otherwise the
+# partitions draw what their Liberty views state, and the sum would leave
+# most of their current out.
 def ir_figures(arguments):
-    totals = {}
+    reports = []
     for path in arguments.report:
         if not Path(path).is_file():
             fail(f"drop not measured: no sign-off report at {path}")
-        report = json.loads(Path(path).read_text())
+        reports.append((path, json.loads(Path(path).read_text())))
+    top_path, top = reports[0]
+    for path, report in reports[1:]:
+        check_partition_run(top_path, top, path, report)
+    levels = top.get("checks", {}).get("levels", {}).get("status")
+    if len(reports) > 1 and levels != "pass":
+        fail(f"drop not measured: the levels check of {top_path} is '{levels}', so its drop does not count "
+             f"the partitions with their own runs' power")
+
+    totals = {}
+    for path, report in reports:
         items = report.get("checks", {}).get("ir", {}).get("items", [])
         drops = {}
         for item in items:
