@@ -908,6 +908,15 @@ either level or at the macro pins, as each case below works through.
        holds them cleared. Later edges of the reset give 0, because the
        decision stage is reset with the bank. No macro pin depends on it.
 
+In the 1100 grade the same draws survive at the top. In the grade bank's
+run at ``b3a544a`` one more survives: bit 1 of the types read from a stash
+hit held at 0 (``rtl/kpd_bank_stash.sv``, line 80). A repeated value of
+that type for a path in the stash would then read as a new type. At 1.0 ns
+``test=table_full`` catches it, and at 0.909 ns no run does. The bench is
+locked for release 1.3, so no run was added, and why the run at 0.909 ns no
+longer reaches the case has not been worked through. It is listed in
+``signoff/pending``.
+
 A bank mutant that held value bit 34 of a queued request at 0 survived until
 commit ``f0898b5``, because every value carried zeros in bits 39:34. Those bits
 are now random.
