@@ -154,3 +154,39 @@ DRC                             clean              clean              clean     
 Summed per rail, the grade's drop is 2.15% on VDD and 2.21% on VSS against
 2.5% (1.96% and 2.02% at 1.0 GHz). The idle ratio and gated share are under
 Own checks below.
+
+Global route of the top ended with no edge short of tracks (one track over
+the adjusted capacity on one gcell edge, as the 1.0 GHz top ended with ten),
+and detailed route with no router violations at either level.
+
+Own checks and proofs
+---------------------
+
+``make grade-checks`` on the layouts and sign-off runs of b3a544a
+(``runs/grade_1100_checks.rst``, and again in the project's build at
+``8da4597`` with the same figures) passes every check but the capacitance
+correlation:
+
+=================================== ================ ================ ============
+Figure                              kpd_bank_1100    kpd_top_1100     Limit
+=================================== ================ ================ ============
+scan shift, routed netlist          2 chains         12 chains        every chain
+reset simulation, RTL and routed    pass             pass
+flat timing, func and shift, SS/FF                   setup +49.0 ps,  0
+                                                     hold +9.7 ps
+flops behind clock gates            99.69%           99.25%           90%
+idle against sustained cell power   9.33%            11.53%           15%
+static drop summed, VDD / VSS                        2.15 / 2.21%     2.5%
+partition feed points on stacks                      924 of 924       every one
+capacitance within 10%              70.3% (miss)     62.1% (miss)     90%
+=================================== ================ ================ ============
+
+The idle figures are measured, from power-only runs of the routed layouts on
+the bench's idle run. The trial's estimates after global route (9.5% and
+11.7%) were within 0.2 points of them. ``make grade-equiv`` proved the
+synthesized, placed and routed netlists of both levels equal to their RTL
+(``runs/grade_1100_equiv.rst``), the top's routed netlist again after run 3.
+
+Not run here: the capacitance correlation was not attempted again for the
+grade, since its cause lies in the estimate, not the layout, and the grade
+uses the estimate that the 1.0 GHz attempts adopted.

@@ -69,3 +69,8 @@ grade_1100_trial_1_kpd_bank_1100_eco,kpd_bank_1100,eco,91e784a,54.0,0.0,12.1,0,0
 grade_1100_trial_1_kpd_top_1100_place,kpd_top_1100,place,91e784a,96.8,0.0,24.8,,,3758.6,22711,80.6,1100 grade trial 1 at 909 ps; LVT-then-SLVT repair; SLVT 3.9%
 grade_1100_trial_1_kpd_top_1100_cts,kpd_top_1100,cts,91e784a,51.3,0.0,9.5,,,4045.1,26994,81.3,1100 grade trial 1; margin 45 met; SLVT 3.5%
 grade_1100_trial_1_kpd_top_1100_grt,kpd_top_1100,grt,91e784a,47.2,0.0,11.5,0,,4182.4,28414,81.6,1100 grade trial 1; margin 35 met; SLVT 3.0%
+grade_1100_closure_1_kpd_top_1100_route,kpd_top_1100,route,cc81797,54.3,0.0,7.0,0,0,4182.4,28414,81.6,1100 grade top routed from the trial's global route; sign-off failed electrical on tok0_tvalid (gates on the port's net beside its buffer)
+grade_1100_closure_2_kpd_bank_1100_final,kpd_bank_1100,final,b3a544a,54.0,0.0,12.1,0,0,3292.5,19702,62.3,rebuilt with port loads kept behind their buffers; DEF and views byte-identical; signed off PASS (+57.6 setup; +10.6 hold)
+grade_1100_closure_2_kpd_top_1100_cts,kpd_top_1100,cts,b3a544a,60.0,0.0,9.5,,,4053.8,26910,81.3,port loads kept behind their buffers after each repair; margin 45 met
+grade_1100_closure_2_kpd_top_1100_grt,kpd_top_1100,grt,b3a544a,52.0,0.0,11.5,0,,4183.3,28339,81.6,margin 35 met; no edge short of tracks (1 track over the adjusted capacity on 1 edge); SLVT 3.25%; LVT 8.8%
+grade_1100_closure_2_kpd_top_1100_route,kpd_top_1100,route,b3a544a,63.1,0.0,8.9,0,0,4183.3,28339,81.6,no ECO stage needed; signed off PASS (+68.8 setup; +8.0 hold; drop 1.65%/1.70%)
