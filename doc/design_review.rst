@@ -418,7 +418,9 @@ last column gives the outcome of the covering test or run.
      - 88 of 88 files as recorded, after the set-up was written again by
        the changed generator; fails with one added line in
        ``flow/kpd_bank/place.tcl``; make found every 1.0 GHz stage up to
-       date after the change, the ECO'd top's GDS included
+       date after the change, the ECO'd top's GDS included. The release run
+       of 1.3 at 586974d rebuilt the three 1.0 GHz DEFs identical to release
+       1.2's (``runs/release.rst``)
    * - F29
      - Scaled by rate alone, the top's VSS drop goes from 1.56% to about
        1.72% against a 1.7% share, before low-Vt leakage and upsizing,

@@ -190,3 +190,11 @@ synthesized, placed and routed netlists of both levels equal to their RTL
 Not run here: the capacitance correlation was not attempted again for the
 grade, since its cause lies in the estimate, not the layout, and the grade
 uses the estimate that the 1.0 GHz attempts adopted.
+
+Hand-off views
+--------------
+
+``make kpd_bank_1100-views`` and ``make kpd_top_1100-views`` wrote each
+corner's Liberty in a session of its own. The grade bank's clock-to-output
+of ``ctl_busy`` (rise, smallest load) reads 431.1 ps at SS, 296.5 ps at TT
+and 219.8 ps at FF, so the fast view carries the fast corner's delays.

@@ -1,6 +1,82 @@
 Release run
 ===========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``586974d``, which adds speed grade 1100 beside the
+1.0 GHz grade of release 1.2. Its release run was ``make signoff`` in a clean
+clone of that commit beside the project's checkout, with ``build/`` (a link
+to an empty folder) and ``HOME`` empty, on the machine's 15 cores with the
+1.0 GHz layout stages at four threads, the grade's at eight and the sign-off
+runs at eight. It built all five levels from synthesis to GDS, with the
+counter-clear ECO on the rebuilt release 1.1 top, signed each off whole,
+wrote the views, ran the ECO's and the grade's proofs and then the own
+checks of the three tops. It took 100 min 8 s and ended with make's status
+2, because the capacitance correlation misses at every level, as
+``signoff/pending`` lists.
+
+Verdicts (signoff 1.6d)::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+
+The lock and record checks passed in all five runs, so every recorded figure
+came out again. The routed DEFs (sha256, first 12 digits) are identical to
+those of release 1.2 and of the grade's sign-off runs in the project's
+checkout:
+
+======================== ================ ======================================
+Level                    DEF              Same as
+======================== ================ ======================================
+``kpd_bank``             ``b037c349f4a0`` releases 1.0 to 1.2
+``kpd_top``              ``13d6d894fdee`` releases 1.0 to 1.2
+``kpd_top_count_clear``  ``4e343f40f158`` release 1.2
+``kpd_bank_1100``        ``4af640ee0528`` the grade bank's run at ``b3a544a``
+``kpd_top_1100``         ``e794af693e25`` the grade top's run at ``b3a544a``
+======================== ================ ======================================
+
+Every equivalence proof of the run ended EQUIVALENT (exit 0): the ECO
+netlist against the patched synthesis and RTL, and the eight proofs of
+``make grade-equiv``. The moved-input fault on the grade top ended
+NOT-EQUIVALENT (exit 1) in both of its proofs, as it must.
+
+Own checks (excerpt)::
+
+    RESET CHECK PASS (twelve times)
+    FLAT PASS func SS, func FF, shift SS, shift FF (each three times)
+    PASS  kpd_top_1100: 23487 of 23665 flops behind clock gates, 99.25%, limit 90%
+    PASS  kpd_bank_1100: idle standard-cell power 9.33% of sustained, limit 15%
+    PASS  kpd_top_1100: idle standard-cell power 11.54% of sustained, limit 15%
+    PASS  kpd_top_1100: drop on VDD summed over 2 levels 2.15%, limit 2.5%
+    PASS  kpd_top_1100: drop on VSS summed over 2 levels 2.21%, limit 2.5%
+    PASS  kpd_top: 924 of 924 feed points of kpd_bank in 4 instances on via stacks from M6 to M8
+    MISS  kpd_bank: 69.4% of 1973 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top: 61.4% of 6098 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top: 61.5% of 6094 nets over 20 um within 10%, limit 90%
+    MISS  kpd_bank_1100: 70.3% of 1869 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top_1100: 62.1% of 6280 nets over 20 um within 10%, limit 90%
+
+Apart from the listed capacitance misses every own check passed at all
+levels, with the figures of the project's checkout. The one difference is
+the grade top's idle ratio, 11.54% here against 11.53% in the checkout's
+idle run of the same DEF; the idle run is a power-only run of its own, and
+this was not looked into further.
+
+The release bars (``signoff run --release``) were run on the project's
+checkout at ``586974d`` for both grade levels, at four threads, and passed
+with the lock and record checks (14 min 22 s and 30 min 37 s)::
+
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+
+The 1.0 GHz levels keep their release-bar runs of release 1.2, since no
+input of theirs changed, which the identical DEFs and the passing record
+checks above confirm.
+
 Rebuild of release 1.2 on a replaced machine
 --------------------------------------------
 
