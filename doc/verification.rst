@@ -913,8 +913,16 @@ run at ``b3a544a`` one more survives: bit 1 of the types read from a stash
 hit held at 0 (``rtl/kpd_bank_stash.sv``, line 80). A repeated value of
 that type for a path in the stash would then read as a new type. At 1.0 ns
 ``test=table_full`` catches it, and at 0.909 ns no run does. The bench is
-locked for release 1.3, so no run was added, and why the run at 0.909 ns no
-longer reaches the case has not been worked through. It is listed in
+locked for release 1.3, so no run was added. The mutated gate is the
+search's term for stash slot 1. The same fault on that slot alone, in a copy
+of the RTL run with sign-off's seeds, fails ``test=table_full`` with 4 errors
+at 1.0 ns and passes at 0.909 ns, while on every slot it fails with 18 and 16
+errors. The run therefore still checks the types of stash hits at 0.909 ns,
+but none of the hits that need that type bit lands in slot 1. The traffic
+of the run is not the same cycle for cycle at the two periods: with the
+fault on every slot, the first error is path ``06df71bcacae`` in lane 2 at
+cycle 612 at 1.0 ns, and path ``06cf6f061388`` in lane 0 at cycle 616 at
+0.909 ns. It is listed in
 ``signoff/pending``.
 
 A bank mutant that held value bit 34 of a queued request at 0 survived until
