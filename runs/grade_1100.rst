@@ -10,18 +10,19 @@ and signed off whole at 909 ps. Layout stages ran at 8 threads
 Runs
 ----
 
-=== ======================================= ========== ========================================================
-Run What                                    Commit     Result
-=== ======================================= ========== ========================================================
-1   ``make kpd_top_1100-final``, GDS of      ``cc81797`` top routed: +54.3 ps, hold at FF +7.0 ps, no router
-    both levels                              + GDS rules violations
-2   ``signoff run`` of both levels, side by  as run 1   bank: all checks pass but ``record``; top: FAIL in
-    side (bank ``-j 8``, top ``-j 6``)                  ``electrical``, ``levels``, ``goals`` and ``record``
-3   port buffers kept after repair; both     ``b3a544a`` bank DEF and views byte-identical; top +60.0, +52.0,
-    levels rebuilt from the floorplan                   +63.1 ps, hold at FF +8.9 ps, no router violations
-4   ``signoff run --record``, bank           ``b3a544a`` SIGNOFF PASS
-5   ``signoff run --record``, top            ``b3a544a`` SIGNOFF PASS
-=== ======================================= ========== ========================================================
+=== ========================================== =========== ======================================================
+Run What                                       Commit      Result
+=== ========================================== =========== ======================================================
+1   ``make kpd_top_1100-final``, GDS of both   ``cc81797`` top routed: +54.3 ps, hold at FF +7.0 ps, no router
+    levels                                     and GDS     violations
+                                               rules
+2   ``signoff run`` of both levels, side by    as run 1    bank: every check passes but ``record``; top: FAIL in
+    side (bank ``-j 8``, top ``-j 6``)                     ``electrical``, ``levels``, ``goals`` and ``record``
+3   port buffers kept after repair; both       ``b3a544a`` bank DEF and views byte-identical; top +60.0, +52.0,
+    levels rebuilt from the floorplan                      +63.1 ps, hold at FF +8.9 ps, no router violations
+4   ``signoff run --record``, bank             ``b3a544a`` SIGNOFF PASS
+5   ``signoff run --record``, top              ``b3a544a`` SIGNOFF PASS
+=== ========================================== =========== ======================================================
 
 Run 2 found three causes, each fixed at its source.
 
