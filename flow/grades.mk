@@ -20,7 +20,7 @@ grade_env = BUILD_DIR=build/$1 SETUP_DIR=$(grade_setup) FLOW_THREADS=$(GRADE_THR
 	FLOW_GRADE_LEVEL=$1 FLOW_BASE=$(call grade_base,$1)
 
 grade_common = flow/common/procs.tcl flow/$(call grade_base,$1)/config.tcl flow/$1/config.tcl \
-	flow/common/grade_stage.tcl $(grade_setup)/setup.tcl $(grade_setup)/rc.tcl \
+	flow/common/grade_stage.tcl flow/common/spare_cells.tcl $(grade_setup)/setup.tcl $(grade_setup)/rc.tcl \
 	$(grade_setup)/layers_$(call grade_base,$1).tcl
 
 # the top's stages read the partition's abstract and views from the floorplan on
@@ -111,6 +111,7 @@ build/$1/views/done: build/$1/views.sha256
 			$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/views/$$$$view.log 2>&1 \
 			|| { tail -n 30 build/$1/views/$$$$view.log; exit 1; }; \
 	done
+	@cp build/$1/spare_cells.txt build/$1/views/spare_cells.txt
 	@touch $$@
 
 # GDS by KLayout with the kit's RVT, LVT and SLVT cell layouts; the top

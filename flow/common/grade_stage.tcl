@@ -11,7 +11,53 @@ proc source {args} {
   if {[lindex $args end] eq $::base_config} {
     uplevel 1 [list source_file $::grade_config]
   }
+  if {[lindex $args end] eq "flow/common/scan_stitch.tcl"} {
+    spares_after_stitch
+  }
+  if {[lindex $args end] eq "flow/common/procs.tcl"} {
+    spares_in_constraint_check
+  }
   return $result
+}
+
+# Spare cells go in once the chains are stitched, ahead of the placement
+# that follows, so that no chain takes them and the placer works round them.
+source_file flow/common/spare_cells.tcl
+proc spares_after_stitch {} {
+  if {[llength [info procs stitch_scan_chains_base]] > 0} {
+    return
+  }
+  rename stitch_scan_chains stitch_scan_chains_base
+  proc stitch_scan_chains {args} {
+    set result [uplevel 1 [list stitch_scan_chains_base {*}$args]]
+    if {[info exists ::spare_pitch]} {
+      insert_spare_cells $::spare_pitch $::scan_enable $::build_dir/spare_cells.txt
+    }
+    return $result
+  }
+}
+
+# The timer takes a clock gate whose enables are both held at 0 as a
+# constant output, so under func's case analysis the spare flops behind
+# their gates have no clock, while sign-off times them. With spares the
+# stage's constraint check runs with scan_en free, which times the paths of
+# both modes at once.
+proc spares_in_constraint_check {} {
+  if {[llength [info procs check_constraints_base]] > 0} {
+    rename check_constraints_base ""
+  }
+  rename check_constraints check_constraints_base
+  proc check_constraints {report} {
+    if {![info exists ::spare_pitch]} {
+      return [check_constraints_base $report]
+    }
+    set held [expr {[info exists ::env(KPD_MODE)] && $::env(KPD_MODE) eq "shift" ? 1 : 0}]
+    puts "constraint check with $::scan_enable free, for the spare flops' gates"
+    unset_case_analysis [get_ports $::scan_enable]
+    set failed [catch {check_constraints_base $report} message options]
+    set_case_analysis $held [get_ports $::scan_enable]
+    return -options $options $message
+  }
 }
 
 # Restructuring in setup repair can hang a new gate on an input port's own
@@ -69,3 +115,8 @@ proc repair_timing {args} {
 }
 
 source $::env(FLOW_STAGE_SCRIPT)
+
+# spares kept through every repair of the stage
+if {[info exists ::spare_pitch] && [file rootname [file tail $::env(FLOW_STAGE_SCRIPT)]] in {place cts grt route eco final}} {
+  check_spare_cells $::build_dir/spare_cells.txt
+}

@@ -3,3 +3,6 @@ set macro_power {fakeregfile_128x64 0.0033}
 
 # detailed route, with fillers for the LVT implant too
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# spare cells, about 2% of the standard-cell area (doc/flow.rst)
+set spare_pitch 13.3

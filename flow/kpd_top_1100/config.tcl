@@ -4,3 +4,7 @@ set macro_power {fakeregfile_32x46 0.00165 kpd_bank 0.0159}
 
 # detailed route, with fillers for the LVT implant too
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# spare cells, about 2% of the standard-cell area in three lines across the
+# band (doc/flow.rst)
+set spare_pitch {17.0 12.5}
