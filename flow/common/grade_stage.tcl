@@ -95,6 +95,47 @@ proc keep_port_buffers {} {
   }
 }
 
+# A spare gate's flops are idle and time only against themselves, yet the
+# tree builder balanced each spare branch against the registers, which put
+# 270 buffers and two levels into the bank's tree. The spare gates come off
+# the clock while the tree is built and then hang on the nearest leaf.
+rename clock_tree_synthesis clock_tree_synthesis_base
+proc clock_tree_synthesis {args} {
+  set spare_gates [spare_gates_off_tree]
+  if {[info exists ::cts_sink_cluster]} {
+    lappend args -sink_clustering_size $::cts_sink_cluster
+  }
+  set result [uplevel 1 [list clock_tree_synthesis_base {*}$args]]
+  spare_gates_on_leaves $spare_gates
+  if {[info exists ::late_clock_gates]} {
+    delay_gates $::late_clock_gates $::late_gate_buffer
+  }
+  return $result
+}
+
+# A gate whose enable comes from a port is clocked one buffer later than
+# the tree gives it, which moves the registers behind it by as much.
+proc delay_gates {patterns buffer} {
+  set count 0
+  foreach pattern $patterns {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+      set late [insert_buffer -buffer_cell $buffer -load_pins [get_pins [$inst getName]/CLK] \
+        -location [list [microns $x] [microns $y]] -buffer_name ${label}_late -net_name ${label}_late]
+      set_dont_touch $late
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock gate matches $patterns"
+  }
+  puts "clock tree: $count gates clocked one $buffer later"
+}
+
 rename repair_timing repair_timing_base
 proc repair_timing {args} {
   if {![info exists ::kpd_lvt_cells] || "-skip_vt_swap" ni $args} {

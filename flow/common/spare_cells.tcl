@@ -380,3 +380,94 @@ proc check_spare_cells {list_file} {
   }
   puts "spare cells: $count in place"
 }
+
+# clock port behind a net through buffers alone, or "" where a gate or
+# other cell stands in the way
+proc spare_ungated_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc spare_gates_off_tree {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match eco_spare_g*_icg [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set port [spare_ungated_port [$pin getNet]]
+    if {$port eq ""} {
+      error "[$inst getName] is not on a clock port's net"
+    }
+    $pin disconnect
+    lappend gates [list $inst $port]
+  }
+  return $gates
+}
+
+# leaf: a buffer's net that clocks registers and leads back to the port
+# through buffers alone
+proc spare_gates_on_leaves {gates} {
+  if {$gates eq ""} {
+    return
+  }
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocks_registers 1
+        break
+      }
+    }
+    if {!$clocks_registers} {
+      continue
+    }
+    set port [spare_ungated_port $net]
+    if {$port ne ""} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $port $x $y $net]
+    }
+  }
+  set longest 0
+  foreach gate $gates {
+    lassign $gate inst port
+    lassign [$inst getLocation] x y
+    set best NULL
+    set nearest 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_port leaf_x leaf_y net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_port eq $port && ($best eq "NULL" || $distance < $nearest)} {
+        set best $net
+        set nearest $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no leaf of the $port tree for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    set longest [expr {max($longest, $nearest)}]
+  }
+  puts [format "clock tree: %d spare gates on their nearest leaves, the farthest %.1f um from its buffer" \
+    [llength $gates] [microns $longest]]
+}

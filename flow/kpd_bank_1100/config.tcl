@@ -6,3 +6,9 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 
 # spare cells, about 2% of the standard-cell area (doc/flow.rst)
 set spare_pitch 13.3
+
+# With the spare groups in its rows the tree builder formed leaf clusters of
+# 8 to 16 registers, against 20 to 25 before, and the tree came out two
+# levels deeper and 100 ps later. Clusters of up to 24 keep it near the
+# tree of release 1.3.
+set cts_sink_cluster 24
