@@ -307,6 +307,98 @@ flat timing stop on a cell that no LEF or Liberty file of the set-up holds.
 set-up and the summed drop with the 1.0 GHz partition's run, and each must
 stop.
 
+Spare cells
+-----------
+
+The grade levels hold groups of spare cells for later changes in metal
+alone. A group takes two rows of about 3.8 um and holds:
+
+========================== ========== ======================================
+Cell                       Count      Wiring
+========================== ========== ======================================
+``SDFHx1_ASAP7_75t_R``     2          clock from the group's gate, D and SI
+                                      on the flop's own QN, SE on ``scan_en``
+``ICGx1_ASAP7_75t_R``      1          clock from the nearest leaf of its
+                                      domain's tree, ENA and SE on
+                                      ``scan_en``
+``BUFx2_ASAP7_75t_R``      2          inputs on the group's tie-low cell,
+``INVx1_ASAP7_75t_R``      2          outputs open
+``NAND2x1_ASAP7_75t_R``    2
+``NOR2x1_ASAP7_75t_R``     2
+``AO21x1_ASAP7_75t_R``     1
+``OA21x2_ASAP7_75t_R``     1
+``XOR2x1_ASAP7_75t_R``     1
+``TIEHIx1_ASAP7_75t_R``    1          output open until a change needs it
+``TIELOx1_ASAP7_75t_R``    1          the gate inputs of the group
+========================== ========== ======================================
+
+The fractional drive sizes are barred by the set-up, so every gate is the
+smallest whole size, and a group covers 2.027 um2. The flops are of the cell
+that scan insertion uses, so that a used spare joins a chain by metal. The
+gate is closed in the functional mode, and the flops form live but idle
+logic whose only paths run from each flop to itself.
+
+The count and pitch follow from release 1.3's standard-cell area of each
+grade level and the area of its rows (macro halos and the channels between
+partitions hold no rows):
+
+=============================== ============== ==============
+Figure                          kpd_bank_1100  kpd_top_1100
+=============================== ============== ==============
+standard-cell area, release 1.3 3,292.5 um2    4,183.3 um2
+2% of it                        65.9 um2       83.7 um2
+groups at 2.027 um2             32.5           41.3
+area of the rows                5,778 um2      8,757 um2
+extent of the rows              122.1 x 58.6   254.3 x 37.5
+pitch (``spare_pitch``)         13.3 um        17.0 by 12.5 um
+grid                            9 by 4         15 by 3
+grid points without room        2              0
+groups placed                   34             45
+spare area                      68.9 um2       91.2 um2
+=============================== ============== ==============
+
+In the bank the pitch is the square root of the row area over the group
+count. The top's rows form a band 37.5 um high, which holds three lines of
+groups, and 15 groups across at 17.0 um keep every point of the band within
+about 10.5 um of a group, as the bank's grid does. Two of the bank's points
+fall on the way macros. The domain of a group is ``clk``, except inside the
+box of the ``pclk`` registers, enlarged by half a step, where three of the
+top's groups take ``pclk``.
+
+The groups go in through ``flow/common/grade_stage.tcl`` and
+``flow/common/spare_cells.tcl`` in the placement stage, right after the
+chains are stitched and before the incremental placement, so that no chain
+takes a spare flop and the placer works round the groups. Each group lies on
+the free two-row span nearest its grid point. Its cells are fixed, and the
+gates, tie cells and tie nets are also marked dont-touch. The placement
+stage writes ``spare_cells.txt`` (instance, cell, place, group, domain),
+and every later stage checks that each listed cell is still there, of its
+cell, in its place and fixed, and that no other cell bears the prefix. The
+list is copied to ``views/spare_cells.txt`` as a hand-off view.
+
+Three further changes in the wrapper are due to the spares:
+
+* The timer takes a clock gate whose enables are both held at 0 as a
+  constant output, so under the functional case analysis the spare flops
+  have no clock and the stage's constraint check lists their clock pins,
+  while sign-off's ``constrained`` check times them. With spares the stage's
+  check runs with ``scan_en`` free.
+* The tree builder balanced each spare gate's branch against the registers
+  and put 270 buffers and two levels into the bank's tree. The spare gates
+  come off the clock while the tree is built and then hang on the nearest
+  leaf buffer's net of their domain. Their flops time only against
+  themselves, so their latency matters to no path.
+* In the bank's placement with the spare groups, the tree builder formed
+  leaf clusters of 8 to 16 registers, against 20 to 25 in release 1.3, and
+  came out two levels deeper and about 100 ps later. ``cts_sink_cluster``
+  holds the clusters to 24. The bank's latency is still about 30 ps above
+  release 1.3's, which adds two buffer stages ahead of the top's band tree
+  and moves the band's mean arrival about 85 ps later. The top's output
+  buffers take their gate enables from ``col*_tready``, whose budget counts
+  from that mean, so each of their eight gates gets one ``BUFx4`` of clock
+  delay (``late_clock_gates``), the remedy that the grade's plan gave that
+  path.
+
 Starting the next block
 -----------------------
 
