@@ -10,6 +10,7 @@ include sim/sim.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/count_clear/eco.mk
+include eco/id_register/eco.mk
 include scripts/power.mk
 
 LEVELS := kpd_bank kpd_top

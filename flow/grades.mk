@@ -14,6 +14,10 @@ GRADE_THREADS ?= 8
 grade_bank = $(subst kpd_top,kpd_bank,$1)
 grade_top = $(filter kpd_top%,$(GRADE_LEVELS))
 
+# ECO levels of a grade, as LEVEL:GRADE_LEVEL; each takes the constraints,
+# set-up and proof Liberty of the grade level whose layout it changes
+GRADE_ECO_LEVELS := kpd_top_1100_id:kpd_top_1100
+
 grade_env = BUILD_DIR=build/$1 SETUP_DIR=$(grade_setup) FLOW_THREADS=$(GRADE_THREADS) \
 	FLOW_NETLIST=build/synth/$1/synth.v FLOW_SDC=constraints/$1.sdc \
 	FLOW_BANK_VIEWS=build/$(call grade_bank,$1)/views \
