@@ -26,8 +26,9 @@ synth_design = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c \
 	"import json; print(json.load(open('designs/$1.json'))['$2'])"))
 synth_top = $(or $(call synth_design,$1,top),$1)
 # a speed grade's level synthesizes its base level's top with its own
-# constraints, by the same script under tools/synth_grade.tcl
-synth_grade = $(filter $(GRADE_LEVELS),$1)
+# constraints, by the same script under tools/synth_grade.tcl; an ECO level
+# of a grade takes its grade level's
+synth_grade = $(or $(filter $(GRADE_LEVELS),$1),$(patsubst $1:%,%,$(filter $1:%,$(GRADE_ECO_LEVELS))))
 synth_sdc = constraints/$(or $(call synth_grade,$1),$(call synth_top,$1)).sdc
 synth_scripts = $(if $(call synth_grade,$1),tools/synth_grade.tcl )tools/synth.tcl
 
