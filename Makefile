@@ -16,7 +16,7 @@ include scripts/power.mk
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 8
 
-.PHONY: help test test-model test-function test-flow test-early test-eco test-grade signoff-function
+.PHONY: help test test-model test-function test-flow test-early test-eco test-eco-id test-grade signoff-function
 
 help:
 	@echo "make test             the checks that CI runs (see README.rst)"
@@ -24,6 +24,7 @@ help:
 	@echo "make synth LEVEL=L    synthesis of kpd_bank, kpd_top or kpd_top_count_clear (the ECO's patched RTL)"
 	@echo "make eco-count-clear-equiv   the ECO netlist against the patched synthesis and RTL"
 	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
+	@echo "make eco-id-register-sim-cases  the ID register's fault cases on its patched bench"
 	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
@@ -64,6 +65,14 @@ test-eco: eco-count-clear-sources
 		--out build/signoff/kpd_top_count_clear.function
 	$(MAKE) eco-count-clear-sim-deposit
 
+# the ID register's design and testbench on its patched copies, and the
+# patched model's tests; its fault cases, synthesis, layout and whole
+# sign-off run outside CI
+test-eco-id: eco-id-register-sources
+	signoff run signoff/kpd_top_1100_id.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+		--out build/signoff/kpd_top_1100_id.function
+	$(MAKE) eco-id-register-test-model
+
 # the 1.0 GHz grade's set-up and stage inputs as release 1.2 has them, and
 # the lock and design checks of the 1100 grade's levels
 test-grade: setup eco-count-clear-sources
@@ -71,7 +80,7 @@ test-grade: setup eco-count-clear-sources
 	signoff run signoff/kpd_bank_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_bank_1100.function
 	signoff run signoff/kpd_top_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_top_1100.function
 
-test: test-model signoff-function test-flow test-early test-eco test-grade
+test: test-model signoff-function test-flow test-early test-eco test-eco-id test-grade
 
 # The project's own checks on the routed levels of the 1100 grade, each run
 # even when another misses. CHECKS_BUILD points them at the build of another
