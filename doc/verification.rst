@@ -1328,6 +1328,65 @@ top's run, the depth compared with 0 in ``last_level`` and bank 0's credit
 dropped from ``credit_arriving``, for which no check can exist as worked
 through above.
 
+ID register of the 1100 grade's top
+-----------------------------------
+
+The ID register is an ECO on the grade's top, so ``tb/`` keeps 0x010 as an
+unmapped address for the five levels without it. The bench of
+``kpd_top_1100_id`` is ``eco/id_register/tb.patch``, which make applies after
+the counter-clear patches to copies under ``build/eco/id_register/src``,
+together with the RTL, model and document patches. Its runs are the twelve
+entries of ``designs/kpd_top_1100_id.json``, and the ID cases sit in the
+``apb`` run.
+
+In ``apb_errors`` address 0x018 takes the place of 0x010 in the list of
+unmapped addresses, each of which must end a read and a write with
+``apb_pslverr`` high. The case ``id_register`` that follows reads
+``STATUS`` and then ``ID``. The ``ID`` read must end with ``apb_pslverr``
+low, return 0x4B50_6E01 and take as many wait states as the ``STATUS`` read,
+which the bench holds to none. The write of FFFF_FFFF to 0x010 stays and must
+end with ``apb_pslverr`` high, and ``ID`` is read again after it. The checks
+of the seed registers, ``STATUS`` and the counters after the refused writes
+then cover the write to 0x010 as well.
+
+``make eco-id-register-sim`` runs every entry of the patched bench both ways
+at 0.909 ns, and ``make eco-id-register-test-model`` runs the patched model's
+tests, among them ``test_id_register``. With the patches of commit
+``40ca88d`` all 24 runs passed (20.8 s of processor time), and the model's 47
+tests passed. ``make test-eco-id`` runs sign-off's lock, design and bench
+checks on the copies and the model's tests, and takes 1 min 36 s with 4
+threads from fresh copies.
+
+The fault cases ``tests/cases/eco_id_*.patch`` change copies of the patched
+RTL, and ``make eco-id-register-sim-cases`` runs ``apb`` with the watchers on
+each of them. ``make eco-id-register-sim-base`` runs the patched bench on the
+grade top's own RTL, which has no ``ID``. Each failed as expected, with the
+first line below (8 min 51 s for the four cases, 2 min 31 s for the base
+RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Failure
+   * - ``eco_id_wrong_bit``, the revision field reads 0
+     - ``ID reads 4b506e00, expected 4b506e01``
+   * - ``eco_id_write_accepted``, the error term leaves out writes to 0x010
+     - ``APB write of ffffffff to 010 ended with pslverr 0``
+   * - ``eco_id_write_seed``, a write to 0x010 also loads ``SEED_LO``
+     - ``SEED_LO after refused writes (008) reads ffffffff, expected
+       a5c30f96``
+   * - ``eco_id_wait_state``, the ``ID`` read answered one ``pclk`` late
+     - ``APB read of ID took 1 wait states, STATUS 0``
+   * - the grade top's RTL
+     - ``APB read of ID ended with pslverr``
+
+The same wrong revision bit, patched into the copies under ``build/``, made
+sign-off's bench check fail (15 of 16 items) in ``make test-eco-id``'s
+command. The fault cases and the base RTL run outside CI, because each
+builds its own simulator.
+
 Known limits
 ------------
 
