@@ -11,6 +11,7 @@ include sim/sim.mk
 include scripts/checks.mk
 include eco/count_clear/eco.mk
 include eco/id_register/eco.mk
+include eco/id_register/layout.mk
 include scripts/power.mk
 
 LEVELS := kpd_bank kpd_top

@@ -24,7 +24,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend data_flops [find_inst "u_apb_regs.apb_prdata\\\[$bit\\\]\$_DFF_P_"]
 }
 set error_flop [find_inst {u_apb_regs.apb_pslverr$_DFF_P_}]
-set centre [centroid $data_flops]
+set centre [centroid_of $data_flops]
 set select [port_buffered_net apb_psel]
 set write [port_buffered_net apb_pwrite]
 set address {}
