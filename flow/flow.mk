@@ -212,6 +212,48 @@ build/%/ir.figures: build/%/4_place.odb flow/common/ir_estimate.tcl
 	@env $(call flow_env,$*) FLOW_LEVEL=$* $(PNR_RUN) flow/common/ir_estimate.tcl > build/$*/ir.log 2>&1 \
 		|| { tail -n 30 build/$*/ir.log; rm -f $@; exit 1; }
 
+# Metal-only routing on a routed level, tried with a change that means
+# nothing: gate inputs moved onto nearby nets. eco-route-trial routes the
+# changed nets with every other wire held (flow/common/eco_route.tcl) and
+# compares the DEF with the level's net by net, which must show no other net
+# changed. eco-route-faults shows the comparison failing on a held wire moved
+# by one unit, and the connectivity and rule checks failing on an open pin
+# and a short. eco-route-stock makes the same change with the router's own
+# incremental route, for comparison.
+ECO_ROUTE_LEVEL ?= kpd_bank
+ECO_ROUTE_EDITS ?= 6
+ECO_ROUTE_SPACING ?= 20
+ECO_ROUTE_TOP ?= M4
+eco_route_dir = build/eco_route/$(ECO_ROUTE_LEVEL)_$1
+eco_route_tech_lef = $$(sed -n 's/^KPD_TECH_LEF := //p' $(KPD_SETUP)/setup.mk)
+eco_route_run = env $(call flow_env,$(ECO_ROUTE_LEVEL)) FLOW_LEVEL=$(ECO_ROUTE_LEVEL) \
+	ECO_ROUTE_BASE=build/$(ECO_ROUTE_LEVEL)/final.odb ECO_ROUTE_DIR=$(call eco_route_dir,$1) \
+	ECO_ROUTE_EDITS=$(ECO_ROUTE_EDITS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING) ECO_ROUTE_TOP=$(ECO_ROUTE_TOP) \
+	ECO_ROUTE_METHOD=$(if $(filter stock,$1),stock,held) $(PNR_RUN)
+eco_route_compare = $(PYTHON) flow/common/def_compare.py build/$(ECO_ROUTE_LEVEL)/final.def $2 \
+	--lef $(eco_route_tech_lef) --nets $(call eco_route_dir,$1)/nets.txt
+
+.PHONY: eco-route-trial eco-route-faults eco-route-stock
+
+eco-route-trial eco-route-stock: eco-route-%: build/$(ECO_ROUTE_LEVEL)/final.odb build/$(ECO_ROUTE_LEVEL)/final.def
+	@rm -rf $(call eco_route_dir,$*) && mkdir -p $(call eco_route_dir,$*)
+	@$(call eco_route_run,$*) tests/eco_route_trial.tcl \
+		> $(call eco_route_dir,$*)/trial.log 2>&1 || { tail -n 30 $(call eco_route_dir,$*)/trial.log; exit 1; }
+	@grep -E '^(edit|eco route):' $(call eco_route_dir,$*)/trial.log
+	@$(call eco_route_compare,$*,$(call eco_route_dir,$*)/eco.def) > $(call eco_route_dir,$*)/compare.txt; \
+		status=$$?; cat $(call eco_route_dir,$*)/compare.txt; \
+		test $$status = 0 -o "$*" = stock
+
+eco-route-faults: eco-route-trial
+	@$(PYTHON) tests/shift_def_wire.py $(call eco_route_dir,trial)/eco.def $(call eco_route_dir,trial)/shifted.def \
+		--nets $(call eco_route_dir,trial)/nets.txt
+	@if $(call eco_route_compare,trial,$(call eco_route_dir,trial)/shifted.def) > /dev/null; then \
+		echo "missed: a held wire moved by one unit"; exit 1; fi
+	@echo "caught a held wire moved by one unit"
+	@$(call eco_route_run,trial) tests/eco_route_faults.tcl > $(call eco_route_dir,trial)/faults.log 2>&1 \
+		|| { grep -E 'caught|missed|rror' $(call eco_route_dir,trial)/faults.log; exit 1; }
+	@grep -E 'caught' $(call eco_route_dir,trial)/faults.log
+
 # targets of each level
 define flow_level
 .PHONY: $1-floorplan $1-pdn $1-scan $1-place $1-picture $1-views $1-ir $1-early $1-check-layout \
