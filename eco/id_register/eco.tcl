@@ -90,5 +90,5 @@ report_spares_used $build_dir/spares_used.txt
 set changed [changed_nets]
 puts "eco: [llength $changed] changed nets"
 eco_route $changed $build_dir/route -lefs [concat $kpd_tech_lef $kpd_cell_lefs $kpd_macro_lefs \
-  $::env(FLOW_BANK_VIEWS)/$bank_master.lef] -top_layer M5
+  $::env(FLOW_BANK_VIEWS)/$bank_master.lef] -top_layer M7
 save_stage eco

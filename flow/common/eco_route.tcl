@@ -243,6 +243,13 @@ proc eco_route_scratch {work_dir top bottom cover_macros lefs} {
     -bottom_routing_layer $bottom -top_routing_layer $route_top -verbose 1
   set violations [eco_route_violations $work_dir/scratch_${top}_drc.rpt]
 
+  # a further call goes on from the wires left and can open the last knots
+  for {set again 0} {$violations > 0 && $again < 2} {incr again} {
+    detailed_route -output_drc $work_dir/scratch_${top}_drc.rpt \
+      -bottom_routing_layer $bottom -top_routing_layer $route_top -verbose 1
+    set violations [eco_route_violations $work_dir/scratch_${top}_drc.rpt]
+  }
+
   # metal or cuts that differ above the top layer count against this try
   set unrouted 0
   set above 0

@@ -419,33 +419,27 @@ proc spare_gates_off_tree {} {
   return $gates
 }
 
-# leaf: a buffer's net that clocks registers and leads back to the port
-# through buffers alone
+# Each spare gate takes the net of its domain's tree, driven by a buffer and
+# led back to the port through buffers alone, that has a pin nearest to it,
+# so that its wire adds little to any net. Most registers sit behind gates,
+# and the nearest register on an ungated leaf lay up to 62 um away.
 proc spare_gates_on_leaves {gates} {
   if {$gates eq ""} {
     return
   }
-  set leaves {}
+  set pins {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set clocks_registers 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set clocks_registers 1
-        break
-      }
-    }
-    if {!$clocks_registers} {
+    set port [spare_ungated_port $net]
+    if {$port eq ""} {
       continue
     }
-    set port [spare_ungated_port $net]
-    if {$port ne ""} {
-      lassign [[$driver getInst] getLocation] x y
-      lappend leaves [list $port $x $y $net]
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend pins [list $port $x $y $net]
     }
   }
   set longest 0
@@ -454,20 +448,20 @@ proc spare_gates_on_leaves {gates} {
     lassign [$inst getLocation] x y
     set best NULL
     set nearest 0
-    foreach leaf $leaves {
-      lassign $leaf leaf_port leaf_x leaf_y net
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$leaf_port eq $port && ($best eq "NULL" || $distance < $nearest)} {
+    foreach pin $pins {
+      lassign $pin pin_port pin_x pin_y net
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$pin_port eq $port && ($best eq "NULL" || $distance < $nearest)} {
         set best $net
         set nearest $distance
       }
     }
     if {$best eq "NULL"} {
-      error "no leaf of the $port tree for [$inst getName]"
+      error "no net of the $port tree for [$inst getName]"
     }
     [$inst findITerm CLK] connect $best
     set longest [expr {max($longest, $nearest)}]
   }
-  puts [format "clock tree: %d spare gates on their nearest leaves, the farthest %.1f um from its buffer" \
+  puts [format "clock tree: %d spare gates on the nearest nets of their trees, the farthest %.1f um from a pin" \
     [llength $gates] [microns $longest]]
 }
