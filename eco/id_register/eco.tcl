@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 open_top_stage_from $base_dir/final.odb
 set block [ord::get_db_block]
 set groups [spare_groups]
+read_set_aside $build_dir/set_aside.txt
 puts "eco: [dict size $groups] spare groups"
 
 # ID value: block code, clock grade in tens of MHz, metal revision
@@ -88,7 +89,14 @@ report_spares_used $build_dir/spares_used.txt
 
 # only the changed nets are routed again, on the lowest layers that reach
 set changed [changed_nets]
+file delete -force $build_dir/route
 puts "eco: [llength $changed] changed nets"
-eco_route $changed $build_dir/route -lefs [concat $kpd_tech_lef $kpd_cell_lefs $kpd_macro_lefs \
-  $::env(FLOW_BANK_VIEWS)/$bank_master.lef] -top_layer M7
+set lefs [concat $kpd_tech_lef $kpd_cell_lefs $kpd_macro_lefs $::env(FLOW_BANK_VIEWS)/$bank_master.lef]
+if {[catch {eco_route $changed $build_dir/route -lefs $lefs -top_layer M7} message]} {
+  set reports [lsort [glob -nocomplain $build_dir/route/scratch_*_drc.rpt]]
+  if {$reports eq "" || [set added [set_aside_at_violations [lindex $reports end] $build_dir/set_aside.txt]] == 0} {
+    error $message
+  }
+  error "eco: $added spares under the route's last violations set aside, run again ($message)"
+}
 save_stage eco

@@ -23,12 +23,21 @@ $(ECO_ID_LAYOUT)/eco.sha256: $(ECO_ID_BASE)/final.odb kpd-force
 	@mkdir -p $(ECO_ID_LAYOUT)
 	@$(PYTHON) flow/setup/stamp.py $@ $(ECO_ID_INPUTS)
 
+# A try whose route is left unclean sets the spares under the violations
+# aside, and the edit is made again with the next ones, up to four tries.
 $(ECO_ID_LAYOUT)/eco.odb: $(ECO_ID_LAYOUT)/eco.sha256
 	@echo "ID register edit on the grade top"
 	@cp $(ECO_ID_BASE)/spare_cells.txt $(ECO_ID_BASE)/scan_chains.txt $(ECO_ID_LAYOUT)/
-	@env $(ECO_ID_ENV) FLOW_STAGE_SCRIPT=eco/id_register/eco.tcl \
-		$(PNR_RUN) flow/common/grade_stage.tcl > $(ECO_ID_LAYOUT)/eco.log 2>&1 \
-		|| { tail -n 30 $(ECO_ID_LAYOUT)/eco.log; rm -f $@; exit 1; }
+	@rm -f $(ECO_ID_LAYOUT)/set_aside.txt $@
+	@for try in 1 2 3 4; do \
+		env $(ECO_ID_ENV) FLOW_STAGE_SCRIPT=eco/id_register/eco.tcl \
+			$(PNR_RUN) flow/common/grade_stage.tcl > $(ECO_ID_LAYOUT)/eco_try$$try.log 2>&1 \
+			&& { cp $(ECO_ID_LAYOUT)/eco_try$$try.log $(ECO_ID_LAYOUT)/eco.log; break; }; \
+		grep -q 'set aside, run again' $(ECO_ID_LAYOUT)/eco_try$$try.log \
+			|| { tail -n 30 $(ECO_ID_LAYOUT)/eco_try$$try.log; rm -f $@; exit 1; }; \
+		grep -h '^Error' $(ECO_ID_LAYOUT)/eco_try$$try.log | cut -c 1-160; \
+		rm -f $@; \
+	done
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # final database, DEF, netlist and parasitics by the top's own final script

@@ -381,87 +381,29 @@ proc check_spare_cells {list_file} {
   puts "spare cells: $count in place"
 }
 
-# clock port behind a net through buffers alone, or "" where a gate or
-# other cell stands in the way
-proc spare_ungated_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc spare_gates_off_tree {} {
-  set gates {}
+# The spare flops come off their gates while the tree is built, so that each
+# spare gate is a sink like a register; the tree builder had balanced each
+# gate's two idle flops against the registers with chains of delay
+# buffers. Afterwards the flops go back on their gate's output.
+proc spare_flops_off_tree {} {
+  set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match eco_spare_g*_icg [$inst getName]]} {
+    if {![regexp {^eco_spare_g\d+_sdf\d$} [$inst getName]]} {
       continue
     }
     set pin [$inst findITerm CLK]
-    set port [spare_ungated_port [$pin getNet]]
-    if {$port eq ""} {
-      error "[$inst getName] is not on a clock port's net"
-    }
+    lappend flops [list $pin [$pin getNet]]
     $pin disconnect
-    lappend gates [list $inst $port]
   }
-  return $gates
+  return $flops
 }
 
-# Each spare gate takes the net of its domain's tree, driven by a buffer and
-# led back to the port through buffers alone, that has a pin nearest to it,
-# so that its wire adds little to any net. Most registers sit behind gates,
-# and the nearest register on an ungated leaf lay up to 62 um away.
-proc spare_gates_on_leaves {gates} {
-  if {$gates eq ""} {
-    return
+proc spare_flops_on_gates {flops} {
+  foreach flop $flops {
+    lassign $flop pin net
+    $pin connect $net
   }
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set port [spare_ungated_port $net]
-    if {$port eq ""} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend pins [list $port $x $y $net]
-    }
+  if {$flops ne ""} {
+    puts "clock tree: [llength $flops] spare flops back on their gates"
   }
-  set longest 0
-  foreach gate $gates {
-    lassign $gate inst port
-    lassign [$inst getLocation] x y
-    set best NULL
-    set nearest 0
-    foreach pin $pins {
-      lassign $pin pin_port pin_x pin_y net
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$pin_port eq $port && ($best eq "NULL" || $distance < $nearest)} {
-        set best $net
-        set nearest $distance
-      }
-    }
-    if {$best eq "NULL"} {
-      error "no net of the $port tree for [$inst getName]"
-    }
-    [$inst findITerm CLK] connect $best
-    set longest [expr {max($longest, $nearest)}]
-  }
-  puts [format "clock tree: %d spare gates on the nearest nets of their trees, the farthest %.1f um from a pin" \
-    [llength $gates] [microns $longest]]
 }
