@@ -1747,7 +1747,8 @@ module kpd_tb;
   endtask
 
   // the stash of one bank filled through full buckets, then table-full
-  task automatic stash_cases(input int bank, input int buckets [$], ref logic [63:0] again [$]);
+  task automatic stash_cases(input int bank, input int buckets [$], ref logic [63:0] again [$],
+                             output logic [63:0] slot_one);
     logic [63:0] group [$];
     logic [63:0] overflow [$];
     logic [63:0] full_key;
@@ -1765,6 +1766,13 @@ module kpd_tb;
     group = {key_in(bank, buckets[11]), key_in(bank, buckets[12])};
     send_same_type(group, -1);
     overflow = {overflow, group};
+
+    // The stash fills its lowest free slot, so the second path of the bank's
+    // first two stash inserts stays in slot 1 until the epoch ends.
+    if (get_count(bank_stash, bank_key(lane_epoch[0], 2'(bank))) != 2)
+      fail($sformatf("bank %0d holds %0d paths in its stash after its first two stash inserts",
+                     bank, get_count(bank_stash, bank_key(lane_epoch[0], 2'(bank)))));
+    slot_one = group[1];
 
     // f3_four_stash
     group = {key_in(bank, buckets[13]), key_in(bank, buckets[14]), key_in(bank, buckets[15]), key_in(bank, buckets[16])};
@@ -1806,6 +1814,8 @@ module kpd_tb;
     logic [63:0] by_bank [BANKS][$];
     logic [63:0] all_ids [$];
     logic [63:0] full_paths [$];
+    logic [63:0] slot_one [$];
+    longint conflicts [BANKS];
 
     for (int bank = 0; bank < BANKS; bank++) begin
       buckets.delete();
@@ -1815,7 +1825,8 @@ module kpd_tb;
           buckets.push_back(bucket);
       end
       same_bucket_cases(bank, buckets, again);
-      stash_cases(bank, buckets, again);
+      stash_cases(bank, buckets, again, key);
+      slot_one.push_back(key);
     end
     send_again(again);
 
@@ -1891,6 +1902,17 @@ module kpd_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_queue[lane].push_back(close_for());
     wait_idle(4 * FULL_VALUES, "table-full values");
+
+    // stash_slot_types, type 0 and then type 1 twice on the path in stash
+    // slot 1 of each bank, one bank per lane
+    send_same_type(slot_one, 0);
+    send_same_type(slot_one, 1);
+    conflicts = conflict_events;
+    send_same_type(slot_one, 1);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (conflict_events[bank] != conflicts[bank])
+        fail($sformatf("bank %0d flagged a conflict for type 1 repeated on path %h in stash slot 1",
+                       bank, fold(lane_seed[0], slot_one[bank])));
 
     finish_run();
     for (int bank = 0; bank < BANKS; bank++)
