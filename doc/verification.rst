@@ -299,7 +299,8 @@ Each run is one entry of the bench in ``designs/kpd_top.json`` and ends with
      - Same-bucket requests one, two and three apart, stash inserts and
        table-full by a full stash, in every bank. Then every bank is filled
        to 512 IDs, each class carries four backlogged banks in turn, and each
-       ``FULL_COUNTn`` is run past 17,000.
+       ``FULL_COUNTn`` is run past 17,000. Last, the path in stash slot 1 of
+       each bank takes type 0 and then type 1 twice.
    * - ``conflict``
      - All eight types on one path from four lanes, conflict updates one, two
        and three requests apart, and random types on a few paths.
@@ -356,6 +357,11 @@ Each case has a comment label of the same name in the bench.
      - ``table_full``
      - F3
      - two stash inserts in one slot, which gives a path a second ID
+   * - ``stash_slot_types``
+     - ``table_full``
+     -
+     - a type bit lost when stash slot 1 is read, which flags a repeated type
+       as a conflict again
    * - ``f4_partial_grants``, ``single_bank_rotation``
      - ``single_bank``
      - F4
@@ -449,6 +455,17 @@ reset, which must return the count from before it, and otherwise the access of
 ``core_reset_alone`` or ``both_resets``. The four values are predicted exactly
 and timed, so a core reset must have removed the paths and an APB reset must
 have kept them.
+
+``stash_slot_types`` uses the second path of ``f3_consecutive_stash`` in each
+bank. These are the first two stash inserts of the epoch, and the stash fills
+its lowest free slot, so that path stands in slot 1 at any clock period until
+the run ends. The bench checks the premise from its own count of stash
+inserts, which must be 2 after that group. At the end of the run each lane
+sends the path of its own bank a value of type 0 and then two of type 1, each
+group alone, so that every lookup reads the slot and none is forwarded from
+the pipeline. The last value needs bit 1 of the slot's types and must flag no
+conflict, which the exact prediction, the conflict rules and a count of each
+bank's conflicts across that group check.
 
 In ``idle_bank_first_cycle`` two lanes send one value each into the same bank,
 the second 1 to 12 cycles after the first, once on the same path and once on
@@ -908,22 +925,68 @@ either level or at the macro pins, as each case below works through.
        holds them cleared. Later edges of the reset give 0, because the
        decision stage is reset with the bank. No macro pin depends on it.
 
-In the 1100 grade the same draws survive at the top. In the grade bank's
-run at ``b3a544a`` one more survives: bit 1 of the types read from a stash
-hit held at 0 (``rtl/kpd_bank_stash.sv``, line 80). A repeated value of
-that type for a path in the stash would then read as a new type. At 1.0 ns
-``test=table_full`` catches it, and at 0.909 ns no run does. The bench is
-locked for release 1.3, so no run was added. The mutated gate is the
-search's term for stash slot 1. The same fault on that slot alone, in a copy
-of the RTL run with sign-off's seeds, fails ``test=table_full`` with 4 errors
-at 1.0 ns and passes at 0.909 ns, while on every slot it fails with 18 and 16
-errors. The run therefore still checks the types of stash hits at 0.909 ns,
-but none of the hits that need that type bit lands in slot 1. The traffic
-of the run is not the same cycle for cycle at the two periods: with the
-fault on every slot, the first error is path ``06df71bcacae`` in lane 2 at
-cycle 612 at 1.0 ns, and path ``06cf6f061388`` in lane 0 at cycle 616 at
-0.909 ns. It is listed in
-``signoff/pending``.
+In the 1100 grade the same draws survive at the top. The grade bank's run at
+``b3a544a`` had one more survivor, bit 1 of the types read from a stash hit
+held at 0 (``rtl/kpd_bank_stash.sv``, line 80). The mutated gate is the
+search's term for stash slot 1, so a path in that slot that has seen type 1
+reads as if it had not. ``table_full`` caught it at 1.0 ns and not at
+0.909 ns, because its random traffic moves with the period and at 0.909 ns
+none of the stash hits that needed the bit landed in slot 1. The case
+``stash_slot_types`` (see Named cases) now catches it at both periods. In
+sign-off's mutant run it fails ``table_full`` with 14 errors at 0.909 ns, all
+from the case. At 1.0 ns three errors from the earlier traffic come first,
+and the run stops at the bench's limit of 20 errors with the case's last
+message. The case's own check reads as follows at 0.909 ns::
+
+   ERROR at 24946.6 ns, cycle 27444: bank 0 flagged a conflict for type 1 repeated on path 08288e93e1bf in stash slot 1
+
+The mutant runs below were made with ``signoff run signoff/NAME.toml -j 4
+--only mutants``, before the case at ``d8e25c8`` and with it at ``fe3b39f``.
+``kpd_top_1100`` ran the patched bench of ``make eco-count-clear-sources``.
+Sign-off drew the same mutants both times. The figures in brackets count the
+design's own bench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - All, before
+     - All, with the case
+     - Control, before
+     - Control, with the case
+   * - ``kpd_bank``
+     - 30 of 30 (27)
+     - 30 of 30 (27)
+     - 18 of 20 (17)
+     - 18 of 20 (17)
+   * - ``kpd_bank_1100``
+     - 29 of 30 (27)
+     - 30 of 30 (28)
+     - 18 of 20 (17)
+     - 18 of 20 (17)
+   * - ``kpd_top``
+     - 28 of 30 (26)
+     - 28 of 30 (26)
+     - 20 of 20 (19)
+     - 20 of 20 (19)
+   * - ``kpd_top_1100``
+     - 28 of 30 (26)
+     - 28 of 30 (26)
+     - 20 of 20 (19)
+     - 20 of 20 (19)
+
+The survivors at both tops are the two worked through above, and those of
+both banks are the two control mutants above. At ``fe3b39f`` every run passed
+with and without ``+watch`` in ``make sim`` and in ``make
+eco-count-clear-sim``, each at 1.0 ns and with ``SIM_PERIOD_NS=0.909``.
+Sign-off's design and bench checks passed at both grade levels, and all
+thirteen cases of ``make sim-cases`` failed as expected.
+``eco/count_clear/tb.patch`` still applies to the changed bench, with its
+last four hunks 22 lines lower. With a third path added to
+``f3_consecutive_stash`` on a copy of the bench, which is not kept, the check
+of the premise failed in every bank (``bank 0 holds 3 paths in its stash
+after its first two stash inserts``).
 
 A bank mutant that held value bit 34 of a queued request at 0 survived until
 commit ``f0898b5``, because every value carried zeros in bits 39:34. Those bits
@@ -978,6 +1041,9 @@ named there.
      - ``resets``
      - ``no core reset started in 40 of the 81 clk cycles of a CTRL write
        handshake``
+   * - ``bench_stash_slot_one_type``
+     - ``table_full``
+     - ``flagged a conflict for type 1 repeated on path``
 
 The first five failed as expected at commit ``f0898b5``. The bench of commit
 ``b5c70c3``, before the timed values and the rule on refused reads, passed
@@ -986,8 +1052,11 @@ the latency and refused-read cases, ``bench_latency_no_bypass`` with a
 
 The next six cases belong to the macro and partition checks. They fail as
 expected with those checks, and the bench of commit ``34a598e``, which lacks
-them, passed every one in the run named in its case. The last case patches
-the bench and belongs to the reset sweep.
+them, passed every one in the run named in its case.
+``bench_reset_sweep_two_periods`` patches the bench and belongs to the reset
+sweep. ``bench_stash_slot_one_type`` holds bit 1 of stash slot 1's types at
+0, the grade bank's mutant above, and fails as expected at commit ``fe3b39f``
+both at 1.0 ns and with ``SIM_PERIOD_NS=0.909``.
 
 The other new checks were each seen to fail once on a copy of the bench or of
 the RTL made at commit ``d2e2abc``, as below. These copies are not kept.
