@@ -49,7 +49,8 @@ def main():
     parser.add_argument("--height", type=int, default=820)
     arguments = parser.parse_args()
 
-    cells = {line.split()[0].replace("\\", "") for line in open(arguments.cells) if line.strip()}
+    cells = {line.split()[0].replace("\\", "") for line in open(arguments.cells)
+             if line.strip() and not line.startswith("#")}
     units, placed, segments = read_def(arguments.def_file, cells, arguments.net_prefix)
     missing = cells - {name.replace("\\", "") for name in placed}
     if missing:

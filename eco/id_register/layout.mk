@@ -80,6 +80,21 @@ $(ECO_ID_LAYOUT)/views/done: $(ECO_ID_LAYOUT)/views.sha256
 	@cp $(ECO_ID_LAYOUT)/spare_cells.txt $(ECO_ID_LAYOUT)/spares_used.txt $(ECO_ID_LAYOUT)/views/
 	@touch $@
 
+# pictures: each grade level with its spare groups red and their tie nets
+# yellow, and the ID register's edit with the spares it uses red and its
+# new nets yellow, drawn from the GDS and DEF
+runs/%_1100_spares.png: build/%_1100/final.gds build/%_1100/final.def eco/count_clear/eco_picture.py
+	$(PYTHON_EXE) eco/count_clear/eco_picture.py --gds build/$*_1100/final.gds --def build/$*_1100/final.def \
+		--cells build/$*_1100/spare_cells.txt --net-prefix eco_spare_g --width 900 --height 520 \
+		--out build/$*_1100/spares_picture.png
+	magick build/$*_1100/spares_picture.png -colors 32 -strip $@
+
+runs/$(ECO_ID_LEVEL_NAME)_eco.png: $(ECO_ID_LAYOUT)/final.gds $(ECO_ID_LAYOUT)/final.def eco/count_clear/eco_picture.py
+	$(PYTHON_EXE) eco/count_clear/eco_picture.py --gds $(ECO_ID_LAYOUT)/final.gds --def $(ECO_ID_LAYOUT)/final.def \
+		--cells $(ECO_ID_LAYOUT)/spares_used.txt --net-prefix eco_id_ --area 85 70 165 110 --width 900 --height 450 \
+		--out $(ECO_ID_LAYOUT)/eco_picture.png
+	magick $(ECO_ID_LAYOUT)/eco_picture.png -colors 32 -strip $@
+
 # whole sign-off of the ECO'd top, on the patched RTL and bench
 eco-id-register-signoff: $(ECO_ID)/src/done build/synth/$(ECO_ID_LEVEL_NAME)/synth.v \
 		$(ECO_ID_LAYOUT)/final.def $(ECO_ID_LAYOUT)/final.gds
