@@ -191,20 +191,32 @@ define equiv_grade_inputs
 endef
 
 .PHONY: equiv-grade-placed equiv-grade-final equiv-grade-fault grade-equiv
+# Synthesis's stage hints left the spare-celled bank's placed proof with no
+# answer on a way macro's read gate (exit 2 after 40 s); without them it is
+# proved in seconds, so the grade's layout proofs go without.
 equiv-grade-placed:
 	$(call equiv_grade_inputs,$(LEVEL))
-	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_GOLDENS=rtl \
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_GOLDENS=rtl EQUIV_LAYOUT_HINTS= \
 		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(LEVEL)/4_place.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_placed
 
 equiv-grade-final:
 	$(call equiv_grade_inputs,$(LEVEL))
-	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) \
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_HINTS= \
 		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(LEVEL)/final.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_final
 
 equiv-grade-fault:
 	$(call equiv_grade_inputs,$(grade_top))
-	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=$(grade_top) \
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=$(grade_top) EQUIV_LAYOUT_HINTS= \
 		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(grade_top)/final.v EQUIV_LAYOUT_OUT=build/$(grade_top)/equiv_final
+
+# the ECO levels of the grade, whose layouts are edits of a grade level's
+grade_eco_levels = $(foreach pair,$(GRADE_ECO_LEVELS),$(firstword $(subst :, ,$(pair))))
+
+.PHONY: equiv-grade-eco-fault
+equiv-grade-eco-fault:
+	$(call equiv_grade_inputs,$(LEVEL))
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_HINTS= \
+		EQUIV_LAYOUT_NETLIST=$(GRADE_LAYOUTS)/$(LEVEL)/final.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_final
 
 # every proof runs, also after one has failed
 grade-equiv:
@@ -215,8 +227,13 @@ grade-equiv:
 		$(MAKE) --no-print-directory equiv-grade-final LEVEL=$$level || failed="$$failed $$level:final"; \
 	done; \
 	$(MAKE) --no-print-directory equiv-grade-fault || failed="$$failed $(grade_top):fault"; \
+	for level in $(grade_eco_levels); do \
+		$(MAKE) --no-print-directory equiv LEVEL=$$level || failed="$$failed $$level:synth"; \
+		$(MAKE) --no-print-directory equiv-grade-final LEVEL=$$level || failed="$$failed $$level:final"; \
+		$(MAKE) --no-print-directory equiv-grade-eco-fault LEVEL=$$level || failed="$$failed $$level:fault"; \
+	done; \
 	test -z "$$failed" || { echo "grade proofs failed:$$failed"; exit 1; }; \
-	echo "every proof of $(GRADE_LEVELS) passed, and the moved input was caught"
+	echo "every proof of $(GRADE_LEVELS) $(grade_eco_levels) passed, and the moved inputs were caught"
 
 endif
 
