@@ -81,7 +81,8 @@ File                            Content
 ``flow/flow.mk``                stage rules and the targets of each level
 ``flow/common/``                procedures, scan swap and stitching, stage
                                 checks, final database, views, pictures, drop
-                                estimate and GDS merge
+                                estimate, GDS merge, metal-only routing and
+                                the DEF comparison
 ``flow/setup/``                 set-up generator, kit reader and stamps
 ``flow/check_layout.py``        floorplan and scan check of a placed level
 ``tools/``                      synthesis script and the tools' make include
@@ -197,6 +198,115 @@ The counter clear of release 1.2 (``eco/count_clear/``) is the first such
 change. Its targets are ``make eco-count-clear`` (database, DEF, netlist,
 parasitics and the new scan chain list), ``make eco-count-clear-gds`` and
 ``make eco-count-clear-views``.
+
+Metal-only change on a routed level
+-----------------------------------
+
+A change after the masks are made keeps every cell and filler where it is and
+changes connections alone, for example a spare cell taken off its tie net
+and connected into logic. Only the nets whose connections changed are routed
+again, and every other net keeps its wiring exactly. The router's own
+incremental route, which the counter clear used, cannot promise that,
+because it may move a neighbour's wire to make way and it routes a changed
+net anew up to the level's top layer. The edit script therefore moves the
+pins at the net level on the opened final database and hands the changed
+nets to ``eco_route`` in ``flow/common/eco_route.tcl``:
+
+.. code-block:: tcl
+
+   source flow/common/eco_route.tcl
+   set lefs [concat $kpd_tech_lef $kpd_cell_lefs $kpd_macro_lefs]
+   eco_route $changed_nets $build_dir/eco_route -top_layer M4 -lefs $lefs
+   eco_route_check $build_dir/eco_route
+
+=============================== ==================================================
+Option                          Meaning
+=============================== ==================================================
+``-lefs``                       technology, cell and macro LEF files of the
+                                level, which the scratch session reads
+``-bottom_layer``               lowest layer for new wire (``M2``)
+``-first_top_layer``            highest layer for new wire in the first try
+                                (``M3``)
+``-top_layer``                  highest layer for new wire in the last try
+                                (``M4``)
+``-cover_macros``               layers closed over macros in the scratch
+                                session, as the routed stage closes ``M5``
+                                (none)
+=============================== ==================================================
+
+The procedure works in these steps:
+
+#. The open database is written as ``patched.def`` in the working folder,
+   with the changed nets' wiring as it was.
+#. A scratch session, a new process of the same router, reads the LEF files
+   and that DEF. Every other net becomes a special net whose wiring is
+   copied shape by shape into special wires, which the router takes as
+   fixed.
+#. Global routing on the layers from the bottom layer to the try's top
+   layer gives the changed nets their guides, and detailed routing completes
+   each changed net from its own wiring. Because the router takes up again
+   a net that has wire above its top layer, detailed routing is given the
+   highest layer of the changed nets' own wiring, and the guides keep new
+   wire low.
+#. A try is clean when the router reports no violation, every changed net
+   with two or more pins has wire, and no changed net's wiring differs above
+   the try's top layer. Otherwise the next try runs one layer higher, up to
+   ``-top_layer``, and the call stops with an error after the last. The first
+   try starts no lower than the highest layer on which a changed pin must be
+   met, so a changed net on a macro pin, which lies on M4, starts at M4.
+#. The changed nets' wiring is decoded step by step, written to
+   ``wires_LAYER.txt`` and encoded again into the open database, so their
+   DEF entries are the same as the scratch session's.
+#. Every pin of a changed net must lie on one piece of metal with its wire,
+   and no wire shape may lie apart from it (``connectivity.rpt``).
+
+``eco_route_check`` then runs the router's rule check on the whole design
+and ``check_antennas``, and stops on any violation. ASAP7's LEF states no
+antenna rules, so the antenna check passes by construction there. The
+edit script writes the database and the DEF as any stage does.
+
+A layer counts as changed where a net's wires cover another area or one of
+its vias is gone or new, a via counting on its cut and both metal layers.
+This is how sign-off's ``[frozen]`` check counts layers, so a wire cut in two
+is no change, while a via removed from inside a wire changes the metal layer
+around it. The router also takes away a changed net's branch to a pin that
+the net has lost, and where that branch climbs above the top layer, every try
+below it fails and ``-top_layer`` must be raised.
+
+In the scratch session a held net with a non-default rule is a special net
+without that rule, so new wire keeps only the LEF spacing from a clock
+wire. Sign-off's routing check holds such nets to the LEF spacing as well.
+
+``flow/common/def_compare.py`` compares the DEF before and after net by net.
+It lists the nets with new wiring or connections, and for each layer the nets
+that changed there, whether the layer's mask changed (the changed nets'
+shapes taken together, vias included) and the wiring statements removed and
+added. Given the list of nets that may change, it fails on a change to any
+other net, a supply net included, and on any change outside the nets and
+vias, such as a moved cell. Its cases are in ``tests/test_def_compare.py``.
+
+The change's sign-off configuration has a ``[frozen]`` table against the
+base's final DEF with ``keep = ["placement", "base_layers", "clock_tree",
+"pins", "outline"]`` and the layers above the change's top layer under
+``layers``, so that the check confirms which masks are unchanged.
+
+=============================== ==================================================
+Target                          Result
+=============================== ==================================================
+``eco-route-trial``             six gate inputs of the routed bank moved onto
+                                nearby nets, the changed nets routed with every
+                                other wire held, and the DEF compared, in
+                                ``build/eco_route/kpd_bank_trial/``
+``eco-route-faults``            the comparison failing on a held wire moved by
+                                one unit, the connectivity check on an open
+                                pin and the rule check on a short
+``eco-route-stock``             the same change with the router's own
+                                incremental route, for comparison
+=============================== ==================================================
+
+``ECO_ROUTE_LEVEL``, ``ECO_ROUTE_EDITS``, ``ECO_ROUTE_SPACING`` (least
+distance between moved gates in um) and ``ECO_ROUTE_TOP`` change the trial.
+Its results are in the run record Metal-only routing trial.
 
 Speed grades
 ------------
