@@ -186,8 +186,8 @@ def statement_layers(statement, via_layers):
 
 def statement_shapes(statement, width, vias):
     """Wire boxes (layer, x1, y1, x2, y2) and vias (name, x, y) of one
-    regular wiring statement; None where it holds what this script does not
-    draw."""
+    regular wiring statement, or None where it holds what this script does
+    not draw."""
     layer = statement[1]
     boxes = []
     placed = []
@@ -287,8 +287,8 @@ class Design:
         return by_layer
 
     def shapes_by_layer(self, key):
-        """Wire boxes and vias of a regular net by layer, a via on each of
-        its layers; None where some statement cannot be drawn."""
+        """Wire boxes and vias of a regular net by layer, with a via on each
+        of its layers, or None where some statement cannot be drawn."""
         if key[0] != 'NETS':
             return None
         properties = self.nets[key][1].split()

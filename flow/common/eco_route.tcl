@@ -1,8 +1,7 @@
-# Metal-only routing of changed nets on a routed database. The router moves
-# neighbours' wires and clock trunks when it completes a net in place, so
-# the changed nets are completed in a scratch session read from DEF, where
-# every other net is special and its wiring fixed, and only their wires
-# are copied back into the open database.
+# The router moves neighbours' wires and clock trunks when it completes a
+# net in place, so the changed nets are completed in a scratch session read
+# from DEF, where every other net is special and its wiring fixed, and only
+# their wires are copied back into the open database.
 
 set eco_route_script [file normalize [info script]]
 
@@ -37,7 +36,7 @@ proc eco_route_find_net {block name} {
   return $net
 }
 
-# a net that needs wire: two or more pins
+# a net with two or more pins needs wire
 proc eco_route_pin_count {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
@@ -373,7 +372,7 @@ proc eco_route_decode {wire} {
         lappend steps [list rect {*}[$decoder getRect]]
       }
       9 - 10 {
-        # pin references are rebuilt by the parent's own tools
+        # pin references are left out, as a DEF leaves them out
       }
       11 {
         set rule [$decoder getRule]
@@ -497,8 +496,8 @@ proc eco_route_splice {path names} {
   return $count
 }
 
-# Each pin and wire shape of a changed net, as boxes {layer x1 y1 x2 y2};
-# a via's boxes make one shape.
+# Each pin and wire shape of a changed net as its boxes {layer x1 y1 x2 y2}.
+# The boxes of a via make one shape.
 proc eco_route_net_parts {net} {
   set parts {}
   foreach iterm [$net getITerms] {
