@@ -60,8 +60,8 @@ lost, and with it a VIA34::
 
 The via sat inside an M4 wire, so the M4 mask is unchanged, while the frozen
 check counts M4 as changed. Each try's detailed route took 2.1 to 2.4 s of
-wall time. Earlier runs of the same target took 7.2 and 7.5 s, and the last
-two runs wrote the same DEF (SHA-256 beginning ``c40267d09498``). The
+wall time. Other runs of the same target took 7.0 to 7.5 s, and the last
+three wrote the same DEF (SHA-256 beginning ``c40267d09498``). The
 changed nets' DEF entries written from the database are identical to those
 of the scratch session, checked once by writing the scratch session's DEF. The whole
 ``make eco-route-trial`` took about 20 s and ``make eco-route-faults`` 31 s.
