@@ -366,6 +366,40 @@ and 1.7%, and both sums stay under 2.5% (2.15% and 2.21% for the grade).
 The chip tree must bring the neighbours' registers to the grade's own
 arrival.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels of the 1100 grade hold groups of spare cells for later changes
+made in metal alone. Each group has two scan flops, a clock gate, two
+buffers, two inverters, two NAND2, two NOR2, an AO21, an OA21, an XOR2 and
+its own tie-high and tie-low cells (``doc/flow.rst``, section Spare
+cells). The partition holds 34 groups and the top 45, three of them on
+``pclk`` beside the APB registers. Each level lists its spare cells in
+``views/spare_cells.txt`` (instance, cell, place in um, group, clock
+domain), and instance names start with ``eco_spare``. The spare flops
+are in no scan chain, their gate is closed while ``scan_en`` is low, and
+they toggle in shift mode without reaching any other register.
+
+The grade delivers the top of the ID register's change,
+``kpd_top_1100_id``, whose files stand in ``build/kpd_top_1100_id/``
+(``final.gds`` and ``views/``) with the grade bank's views. It is the
+grade top of this release with 39 spares wired into the APB read path and
+the changed nets routed on M1 to M4. Its base layers, placement, pins,
+outline, clock tree and every layer from V4 up are those of
+``kpd_top_1100``. ``views/spares_used.txt`` lists the spares that it uses.
+The 1.0 GHz grade delivers the counter-clear top as before.
+
+A later metal-only change takes its cells from the spare list, nearest
+first, from spares that no earlier change used, and ties no used spare back.
+Its edit script reconnects pins only, and its nets are routed with every
+other wire held (``flow/common/eco_route.tcl``). It is proved by sign-off's
+``[frozen]`` table against the database that it starts from, with
+``base_layers``, ``placement`` and ``clock_tree`` kept and the unchanged
+metal and via layers named, by the equivalence of its netlist with the
+patched RTL and the patched synthesis, and by the level's whole sign-off.
+A spare flop joins a scan chain by metal, and its gate's enable then moves
+from ``scan_en`` to the function's enable.
+
 Estimates
 ---------
 

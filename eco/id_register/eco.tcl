@@ -99,4 +99,5 @@ if {[catch {eco_route $changed $build_dir/route -lefs $lefs -top_layer M7} messa
   }
   error "eco: $added spares under the route's last violations set aside, run again ($message)"
 }
+eco_route_check $build_dir/route
 save_stage eco

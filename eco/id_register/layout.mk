@@ -95,6 +95,14 @@ runs/$(ECO_ID_LEVEL_NAME)_eco.png: $(ECO_ID_LAYOUT)/final.gds $(ECO_ID_LAYOUT)/f
 		--out $(ECO_ID_LAYOUT)/eco_picture.png
 	magick $(ECO_ID_LAYOUT)/eco_picture.png -colors 32 -strip $@
 
+# slack into the read-data and error flops before and after the edit
+ECO_ID_APB_PATHS = @env $(ECO_ID_ENV) APB_PATHS_DIR=$1 APB_PATHS_FILE=$2 FLOW_STAGE_SCRIPT=eco/id_register/apb_paths.tcl \
+	$(PNR_RUN) flow/common/grade_stage.tcl > $2.log 2>&1 || { tail -n 20 $2.log; exit 1; }
+
+$(ECO_ID_LAYOUT)/apb_paths.txt: $(ECO_ID_LAYOUT)/final.odb $(ECO_ID_BASE)/final.odb eco/id_register/apb_paths.tcl
+	$(call ECO_ID_APB_PATHS,$(ECO_ID_BASE),$(ECO_ID_LAYOUT)/apb_paths_before.txt)
+	$(call ECO_ID_APB_PATHS,$(ECO_ID_LAYOUT),$@)
+
 # whole sign-off of the ECO'd top, on the patched RTL and bench
 eco-id-register-signoff: $(ECO_ID)/src/done build/synth/$(ECO_ID_LEVEL_NAME)/synth.v \
 		$(ECO_ID_LAYOUT)/final.def $(ECO_ID_LAYOUT)/final.gds
