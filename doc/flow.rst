@@ -472,7 +472,7 @@ count. The top's rows form a band 37.5 um high, which holds three lines of
 groups, and 15 groups across at 17.0 um keep every point of the band within
 about 10.5 um of a group, as the bank's grid does. Two of the bank's points
 fall on the way macros. The domain of a group is ``clk``, except inside the
-box of the ``pclk`` registers, enlarged by half a step, where three of the
+box of the ``pclk`` registers, enlarged by half a step, where two of the
 top's groups take ``pclk``.
 
 The groups go in through ``flow/common/grade_stage.tcl`` and
@@ -493,21 +493,31 @@ Three further changes in the wrapper are due to the spares:
   have no clock and the stage's constraint check lists their clock pins,
   while sign-off's ``constrained`` check times them. With spares the stage's
   check runs with ``scan_en`` free.
-* The tree builder balanced each spare gate's branch against the registers
-  and put 270 buffers and two levels into the bank's tree. The spare gates
-  come off the clock while the tree is built and then hang on the nearest
-  leaf buffer's net of their domain. Their flops time only against
-  themselves, so their latency matters to no path.
+* The tree builder balanced each spare gate's two idle flops against the
+  registers with chains of delay buffers ahead of the gate, which put 270
+  buffers and two levels into the bank's tree. The spare flops come off
+  their gate while the tree is built, so that the gate is a sink like a
+  register, and go back on its output afterwards. Their latency then
+  exceeds the gate's by the gate's delay, and it matters to no path, since
+  each flop times only against itself. Two other ways were tried and
+  dropped: with the gates hung on the nearest ungated leaf after the tree,
+  a leaf took a wire of up to 62 um and sign-off's port skew (77 ps against
+  45 ps) and clock slew failed in the bank; with the gates on the nearest
+  net of any level of the tree, the trunks took the loads.
 * In the bank's placement with the spare groups, the tree builder formed
   leaf clusters of 8 to 16 registers, against 20 to 25 in release 1.3, and
   came out two levels deeper and about 100 ps later. ``cts_sink_cluster``
-  holds the clusters to 24. The bank's latency is still about 30 ps above
-  release 1.3's, which adds two buffer stages ahead of the top's band tree
-  and moves the band's mean arrival about 85 ps later. The top's output
-  buffers take their gate enables from ``col*_tready``, whose budget counts
-  from that mean, so each of their eight gates gets one ``BUFx4`` of clock
-  delay (``late_clock_gates``), the remedy that the grade's plan gave that
-  path.
+  holds the clusters to 24. The bank's insertion delay is still about
+  50 ps above release 1.3's, which adds two buffer stages ahead of the
+  top's band tree and moves the band's mean arrival about 85 ps later. The
+  top's output buffers take their gate enables from ``col*_tready`` and the
+  lanes' input buffers from ``tok*_tvalid``, whose budgets count from that
+  mean, while the tree clocks those gates well ahead of it. Each of their
+  16 gates gets one ``BUFx4`` of clock delay (``late_clock_gates``), the
+  remedy that the grade's plan gave the ``tready`` path, which also moves
+  the registers behind the gates. The output gates' buffers took the top's
+  tree stage from +30.4 ps to +61.3 ps, and in a later layout the lanes'
+  from +41.6 ps to +67.3 ps. The final layout has +46.4 ps there.
 
 Starting the next block
 -----------------------

@@ -373,7 +373,7 @@ Both levels of the 1100 grade hold groups of spare cells for later changes
 made in metal alone. Each group has two scan flops, a clock gate, two
 buffers, two inverters, two NAND2, two NOR2, an AO21, an OA21, an XOR2 and
 its own tie-high and tie-low cells (``doc/flow.rst``, section Spare
-cells). The partition holds 34 groups and the top 45, three of them on
+cells). The partition holds 34 groups and the top 45, two of them on
 ``pclk`` beside the APB registers. Each level lists its spare cells in
 ``views/spare_cells.txt`` (instance, cell, place in um, group, clock
 domain), and instance names start with ``eco_spare``. The spare flops

@@ -64,24 +64,43 @@ set error_new [spare_gate nor [flop_place $error_flop] [list A $error_old_n B $i
 
 # Read data: the old data is 0 whenever id_read is 1, so an XOR2 or an OA21
 # with a tied-high B serves as the OR. Each revision bit goes through an
-# AO21 whose A2 is on its own group's tie cell.
-set read_drivers [list [spare_gate buf $centre [list A $id_read] eco_id_read_a] \
-  [spare_gate buf $centre [list A $id_read] eco_id_read_b]]
+# AO21 whose A2 is on its own group's tie cell. The gates first take
+# id_read itself, and then the buffers below share them out.
 set used 0
 for {set bit 0} {$bit < 32} {incr bit} {
   set flop [lindex $data_flops $bit]
   set old [[$flop findITerm D] getNet]
-  set driver [lindex $read_drivers [expr {$bit % 2}]]
   if {$bit < 8} {
-    set new [spare_revision_bit [flop_place $flop] $driver $old [expr {($revision >> $bit) & 1}] eco_id_data]
+    set new [spare_revision_bit [flop_place $flop] $id_read $old [expr {($revision >> $bit) & 1}] eco_id_data]
   } elseif {($id_value >> $bit) & 1} {
-    set new [spare_or [flop_place $flop] $driver $old eco_id_data]
+    set new [spare_or [flop_place $flop] $id_read $old eco_id_data]
   } else {
     continue
   }
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $new
   incr used
+}
+
+# The data gates spread over about 100 um, and two buffers at the centre
+# left six of their pins at 330 ps of slew against 320 ps. They are split
+# by place into four sets, each driven by a buffer nearest to its centre.
+set loads {}
+foreach iterm [$id_read getITerms] {
+  if {[$iterm isInputSignal] && [string match *data* [[[[$iterm getInst] getFirstOutput] getNet] getName]]} {
+    lappend loads [concat [list $iterm] [inst_xy [$iterm getInst]]]
+  }
+}
+set loads [lsort -integer -index 1 $loads]
+set sets 4
+for {set part 0} {$part < $sets} {incr part} {
+  set first [expr {$part * [llength $loads] / $sets}]
+  set last [expr {($part + 1) * [llength $loads] / $sets - 1}]
+  set members [lrange $loads $first $last]
+  set branch [spare_gate buf [centroid $members] [list A $id_read] eco_id_read_branch]
+  foreach member $members {
+    move_pin [lindex $member 0] $branch
+  }
 }
 puts "eco: $used read-data bits rewired"
 hold_spare_ties
