@@ -29,7 +29,7 @@ help:
 	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
-	@echo "make signoff          all five levels to GDS, their whole sign-off, proofs and the own checks"
+	@echo "make signoff          all six levels to GDS, their whole sign-off, proofs and the own checks"
 	@echo "make views            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # reference model tests
@@ -123,9 +123,12 @@ signoff:
 	$(MAKE) kpd_top_1100-gds
 	$(MAKE) kpd_top_1100-signoff
 	$(MAKE) kpd_top_1100-views
+	$(MAKE) eco-id-register-gds eco-id-register-views
+	$(MAKE) eco-id-register-signoff
 	$(MAKE) grade-equiv
 	@status=0; \
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final || status=$$?; \
 	$(MAKE) eco-count-clear-checks || status=$$?; \
 	$(MAKE) grade-checks || status=$$?; \
+	$(MAKE) eco-id-register-checks || status=$$?; \
 	exit $$status
