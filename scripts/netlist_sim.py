@@ -93,6 +93,32 @@ def instances(text, module):
     return found
 
 
+# A level's spare cells (instance, cell, x, y, group, domain), less those
+# that an ECO has taken into its logic (instance, cell, group, distance).
+def read_spares(path, used_path=None):
+    spares = {}
+    for number, line in enumerate(read_text(path, "spare cell list").splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        spares[fields[0]] = fields[1]
+    if not spares:
+        fail(f"{path} lists no spare cell")
+    if used_path:
+        for number, line in enumerate(read_text(used_path, "list of used spares").splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                fail(f"{used_path}:{number}: cannot read '{line}'")
+            if spares.get(fields[0]) != fields[1]:
+                fail(f"{used_path}:{number}: {fields[0]}, a {fields[1]}, is not a spare of {path}")
+            del spares[fields[0]]
+    return spares
+
+
 def escaped(name):
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
         return name

@@ -5,12 +5,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist_sim import (PROJECT_MODELS, fail, kit_models, main_wrapper,
-                         module_ports, instances, netlist_for_simulation, read_text,
+                         module_ports, instances, netlist_for_simulation, read_spares, read_text,
                          run_simulation, simulator_command, write_file_list)
 
 PERIOD_NS = 10
 MARKER_BITS = 16
 RANDOM_BITS = 64
+FLOP_CELLS = re.compile(r"^(DFF|SDF)")
 
 
 def read_chains(path):
@@ -73,6 +74,24 @@ def partition_stub(module, ports, chain_ports, chains_per_copy, copies):
             lines.append(f"  assign {name} = '0;")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
+
+
+# Every flop of the netlist is in a chain, or is a listed spare, and no spare
+# is in a chain. A spare's cell must match the list, or the list is of
+# another layout.
+def flops_outside_chains(cells, chains, spares):
+    for name, cell in sorted(spares.items()):
+        if name not in cells:
+            fail(f"the spare list names {name}, which is not in the netlist")
+        if cells[name] != cell:
+            fail(f"the spare list gives {name} as a {cell}, the netlist as a {cells[name]}")
+    chained = {flop: chain["in"] for chain in chains for flop in chain["flops"]}
+    spare_flops = sorted(name for name, cell in spares.items() if FLOP_CELLS.match(cell))
+    problems = [f"{name}, a listed spare, is in chain {chained[name]}" for name in spare_flops if name in chained]
+    problems += [f"{name}, a {master}, is in no chain and is not a listed spare"
+                 for name, master in sorted(cells.items())
+                 if FLOP_CELLS.match(master) and name not in chained and name not in spares]
+    return [name for name in spare_flops if name not in chained], problems
 
 
 def testbench(top, ports, chains, scan_enable):
@@ -167,6 +186,8 @@ def main():
                         help="MODULE=NETLIST:SCAN_IN:SCAN_OUT:CLOCK:NUMBER:CHAINS for each black box whose "
                              "chains pass through the top, such as kpd_bank=build/kpd_bank/4_place.v:"
                              "scan_in:scan_out:clk:ctl_bank_id:2")
+    parser.add_argument("--spares", help="spare cell list of the level, whose flops stay out of the chains, as "
+                                         "LIST or LIST:USED with the spares that an ECO took into its logic")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
@@ -194,6 +215,16 @@ def main():
             falling += master.startswith("SDFL")
         # falling-edge flops shift first, half a cycle ahead of the rest
         chain["latency"] = chain["length"] - (1 if falling else 0)
+
+    spares = {}
+    if arguments.spares:
+        listed, _, used = arguments.spares.partition(":")
+        spares = read_spares(listed, used or None)
+    spare_flops, problems = flops_outside_chains(cells, chains, spares)
+    if arguments.spares:
+        print(f"{len(spare_flops)} spare flops outside the chains:")
+        for name in spare_flops:
+            print(f"  {name}")
 
     sources = list(PROJECT_MODELS)
     for partition in arguments.partition:
@@ -257,7 +288,9 @@ def main():
         print(f"{state:6} {chain['in']} to {chain['out']} on {chain['clock']}{through}: "
               f"{latency} cycles, {polarity}, {checked} bits checked, {wrong} wrong")
     print(f"{len(chains) - failed} passed, {failed} failed")
-    if failed or verdict[-1] != "SCAN SHIFT PASS":
+    for problem in problems:
+        print(f"FAILED {problem}")
+    if failed or problems or verdict[-1] != "SCAN SHIFT PASS":
         return 1
     return 0
 

@@ -16,11 +16,11 @@ def simulator():
     return result.stdout.strip()
 
 
-def shift(simulator, tmp_path, netlist, chains):
+def shift(simulator, tmp_path, netlist, chains, *more):
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "scan_shift.py"),
          "--netlist", str(CASES / netlist), "--chains", str(CASES / chains),
-         "--top", "checks_scan", "--out", str(tmp_path), "--simulator", simulator, "--timeout", "120"],
+         "--top", "checks_scan", "--out", str(tmp_path), "--simulator", simulator, "--timeout", "120", *more],
         cwd=ROOT, capture_output=True, text=True, timeout=300)
 
 
@@ -53,6 +53,46 @@ def test_missing_netlist_stops_the_check(simulator, tmp_path):
     result = shift(simulator, tmp_path, "no_such_netlist.v", "checks_scan_chains.txt")
     assert result.returncode == 2
     assert "no_such_netlist.v does not exist" in result.stderr
+
+
+def test_spare_flops_are_listed_apart(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_spares.v", "checks_scan_chains.txt",
+                   "--spares", str(CASES / "checks_scan_spares.txt"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 spare flops outside the chains:\n  eco_spare_g00_sdf0\n  eco_spare_g00_sdf1\n" in result.stdout
+    assert "2 passed, 0 failed" in result.stdout
+
+
+def test_flop_outside_the_chains_fails(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_spares.v", "checks_scan_chains.txt")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "2 passed, 0 failed" in result.stdout
+    assert "FAILED eco_spare_g00_sdf0, a SDFHx1_ASAP7_75t_R, is in no chain and is not a listed spare" in result.stdout
+    assert "FAILED eco_spare_g00_sdf1" in result.stdout
+
+
+def test_used_spare_flop_outside_the_chains_fails(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_spares.v", "checks_scan_chains.txt",
+                   "--spares", f"{CASES / 'checks_scan_spares.txt'}:{CASES / 'checks_scan_spares_used.txt'}")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "1 spare flops outside the chains:\n  eco_spare_g00_sdf0\n" in result.stdout
+    assert "FAILED eco_spare_g00_sdf1, a SDFHx1_ASAP7_75t_R, is in no chain and is not a listed spare" in result.stdout
+
+
+def test_spare_flop_in_a_chain_fails(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_spare_in_chain.v", "checks_scan_chains_spare.txt",
+                   "--spares", str(CASES / "checks_scan_spares.txt"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "1 spare flops outside the chains:\n  eco_spare_g00_sdf1\n" in result.stdout
+    assert "ok     scan_in[1] to scan_out[1] on clk: 3 cycles, inverting" in result.stdout
+    assert "FAILED eco_spare_g00_sdf0, a listed spare, is in chain scan_in[1]" in result.stdout
+
+
+def test_spare_list_of_another_layout_stops_the_check(simulator, tmp_path):
+    result = shift(simulator, tmp_path, "checks_scan_good.v", "checks_scan_chains.txt",
+                   "--spares", str(CASES / "checks_scan_spares.txt"))
+    assert result.returncode == 2
+    assert "the spare list names eco_spare_g00_icg, which is not in the netlist" in result.stderr
 
 
 def shift_top(simulator, tmp_path, netlist):
