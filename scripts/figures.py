@@ -1,11 +1,12 @@
 import argparse
+import gzip
 import json
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_sim import CheckError, fail, read_text
+from netlist_sim import CheckError, fail, read_spares, read_text
 
 SLVT_LIMIT_PCT = 28.0
 GATED_LIMIT_PCT = 90.0
@@ -21,6 +22,7 @@ PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 FLOP_CELLS = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
 CLOCK_PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
+SPARE_PREFIX = "eco_spare"
 
 
 def figure(level, name, value, unit=""):
@@ -132,8 +134,48 @@ def area_figures(arguments):
     figure(level, "cells", logic_count)
     figure(level, "slvt_cells", slvt_count)
     figure(level, "slvt_share_pct", f"{slvt:.2f}")
+    if arguments.spares:
+        spare_area(arguments, components, sizes, cells)
     return verdict(level, f"SLVT {slvt:.2f}% of {logic_count} cells, limit {SLVT_LIMIT_PCT:g}%",
                    slvt <= SLVT_LIMIT_PCT)
+
+
+# Spare area of a layout beside the logic's starting utilization, which the
+# floorplan sets from the scan stage's cells and macros over the core, before
+# the spares are placed.
+def spare_area(arguments, components, sizes, cells):
+    level = arguments.level
+    listed_path, _, used_path = arguments.spares.partition(":")
+    listed = read_spares(listed_path)
+    unused = read_spares(listed_path, used_path or None)
+    placed = {name: master for name, master, *_ in components}
+    check_spares(listed, placed, arguments.def_file)
+    strays = sorted(name for name in placed if name.startswith(SPARE_PREFIX) and name not in listed)
+    if strays:
+        fail(f"{arguments.def_file} holds {len(strays)} cells named as spares that the list lacks, such as {strays[0]}")
+    area = {name: sizes[cell][0] * sizes[cell][1] for name, cell in listed.items()}
+    spare = sum(area.values())
+    idle = sum(area[name] for name in unused)
+    figure(level, "spare_cells", len(listed))
+    figure(level, "spare_um2", f"{spare:.2f}")
+    figure(level, "spare_share_of_cells_pct", f"{100.0 * spare / (cells - spare):.2f}")
+    if used_path:
+        figure(level, "used_spare_cells", len(listed) - len(unused))
+        figure(level, "unused_spare_um2", f"{idle:.2f}")
+    if not arguments.start:
+        return
+    start = read_figures(arguments.start)
+    missing = [name for name in ("cells", "macros", "core") if name not in start]
+    if missing:
+        fail(f"{arguments.start} has no {missing[0]} figure")
+    core = float(start["core"])
+    logic = 100.0 * (float(start["cells"]) + float(start["macros"])) / core
+    figure(level, "start_utilization_pct", f"{logic:.2f}")
+    figure(level, "start_spare_pct", f"{100.0 * spare / core:.2f}")
+    figure(level, "start_utilization_with_spares_pct", f"{logic + 100.0 * spare / core:.2f}")
+    print(f"starting utilization of the logic {logic:.2f}%, with {len(listed)} spare cells of {spare:.1f} um2 "
+          f"beside it ({100.0 * spare / core:.2f}% of the {core:.1f} um2 core, {logic + 100.0 * spare / core:.2f}% "
+          f"together)")
 
 
 def net_map(text, module):
@@ -158,10 +200,28 @@ def net_map(text, module):
     return drivers, loads, assigns
 
 
-def gated_flops(path, top):
+# LIST or LIST:USED, the level's spare cells less those an ECO took
+def spare_argument(argument):
+    if not argument:
+        return {}
+    listed, _, used = argument.partition(":")
+    return read_spares(listed, used or None)
+
+
+def check_spares(spares, cells, where):
+    for name, cell in sorted(spares.items()):
+        if name not in cells:
+            fail(f"the spare list names {name}, which is not in {where}")
+        if cells[name] != cell:
+            fail(f"the spare list gives {name} as a {cell}, {where} as a {cells[name]}")
+
+
+def gated_flops(path, top, spares=None):
     text = read_text(path, "netlist")
     drivers, cells, assigns = net_map(text, top)
-    gated = ungated = 0
+    spares = spares or {}
+    check_spares(spares, {name: master for name, (master, _) in cells.items()}, path)
+    gated = ungated = spare = spare_gated = 0
     unknown = []
     for name, (master, connections) in cells.items():
         if not FLOP_CELLS.match(master):
@@ -189,12 +249,16 @@ def gated_flops(path, top):
             ungated += 1
         else:
             unknown.append(name)
+            continue
+        if name in spares:
+            spare += 1
+            spare_gated += source == "gate"
     if unknown:
         fail(f"the clock of {len(unknown)} flops traces to neither a port nor a clock gate, such as {unknown[0]}")
     total = gated + ungated
     if total == 0:
         fail(f"{path} holds no flops")
-    return {"flops": total, "gated": gated}
+    return {"flops": total, "gated": gated, "spare_flops": spare, "spare_gated": spare_gated}
 
 
 # Cells that every edge of a clock port reaches: the buffers and inverters
@@ -231,10 +295,13 @@ def ungated_clock_cells(path, top, clock_ports):
     return found
 
 
-def gating_figures(arguments):
-    counts = gated_flops(arguments.netlist, arguments.top)
+def gating_figures(arguments, spares):
+    counts = gated_flops(arguments.netlist, arguments.top, spares)
     figure(arguments.level, "flops", counts["flops"])
     figure(arguments.level, "gated_flops", counts["gated"])
+    if spares:
+        figure(arguments.level, "spare_flops", counts["spare_flops"])
+        figure(arguments.level, "spare_gated_flops", counts["spare_gated"])
     return counts
 
 
@@ -290,8 +357,165 @@ def power_figures(arguments):
         fail("sustained standard-cell power is not positive")
     share = 100.0 * powers["idle"] / powers["sustained"]
     figure(arguments.level, "idle_share_pct", f"{share:.2f}")
-    return verdict(arguments.level, f"idle standard-cell power {share:.2f}% of sustained, limit {IDLE_LIMIT_PCT:g}%",
-                   share <= IDLE_LIMIT_PCT)
+    met = verdict(arguments.level, f"idle standard-cell power {share:.2f}% of sustained, limit {IDLE_LIMIT_PCT:g}%",
+                  share <= IDLE_LIMIT_PCT)
+
+    spares = spare_argument(arguments.spares)
+    if spares:
+        if not arguments.liberty:
+            fail("the spares' pin loads need the --liberty files of the power corner")
+        capacitances = LibertyPins(arguments.liberty)
+        spare = {}
+        for kind, path in (("sustained", arguments.sustained), ("idle", arguments.idle)):
+            spare[kind] = spare_power(arguments.level, kind, path, spares, capacitances, arguments.corner)
+            figure(arguments.level, f"{kind}_spare_share_pct", f"{100.0 * spare[kind] / powers[kind]:.2f}")
+        without = 100.0 * (powers["idle"] - spare["idle"]) / (powers["sustained"] - spare["sustained"])
+        figure(arguments.level, "idle_share_without_spares_pct", f"{without:.2f}")
+        print(f"spare cells: {1000.0 * spare['idle']:.1f} uW of {1000.0 * powers['idle']:.1f} uW idle "
+              f"({100.0 * spare['idle'] / powers['idle']:.2f}%), {1000.0 * spare['sustained']:.1f} uW of "
+              f"{1000.0 * powers['sustained']:.1f} uW sustained; without them idle is {without:.2f}% of sustained")
+    return met
+
+
+# Liberty pin capacitance in fF, read for the cells asked for only. A bus
+# gives each of its bits its own capacitance.
+class LibertyPins:
+    def __init__(self, paths):
+        self.paths = list(paths)
+        self.cells = {}
+
+    def read(self, path):
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", text)
+        if not unit:
+            fail(f"{path} gives no capacitive_load_unit")
+        scale = float(unit.group(1)) * {"ff": 1.0, "pf": 1000.0}.get(unit.group(2).lower(), 0.0)
+        if scale == 0:
+            fail(f"{path}: unknown capacitance unit {unit.group(2)}")
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([^\")\s]+)\"?\s*\)\s*\{", text):
+            body = group_body(text, match.end())
+            pins = {}
+            for pin in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?([^\")\s]+)\"?\s*\)\s*\{", body):
+                value = re.search(r"(?:^|[\s;{])capacitance\s*:\s*([0-9.eE+-]+)", group_body(body, pin.end()))
+                if value:
+                    pins.setdefault(pin.group(1), float(value.group(1)) * scale)
+            self.cells.setdefault(match.group(1), pins)
+
+    def pin(self, cell, pin):
+        while cell not in self.cells and self.paths:
+            self.read(self.paths.pop(0))
+        if cell not in self.cells:
+            fail(f"no Liberty file holds {cell}")
+        pins = self.cells[cell]
+        name = pin if pin in pins else pin.split("[")[0]
+        if name not in pins:
+            fail(f"the Liberty of {cell} gives no capacitance of pin {pin}")
+        return pins[name]
+
+
+def group_body(text, start):
+    depth = 1
+    position = start
+    while depth:
+        opening = text.find("{", position)
+        closing = text.find("}", position)
+        if closing < 0:
+            fail("a Liberty group is not closed")
+        if 0 <= opening < closing:
+            depth += 1
+            position = opening + 1
+        else:
+            depth -= 1
+            position = closing + 1
+    return text[start:position - 1]
+
+
+OUTPUT_PINS = ("Y", "GCLK", "Q", "QN", "L", "H", "CON", "SN")
+
+
+# A spare cell's power in a sign-off run, in mW, from the run's power report
+# by instance: each spare's own row; the rows of buffers and inverters all of
+# whose loads are spares; and, on every other net that reaches a spare input,
+# the driver's switching power times the share of the net's capacitance
+# (wire from the run's parasitics, pins from Liberty) that their input pins
+# take.
+def spare_power(level, kind, report_path, spares, capacitances, corner):
+    run = Path(report_path).parent
+    report = json.loads(Path(report_path).read_text())
+    rows = {}
+    for number, line in enumerate(read_text(run / "power" / "instances.tsv", "power report").splitlines()[1:], 2):
+        words = line.split("\t")
+        if len(words) != 6:
+            fail(f"{run / 'power' / 'instances.tsv'}:{number}: cannot read '{line}'")
+        rows[words[0]] = (words[1], *map(float, words[2:5]))
+    for name, cell in sorted(spares.items()):
+        if name not in rows:
+            fail(f"{kind} run {run} has no power of the spare {name}")
+        if rows[name][0] != cell:
+            fail(f"the spare list gives {name} as a {cell}, the {kind} run's power report as a {rows[name][0]}")
+
+    top = report.get("top")
+    if not top:
+        fail(f"{report_path} names no top module")
+    drivers, cells, assigns = net_map(read_text(run / "layout" / "final.v", "netlist"), top)
+    loads = {}
+    for name, (master, connections) in cells.items():
+        for pin, net in connections.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, master, pin))
+    port_nets = set(assigns.values())
+
+    feeders = {}
+
+    def feeds_spares_only(name):
+        if name not in feeders:
+            feeders[name] = False
+            master, connections = cells[name]
+            net = connections.get("Y")
+            if CLOCK_PASS_CELLS.match(master) and name not in spares and net and net not in port_nets:
+                reached = loads.get(net, [])
+                feeders[name] = bool(reached) and all(load in spares or feeds_spares_only(load)
+                                                      for load, _, _ in reached)
+        return feeders[name]
+
+    spare_feeders = {name for name in cells if feeds_spares_only(name)}
+    missing = sorted(name for name in spare_feeders if name not in rows)
+    if missing:
+        fail(f"{kind} run {run} has no power of {missing[0]}, which feeds spares only")
+
+    wires = spef_capacitance(run / "parasitics" / f"{corner}.spef")
+    pin_load = 0.0
+    undriven = []
+    for net, reached in sorted(loads.items()):
+        spare_pins = [(name, master, pin) for name, master, pin in reached if name in spares or name in spare_feeders]
+        if not spare_pins:
+            continue
+        driver = drivers.get(net) or drivers.get(assigns.get(net, ""))
+        if driver is None:
+            undriven.append(net)
+            continue
+        if driver[0] in spares or driver[0] in spare_feeders:
+            continue
+        if driver[0] not in rows:
+            fail(f"{kind} run {run} has no power of {driver[0]}, which drives {net}")
+        total = wires.get(net.lstrip("\\"), 0.0) + sum(capacitances.pin(master, pin) for _, master, pin in reached)
+        share = sum(capacitances.pin(master, pin) for _, master, pin in spare_pins)
+        pin_load += rows[driver[0]][2] * share / total if total > 0 else 0.0
+
+    own = [sum(rows[name][index] for name in spares) for index in (1, 2, 3)]
+    feeding = sum(sum(rows[name][1:]) for name in spare_feeders)
+    total = sum(own) + feeding + pin_load
+    for name, value in (("internal", own[0]), ("switching", own[1]), ("leakage", own[2]),
+                        ("feeder", feeding), ("pin_load", pin_load), ("power", total)):
+        figure(level, f"{kind}_spare_{name}_uw", f"{1e6 * value:.2f}")
+    figure(level, f"{kind}_spare_cells", len(spares))
+    figure(level, f"{kind}_spare_feeders", len(spare_feeders))
+    if undriven:
+        print(f"note: {kind}: {len(undriven)} nets to spare pins have no driving cell, such as {undriven[0]}, "
+              f"so their switching power is in no row and is left out")
+    return 1000.0 * total
 
 
 # A partition's run is summed with the top's only when the top's run placed
@@ -528,14 +752,21 @@ def main():
     area = commands.add_parser("area", help="utilization and SLVT share of a placed or routed DEF")
     area.add_argument("--def", dest="def_file", required=True)
     area.add_argument("--lef", action="append", required=True)
+    area.add_argument("--spares", help="spare list of the level, as LIST or LIST:USED with the spares an ECO took")
+    area.add_argument("--start", help="figures of the scan stage, whose logic sets the starting utilization")
 
     gating = commands.add_parser("gating", help="share of flops whose clock comes through a clock gate")
     gating.add_argument("--netlist", action="append", required=True, help="NETLIST or NETLIST:COPIES")
     gating.add_argument("--top", action="append", required=True, help="module of each netlist")
+    gating.add_argument("--spares", action="append", default=[],
+                        help="spare list of each netlist, as LIST or LIST:USED with the spares an ECO took")
 
     power = commands.add_parser("power", help="idle against sustained standard-cell power")
     power.add_argument("--sustained", required=True, help="sign-off report of the workload run")
     power.add_argument("--idle", required=True, help="sign-off report of the idle run")
+    power.add_argument("--spares", help="spare list of the level, as LIST or LIST:USED with the spares an ECO took")
+    power.add_argument("--liberty", action="append", default=[], help="Liberty files of the power corner")
+    power.add_argument("--corner", default="TT", help="corner of sign-off's power analysis")
 
     ir = commands.add_parser("ir", help="static drop of each supply net summed over the levels")
     ir.add_argument("--report", action="append", required=True, help="sign-off report of each level")
@@ -557,20 +788,34 @@ def main():
         if arguments.command == "gating":
             if len(arguments.netlist) != len(arguments.top):
                 fail("give one --top for each --netlist")
-            flops = gated = 0
+            if arguments.spares and len(arguments.spares) != len(arguments.netlist):
+                fail("give one --spares for each --netlist, or none")
+            totals = {"flops": 0, "gated": 0, "spare_flops": 0, "spare_gated": 0}
             level = arguments.level
             several = len(arguments.netlist) > 1
-            for netlist, top in zip(arguments.netlist, arguments.top):
+            spare_lists = arguments.spares or [None] * len(arguments.netlist)
+            for netlist, top, spare_list in zip(arguments.netlist, arguments.top, spare_lists):
                 path, _, copies = netlist.partition(":")
                 arguments.netlist, arguments.top = path, top
                 arguments.level = f"{level}:{top}" if several else level
-                counts = gating_figures(arguments)
-                flops += counts["flops"] * int(copies or 1)
-                gated += counts["gated"] * int(copies or 1)
+                counts = gating_figures(arguments, spare_argument(spare_list))
+                for name in totals:
+                    totals[name] += counts[name] * int(copies or 1)
+            flops, gated = totals["flops"], totals["gated"]
             share = 100.0 * gated / flops
             figure(level, "gated_share_pct", f"{share:.2f}")
             met = verdict(level, f"{gated} of {flops} flops behind clock gates, {share:.2f}%, "
                                  f"limit {GATED_LIMIT_PCT:g}%", share >= GATED_LIMIT_PCT)
+            if spare_lists[0] is not None:
+                flops -= totals["spare_flops"]
+                gated -= totals["spare_gated"]
+                if flops == 0:
+                    fail("every flop is a spare")
+                share = 100.0 * gated / flops
+                figure(level, "gated_share_without_spares_pct", f"{share:.2f}")
+                met &= verdict(level, f"without the {totals['spare_flops']} spare flops {gated} of {flops} flops "
+                                      f"behind clock gates, {share:.2f}%, limit {GATED_LIMIT_PCT:g}%",
+                               share >= GATED_LIMIT_PCT)
         else:
             met = {"area": area_figures, "power": power_figures, "ir": ir_figures, "capacitance": capacitance_figures,
                    "margins": margin_figures}[arguments.command](arguments)

@@ -150,3 +150,71 @@ def test_top_whose_partitions_drew_no_power_of_their_own_stops_the_sum():
     assert result.returncode == 2
     assert "the levels check of" in result.stderr
     assert "is 'fail'" in result.stderr
+
+
+def test_spare_area_beside_the_starting_utilization():
+    result = figures("area", "--def", CASES / "checks_figures_spares.def", "--lef", CASES / "checks_figures.lef",
+                     "--spares", f"{CASES / 'checks_figures_spares.txt'}:{CASES / 'checks_figures_spares_used.txt'}",
+                     "--start", CASES / "checks_figures_spares_start.figures")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "FIGURE case spare_um2 0.09" in result.stdout
+    assert "FIGURE case used_spare_cells 1" in result.stdout
+    assert "FIGURE case unused_spare_um2 0.04" in result.stdout
+    assert "FIGURE case start_utilization_pct 51.11" in result.stdout
+    assert "FIGURE case start_utilization_with_spares_pct 52.73" in result.stdout
+
+
+def test_unlisted_spare_in_the_layout_stops_the_figures():
+    result = figures("area", "--def", CASES / "checks_figures_spares_stray.def", "--lef", CASES / "checks_figures.lef",
+                     "--spares", CASES / "checks_figures_spares.txt")
+    assert result.returncode == 2
+    assert "holds 1 cells named as spares that the list lacks, such as eco_spare_g01_inv0" in result.stderr
+
+
+def test_spare_list_of_another_layout_stops_the_figures():
+    result = figures("area", "--def", CASES / "checks_figures_slvt.def", "--lef", CASES / "checks_figures.lef",
+                     "--spares", CASES / "checks_figures_spares.txt")
+    assert result.returncode == 2
+    assert "the spare list names eco_spare_g00_inv0, which is not in" in result.stderr
+
+
+def test_gated_share_with_and_without_spares():
+    result = figures("gating", "--netlist", CASES / "checks_scan_spares.v", "--top", "checks_scan",
+                     "--spares", CASES / "checks_scan_spares.txt")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FIGURE case spare_gated_flops 2" in result.stdout
+    assert "MISS  case: 4 of 7 flops behind clock gates, 57.14%, limit 90%" in result.stdout
+    assert "MISS  case: without the 2 spare flops 2 of 5 flops behind clock gates, 40.00%, limit 90%" in result.stdout
+
+
+def test_gating_with_a_spare_list_of_another_netlist_stops():
+    result = figures("gating", "--netlist", CASES / "checks_scan_good.v", "--top", "checks_scan",
+                     "--spares", CASES / "checks_scan_spares.txt")
+    assert result.returncode == 2
+    assert "the spare list names eco_spare_g00_icg, which is not in" in result.stderr
+
+
+def spare_power(idle):
+    return figures("power", "--sustained", CASES / "checks_figures_spares" / "sustained" / "report.json",
+                   "--idle", CASES / idle / "report.json", "--spares", CASES / "checks_figures_spares_power.txt",
+                   "--liberty", CASES / "checks_figures_spares.lib")
+
+
+# the spares' own rows give 2.01 uW, the buffer that feeds a spare gate alone
+# 3 uW, and their pins take 3 of the 9 fF on the leaf net of the buffer that
+# switches 9 uW
+def test_spare_share_of_idle_power():
+    result = spare_power("checks_figures_spares/idle")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "FIGURE case idle_spare_feeder_uw 3.00" in result.stdout
+    assert "FIGURE case idle_spare_pin_load_uw 3.00" in result.stdout
+    assert "FIGURE case idle_spare_power_uw 8.01" in result.stdout
+    assert "FIGURE case idle_spare_share_pct 8.01" in result.stdout
+    assert "FIGURE case idle_share_without_spares_pct 9.27" in result.stdout
+
+
+def test_idle_run_without_a_spare_stops_the_spare_share():
+    result = spare_power("checks_figures_spares_missing_row")
+    assert result.returncode == 2
+    assert "has no power of the spare eco_spare_g01_icg" in result.stderr
+    assert "FIGURE case idle_share_without_spares_pct" not in result.stdout
