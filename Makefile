@@ -92,7 +92,9 @@ grade-checks: $(grade_setup)/setup.json eco-count-clear-sources
 
 # Given the 1.0 GHz set-up or partition, the grade's checks must stop: its
 # LVT cells are in no LEF or Liberty file of that set-up, and the 1.0 GHz
-# partition's run is not the one that the grade's top placed.
+# partition's run is not the one that the grade's top placed. Without its
+# spare list the grade bank's scan check must fail on the spare flops, which
+# are then flops outside the chains.
 GRADE_FAULT_DIR := build/checks/kpd_top_1100/fault
 grade_fault = @! $(MAKE) -s -f scripts/checks.mk $1 CHECKS_STAGE=final CHECKS_GRADE=1100 $2 \
 	CHECKS_DIR=$(GRADE_FAULT_DIR)/$1 > $(GRADE_FAULT_DIR)/$1.log 2>&1 \
@@ -105,6 +107,7 @@ grade-checks-fault: $(grade_setup)/setup.json
 	$(call grade_fault,checks-area-kpd_bank,CHECKS_SETUP=$(KPD_SETUP),is not in the LEF files)
 	$(call grade_fault,checks-flat-timing,CHECKS_SETUP=$(KPD_SETUP),no Liberty file of the set-up holds)
 	$(call grade_fault,checks-ir,CHECKS_BANK=kpd_bank,is not a run of a partition of)
+	$(call grade_fault,checks-scan-kpd_bank,CHECKS_SPARES=,is in no chain and is not a listed spare)
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks, which all run even when one of them misses; outside CI

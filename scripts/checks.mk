@@ -35,11 +35,20 @@ CHECKS_DIR ?= build/checks$(if $(filter-out kpd_top,$(CHECKS_TOP)),/$(CHECKS_TOP
 checks_setting = $(shell $(PYTHON) scripts/level_settings.py $1 $2)
 
 # level name in the reports: kpd_bank or kpd_top, with the grade
-checks_label = $1$(checks_grade)
+CHECKS_TOP_LABEL ?= kpd_top$(checks_grade)
+checks_label = $(if $(filter kpd_top,$1),$(CHECKS_TOP_LABEL),$1$(checks_grade))
 
 # a level's build folder and sign-off run
 checks_build = $(if $(filter kpd_top,$1),$(CHECKS_TOP_BUILD),$(CHECKS_BANK_BUILD))
 checks_signoff = $(if $(filter kpd_top,$1),$(CHECKS_TOP_SIGNOFF),$(CHECKS_BANK_SIGNOFF))
+
+# The grade's levels hold spare cells, listed in each level's build. An ECO
+# level of the grade also lists the spares that it took into its logic
+# (CHECKS_TOP_USED, a file of the top's build), which count as logic again.
+CHECKS_SPARES ?= $(if $(CHECKS_GRADE),yes)
+CHECKS_TOP_USED ?=
+checks_spare_list = $(call checks_build,$1)/spare_cells.txt$(if $(and $(filter kpd_top,$1),$(CHECKS_TOP_USED)),:$(CHECKS_TOP_BUILD)/$(CHECKS_TOP_USED))
+checks_spares = $(if $(CHECKS_SPARES),--spares $(call checks_spare_list,$1))
 
 # run a script, keep its output beside the run and pass on its status
 checks_run = mkdir -p $(dir $2) && { $1 > $2 2>&1; status=$$?; cat $2; exit $$status; }
@@ -50,14 +59,14 @@ checks-scan: checks-scan-kpd_bank checks-scan-kpd_top
 
 checks-scan-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/scan_shift.py --top kpd_bank \
-		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_STAGE).v --chains $(CHECKS_BANK_BUILD)/scan_chains.txt \
+		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_STAGE).v --chains $(CHECKS_BANK_BUILD)/scan_chains.txt $(call checks_spares,kpd_bank) \
 		--out $(CHECKS_DIR)/scan/kpd_bank --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_bank.txt)
 
 # the banks are black boxes in the top's netlist, so each stands in with
 # short chains whose length tells which top chain reached it
 checks-scan-kpd_top:
 	@$(call checks_run,$(PYTHON) scripts/scan_shift.py --top kpd_top \
-		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_STAGE).v --chains $(CHECKS_TOP_BUILD)/scan_chains.txt \
+		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_STAGE).v --chains $(CHECKS_TOP_BUILD)/scan_chains.txt $(call checks_spares,kpd_top) \
 		--partition kpd_bank=$(CHECKS_BANK_BUILD)/$(CHECKS_STAGE).v:scan_in:scan_out:clk:ctl_bank_id:2 \
 		--out $(CHECKS_DIR)/scan/kpd_top --simulator '$(CHECKS_SIM)',$(CHECKS_DIR)/scan/kpd_top.txt)
 
@@ -106,6 +115,15 @@ checks_lefs = $$(sed -n 's/^KPD_TECH_LEF := //p; s/^KPD_CELL_LEF_[A-Z]* := //p; 
 	$(CHECKS_SETUP)/setup.mk | tr ' ' '\n' | sed -n 's/^./--lef &/p')
 CHECKS_FIGURES_STAGE ?= $(CHECKS_STAGE)
 
+# the logic's starting utilization, which the spare area is given beside,
+# comes from the scan stage, before the spares are placed
+checks_start = $(if $(CHECKS_SPARES),--start $(if $(filter kpd_top,$1),$(CHECKS_TOP_STAGES),$(CHECKS_BANK_BUILD))/3_scan.figures)
+
+# Liberty of sign-off's power corner, for the pin loads of the spares
+checks_power_liberty = $$(sed -n 's/^KPD_LIBS_TT_[A-Z]* := //p; s/^KPD_MACRO_LIBS := //p' \
+	$(CHECKS_SETUP)/setup.mk | tr ' ' '\n' | sed -n 's/^./--liberty &/p')$(if $(filter kpd_top,$1), \
+	--liberty $(CHECKS_BANK_BUILD)/views/kpd_bank_tt.lib)
+
 .PHONY: checks-figures checks-figures-routed $(foreach level,kpd_bank kpd_top, \
 	checks-area-$(level) checks-capacitance-$(level) checks-margins-$(level) checks-power-$(level) \
 	checks-idle-signoff-$(level)) checks-gating checks-power checks-stacks
@@ -117,20 +135,24 @@ checks-figures-routed: checks-capacitance-kpd_bank checks-capacitance-kpd_top \
 
 checks-area-kpd_bank:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level $(call checks_label,kpd_bank) \
-		--def $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs),$(CHECKS_DIR)/figures/area_kpd_bank.txt)
+		--def $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) \
+		$(call checks_spares,kpd_bank) $(call checks_start,kpd_bank),$(CHECKS_DIR)/figures/area_kpd_bank.txt)
 
 checks-area-kpd_top:
 	@$(call checks_run,$(PYTHON) scripts/figures.py area --level $(call checks_label,kpd_top) \
-		--def $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) --lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef,\
+		--def $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).def $(checks_lefs) --lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef \
+		$(call checks_spares,kpd_top) $(call checks_start,kpd_top),\
 		$(CHECKS_DIR)/figures/area_kpd_top.txt)
 
-# the top's share counts its own flops and those of its four banks
+# the top's share counts its own flops and those of its four banks, and with
+# spares it is also given without the spare flops
 checks-gating:
 	@$(call checks_run,$(PYTHON) scripts/figures.py gating --level $(call checks_label,kpd_bank) \
-		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_bank \
+		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_bank $(call checks_spares,kpd_bank) \
 		&& $(PYTHON) scripts/figures.py gating --level $(call checks_label,kpd_top) \
-		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_top \
-		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v:4 --top kpd_bank,$(CHECKS_DIR)/figures/gating.txt)
+		--netlist $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).v --top kpd_top $(call checks_spares,kpd_top) \
+		--netlist $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).v:4 --top kpd_bank $(call checks_spares,kpd_bank),\
+		$(CHECKS_DIR)/figures/gating.txt)
 
 # estimate after global route against the flow's OpenRCX extraction of the
 # routed layout
@@ -178,7 +200,8 @@ checks-power-kpd_top: $(call checks_idle,kpd_top)/report.json
 $(foreach level,kpd_bank kpd_top,checks-power-$(level)): checks-power-%:
 	@$(call checks_run,$(PYTHON) scripts/figures.py power --level $(call checks_label,$*) \
 		--sustained $(call checks_signoff,$*)/report.json \
-		--idle $(call checks_idle,$*)/report.json,$(CHECKS_DIR)/figures/power_$*.txt)
+		--idle $(call checks_idle,$*)/report.json \
+		$(if $(CHECKS_SPARES),$(call checks_spares,$*) $(call checks_power_liberty,$*)),$(CHECKS_DIR)/figures/power_$*.txt)
 
 checks-power: checks-power-kpd_bank checks-power-kpd_top
 

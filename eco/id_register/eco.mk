@@ -67,6 +67,14 @@ eco-id-register-sim-base: $(ECO_ID)/src/done
 eco-id-register-test-model: $(ECO_ID)/src/done
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_ID)/src/model/tests
 
+# the project's own checks on the ID register's top, with the patched RTL,
+# its own sign-off runs and the grade top's stages, beside the grade bank;
+# the spares that the edit took count as its logic
+.PHONY: eco-id-register-checks
+eco-id-register-checks: $(grade_setup)/setup.json $(ECO_ID)/src/done
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final CHECKS_GRADE=1100 CHECKS_TOP=$(ECO_ID_LEVEL_NAME) \
+		CHECKS_TOP_LABEL=$(ECO_ID_LEVEL_NAME) CHECKS_TOP_STAGES=$(CHECKS_BUILD)/kpd_top_1100 CHECKS_TOP_USED=spares_used.txt
+
 # synthesis of the patched RTL with the grade's set-up, the reference for the
 # ECO netlist; the proofs read the grade's Liberty
 build/synth/$(ECO_ID_LEVEL_NAME)/inputs.sha256: $(ECO_ID)/src/done
