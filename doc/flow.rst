@@ -281,7 +281,11 @@ Liberty files from ``build/setup_1100``, so that the LVT cells are found. The
 clock periods, the func constraints, the drop limits, the macros' power and
 the feed points are read from each level's sign-off configuration and the
 files that it includes. The idle power runs take
-``signoff/LEVEL_1100.idle.toml``.
+``signoff/LEVEL_1100.idle.toml``. ``make eco-id-register-checks`` runs the
+same checks on ``kpd_top_1100_id`` beside the grade bank, with the patched
+RTL, the level's own sign-off runs and ``signoff/kpd_top_1100_id.idle.toml``,
+and reads the stage figures of ``kpd_top_1100``. It writes to
+``build/checks/kpd_top_1100_id``.
 
 =============================== ==================================== ==============
 Check                           Limit at 909 ps                      Taken from
@@ -398,6 +402,49 @@ Three further changes in the wrapper are due to the spares:
   from that mean, so each of their eight gates gets one ``BUFx4`` of clock
   delay (``late_clock_gates``), the remedy that the grade's plan gave that
   path.
+
+The own checks read each grade level's ``spare_cells.txt``, and at
+``kpd_top_1100_id`` also ``spares_used.txt``, whose cells count as logic
+again. A listed cell that the layout, netlist or power report lacks, or has
+as another cell, stops the check, since the list then belongs to another
+layout.
+
+=============================== ==================================================
+Check                           Spare cells
+=============================== ==================================================
+scan shift                      The spare flops are listed by name and count. A
+                                spare flop in a chain fails, as does any other
+                                flop outside the chains.
+flops behind clock gates        The share is given with and without the spare
+                                flops, and each must meet the limit.
+area                            The spare area is given beside the logic's
+                                starting utilization, which is taken from the
+                                scan stage's cells and macros over the core, as
+                                the floorplan sets it (54% in the partition).
+idle against sustained power    The spares' power is given for both runs, with
+                                the idle ratio that the level would have without
+                                it. Only the ratio with the spares is judged.
+=============================== ==================================================
+
+The spares' power is read from the sign-off run's power report by instance
+(``power/instances.tsv``) and is the sum of three parts:
+
+* the rows of the spare cells themselves, which hold their leakage and the
+  internal power of the spare gates' clock pins,
+* the rows of buffers and inverters whose every load is a spare cell, such as
+  a tree buffer that drives spare gates alone,
+* on every other net that reaches a spare's input, the driver's switching
+  power times the share of the net's capacitance that the spare pins take.
+  The wire capacitance comes from the run's parasitics at the power corner
+  and the pin capacitance from the typical Liberty files of the set-up.
+
+The report books a net's switching power to its driver, so the third part
+splits that row by capacitance. On three clock leaf nets of the grade bank,
+the driver's switching power over the square of the supply (0.7 V) and the
+clock frequency gave the nets' wire and pin capacitance to within 0.01 fF, so
+the split follows the report's own model. The wire to a spare pin is not separated from the
+rest of its net and counts with the other loads, and clock buffers that
+drive spares and registers together count with the registers.
 
 Starting the next block
 -----------------------
