@@ -309,7 +309,7 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 .PHONY: tables
 tables:
 	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --level kpd_top_count_clear \
-		--level kpd_bank_1100 --level kpd_top_1100 --build build \
+		--level kpd_bank_1100 --level kpd_top_1100 --level kpd_top_1100_id --build build \
 		--signoff $(CHECKS_SIGNOFF_DIR) --designs designs --out runs/tables
 
 checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)

@@ -408,8 +408,9 @@ def read_design(designs, level):
 
 
 # Where two levels build one module, as a partition does in each speed
-# grade, a top holds the one of its own grade (the level name's suffix after
-# the module), and a top of no grade the base level.
+# grade, a top holds the one of its own grade: the longest level name that
+# the module with the top's suffix begins with (kpd_bank_1100 for
+# kpd_top_1100_id), and for a top of no grade the base level.
 def partitions_of(netlist, top, modules, level):
     body = figures.net_map(read_text(netlist, "netlist"), top)[1]
     copies = {}
@@ -424,7 +425,9 @@ def partitions_of(netlist, top, modules, level):
     for module, names in held.items():
         if len(names) == 1:
             continue
-        chosen = [name for name in names if name == module + grade] or [name for name in names if name == module]
+        own = module + grade
+        prefixes = [name for name in names if own == name or own.startswith(name + "_")]
+        chosen = [max(prefixes, key=len)] if prefixes else []
         if len(chosen) != 1:
             fail(f"{netlist} holds {module}, which is the module of {' and '.join(names)}")
         for name in names:

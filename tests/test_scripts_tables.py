@@ -146,6 +146,7 @@ def test_partition_of_the_top_grade():
     assert tables.partitions_of(netlist, "case_top", modules, "case_top_1100") == {"case_part_1100": 2}
     assert tables.partitions_of(netlist, "case_top", modules, "case_top") == {"case_part": 2}
     assert tables.partitions_of(netlist, "case_top", modules, "case_top_eco") == {"case_part": 2}
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top_1100_eco") == {"case_part_1100": 2}
 
 
 def test_eco_on_a_replaced_base_stops(tmp_path):
