@@ -11,7 +11,8 @@ clocks, the top's grid), and rows F16 to F19 from the review of the changes
 after release 1.0 (the drop split and the bench's checks at the macro pins
 and partition ports), and rows F20 to F24 from the review of the
 counter-clear ECO of release 1.2, with F22 and F24 for its layout and
-sign-off, and rows F25 to F29 from the review of the 1100 speed grade. The
+sign-off, rows F25 to F29 from the review of the 1100 speed grade, and rows
+F30 and F31 from the review of the spare cells and the ID register. The
 last column gives the outcome of the covering test or run.
 
 .. list-table::
@@ -435,3 +436,43 @@ last column gives the outcome of the covering test or run.
        2.15% and 2.21% against 2.5%. The top's VSS drop of 1.697% would
        have stayed under the 1.0 GHz share of 1.7% by only 0.003 points.
        The estimate by ratio (near 0.5% and 1.6 to 1.7%) held
+   * - F30
+     - A spare flop with its clock on a tie cell is a register that no clock
+       reaches. The stages' constraint check and sign-off's ``constrained``
+       check fail on its clock pin, a tied data pin or gate enable leaves an
+       unconstrained endpoint, and spares put in before the stitch would be
+       taken into the chains.
+     - high
+     - Each group's clock gate is on the tree of its domain with its enable
+       and test enable on ``scan_en``, each spare flop is clocked by it with
+       D and scan input on its own QN, and only the gates are tied. Spares
+       go in after the stitch and before global placement, and the scan and
+       gating checks list the spare flops apart.
+     - the grade levels' stage logs, sign-off's ``constrained`` check at the
+       three grade levels, the scan and gated-share checks
+     - ``constrained`` passes at all three grade levels (bank at 9f03e93,
+       top at 2353dfb, the ID top in its whole run) and the chains hold no
+       spare. The timer takes a gate whose enables are both held at 0 as a
+       constant output, so under func's case analysis the stages' own check
+       listed the 68 spare flops of the bank as unclocked. That check now
+       runs with ``scan_en`` free at the grade levels and shows none
+       (``doc/flow.rst``, section Spare cells). The tree builder balanced
+       the idle spare branches with delay chains, so the spare flops are off
+       their gates while the tree is built (``runs/spare_cells.rst``)
+   * - F31
+     - The base bench expects ``apb_pslverr`` on a read of 0x010, which the
+       ID register answers, and the grade top's design description already
+       lists twelve bench runs, the most that sign-off allows.
+     - low
+     - The ID register's bench patch moves the read of 0x010 into an ID
+       check, keeps the failing write and puts 0x018 in its place in the
+       unmapped list. The base bench keeps 0x010 unmapped. New cases go
+       inside existing runs.
+     - the patched bench at ``kpd_top_1100_id``, the base bench at the
+       other five levels, and the ID patch's fault cases
+     - the patched bench passes at ``kpd_top_1100_id`` (24 of 24 runs with
+       and without the watchers, and sign-off's bench check), and fails as
+       planned on a wrong ID bit, an accepted write, a write that loads
+       SEED_LO, a wait state and the grade top's own RTL. The base bench
+       passes at the grade bank and top in their whole runs. The stash
+       case of the grade bank went into ``table_full``, and no run was added
