@@ -138,3 +138,61 @@ Open and not checked
   files and to the bank's sign-off run, which the top's power counts.
 - As at 1.0 GHz, no top chain was shifted through a bank's own netlist, and
   the bank's power figures are those of ``u_bank0`` in the top's bench.
+
+Spare-celled layouts
+--------------------
+
+The checks ran again on the spare-celled grade levels (layouts of
+``a53b679``, sign-off runs with their records at ``9f03e93`` and
+``2353dfb``) and on the ID register's top (layout of ``f6fe91d``, its
+sign-off run with its record), from a separate checkout at ``96dbf26``
+pointed at the project's build::
+
+    make grade-checks CHECKS_BUILD=BUILD
+    make eco-id-register-checks CHECKS_BUILD=BUILD
+
+They took 2 min 22 s and 7 min, with power-only idle runs at four threads,
+and each ended with exit 2 on the misses below. The checks list the spare
+flops apart by name and count the 41 spares that the ID register uses as
+logic.
+
+==================================== ================= ================= ================= ============
+Figure                               kpd_bank_1100     kpd_top_1100      kpd_top_1100_id   Limit
+==================================== ================= ================= ================= ============
+scan shift, routed netlist           2 chains, 68      12 chains, 90     12 chains, 90     every chain
+                                     spare flops       spare flops       spare flops
+                                     listed            listed            listed
+reset simulation, RTL and routed     pass              pass              pass
+flat timing, func SS setup / hold    (at the top)      +38.3 / +32.4 ps  +35.0 / +27.2 ps  at least 0
+flat timing, func FF setup / hold    (at the top)      +210.7 / +10.2 ps pass              at least 0
+starting utilization of the logic    54.42%, spares    79.13%, spares    unused spares
+                                     68.91 um2 beside  91.20 um2 beside  86.79 um2
+gated share, with / without spares   99.70 / 99.69%    99.26 / 99.25%    99.26 / 99.25%    at least 90%
+idle against sustained               **15.31%**        **17.59%**        **17.62%**        at most 15%
+idle without the spares' share       13.02%            16.73%            16.76%
+spares' share of idle power          73.7 of 428.0 uW  92.2 of 1569.8 uW 92.2 of 1573.5 uW
+drop summed per rail, VDD / VSS      (at the top)      2.16 / 2.23%      2.16 / 2.23%      2.5%
+feed points on via stacks            (at the top)      924 of 924        924 of 924        every point
+stage margins place / tree / global  119.2 / 67.9 /    106.8 / 46.4 /    45.1 (sign-off)   60/45/35/0
+route / sign-off (ps)                43.6 / 56.1       48.1 / 45.2
+capacitance within 10%               **70.9% of 1989** **62.9% of 6257** **62.8% of 6287** 90% of nets
+==================================== ================= ================= ================= ============
+
+The idle ratio misses at all three levels, where release 1.3's grade read
+9.33% and 11.53%. The ungated clock tree of the bank grew from 28 cells and
+0.109 mW in release 1.3's idle run to 87 cells and 0.297 mW, and the top's
+from 138 cells and 0.477 mW to 209 cells and 0.715 mW. In the top's idle run
+hold buffers draw 405 uW and the token data port buffers 178 uW. The spares'
+share is read from the run's ``power/instances.tsv``: each spare's own row,
+the buffers whose every load is a spare, and on every other net that reaches
+a spare pin the driver's switching power times the spare pins' share of the
+net's capacitance (``doc/flow.rst``, section Spare cells). Which part of the
+tree's growth the spare gates cause was not found, and no fix was tried. The
+misses stand in ``signoff/pending``.
+
+``make grade-checks-fault`` stopped on its summed-drop case, which needs the
+1.0 GHz bank's sign-off run, absent from the build that the checks read. Its
+two cases before that stopped as expected, and the new case (the bank's scan
+check without its spare list fails on all 68 spare flops) was run alone. The
+new failure on flops outside the chains was not run on the 1.0 GHz and
+counter-clear layouts.

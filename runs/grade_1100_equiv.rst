@@ -129,3 +129,36 @@ Not run or open
   ``EQUIV_LAYOUT_HINTS=`` leaves out synthesis's stage hints, as the
   counter-clear ECO needed.
 - Sign-off's own equivalence checks of the grade levels were not run.
+
+Spare-celled levels and the ID register's top
+---------------------------------------------
+
+``make grade-equiv`` at ``5f94c97`` proved the spare-celled grade levels
+(layouts of ``a53b679``) and the ID register's top in 2 min 1 s, and
+``make equiv-grade-final equiv-grade-eco-fault LEVEL=kpd_top_1100_id``
+repeated the ID top's proofs on its final layout of ``f6fe91d`` in 66 s:
+
+=================================== ================ ====================== ==================
+Netlist (SHA-256, 12 digits)        Proof            Verdict                Exit
+=================================== ================ ====================== ==================
+bank synthesis ``dac09a459b5b``     against RTL      EQUIVALENT             0
+bank placed ``be5e3bbd0197``        against RTL      EQUIVALENT             0
+bank routed ``f479f0777231``        synthesis, RTL   EQUIVALENT both        0, 0
+top synthesis ``f6a8bb55cf94``      against RTL      EQUIVALENT             0
+top placed ``ae6e7c288ccb``         against RTL      EQUIVALENT             0
+top routed ``1ce34677f006``         synthesis, RTL   EQUIVALENT both        0, 0
+ID synthesis ``c5c0ebb4e8b4``       patched RTL      EQUIVALENT             0
+ID routed ``13298c6174c2``          synthesis, RTL   EQUIVALENT both        0, 0
+top routed, one input moved         both             NOT-EQUIVALENT both    1, 1
+ID routed, one input moved          both             NOT-EQUIVALENT both    1, 1
+=================================== ================ ====================== ==================
+
+The spare flops are registers that the RTL lacks. The proofs compare
+registers free, not one to one, and a register that no output or compared
+register sees takes no part, so no entry names the spares and none was
+needed. The grade's layout proofs now run without synthesis's stage hints:
+with them, the spare-celled bank's placed proof ended with no answer on a
+way macro's read gate (exit 2, a control-rule point left open), and it did
+so also with every spare cell removed from a copy of the netlist. Without
+the hints the same proof is EQUIVALENT in seconds. Sign-off's own ``equiv``
+and ``rtl`` checks passed at all three levels in their whole runs.

@@ -74,3 +74,11 @@ grade_1100_closure_2_kpd_bank_1100_final,kpd_bank_1100,final,b3a544a,54.0,0.0,12
 grade_1100_closure_2_kpd_top_1100_cts,kpd_top_1100,cts,b3a544a,60.0,0.0,9.5,,,4053.8,26910,81.3,port loads kept behind their buffers after each repair; margin 45 met
 grade_1100_closure_2_kpd_top_1100_grt,kpd_top_1100,grt,b3a544a,52.0,0.0,11.5,0,,4183.3,28339,81.6,margin 35 met; no edge short of tracks (1 track over the adjusted capacity on 1 edge); SLVT 3.25%; LVT 8.8%
 grade_1100_closure_2_kpd_top_1100_route,kpd_top_1100,route,b3a544a,63.1,0.0,8.9,0,0,4183.3,28339,81.6,no ECO stage needed; signed off PASS (+68.8 setup; +8.0 hold; drop 1.65%/1.70%)
+spares_1_kpd_top_1100_cts,kpd_top_1100,cts,c8cc885,30.4,0.0,9.5,,,4134.4,27572,81.5,spare gates on the tree with their flops behind them; delay chains ahead of each spare gate put the bank's tree at 591 buffers and 9-10 levels; margin 45 missed on col2_tready into a head gate
+spares_2_kpd_top_1100_cts,kpd_top_1100,cts,aefa7e9,61.3,0.0,9.2,,,,,,spare gates hung on leaves after the tree; bank clusters held to 24; output gates one BUFx4 later; margin 45 met
+spares_2_kpd_bank_1100_final,kpd_bank_1100,final,ae8c253,48.1,0.0,10.2,0,0,,,,spare gates on the nearest tree nets; sign-off failed clocks (port skew 77.2 ps against 45.45 at SS on u_queue.slot_valid[2]); not recorded
+spares_3_kpd_bank_1100_final,kpd_bank_1100,final,a53b679,53.4,0.0,10.2,0,0,3418.6,20978,64.1,spare flops off their gates while the tree is built; tree +67.9; grt +43.6; signed off PASS with record at 9f03e93 (+56.1 setup; +10.3 hold; drop 0.50%/0.51%)
+spares_3_kpd_top_1100_cts,kpd_top_1100,cts,a53b679,46.4,0.0,9.4,,,4156.7,27836,81.5,lane input gates also one BUFx4 later; margin 45 met
+spares_3_kpd_top_1100_final,kpd_top_1100,final,a53b679,53.6,0.0,9.3,0,0,4307.9,29602,81.9,grt +48.1; signed off PASS with record at 2353dfb (+45.2 setup; +9.2 hold; drop 1.67%/1.72%; 110.12 mW)
+id_register_1_kpd_top_1100_id_final,kpd_top_1100_id,final,6026217,,,,0,0,,,,39 spares; 87 nets routed on M1 to M4 in the third try after seven spares of group 37 were set aside; sign-off failed electrical (6 pins up to 330.4 ps of slew against 320)
+id_register_2_kpd_top_1100_id_final,kpd_top_1100_id,final,f6fe91d,53.5,0.0,9.3,0,0,4307.9,29602,81.9,41 spares with four read buffers; 89 nets on M1 to M4; frozen holds (0 cells added/removed/resized/moved; V4 to M9 unchanged); signed off PASS with record (+45.1 setup; +9.1 hold)
