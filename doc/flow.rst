@@ -432,9 +432,9 @@ Cell                       Count      Wiring
 ========================== ========== ======================================
 ``SDFHx1_ASAP7_75t_R``     2          clock from the group's gate, D and SI
                                       on the flop's own QN, SE on ``scan_en``
-``ICGx1_ASAP7_75t_R``      1          clock from the nearest leaf of its
-                                      domain's tree, ENA and SE on
-                                      ``scan_en``
+``ICGx1_ASAP7_75t_R``      1          clock from the nearest clock net of
+                                      its domain behind a functional
+                                      gate, ENA and SE on ``scan_en``
 ``BUFx2_ASAP7_75t_R``      2          inputs on the group's tie-low cell,
 ``INVx1_ASAP7_75t_R``      2          outputs open
 ``NAND2x1_ASAP7_75t_R``    2
@@ -503,11 +503,22 @@ Three further changes in the wrapper are due to the spares:
   their gate while the tree is built, so that the gate is a sink like a
   register, and go back on its output afterwards. Their latency then
   exceeds the gate's by the gate's delay, and it matters to no path, since
-  each flop times only against itself. Two other ways were tried and
-  dropped: with the gates hung on the nearest ungated leaf after the tree,
-  a leaf took a wire of up to 62 um and sign-off's port skew (77 ps against
-  45 ps) and clock slew failed in the bank; with the gates on the nearest
-  net of any level of the tree, the trunks took the loads.
+  each flop times only against itself.
+* As sinks of the tree, the spare gates drew ungated branches to every group,
+  above every functional gate: the bank's ungated tree grew from 28 to 87
+  cells and its idle power from 9.33% to 15.31% of sustained, and the top's
+  from 11.53% to 17.59%. The spare gates now also come off the tree while it
+  is built, and then each goes on the nearest clock net of its own domain
+  that lies behind a functional clock gate (``spare_gates_on_gated_nets``),
+  counting from the pins on the net; nets that clock a macro are left out.
+  Such a net stops while its unit is idle, and the spare gate adds a pin and
+  a short wire to it and no buffer. The nets are leaf nets of 10 to 25
+  registers, and the farthest gate lies 21.9 um from its net in the bank
+  and 27.7 um at the top. Two other ways were tried and dropped: with the
+  gates hung on the nearest ungated leaf after the tree, a leaf took a wire
+  of up to 62 um and sign-off's port skew (77 ps against 45 ps) and clock
+  slew failed in the bank; with the gates on the nearest net of any level
+  of the tree, the trunks took the loads.
 * In the bank's placement with the spare groups, the tree builder formed
   leaf clusters of 8 to 16 registers, against 20 to 25 in release 1.3, and
   came out two levels deeper and about 100 ps later. ``cts_sink_cluster``

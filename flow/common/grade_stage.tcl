@@ -98,15 +98,19 @@ proc keep_port_buffers {} {
 # A spare gate's flops are idle and time only against themselves, yet the
 # tree builder balanced each spare branch against the registers, which put
 # 270 buffers and two levels into the bank's tree. The spare flops come off
-# their gates while the tree is built.
+# their gates while the tree is built. The spare gates come off too, since
+# as sinks spread over the level they drew ungated branches to every group,
+# and go on gated clock nets nearby afterwards.
 rename clock_tree_synthesis clock_tree_synthesis_base
 proc clock_tree_synthesis {args} {
   set spare_flops [spare_flops_off_tree]
+  set spare_gates [spare_gates_off_tree]
   if {[info exists ::cts_sink_cluster]} {
     lappend args -sink_clustering_size $::cts_sink_cluster
   }
   set result [uplevel 1 [list clock_tree_synthesis_base {*}$args]]
   spare_flops_on_gates $spare_flops
+  spare_gates_on_gated_nets $spare_gates
   if {[info exists ::late_clock_gates]} {
     delay_gates $::late_clock_gates $::late_gate_buffer
   }

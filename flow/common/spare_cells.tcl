@@ -407,3 +407,120 @@ proc spare_flops_on_gates {flops} {
     puts "clock tree: [llength $flops] spare flops back on their gates"
   }
 }
+
+# Each spare gate was a sink of its domain's tree, above every functional
+# gate, and the builder spread ungated branches over the level to reach the
+# groups: the bank's ungated tree grew from 28 to 87 cells and the idle ratio
+# from 9.33% to 15.31%. The spare gates now come off the tree while it is
+# built and then go on the nearest clock net of their domain that a
+# functional clock gate feeds, which stops in idle, adds a pin and a short
+# wire, and no buffer. Nets that clock a macro are left alone.
+proc spare_gates_off_tree {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^eco_spare_g\d+_icg$} [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    lappend gates [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+  return $gates
+}
+
+# clock nets below a root net, each with 1 where a clock gate lies between
+proc spare_clock_nets {root} {
+  set found [dict create]
+  set queue [list [list $root 0]]
+  while {$queue ne ""} {
+    set queue [lassign $queue item]
+    lassign $item net gated
+    if {[dict exists $found $net]} {
+      continue
+    }
+    dict set found $net $gated
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match eco_spare* [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set below 1
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set below $gated
+      } else {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] $below]
+      }
+    }
+  }
+  return $found
+}
+
+proc spare_gates_on_gated_nets {gates} {
+  set roots [dict create]
+  foreach gate $gates {
+    dict lappend roots [lindex $gate 1] [lindex $gate 0]
+  }
+  set count 0
+  set farthest 0
+  set far_name ""
+  dict for {root pins} $roots {
+    set pins_at {}
+    dict for {net gated} [spare_clock_nets $root] {
+      if {!$gated} {
+        continue
+      }
+      set macro 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+      if {$macro} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+          lappend pins_at [list $x $y $net]
+        }
+      }
+    }
+    if {$pins_at eq ""} {
+      error "no gated clock net below [$root getName] for the spare gates"
+    }
+    foreach pin $pins {
+      lassign [$pin getAvgXY] ok x y
+      set best ""
+      foreach candidate $pins_at {
+        lassign $candidate cx cy net
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set best_net $net
+        }
+      }
+      $pin connect $best_net
+      incr count
+      if {$best > $farthest} {
+        set farthest $best
+        set far_name [[$pin getInst] getName]
+      }
+    }
+  }
+  if {$count > 0} {
+    puts [format "clock tree: %d spare gates on gated clock nets, the farthest %.1f um from its net (%s)" \
+      $count [microns $farthest] $far_name]
+  }
+}
