@@ -21,18 +21,18 @@ kpd_bank_1100,bench_latency_cycles,7
 kpd_bank_1100,bench_steady_end_ns,3174.2
 kpd_bank_1100,bench_steady_start_ns,447.2
 kpd_bank_1100,bench_tokens_per_cycle,3.81
-kpd_bank_1100,cell_area_um2,3418.62
+kpd_bank_1100,cell_area_um2,3376.96
 kpd_bank_1100,core_area_um2,7156.65
 kpd_bank_1100,die_area_um2,7553.9
 kpd_bank_1100,excepted_endpoints,0
 kpd_bank_1100,exceptions,1
-kpd_bank_1100,hold_slack_ns,0.010303
+kpd_bank_1100,hold_slack_ns,0.010808
 kpd_bank_1100,period_ns,0.909
-kpd_bank_1100,power_mw,22.1083
-kpd_bank_1100,setup_slack_ns,0.056114
+kpd_bank_1100,power_mw,21.9153
+kpd_bank_1100,setup_slack_ns,0.059623
 kpd_bank_1100,synth_cells,13968
 kpd_bank_1100,timed_endpoints,19244
-kpd_bank_1100,wire_length_um,136441
+kpd_bank_1100,wire_length_um,132045
 kpd_top,bench_bank_drain_per_cycle,1
 kpd_top,bench_latency_cycles,7
 kpd_top,bench_steady_end_ns,3488
