@@ -208,22 +208,26 @@ proc eco_route_scratch {work_dir top bottom cover_macros lefs} {
   }
   puts "eco route: $held nets held, [dict size $changed] to route"
 
-  # The router takes up again a net with wire above its top layer, so it
-  # gets the highest layer of the changed nets' own wiring, while the
-  # global routes keep new wire at or below the top layer.
+  # New wire stays at or below the top layer. A changed net whose own
+  # wiring runs above it is routed anew below it, since the router can only
+  # complete a net whole: raising the router's top layer to such a net's
+  # wiring let it lay new wire up there on most of the changed nets. Such a
+  # net is counted as lifted when it keeps no wire above the top layer.
   set top_number [[$tech findLayer $top] getNumber]
-  set route_top [$tech findLayer $top]
+  set route_top $top
   set before [dict create]
+  set high [dict create]
   dict for {name net} $changed {
     dict set before $name [eco_route_wire_boxes $net]
     foreach layer_name [dict keys [dict get $before $name]] {
-      set layer [$tech findLayer $layer_name]
-      if {[$layer getType] eq "ROUTING" && [$layer getNumber] > [$route_top getNumber]} {
-        set route_top $layer
+      if {[[$tech findLayer $layer_name] getNumber] > $top_number} {
+        dict set high $name 1
       }
     }
   }
-  set route_top [$route_top getName]
+  if {[dict size $high] > 0} {
+    puts "eco route: [dict size $high] changed nets have wiring above $top: [join [dict keys $high] { }]"
+  }
 
   # macros closed above their own blockages, as in the routed stage
   foreach layer_name $cover_macros {
@@ -249,9 +253,11 @@ proc eco_route_scratch {work_dir top bottom cover_macros lefs} {
     set violations [eco_route_violations $work_dir/scratch_${top}_drc.rpt]
   }
 
-  # metal or cuts that differ above the top layer count against this try
+  # metal or cuts that differ above the top layer count against this try,
+  # except the wiring that a lifted net gives up
   set unrouted 0
   set above 0
+  set lifted 0
   set out [open $work_dir/wires_$top.txt w]
   dict for {name net} $changed {
     if {[$net getWire] eq "NULL"} {
@@ -262,6 +268,20 @@ proc eco_route_scratch {work_dir top bottom cover_macros lefs} {
     }
     set old [dict get $before $name]
     set new [eco_route_wire_boxes $net]
+    if {[dict exists $high $name]} {
+      set kept 0
+      foreach layer_name [dict keys $new] {
+        if {[[$tech findLayer $layer_name] getNumber] > $top_number} {
+          set kept 1
+        }
+      }
+      if {!$kept} {
+        puts "eco route: $name is lifted below $top"
+        incr lifted
+        puts $out [list $name [eco_route_decode [$net getWire]]]
+        continue
+      }
+    }
     foreach layer_name [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
       if {[[$tech findLayer $layer_name] getNumber] <= $top_number} {
         continue
@@ -279,7 +299,7 @@ proc eco_route_scratch {work_dir top bottom cover_macros lefs} {
   close $out
 
   set file [open $work_dir/scratch_$top.result w]
-  puts $file [list violations $violations unrouted $unrouted above $above]
+  puts $file [list violations $violations unrouted $unrouted above $above lifted $lifted]
   close $file
 }
 
