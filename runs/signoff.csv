@@ -56,20 +56,20 @@ kpd_top_1100,bench_latency_cycles,7
 kpd_top_1100,bench_steady_end_ns,3174.2
 kpd_top_1100,bench_steady_start_ns,447.2
 kpd_top_1100,bench_tokens_per_cycle,3.81
-kpd_top_1100,cell_area_um2,4307.88
+kpd_top_1100,cell_area_um2,4322.33
 kpd_top_1100,core_area_um2,9545.38
 kpd_top_1100,die_area_um2,44519.6
 kpd_top_1100,excepted_endpoints,556
 kpd_top_1100,exceptions,7
-kpd_top_1100,hold_slack_ns,0.00915
+kpd_top_1100,hold_slack_ns,0.010145
 kpd_top_1100,max_delays_ns,0.909
 kpd_top_1100,period_ns,0.909
-kpd_top_1100,power_mw,110.115
-kpd_top_1100,setup_slack_ns,0.045235
+kpd_top_1100,power_mw,109.306
+kpd_top_1100,setup_slack_ns,0.049146
 kpd_top_1100,synth_cells,17757
 kpd_top_1100,timed_endpoints,28402
 kpd_top_1100,tokens_per_ns,4.19142
-kpd_top_1100,wire_length_um,330034
+kpd_top_1100,wire_length_um,328865
 kpd_top_1100_id,bench_bank_drain_per_cycle,1
 kpd_top_1100_id,bench_latency_cycles,7
 kpd_top_1100_id,bench_steady_end_ns,3174.2
