@@ -28,7 +28,7 @@ $(ECO_ID_LAYOUT)/eco.sha256: $(ECO_ID_BASE)/final.odb kpd-force
 $(ECO_ID_LAYOUT)/eco.odb: $(ECO_ID_LAYOUT)/eco.sha256
 	@echo "ID register edit on the grade top"
 	@cp $(ECO_ID_BASE)/spare_cells.txt $(ECO_ID_BASE)/scan_chains.txt $(ECO_ID_LAYOUT)/
-	@rm -f $(ECO_ID_LAYOUT)/set_aside.txt $@
+	@rm -f $(ECO_ID_LAYOUT)/set_aside.txt $(ECO_ID_LAYOUT)/eco_try*.log $@
 	@for try in 1 2 3 4; do \
 		env $(ECO_ID_ENV) FLOW_STAGE_SCRIPT=eco/id_register/eco.tcl \
 			$(PNR_RUN) flow/common/grade_stage.tcl > $(ECO_ID_LAYOUT)/eco_try$$try.log 2>&1 \
