@@ -75,20 +75,20 @@ kpd_top_1100_id,bench_latency_cycles,7
 kpd_top_1100_id,bench_steady_end_ns,3174.2
 kpd_top_1100_id,bench_steady_start_ns,447.2
 kpd_top_1100_id,bench_tokens_per_cycle,3.81
-kpd_top_1100_id,cell_area_um2,4307.88
+kpd_top_1100_id,cell_area_um2,4322.33
 kpd_top_1100_id,core_area_um2,9545.38
 kpd_top_1100_id,die_area_um2,44519.6
 kpd_top_1100_id,excepted_endpoints,556
 kpd_top_1100_id,exceptions,7
-kpd_top_1100_id,hold_slack_ns,0.00914
+kpd_top_1100_id,hold_slack_ns,0.010145
 kpd_top_1100_id,max_delays_ns,0.909
 kpd_top_1100_id,period_ns,0.909
-kpd_top_1100_id,power_mw,110.122
-kpd_top_1100_id,setup_slack_ns,0.045135
+kpd_top_1100_id,power_mw,109.309
+kpd_top_1100_id,setup_slack_ns,0.049149
 kpd_top_1100_id,synth_cells,17749
 kpd_top_1100_id,timed_endpoints,28402
 kpd_top_1100_id,tokens_per_ns,4.19142
-kpd_top_1100_id,wire_length_um,332223
+kpd_top_1100_id,wire_length_um,331148
 kpd_top_count_clear,bench_bank_drain_per_cycle,1
 kpd_top_count_clear,bench_latency_cycles,7
 kpd_top_count_clear,bench_steady_end_ns,3488
