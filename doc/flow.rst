@@ -244,13 +244,17 @@ The procedure works in these steps:
    fixed.
 #. Global routing on the layers from the bottom layer to the try's top
    layer gives the changed nets their guides, and detailed routing completes
-   each changed net from its own wiring. Because the router takes up again
-   a net that has wire above its top layer, detailed routing is given the
-   highest layer of the changed nets' own wiring, and the guides keep new
-   wire low.
+   each changed net on the same layers. The router completes a net whole,
+   so a changed net whose own wiring runs above the try's top layer is
+   routed anew below it and gives up that wiring; such a net is counted as
+   lifted. Release 1.4's first script gave detailed routing the highest
+   layer of the changed nets' own wiring instead, and on the spare-celled
+   top of that release, where two changed address nets ran up to M7, the
+   router then laid new wire on M5 to M7 on 77 of the ID register's nets.
 #. A try is clean when the router reports no violation, every changed net
    with two or more pins has wire, and no changed net's wiring differs above
-   the try's top layer. Otherwise the next try runs one layer higher, up to
+   the try's top layer, apart from the wiring that a lifted net gives up.
+   Otherwise the next try runs one layer higher, up to
    ``-top_layer``, and the call stops with an error after the last. The first
    try starts no lower than the highest layer on which a changed pin must be
    met, so a changed net on a macro pin, which lies on M4, starts at M4.

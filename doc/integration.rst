@@ -378,15 +378,20 @@ cells). The partition holds 34 groups and the top 45, two of them on
 ``views/spare_cells.txt`` (instance, cell, place in um, group, clock
 domain), and instance names start with ``eco_spare``. The spare flops
 are in no scan chain, their gate is closed while ``scan_en`` is low, and
-they toggle in shift mode without reaching any other register.
+they toggle in shift mode without reaching any other register. Each spare
+gate takes its clock from the nearest clock net of its domain behind a
+functional clock gate, so it stops when that unit is idle; a change that
+needs a spare flop clocked while its unit is idle moves the spare gate's
+clock pin by metal to a net of the tree that runs then.
 
 The grade delivers the top of the ID register's change,
 ``kpd_top_1100_id``, whose files stand in ``build/kpd_top_1100_id/``
 (``final.gds`` and ``views/``) with the grade bank's views. It is the
-grade top of this release with 39 spares wired into the APB read path and
-the changed nets routed on M1 to M4. Its base layers, placement, pins,
-outline, clock tree and every layer from V4 up are those of
-``kpd_top_1100``. ``views/spares_used.txt`` lists the spares that it uses.
+grade top of this release with 41 spares wired into the APB read path and
+the changed nets routed with new wire on M1 to M3. Eleven of those nets ran
+on M4 in the grade top, two of them up to M7, and were routed anew on M1 to
+M3. Its base layers, placement, pins, outline, clock tree and every layer
+from V7 up are those of ``kpd_top_1100``. ``views/spares_used.txt`` lists the spares that it uses.
 The 1.0 GHz grade delivers the counter-clear top as before.
 
 A later metal-only change takes its cells from the spare list, nearest
