@@ -450,15 +450,18 @@ last column gives the outcome of the covering test or run.
        gating checks list the spare flops apart.
      - the grade levels' stage logs, sign-off's ``constrained`` check at the
        three grade levels, the scan and gated-share checks
-     - ``constrained`` passes at all three grade levels (bank at 9f03e93,
-       top at 2353dfb, the ID top in its whole run) and the chains hold no
+     - ``constrained`` passes at all three grade levels (bank at cfad227,
+       top at 5e06aad, ID top at 3b7aad2) and the chains hold no
        spare. The timer takes a gate whose enables are both held at 0 as a
        constant output, so under func's case analysis the stages' own check
        listed the 68 spare flops of the bank as unclocked. That check now
        runs with ``scan_en`` free at the grade levels and shows none
        (``doc/flow.rst``, section Spare cells). The tree builder balanced
        the idle spare branches with delay chains, so the spare flops are off
-       their gates while the tree is built (``runs/spare_cells.rst``)
+       their gates while the tree is built (``runs/spare_cells.rst``). The
+       spare gates, as sinks of the tree, drew ungated branches to every
+       group and put idle power over its limit; they now come off the tree
+       too and hang on gated clock nets, and idle reads 9.95% and 14.61%
    * - F31
      - The base bench expects ``apb_pslverr`` on a read of 0x010, which the
        ID register answers, and the grade top's design description already

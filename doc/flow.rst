@@ -526,9 +526,10 @@ Three further changes in the wrapper are due to the spares:
 * In the bank's placement with the spare groups, the tree builder formed
   leaf clusters of 8 to 16 registers, against 20 to 25 in release 1.3, and
   came out two levels deeper and about 100 ps later. ``cts_sink_cluster``
-  holds the clusters to 24. The bank's insertion delay is still about
-  50 ps above release 1.3's, which adds two buffer stages ahead of the
-  top's band tree and moves the band's mean arrival about 85 ps later. The
+  holds the clusters to 24. With the spare gates on the tree the bank's
+  insertion delay was still about 50 ps above release 1.3's, and with them
+  on gated nets it is about 17 ps less than that, which still adds two
+  buffer stages ahead of the top's band tree and moves the band's mean arrival about 85 ps later. The
   top's output buffers take their gate enables from ``col*_tready`` and the
   lanes' input buffers from ``tok*_tvalid``, whose budgets count from that
   mean, while the tree clocks those gates well ahead of it. Each of their
@@ -536,7 +537,9 @@ Three further changes in the wrapper are due to the spares:
   remedy that the grade's plan gave the ``tready`` path, which also moves
   the registers behind the gates. The output gates' buffers took the top's
   tree stage from +30.4 ps to +61.3 ps, and in a later layout the lanes'
-  from +41.6 ps to +67.3 ps. The final layout has +46.4 ps there.
+  from +41.6 ps to +67.3 ps. With the spare gates on gated nets, a trial
+  without the delayed gates read +22.6 ps there, at the output buffers'
+  spare gate, and the final layout with them +49.2 ps.
 
 The own checks read each grade level's ``spare_cells.txt``, and at
 ``kpd_top_1100_id`` also ``spares_used.txt``, whose cells count as logic

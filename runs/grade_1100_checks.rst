@@ -139,10 +139,10 @@ Open and not checked
 - As at 1.0 GHz, no top chain was shifted through a bank's own netlist, and
   the bank's power figures are those of ``u_bank0`` in the top's bench.
 
-Spare-celled layouts
---------------------
+Spare-celled layouts, first layout
+----------------------------------
 
-The checks ran again on the spare-celled grade levels (layouts of
+The checks ran again on the first spare-celled grade levels (layouts of
 ``a53b679``, sign-off runs with their records at ``9f03e93`` and
 ``2353dfb``) and on the ID register's top (layout of ``f6fe91d``, its
 sign-off run with its record), from a separate checkout at ``96dbf26``
@@ -196,3 +196,53 @@ two cases before that stopped as expected, and the new case (the bank's scan
 check without its spare list fails on all 68 spare flops) was run alone. The
 new failure on flops outside the chains was not run on the 1.0 GHz and
 counter-clear layouts.
+
+The next section's layouts replace these.
+
+Spare gates on gated clock nets
+-------------------------------
+
+The checks ran on the grade levels laid out again with the spare gates on
+gated clock nets (``runs/spare_cells.rst``): the bank's layout and sign-off
+run at ``cfad227``, the top's at ``5e06aad``, and the ID register's top laid
+out at ``f529799`` and signed off at ``3b7aad2``, each with its record. They
+ran in the project's checkout, the first at ``3b7aad2`` and the second at
+``7e3bec7``::
+
+    make grade-checks
+    make eco-id-register-checks
+
+They took 11 min 19 s and 6 min 25 s, with power-only idle runs at four
+threads, and each ended with exit 2 on the capacitance misses alone.
+
+==================================== ================= ================= ================= ============
+Figure                               kpd_bank_1100     kpd_top_1100      kpd_top_1100_id   Limit
+==================================== ================= ================= ================= ============
+scan shift, routed netlist           2 chains, 68      12 chains, 90     12 chains, 90     every chain
+                                     spare flops       spare flops       spare flops
+                                     listed            listed            listed
+reset simulation, RTL and routed     pass              pass              pass
+flat timing, func SS setup / hold    (at the top)      +31.6 / +29.6 ps  +31.4 / +29.4 ps  at least 0
+flat timing, func FF setup / hold    (at the top)      +206.5 / +10.1 ps +208.3 / +10.1 ps at least 0
+flat timing, shift SS and FF         (at the top)      pass              pass              at least 0
+starting utilization of the logic    54.42%, spares    79.13%, spares    as the grade top
+                                     68.9 um2 beside   91.2 um2 beside
+gated share, with / without spares   99.70 / 99.69%    99.26 / 99.25%    99.26 / 99.25%    at least 90%
+idle against sustained               9.95%             14.61%            14.62%            at most 15%
+idle without the spares' share       9.94%             14.63%            14.63%
+spares' share of idle power          0.6 of 258.9 uW   0.7 of 1298.7 uW  0.7 of 1299.4 uW
+drop summed per rail, VDD / VSS      (at the top)      2.16 / 2.22%      2.16 / 2.22%      2.5%
+feed points on via stacks            (at the top)      924 of 924        924 of 924        every point
+stage margins place / tree / global  119.2 / 65.4 /    96.5 / 49.2 /     49.1 (sign-off)   60/45/35/0
+route / sign-off (ps)                42.9 / 59.6       51.2 / 49.1
+capacitance within 10%               **70.3% of 1904** **63.4% of 6162** **63.5% of 6186** 90% of nets
+==================================== ================= ================= ================= ============
+
+The idle ratio is met at all three levels again, with the spares' share of
+idle power down from 73.7 to 0.6 uW in the bank and from 92.2 to 0.7 uW at
+the top. The top keeps 0.39 points of margin: release 1.3's grade top read
+11.53%, and the tree that the spares' placement and the 16 delayed gates
+gave it stays. Flat setup at SS fell from +38.3 to +31.6 ps and is still met;
+sign-off reads +49.1 ps from the partition's views. The capacitance
+correlation misses as at every level before (``signoff/pending``).
+

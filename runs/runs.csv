@@ -82,3 +82,9 @@ spares_3_kpd_top_1100_cts,kpd_top_1100,cts,a53b679,46.4,0.0,9.4,,,4156.7,27836,8
 spares_3_kpd_top_1100_final,kpd_top_1100,final,a53b679,53.6,0.0,9.3,0,0,4307.9,29602,81.9,grt +48.1; signed off PASS with record at 2353dfb (+45.2 setup; +9.2 hold; drop 1.67%/1.72%; 110.12 mW)
 id_register_1_kpd_top_1100_id_final,kpd_top_1100_id,final,6026217,,,,0,0,,,,39 spares; 87 nets routed on M1 to M4 in the third try after seven spares of group 37 were set aside; sign-off failed electrical (6 pins up to 330.4 ps of slew against 320)
 id_register_2_kpd_top_1100_id_final,kpd_top_1100_id,final,f6fe91d,53.5,0.0,9.3,0,0,4307.9,29602,81.9,41 spares with four read buffers; 89 nets on M1 to M4; frozen holds (0 cells added/removed/resized/moved; V4 to M9 unchanged); signed off PASS with record (+45.1 setup; +9.1 hold)
+spare_gates_1_kpd_bank_1100_cts,kpd_bank_1100,cts,cfad227,65.4,0.0,8.8,,,3313.1,19444,62.6,spare gates off the tree and then on the nearest gated clock net (farthest 21.9 um); 335 clock buffers (360 before); margin 45 met
+spare_gates_1_kpd_bank_1100_final,kpd_bank_1100,final,cfad227,55.3,0.0,11.9,0,0,3377.0,20253,63.5,grt +42.9; idle 9.95% of sustained (15.31% before); signed off PASS with record at cfad227 (+59.6 setup; +10.8 hold; drop 0.50%/0.51%; 21.92 mW)
+spare_gates_1_kpd_top_1100_cts,kpd_top_1100,cts,cfad227,22.6,0.0,9.4,,,4102.5,27271,81.4,trial without the 16 delayed gates; worst at g_output[0].u_output.u_spare_gate.u_icg/ENA; margin 45 missed; not kept
+spare_gates_2_kpd_top_1100_cts,kpd_top_1100,cts,cfad227,49.2,0.0,9.3,,,4168.9,27807,81.6,spare gates on gated clock nets (farthest 27.7 um) with the 16 delayed gates; margin 45 met
+spare_gates_2_kpd_top_1100_final,kpd_top_1100,final,cfad227,50.5,0.0,10.2,0,0,4322.3,29609,81.9,grt +51.2; idle 14.61% of sustained (17.59% before); signed off PASS with record at 5e06aad (+49.1 setup; +10.1 hold; drop 1.66%/1.71%; 109.31 mW)
+id_register_3_kpd_top_1100_id_final,kpd_top_1100_id,final,f529799,50.5,0.0,10.2,0,0,4322.3,29609,81.9,41 spares; 89 nets with new wire on M1 to M3 in the second try after eco_spare_g06_ao21 was set aside; 11 nets lifted from M4 (2 from M7); frozen holds with V7 to M9 unchanged; signed off PASS with record at 3b7aad2 (+49.1 setup; +10.1 hold); idle 14.62%

@@ -3,7 +3,7 @@ Spare cells in the 1100 grade
 
 Both grade levels were laid out again from the floorplan with spare cell
 groups (``doc/flow.rst``, section Spare cells) and signed off whole with
-``--record``: the bank at ``cfad227`` and the top at ``f529799``, both
+``--record``: the bank at ``cfad227`` and the top at ``5e06aad``, both
 ending SIGNOFF PASS. These layouts hang the spare gates on gated clock nets
 after the tree is built. The first spare-celled layouts (commit ``a53b679``,
 signed off at ``9f03e93`` and ``2353dfb``) kept the spare gates on the
