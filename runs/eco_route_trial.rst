@@ -129,3 +129,18 @@ one-off comparison of the DEFs found no wire of a changed net closer to a
 clock wire than the rule's spacing, while the base itself has 87 such places (80 on M2, 6 on
 M3 and 1 on M4). Timing after the change was not extracted or checked, and
 the trial's netlist, which means nothing, was not proved against any RTL.
+
+The trial was run again in release 1.4's release clone, on its rebuilt
+1.0 GHz bank (the same DEF), with the script that keeps new wire at or
+below each try's top layer (``make eco-route-faults``)::
+
+   eco route: scratch session on M2 to M3
+   eco route: new wire up to M3, violations 0 unrouted 0 above 0 lifted 6
+   eco route: 12 of 12 nets copied with new wire up to M3 in 6.2 s
+   eco route: 0 router violations, 0 antenna violations
+
+Six of the twelve nets had wiring on M4 to M6 and were routed anew on M1 to
+M3, so those layers lose wire on them alone (``layers changed: M1 V1 M2 V2
+M3 V3 M4 V4 M5 V5 M6``, every shape from V3 up a removal); no other net
+changed. The moved held wire, the open pin and the short were caught.
+

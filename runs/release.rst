@@ -1,6 +1,100 @@
 Release run
 ===========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``7e3bec7``, which adds spare cells to speed grade
+1100 and the ID register's metal-only change as a sixth level. Its release
+run was ``make signoff`` in a clean clone of that commit beside the
+project's checkout, with ``build/`` (a link to an empty folder) and ``HOME``
+empty, on the machine's 15 cores with the 1.0 GHz layout stages at four
+threads, the grade's at eight and the sign-off runs at eight. It built all
+six levels from synthesis to GDS, with the counter-clear change on the
+rebuilt release 1.1 top and the ID register's change on the rebuilt grade
+top, signed each off whole, wrote the views, ran the proofs and then the own
+checks of the four tops. It took 145 min 3 s, while the release bars of the
+grade ran beside it in the checkout for its first 96 minutes and CI for 17
+minutes, and ended with make's status 2, because the capacitance
+correlation misses at every level, as ``signoff/pending`` lists.
+
+Verdicts (signoff 1.6d)::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+
+The lock and record checks passed in all six runs, so every recorded figure
+came out again. The routed DEFs (sha256, first 12 digits) are identical to
+those of release 1.2 and of the grade's recorded runs in the project's
+checkout:
+
+======================== ================ ======================================
+Level                    DEF              Same as
+======================== ================ ======================================
+``kpd_bank``             ``b037c349f4a0`` releases 1.0 to 1.3
+``kpd_top``              ``13d6d894fdee`` releases 1.0 to 1.3
+``kpd_top_count_clear``  ``4e343f40f158`` releases 1.2 and 1.3
+``kpd_bank_1100``        ``33de83597cd5`` the grade bank's run at ``cfad227``
+``kpd_top_1100``         ``68ce86bc4f2b`` the grade top's run at ``5e06aad``
+``kpd_top_1100_id``      ``c9263ab4bf65`` the ID top's run at ``3b7aad2``
+======================== ================ ======================================
+
+Every equivalence proof of the run ended EQUIVALENT (13 proofs, exit 0): the
+counter-clear netlist against its patched synthesis and RTL, and the proofs
+of ``make grade-equiv`` for the grade bank, the grade top and the ID top.
+The moved-input faults ended NOT-EQUIVALENT (exit 1) in all four of their
+proofs, as they must.
+
+Own checks (excerpt)::
+
+    RESET CHECK PASS (sixteen times)
+    FLAT PASS func SS, func FF, shift SS, shift FF (each four times)
+    PASS  kpd_bank_1100: idle standard-cell power 9.95% of sustained, limit 15%
+    PASS  kpd_top_1100: idle standard-cell power 14.61% of sustained, limit 15%
+    PASS  kpd_top_1100_id: idle standard-cell power 14.62% of sustained, limit 15%
+    PASS  kpd_top_1100_id: without the 362 spare flops 23487 of 23665 flops behind clock gates, 99.25%, limit 90%
+    PASS  kpd_top_1100_id: drop on VDD summed over 2 levels 2.16%, limit 2.5%
+    PASS  kpd_top_1100_id: drop on VSS summed over 2 levels 2.22%, limit 2.5%
+    PASS  kpd_top: 924 of 924 feed points of kpd_bank in 4 instances on via stacks from M6 to M8
+    MISS  kpd_bank: 69.4% of 1973 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top: 61.5% of 6094 nets over 20 um within 10%, limit 90%
+    MISS  kpd_bank_1100: 70.3% of 1904 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top_1100: 63.4% of 6162 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top_1100_id: 63.5% of 6186 nets over 20 um within 10%, limit 90%
+
+The release bars (``signoff run --release``) were run on the project's
+checkout at ``7e3bec7`` for the three grade levels, at four threads, and
+passed with the lock and record checks (15 min 18 s, 32 min 34 s and
+39 min 28 s)::
+
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+
+After the run, three targets ran in the release clone on its build:
+
+* ``make -f scripts/checks.mk tables`` wrote ``runs/tables`` with all six
+  levels, which the checkout now holds. Its test of the rule by which the
+  ID top takes the grade bank as its partition
+  (``tests/test_scripts_tables.py``, ``test_partition_of_the_top_grade``)
+  was seen to fail on the script before that rule (``a4eefc0^``).
+* ``make grade-checks-fault`` stopped each of its four checks as planned,
+  the summed drop among them, which names the 1.0 GHz bank's run as no
+  partition of the grade top's.
+* ``make eco-route-faults`` ran the metal-only route's trial on the 1.0 GHz
+  bank with the changed script: its twelve nets routed clean with new wire
+  up to M3, six of them, whose wiring had reached M4 to M6, routed anew
+  on M1 to M3, with no other net changed, and
+  the moved held wire, the open pin and the short were caught.
+
+The 1.0 GHz levels keep their release-bar runs of release 1.2, since no
+input of theirs changed, which the identical DEFs and the passing record
+checks above confirm.
+
 Release 1.3
 -----------
 
