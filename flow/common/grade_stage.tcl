@@ -109,35 +109,41 @@ proc clock_tree_synthesis {args} {
     lappend args -sink_clustering_size $::cts_sink_cluster
   }
   set result [uplevel 1 [list clock_tree_synthesis_base {*}$args]]
+  if {[info exists ::cts_single_root_stage]} {
+    single_root_stage $::clock_port
+  }
   spare_flops_on_gates $spare_flops
   spare_gates_on_gated_nets $spare_gates
-  if {[info exists ::late_clock_gates]} {
-    delay_gates $::late_clock_gates $::late_gate_buffer
-  }
   return $result
 }
 
-# A gate whose enable comes from a port is clocked one buffer later than
-# the tree gives it, which moves the registers behind it by as much.
-proc delay_gates {patterns buffer} {
-  set count 0
-  foreach pattern $patterns {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-      set late [insert_buffer -buffer_cell $buffer -load_pins [get_pins [$inst getName]/CLK] \
-        -location [list [microns $x] [microns $y]] -buffer_name ${label}_late -net_name ${label}_late]
-      set_dont_touch $late
-      incr count
+# The builder can put a buffer behind the port's root buffer that drives
+# nothing but the next level, which delays every register by one stage. The
+# root buffer takes that level's loads itself.
+proc single_root_stage {port} {
+  set block [ord::get_db_block]
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "$port drives [llength $loads] pins after the tree, not one root buffer"
+  }
+  set root_net [[[lindex $loads 0] getInst] getFirstOutput]
+  set root_net [$root_net getNet]
+  while {1} {
+    set inputs [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set stage [[lindex $inputs 0] getInst]
+    if {[llength $inputs] != 1 || [[$stage getMaster] getName] ni $::clock_buffers} {
+      break
     }
+    set stage_net [[$stage getFirstOutput] getNet]
+    set moved [lmap iterm [$stage_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    puts "clock tree: [$stage getName] taken out behind the root buffer, [llength $moved] loads on [$root_net getName]"
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
   }
-  if {$count == 0} {
-    error "no clock gate matches $patterns"
-  }
-  puts "clock tree: $count gates clocked one $buffer later"
 }
 
 rename repair_timing repair_timing_base

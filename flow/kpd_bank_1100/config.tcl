@@ -12,3 +12,8 @@ set spare_pitch 13.3
 # levels deeper and 100 ps later. Clusters of up to 24 keep it near the
 # tree of release 1.3.
 set cts_sink_cluster 24
+
+# With the spare groups in place the builder put a buffer of fanout one
+# behind the root buffer, which made the tree about 30 ps later than
+# release 1.3's. It is taken out after the tree is built.
+set cts_single_root_stage 1
