@@ -146,11 +146,27 @@ proc single_root_stage {port} {
   }
 }
 
+# Hold delay on the token data moves behind the gates that qualify it with
+# its valid after each hold repair of the stages that set a floor for it.
+source_file flow/common/token_hold.tcl
+proc token_hold_after_repair {arguments} {
+  set stage [file rootname [file tail $::env(FLOW_STAGE_SCRIPT)]]
+  if {"-hold" ni $arguments || ![info exists ::token_hold_floor] || ![dict exists $::token_hold_floor $stage]
+      || [info exists ::token_hold_repairing]} {
+    return
+  }
+  set margin [lindex $arguments [expr {[lsearch -exact $arguments -hold_margin] + 1}]]
+  token_hold_behind_gates $::token_data_ports $::token_valid_ports $::token_delay_cell \
+    [dict get $::token_hold_floor $stage] \
+    $margin [expr {$stage eq "grt"}]
+}
+
 rename repair_timing repair_timing_base
 proc repair_timing {args} {
   if {![info exists ::kpd_lvt_cells] || "-skip_vt_swap" ni $args} {
     set result [uplevel 1 [list repair_timing_base {*}$args]]
     keep_port_buffers
+    token_hold_after_repair $args
     return $result
   }
   set args [lsearch -all -inline -not -exact $args -skip_vt_swap]

@@ -8,3 +8,14 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # spare cells, about 2% of the standard-cell area in three lines across the
 # band (doc/flow.rst)
 set spare_pitch {17.0 12.5}
+
+# Hold delay of the token data goes behind the gates that qualify it with
+# tok*_tvalid where the setup slack through the gate stays at or above the
+# floor. After global route the floor is the sign-off floor of 25 ps and the
+# 25 ps by which global route may read above sign-off. After the tree it is
+# above the 55 ps target of the setup pass that follows the hold repair, so
+# that this pass leaves the moved buffers in place.
+set token_hold_floor {cts 60 grt 50}
+set token_data_ports tok*_tdata*
+set token_valid_ports tok*_tvalid
+set token_delay_cell BUFx2_ASAP7_75t_R
