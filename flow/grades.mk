@@ -187,6 +187,16 @@ $1-ir: build/$1/ir.figures
 endef
 $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level,$(level))))
 
+# Token data hold delay by place at a stage of the grade top after the tree.
+# The check fails where delay stands ahead of a qualifying gate that has room
+# for it behind, or where a token register misses hold.
+build/$(grade_top)/%_token_hold.txt: build/$(grade_top)/%.odb scripts/token_hold_check.tcl flow/common/token_hold.tcl
+	@env $(call grade_env,$(grade_top)) STAGE_NAME=$* FLOW_STAGE_SCRIPT=scripts/token_hold_check.tcl \
+		$(PNR_RUN) flow/common/grade_stage.tcl > build/$(grade_top)/$*_token_hold.log 2>&1 \
+		|| { grep -h 'stand ahead' build/$(grade_top)/$*_token_hold.log; exit 1; }
+	@cp build/$(grade_top)/$*_token_hold.rpt $@
+	@tail -n 2 $@
+
 # the grade's set-up, with LVT in its Vt mix
 GRADE_SETUP_STAMP = $(PYTHON) flow/setup/stamp.py $(grade_setup)/inputs.sha256 $(KPD_SETUP_SOURCES) \
 	--text "platform $(KPD_PLATFORM)" --text "vts RVT LVT SLVT" --inputs-of $(grade_setup)/setup.json
