@@ -27,6 +27,7 @@ help:
 	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
 	@echo "make eco-id-register-sim-cases  the ID register's fault cases on its patched bench"
 	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
+	@echo "make power-classes    standard-cell power by class of the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
 	@echo "make signoff          all six levels to GDS, their whole sign-off, proofs and the own checks"

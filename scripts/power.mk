@@ -72,4 +72,62 @@ power-estimate-fault: $(POWER_STAGES)/kpd_bank_1100/4_place.odb $(call power_inp
 		|| { echo "the estimate failed for another reason, see $(POWER_FAULT)/run.log"; exit 1; }
 	@echo "refused the dump read at the wrong scope"
 
+# Standard-cell power of a routed grade level by class, as
+# build/LEVEL/power_classes.txt, from the level's final netlist and spare list
+# and the instance rows of its sustained and idle sign-off runs. The ID
+# register's top joins once its netlist exists. CLASSES_BUILD and
+# CLASSES_SIGNOFF can point at another build, which is only read, and
+# CLASSES_ROWS names the rows' file within a run.
+CLASSES_BUILD ?= build
+CLASSES_SIGNOFF ?= $(CLASSES_BUILD)/signoff
+CLASSES_ROWS ?= power/instances.tsv
+CLASSES_LEVELS := kpd_bank_1100 kpd_top_1100 $(if $(wildcard $(CLASSES_BUILD)/kpd_top_1100_id/final.v),kpd_top_1100_id)
+
+classes_used = $(if $(filter kpd_top_1100_id,$1),:$(CLASSES_BUILD)/$1/spares_used.txt)
+classes_inputs = --netlist $(CLASSES_BUILD)/$1/final.v --spares $(CLASSES_BUILD)/$1/spare_cells.txt$(call classes_used,$1) \
+	$(if $(call power_is_top,$1),--partition kpd_bank)
+
+.PHONY: power-classes power-classes-fault $(addprefix power-classes-,$(CLASSES_LEVELS))
+power-classes: $(addprefix power-classes-,$(CLASSES_LEVELS))
+
+$(addprefix power-classes-,$(CLASSES_LEVELS)): power-classes-%:
+	@rm -f build/$*/power_classes.txt
+	@$(PYTHON) scripts/power_classes.py --level $* $(call classes_inputs,$*) \
+		--sustained $(CLASSES_SIGNOFF)/$*/$(CLASSES_ROWS) --idle $(CLASSES_SIGNOFF)/$*.idle/$(CLASSES_ROWS) \
+		--out build/$*/power_classes.txt
+
+# Doctored copies of the grade bank's inputs, each of which must stop the
+# classes: a row missing from the idle run, a cell of the idle run on another
+# threshold, an instance missing from the netlist, repair buffers under a name
+# that the flow does not give, and an idle run that does not exist. The
+# instance taken out is a spare inverter, whose output is open, so that no
+# net of the copy is left without its driver.
+CLASSES_FAULT := build/power_classes_fault
+CLASSES_FAULT_NETLIST := $(CLASSES_BUILD)/kpd_bank_1100/final.v
+CLASSES_FAULT_SUSTAINED := $(CLASSES_SIGNOFF)/kpd_bank_1100/$(CLASSES_ROWS)
+CLASSES_FAULT_IDLE := $(CLASSES_SIGNOFF)/kpd_bank_1100.idle/$(CLASSES_ROWS)
+classes_fault = @! $(PYTHON) scripts/power_classes.py --level kpd_bank_1100 \
+	--netlist $(or $2,$(CLASSES_FAULT_NETLIST)) --spares $(CLASSES_BUILD)/kpd_bank_1100/spare_cells.txt \
+	--sustained $(or $3,$(CLASSES_FAULT_SUSTAINED)) --idle $(or $4,$(CLASSES_FAULT_IDLE)) \
+	> $(CLASSES_FAULT)/$1.log 2>&1 || { cat $(CLASSES_FAULT)/$1.log; echo "the classes passed with $1"; exit 1; }; \
+	grep -q '$5' $(CLASSES_FAULT)/$1.log || { cat $(CLASSES_FAULT)/$1.log; echo "the classes stopped on $1 for another reason"; exit 1; }; \
+	echo "stops on $1:"; cat $(CLASSES_FAULT)/$1.log
+
+power-classes-fault:
+	@rm -rf $(CLASSES_FAULT) && mkdir -p $(CLASSES_FAULT)
+	@awk 'NR != 100' $(CLASSES_FAULT_IDLE) > $(CLASSES_FAULT)/idle_short.tsv
+	@awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^hold/ { sub(/_R$$/, "_L", $$2); done = 1 } 1' \
+		$(CLASSES_FAULT_IDLE) > $(CLASSES_FAULT)/idle_lvt.tsv
+	@awk '!done && /^ INV[^ ]* eco_spare_g[0-9]+_inv0 / { skip = 1 } !skip; skip && /;$$/ { skip = 0; done = 1 }' \
+		$(CLASSES_FAULT_NETLIST) > $(CLASSES_FAULT)/final_short.v
+	@sed 's/rebuffer/stray/g' $(CLASSES_FAULT_NETLIST) > $(CLASSES_FAULT)/final_stray.v
+	@sed 's/rebuffer/stray/g' $(CLASSES_FAULT_SUSTAINED) > $(CLASSES_FAULT)/sustained_stray.tsv
+	@sed 's/rebuffer/stray/g' $(CLASSES_FAULT_IDLE) > $(CLASSES_FAULT)/idle_stray.tsv
+	$(call classes_fault,idle_short,,,$(CLASSES_FAULT)/idle_short.tsv,differ in their instances)
+	$(call classes_fault,idle_lvt,,,$(CLASSES_FAULT)/idle_lvt.tsv,in the idle run)
+	$(call classes_fault,final_short,$(CLASSES_FAULT)/final_short.v,,,is not in the netlist)
+	$(call classes_fault,stray,$(CLASSES_FAULT)/final_stray.v,$(CLASSES_FAULT)/sustained_stray.tsv,\
+		$(CLASSES_FAULT)/idle_stray.tsv,fits no class)
+	$(call classes_fault,idle_missing,,,$(CLASSES_FAULT)/none.tsv,does not exist)
+
 endif
