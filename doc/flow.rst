@@ -165,6 +165,86 @@ the placement figure must not be read as a prediction. The calibration, the
 bound's trial and the figures of the 1100 grade are given in the run record
 Power estimate of the 1100 grade.
 
+Power by class
+--------------
+
+``scripts/power_classes.py`` sorts the instance rows of a routed level's two
+sign-off power runs, the workload run and the idle run, into classes, and
+gives the cell count of each class and its power in both runs with the
+leakage part. Connections are read from the level's final netlist. Every
+standard-cell row falls in exactly one class, taken in the order below, and
+the classes must add up to the sum of the standard-cell rows of each run,
+which is the standard-cell power of the own checks. Macros and partition
+instances are left out, and their sum is given below the table.
+
+=========================== ==================================================
+Class                       Found by
+=========================== ==================================================
+spares                      name ``eco_spare*``, each in the level's spare
+                            list with its cell; a spare that an ECO took
+                            counts by its cell
+macro wrappers              every cell inside a RAM wrapper, whose instance
+                            is the parent of a macro (``*.u_ram``,
+                            ``*.u_stack``): its two clock gates, the enable
+                            terms and the tie cells of the write mask
+clock gates                 the other ICG cells
+ungated clock tree          buffers and inverters whose input traces through
+                            buffers and inverters to ``clk`` or ``pclk``
+gated clock tree            buffers and inverters whose input traces through
+                            buffers and inverters to a clock gate's output
+hold buffers                name ``hold<N>``, split by the cone that holds
+                            them (below)
+port buffers                names ``<port>_port<N>`` and ``<port>_drive<N>``,
+                            and at the top ``<partition>_scan_out_<k>__out<N>``,
+                            each of which must reach its port or partition
+                            pin through buffers
+repair buffers              buffers and inverters named ``rebuffer``,
+                            ``split``, ``load_slew``, ``wire``, ``max_cap``
+                            or ``max_length`` with a number
+registers                   flops
+logic                       cells named as synthesis names them (``_<N>_``),
+                            gates that the router's repair remapped
+                            (``remap<N>``) and tie cells
+fillers and tap cells       cell name; fillers are not in the netlist
+=========================== ==================================================
+
+A hold buffer sits at the token inputs when it lies in the fan-out of a
+``tok*`` input port before the first register, clock gate, macro or
+partition, and at the column ready when it lies in the fan-out of a
+``col*_tready`` port. It sits at the partition edge when it lies, at the
+top, in the fan-out of a partition's output pin or the fan-in of its input
+pin, and in the bank between the bank's ports (``clk`` aside) and the first
+or last register. The rest are interior. A buffer in more than one cone
+takes the first. A level without token or column ready ports gives n/a in
+those rows. Leakage is also given by threshold (cell names ending ``_R``,
+``_L`` and ``_SL``), over all standard cells but fillers and taps, since
+fillers come in every threshold.
+
+The script stops when the two runs differ in their instances or cells, when
+a row's instance is missing from the netlist or has another cell there, when
+the netlist holds an instance without a row, on a row that fits no class,
+and when the classes do not add up. It writes its table only when it
+passes, so that a missing input never gives an empty class.
+
+======================================= ==========================================
+Target                                  Result
+======================================= ==========================================
+``power-classes-LEVEL``                 ``build/LEVEL/power_classes.txt`` of
+                                        ``kpd_bank_1100``, ``kpd_top_1100`` or
+                                        ``kpd_top_1100_id``
+``power-classes``                       the same for every grade level whose
+                                        final netlist exists
+``power-classes-fault``                 five doctored copies of the grade bank's
+                                        inputs, each of which must stop it
+======================================= ==========================================
+
+The rules are in ``scripts/power.mk``. ``CLASSES_BUILD`` and
+``CLASSES_SIGNOFF`` name the folders of the levels and of their sign-off
+runs, and ``CLASSES_ROWS`` the rows' file within a run
+(``power/instances.tsv``). The power table's ungated clock figure
+(``runs/tables/power.rst``) also counts the clock gates that hang on ungated
+nets, which this table counts as clock gates.
+
 Functional ECO on a routed level
 --------------------------------
 
