@@ -157,6 +157,14 @@ build/$1/signoff_classes.txt: build/$1/final.odb build/signoff/$1/report.json sc
 		$$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/signoff_classes.log 2>&1 \
 		|| { tail -n 30 build/$1/signoff_classes.log; rm -f $$@; exit 1; }
 
+# clock tree figures after the tree stage
+build/$1/tree_figures.txt: build/$1/5_cts.odb scripts/tree_figures.tcl
+	@env $(call grade_env,$1) FLOW_STAGE_SCRIPT=scripts/tree_figures.tcl \
+		$(PNR_RUN) flow/common/grade_stage.tcl > build/$1/tree_figures.log 2>&1 \
+		|| { tail -n 30 build/$1/tree_figures.log; rm -f $$@; exit 1; }
+	@sed -n '/^TREE/,$$$$p' build/$1/tree_figures.log > $$@
+	@grep -q 'latency$$$$' $$@ || { echo "build/$1/tree_figures.log: no clock latency"; rm -f $$@; exit 1; }
+
 $1-classes: $(foreach stage,4_place 5_cts 6_grt 7_route,build/$1/$(stage)_classes.txt) build/$1/signoff_classes.txt
 
 # small routed picture for the run records, drawn by OpenROAD

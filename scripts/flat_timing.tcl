@@ -108,7 +108,16 @@ if {$step eq "estimate"} {
   source [require_file $::env(SETUP_DIR)/rc.tcl]
   set estimate [require FLAT_ESTIMATE]
   estimate_parasitics $estimate -spef_file [require FLAT_SPEF]
-  write_verilog [require FLAT_NETLIST]
+
+  # taps and fillers have no timing view
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $physical && ![[$inst getMaster] isBlock] && [llength [get_lib_cells -quiet */$master]] == 0} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical [require FLAT_NETLIST]
   puts "FLAT estimated $estimate parasitics of [require FLAT_DATABASE] written to $::env(FLAT_SPEF)"
   exit 0
 }

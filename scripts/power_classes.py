@@ -12,7 +12,7 @@ from tables import rst_table
 
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 THRESHOLDS = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_BUFFER = re.compile(r"^(token_)?hold\d+$")
 REPAIR_BUFFER = re.compile(r"^(rebuffer|split|load_slew|wire|max_cap|max_length)\d+$")
 PORT_BUFFER = re.compile(r"^[^.]+_(port|drive|out)\d+$")
 SYNTHESIZED = re.compile(r"^_\d+_$")
