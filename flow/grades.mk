@@ -24,7 +24,8 @@ grade_env = BUILD_DIR=build/$1 SETUP_DIR=$(grade_setup) FLOW_THREADS=$(GRADE_THR
 	FLOW_GRADE_LEVEL=$1 FLOW_BASE=$(call grade_base,$1)
 
 grade_common = flow/common/procs.tcl flow/$(call grade_base,$1)/config.tcl flow/$1/config.tcl \
-	flow/common/grade_stage.tcl flow/common/spare_cells.tcl flow/common/token_hold.tcl $(grade_setup)/setup.tcl $(grade_setup)/rc.tcl \
+	flow/common/grade_stage.tcl flow/common/spare_cells.tcl flow/common/token_hold.tcl flow/common/power_recovery.tcl \
+	$(grade_setup)/setup.tcl $(grade_setup)/rc.tcl \
 	$(grade_setup)/layers_$(call grade_base,$1).tcl
 
 # the top's stages read the partition's abstract and views from the floorplan on

@@ -161,8 +161,35 @@ proc token_hold_after_repair {arguments} {
     $margin [expr {$stage eq "grt"}]
 }
 
+# Power recovery runs once in a stage with a floor of its own, right ahead
+# of the first hold repair, so that setup repair has closed the stage first.
+# A hold repair that names no setup margin (the bank's) then keeps setup at
+# the floor: with none it took the bank's global route from +47.7 to +36.5 ps
+# on the paths that recovery had left at the floor. The top's keep their
+# own, since at the floor its tree stage added 1,100 hold buffers more.
+source_file flow/common/power_recovery.tcl
+set stage_name [file rootname [file tail $::env(FLOW_STAGE_SCRIPT)]]
+proc recovery_before_hold {args} {
+  global stage_name
+  if {"-hold" ni $args || "-setup" in $args || ![info exists ::recovery_floor_$stage_name]} {
+    return $args
+  }
+  if {[info exists ::recovery_done]} {
+    return $args
+  }
+  set ::recovery_done 1
+  set floor [set ::recovery_floor_$stage_name]
+  set estimate [expr {$stage_name eq "grt" ? "-global_routing" : "-placement"}]
+  recover_power $floor [set ::setup_margin_$stage_name] $::hold_margin_cts $estimate
+  if {"-setup_margin" ni $args} {
+    lappend args -setup_margin $floor
+  }
+  return $args
+}
+
 rename repair_timing repair_timing_base
 proc repair_timing {args} {
+  set args [recovery_before_hold {*}$args]
   if {![info exists ::kpd_lvt_cells] || "-skip_vt_swap" ni $args} {
     set result [uplevel 1 [list repair_timing_base {*}$args]]
     keep_port_buffers

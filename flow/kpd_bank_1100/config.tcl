@@ -17,3 +17,10 @@ set cts_sink_cluster 24
 # behind the root buffer, which made the tree about 30 ps later than
 # release 1.3's. It is taken out after the tree is built.
 set cts_single_root_stage 1
+
+# Power recovery after the tree and after global route stops at the next
+# stage's margin plus the largest loss recorded between the two stages: 35 ps
+# and 22.5 ps after the tree, and 25 ps of sign-off floor and 25 ps of
+# correlation after global route.
+set recovery_floor_cts 58
+set recovery_floor_grt 50
