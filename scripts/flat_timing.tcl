@@ -142,15 +142,30 @@ if {[llength $banks] != 4} {
 # A cell that no Liberty file of the set-up holds is linked as an empty box,
 # and the paths through it are silently lost (an LVT cell of a speed grade
 # under a set-up without LVT), so the run stops on it.
+# A netlist written by the flow keeps the taps, which have no pins.
 set masters {}
+set wired {}
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
-  dict incr masters [get_property $cell ref_name]
+  set master [get_property $cell ref_name]
+  dict incr masters $master
+  if {[llength [get_pins -quiet -of_objects $cell]] > 0} {
+    dict set wired $master 1
+  }
 }
 set unknown {}
+set physical 0
 dict for {master count} $masters {
-  if {[llength [get_lib_cells -quiet */$master]] == 0} {
-    lappend unknown "$master ($count instances)"
+  if {[llength [get_lib_cells -quiet */$master]] > 0} {
+    continue
   }
+  if {[dict exists $wired $master]} {
+    lappend unknown "$master ($count instances)"
+  } else {
+    incr physical $count
+  }
+}
+if {$physical > 0} {
+  puts "FLAT note: $physical cells without pins or timing view (taps) left out"
 }
 if {[llength $unknown]} {
   puts "FLAT ERROR no Liberty file of the set-up holds [join [lrange [lsort $unknown] 0 4] {, }]"

@@ -19,3 +19,9 @@ set token_hold_floor {cts 60 grt 50}
 set token_data_ports tok*_tdata*
 set token_valid_ports tok*_tvalid
 set token_delay_cell BUFx2_ASAP7_75t_R
+
+# The band's tree takes no buffer ahead of its root. With the partition's
+# tree back at release 1.3's insertion delay the partitions' registers come
+# out 17 ps after the band's mean, inside the 30 ps window. A buffer there
+# brings them 12 ps ahead of it, and delays every register of the band.
+set band_stages_max 0
