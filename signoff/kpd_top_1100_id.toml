@@ -182,8 +182,8 @@ plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +wa
 [frozen]
 start = "build/kpd_top_1100/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change: the ID register is wired from spare cells that the grade top already places, so its base layers, placement, pins, outline and clock tree stay as they are; new wire lies on M1 to M3; eleven changed address and decode nets that ran on M4, two of them up to M7, are routed anew on M1 to M3 and give up their wiring above M3, so V3 to M7 lose wire on those nets alone, and every wire and via from V7 up keeps its place"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: the ID register is wired from spare cells that the grade top already places, so its base layers, placement, pins, outline and clock tree stay as they are; new wire lies on M1 to M3; four changed address and decode nets that ran on M4, one of them up to M5, are routed anew on M1 to M3 and give up their wiring above M3, so V3 to M5 lose wire on those nets alone, and every wire and via from V5 up keeps its place"
 
 [[goal]]
 figure = "cells_added"
