@@ -606,20 +606,14 @@ Three further changes in the wrapper are due to the spares:
 * In the bank's placement with the spare groups, the tree builder formed
   leaf clusters of 8 to 16 registers, against 20 to 25 in release 1.3, and
   came out two levels deeper and about 100 ps later. ``cts_sink_cluster``
-  holds the clusters to 24. With the spare gates on the tree the bank's
-  insertion delay was still about 50 ps above release 1.3's, and with them
-  on gated nets it is about 17 ps less than that, which still adds two
-  buffer stages ahead of the top's band tree and moves the band's mean arrival about 85 ps later. The
-  top's output buffers take their gate enables from ``col*_tready`` and the
-  lanes' input buffers from ``tok*_tvalid``, whose budgets count from that
-  mean, while the tree clocks those gates well ahead of it. Each of their
-  16 gates gets one ``BUFx4`` of clock delay (``late_clock_gates``), the
-  remedy that the grade's plan gave the ``tready`` path, which also moves
-  the registers behind the gates. The output gates' buffers took the top's
-  tree stage from +30.4 ps to +61.3 ps, and in a later layout the lanes'
-  from +41.6 ps to +67.3 ps. With the spare gates on gated nets, a trial
-  without the delayed gates read +22.6 ps there, at the output buffers'
-  spare gate, and the final layout with them +49.2 ps.
+  holds the clusters to 24. The tree then still had a buffer of fanout one
+  behind its root buffer, which release 1.4 kept: its bank was about 30 ps
+  later than release 1.3's, the top put a buffer ahead of its band's root to
+  meet the partitions, and the top's 16 output and lane input gates, whose
+  enables come from ports timed against the band's mean, each took one
+  ``BUFx4`` of clock delay. Release 1.5 takes that buffer out of the bank's
+  tree and builds the top's band tree without either (section Power steps of
+  the 1100 grade).
 
 The own checks read each grade level's ``spare_cells.txt``, and at
 ``kpd_top_1100_id`` also ``spares_used.txt``, whose cells count as logic
@@ -663,6 +657,66 @@ clock frequency gave the nets' wire and pin capacitance to within 0.01 fF, so
 the split follows the report's own model. The wire to a spare pin is not separated from the
 rest of its net and counts with the other loads, and clock buffers that
 drive spares and registers together count with the registers.
+
+Power steps of the 1100 grade
+-----------------------------
+
+Release 1.5 lowers the grade's standard-cell power, and idle power above
+all, with four steps in the grade's wrapper and settings. None of them
+changes a 1.0 GHz stage input.
+
+The partition's tree. With the spare groups in its rows the tree builder put
+a buffer of fanout one right behind the root buffer at the clock pin, which
+delays every register of the bank by one stage. With
+``cts_single_root_stage`` set, the wrapper takes such buffers out after the
+tree is built and hangs their loads on the root buffer's net
+(``single_root_stage``); the log line reads "clock tree: clkbuf_1_0__f_clk
+taken out behind the root buffer, 2 loads on clknet_0_clk".
+``make build/LEVEL/tree_figures.txt`` writes the tree's buffers, gates,
+depth and latency at SS after the tree stage.
+
+The top's tree. With the partition's insertion delay back at release 1.3's,
+the top builds its band's tree with no buffer ahead of the root
+(``band_stages_max 0``), and the 16 output and lane input gates take their
+clock from the tree as it is built. The partitions' registers come out within
+the 30 ps window of the band's mean that the tree stage checks.
+
+Token data hold delay. After every hold repair of the top's tree and
+global-route stages, ``flow/common/token_hold.tcl`` takes out the delay
+buffers on ``tok*_tdata`` that hold does not need and moves the rest behind
+the gates that qualify each bit with ``tok*_tvalid``, where the setup slack
+through the gate stays at the floor (60 ps after the tree, 50 ps at global
+route). Behind the gate the delay is quiet while valid is low. It prints the
+buffers by place before and after, and ``make build/kpd_top_1100/STAGE_token_hold.txt``
+fails where delay stands ahead of a gate that has room for it behind, or where
+a token register misses hold.
+
+Power recovery. ``flow/common/power_recovery.tcl`` returns LVT and SLVT cells
+to RVT and then downsizes cells, one at a time, and keeps a change only while
+every path through the cell and its input drivers stays at the floor. It runs
+with propagated clocks once in a stage, right ahead of the first hold repair,
+and stops at the next stage's margin plus the largest loss recorded between
+the two stages: 58 ps after the tree and 50 ps after global route in the bank
+(``recovery_floor_cts``, ``recovery_floor_grt``). It refuses ideal clocks and
+a floor under the stage's margin, and never touches clock cells, registers,
+spares, cells on port nets or cells under ``dont_touch``. The router's own
+``repair_timing -recover_power`` keeps no floor: with a setup margin it took
+every change back, and without one it took the bank's tree stage from +65.4
+to +22.0 ps. The top takes no recovery, since it lowers sustained power and
+leaves idle power, and the top's idle ratio has the least room of the grade
+(``runs/power_recovery.rst``).
+
+Each idea is judged with ``make build/LEVEL/STAGE_power.txt`` (section Power
+estimate before routing), the stage margins, and at the top flat timing on
+the global-route database with the bank's routed netlist:
+
+::
+
+   make -f scripts/checks.mk checks-flat-timing CHECKS_GRADE=1100 \
+       CHECKS_FLAT_TOP_STAGE=6_grt CHECKS_FLAT_BANK_STAGE=final
+
+The routed levels' power by class comes from ``make power-classes`` on the
+sign-off runs (section Power by class).
 
 Starting the next block
 -----------------------

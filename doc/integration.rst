@@ -388,10 +388,10 @@ The grade delivers the top of the ID register's change,
 ``kpd_top_1100_id``, whose files stand in ``build/kpd_top_1100_id/``
 (``final.gds`` and ``views/``) with the grade bank's views. It is the
 grade top of this release with 41 spares wired into the APB read path and
-the changed nets routed with new wire on M1 to M3. Eleven of those nets ran
-on M4 in the grade top, two of them up to M7, and were routed anew on M1 to
+the changed nets routed with new wire on M1 to M3. Four of those nets ran
+on M4 in the grade top, one of them up to M5, and were routed anew on M1 to
 M3. Its base layers, placement, pins, outline, clock tree and every layer
-from V7 up are those of ``kpd_top_1100``. ``views/spares_used.txt`` lists the spares that it uses.
+from V5 up are those of ``kpd_top_1100``. ``views/spares_used.txt`` lists the spares that it uses.
 The 1.0 GHz grade delivers the counter-clear top as before.
 
 A later metal-only change takes its cells from the spare list, nearest
@@ -404,6 +404,22 @@ metal and via layers named, by the equivalence of its netlist with the
 patched RTL and the patched synthesis, and by the level's whole sign-off.
 A spare flop joins a scan chain by metal, and its gate's enable then moves
 from ``scan_en`` to the function's enable.
+
+A change that adds a register picks its spare flops by the clock that the
+register needs. Each spare gate hangs on a gated clock net of its unit, which
+stops while that unit is idle, so a register that belongs to the unit takes a
+flop of a group whose gate hangs on that unit's net, and its enable goes on
+the spare gate's enable pin. A register that must run while the unit is idle,
+such as a status or error flag, has its spare gate re-clocked by metal: the
+gate's clock pin moves to the nearest net of the same clock that no
+functional gate drives (an ungated leaf of the tree, read from the routed
+DEF), and the gate's enable moves from ``scan_en`` to the register's enable,
+or to the group's tie-high cell where the register loads every cycle. Such a
+flop then draws clock power in idle, which the idle figure of the change's
+sign-off run shows. A flop in ``pclk``'s domain takes a group on ``pclk``
+(two at the grade top, beside the APB registers). In every case the
+level's whole sign-off times the new clock pins, and hold on the new paths
+is met by the spare buffers and inverters, since the change adds no cell.
 
 Estimates
 ---------
