@@ -93,6 +93,41 @@ proc keep_port_buffers {} {
   if {$moved > 0} {
     puts "$moved loads put back behind their port buffers"
   }
+  if {$::stage_name in {cts grt}} {
+    restore_port_buffers
+  }
+}
+
+# Setup repair takes out buffers that its paths do not need, and in the grade
+# top it took those of rst_n and presetn, whose paths have most of a period
+# to spare. An input that the tree stage buffered and that drives logic
+# again gets a buffer at its pin.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set box [$block getCoreArea]
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk pclk}} {
+      continue
+    }
+    set label [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {$loads eq "" || [llength [lsearch -all -inline -regexp -not $masters {^(BUF|INV)}]] == 0
+        || [llength [lsearch -all -inline -regexp $loads "^${label}_port\\d*\$"]] > 0} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$box xMin] + [dbu 1.0]), [$box xMax] - [dbu 1.0])}]
+    set y [expr {min(max($y, [$box yMin] + [dbu 1.0]), [$box yMax] - [dbu 1.0])}]
+    insert_buffer -buffer_cell $::port_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name ${label}_port -net_name ${label}_port
+    lappend restored [$bterm getName]
+  }
+  if {$restored ne ""} {
+    puts "port buffers put back at [join $restored {, }]"
+  }
 }
 
 # A spare gate's flops are idle and time only against themselves, yet the
