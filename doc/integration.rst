@@ -388,9 +388,8 @@ The grade delivers the top of the ID register's change,
 ``kpd_top_1100_id``, whose files stand in ``build/kpd_top_1100_id/``
 (``final.gds`` and ``views/``) with the grade bank's views. It is the
 grade top of this release with 41 spares wired into the APB read path and
-the changed nets routed with new wire on M1 to M3. Four of those nets ran
-on M4 in the grade top, one of them up to M5, and were routed anew on M1 to
-M3. Its base layers, placement, pins, outline, clock tree and every layer
+the changed nets routed with new wire on M1 to M4. One of those nets ran up
+to M5 in the grade top and was routed anew below. Its base layers, placement, pins, outline, clock tree and every layer
 from V5 up are those of ``kpd_top_1100``. ``views/spares_used.txt`` lists the spares that it uses.
 The 1.0 GHz grade delivers the counter-clear top as before.
 

@@ -183,7 +183,7 @@ plusargs = ["+test=workload +watch", "+test=idle +watch", "+test=single_bank +wa
 start = "build/kpd_top_1100/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: the ID register is wired from spare cells that the grade top already places, so its base layers, placement, pins, outline and clock tree stay as they are; new wire lies on M1 to M3; four changed address and decode nets that ran on M4, one of them up to M5, are routed anew on M1 to M3 and give up their wiring above M3, so V3 to M5 lose wire on those nets alone, and every wire and via from V5 up keeps its place"
+reason = "a metal-only change: the ID register is wired from spare cells that the grade top already places, so its base layers, placement, pins, outline and clock tree stay as they are; new wire lies on M1 to M4, since on M1 to M3 the route left violations; one changed decode net that ran up to M5 is routed anew below and gives up its wiring on V4 and M5, and every wire and via from V5 up keeps its place"
 
 [[goal]]
 figure = "cells_added"
