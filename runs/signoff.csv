@@ -21,18 +21,18 @@ kpd_bank_1100,bench_latency_cycles,7
 kpd_bank_1100,bench_steady_end_ns,3174.2
 kpd_bank_1100,bench_steady_start_ns,447.2
 kpd_bank_1100,bench_tokens_per_cycle,3.81
-kpd_bank_1100,cell_area_um2,3376.96
+kpd_bank_1100,cell_area_um2,3341.09
 kpd_bank_1100,core_area_um2,7156.65
 kpd_bank_1100,die_area_um2,7553.9
 kpd_bank_1100,excepted_endpoints,0
 kpd_bank_1100,exceptions,1
-kpd_bank_1100,hold_slack_ns,0.010808
+kpd_bank_1100,hold_slack_ns,0.009557
 kpd_bank_1100,period_ns,0.909
-kpd_bank_1100,power_mw,21.9153
-kpd_bank_1100,setup_slack_ns,0.059623
+kpd_bank_1100,power_mw,21.8726
+kpd_bank_1100,setup_slack_ns,0.054697
 kpd_bank_1100,synth_cells,13968
 kpd_bank_1100,timed_endpoints,19244
-kpd_bank_1100,wire_length_um,132045
+kpd_bank_1100,wire_length_um,132888
 kpd_top,bench_bank_drain_per_cycle,1
 kpd_top,bench_latency_cycles,7
 kpd_top,bench_steady_end_ns,3488
@@ -56,39 +56,39 @@ kpd_top_1100,bench_latency_cycles,7
 kpd_top_1100,bench_steady_end_ns,3174.2
 kpd_top_1100,bench_steady_start_ns,447.2
 kpd_top_1100,bench_tokens_per_cycle,3.81
-kpd_top_1100,cell_area_um2,4322.33
+kpd_top_1100,cell_area_um2,4214.98
 kpd_top_1100,core_area_um2,9545.38
 kpd_top_1100,die_area_um2,44519.6
 kpd_top_1100,excepted_endpoints,556
 kpd_top_1100,exceptions,7
-kpd_top_1100,hold_slack_ns,0.010145
+kpd_top_1100,hold_slack_ns,0.009754
 kpd_top_1100,max_delays_ns,0.909
 kpd_top_1100,period_ns,0.909
-kpd_top_1100,power_mw,109.306
-kpd_top_1100,setup_slack_ns,0.049146
+kpd_top_1100,power_mw,108.635
+kpd_top_1100,setup_slack_ns,0.062474
 kpd_top_1100,synth_cells,17757
 kpd_top_1100,timed_endpoints,28402
 kpd_top_1100,tokens_per_ns,4.19142
-kpd_top_1100,wire_length_um,328865
+kpd_top_1100,wire_length_um,327395
 kpd_top_1100_id,bench_bank_drain_per_cycle,1
 kpd_top_1100_id,bench_latency_cycles,7
 kpd_top_1100_id,bench_steady_end_ns,3174.2
 kpd_top_1100_id,bench_steady_start_ns,447.2
 kpd_top_1100_id,bench_tokens_per_cycle,3.81
-kpd_top_1100_id,cell_area_um2,4322.33
+kpd_top_1100_id,cell_area_um2,4214.98
 kpd_top_1100_id,core_area_um2,9545.38
 kpd_top_1100_id,die_area_um2,44519.6
 kpd_top_1100_id,excepted_endpoints,556
 kpd_top_1100_id,exceptions,7
-kpd_top_1100_id,hold_slack_ns,0.010145
+kpd_top_1100_id,hold_slack_ns,0.010656
 kpd_top_1100_id,max_delays_ns,0.909
 kpd_top_1100_id,period_ns,0.909
-kpd_top_1100_id,power_mw,109.309
-kpd_top_1100_id,setup_slack_ns,0.049149
+kpd_top_1100_id,power_mw,108.641
+kpd_top_1100_id,setup_slack_ns,0.061421
 kpd_top_1100_id,synth_cells,17749
 kpd_top_1100_id,timed_endpoints,28402
 kpd_top_1100_id,tokens_per_ns,4.19142
-kpd_top_1100_id,wire_length_um,331148
+kpd_top_1100_id,wire_length_um,329806
 kpd_top_count_clear,bench_bank_drain_per_cycle,1
 kpd_top_count_clear,bench_latency_cycles,7
 kpd_top_count_clear,bench_steady_end_ns,3488

@@ -94,7 +94,7 @@ $(addprefix power-classes-,$(CLASSES_LEVELS)): power-classes-%:
 	@rm -f build/$*/power_classes.txt
 	@$(PYTHON) scripts/power_classes.py --level $* $(call classes_inputs,$*) \
 		--sustained $(CLASSES_SIGNOFF)/$*/$(CLASSES_ROWS) --idle $(CLASSES_SIGNOFF)/$*.idle/$(CLASSES_ROWS) \
-		--out build/$*/power_classes.txt
+		--out build/$*/power_classes.txt --members build/$*/power_members.tsv
 
 # Doctored copies of the grade bank's inputs, each of which must stop the
 # classes: a row missing from the idle run, a cell of the idle run on another

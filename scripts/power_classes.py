@@ -586,6 +586,8 @@ def main():
     parser.add_argument("--token", action="append", default=[], help="token input ports (default tok*)")
     parser.add_argument("--ready", action="append", default=[], help="column ready ports (default col*_tready)")
     parser.add_argument("--out", help="file for the table, written only when the classes add up")
+    parser.add_argument("--members", help="file listing each standard cell with its class and cell, and its "
+                        "sustained and idle power in uW")
     arguments = parser.parse_args()
 
     try:
@@ -616,6 +618,11 @@ def main():
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.out).write_text(text)
+    if arguments.members:
+        members = [f"{name}\t{kind}\t{runs['sustained'][name][0]}\t"
+                   f"{1e6 * runs['sustained'][name][2]:.3f}\t{1e6 * runs['idle'][name][2]:.3f}"
+                   for name, kind in sorted(classes.items())]
+        Path(arguments.members).write_text("instance\tclass\tcell\tsustained_uw\tidle_uw\n" + "\n".join(members) + "\n")
     return 0
 
 
