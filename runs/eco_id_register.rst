@@ -1,6 +1,95 @@
 ID register by a metal-only change
 ==================================
 
+``kpd_top_1100_id`` is the grade top with a read-only ``ID`` register at
+0x010 (0x4B506E01: block code 0x4B50, grade 110, metal revision 1), made by
+``eco/id_register/eco.tcl`` on ``build/kpd_top_1100/final.odb`` through
+``make eco-id-register``. Release 1.5 made the change again, with the same
+script, on the grade top that was laid out again for power
+(``runs/power_recovery.rst``); the edit was laid out at ``0dcb133``, and its
+whole sign-off with ``--record`` at ``0dcb133`` ended SIGNOFF PASS::
+
+   SIGNOFF PASS kpd_top_1100_id: 31 passed; not applicable: antenna, faults, record
+   frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0; V5, M6, V6, M7, V7, M8, V8, M9 0 changes
+
+The frozen table keeps ports, pins, pin order, outline, placement, base
+layers and clock tree, and lists V5 to M9 as unchanged layers (V7 to M9 in
+release 1.4). The sections below that carry release 1.4's figures describe
+the edit as it was made on release 1.4's top.
+
+Release 1.5
+-----------
+
+The edit took 41 spares from 12 groups (6, 7, 20 to 23 and 34 to 39): 11
+XOR2, 10 NOR2, 8 AO21, 6 NAND2, 4 BUF, an inverter and a tie-high, the
+farthest 39.2 um from its data gate (``eco_spare_g20_xor2``). The list
+stands in ``build/kpd_top_1100_id/spares_used.txt`` and, as a hand-off
+view, in ``views/spares_used.txt``.
+
+The first try left router violations at every top layer up to M7 between
+new wires and the tie wiring of group 36, and set aside the six spares of
+that group that it had used. The second left 3 violations of
+``eco_id_error_n_0`` against ``eco_spare_g36_lo`` on M2, beside rather than
+on a used spare. A try now sets aside, for such a violation, the used
+spare on the violation's changed net nearest to it, and the third try set
+aside ``eco_spare_g36_inv1`` and routed clean::
+
+   eco route: new wire up to M3, violations 13 unrouted 0 above 0 lifted 7
+   eco route: new wire up to M4, violations 0 unrouted 0 above 0 lifted 1
+   eco route: 89 of 89 nets copied with new wire up to M4 in 77.5 s
+
+On M1 to M3 the route left 13 violations, so new wire lies on M1 to M4.
+One changed net (``net72959``, a decode net) ran up to M5 in the grade top
+and was routed anew below M4, giving up its wiring on V4 and M5. A route
+that kept that wiring and joined the new pins to it from below would leave
+V4 and M5 untouched, but the route script completes a changed net whole in
+its scratch session and has no such mode. ``flow/common/def_compare.py`` on the two final DEFs:
+
+======= ============= ================ ================
+Layer   Nets changed  Wiring removed   Wiring added
+======= ============= ================ ================
+M1      86            84               111
+V1      86            84               111
+M2      89            264              1,200
+V2      81            46               647
+M3      81            87               3,502
+V3      79            5                1,637
+M4      79            17               2,498
+V4      1             5                0
+M5      1             8                0
+======= ============= ================ ================
+
+No other net and no section outside the nets changed, and V5 and every layer
+above it are unchanged, which the frozen check confirms.
+
+Slack into the 32 read-data flops and the error flop, from
+``make build/kpd_top_1100_id/apb_paths.txt``:
+
+=============================== ============ ============
+Figure                          before       after
+=============================== ============ ============
+worst setup, read data          +725.5 ps    +507.9 ps
+worst setup, error flop         +5,443.9 ps  +4,848.4 ps
+worst hold, read data           +87.7 ps     +87.9 ps
+worst hold, error flop          +131.9 ps    +336.7 ps
+=============================== ============ ============
+
+The own checks of ``make eco-id-register-checks`` read:
+
+::
+
+   PASS  kpd_top_1100_id: idle standard-cell power 11.73% of sustained, limit 15%
+   PASS  kpd_top_1100_id: without the 362 spare flops 23487 of 23665 flops behind clock gates, 99.25%, limit 90%
+   PASS  kpd_top_1100_id: drop on VDD summed over 2 levels 2.15%, limit 2.5%
+   FLAT func SS all setup_wns_ps 41.9 setup_tns_ps 0.0 hold_wns_ps 30.2 hold_tns_ps 0.0 endpoints 49721
+   MISS  kpd_top_1100_id: 62.2% of 6189 nets over 20 um within 10%, limit 90%
+
+Scan shift passes through all 12 chains with the spare flops listed apart,
+and the make target ends with status 2 for the capacitance miss alone.
+
+Release 1.4
+-----------
+
 ``kpd_top_1100_id`` is the spare-celled grade top with a read-only ``ID``
 register at 0x010 (0x4B506E01: block code 0x4B50, grade 110, metal revision
 1), made by ``eco/id_register/eco.tcl`` on ``build/kpd_top_1100/final.odb``
@@ -32,7 +121,7 @@ routed anew below it (``doc/flow.rst``, section Metal-only change on a routed
 level).
 
 Edit
-----
+~~~~
 
 The read decode is built from NOR2 pairs of the zero address bits with
 ``apb_pwrite``, NAND2 and NOR2 levels, and the terms ``apb_psel``,
@@ -63,7 +152,7 @@ from two buffers at the centre and failed sign-off's ``electrical`` check
 by place over four buffers (275.4 ps worst on this top).
 
 Spares used
------------
+~~~~~~~~~~~
 
 41 spares of 12 groups: 8 AO21, 11 XOR2, 10 NOR2, 6 NAND2, 4 BUFx2, 1 INVx1
 and 1 tie-high cell. The distance runs from the group's clock gate to the
@@ -116,7 +205,7 @@ Instance                Cell         Group Distance (um)
 ======================= ============ ===== ==============
 
 Layers
-------
+~~~~~~
 
 ``flow/common/def_compare.py`` on the grade top's and the ID top's final
 DEF, with the list of the 89 changed nets:
@@ -145,7 +234,7 @@ layer above it are unchanged, which the frozen check confirms. M1 changes
 because the reconnected pins' access shapes move.
 
 APB paths
----------
+~~~~~~~~~
 
 Slack into the 32 read-data flops and the error flop, from
 ``make build/kpd_top_1100_id/apb_paths.txt`` (each level's flow extraction,
@@ -163,13 +252,13 @@ worst hold, error flop          +136.7 ps    +320.7 ps
 The worst read-data setup path after the edit ends at bit 7, a revision bit.
 
 Picture
--------
+~~~~~~~
 
 ``runs/kpd_top_1100_id_eco.png`` shows the band around the APB registers
 from the GDS, with the used spares red and the new nets yellow.
 
 Proofs and checks
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make grade-equiv`` proves the ID top's synthesized netlist equal to the
 patched RTL, and its routed netlist equal to that synthesis and to the

@@ -88,3 +88,10 @@ spare_gates_1_kpd_top_1100_cts,kpd_top_1100,cts,cfad227,22.6,0.0,9.4,,,4102.5,27
 spare_gates_2_kpd_top_1100_cts,kpd_top_1100,cts,cfad227,49.2,0.0,9.3,,,4168.9,27807,81.6,spare gates on gated clock nets (farthest 27.7 um) with the 16 delayed gates; margin 45 met
 spare_gates_2_kpd_top_1100_final,kpd_top_1100,final,cfad227,50.5,0.0,10.2,0,0,4322.3,29609,81.9,grt +51.2; idle 14.61% of sustained (17.59% before); signed off PASS with record at 5e06aad (+49.1 setup; +10.1 hold; drop 1.66%/1.71%; 109.31 mW)
 id_register_3_kpd_top_1100_id_final,kpd_top_1100_id,final,f529799,50.5,0.0,10.2,0,0,4322.3,29609,81.9,41 spares; 89 nets with new wire on M1 to M3 in the second try after eco_spare_g06_ao21 was set aside; 11 nets lifted from M4 (2 from M7); frozen holds with V7 to M9 unchanged; signed off PASS with record at 3b7aad2 (+49.1 setup; +10.1 hold); idle 14.62%
+power_1_kpd_bank_1100_cts,kpd_bank_1100,cts,399c71f,52.4,0.0,7.7,,,3264.8,19521,,buffer of fanout one behind the root taken out (insertion 308.2 ps at the top; 336.8 in 1.4); power recovery to 58 ps (LVT 640 to 457; 1721 downsized); margin 45 met
+power_1_kpd_bank_1100_final,kpd_bank_1100,final,399c71f,51.3,0.0,10.9,0,0,3341.1,20388,63.0,grt +44.4 after recovery to 50 ps; idle 9.93% (254.4 of 2560.8 uW); signed off PASS with record at aa5ac66 (+54.7 setup; +9.6 hold; drop 0.50%/0.51%; 21.87 mW)
+power_1_kpd_top_1100_cts,kpd_top_1100,cts,f4208bb,53.9,0.0,8.9,,,,27825,,trial without the 16 delayed gates and one band stage; margin 45 met; token data step not yet in
+power_2_kpd_top_1100_final,kpd_top_1100,final,399c71f,62.6,0.0,11.3,0,0,,28634,,one band stage; token data hold behind the gates; idle 11.74% (987.6 of 8413.5 uW in power-only runs); flat at grt +26.1; not kept
+power_3_kpd_top_1100_final,kpd_top_1100,final,399c71f,48.6,0.0,11.0,0,0,,28579,,trial: one band stage and Vt return alone after global route (grt +40.6); idle 11.82%; flat at grt -21.8; dropped
+power_4_kpd_top_1100_final,kpd_top_1100,final,71d60f4,63.2,0.0,10.9,0,0,4215.0,28203,81.7,no band stage and no delayed gates; tree +57.9; grt +55.3; port buffers of rst_n and presetn put back; idle 11.71% (981.9 of 8387.9 uW); flat +42.5; signed off PASS with record at 71d60f4 (+62.5 setup; +9.8 hold; drop 1.65%/1.70%; 108.64 mW)
+id_register_4_kpd_top_1100_id_final,kpd_top_1100_id,final,0dcb133,63.2,0.0,10.9,0,0,4215.0,28203,81.7,41 spares on the grade top of release 1.5; 89 nets with new wire on M1 to M4 in the third try after seven spares of group 36 were set aside; one net lifted from M5; frozen holds with V5 to M9 unchanged; signed off PASS with record at 0dcb133 (+61.4 setup; +10.7 hold); idle 11.73%; flat +41.9

@@ -136,3 +136,24 @@ Sign-off excerpts::
 
 The proofs of both levels (``make grade-equiv``) are in
 ``runs/grade_1100_equiv.rst``.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out both grade levels again for power
+(``runs/power_recovery.rst``) with the same spare grid. The placement logs
+read::
+
+   spare cells: 34 groups (clk 34) on a grid of 9 by 4 at 13.57 by 14.65 um, 2 points without room, 68.9 um2
+   spare cells: 45 groups (clk 42 pclk 3) on a grid of 15 by 3 at 16.96 by 12.51 um, 0 points without room, 91.2 um2
+   clock tree: 34 spare gates on gated clock nets, the farthest 21.9 um from its net (eco_spare_g33_icg)
+   clock tree: 45 spare gates on gated clock nets, the farthest 17.3 um from its net (eco_spare_g14_icg)
+
+Grid, points, groups, cells and spare area are those of release 1.4, and
+every stage after placement ends with ``spare cells: 544 in place`` and
+``720 in place``. At the top one group more takes ``pclk`` (42 on ``clk``
+and 3 on ``pclk``, against 43 and 2), since a group inside the box that
+the ``pclk`` registers span takes ``pclk``, and that box came out a little
+larger in this placement. The recovery step of the bank and the token data step of the
+top leave spares alone, and the spares draw 0.2 uW of idle power at each
+level (``make power-classes``).
