@@ -479,3 +479,55 @@ last column gives the outcome of the covering test or run.
        SEED_LO, a wait state and the grade top's own RTL. The base bench
        passes at the grade bank and top in their whole runs. The stash
        case of the grade bank went into ``table_full``, and no run was added
+   * - F32
+     - The top's worst sign-off path runs from ``tok1_tvalid`` through a
+       lane's qualifying AND into ``spare_data[2]`` behind the lane input
+       gate (+49.1 ps, +31.6 ps flat). Taking the delayed gate's buffer back
+       leaves about +23.4 ps at sign-off and +6 ps flat, and hold delay moved
+       behind the AND lies on the same path.
+     - high
+     - The cause goes first: the bank's insertion delay back to release
+       1.3's, the band's tree without added stages, the 16 delayed gates
+       out, and hold delay behind the qualifying gate only where the
+       ``tok*_tvalid`` path keeps both floors.
+     - the bank's tree latency against release 1.3, the top's band tree and
+       delayed gates, hold buffers by place, idle and sustained power of
+       both levels
+     - met: the bank's view gives 308.2 ps of insertion delay (307.4 ps in
+       release 1.3, 336.8 ps in 1.4) after a buffer of fanout one behind its
+       root came out, the band's tree has no stage ahead of its root, and
+       the delayed gates are gone. All 383 qualifying gates carry their
+       delay behind them, with at least +61.9 ps of setup through each
+       at global route, and the top signs off at +62.5 ps with flat setup
+       +42.5 ps. Idle power of the top fell from 1,298.7 to 981.9 uW
+       (11.71% of sustained), and the token inputs' hold buffers from 2,485
+       to 1,039 (``runs/power_recovery.rst``)
+   * - F33
+     - Stage margins step down by 15 and 10 ps, but the recorded losses are
+       larger (tree 36.8 to 71.6 ps, bank tree to global route up to
+       22.5 ps), so recovery to one stage's own margin leaves the next stage
+       short.
+     - high
+     - Recovery runs only with propagated clocks, after the tree and after
+       global route, and stops at the next stage's margin plus the largest
+       recorded loss: 58 ps after the tree in the bank, 50 ps after global
+       route.
+     - the stage-margin table and Vt shares of both grade levels, with each
+       recovery step's slack
+     - met in the bank: recovery stopped at +58.0 ps after the tree and
+       +46.6 ps after global route (8 ends were under the floor before and
+       none got worse), and the stages ended at +52.4 and +44.4 ps against
+       45 and 35 ps, with sign-off at +54.7 ps. The top takes no recovery,
+       since it raised the top's idle ratio in every trial
+   * - F34
+     - Flat setup at SS reads 17.5 ps below the top's sign-off, so a top
+       recovered to the +25 ps floor reads about +5 to +7.5 ps flat.
+     - medium
+     - At the top recovery also stops where flat setup would fall below
+       +15 ps, and flat timing runs on every trial of the top.
+     - flat timing of the grade top and the ID top in the own checks of
+       every trial and of the release run
+     - met: a trial with Vt return alone after global route read -21.8 ps
+       flat on its global route and was dropped; the layouts with one band
+       stage and with none read +26.1 and +49.0 ps there. The final top
+       reads +42.5 ps flat and the ID top +41.9 ps in the own checks
