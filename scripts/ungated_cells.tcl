@@ -53,17 +53,17 @@ foreach name [lsort [dict keys $ungated]] {
   set net [[$inst getFirstOutput] getNet]
   set direct [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
   set kinds {}
-  set todo [list $net]
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set master [[[$iterm getInst] getMaster] getName]
       if {[regexp {^(BUF|INV)} $master] && [dict exists $ungated [[$iterm getInst] getName]]} {
-        lappend todo [[[$iterm getInst] getFirstOutput] getNet]
+        lappend queue [[[$iterm getInst] getFirstOutput] getNet]
         continue
       }
       dict incr kinds [sink_kind $iterm]
