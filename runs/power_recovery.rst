@@ -343,6 +343,13 @@ Sign-off excerpts::
    kpd_bank_1100: setup_slack_ns=0.054697 hold_slack_ns=0.009557 power_mw=21.873
    kpd_top_1100: setup_slack_ns=0.062474 hold_slack_ns=0.009754 power_mw=108.64
 
+The release bars (``--release``) at ``fd9b54d``, run in the checkout while
+the release run went on, read::
+
+   SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+
 Tried and dropped
 -----------------
 
