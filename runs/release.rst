@@ -1,6 +1,65 @@
 Release run
 ===========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``fd9b54d``, which lays out the 1100 grade's two
+levels again for power and makes the ID register's change again on the new
+top (``runs/power_recovery.rst``). Its release run was ``make signoff`` in a
+clean clone of that commit beside the project's checkout, with ``build/``
+(a link to an empty folder) and ``HOME`` empty, on the machine's 15 cores
+with the default threads. It built all six levels from synthesis to GDS,
+signed each off whole, wrote the views, ran the proofs and then the own
+checks of the four tops. It took 151 min 25 s, while the release bars of the
+grade and CI ran beside it in the checkout for its first 80 minutes, and
+ended with make's status 2, because the capacitance correlation misses at every level, as ``signoff/pending`` lists.
+
+Verdicts (signoff 1.6d)::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+
+The lock and record checks passed in all six runs, so every recorded figure
+came out again. The routed DEFs (sha256, first 12 digits) are identical to
+those of release 1.2 and of the grade's recorded runs in the project's
+checkout:
+
+======================== ================ ======================================
+Level                    DEF              Same as
+======================== ================ ======================================
+``kpd_bank``             ``b037c349f4a0`` releases 1.0 to 1.4
+``kpd_top``              ``13d6d894fdee`` releases 1.0 to 1.4
+``kpd_top_count_clear``  ``4e343f40f158`` releases 1.2 to 1.4
+``kpd_bank_1100``        ``320dd60cbdf6`` the grade bank's run at ``aa5ac66``
+``kpd_top_1100``         ``33e649d4beb7`` the grade top's run at ``71d60f4``
+``kpd_top_1100_id``      ``682b84815c23`` the ID top's run at ``0dcb133``
+======================== ================ ======================================
+
+Thirteen equivalence proofs ended EQUIVALENT (exit 0) and the four
+moved-input faults NOT-EQUIVALENT (exit 1), as they must.
+
+Own checks (excerpt)::
+
+    RESET CHECK PASS (sixteen times)
+    FLAT PASS func SS, func FF, shift SS, shift FF (each four times)
+    FLAT func SS all setup_wns_ps 42.5 setup_tns_ps 0.0 hold_wns_ps 26.3 hold_tns_ps 0.0 endpoints 49721   (kpd_top_1100)
+    FLAT func SS all setup_wns_ps 41.9 setup_tns_ps 0.0 hold_wns_ps 30.2 hold_tns_ps 0.0 endpoints 49721   (kpd_top_1100_id)
+    PASS  kpd_bank_1100: idle standard-cell power 9.93% of sustained, limit 15%
+    PASS  kpd_top_1100: idle standard-cell power 11.71% of sustained, limit 15%
+    PASS  kpd_top_1100_id: idle standard-cell power 11.73% of sustained, limit 15%
+    PASS  kpd_top_1100_id: drop on VDD summed over 2 levels 2.15%, limit 2.5%
+    MISS  kpd_bank_1100: 64.3% of 1861 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top_1100: 62.2% of 6164 nets over 20 um within 10%, limit 90%
+
+The 1.0 GHz and counter-clear checks read as in release 1.4. In the same
+build, ``make -f scripts/checks.mk tables`` wrote ``runs/tables`` with all
+six levels.
+
 Release 1.4
 -----------
 
