@@ -58,7 +58,11 @@ Own checks (excerpt)::
 
 The 1.0 GHz and counter-clear checks read as in release 1.4. In the same
 build, ``make -f scripts/checks.mk tables`` wrote ``runs/tables`` with all
-six levels.
+six levels. ``make grade-checks-fault`` ended with exit 0, all four of its cases
+stopping as they must, among them flat timing under the 1.0 GHz set-up
+("no Liberty file of the set-up holds AND2x2_ASAP7_75t_L"). In the
+project's checkout, ``make power-classes-fault`` stopped on all five of its
+doctored inputs.
 
 Release 1.4
 -----------
