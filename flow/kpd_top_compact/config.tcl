@@ -1,0 +1,28 @@
+# compact derivative of the 1.0 GHz top, four compact partitions (doc/flow.rst)
+
+# Die from the partition's 111.384 um width: centre channel 8.616 um, the
+# least gap that holds the 85 north pins and sets the partitions a whole
+# number of 10 um apart, and a 1.5:1 aspect in whole rows.
+set frozen_die {235.494 156.870}
+
+# The chip's bump array stands with its phase set against the die: both
+# rails' columns, 25 um apart, are centred on the die as one array, and so
+# are the rows. Each rail keeps five columns and four rows on this die,
+# where an array centred on a VSS column leaves VDD four columns.
+set feed_array_centred 1
+set feed_points_least 20
+
+# spare cells, about 2% of the standard-cell area in three lines across the
+# band (doc/flow.rst)
+set spare_pitch {17.0 12.5}
+
+# token data hold delay behind the gates that qualify it with tok*_tvalid,
+# at the grade top's floors (doc/flow.rst)
+set token_hold_floor {cts 60 grt 50}
+set token_data_ports tok*_tdata*
+set token_valid_ports tok*_tvalid
+set token_delay_cell BUFx2_ASAP7_75t_R
+
+# the band's tree takes no buffer ahead of its root while the partitions'
+# registers stay inside the 30 ps window
+set band_stages_max 0
