@@ -30,6 +30,9 @@ proc compact_steps {} {
       if {[info exists ::m6_edge_straps_trimmed]} {
         trim_edge_straps M6
       }
+      if {[info exists ::row_end_straps]} {
+        row_end_straps M5 $::strap_pitch_m5
+      }
       return $result
     }
   }
@@ -151,6 +154,112 @@ and its rows from [format %.3f $first_y] um"
     if {[lindex $figures 0] < $feed_points_least} {
       error "$net has [lindex $figures 0] feed points, fewer than $feed_points_least"
     }
+  }
+}
+
+# Drop estimate on the compact bank's placed trial: the worst points of both
+# rails lie at the ends of the rows cut by the way macros' halos, where a
+# rail is fed by the nearest core strap of its net alone, up to 2.7 um back
+# along the row. Where that strap is more than half the strap pitch back, a
+# strap of the net is added 0.3 um inside the row end (0.6 um where that
+# place is taken), over the rows that
+# end there, with the vias that the grid builder used on that strap: to
+# each of the net's rails that cross it and to each M6 strap of the net.
+proc row_end_straps {layer pitch} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [dbu 0.3]
+  # row ends and starts inside the core, with the rows at each
+  set ends [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < [$core xMax] - [dbu 0.1]} {
+      dict lappend ends [list right [$box xMax]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[$box xMin] > [$core xMin] + [dbu 0.1]} {
+      dict lappend ends [list left [$box xMin]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set added {}
+  dict for {end rows} $ends {
+    lassign $end side edge
+    set low [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]
+    set high [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
+    set inward [expr {$side eq "right" ? -1 : 1}]
+    # strap centres of both nets over the rows' span, kept clear by the inset
+    set taken {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && [$box getDY] > [$box getDX]
+              && [$box yMax] >= $low && [$box yMin] <= $high} {
+            lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        }
+      }
+    }
+    foreach net {VDD VSS} {
+      # the nearest strap of the net back along the rows, over their span
+      set nearest ""
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getDY] <= [$box getDX]
+              || [$box yMax] < $high || [$box yMin] > $low} {
+            continue
+          }
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          set back [expr {$side eq "right" ? $edge - $centre : $centre - $edge}]
+          if {$back > 0 && ($nearest eq "" || $back < [lindex $nearest 1])} {
+            set nearest [list $box $back $centre]
+          }
+        }
+      }
+      if {$nearest eq "" || [lindex $nearest 1] <= [dbu [expr {$pitch / 2}]]} {
+        continue
+      }
+      lassign $nearest strap back centre
+      set half [expr {[$strap getDX] / 2}]
+      set x [expr {$edge + $inward * $inset}]
+      while {[llength [lmap taken_x $taken {expr {abs($taken_x - $x) < $inset ? 1 : [continue]}}]] > 0} {
+        set x [expr {$x + $inward * $inset}]
+      }
+      lappend taken $x
+      # The strap's vias, and the small patches that the grid builder lays
+      # where two vias of a stack have different enclosures, so that their
+      # union stays a rectangle.
+      set vias {}
+      set patches {}
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            lassign [$box getViaXY] vx vy
+            if {$vx == $centre && $vy >= $low && $vy <= $high} {
+              lappend vias [list [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] $vy]
+            }
+          } elseif {$box ne $strap && ([$box xMin] + [$box xMax]) / 2 == $centre && [$box getDY] < [dbu 1.0]
+                    && [$box yMin] >= $low && [$box yMax] <= $high} {
+            lappend patches [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+      set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+      set shift [expr {$x - $centre}]
+      odb::dbSBox_create $swire $tech_layer [expr {$x - $half}] $low [expr {$x + $half}] $high STRIPE
+      foreach via $vias {
+        odb::dbSBox_create $swire [lindex $via 0] $x [lindex $via 1] STRIPE
+      }
+      foreach patch $patches {
+        lassign $patch patch_layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $patch_layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 STRIPE
+      }
+      lappend added [format "%s at %.3f um from %.3f to %.3f um, %.3f um inside the row end (the strap back along the rows %.3f um), %d vias and %d patches" \
+        $net [microns $x] [microns $low] [microns $high] [microns [expr {abs($x - $edge)}]] [microns $back] [llength $vias] [llength $patches]]
+    }
+  }
+  puts "grid: [llength $added] $layer straps at row ends"
+  foreach line $added {
+    puts "grid: $line"
   }
 }
 

@@ -24,3 +24,8 @@ set recovery_floor_grt 50
 # power grid: the M6 strap that the base pattern starts 0.135 um below the
 # compact core's top edge, and that does not fit below it, is taken out
 set m6_edge_straps_trimmed 1
+
+# The drop estimate's worst points lie at the row ends beside the way
+# macros' halos; a strap of a net goes in at each row end whose nearest strap
+# of that net is more than half the strap pitch back (doc/flow.rst)
+set row_end_straps 1

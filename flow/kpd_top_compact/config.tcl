@@ -23,6 +23,10 @@ set token_data_ports tok*_tdata*
 set token_valid_ports tok*_tvalid
 set token_delay_cell BUFx2_ASAP7_75t_R
 
-# the band's tree takes no buffer ahead of its root while the partitions'
-# registers stay inside the 30 ps window
-set band_stages_max 0
+# The band's tree takes a buffer ahead of its root only where the
+# partitions' registers would stand outside the 30 ps window without it.
+# With none the compact partitions' registers came out 59.1 to 59.9 ps after
+# the band's mean of 435.0 ps on the centre net, the earliest of the tree
+# (first trial), so the base's limit of four stages holds, each kept only
+# while it brings the partitions nearer the band's mean.
+set band_stages_max 4
