@@ -23,6 +23,16 @@ proc compact_steps {} {
     }
     return [save_stage_compact $name]
   }
+  if {[llength [info commands repair_timing_grade]] == 0} {
+    rename repair_timing repair_timing_grade
+    proc repair_timing {args} {
+      set stage [file rootname [file tail $::env(FLOW_STAGE_SCRIPT)]]
+      if {$stage eq "eco" && "-hold" in $args && "-setup_margin" ni $args && [info exists ::setup_floor_eco]} {
+        lappend args -setup_margin $::setup_floor_eco
+      }
+      return [uplevel 1 [list repair_timing_grade {*}$args]]
+    }
+  }
   if {[llength [info commands pdngen_compact]] == 0} {
     rename pdngen pdngen_compact
     proc pdngen {args} {
@@ -237,7 +247,7 @@ proc row_end_straps {layer pitch} {
               lappend vias [list [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] $vy]
             }
           } elseif {$box ne $strap && ([$box xMin] + [$box xMax]) / 2 == $centre && [$box getDY] < [dbu 1.0]
-                    && [$box yMin] >= $low && [$box yMax] <= $high} {
+                    && ([$box yMin] + [$box yMax]) / 2 >= $low && ([$box yMin] + [$box yMax]) / 2 <= $high} {
             lappend patches [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           }
         }
