@@ -33,6 +33,23 @@ kpd_bank_1100,setup_slack_ns,0.054697
 kpd_bank_1100,synth_cells,13968
 kpd_bank_1100,timed_endpoints,19244
 kpd_bank_1100,wire_length_um,132888
+kpd_bank_compact,bench_bank_drain_per_cycle,1
+kpd_bank_compact,bench_latency_cycles,7
+kpd_bank_compact,bench_steady_end_ns,3488
+kpd_bank_compact,bench_steady_start_ns,488
+kpd_bank_compact,bench_tokens_per_cycle,3.74
+kpd_bank_compact,cell_area_um2,3527.79
+kpd_bank_compact,core_area_um2,5925.63
+kpd_bank_compact,die_area_um2,6285.4
+kpd_bank_compact,excepted_endpoints,0
+kpd_bank_compact,exceptions,1
+kpd_bank_compact,hold_slack_ns,0.009057
+kpd_bank_compact,period_ns,1
+kpd_bank_compact,power_mw,20.1448
+kpd_bank_compact,setup_slack_ns,0.080476
+kpd_bank_compact,synth_cells,13799
+kpd_bank_compact,timed_endpoints,19236
+kpd_bank_compact,wire_length_um,138290
 kpd_top,bench_bank_drain_per_cycle,1
 kpd_top,bench_latency_cycles,7
 kpd_top,bench_steady_end_ns,3488
