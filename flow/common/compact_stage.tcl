@@ -108,9 +108,10 @@ proc trim_edge_straps {layer} {
 # The top's grid stage writes its feed points as a bump array centred on a
 # VSS column, which leaves VDD four columns on a die narrower than 250 um.
 # The chip's array is set against the die instead: both rails' columns, half
-# a pitch apart, are centred on the die as one array, and so are the rows.
-# The points are written again in place of the stage's, and the stage fails
-# where a rail has fewer than feed_points_least.
+# a pitch apart, are centred on the die as one array, and so are the rows,
+# unless feed_array_from gives the first column and row. The points are
+# written again in place of the stage's, and the stage fails where a rail
+# has fewer than feed_points_least.
 proc feed_array_phased {} {
   global build_dir feed_pitch feed_points_least
   set die [[ord::get_db_block] getDieArea]
@@ -127,6 +128,12 @@ proc feed_array_phased {} {
     incr rows -1
   }
   set first_y [expr {($height - ($rows - 1) * $feed_pitch) / 2}]
+  if {[info exists ::feed_array_from]} {
+    lassign $::feed_array_from first_x first_y
+    if {$first_x < 0 || $first_x + ($columns - 1) * $step > $width || $first_y < 0 || $first_y + ($rows - 1) * $feed_pitch > $height} {
+      error "a feed array from $first_x $first_y um leaves the die"
+    }
+  }
 
   set out [open $build_dir/power_sources.toml w]
   set points_file [open $build_dir/stack_points.txt w]

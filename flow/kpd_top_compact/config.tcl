@@ -5,11 +5,19 @@
 # number of 10 um apart, and a 1.5:1 aspect in whole rows.
 set frozen_die {235.494 156.870}
 
-# The chip's bump array stands with its phase set against the die: both
-# rails' columns, 25 um apart, are centred on the die as one array, and so
-# are the rows. Each rail keeps five columns and four rows on this die,
-# where an array centred on a VSS column leaves VDD four columns.
+# The chip's bump array stands with its phase set against the die, so that
+# each rail keeps five columns and four rows, where an array centred on a
+# VSS column leaves VDD four columns. Sign-off hangs each partition's
+# current at its middle, and with both rails' columns and the rows centred
+# on the die VSS read 2.07% at the south-west partition, 22.5 um from its
+# nearest VSS column, against 1.9%. The array starts at the die's west edge,
+# which brings the VSS columns to 17.5 um of the west partitions' middles,
+# and 1.5 um above its south edge, which brings a row to 15.8 um of the
+# south partitions' middles. VSS has the partition's one M6 strap fewer and
+# reads the higher drop, so its columns go near the partitions with VSS at
+# their worst.
 set feed_array_centred 1
+set feed_array_from {0.25 1.5}
 set feed_points_least 20
 
 # spare cells, about 2% of the standard-cell area in three lines across the
