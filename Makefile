@@ -17,7 +17,7 @@ include scripts/power.mk
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 8
 
-.PHONY: help test test-model test-function test-flow test-early test-eco test-eco-id test-grade signoff-function
+.PHONY: help test test-model test-function test-flow test-early test-eco test-eco-id test-grade test-compact signoff-function
 
 help:
 	@echo "make test             the checks that CI runs (see README.rst)"
@@ -84,7 +84,14 @@ test-grade: setup $(grade_setup)/setup.json eco-count-clear-sources eco-id-regis
 	signoff run signoff/kpd_bank_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_bank_1100.function
 	signoff run signoff/kpd_top_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_top_1100.function
 
-test: test-model signoff-function test-flow test-early test-eco test-eco-id test-grade
+# lock and design checks of the compact derivative's levels
+test-compact: eco-count-clear-sources
+	signoff run signoff/kpd_bank_compact.toml -j $(SIGNOFF_THREADS) --only lock,design \
+		--out build/signoff/kpd_bank_compact.function
+	signoff run signoff/kpd_top_compact.toml -j $(SIGNOFF_THREADS) --only lock,design \
+		--out build/signoff/kpd_top_compact.function
+
+test: test-model signoff-function test-flow test-early test-eco test-eco-id test-grade test-compact
 
 # The project's own checks on the routed levels of the 1100 grade, each run
 # even when another misses. CHECKS_BUILD points them at the build of another
