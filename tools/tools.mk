@@ -235,6 +235,48 @@ grade-equiv:
 	test -z "$$failed" || { echo "grade proofs failed:$$failed"; exit 1; }; \
 	echo "every proof of $(GRADE_LEVELS) $(grade_eco_levels) passed, and the moved inputs were caught"
 
+# Proofs of the compact derivative's levels, as the grade's, on the 1.0 GHz
+# set-up that they read. COMPACT_LAYOUTS is the build that holds their placed
+# and routed netlists, whose synthesized netlists must equal those built here.
+# The layout proofs go without synthesis's stage hints, as the grade's do,
+# because these levels carry the same spare cells.
+COMPACT_LAYOUTS ?= build
+
+define equiv_compact_inputs
+	@test -n "$(call compact_level,$1)" || { echo "$1 is not a level of the compact derivative ($(COMPACT_LEVELS))"; exit 1; }
+	@$(MAKE) --no-print-directory build/synth/$1/synth.v $(KPD_SETUP)/setup.json
+	@cmp -s build/synth/$1/synth.v $(COMPACT_LAYOUTS)/synth/$1/synth.v \
+		|| { echo "$(COMPACT_LAYOUTS)/synth/$1/synth.v differs from build/synth/$1/synth.v"; exit 1; }
+endef
+
+.PHONY: equiv-compact-placed equiv-compact-final equiv-compact-fault compact-equiv
+equiv-compact-placed:
+	$(call equiv_compact_inputs,$(LEVEL))
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_GOLDENS=rtl EQUIV_LAYOUT_HINTS= \
+		EQUIV_LAYOUT_NETLIST=$(COMPACT_LAYOUTS)/$(LEVEL)/4_place.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_placed
+
+equiv-compact-final:
+	$(call equiv_compact_inputs,$(LEVEL))
+	@$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_LEVEL=$(LEVEL) EQUIV_LAYOUT_HINTS= \
+		EQUIV_LAYOUT_NETLIST=$(COMPACT_LAYOUTS)/$(LEVEL)/final.v EQUIV_LAYOUT_OUT=build/$(LEVEL)/equiv_final
+
+equiv-compact-fault:
+	$(call equiv_compact_inputs,$(compact_top))
+	@$(MAKE) --no-print-directory equiv-layout-fault EQUIV_LAYOUT_LEVEL=$(compact_top) EQUIV_LAYOUT_HINTS= \
+		EQUIV_LAYOUT_NETLIST=$(COMPACT_LAYOUTS)/$(compact_top)/final.v EQUIV_LAYOUT_OUT=build/$(compact_top)/equiv_final
+
+# every proof runs, also after one has failed
+compact-equiv:
+	@failed=""; \
+	for level in $(COMPACT_LEVELS); do \
+		$(MAKE) --no-print-directory equiv LEVEL=$$level || failed="$$failed $$level:synth"; \
+		$(MAKE) --no-print-directory equiv-compact-placed LEVEL=$$level || failed="$$failed $$level:placed"; \
+		$(MAKE) --no-print-directory equiv-compact-final LEVEL=$$level || failed="$$failed $$level:final"; \
+	done; \
+	$(MAKE) --no-print-directory equiv-compact-fault || failed="$$failed $(compact_top):fault"; \
+	test -z "$$failed" || { echo "compact proofs failed:$$failed"; exit 1; }; \
+	echo "every proof of $(COMPACT_LEVELS) passed, and the moved input was caught"
+
 endif
 
 # equivalence of a placed netlist with the RTL: scan outputs are taken off
