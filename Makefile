@@ -27,10 +27,11 @@ help:
 	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
 	@echo "make eco-id-register-sim-cases  the ID register's fault cases on its patched bench"
 	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
+	@echo "make compact-equiv    the compact levels' netlists against their RTL and synthesis"
 	@echo "make power-classes    standard-cell power by class of the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
-	@echo "make signoff          all six levels to GDS, their whole sign-off, proofs and the own checks"
+	@echo "make signoff          all eight levels to GDS, their whole sign-off, proofs and the own checks"
 	@echo "make views            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # reference model tests
@@ -139,9 +140,16 @@ signoff:
 	$(MAKE) eco-id-register-gds eco-id-register-views
 	$(MAKE) eco-id-register-signoff
 	$(MAKE) grade-equiv
+	$(MAKE) kpd_bank_compact-gds kpd_bank_compact-views
+	$(MAKE) kpd_bank_compact-signoff
+	$(MAKE) kpd_top_compact-gds
+	$(MAKE) kpd_top_compact-signoff
+	$(MAKE) kpd_top_compact-views
+	$(MAKE) compact-equiv
 	@status=0; \
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final || status=$$?; \
 	$(MAKE) eco-count-clear-checks || status=$$?; \
 	$(MAKE) grade-checks || status=$$?; \
 	$(MAKE) eco-id-register-checks || status=$$?; \
+	$(MAKE) compact-checks || status=$$?; \
 	exit $$status
