@@ -306,10 +306,12 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 # The tables of runs/tables are written from the reports of the last layouts
 # and sign-off runs, and fail when one of them is missing or out of date.
 # The counter-clear top's stages before the ECO are read from the base top.
+# The compact levels run the base scripts but have stages of their own.
 .PHONY: tables
 tables:
 	$(PYTHON) scripts/tables.py all --level kpd_bank --level kpd_top --level kpd_top_count_clear \
-		--level kpd_bank_1100 --level kpd_top_1100 --level kpd_top_1100_id --build build \
+		--level kpd_bank_1100 --level kpd_top_1100 --level kpd_top_1100_id \
+		--level kpd_bank_compact --level kpd_top_compact --build build \
 		--signoff $(CHECKS_SIGNOFF_DIR) --designs designs --out runs/tables
 
 checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)

@@ -408,9 +408,10 @@ def read_design(designs, level):
 
 
 # Where two levels build one module, as a partition does in each speed
-# grade, a top holds the one of its own grade: the longest level name that
-# the module with the top's suffix begins with (kpd_bank_1100 for
-# kpd_top_1100_id), and for a top of no grade the base level.
+# grade and in the compact derivative, a top holds the one of its own grade:
+# the longest level name that the module with the top's suffix begins with
+# (kpd_bank_1100 for kpd_top_1100_id, kpd_bank_compact for kpd_top_compact),
+# and for a top of no grade the base level.
 def partitions_of(netlist, top, modules, level):
     body = figures.net_map(read_text(netlist, "netlist"), top)[1]
     copies = {}

@@ -16,9 +16,9 @@ import tables
 from netlist_sim import CheckError
 
 
-def run_tables(out, *words, build=GOOD / "layouts", signoff=GOOD / "signoff"):
+def run_tables(out, *words, build=GOOD / "layouts", signoff=GOOD / "signoff", designs=GOOD / "designs"):
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "tables.py"), *map(str, words),
-                           "--build", str(build), "--signoff", str(signoff), "--designs", str(GOOD / "designs"),
+                           "--build", str(build), "--signoff", str(signoff), "--designs", str(designs),
                            "--out", str(out)],
                           cwd=ROOT, capture_output=True, text=True, timeout=120)
 
@@ -147,6 +147,60 @@ def test_partition_of_the_top_grade():
     assert tables.partitions_of(netlist, "case_top", modules, "case_top") == {"case_part": 2}
     assert tables.partitions_of(netlist, "case_top", modules, "case_top_eco") == {"case_part": 2}
     assert tables.partitions_of(netlist, "case_top", modules, "case_top_1100_eco") == {"case_part_1100": 2}
+    modules["case_part_compact"] = "case_part"
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top_compact") == {"case_part_compact": 2}
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top") == {"case_part": 2}
+    assert tables.partitions_of(netlist, "case_top", modules, "case_top_1100_eco") == {"case_part_1100": 2}
+
+
+# Compact levels beside the base ones, as in the project's build: each has
+# its own stages and runs and builds the base's module. The compact
+# partition leaves one flop ungated and the compact top's global route reads
+# 12 ps less, so a table that took the base's figures would show it.
+def compact_cases(tmp_path):
+    layouts, signoff = copy_cases(tmp_path)
+    designs = tmp_path / "designs"
+    shutil.copytree(GOOD / "designs", designs)
+    for level in ("case_part", "case_top"):
+        compact = f"{level}_compact"
+        shutil.copytree(layouts / level, layouts / compact)
+        for stamp in (layouts / compact).glob("*.sha256"):
+            stamp.write_text(stamp.read_text().replace(f"build/{level}/", f"build/{compact}/"))
+        for run in (level, f"{level}.idle"):
+            shutil.copytree(signoff / run, signoff / run.replace(level, compact))
+            report = signoff / run.replace(level, compact) / "report.json"
+            report.write_text(report.read_text().replace(f"build/{level}/", f"build/{compact}/"))
+        shutil.copyfile(designs / f"{level}.json", designs / f"{compact}.json")
+    netlist = signoff / "case_part_compact" / "layout" / "final.v"
+    netlist.write_text(netlist.read_text().replace("\\c$_DFF_P_  (.CLK(gated_clk)", "\\c$_DFF_P_  (.CLK(clk_leaf)"))
+    figures = layouts / "case_top_compact" / "6_grt.figures"
+    figures.write_text(figures.read_text().replace("wns_ss_ps 38.0", "wns_ss_ps 26.0"))
+    return layouts, signoff, designs
+
+
+def test_compact_levels_take_their_own_stages_and_partition(tmp_path):
+    layouts, signoff, designs = compact_cases(tmp_path)
+    levels = ["--level", "case_part", "--level", "case_top", "--level", "case_part_compact",
+              "--level", "case_top_compact"]
+    result = run_tables(tmp_path / "out", "margins", "power", *levels, build=layouts, signoff=signoff,
+                        designs=designs)
+    assert result.returncode == 0, result.stdout + result.stderr
+    power = rows(tmp_path / "out" / "power.rst")
+    assert "flops 3 9 3 9" in power
+    assert "flops behind gates 3 8 2 6" in power
+    assert "The flops of ``case_top`` include 2 copies of ``case_part``." in power
+    assert "The flops of ``case_top_compact`` include 2 copies of ``case_part_compact``." in power
+    margins = rows(tmp_path / "out" / "margins.rst")
+    assert "global route 35 +38.0 met +9.0 ``6_grt.figures``" in margins
+    assert "global route 35 +26.0 missed +9.0 ``6_grt.figures``" in margins
+    assert "no placement, clock tree or global route of its own" not in " ".join(margins)
+    assert any(line.startswith(f"case_top_compact ``{layouts / 'case_top_compact'}`` none ") for line in margins)
+    result = run_tables(tmp_path / "out", "capacitance", "--level", "case_part_compact", build=layouts,
+                        signoff=signoff, designs=designs)
+    assert result.returncode == 0, result.stdout + result.stderr
+    capacitance = rows(tmp_path / "out" / "capacitance.rst")
+    assert "all 4 2 50.0 +4.8 missed" in capacitance
+    assert "The estimate is that of" not in " ".join(capacitance)
 
 
 def test_eco_on_a_replaced_base_stops(tmp_path):
