@@ -17,7 +17,7 @@ include scripts/power.mk
 LEVELS := kpd_bank kpd_top
 SIGNOFF_THREADS ?= 8
 
-.PHONY: help test test-model test-function test-flow test-early test-eco test-eco-id test-grade signoff-function
+.PHONY: help test test-model test-function test-flow test-early test-eco test-eco-id test-grade test-compact signoff-function
 
 help:
 	@echo "make test             the checks that CI runs (see README.rst)"
@@ -27,10 +27,11 @@ help:
 	@echo "make eco-count-clear-checks  the own checks on the ECO'd top"
 	@echo "make eco-id-register-sim-cases  the ID register's fault cases on its patched bench"
 	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
+	@echo "make compact-equiv    the compact levels' netlists against their RTL and synthesis"
 	@echo "make power-classes    standard-cell power by class of the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
-	@echo "make signoff          all six levels to GDS, their whole sign-off, proofs and the own checks"
+	@echo "make signoff          all eight levels to GDS, their whole sign-off, proofs and the own checks"
 	@echo "make views            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # reference model tests
@@ -75,14 +76,23 @@ test-eco-id: eco-id-register-sources
 		--out build/signoff/kpd_top_1100_id.function
 	$(MAKE) eco-id-register-test-model
 
-# the 1.0 GHz grade's set-up and stage inputs as release 1.2 has them, and
-# the lock and design checks of the 1100 grade's levels
-test-grade: setup eco-count-clear-sources
+# the 1.0 GHz grade's set-up and stage inputs as release 1.2 has them, the
+# 1100 grade's and the ID top's as release 1.5 has them, and the lock and
+# design checks of the 1100 grade's levels
+test-grade: setup $(grade_setup)/setup.json eco-count-clear-sources eco-id-register-sources
 	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1_2.txt
+	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1_5.txt
 	signoff run signoff/kpd_bank_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_bank_1100.function
 	signoff run signoff/kpd_top_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_top_1100.function
 
-test: test-model signoff-function test-flow test-early test-eco test-eco-id test-grade
+# lock and design checks of the compact derivative's levels
+test-compact: eco-count-clear-sources
+	signoff run signoff/kpd_bank_compact.toml -j $(SIGNOFF_THREADS) --only lock,design \
+		--out build/signoff/kpd_bank_compact.function
+	signoff run signoff/kpd_top_compact.toml -j $(SIGNOFF_THREADS) --only lock,design \
+		--out build/signoff/kpd_top_compact.function
+
+test: test-model signoff-function test-flow test-early test-eco test-eco-id test-grade test-compact
 
 # The project's own checks on the routed levels of the 1100 grade, each run
 # even when another misses. CHECKS_BUILD points them at the build of another
@@ -130,9 +140,16 @@ signoff:
 	$(MAKE) eco-id-register-gds eco-id-register-views
 	$(MAKE) eco-id-register-signoff
 	$(MAKE) grade-equiv
+	$(MAKE) kpd_bank_compact-gds kpd_bank_compact-views
+	$(MAKE) kpd_bank_compact-signoff
+	$(MAKE) kpd_top_compact-gds
+	$(MAKE) kpd_top_compact-signoff
+	$(MAKE) kpd_top_compact-views
+	$(MAKE) compact-equiv
 	@status=0; \
 	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final || status=$$?; \
 	$(MAKE) eco-count-clear-checks || status=$$?; \
 	$(MAKE) grade-checks || status=$$?; \
 	$(MAKE) eco-id-register-checks || status=$$?; \
+	$(MAKE) compact-checks || status=$$?; \
 	exit $$status
