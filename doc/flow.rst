@@ -445,7 +445,12 @@ write`` made from the stamps of the release 1.2 build and the files of commit
 ``42ab256``. The set-up's generator gained the ``--vts`` option, so the test
 checks the set-up that it writes rather than the generator. With one added
 line in ``flow/kpd_bank/place.tcl`` the check fails with "1 of 88 files differ
-from the reference".
+from the reference". Since release 1.6 the same target also holds the
+grade's set-up (``build/setup_1100``) and the stage and synthesis inputs of
+``kpd_bank_1100``, ``kpd_top_1100`` and ``kpd_top_1100_id`` to release 1.5's,
+by ``tests/stage_inputs_1_5.txt`` (114 files, written from the stamps of the
+release 1.5 build and the files of commit ``fd9b54d``). One changed byte of
+``flow/kpd_top_1100/config.tcl`` fails it with "1 of 114 files differ".
 
 At each stage, ``make LEVEL_1100-classes`` times the stage's database
 as the stage did (routed stages with their extraction) and writes the worst
@@ -717,6 +722,87 @@ the global-route database with the bank's routed netlist:
 
 The routed levels' power by class comes from ``make power-classes`` on the
 sign-off runs (section Power by class).
+
+Compact derivative
+------------------
+
+The compact derivative lays out the 1.0 GHz part again from its RTL on
+smaller outlines, as two levels of their own, ``kpd_bank_compact`` and
+``kpd_top_compact``. Their netlists are synthesized into
+``build/synth/kpd_bank_compact`` and ``build/synth/kpd_top_compact`` from
+the same sources, constraints and set-up as the 1.0 GHz levels
+(``rtl/``, and at the top the counter-clear copies), and came out identical
+to release 1.2's. The stages read the 1.0 GHz set-up (RVT with SLVT on
+failing paths), the 1.0 GHz constraints ``constraints/kpd_bank.sdc`` and
+``constraints/kpd_top.sdc``, and run the base scripts unchanged through
+``flow/common/compact_stage.tcl``, which sources the grade's wrapper
+(``flow/common/grade_stage.tcl``) and adds the derivative's own steps.
+``flow/grades.mk`` gives both levels the grade's make targets
+(``L-place`` to ``L-signoff``), so every 1.0 GHz and grade stage input keeps
+its content, which ``make test-grade`` checks against releases 1.2 and 1.5.
+
+The settings in ``flow/kpd_bank_compact/config.tcl`` and
+``flow/kpd_top_compact/config.tcl`` are read after the base's:
+
+============================== =============================================
+Setting                        Compact value and reason
+============================== =============================================
+``frozen_die``                 111.384 x 56.430 um (bank), 235.494 x
+                               156.870 um (top), derived as in
+                               ``runs/compact.rst``
+``utilization``                0.65, the derivative's starting utilization
+                               (``doc/specification.rst``)
+``spare_pitch``                the grade's, about 2% of standard-cell area
+``cts_sink_cluster``,          the grade's bank tree: clusters of up to 24
+``cts_single_root_stage``      and no stage of fanout one behind the root
+``recovery_floor_cts``         58 ps in the bank; no recovery after global
+                               route and none at the top
+``setup_floor_eco``            35 ps, the bank ECO's hold repair keeps setup
+                               at the sign-off floor and 10 ps of room
+``m6_edge_straps_trimmed``,    the bank's grid steps below
+``row_end_straps``
+``token_hold_floor``           the grade top's, 60 ps after the tree and
+                               50 ps at global route
+``band_stages_max``            4, the base's: the compact partitions stand
+                               59 ps after the band's mean with none
+``feed_array_centred``,        the top's feed array below, at least 20
+``feed_array_from``,           points a rail
+``feed_points_least``
+============================== =============================================
+
+The bank's grid. On the compact core of 54.27 um the bank's M6 pattern,
+an odd number of straps symmetric about the core's middle with VDD at both
+ends, starts one more VSS strap 0.135 um below the core's top edge, which
+does not fit below it but which the grid builder lays. The stage's own
+symmetry check then stops. The wrapper takes straps of the core grid that
+do not fit inside the core out after the builder has run, with their vias
+onto M6 and their shape in the net's pin (log line "grid: 1 M6 straps past
+the core's edge taken out: VSS 55.215"), which leaves 10 VDD and 9 VSS
+straps. The drop estimate of the placed trial put its worst points at the
+ends of the rows cut by the way macros' halos, where a rail is fed only by
+the nearest core strap of its net, up to 2.7 um back along the row. At
+each such row end whose nearest strap of a net is more than half the strap
+pitch back, the wrapper adds an M5 strap of that net 0.3 um inside the row
+end (0.6 or 0.9 um where that place is taken), over the rows that end
+there, with the vias and the M3 patches that the builder used on the
+nearest strap (seven straps, "grid: VDD at 19.572 um ...").
+
+The top's feed array. The base grid stage writes the feed points as a bump
+array centred on a VSS column, which gives VDD only four columns on a die
+narrower than 250 um. With ``feed_array_centred`` the wrapper writes the
+points again before the grid database is saved: columns of both rails 25 um
+apart and rows 50 um apart, from the point that ``feed_array_from`` gives
+(0.25 and 1.5 um, chosen in ``runs/compact.rst``) or centred on the die,
+each point on the nearest M9 strap of its net. The stage fails where a rail
+has fewer than ``feed_points_least`` points (log line "VSS fed at 20
+points, 5 columns from 25.250 um and 4 rows from 1.500 um").
+
+Trial figures come from the same make targets as the grade's: the stage
+figures, ``make build/LEVEL/STAGE_classes.txt``, ``make
+build/LEVEL/tree_figures.txt``, ``make build/LEVEL/ir.figures``, ``make
+power-estimate-compact`` and ``make -f scripts/checks.mk checks-flat-timing
+CHECKS_GRADE=compact CHECKS_SETUP=build/setup``. The routed levels' own
+checks are ``make compact-checks`` and their proofs ``make compact-equiv``.
 
 Starting the next block
 -----------------------

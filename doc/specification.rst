@@ -462,6 +462,34 @@ the band. The band is sized by its pins and by the request bus of about 550
 wires, which runs east on the roughly 1,040 M4 and 780 M6 tracks that a 50 um
 band offers.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds a compact derivative of the 1.0 GHz part for slots of the
+ingest chip smaller than the block above. It has the same function, clocks,
+ports, pin edges, macros, layers and targets, on smaller outlines. Its
+partition starts placement at 65% utilization, counted as above on the
+logic with every flop as its scan twin and the four way macros. The 54%
+above stays the figure of the 1.0 GHz part and its 1100 grade, where the
+requirements set it. The derivative's 65% is its own figure: the 1.0 GHz
+partition ends routing at about 64% of its core and the top's band holds its
+cells at about 40% of its area, so there is room to give, and 65% is the
+highest starting utilization at which both outlines that the floorplan's grid
+rules allow stay within a die of 37,000 um2 and channels of 12 um. Each legal
+height step moves it by about 2.5 points, which is why it is held within
+half a point.
+
+======================== ==================================== ===============
+Quantity                 Source                               Compact
+======================== ==================================== ===============
+partition                65% starting utilization, whole rows 111.384 x 56.430 um
+                         and the 48 nm grids                  (6,285 um2)
+starting utilization     (2,742.3 + 1,123.6) / 5,925.6 um2    65.24%
+die                      four partitions, band and channels   235.494 x 156.870 um
+                                                              (36,942 um2)
+centre channel           85 north pins and the 10 um pitch    8.616 um
+======================== ==================================== ===============
+
 Routing layers
 ~~~~~~~~~~~~~~
 
