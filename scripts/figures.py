@@ -3,6 +3,7 @@ import gzip
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -23,6 +24,7 @@ FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 FLOP_CELLS = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
 CLOCK_PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 SPARE_PREFIX = "eco_spare"
+ASPECT_TOLERANCE_PCT = 0.5
 
 
 def figure(level, name, value, unit=""):
@@ -164,18 +166,24 @@ def spare_area(arguments, components, sizes, cells):
         figure(level, "unused_spare_um2", f"{idle:.2f}")
     if not arguments.start:
         return
-    start = read_figures(arguments.start)
-    missing = [name for name in ("cells", "macros", "core") if name not in start]
-    if missing:
-        fail(f"{arguments.start} has no {missing[0]} figure")
-    core = float(start["core"])
-    logic = 100.0 * (float(start["cells"]) + float(start["macros"])) / core
+    logic, core = start_utilization(arguments.start)
     figure(level, "start_utilization_pct", f"{logic:.2f}")
     figure(level, "start_spare_pct", f"{100.0 * spare / core:.2f}")
     figure(level, "start_utilization_with_spares_pct", f"{logic + 100.0 * spare / core:.2f}")
     print(f"starting utilization of the logic {logic:.2f}%, with {len(listed)} spare cells of {spare:.1f} um2 "
           f"beside it ({100.0 * spare / core:.2f}% of the {core:.1f} um2 core, {logic + 100.0 * spare / core:.2f}% "
           f"together)")
+
+
+# the logic's share of the core in percent, and the core, from the scan
+# stage's figures
+def start_utilization(path):
+    start = read_figures(path)
+    missing = [name for name in ("cells", "macros", "core") if name not in start]
+    if missing:
+        fail(f"{path} has no {missing[0]} figure")
+    core = float(start["core"])
+    return 100.0 * (float(start["cells"]) + float(start["macros"])) / core, core
 
 
 def net_map(text, module):
@@ -745,6 +753,180 @@ def margin_figures(arguments):
     return met
 
 
+# A level's flow settings: the base level's config.tcl, then a derived
+# level's, whose settings replace the base's.
+def flow_settings(paths):
+    settings = {}
+    for path in paths:
+        for number, line in enumerate(read_text(path, "flow settings").splitlines(), 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{.*\}|[^\s{}]+)", text)
+            if not match:
+                fail(f"{path}:{number}: cannot read '{text}'")
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].strip() if value.startswith("{") else value
+    return settings
+
+
+def setting_number(settings, name, paths):
+    if name not in settings:
+        fail(f"no flow setting {name} in {', '.join(map(str, paths))}")
+    try:
+        return float(settings[name])
+    except ValueError:
+        fail(f"the flow setting {name} is '{settings[name]}', not a number")
+
+
+def die_box(text, scale, path):
+    match = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not match:
+        fail(f"{path} gives no rectangular DIEAREA")
+    left, bottom, right, top = (int(value) / scale for value in match.groups())
+    return min(left, right), min(bottom, top), max(left, right), max(bottom, top)
+
+
+# Starting utilization of a partition against the level's settings, and the
+# top's outline and channels around its four partitions against them. The
+# die area is given beside, since sign-off's goals judge it.
+def floorplan_figures(arguments):
+    if not arguments.start and not arguments.partition:
+        fail("give the scan stage's figures (--start), a partition (--partition) or both")
+    settings = flow_settings(arguments.config)
+    level = arguments.level
+    text, scale, components = read_def_components(arguments.def_file)
+    left, bottom, right, top = die_box(text, scale, arguments.def_file)
+    width, height = right - left, top - bottom
+    figure(level, "die_width_um", f"{width:.3f}")
+    figure(level, "die_height_um", f"{height:.3f}")
+    figure(level, "die_um2", f"{width * height:.1f}")
+    met = True
+
+    if arguments.start:
+        logic, _ = start_utilization(arguments.start)
+        target = 100.0 * setting_number(settings, "utilization", arguments.config)
+        tolerance = 100.0 * setting_number(settings, "utilization_tolerance", arguments.config)
+        figure(level, "start_utilization_pct", f"{logic:.2f}")
+        met &= verdict(level, f"starting utilization {logic:.2f}% against {target:g}% within {tolerance:g} points",
+                       abs(logic - target) <= tolerance + 1e-9)
+
+    if arguments.partition:
+        aspect = setting_number(settings, "aspect_ratio", arguments.config)
+        limit = setting_number(settings, "channel_limit", arguments.config)
+        ratio = width / height
+        off = 100.0 * abs(ratio / aspect - 1.0)
+        figure(level, "aspect", f"{ratio:.4f}")
+        met &= verdict(level, f"die {width:.3f} x {height:.3f} um is {ratio:.4f}:1, {off:.2f}% from {aspect:g}:1, "
+                              f"limit {ASPECT_TOLERANCE_PCT:g}%", width > height and off <= ASPECT_TOLERANCE_PCT)
+
+        sizes = lef_sizes(arguments.lef)
+        boxes = []
+        for name, master, x, y, orientation in components:
+            if master != arguments.partition:
+                continue
+            if not x:
+                fail(f"partition {name} is not placed")
+            if orientation not in ("N", "FN", "S", "FS"):
+                fail(f"partition {name} is placed {orientation}, which this check does not handle")
+            if master not in sizes:
+                fail(f"{master} of {name} is not in the LEF files")
+            x, y = int(x) / scale, int(y) / scale
+            boxes.append((x, y, x + sizes[master][0], y + sizes[master][1]))
+        if len(boxes) != 4:
+            fail(f"{arguments.def_file} holds {len(boxes)} instances of {arguments.partition}, not 4")
+        boxes.sort(key=lambda box: (-box[1], box[0]))
+        north_west, north_east = sorted(boxes[:2])
+        south_west, south_east = sorted(boxes[2:])
+        channels = {
+            "west": min(north_west[0], south_west[0]) - left,
+            "east": right - max(north_east[2], south_east[2]),
+            "north": top - max(north_west[3], north_east[3]),
+            "south": min(south_west[1], south_east[1]) - bottom,
+            "centre_north": north_east[0] - north_west[2],
+            "centre_south": south_east[0] - south_west[2],
+        }
+        for name, value in channels.items():
+            figure(level, f"channel_{name}_um", f"{value:.3f}")
+            met &= verdict(level, f"{name.replace('_', ' ')} channel {value:.3f} um, limit {limit:g} um",
+                           0 <= value <= limit + 1e-6)
+    return met
+
+
+# special wires of each net on each layer, as boxes in microns
+def special_wires(text, scale, path):
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no SPECIALNETS section")
+    wires = {}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head:
+            continue
+        for layer, width, points in re.findall(r"(?:\+\s*(?:ROUTED|FIXED|COVER)|\bNEW)\s+(\S+)\s+(\d+)"
+                                               r"(?:\s*\+\s*\w+\s+\w+)*((?:\s*\(\s*\S+\s+\S+(?:\s+\S+)?\s*\))+)",
+                                               statement):
+            corners = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", points):
+                if "*" in (x, y) and not corners:
+                    fail(f"{path}: a special wire of {head.group(1)} starts at '*'")
+                corners.append((corners[-1][0] if x == "*" else int(x), corners[-1][1] if y == "*" else int(y)))
+            half = int(width) / 2
+            for (x0, y0), (x1, y1) in zip(corners, corners[1:]):
+                grow_x, grow_y = (half, 0) if x0 == x1 else (0, half)
+                wires.setdefault((head.group(1), layer), []).append(
+                    ((min(x0, x1) - grow_x) / scale, (min(y0, y1) - grow_y) / scale,
+                     (max(x0, x1) + grow_x) / scale, (max(y0, y1) + grow_y) / scale))
+    return wires
+
+
+# Feed points of each rail of a top, as its grid stage wrote them for
+# sign-off's drop analysis, against the least count of the level's settings.
+# Only a point inside the die on a special wire of its own net on its layer
+# counts, and each place once.
+def feed_figures(arguments):
+    settings = flow_settings(arguments.config)
+    least = setting_number(settings, "feed_points_least", arguments.config)
+    level = arguments.level
+    try:
+        sources = tomllib.loads(read_text(arguments.sources, "power sources")).get("power", {}).get("sources")
+    except tomllib.TOMLDecodeError as error:
+        fail(f"cannot read {arguments.sources}: {error}")
+    if not isinstance(sources, dict) or not sources:
+        fail(f"{arguments.sources} gives no power sources")
+    text, scale, _ = read_def_components(arguments.def_file)
+    left, bottom, right, top = die_box(text, scale, arguments.def_file)
+    wires = special_wires(text, scale, arguments.def_file)
+    met = True
+    for net in arguments.net:
+        entries = sources.get(net)
+        if not isinstance(entries, list):
+            fail(f"{arguments.sources} gives no feed points for {net}")
+        counted = set()
+        refused = []
+        for entry in entries:
+            if not (isinstance(entry, list) and len(entry) == 3 and isinstance(entry[0], str)
+                    and all(isinstance(value, (int, float)) for value in entry[1:])):
+                fail(f"{arguments.sources}: feed point {entry} of {net} is not [layer, x, y]")
+            layer, x, y = entry
+            if not (left <= x <= right and bottom <= y <= top):
+                refused.append(f"({x:.3f}, {y:.3f}) outside the die")
+            elif not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in wires.get((net, layer), [])):
+                refused.append(f"({x:.3f}, {y:.3f}) on no {layer} wire of {net}")
+            elif (layer, round(x, 3), round(y, 3)) in counted:
+                refused.append(f"({x:.3f}, {y:.3f}) given twice")
+            else:
+                counted.add((layer, round(x, 3), round(y, 3)))
+        figure(level, f"feed_points_{net}", len(counted))
+        for reason in refused[:3]:
+            print(f"  {net} point {reason}")
+        layers = sorted({layer for layer, _, _ in counted})
+        met &= verdict(level, f"{net} fed at {len(counted)} of {len(entries)} points on "
+                              f"{'/'.join(layers) or 'no'} wires of its own net, least {least:g}",
+                       len(counted) >= least)
+    return met
+
+
 def main():
     parser = argparse.ArgumentParser(description="figures of a level that sign-off does not measure")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -780,9 +962,26 @@ def main():
     margins.add_argument("--stages", required=True, help="folder with the stages' figures")
     margins.add_argument("--signoff", required=True, help="sign-off report")
 
-    for command in (area, gating, power, ir, capacitance, margins):
+    floorplan = commands.add_parser("floorplan", help="starting utilization, outline and channels against the settings")
+    floorplan.add_argument("--def", dest="def_file", required=True)
+    floorplan.add_argument("--lef", action="append", default=[], help="LEF with the partition's size")
+    floorplan.add_argument("--config", action="append", required=True,
+                           help="flow settings, the base level's first and the derived level's after it")
+    floorplan.add_argument("--start", help="figures of a partition's scan stage, whose logic sets the starting utilization")
+    floorplan.add_argument("--partition", help="partition master whose four instances the channels stand between")
+
+    feeds = commands.add_parser("feeds", help="feed points of each rail of a top against the settings")
+    feeds.add_argument("--sources", required=True, help="power sources that the top's grid stage wrote")
+    feeds.add_argument("--def", dest="def_file", required=True, help="the top's DEF, for its die and supply wires")
+    feeds.add_argument("--config", action="append", required=True,
+                       help="flow settings, the base level's first and the derived level's after it")
+    feeds.add_argument("--net", action="append", default=[], help="supply net (default VDD and VSS)")
+
+    for command in (area, gating, power, ir, capacitance, margins, floorplan, feeds):
         command.add_argument("--level", required=True)
     arguments = parser.parse_args()
+    if arguments.command == "feeds" and not arguments.net:
+        arguments.net = ["VDD", "VSS"]
 
     try:
         if arguments.command == "gating":
@@ -818,7 +1017,8 @@ def main():
                                share >= GATED_LIMIT_PCT)
         else:
             met = {"area": area_figures, "power": power_figures, "ir": ir_figures, "capacitance": capacitance_figures,
-                   "margins": margin_figures}[arguments.command](arguments)
+                   "margins": margin_figures, "floorplan": floorplan_figures,
+                   "feeds": feed_figures}[arguments.command](arguments)
     except CheckError as error:
         print(f"ERROR {arguments.level}: {error}", file=sys.stderr)
         return 2

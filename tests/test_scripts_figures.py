@@ -218,3 +218,84 @@ def test_idle_run_without_a_spare_stops_the_spare_share():
     assert result.returncode == 2
     assert "has no power of the spare eco_spare_g01_icg" in result.stderr
     assert "FIGURE case idle_share_without_spares_pct" not in result.stdout
+
+
+def floorplan(*words, configs=("checks_figures_base_config.tcl", "checks_figures_compact_config.tcl")):
+    options = [word for name in configs for word in ("--config", CASES / name)]
+    return figures("floorplan", *words, *options)
+
+
+def test_compact_starting_utilization_passes():
+    result = floorplan("--def", CASES / "checks_figures_top.def", "--start", CASES / "checks_figures_start_65.figures")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  case: starting utilization 65.00% against 65% within 0.5 points" in result.stdout
+
+
+def test_base_starting_utilization_misses_the_compact_target():
+    result = floorplan("--def", CASES / "checks_figures_top.def", "--start", CASES / "checks_figures_start_54.figures")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "MISS  case: starting utilization 54.00% against 65% within 0.5 points" in result.stdout
+
+
+def test_base_settings_keep_the_base_target():
+    result = floorplan("--def", CASES / "checks_figures_top.def", "--start", CASES / "checks_figures_start_54.figures",
+                       configs=("checks_figures_base_config.tcl",))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  case: starting utilization 54.00% against 54% within 0.5 points" in result.stdout
+
+
+def test_settings_without_a_tolerance_stop_the_floorplan():
+    result = floorplan("--def", CASES / "checks_figures_top.def", "--start", CASES / "checks_figures_start_65.figures",
+                       configs=("checks_figures_compact_config.tcl",))
+    assert result.returncode == 2
+    assert "no flow setting utilization_tolerance in" in result.stderr
+
+
+def test_top_channels_and_outline_within_the_settings():
+    result = floorplan("--def", CASES / "checks_figures_top.def", "--lef", CASES / "checks_figures_partition.lef",
+                       "--partition", "checks_partition")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "FIGURE case die_um2 600.0" in result.stdout
+    assert "PASS  case: die 30.000 x 20.000 um is 1.5000:1, 0.00% from 1.5:1, limit 0.5%" in result.stdout
+    assert "PASS  case: centre south channel 4.000 um, limit 12 um" in result.stdout
+
+
+def test_wide_centre_channel_fails():
+    result = floorplan("--def", CASES / "checks_figures_top_wide.def", "--lef", CASES / "checks_figures_partition.lef",
+                       "--partition", "checks_partition")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "MISS  case: centre north channel 17.000 um, limit 12 um" in result.stdout
+    assert "PASS  case: north channel 6.000 um, limit 12 um" in result.stdout
+
+
+def test_die_off_its_aspect_fails(tmp_path):
+    design = tmp_path / "short.def"
+    design.write_text((CASES / "checks_figures_top.def").read_text().replace("( 30000 20000 )", "( 30000 19800 )"))
+    result = floorplan("--def", design, "--lef", CASES / "checks_figures_partition.lef", "--partition", "checks_partition")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "MISS  case: die 30.000 x 19.800 um is 1.5152:1, 1.01% from 1.5:1, limit 0.5%" in result.stdout
+
+
+def test_top_without_its_four_partitions_stops():
+    result = floorplan("--def", CASES / "checks_figures_slvt.def", "--lef", CASES / "checks_figures.lef",
+                       "--lef", CASES / "checks_figures_partition.lef", "--partition", "checks_partition")
+    assert result.returncode == 2
+    assert "holds 0 instances of checks_partition, not 4" in result.stderr
+
+
+def test_rail_with_too_few_feed_points_fails():
+    result = figures("feeds", "--sources", CASES / "checks_figures_feeds.toml", "--def", CASES / "checks_figures_top.def",
+                     "--config", CASES / "checks_figures_base_config.tcl", "--config", CASES / "checks_figures_compact_config.tcl")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "PASS  case: VDD fed at 4 of 5 points on M9 wires of its own net, least 4" in result.stdout
+    assert "VDD point (5.000, 25.000) outside the die" in result.stdout
+    assert "VSS point (15.000, 13.000) on no M9 wire of VSS" in result.stdout
+    assert "VSS point (20.000, 3.000) given twice" in result.stdout
+    assert "MISS  case: VSS fed at 2 of 4 points on M9 wires of its own net, least 4" in result.stdout
+
+
+def test_feed_points_without_a_least_count_stop():
+    result = figures("feeds", "--sources", CASES / "checks_figures_feeds.toml", "--def", CASES / "checks_figures_top.def",
+                     "--config", CASES / "checks_figures_base_config.tcl")
+    assert result.returncode == 2
+    assert "no flow setting feed_points_least in" in result.stderr
