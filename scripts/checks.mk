@@ -10,13 +10,16 @@ CHECKS_STAGE ?= 4_place
 # The levels under check. CHECKS_TOP=kpd_top_count_clear takes the ECO'd top
 # with its patched RTL, its own sign-off runs and the base top's stages.
 # CHECKS_GRADE=1100 takes the speed grade's top kpd_top_1100, its partition
-# kpd_bank_1100 and the grade's set-up with LVT. CHECKS_BUILD, or each folder
-# alone, can point at the build of another checkout.
+# kpd_bank_1100 and the grade's set-up with LVT. CHECKS_GRADE=compact takes
+# the compact derivative's kpd_top_compact and kpd_bank_compact, which the
+# 1.0 GHz set-up laid out. CHECKS_BUILD, or each folder alone, can point at
+# the build of another checkout.
 CHECKS_GRADE ?=
 checks_grade = $(if $(CHECKS_GRADE),_$(CHECKS_GRADE))
+checks_compact = $(filter compact,$(CHECKS_GRADE))
 CHECKS_TOP ?= kpd_top$(checks_grade)
 CHECKS_BANK ?= kpd_bank$(checks_grade)
-CHECKS_SETUP ?= $(KPD_SETUP)$(checks_grade)
+CHECKS_SETUP ?= $(KPD_SETUP)$(if $(checks_compact),,$(checks_grade))
 CHECKS_BUILD ?= build
 CHECKS_TOP_BUILD ?= $(CHECKS_BUILD)/$(CHECKS_TOP)
 CHECKS_TOP_STAGES ?= $(CHECKS_TOP_BUILD)
@@ -314,12 +317,50 @@ tables:
 		--level kpd_bank_compact --level kpd_top_compact --build build \
 		--signoff $(CHECKS_SIGNOFF_DIR) --designs designs --out runs/tables
 
-checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed)
+# Starting utilization of the partition, and outline and channels of the top,
+# against each level's flow settings: the base level's, then its own.
+checks_flow_configs = --config flow/$1/config.tcl $(addprefix --config ,$(filter-out flow/$1/config.tcl,\
+	$(wildcard flow/$(if $(filter kpd_top,$1),$(CHECKS_TOP),$(CHECKS_BANK))/config.tcl)))
+CHECKS_BANK_START ?= $(CHECKS_BANK_BUILD)/3_scan.figures
+
+.PHONY: checks-floorplan checks-floorplan-kpd_bank checks-floorplan-kpd_top checks-feeds checks-setup
+checks-floorplan: checks-floorplan-kpd_bank checks-floorplan-kpd_top
+
+checks-floorplan-kpd_bank:
+	@$(call checks_run,$(PYTHON) scripts/figures.py floorplan --level $(call checks_label,kpd_bank) \
+		--def $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).def $(call checks_flow_configs,kpd_bank) \
+		--start $(CHECKS_BANK_START),$(CHECKS_DIR)/figures/floorplan_kpd_bank.txt)
+
+checks-floorplan-kpd_top:
+	@$(call checks_run,$(PYTHON) scripts/figures.py floorplan --level $(call checks_label,kpd_top) \
+		--def $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).def $(call checks_flow_configs,kpd_top) \
+		--lef $(CHECKS_BANK_BUILD)/views/kpd_bank.lef --partition kpd_bank,$(CHECKS_DIR)/figures/floorplan_kpd_top.txt)
+
+# feed points of each rail of the top, as its grid stage wrote them for
+# sign-off's drop analysis
+CHECKS_TOP_SOURCES ?= $(CHECKS_TOP_BUILD)/power_sources.toml
+checks-feeds:
+	@$(call checks_run,$(PYTHON) scripts/figures.py feeds --level $(call checks_label,kpd_top) \
+		--sources $(CHECKS_TOP_SOURCES) --def $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).def \
+		$(call checks_flow_configs,kpd_top),$(CHECKS_DIR)/figures/feeds.txt)
+
+# The checks read the LEF, Liberty and RC files of CHECKS_SETUP, which must
+# be the set-up that laid out both levels. One with more Vts than the
+# layout's would pass them all, since every cell is still found.
+checks-setup:
+	@$(call checks_run,$(PYTHON) scripts/setup_match.py --level $(call checks_label,kpd_bank) --setup $(CHECKS_SETUP) \
+		--stamp $(CHECKS_BANK_BUILD)/$(CHECKS_FIGURES_STAGE).sha256 --build $(CHECKS_BUILD) \
+		&& $(PYTHON) scripts/setup_match.py --level $(call checks_label,kpd_top) --setup $(CHECKS_SETUP) \
+		--stamp $(CHECKS_TOP_BUILD)/$(CHECKS_FIGURES_STAGE).sha256 --build $(CHECKS_BUILD),$(CHECKS_DIR)/setup.txt)
+
+checks: checks-scan checks-reset checks-figures checks-flat-timing $(if $(filter final,$(CHECKS_STAGE)),checks-figures-routed) \
+	$(if $(checks_compact),checks-setup checks-floorplan checks-feeds)
 
 # each script fails on its bad inputs in tests/cases; flat timing reads the
 # Liberty lists of both grades' set-ups
 checks-test: $(KPD_SETUP)/setup.json
 	$(PYTHON) -m pytest -q tests/test_scripts_scan.py tests/test_scripts_reset.py tests/test_scripts_figures.py \
-		tests/test_scripts_flat.py tests/test_scripts_stacks.py tests/test_scripts_power.py tests/test_scripts_settings.py
+		tests/test_scripts_flat.py tests/test_scripts_stacks.py tests/test_scripts_power.py tests/test_scripts_settings.py \
+		tests/test_scripts_setup.py
 
 endif
