@@ -28,6 +28,7 @@ help:
 	@echo "make eco-id-register-sim-cases  the ID register's fault cases on its patched bench"
 	@echo "make grade-checks     the own checks on the 1100 grade's routed levels"
 	@echo "make compact-equiv    the compact levels' netlists against their RTL and synthesis"
+	@echo "make compact-checks   the own checks on the compact derivative's routed levels"
 	@echo "make power-classes    standard-cell power by class of the 1100 grade's routed levels"
 	@echo "make L-place          floorplan, power grid, scan and placement of level L"
 	@echo "make model            the Murphi models of the bank's lookup pipeline"
@@ -107,11 +108,14 @@ grade-checks: $(grade_setup)/setup.json eco-count-clear-sources
 # spare list the grade bank's scan check must fail on the spare flops, which
 # are then flops outside the chains.
 GRADE_FAULT_DIR := build/checks/kpd_top_1100/fault
-grade_fault = @! $(MAKE) -s -f scripts/checks.mk $1 CHECKS_STAGE=final CHECKS_GRADE=1100 $2 \
-	CHECKS_DIR=$(GRADE_FAULT_DIR)/$1 > $(GRADE_FAULT_DIR)/$1.log 2>&1 \
-	|| { cat $(GRADE_FAULT_DIR)/$1.log; echo "$1 passed with $2"; exit 1; }; \
-	grep -q '$3' $(GRADE_FAULT_DIR)/$1.log || { cat $(GRADE_FAULT_DIR)/$1.log; echo "$1 failed for another reason"; exit 1; }; \
-	echo "$1 stops with $2:"; grep -m 1 '$3' $(GRADE_FAULT_DIR)/$1.log
+grade_fault = $(call checks_fault,1100,$(GRADE_FAULT_DIR),$1,$2,$3)
+
+# a check of a grade, its doctored inputs and the message that it must stop with
+checks_fault = @! $(MAKE) -s -f scripts/checks.mk $3 CHECKS_STAGE=final CHECKS_GRADE=$1 $4 \
+	CHECKS_DIR=$2/$3 > $2/$3.log 2>&1 \
+	|| { cat $2/$3.log; echo "$3 passed with $4"; exit 1; }; \
+	grep -q '$5' $2/$3.log || { cat $2/$3.log; echo "$3 failed for another reason"; exit 1; }; \
+	echo "$3 stops with $4:"; grep -m 1 '$5' $2/$3.log
 
 grade-checks-fault: $(grade_setup)/setup.json
 	@mkdir -p $(GRADE_FAULT_DIR)
@@ -119,6 +123,33 @@ grade-checks-fault: $(grade_setup)/setup.json
 	$(call grade_fault,checks-flat-timing,CHECKS_SETUP=$(KPD_SETUP),no Liberty file of the set-up holds)
 	$(call grade_fault,checks-ir,CHECKS_BANK=kpd_bank,is not a run of a partition of)
 	$(call grade_fault,checks-scan-kpd_bank,CHECKS_SPARES=,is in no chain and is not a listed spare)
+
+# The project's own checks on the routed compact levels, each against the
+# derivative's own targets and settings, with the 1.0 GHz set-up that laid
+# them out. CHECKS_BUILD and CHECKS_IDLE_DIR work as for the grade.
+.PHONY: compact-checks compact-checks-fault
+compact-checks: $(KPD_SETUP)/setup.json eco-count-clear-sources
+	$(MAKE) -k -f scripts/checks.mk checks CHECKS_STAGE=final CHECKS_GRADE=compact
+
+# Each doctored input must stop a compact check: the base bank's scan-stage
+# figures at 54% in place of the compact bank's, the top's feed points with
+# the first row of VDD taken out (15 left), and the grade's set-up, whose
+# LVT cells the compact layouts never took, in place of the 1.0 GHz one.
+COMPACT_FAULT_DIR := build/checks/kpd_top_compact/fault
+compact_fault = $(call checks_fault,compact,$(COMPACT_FAULT_DIR),$1,$(strip $2),$(strip $3))
+compact_base_start = $(firstword $(wildcard $(CHECKS_BUILD)/kpd_bank/3_scan.figures \
+	$(CHECKS_BUILD)/kpd_bank_1100/3_scan.figures) $(CHECKS_BUILD)/kpd_bank/3_scan.figures)
+
+compact-checks-fault: $(KPD_SETUP)/setup.json $(grade_setup)/setup.json
+	@mkdir -p $(COMPACT_FAULT_DIR)
+	@sed -E '/^sources.VDD/ s/\[\["M9", [^]]*\], (\["M9", [^]]*\], ){4}/[/' \
+		$(CHECKS_BUILD)/kpd_top_compact/power_sources.toml > $(COMPACT_FAULT_DIR)/power_sources_short.toml
+	$(call compact_fault,checks-floorplan-kpd_bank,CHECKS_BANK_START=$(compact_base_start),\
+		starting utilization 5[0-9.]*% against 65% within 0.5 points)
+	$(call compact_fault,checks-feeds,CHECKS_TOP_SOURCES=$(COMPACT_FAULT_DIR)/power_sources_short.toml,\
+		MISS .*VDD fed at 15 of 15 points .*least 20)
+	$(call compact_fault,checks-setup,CHECKS_SETUP=$(grade_setup),\
+		build/setup_1100 is not the one that laid out kpd_bank_compact: its setup.tcl differs)
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks, which all run even when one of them misses; outside CI
