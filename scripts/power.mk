@@ -8,25 +8,27 @@ include tools/checks.mk
 # build/LEVEL/STAGE_power.txt. The stage's netlist runs the bench's workload
 # and idle runs in place of the level's RTL, and the router prices each run's
 # activity at TT. POWER_STAGES can point at the build of another checkout,
-# whose databases are only read.
-POWER_LEVELS := kpd_bank kpd_top kpd_bank_1100 kpd_top_1100
+# whose databases are only read. The compact levels read the 1.0 GHz set-up
+# and constraints, with their own settings after the base level's.
+POWER_LEVELS := kpd_bank kpd_top kpd_bank_1100 kpd_top_1100 kpd_bank_compact kpd_top_compact
 POWER_STAGES ?= build
 POWER_THREADS ?= 3
 POWER_LEAST_SHARE ?= 50
 POWER_TOP_CUT := u_bank0,u_bank1,u_bank2,u_bank3
 
-power_base = $(patsubst %_1100,%,$1)
-power_grade = $(filter %_1100,$1)
-power_setup = $(if $(call power_grade,$1),build/setup_1100,build/setup)
+power_base = $(patsubst %_compact,%,$(patsubst %_1100,%,$1))
+power_grade = $(filter %_1100 %_compact,$1)
+power_setup = $(if $(filter %_1100,$1),build/setup_1100,build/setup)
+power_sdc = constraints/$(if $(filter %_compact,$1),$(call power_base,$1),$1).sdc
 power_is_top = $(filter kpd_top%,$1)
 power_inputs = scripts/power_estimate.py scripts/power_estimate.tcl scripts/netlist_sim.py \
-	designs/$1.json constraints/$1.sdc $(call power_setup,$1)/setup.json \
-	$(if $(filter kpd_top_1100,$1),build/eco/count_clear/src/done)
+	designs/$1.json $(call power_sdc,$1) $(call power_setup,$1)/setup.json \
+	$(if $(filter kpd_top_1100 kpd_top_compact,$1),build/eco/count_clear/src/done)
 
 # the bank is priced as u_bank0 of the top's bench, as sign-off prices it;
 # at the top each partition is simulated as its RTL and kept by its ports
 power_options = --level $1 --design designs/$1.json --base $(call power_base,$1) \
-	$(if $(call power_grade,$1),--grade $1) --setup $(call power_setup,$1) --sdc constraints/$1.sdc \
+	$(if $(call power_grade,$1),--grade $1) --setup $(call power_setup,$1) --sdc $(call power_sdc,$1) \
 	--stages $(POWER_STAGES)/$1 --threads $(POWER_THREADS) --least-share $(POWER_LEAST_SHARE) \
 	$(if $(call power_is_top,$1),--bank-views $(POWER_STAGES)/$(subst kpd_top,kpd_bank,$1)/views \
 		--scope kpd_tb/dut --cut $(POWER_TOP_CUT),--scope kpd_tb/dut/u_bank0) \
@@ -53,6 +55,10 @@ $(foreach level,$(POWER_LEVELS),$(eval $(call power_level,$(level))))
 # the speed grade's levels at every stage before routing
 power-estimate: power-estimate-kpd_bank_1100 power-estimate-kpd_top_1100
 
+# the compact levels at every stage before routing
+.PHONY: power-estimate-compact
+power-estimate-compact: power-estimate-kpd_bank_compact power-estimate-kpd_top_compact
+
 # the 1.0 GHz levels, whose routed layouts sign-off has measured
 power-estimate-calibration: power-estimate-kpd_bank power-estimate-kpd_top \
 	build/kpd_bank/final_power.txt build/kpd_top/final_power.txt
@@ -72,28 +78,33 @@ power-estimate-fault: $(POWER_STAGES)/kpd_bank_1100/4_place.odb $(call power_inp
 		|| { echo "the estimate failed for another reason, see $(POWER_FAULT)/run.log"; exit 1; }
 	@echo "refused the dump read at the wrong scope"
 
-# Standard-cell power of a routed grade level by class, as
+# Standard-cell power of a routed grade or compact level by class, as
 # build/LEVEL/power_classes.txt, from the level's final netlist and spare list
 # and the instance rows of its sustained and idle sign-off runs. The ID
-# register's top joins once its netlist exists. CLASSES_BUILD and
-# CLASSES_SIGNOFF can point at another build, which is only read, and
-# CLASSES_ROWS names the rows' file within a run.
+# register's top joins once its netlist exists, and each compact level once
+# its sustained sign-off run exists. CLASSES_BUILD and CLASSES_SIGNOFF can
+# point at another build, which is only read, CLASSES_IDLE_DIR at the idle
+# runs, and CLASSES_ROWS names the rows' file within a run.
 CLASSES_BUILD ?= build
 CLASSES_SIGNOFF ?= $(CLASSES_BUILD)/signoff
+CLASSES_IDLE_DIR ?= $(CLASSES_SIGNOFF)
 CLASSES_ROWS ?= power/instances.tsv
-CLASSES_LEVELS := kpd_bank_1100 kpd_top_1100 $(if $(wildcard $(CLASSES_BUILD)/kpd_top_1100_id/final.v),kpd_top_1100_id)
+CLASSES_COMPACT := kpd_bank_compact kpd_top_compact
+CLASSES_LEVELS := kpd_bank_1100 kpd_top_1100 $(if $(wildcard $(CLASSES_BUILD)/kpd_top_1100_id/final.v),kpd_top_1100_id) \
+	$(foreach level,$(CLASSES_COMPACT),$(if $(wildcard $(CLASSES_SIGNOFF)/$(level)/report.json),$(level)))
 
 classes_used = $(if $(filter kpd_top_1100_id,$1),:$(CLASSES_BUILD)/$1/spares_used.txt)
 classes_inputs = --netlist $(CLASSES_BUILD)/$1/final.v --spares $(CLASSES_BUILD)/$1/spare_cells.txt$(call classes_used,$1) \
 	$(if $(call power_is_top,$1),--partition kpd_bank)
+classes_targets = $(addprefix power-classes-,$(sort $(CLASSES_LEVELS) $(CLASSES_COMPACT)))
 
-.PHONY: power-classes power-classes-fault $(addprefix power-classes-,$(CLASSES_LEVELS))
+.PHONY: power-classes power-classes-fault $(classes_targets)
 power-classes: $(addprefix power-classes-,$(CLASSES_LEVELS))
 
-$(addprefix power-classes-,$(CLASSES_LEVELS)): power-classes-%:
+$(classes_targets): power-classes-%:
 	@rm -f build/$*/power_classes.txt
 	@$(PYTHON) scripts/power_classes.py --level $* $(call classes_inputs,$*) \
-		--sustained $(CLASSES_SIGNOFF)/$*/$(CLASSES_ROWS) --idle $(CLASSES_SIGNOFF)/$*.idle/$(CLASSES_ROWS) \
+		--sustained $(CLASSES_SIGNOFF)/$*/$(CLASSES_ROWS) --idle $(CLASSES_IDLE_DIR)/$*.idle/$(CLASSES_ROWS) \
 		--out build/$*/power_classes.txt --members build/$*/power_members.tsv
 
 # Doctored copies of the grade bank's inputs, each of which must stop the
