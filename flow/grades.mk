@@ -47,12 +47,17 @@ grade_views = $(if $(filter kpd_top%,$1),flow/kpd_top/open.tcl $(foreach view,kp
 
 grade_inputs = $(call level_sdc,$1) /opt/signoff/sdc.tcl $(call grade_common,$1) $(call grade_views,$1)
 
+# A derived level may hold a stage script of its own, such as the compact
+# top's ECO on the routed database, which its base level does not run.
+level_script = $(if $(wildcard flow/$1/$2.tcl),flow/$1/$2.tcl,flow/$(call grade_base,$1)/$2.tcl)
+level_final_from = $(if $(wildcard flow/$1/eco.tcl),8_eco,$(call flow_final_from,$(call grade_base,$1)))
+
 # one stage: level, script, database
 define grade_stage
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set: tools/tools.mk gives the command that runs a place-and-route script and exits"; exit 1; }
 	@mkdir -p build/$1
 	@echo "$2 of $1"
-	@env $(call grade_env,$1) FLOW_STAGE_SCRIPT=flow/$(call grade_base,$1)/$2.tcl \
+	@env $(call grade_env,$1) FLOW_STAGE_SCRIPT=$(call level_script,$1,$2) \
 		$(PNR_RUN) $(call level_wrapper,$1) > build/$1/$3.log 2>&1 \
 		|| { tail -n 30 build/$1/$3.log; rm -f build/$1/$3.odb; exit 1; }
 	@test -s build/$1/$3.odb || { echo "build/$1/$3.odb was not written"; exit 1; }
@@ -84,7 +89,7 @@ build/$1/7_route.sha256: build/$1/6_grt.odb kpd-force
 	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/route.tcl
 
 build/$1/8_eco.sha256: build/$1/7_route.odb kpd-force
-	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) flow/$(call grade_base,$1)/eco.tcl
+	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) $(call level_script,$1,eco)
 
 build/$1/1_floorplan.odb: build/$1/1_floorplan.sha256
 	$$(call grade_stage,$1,floorplan,1_floorplan)
@@ -104,14 +109,14 @@ build/$1/8_eco.odb: build/$1/8_eco.sha256
 	$$(call grade_stage,$1,eco,8_eco)
 
 # the final database and the hand-off views, by the base level's scripts
-build/$1/final.sha256: build/$1/$(call flow_final_from,$(call grade_base,$1)).odb kpd-force
+build/$1/final.sha256: build/$1/$(call level_final_from,$1).odb kpd-force
 	@$$(PYTHON) flow/setup/stamp.py $$@ $$< $(call grade_inputs,$1) \
 		$(if $(filter kpd_top%,$1),flow/kpd_top/final.tcl,flow/common/final.tcl)
 
 build/$1/final.odb: build/$1/final.sha256
 	@echo "final database of $1"
 	@env $(call grade_env,$1) FLOW_LEVEL=$(call grade_base,$1) \
-		FLOW_FINAL_FROM=$(call flow_final_from,$(call grade_base,$1)) \
+		FLOW_FINAL_FROM=$(call level_final_from,$1) \
 		FLOW_STAGE_SCRIPT=$(if $(filter kpd_top%,$1),flow/kpd_top/final.tcl,flow/common/final.tcl) \
 		$(PNR_RUN) $(call level_wrapper,$1) > build/$1/final.log 2>&1 \
 		|| { tail -n 30 build/$1/final.log; rm -f $$@; exit 1; }

@@ -30,6 +30,10 @@ proc compact_steps {} {
       if {$stage eq "eco" && "-hold" in $args && "-setup_margin" ni $args && [info exists ::setup_floor_eco]} {
         lappend args -setup_margin $::setup_floor_eco
       }
+      set margin [lsearch -exact $args -hold_margin]
+      if {$margin >= 0 && [info exists ::hold_margin_$stage]} {
+        lset args [expr {$margin + 1}] [set ::hold_margin_$stage]
+      }
       return [uplevel 1 [list repair_timing_grade {*}$args]]
     }
   }

@@ -38,3 +38,14 @@ set token_delay_cell BUFx2_ASAP7_75t_R
 # (first trial), so the base's limit of four stages holds, each kept only
 # while it brings the partitions nearer the band's mean.
 set band_stages_max 4
+
+# ECO on the routed database (flow/kpd_top_compact/eco.tcl): hold repaired
+# again on extracted wires to 20 ps, with setup kept at the sign-off floor of
+# 25 ps and 10 ps of room. The stages' 10 ps left scan_in[10] into a landing
+# register's scan input at +3.4 ps at sign-off (FF) and -2.7 ps in flat
+# timing with the banks' trees. Raising the stages' hold margin to 20 ps
+# instead left global route at +18.3 ps, and at +29.1 ps with 20 ps at the
+# tree alone, against its 35 ps margin: the extra hold buffers on
+# tok1_tvalid ahead of its qualifying gates.
+set hold_margin_eco 20
+set setup_floor_eco 35
