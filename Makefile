@@ -133,8 +133,10 @@ compact-checks: $(KPD_SETUP)/setup.json eco-count-clear-sources
 
 # Each doctored input must stop a compact check: the base bank's scan-stage
 # figures at 54% in place of the compact bank's, the top's feed points with
-# the first row of VDD taken out (15 left), and the grade's set-up, whose
-# LVT cells the compact layouts never took, in place of the 1.0 GHz one.
+# the first five VDD points taken out, the grade's set-up, whose LVT
+# cells the compact layouts never took, in place of the 1.0 GHz one, the
+# grade bank's sign-off run in place of the compact partition's, and the
+# compact bank without its spare list.
 COMPACT_FAULT_DIR := build/checks/kpd_top_compact/fault
 compact_fault = $(call checks_fault,compact,$(COMPACT_FAULT_DIR),$1,$(strip $2),$(strip $3))
 compact_base_start = $(firstword $(wildcard $(CHECKS_BUILD)/kpd_bank/3_scan.figures \
@@ -147,9 +149,11 @@ compact-checks-fault: $(KPD_SETUP)/setup.json $(grade_setup)/setup.json
 	$(call compact_fault,checks-floorplan-kpd_bank,CHECKS_BANK_START=$(compact_base_start),\
 		starting utilization 5[0-9.]*% against 65% within 0.5 points)
 	$(call compact_fault,checks-feeds,CHECKS_TOP_SOURCES=$(COMPACT_FAULT_DIR)/power_sources_short.toml,\
-		MISS .*VDD fed at 15 of 15 points .*least 20)
+		MISS .*: VDD fed at .*least 20)
 	$(call compact_fault,checks-setup,CHECKS_SETUP=$(grade_setup),\
 		build/setup_1100 is not the one that laid out kpd_bank_compact: its setup.tcl differs)
+	$(call compact_fault,checks-ir,CHECKS_BANK=kpd_bank_1100,is not a run of a partition of)
+	$(call compact_fault,checks-scan-kpd_bank,CHECKS_SPARES=,is in no chain and is not a listed spare)
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks, which all run even when one of them misses; outside CI
