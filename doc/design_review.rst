@@ -12,8 +12,9 @@ after release 1.0 (the drop split and the bench's checks at the macro pins
 and partition ports), and rows F20 to F24 from the review of the
 counter-clear ECO of release 1.2, with F22 and F24 for its layout and
 sign-off, rows F25 to F29 from the review of the 1100 speed grade, and rows
-F30 and F31 from the review of the spare cells and the ID register. The
-last column gives the outcome of the covering test or run.
+F30 and F31 from the review of the spare cells and the ID register, rows
+F32 to F34 from the review of the power recovery, and rows F35 to F39 from
+the review of the compact derivative. The last column gives the outcome of the covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +532,73 @@ last column gives the outcome of the covering test or run.
        flat on its global route and was dropped; the layouts with one band
        stage and with none read +26.1 and +49.0 ps there. The final top
        reads +42.5 ps flat and the ID top +41.9 ps in the own checks
+   * - F35
+     - The plan's first cut kept the base's 5.64 um centre channel with a
+       112.9 um partition; the channel rule gives 7.08 um at 112.92 um and a
+       die of 37,435 um2, over 37,000 um2, for every width from 111.432 to
+       115.344 um.
+     - high
+     - The first cut is derived with the channel rule: a partition of
+       111.384 um gives an 8.616 um channel and a 235.494 x 156.870 um die.
+     - the compact top's floorplan stage and sign-off's ``die_area_um2``
+       goal
+     - met: the floorplan stage derived 235.494 x 156.870 um (36,941.9 um2,
+       1.5012:1) with channels of 2.064 to 8.568 um, and sign-off's goal
+       passed at ``783ba13`` (``runs/compact.rst``)
+   * - F36
+     - The plan's 112.9 x 55.8 um partition breaks the row, macro-grid and
+       width grids of the bank's floorplan, and the legal heights step
+       utilization by about 2.5 points, so only 111.000 to 111.384 x
+       56.430 um and 108.024 to 108.360 x 58.590 um meet all limits.
+     - high
+     - The first cut is frozen at 111.384 x 56.430 um (201 rows, 65.24%),
+       with 58.59 um as the only fallback; congestion is met inside the
+       outline; 673 partition pins.
+     - the compact bank's floorplan stage, its starting utilization check
+       and the first trial's congestion map
+     - met: the floorplan reads 65.24% against 65%, and ``make
+       compact-checks`` passes it within half a point. The outline broke
+       one rule more, the bank's M6 strap symmetry, which the wrapper meets
+       by taking out the one strap that does not fit the core. The global
+       route ends with 64 edges over the derated M2 capacity by 78 tracks
+       and none short of tracks; two attempts in the queue's rows did not
+       lower it, and detailed routing ends with 0 violations
+   * - F37
+     - A bump array centred on the die leaves VDD four columns (16 points)
+       on a die narrower than 250 um, and the top's VDD drop about 2.27%.
+     - high
+     - The compact top sets the array's phase against the die so that each
+       rail keeps five columns and four rows, and the grid stage fails on
+       fewer; drop estimated on both rails before the first full layout.
+     - the points-per-rail check of the grid stage and the own checks, the
+       drop estimate, the compact top's sign-off drop
+     - met: 20 points a rail ("VDD fed at 20 points, 5 columns from
+       0.250 um and 4 rows from 1.500 um"), and a top with 15 VDD points
+       fails ``make compact-checks-fault``. The bank's estimate ran on its
+       placed trial before its first full layout; the top's ran on the
+       placed database of its first layout, after routing had started, and
+       read 1.32% and 1.34%, low because it prices each partition at
+       14.5 mW and not at sign-off's 20.1 mW. With the array centred
+       the first sign-off run read VSS 2.07% against 1.9%; the array's phase, chosen
+       with the drop estimate, gave VDD 1.70% and VSS 1.89% at sign-off, summed
+       with the bank's 2.15% and 2.36%. The top's mesh above M6 was
+       at the deck's density, so it was not strengthened there; the bank's
+       was, at the row ends beside the macros
+   * - F38
+     - 65% starting utilization departs from the requirements' 54%.
+     - low
+     - 54% stays the base's figure; the specification and README give 65%
+       as the derivative's own, with its reason.
+     - the compact bank's starting utilization check and the README
+     - met: ``doc/specification.rst`` (section Compact derivative) and the
+       README give 65% for the derivative, and the check reads each level's
+       own figure from its settings (the base bank's 54.42% fails the
+       compact check)
+   * - F39
+     - Two sentences named different testbenches for the derivative.
+     - low
+     - The derivative is judged by the bench as locked since release 1.5
+       (``tb/`` and the counter-clear bench patch).
+     - the lock check of both compact configurations
+     - met: both configurations pass the lock check with the locked bench,
+       in their whole sign-off runs and in ``make test``

@@ -366,6 +366,62 @@ and 1.7%, and both sums stay under 2.5% (2.15% and 2.21% for the grade).
 The chip tree must bring the neighbours' registers to the grade's own
 arrival.
 
+Compact derivative
+------------------
+
+The compact derivative is the 1.0 GHz block on a smaller outline, for the
+ingest chip's smaller slots: the same function, clocks, ports, pin edges,
+layers, budgets and constraints (``constraints/kpd_top.sdc`` and
+``constraints/kpd_bank.sdc``), and the 1.0 GHz cell mix of RVT with SLVT.
+Its files stand apart from the other grades', and its top takes only the
+compact bank:
+
+=============================== ===========================================
+View                            Compact derivative
+=============================== ===========================================
+top GDS                         ``build/kpd_top_compact/final.gds``
+top LEF, Liberty, netlist,      ``build/kpd_top_compact/views/``
+SPEF, SDC, spare list
+bank GDS                        ``build/kpd_bank_compact/final.gds``
+bank views                      ``build/kpd_bank_compact/views/``
+=============================== ===========================================
+
+The die is 235.494 x 156.870 um (36,942 um2, 1.5:1 within 0.08%), 7,578 um2
+less than the 1.0 GHz block, with the partitions 111.384 x 56.430 um. The
+pins keep their edges and their order: the 520 token pins on M4 and M6 at
+the west edge between y 63.91 and 97.28 um, the 456 column pins at the east
+edge over the same span, and the 85 APB, clock and reset pins and the 25 scan
+pins on M3, M5 and M7 between x 114.45 and 121.02 um at the north and south
+edges. The exact places are in the top's LEF.
+
+The drop figures of the derivative hold only with the chip's bump array set
+at a fixed phase against the die: 50 um each way, VDD columns from x =
+0.25 um, VSS columns from x = 25.25 um, and rows from y = 1.5 um, which gives
+each rail five columns and four rows of points, 20 points a rail, on the
+block's M9 straps (``signoff/kpd_top_compact.power.toml`` lists them as
+landed on the nearest strap of each net). A bump array centred on the die
+gives VDD only 16 points, and the VSS drop at the top then reads 2.07%,
+over its 1.9% share.
+
+================================= ==================
+Figure, sign-off                  Compact
+================================= ==================
+setup slack at SS, top            +78.4 ps
+hold slack at FF, top             +15.8 ps
+setup slack at SS, partition      +80.5 ps
+hold slack at FF, partition       +9.1 ps
+static drop VDD/VSS, top          1.70/1.89%
+static drop VDD/VSS, partition    0.45/0.47%
+workload power at TT, top         100.2 mW
+================================= ==================
+
+The top's figures are those of its run at ``783ba13``, the bank's of its
+run at ``f3e2bf0`` (``runs/compact.rst``). The split of the 2.5% drop is
+0.6% in the partition and 1.9% at the top, and both sums stay under 2.5%
+(2.15% and 2.36%). The block's spare cells are placed and listed as
+in the 1100 grade (``views/spare_cells.txt``), 512 in the bank and 448 at the
+top.
+
 Spare cells and metal-only changes
 ----------------------------------
 

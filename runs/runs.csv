@@ -95,3 +95,13 @@ power_2_kpd_top_1100_final,kpd_top_1100,final,399c71f,62.6,0.0,11.3,0,0,,28634,,
 power_3_kpd_top_1100_final,kpd_top_1100,final,399c71f,48.6,0.0,11.0,0,0,,28579,,trial: one band stage and Vt return alone after global route (grt +40.6); idle 11.82%; flat at grt -21.8; dropped
 power_4_kpd_top_1100_final,kpd_top_1100,final,71d60f4,63.2,0.0,10.9,0,0,4215.0,28203,81.7,no band stage and no delayed gates; tree +57.9; grt +55.3; port buffers of rst_n and presetn put back; idle 11.71% (981.9 of 8387.9 uW); flat +42.5; signed off PASS with record at 71d60f4 (+62.5 setup; +9.8 hold; drop 1.65%/1.70%; 108.64 mW)
 id_register_4_kpd_top_1100_id_final,kpd_top_1100_id,final,0dcb133,63.2,0.0,10.9,0,0,4215.0,28203,81.7,41 spares on the grade top of release 1.5; 89 nets with new wire on M1 to M4 in the third try after seven spares of group 36 were set aside; one net lifted from M5; frozen holds with V5 to M9 unchanged; signed off PASS with record at 0dcb133 (+61.4 setup; +10.7 hold); idle 11.73%; flat +41.9
+compact_1_kpd_bank_compact_grt,kpd_bank_compact,grt,22ef006,46.9,0.0,10.0,80,,3432.6,21770,77.5,first trial on 111.384 x 56.430 um (65.24% start); stage margins met (place +123.9; tree +55.7); 61 M2 edges over the derated capacity by 80 tracks; drop estimate 0.75%/0.83% at placement
+compact_2_kpd_bank_compact_final,kpd_bank_compact,final,91c0eb4,52.6,0.0,9.8,78,910,,22223,,row-end M5 straps (estimate 0.62%/0.52%); 910 Rect Only markers on M3 at their vias without the builder's patches; ECO hold repair took setup from +59.6 to +17.2; not kept
+compact_3_kpd_bank_compact_final,kpd_bank_compact,final,f3e2bf0,77.3,0.0,10.1,78,0,3527.8,22478,79.1,no recovery after global route (grt +69.7 where recovery to 50 ps had left +19.6); ECO hold repair keeps setup at 35 ps; signed off PASS with record at f3e2bf0 (+80.5 setup; +9.1 hold; drop 0.450%/0.467%; 20.14 mW)
+compact_4_kpd_bank_compact_grt,kpd_bank_compact,grt,b3582bc,50.1,0.0,10.0,87,,,,,trial: routability-driven global placement; 70 M2 edges over by 87 tracks; dropped
+compact_5_kpd_bank_compact_grt,kpd_bank_compact,grt,b3582bc,67.5,0.0,9.9,73,,,,,trial: one site of padding each side on the queue's 7207 cells; 59 edges over by 73 tracks but tightest 114% and 2.0% of the die above 100%; dropped
+compact_6_kpd_top_compact_final,kpd_top_compact,final,b3582bc,71.2,0.0,9.5,1,0,4195.8,27946,84.4,two band stages (partitions +59 ps from the band's mean with none); array centred; signed off FAIL on drop VSS 2.07% against 1.9% (+78.7 setup; +3.4 hold)
+compact_7_kpd_top_compact_final,kpd_top_compact,final,a743407,71.2,0.0,9.5,1,0,4195.8,27946,84.4,feed array from (0.25; 1.5) um; layout unchanged; signed off PASS (drop 1.694%/1.891%); flat FF hold -2.7 on scan_in[10]; not kept
+compact_8_kpd_top_compact_grt,kpd_top_compact,grt,a743407,18.3,0.0,20.1,,,,,,trial: stage hold margins 20 ps; hold buffers on tok1_tvalid; margin 35 missed; dropped
+compact_9_kpd_top_compact_grt,kpd_top_compact,grt,a743407,29.1,0.0,13.0,,,,,,trial: hold margin 20 ps at the tree alone; margin 35 missed; dropped
+compact_10_kpd_top_compact_final,kpd_top_compact,final,783ba13,70.6,0.0,20.0,1,0,4460.1,31389,85.1,ECO stage on the routed database: hold to 20 ps on extracted wires with setup kept at 35 ps (3443 hold buffers); signed off PASS with record at 783ba13 (+78.4 setup; +15.8 hold; drop 1.695%/1.894%; 100.18 mW); flat +77.3 setup and +9.1 hold at FF; idle 13.05%
