@@ -303,6 +303,20 @@ Pictures
 ``runs/kpd_top_compact_routed_below_m8.png`` (from the merged GDS with M8
 and M9 hidden).
 
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` at ``2f36653``::
+
+    SIGNOFF PASS kpd_bank_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_compact: 31 passed; not applicable: frozen, antenna, faults
+
+The top's first bar run was started beside the bank's, which empties the
+bank's run folder as it starts. With no run of the partition to read, it
+failed ``levels`` ("no run of its own has judged this GDS"), the macro power
+goal (11.64 mW against at least 54) and the record's power (19.6 against
+100.18 mW). Run again once the bank's had ended, it passed.
+
 Not done
 --------
 
