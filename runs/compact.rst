@@ -62,7 +62,7 @@ The partition's 673 ports stand on M5 along its south edge at 0.144 um, in
 the base's order. The way macros keep the base's row, two facing pairs with
 18.032 um compare strips, at y 21.600 um: the rows between the pins and the
 macro halo are 19.44 um high (23.76 um in the base) and the rows beside the
-macro block 19.83 um wide on each side.
+macro block 18.8 um wide on each side.
 
 At the top the band is 35.37 um high between the partition rows, from 62.910
 to 98.280 um. The token pins take 520 of the 607 places on M4 and M6 along
