@@ -1,6 +1,72 @@
 Release run
 ===========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``25c62fb``, which adds the compact derivative
+(``runs/compact.rst``); the commits after it change records and documents
+alone, and its last code change is ``2f36653``. Its release run was ``make
+signoff`` in a clean clone of that commit beside the project's checkout,
+with ``build/`` (a link to an empty folder) and ``HOME`` empty, on the
+machine's 15 cores with the default threads. It built all eight levels from
+synthesis to GDS, signed each off whole, wrote the views, ran the proofs and
+then the own checks of the five tops. It took 168 min 25 s, while the release
+bars of the compact levels and CI ran beside it in the checkout for its
+first 35 minutes, and ended with make's status 2, because the
+capacitance correlation misses at every level, as ``signoff/pending``
+lists.
+
+Verdicts (signoff 1.6d)::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_compact: 31 passed; not applicable: frozen, antenna, faults
+
+The lock and record checks passed in all eight runs, so every recorded
+figure came out again. The routed DEFs (sha256, first 12 digits) are
+identical to those of release 1.2, of release 1.5 and of the compact
+levels' recorded runs in the project's checkout:
+
+======================== ================ ======================================
+Level                    DEF              Same as
+======================== ================ ======================================
+``kpd_bank``             ``b037c349f4a0`` releases 1.0 to 1.5
+``kpd_top``              ``13d6d894fdee`` releases 1.0 to 1.5
+``kpd_top_count_clear``  ``4e343f40f158`` releases 1.2 to 1.5
+``kpd_bank_1100``        ``320dd60cbdf6`` release 1.5
+``kpd_top_1100``         ``33e649d4beb7`` release 1.5
+``kpd_top_1100_id``      ``682b84815c23`` release 1.5
+``kpd_bank_compact``     ``0d8839dee296`` the compact bank's run at ``f3e2bf0``
+``kpd_top_compact``      ``df71afe3cba3`` the compact top's run at ``783ba13``
+======================== ================ ======================================
+
+Twenty-one equivalence proofs ended EQUIVALENT (exit 0) and the six
+moved-input faults NOT-EQUIVALENT (exit 1), as they must.
+
+Own checks of the compact levels (excerpt)::
+
+    RESET CHECK PASS (four times), scan 2 and 12 chains passed, 0 failed
+    FLAT PASS func SS, func FF, shift SS, shift FF
+    FLAT func SS all setup_wns_ps 77.3 setup_tns_ps 0.0 hold_wns_ps 29.0 hold_tns_ps 0.0 endpoints 49721
+    PASS  kpd_bank_compact: idle standard-cell power 10.87% of sustained, limit 15%
+    PASS  kpd_top_compact: idle standard-cell power 13.05% of sustained, limit 15%
+    PASS  kpd_top_compact: drop on VSS summed over 2 levels 2.36%, limit 2.5%
+    PASS  kpd_bank_compact: starting utilization 65.24% against 65% within 0.5 points
+    PASS  kpd_top_compact: VDD fed at 20 of 20 points on M9 wires of its own net, least 20
+    PASS  kpd_top_compact: global-route WNS 56.4 ps against sign-off 78.4 ps, limit 25 ps
+    MISS  kpd_bank_compact: 71.4% of 1993 nets over 20 um within 10%, limit 90%
+    MISS  kpd_top_compact: 69.8% of 5731 nets over 20 um within 10%, limit 90%
+
+The other levels' checks read as in release 1.5, with the capacitance
+misses alone. In the same build, ``scripts/tables.py all`` wrote
+``runs/tables`` with all eight levels.
+
 Release 1.5
 -----------
 
