@@ -2259,6 +2259,40 @@ module kpd_tb;
     tick(500);
   endtask
 
+  // a clear written while a result from before it waits on an output held by
+  // its tready, which must keep CLEAR_BUSY at 1 until that result has left
+  task automatic held_output_clear();
+    logic [31:0] status;
+    logic [127:0] tokens [$];
+    int held_class;
+    int old_epoch;
+
+    held_class = random_below(CLASSES);
+    ready_hold[held_class] = 100000;
+    ready_hold_level[held_class] = 1'b0;
+    tokens = {value_for(0, 3'(2 * held_class))};
+    send(0, tokens);
+    for (int wait_cycles = 0; wait_cycles < 100 && col_tvalid[held_class] !== 1'b1; wait_cycles++)
+      tick();
+    if (col_tvalid[held_class] !== 1'b1)
+      fail($sformatf("no result on col%0d 100 cycles after its value was sent", held_class));
+    old_epoch = lane_epoch[0];
+    write_register(ADDR_CTRL, 32'h1);
+    arm_clear(seed_register, 1'b1);
+    tick(SWEEP_CYCLES + 400);
+    read_status(status);
+    if (!status[0])
+      fail($sformatf("STATUS reads %h %0d cycles into a clear while a result from before it waits on col%0d",
+                     status, SWEEP_CYCLES + 400, held_class));
+    ready_hold[held_class] = 0;
+    wait_clear_done(SWEEP_CYCLES + 400);
+    clear_active = 1'b0;
+    finish_epoch(old_epoch, 1'b0);
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads %h after a clear with a held output", status));
+  endtask
+
   task automatic idle_clear_cases();
     logic [63:0] group [$];
     logic [127:0] tokens [$];
@@ -2283,6 +2317,9 @@ module kpd_tb;
       send(lane, tokens);
     end
     wait_idle(400, "values at depth 0 after an idle clear");
+
+    // clear_output_held
+    held_output_clear();
   endtask
 
   // resets
