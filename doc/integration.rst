@@ -257,17 +257,23 @@ Software
 --------
 
 The register map is given in the interface specification, section Registers.
-``STATUS``, ``SEED_LO`` and ``SEED_HI`` answer at once. An access to
-``CTRL`` or to a counter waits for the handshake to the core and back, which
-takes a few cycles of each clock.
+Outside an APB reset, ``STATUS``, ``SEED_LO`` and ``SEED_HI`` answer at once.
+An access to ``CTRL`` or to a counter waits for the handshake to the core and
+back, which takes a few cycles of each clock. A write of 1 to ``CTRL.CLEAR``
+made while one clear is in progress and another is queued waits on the bus
+until the queued clear starts, which can take as long as a lane stays inside a
+record or an output is held by its ``colN_tready`` (interface specification,
+section Clear).
 
 Start-up
 ~~~~~~~~
 
 No register write is needed to start traffic. After the resets the seed
-registers hold zero, the core loads its active seed from them, the banks
-sweep, and the token inputs become ready. ``STATUS.CLEAR_BUSY`` reads 1
-during that sweep.
+registers hold zero, and the core loads its active seed from them, provided
+that ``rst_n`` rises at least 4 ``pclk`` periods after ``presetn`` falls.
+Otherwise the seed is undefined until the first clear. The banks then sweep
+and the token inputs become ready. ``STATUS.CLEAR_BUSY`` reads 1 during that
+sweep.
 
 Seed change and clear
 ~~~~~~~~~~~~~~~~~~~~~

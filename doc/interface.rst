@@ -121,13 +121,14 @@ use. The count is not visible at the ports.
 
 On a miss, the bank allocates the next path ID: ``{bank, count}`` with the
 bank number in bits 10:9 and a 9-bit count that starts at 0 after every
-clear. The entry is written into the lowest free way of the bucket, else into
-the lowest free stash slot. The result is flagged new-path and the bank counts
-an insert event. If no way and no stash slot is free, or all 512 IDs of the
-bank are used, nothing is written, the result is flagged table-full with path
-ID 0 and the bank counts a table-full event. A later value of that path tries
-again, and finds the table as full as before, since entries are removed only
-by a clear.
+clear. The entry, holding the value's type as the only type seen, is written
+into the lowest free way of the bucket, else into the lowest free stash slot.
+The result is flagged new-path and the bank counts an insert event. If no way
+and no stash slot is free, or all 512 IDs of the bank are used, nothing is
+written, the result is flagged table-full with path ID 0 and the bank counts
+a table-full event. A table-full result uses no ID. A later value of that
+path tries again, and finds the table as full as before, since entries are
+removed only by a clear.
 
 A value at excess depth is not looked up. Its result is flagged too-deep,
 with path ID 0, and it takes no table or counter action. It still passes
@@ -232,10 +233,10 @@ Address Name                   Access Description
 ======= ====================== ====== =========================================
 
 ``STATUS``, ``SEED_LO`` and ``SEED_HI`` are held in the APB domain and answer
-with no wait state. ``CTRL`` and the counters are core registers: an access
-waits (``apb_pready`` low) until the core side has answered through a request
-and acknowledge handshake. A read of a counter returns a snapshot taken when
-the core took the request.
+with no wait state once the APB side is out of reset. ``CTRL`` and the
+counters are core registers: an access waits (``apb_pready`` low) until the
+core side has answered through a request and acknowledge handshake. A read of
+a counter returns a snapshot taken when the core took the request.
 
 An access to an unmapped or unaligned address, or a write to a read-only
 register, ends with ``apb_pslverr`` high and changes nothing. Unused register
@@ -251,9 +252,8 @@ End of the access           Effect
                             snapshot, a write of 1 to CLEAR starts one
                             clear, and a write of 1 to COUNT_CLEAR zeroes
                             the counters once
-``apb_pslverr`` high        the access met a core reset, or started while the
-                            APB side still saw the core in reset, and the core
-                            never takes it after that reset has ended
+``apb_pslverr`` high        the access met a core reset (see Resets), and the
+                            core never takes it after that reset has ended
 cut short by ``presetn``    a write of 1 to CLEAR starts one clear or none,
                             and a write of 1 to COUNT_CLEAR zeroes the
                             counters or not
@@ -273,7 +273,9 @@ clear and by a core reset, so a seed write alone changes no result.
 
 ``STATUS.CLEAR_BUSY`` reads 1 from the end of a ``CTRL`` write with CLEAR set
 until that clear has finished, and during the sweep after a core reset.
-``STATUS.CORE_IN_RESET`` reads 1 while the core is seen in reset.
+``STATUS.CORE_IN_RESET`` reads 1 while the core is seen in reset. Each
+``STATUS`` bit shows a change in the core, an edge of ``rst_n`` included,
+within 4 ``pclk`` periods.
 
 Clear
 -----
@@ -283,25 +285,29 @@ from the seed registers as they were at the write. Each lane then goes on
 accepting and processing tokens until it stands at ``D = 0`` and ``E = 0``,
 and stops there. A stopped lane keeps any tokens in its input buffer and drops
 tready once the buffer is full. When all four lanes have stopped, the banks'
-queues, pipelines and response buffers and the top's landing buffers drain, so
-every result of a value accepted before the clear has reached its output
-buffer ahead of any result after it. The credit counters are then set to
-zero, the active seed takes the pending seed, and the banks sweep (128 cycles).
-Each bank then returns its credits, and the lanes resume with the tokens they
-held. A clear therefore waits for every lane to reach a record boundary.
+queues, pipelines and response buffers, the top's landing buffers and the
+output buffers drain, so every result of a value that a lane processed before
+it stopped has left its output before the sweep. The credit counters are then
+set to zero, the active seed takes the pending seed, and the banks sweep (128
+cycles). Each bank then returns its credits, and the lanes resume with the
+tokens they held. A clear therefore waits for every lane to reach a record
+boundary.
 
 The top decides that a bank has drained when every request it granted to that
 bank has come back as a result and no queue credit is on its way, so it needs
 no knowledge of the bank's queue depth. Results keep leaving the outputs
-during a clear, and ``STATUS.CLEAR_BUSY`` stays 1 while an output is held by
-its ``colN_tready``. A token that waits in a stopped lane is processed after
-the sweep, under the new seed. For the last three tokens that a lane accepted
-before the ``CTRL`` write ended, the order against the sweep is free.
+during a clear, and ``STATUS.CLEAR_BUSY`` stays 1 until every result of a
+value processed before the sweep has left its output, so an output held by
+its ``colN_tready`` holds it at 1. A token that waits in a stopped lane is
+processed after the sweep, under the new seed. For the last three tokens that
+a lane accepted before the ``CTRL`` write ended, the order against the sweep
+is free, and every earlier value is processed before it.
 
 A clear written while another is in progress is run after it, with the seed
 of its own write. A third write waits on the bus until the queued clear
 starts. Whether a ``CTRL`` write cut short by an APB reset starts a clear is
-free.
+free. The core takes such a write, if at all, before the APB side has left
+that reset.
 
 Counter clear
 -------------
@@ -334,25 +340,27 @@ format error of lane N          its token was taken after the     lane N took th
 stall cycle of lane N           free                              free
 =============================== ================================= ===================================
 
-An event that meets neither condition may be counted or not. The three
-tokens are the two of the lane's input buffer and the one in processing.
-A stall count reads zero after a counter clear made while every lane was
-idle, until a lane stalls again. A too-deep value counts nothing.
+An event that meets neither condition may be counted or not. A lane's input
+buffer holds two tokens, and its head is the token in processing. A stall
+count reads zero after a counter clear made while every lane was idle, until
+a lane stalls again. A too-deep value counts nothing.
 
 A write with bits 0 and 1 set starts a clear as CLEAR alone does, and the
 counters are zeroed in the first cycle of that write's own sweep, when every
-lane has stopped and the banks and landing buffers are empty. Every event of a
-value or token that the lanes process after that sweep is counted and none
-before it, so the counters then hold exactly the events of the new tables.
-If another clear is in progress, the write is queued and the counters are
-zeroed at the sweep of its own clear, not at the one in progress. For the
-last three tokens that a lane took before the write ended, the order against
-the sweep is free, as for CLEAR.
+lane has stopped and the banks, the landing buffers and the output buffers are
+empty. Every event of a value or token that the lanes process after that
+sweep is counted and none before it, so the counters then hold exactly the
+events of the new tables. If another clear is in progress, the write is queued
+and the counters are zeroed at the sweep of its own clear, not at the one in
+progress. For the last three tokens that a lane took before the write ended,
+the order against the sweep is free, as for CLEAR.
 
 A write of 1 to COUNT_CLEAR that is cut short by ``presetn`` zeroes the
-counters or not. A write that ends with ``apb_pslverr`` high may have been
-taken before the core reset, which zeroes the counters in any case, and
-zeroes nothing after the reset has ended, as for CLEAR.
+counters or not. The core takes such a write, if at all, before the APB side
+has left that reset, so with bit 1 alone any zeroing is done by then. A write
+that ends with ``apb_pslverr`` high may have been taken before the core reset,
+which zeroes the counters in any case, and zeroes nothing after the reset has
+ended, as for CLEAR.
 
 Resets
 ------
@@ -362,23 +370,31 @@ act synchronously.
 
 A core reset (``rst_n``) alone clears the lanes, the admission and credit
 logic, the banks, the landing and output buffers, the counters and the core
-side of the APB handshakes. The active seed is loaded from the seed registers
-in every cycle of the reset. A seed write that ends less than 4 ``pclk``
-periods before a core reset ends leaves the active seed undefined. While the core is in reset and until every bank has
-returned its credits, every ``tokN_tready`` and ``colN_tvalid`` is low. An APB
-access to a core register that meets a core reset ends with
-``apb_pslverr`` high. The minimum assertion is 8 ``clk`` periods and 4 ``pclk``
-periods, whichever is longer, which covers the two-stage synchronizer, the
-reset pipeline into the banks and the APB side's view of it.
+side of the APB handshakes. The core is in reset from within 4 ``clk`` periods
+after ``rst_n`` falls. The active seed is loaded from the seed registers in
+every cycle of the reset. A seed write that ends, or an APB reset that starts,
+less than 4 ``pclk`` periods before a core reset ends leaves the active seed
+undefined. While the core is in reset and until every bank has returned its
+credits, every ``tokN_tready`` and ``colN_tvalid`` is low. The minimum
+assertion is 8 ``clk`` periods and 4 ``pclk`` periods, whichever is longer,
+which covers the two-stage synchronizer, the reset pipeline into the banks and
+the APB side's view of it.
 
 ``pclk`` must run during a core reset and whenever the core is used, since
 the reset length and the APB side's view of it are counted in ``pclk``
 periods.
 
+An APB access to a core register that meets a core reset ends with
+``apb_pslverr`` high. An access meets a core reset when the APB side sees the
+core in reset, as ``STATUS.CORE_IN_RESET`` shows it, at the ``pclk`` edge at
+which it samples the access or at a later edge before the access ends.
+
 An APB reset (``presetn``) alone clears the APB registers and the APB side of
 the handshakes and leaves traffic, the active seed and the counters
-unchanged, apart from a ``CTRL`` write that it cuts short (see Registers). While the APB side is in reset ``apb_pready`` is low. The minimum
-assertion is 4 ``pclk`` periods.
+unchanged, apart from a ``CTRL`` write that it cuts short (see Registers). The
+APB side is in reset from within 4 ``pclk`` periods after ``presetn`` falls
+until within 4 ``pclk`` periods after it rises, and ``apb_pready`` is low
+meanwhile. The minimum assertion is 4 ``pclk`` periods.
 
 Each side of a handshake acts on a request or acknowledge only after it has
 seen that signal low since its own reset, so a request or acknowledge left

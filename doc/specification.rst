@@ -90,8 +90,8 @@ counters on the core edge at which the core performs the write, through a
 pulse ``count_clear_take``. Written together with ``CLEAR``, it travels with
 the clear's seed through a slot and a pending flop, and the counters are zeroed
 in the first cycle of that clear's own sweep, when ``seed_loaded`` is high.
-The lanes have then stopped and the banks and landing buffers are empty, so
-no event is in flight.
+The lanes have then stopped and the banks, the landing buffers and the output
+buffers are empty, so no event is in flight.
 
 The plan zeroed them at ``sweep_start`` itself. That signal settles about
 380 ps into the cycle, and the format counters' clock-gate enables sit
@@ -307,15 +307,26 @@ Clear
 ~~~~~
 
 A clear is a quiesce that leaves each accepted token on the path under which
-it was sent. When the
-core takes a clear, it loads a pending seed from the seed registers. Each lane
-goes on accepting and processing tokens until it stands at depth 0 with no
-excess depth, and stops there. A stopped lane keeps the tokens in its input
-buffer. When all four lanes have stopped, the queues, pipelines and response
-buffers drain, the credit counters are set to zero, the active seed takes the
-pending seed and the banks sweep. The banks then return their credits and the
-lanes resume with the tokens they held. No value is looked up across the
-sweep, and no queued request formed under the old seed survives it.
+it was sent. When the core takes a clear, it loads a pending seed from the seed
+registers. Each lane goes on accepting and processing tokens until it stands
+at depth 0 with no excess depth, and stops there. A stopped lane keeps the
+tokens in its input buffer. When all four lanes have stopped, the banks'
+queues, pipelines and response buffers, the landing buffers and the four
+output buffers drain. The clear control takes the drain as done after four
+cycles in a row in which every request granted to a bank has come back as a
+result, no landing buffer holds a result, every ``colN_tvalid`` was low in
+the cycle before and no queue credit is arriving. The output valids come
+through a flop, so that their term stays apart from the output buffers' own
+gate logic, and the four cycles cover its lag. The credit counters are then set to zero, the active
+seed takes the pending seed and the banks sweep. The banks then return their
+credits and the lanes resume with the tokens they held. No value is looked up
+across the sweep, and no queued request formed under the old seed survives it.
+
+The core's ``clear_busy``, which ``STATUS.CLEAR_BUSY`` shows, falls once every
+bank has swept and returned its credits, unless another clear is queued.
+Because the output buffers are part of the drain, every result of a value
+processed before the sweep has left its output by then, and an output held by
+its ``colN_tready`` holds back both the sweep and ``clear_busy``.
 
 Modes
 ~~~~~

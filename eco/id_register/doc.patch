@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -224,6 +224,8 @@
+@@ -225,6 +225,8 @@
  0x004   ``STATUS``             R      bit 0 CLEAR_BUSY, bit 1 CORE_IN_RESET
  0x008   ``SEED_LO``            RW     seed bits 31:0
  0x00C   ``SEED_HI``            RW     seed bits 45:32 in bits 13:0
@@ -10,26 +10,20 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x100   ``INSERT_COUNT0..3``   R      inserts of bank 0 to 3 (0x100 + 4B)
  0x110   ``CONFLICT_COUNT0..3`` R      type conflicts of bank B (0x110 + 4B)
  0x120   ``FULL_COUNT0..3``     R      table-full results of bank B (0x120 + 4B)
-@@ -231,11 +233,11 @@
+@@ -232,8 +234,8 @@
  0x140   ``FORMAT_COUNT0..3``   R      format errors of lane N (0x140 + 4N)
  ======= ====================== ====== =========================================
  
 -``STATUS``, ``SEED_LO`` and ``SEED_HI`` are held in the APB domain and answer
--with no wait state. ``CTRL`` and the counters are core registers: an access
--waits (``apb_pready`` low) until the core side has answered through a request
--and acknowledge handshake. A read of a counter returns a snapshot taken when
--the core took the request.
+-with no wait state once the APB side is out of reset. ``CTRL`` and the
 +``STATUS``, ``ID``, ``SEED_LO`` and ``SEED_HI`` are held in the APB domain and
-+answer with no wait state. ``CTRL`` and the counters are core registers: an
-+access waits (``apb_pready`` low) until the core side has answered through a
-+request and acknowledge handshake. A read of a counter returns a snapshot
-+taken when the core took the request.
- 
- An access to an unmapped or unaligned address, or a write to a read-only
- register, ends with ``apb_pslverr`` high and changes nothing. Unused register
-@@ -275,6 +277,24 @@
- until that clear has finished, and during the sweep after a core reset.
- ``STATUS.CORE_IN_RESET`` reads 1 while the core is seen in reset.
++answer with no wait state once the APB side is out of reset. ``CTRL`` and the
+ counters are core registers: an access waits (``apb_pready`` low) until the
+ core side has answered through a request and acknowledge handshake. A read of
+ a counter returns a snapshot taken when the core took the request.
+@@ -277,6 +279,24 @@
+ ``STATUS`` bit shows a change in the core, an edge of ``rst_n`` included,
+ within 4 ``pclk`` periods.
  
 +ID
 +~~
