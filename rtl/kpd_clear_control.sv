@@ -11,6 +11,7 @@ module kpd_clear_control
   input  logic [LANES-1:0]     lane_at_root,
   input  logic [BANKS-1:0]     bank_idle,
   input  logic                 landing_empty,
+  input  logic [CLASSES-1:0]   output_valid,
   input  logic                 credit_arriving,
   input  logic [BANKS-1:0]     ctl_busy,
   output logic [BANKS-1:0]     ctl_clear,
@@ -40,6 +41,7 @@ module kpd_clear_control
   logic [BANKS-1:0]     busy_captured;
   logic [1:0]           quiet_cycles;
   logic                 quiet;
+  logic                 outputs_empty;
   logic                 sweep_done;
   logic                 slot_clk;
   logic                 pending_clk;
@@ -50,9 +52,12 @@ module kpd_clear_control
   // banks are done once each has been seen busy and is no longer
   assign sweep_done = (&busy_seen) & !(|busy_captured);
 
-  // banks and landing buffers drain; four quiet cycles let the credit of the
-  // last pop arrive before the counters are zeroed
-  assign quiet = (&bank_idle) & landing_empty & !credit_arriving;
+  // banks, landing buffers and output buffers drain; four quiet cycles let
+  // the credit of the last pop arrive before the counters are zeroed
+  // the output valids come through a flop, a cycle late, which the quiet
+  // cycles cover; taken directly they were merged into the output buffers'
+  // gate logic, which was then placed away from the tready ports
+  assign quiet = (&bank_idle) & landing_empty & outputs_empty & !credit_arriving;
 
   always_comb begin
     state_next = state;
@@ -99,6 +104,7 @@ module kpd_clear_control
       seed_loaded <= 1'b1;
       stop_request <= 1'b1;
       clear_busy <= 1'b1;
+      outputs_empty <= 1'b1;
     end else begin
       state <= state_next;
       slot_valid <= slot_valid_next;
@@ -109,6 +115,7 @@ module kpd_clear_control
       seed_loaded <= sweep_start;
       stop_request <= state_next != RUN;
       clear_busy <= (state_next != RUN) | slot_valid_next;
+      outputs_empty <= !(|output_valid);
     end
   end
 

@@ -341,6 +341,7 @@ module kpd_top
     .lane_at_root    (lane_at_root),
     .bank_idle       (bank_idle),
     .landing_empty   (!(|head_valid)),
+    .output_valid    (col_tvalid),
     .credit_arriving (credit_arriving),
     .ctl_busy        (ctl_busy),
     .ctl_clear       (ctl_clear),
