@@ -135,8 +135,9 @@ compact-checks: $(KPD_SETUP)/setup.json eco-count-clear-sources
 # figures at 54% in place of the compact bank's, the top's feed points with
 # the first five VDD points taken out, the grade's set-up, whose LVT
 # cells the compact layouts never took, in place of the 1.0 GHz one, the
-# grade bank's sign-off run in place of the compact partition's, and the
-# compact bank without its spare list.
+# grade bank's sign-off run in place of the compact partition's, the
+# compact bank without its spare list, and the bank's constraints without the
+# way macros' derate, which flat timing must not go without.
 COMPACT_FAULT_DIR := build/checks/kpd_top_compact/fault
 compact_fault = $(call checks_fault,compact,$(COMPACT_FAULT_DIR),$1,$(strip $2),$(strip $3))
 compact_base_start = $(firstword $(wildcard $(CHECKS_BUILD)/kpd_bank/3_scan.figures \
@@ -154,6 +155,8 @@ compact-checks-fault: $(KPD_SETUP)/setup.json $(grade_setup)/setup.json
 		build/setup_1100 is not the one that laid out kpd_bank_compact: its setup.tcl differs)
 	$(call compact_fault,checks-ir,CHECKS_BANK=kpd_bank_1100,is not a run of a partition of)
 	$(call compact_fault,checks-scan-kpd_bank,CHECKS_SPARES=,is in no chain and is not a listed spare)
+	@sed '/fakeregfile_128x64/d' constraints/kpd_bank.sdc > $(COMPACT_FAULT_DIR)/kpd_bank_no_derate.sdc
+	$(call compact_fault,checks-flat-timing,CHECKS_FLAT_BANK_SDC=$(COMPACT_FAULT_DIR)/kpd_bank_no_derate.sdc,holds no macro derate)
 
 # every level from a clean checkout to GDS, its whole sign-off, then the
 # project's own checks, which all run even when one of them misses; outside CI

@@ -255,6 +255,8 @@ CHECKS_FLAT_TOP_STAGE ?= $(if $(filter final,$(CHECKS_STAGE)),signoff,4_place)
 CHECKS_FLAT_BANK_STAGE ?= $(if $(filter final,$(CHECKS_STAGE)),signoff,final)
 CHECKS_FLAT_MODES := func shift
 CHECKS_FLAT_CORNERS := SS FF
+# the bank's constraints, whose macro derate the flat run applies to the banks' cells
+CHECKS_FLAT_BANK_SDC ?= $(call checks_setting,$(CHECKS_BANK_CONFIG),sdc)
 
 # The stage "signoff" takes a level's netlist and its parasitics at each
 # corner from that level's last sign-off run, which extracted them from the
@@ -293,6 +295,7 @@ checks-flat-timing: $(call flat_inputs,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) $(call 
 			FLAT_TOP_NETLIST=$(call flat_netlist,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
 			FLAT_BANK_NETLIST=$(call flat_netlist,kpd_bank,$(CHECKS_FLAT_BANK_STAGE)) \
 			FLAT_SDC=$(call checks_setting,$(CHECKS_TOP_CONFIG),sdc) FLAT_PROPAGATED=$(flat_propagated) \
+			FLAT_BANK_SDC=$(CHECKS_FLAT_BANK_SDC) \
 			FLAT_TOP_SPEF=$(call flat_spef,kpd_top,$(CHECKS_FLAT_TOP_STAGE)) \
 			FLAT_TOP_PARASITICS="$(call flat_kind,kpd_top,$(CHECKS_FLAT_TOP_STAGE))" \
 			FLAT_BANK_SPEF=$(call flat_spef,kpd_bank,$(CHECKS_FLAT_BANK_STAGE)) \

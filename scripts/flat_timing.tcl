@@ -183,6 +183,41 @@ foreach bank $banks {
 set propagated [require FLAT_PROPAGATED]
 set ::clock_tree_built $propagated
 read_sdc [require_file [require FLAT_SDC]]
+
+# The way macros' derate is set in the bank's constraints, which a top-level
+# run does not read, so it is taken from there after the top's.
+set derated {}
+set derated_cells {}
+set stream [open [require_file [require FLAT_BANK_SDC]]]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+([^\]\s]+)\s*\]} $line -> pattern]} {
+    continue
+  }
+  set masters {}
+  foreach lib_cell [get_lib_cells -quiet $pattern] {
+    lappend masters [get_name $lib_cell]
+  }
+  set masters [lsort -unique $masters]
+  set cells {}
+  foreach master $masters {
+    lappend cells {*}[get_cells -hierarchical -quiet -filter "ref_name == $master"]
+  }
+  set instances [llength $cells]
+  lappend derated_cells {*}$cells
+  if {$instances == 0} {
+    puts "FLAT ERROR $line in $::env(FLAT_BANK_SDC) matches no cell of the flat netlist"
+    exit 1
+  }
+  eval $line
+  lappend derated "[lrange $line 1 2] on $masters ($instances cells)"
+}
+close $stream
+if {![llength $derated]} {
+  puts "FLAT ERROR $::env(FLAT_BANK_SDC) holds no macro derate"
+  exit 1
+}
+puts "FLAT macro derate from $::env(FLAT_BANK_SDC): [join $derated {, }]"
+
 if {$propagated eq "1"} {
   set_propagated_clock [all_clocks]
   puts "FLAT clocks propagated through both levels' trees"
@@ -204,6 +239,8 @@ report_checks -path_delay max -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -format end -group_path_count 5 -digits 1
 report_checks -path_delay max -through $into_banks -format full_clock_expanded -digits 1
 report_checks -path_delay max -through $out_of_banks -format full_clock_expanded -digits 1
+report_checks -path_delay max -through [get_pins -of_objects $derated_cells -filter "direction == output"] \
+  -format full_clock_expanded -digits 1
 report_checks -path_delay min -through $into_banks -format full_clock_expanded -digits 1
 report_checks -path_delay min -through $out_of_banks -format full_clock_expanded -digits 1
 if {[llength $violations]} {

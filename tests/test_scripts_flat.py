@@ -23,10 +23,12 @@ def router():
     return shlex.split(result.stdout.strip())
 
 
-def flat(router, top, constraints, top_parasitics="checks_flat.spef", bank="checks_flat_bank.v", setup="build/setup"):
+def flat(router, top, constraints, top_parasitics="checks_flat.spef", bank="checks_flat_bank.v", setup="build/setup",
+         bank_constraints="checks_flat_bank.sdc"):
     environment = dict(os.environ, SETUP_DIR=setup, FLAT_THREADS="2", FLAT_STEP="time", FLAT_CORNER="SS",
                        KPD_MODE="func", FLAT_TOP_NETLIST=str(CASES / top),
                        FLAT_BANK_NETLIST=str(CASES / bank), FLAT_SDC=str(CASES / constraints),
+                       FLAT_BANK_SDC=str(CASES / bank_constraints),
                        FLAT_PROPAGATED="0", FLAT_TOP_SPEF=str(CASES / top_parasitics), FLAT_TOP_PARASITICS="case",
                        FLAT_BANK_SPEF=str(CASES / "checks_flat.spef"), FLAT_BANK_PARASITICS="case")
     result = subprocess.run([*router, "scripts/flat_timing.tcl"], cwd=ROOT, env=environment,
@@ -38,15 +40,15 @@ def flat(router, top, constraints, top_parasitics="checks_flat.spef", bank="chec
 def test_met_paths_across_the_banks_pass(router):
     status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc")
     assert status == 0, lines
-    assert "FLAT func SS into_banks setup_wns_ps 71.2 setup_tns_ps 0.0 hold_wns_ps 926.2 hold_tns_ps 0.0 endpoints 4" in lines
+    assert "FLAT func SS into_banks setup_wns_ps 70.7 setup_tns_ps 0.0 hold_wns_ps 925.6 hold_tns_ps 0.0 endpoints 4" in lines
     assert lines[-1] == "FLAT PASS func SS"
 
 
 def test_failing_path_across_the_banks_fails(router):
     status, lines = flat(router, "checks_flat_top.v", "checks_flat_tight.sdc")
     assert status != 0
-    assert lines[-1].startswith("FLAT FAIL func SS: all setup -23.8 ps, into_banks setup -23.8 ps")
-    assert "FLAT PATH func SS into_banks setup start a end y[0] slack_ps -23.8" in lines
+    assert lines[-1].startswith("FLAT FAIL func SS: all setup -24.3 ps, into_banks setup -24.3 ps")
+    assert "FLAT PATH func SS into_banks setup start a end y[0] slack_ps -24.3" in lines
     assert "FLAT func SS into_banks failing_endpoints setup 4 hold 0" in lines
 
 
@@ -73,3 +75,26 @@ def test_lvt_bank_under_a_setup_without_lvt_stops(router):
     status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", bank="checks_flat_bank_lvt.v")
     assert status != 0
     assert "FLAT ERROR no Liberty file of the set-up holds INVx1_ASAP7_75t_L (4 instances)" in lines
+
+
+def test_bank_derate_reaches_the_banks_cells(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat_tight.sdc", bank_constraints="checks_flat_bank_general.sdc")
+    assert status != 0
+    assert lines[-1].startswith("FLAT FAIL func SS: all setup -24.0 ps")
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat_tight.sdc")
+    assert any(line.startswith("FLAT macro derate from") and "-late 1.10 on INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL (4 cells)" in line
+               for line in lines), lines
+    assert lines[-1].startswith("FLAT FAIL func SS: all setup -24.3 ps")
+
+
+def test_bank_constraints_without_macro_derate_stop(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", bank_constraints="checks_flat.sdc")
+    assert status != 0
+    assert any(line.startswith("FLAT ERROR") and line.endswith("checks_flat.sdc holds no macro derate") for line in lines)
+
+
+def test_macro_derate_on_no_cell_of_the_netlist_stops(router):
+    status, lines = flat(router, "checks_flat_top.v", "checks_flat.sdc", bank_constraints="checks_flat_bank_macro.sdc")
+    assert status != 0
+    assert any(line.startswith("FLAT ERROR") and "fakeregfile_128x64" in line and "matches no cell of the flat netlist" in line
+               for line in lines)
