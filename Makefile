@@ -77,12 +77,12 @@ test-eco-id: eco-id-register-sources
 		--out build/signoff/kpd_top_1100_id.function
 	$(MAKE) eco-id-register-test-model
 
-# the 1.0 GHz grade's set-up and stage inputs as release 1.2 has them, the
-# 1100 grade's and the ID top's as release 1.5 has them, and the lock and
-# design checks of the 1100 grade's levels
+# the set-up and stage inputs of the 1.0 GHz levels and of the 1100 grade's
+# levels and ID top as recorded, and the lock and design checks of the 1100
+# grade's levels
 test-grade: setup $(grade_setup)/setup.json eco-count-clear-sources eco-id-register-sources
-	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1_2.txt
-	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1_5.txt
+	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1000.txt
+	$(PYTHON) scripts/stage_inputs.py check --reference tests/stage_inputs_1100.txt
 	signoff run signoff/kpd_bank_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_bank_1100.function
 	signoff run signoff/kpd_top_1100.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff/kpd_top_1100.function
 

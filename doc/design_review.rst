@@ -415,7 +415,7 @@ the review of the compact derivative. The last column gives the outcome of the c
        compares the 1.0 GHz set-up and stage inputs with release 1.2's
        hashes.
      - ``make test-grade`` (``scripts/stage_inputs.py`` on
-       ``tests/stage_inputs_1_2.txt``), and the routed DEFs of
+       ``tests/stage_inputs_1000.txt``), and the routed DEFs of
        ``make signoff``
      - 88 of 88 files as recorded, after the set-up was written again by
        the changed generator; fails with one added line in

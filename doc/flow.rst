@@ -439,18 +439,22 @@ share inside the partition falls to 479 ps. Every other line is the same. A chan
 both files of a level, and the grade's stages and sign-off run again.
 
 The 1.0 GHz levels keep their rules, and their set-up, constraints and stage
-inputs keep the content of release 1.2. ``make test-grade`` compares them with
-the hashes in ``tests/stage_inputs_1_2.txt``, which ``scripts/stage_inputs.py
-write`` made from the stamps of the release 1.2 build and the files of commit
-``42ab256``. The set-up's generator gained the ``--vts`` option, so the test
-checks the set-up that it writes rather than the generator. With one added
-line in ``flow/kpd_bank/place.tcl`` the check fails with "1 of 88 files differ
-from the reference". Since release 1.6 the same target also holds the
+inputs keep the content of release 1.2 but for the RTL of the clear control and
+the top, which the output buffers' term in the clear's drain changed in
+release 1.7. ``make test-grade`` compares them with the hashes in
+``tests/stage_inputs_1000.txt``, which ``scripts/stage_inputs.py write`` made
+from the stamps of the release 1.7 build and the files of commit ``fbad362``;
+against release 1.2's hashes exactly those four RTL files (``rtl/`` and the
+counter-clear copies) differ. The set-up's generator gained the ``--vts``
+option, so the test checks the set-up that it writes rather than the
+generator. With one added line in ``flow/kpd_bank/place.tcl`` the check fails
+with "1 of 88 files differ from the reference". The same target holds the
 grade's set-up (``build/setup_1100``) and the stage and synthesis inputs of
-``kpd_bank_1100``, ``kpd_top_1100`` and ``kpd_top_1100_id`` to release 1.5's,
-by ``tests/stage_inputs_1_5.txt`` (114 files, written from the stamps of the
-release 1.5 build and the files of commit ``fd9b54d``). One changed byte of
-``flow/kpd_top_1100/config.tcl`` fails it with "1 of 114 files differ".
+``kpd_bank_1100``, ``kpd_top_1100`` and ``kpd_top_1100_id`` by
+``tests/stage_inputs_1100.txt`` (114 files, written in the same way), which
+differ from release 1.5's in the same four RTL files and in none else. One
+changed byte of ``flow/kpd_top_1100/config.tcl`` fails it with "1 of 114 files
+differ".
 
 At each stage, ``make LEVEL_1100-classes`` times the stage's database
 as the stage did (routed stages with their extraction) and writes the worst

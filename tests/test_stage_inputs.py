@@ -6,7 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "stage_inputs.py"
-RELEASE_1_5 = ROOT / "tests" / "stage_inputs_1_5.txt"
+GRADE_1100 = ROOT / "tests" / "stage_inputs_1100.txt"
 
 
 def tree(folder):
@@ -96,11 +96,11 @@ def test_grade_setup_is_recorded_from_a_release_build_and_checked_anywhere(tmp_p
     assert "build/setup_1100/setup.tcl: changed" in result.stdout
 
 
-# the committed grade inputs of release 1.5, laid out with a reference of
+# the committed grade inputs as recorded, laid out with a reference of
 # their lines alone, since the built set-up and sources are not at hand here
 def committed_inputs(folder):
     lines = []
-    for line in RELEASE_1_5.read_text().splitlines():
+    for line in GRADE_1100.read_text().splitlines():
         if line.startswith("#") or line.split("  ", 1)[1].startswith("build/"):
             continue
         name = line.split("  ", 1)[1]
