@@ -510,6 +510,10 @@ The summed drop stops when the partition's run did not read the GDS that the
 top's run placed, or when the top's levels check did not pass, since the
 top's drop then counts each partition at its Liberty view's power. Area and
 flat timing stop on a cell that no LEF or Liberty file of the set-up holds.
+Flat timing also stops when the partition's constraints hold no derate on a
+library cell, or one that matches no cell of the flat netlist, since the way
+macros' 10% is set only there. ``make compact-checks-fault`` gives it the
+bank's constraints without that derate, and it must stop.
 ``make grade-checks-fault`` runs area and flat timing with the 1.0 GHz
 set-up and the summed drop with the 1.0 GHz partition's run, and each must
 stop.

@@ -593,7 +593,9 @@ or about 695 ps of logic after OCV. Paths into a macro see its setup as 55 ps
 once derated.
 
 The partition port budgets are written in the partition constraints and are
-checked by flat timing across the hierarchy at the top. The port budgets of
+checked by flat timing across the hierarchy at the top. Flat timing reads the
+top's constraints and then the library-cell derates of the partition's, so
+the way macros carry their 10% there as they do in the partition. The port budgets of
 the top are given in the integration notes, section Port timing.
 
 Stage margins

@@ -310,7 +310,8 @@ Each run is one entry of the bench in ``designs/kpd_top.json`` and ends with
    * - ``apb``
      - Register values after reset, reads and writes, errors, a seed write
        alone, clears in traffic and a clear written during a clear, then
-       counter reads and two clears while every unit is idle.
+       counter reads and two clears while every unit is idle, and a clear
+       while one output is held by its tready.
    * - ``resets``
      - Each reset alone and both together at their minimum lengths, in
        traffic and while every unit is idle, resets in every cycle of an APB
@@ -420,6 +421,12 @@ Each case has a comment label of the same name in the bench.
      - F14
      - a counter read or a clear that fails while every unit is idle, or an
        idle clear that leaves the tables or the seed
+   * - ``clear_output_held``
+     - ``apb``
+     -
+     - ``STATUS.CLEAR_BUSY`` reading 0 while a result from before the clear
+       waits on an output held by its tready, 528 cycles into the clear, or a
+       ``STATUS`` other than 0 once that result has left
    * - ``idle_core_reset``, ``idle_apb_reset``, ``idle_both_resets``
      - ``resets``
      - F6, F7

@@ -113,7 +113,7 @@ black boxes, both as sign-off exported them from the routed layouts. The top
 reads its own extracted SPEF and each bank instance the bank's with
 ``read_spef -path``, at the corner being timed, and clocks are propagated
 through both levels' trees. The constraints are the top's, with 5% OCV and
-the stack macros' 10% derate. Paths into the banks are those through a bank
+the stack macros' 10% derate. The way macros kept 5% (see below). Paths into the banks are those through a bank
 input pin, and paths out of the banks those through a bank output pin.
 
 ======= ====== ================== ================== ================== =========
@@ -282,8 +282,11 @@ Not run
   top's chains reach the banks' stand-ins, and the bank's chains were shifted
   in the bank alone.
 - Flat timing ran at SS and FF only, and reads the stack and way macros by
-  their typical-only views with the derate, so its figures are estimates in
-  that sense.
+  their typical-only views, so its figures are estimates in that sense. In
+  these runs only the stack macros carried the 10% derate, and the way macros
+  the general 5%, since the way macros' derate is in the partition's
+  constraints, which the flat run did not read before release 1.7
+  (``runs/clear_drain.rst``).
 - The bank's idle and sustained figures are those of ``u_bank0`` in the
   top's bench. The other three banks were not simulated for power.
 - ASAP7's LEF has no antenna rules and the macros have no layout, so
