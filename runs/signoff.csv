@@ -55,38 +55,38 @@ kpd_top,bench_latency_cycles,7
 kpd_top,bench_steady_end_ns,3488
 kpd_top,bench_steady_start_ns,488
 kpd_top,bench_tokens_per_cycle,3.74
-kpd_top,cell_area_um2,4197.58
+kpd_top,cell_area_um2,4185.86
 kpd_top,core_area_um2,9545.38
 kpd_top,die_area_um2,44519.6
 kpd_top,excepted_endpoints,552
 kpd_top,exceptions,7
-kpd_top,hold_slack_ns,0.007214
+kpd_top,hold_slack_ns,0.009853
 kpd_top,max_delays_ns,1
 kpd_top,period_ns,1
-kpd_top,power_mw,99.6412
-kpd_top,setup_slack_ns,0.058467
-kpd_top,synth_cells,17708
-kpd_top,timed_endpoints,28206
-kpd_top,wire_length_um,321719
+kpd_top,power_mw,99.7427
+kpd_top,setup_slack_ns,0.090325
+kpd_top,synth_cells,17777
+kpd_top,timed_endpoints,28210
+kpd_top,wire_length_um,323344
 kpd_top_1100,bench_bank_drain_per_cycle,1
 kpd_top_1100,bench_latency_cycles,7
 kpd_top_1100,bench_steady_end_ns,3174.2
 kpd_top_1100,bench_steady_start_ns,447.2
 kpd_top_1100,bench_tokens_per_cycle,3.81
-kpd_top_1100,cell_area_um2,4214.98
+kpd_top_1100,cell_area_um2,4186.59
 kpd_top_1100,core_area_um2,9545.38
 kpd_top_1100,die_area_um2,44519.6
 kpd_top_1100,excepted_endpoints,556
 kpd_top_1100,exceptions,7
-kpd_top_1100,hold_slack_ns,0.009754
+kpd_top_1100,hold_slack_ns,0.008193
 kpd_top_1100,max_delays_ns,0.909
 kpd_top_1100,period_ns,0.909
-kpd_top_1100,power_mw,108.635
-kpd_top_1100,setup_slack_ns,0.062474
-kpd_top_1100,synth_cells,17757
-kpd_top_1100,timed_endpoints,28402
+kpd_top_1100,power_mw,108.547
+kpd_top_1100,setup_slack_ns,0.078476
+kpd_top_1100,synth_cells,17842
+kpd_top_1100,timed_endpoints,28406
 kpd_top_1100,tokens_per_ns,4.19142
-kpd_top_1100,wire_length_um,327395
+kpd_top_1100,wire_length_um,319000
 kpd_top_1100_id,bench_bank_drain_per_cycle,1
 kpd_top_1100_id,bench_latency_cycles,7
 kpd_top_1100_id,bench_steady_end_ns,3174.2
