@@ -92,20 +92,20 @@ kpd_top_1100_id,bench_latency_cycles,7
 kpd_top_1100_id,bench_steady_end_ns,3174.2
 kpd_top_1100_id,bench_steady_start_ns,447.2
 kpd_top_1100_id,bench_tokens_per_cycle,3.81
-kpd_top_1100_id,cell_area_um2,4214.98
+kpd_top_1100_id,cell_area_um2,4186.59
 kpd_top_1100_id,core_area_um2,9545.38
 kpd_top_1100_id,die_area_um2,44519.6
 kpd_top_1100_id,excepted_endpoints,556
 kpd_top_1100_id,exceptions,7
-kpd_top_1100_id,hold_slack_ns,0.010656
+kpd_top_1100_id,hold_slack_ns,0.008462
 kpd_top_1100_id,max_delays_ns,0.909
 kpd_top_1100_id,period_ns,0.909
-kpd_top_1100_id,power_mw,108.641
-kpd_top_1100_id,setup_slack_ns,0.061421
-kpd_top_1100_id,synth_cells,17749
-kpd_top_1100_id,timed_endpoints,28402
+kpd_top_1100_id,power_mw,108.549
+kpd_top_1100_id,setup_slack_ns,0.077849
+kpd_top_1100_id,synth_cells,17899
+kpd_top_1100_id,timed_endpoints,28406
 kpd_top_1100_id,tokens_per_ns,4.19142
-kpd_top_1100_id,wire_length_um,329806
+kpd_top_1100_id,wire_length_um,321203
 kpd_top_compact,bench_bank_drain_per_cycle,1
 kpd_top_compact,bench_latency_cycles,7
 kpd_top_compact,bench_steady_end_ns,3488
