@@ -199,7 +199,9 @@ max = 0
 
 # What the edit needs: 4 flops; 2 inverters into the command and slot flops,
 # the pending flop's reset gate and 3 gates of the take; the counter-reset
-# gate; 5 trunk drivers and 17 leaf buffers of its tree. 33 in all.
+# gate; 5 trunk drivers and 18 leaf buffers of its tree. 34 in all. The
+# leaves group the counter pins of the reset tree 24 at a time by place, so
+# their number follows the base layout (17 on release 1.1's top).
 [[goal]]
 figure = "cells_added"
-max = 33
+max = 34
