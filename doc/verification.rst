@@ -1051,6 +1051,9 @@ named there.
    * - ``bench_stash_slot_one_type``
      - ``table_full``
      - ``flagged a conflict for type 1 repeated on path``
+   * - ``bench_clear_outputs_ignored``
+     - ``apb``
+     - ``while a result from before it waits on col``
 
 The first five failed as expected at commit ``f0898b5``. The bench of commit
 ``b5c70c3``, before the timed values and the rule on refused reads, passed
@@ -1064,6 +1067,14 @@ them, passed every one in the run named in its case.
 sweep. ``bench_stash_slot_one_type`` holds bit 1 of stash slot 1's types at
 0, the grade bank's mutant above, and fails as expected at commit ``fe3b39f``
 both at 1.0 ns and with ``SIM_PERIOD_NS=0.909``.
+``bench_clear_outputs_ignored`` takes the output buffers out of the
+clear's drain again, as in release 1.6, and fails as expected in the
+``clear_output_held`` case. That case holds one class, drawn at random by
+the bench (``col1`` or ``col3`` in the runs seen here), so a
+drain that misses only some outputs is caught only when the held class is
+among them. A copy of the RTL whose drain ignored outputs 0 and 1 passed
+``apb`` with the watchers, and one that ignored output 3 failed it. These
+copies are not kept, and the locked bench is not changed for them.
 
 The other new checks were each seen to fail once on a copy of the bench or of
 the RTL made at commit ``d2e2abc``, as below. These copies are not kept.
