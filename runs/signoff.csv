@@ -111,19 +111,19 @@ kpd_top_compact,bench_latency_cycles,7
 kpd_top_compact,bench_steady_end_ns,3488
 kpd_top_compact,bench_steady_start_ns,488
 kpd_top_compact,bench_tokens_per_cycle,3.74
-kpd_top_compact,cell_area_um2,4460.09
+kpd_top_compact,cell_area_um2,4518.23
 kpd_top_compact,core_area_um2,7184.66
 kpd_top_compact,die_area_um2,36941.9
 kpd_top_compact,excepted_endpoints,556
 kpd_top_compact,exceptions,7
-kpd_top_compact,hold_slack_ns,0.015811
+kpd_top_compact,hold_slack_ns,0.019117
 kpd_top_compact,max_delays_ns,1
 kpd_top_compact,period_ns,1
-kpd_top_compact,power_mw,100.176
-kpd_top_compact,setup_slack_ns,0.078368
-kpd_top_compact,synth_cells,17655
-kpd_top_compact,timed_endpoints,28334
-kpd_top_compact,wire_length_um,310586
+kpd_top_compact,power_mw,100.284
+kpd_top_compact,setup_slack_ns,0.068549
+kpd_top_compact,synth_cells,17861
+kpd_top_compact,timed_endpoints,28338
+kpd_top_compact,wire_length_um,312908
 kpd_top_count_clear,bench_bank_drain_per_cycle,1
 kpd_top_count_clear,bench_latency_cycles,7
 kpd_top_count_clear,bench_steady_end_ns,3488
