@@ -129,16 +129,16 @@ kpd_top_count_clear,bench_latency_cycles,7
 kpd_top_count_clear,bench_steady_end_ns,3488
 kpd_top_count_clear,bench_steady_start_ns,488
 kpd_top_count_clear,bench_tokens_per_cycle,3.74
-kpd_top_count_clear,cell_area_um2,4201.82
+kpd_top_count_clear,cell_area_um2,4190.2
 kpd_top_count_clear,core_area_um2,9545.38
 kpd_top_count_clear,die_area_um2,44519.6
 kpd_top_count_clear,excepted_endpoints,556
 kpd_top_count_clear,exceptions,7
-kpd_top_count_clear,hold_slack_ns,0.007144
+kpd_top_count_clear,hold_slack_ns,0.006565
 kpd_top_count_clear,max_delays_ns,1
 kpd_top_count_clear,period_ns,1
-kpd_top_count_clear,power_mw,99.6417
-kpd_top_count_clear,setup_slack_ns,0.056873
-kpd_top_count_clear,synth_cells,17655
-kpd_top_count_clear,timed_endpoints,28222
-kpd_top_count_clear,wire_length_um,322395
+kpd_top_count_clear,power_mw,99.7438
+kpd_top_count_clear,setup_slack_ns,0.090613
+kpd_top_count_clear,synth_cells,17861
+kpd_top_count_clear,timed_endpoints,28226
+kpd_top_count_clear,wire_length_um,324119
