@@ -181,7 +181,7 @@ proc reaches_other {net pattern} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isSequential] || [$master isBlock]} {
-      if {![regexp $pattern [$inst getName]]} {
+      if {[[$iterm getMTerm] getName] eq "SI" || ![regexp $pattern [$inst getName]]} {
         set other 1
       }
     } else {
@@ -229,8 +229,10 @@ proc counter_sinks {tree pattern} {
           set output [$candidate getNet]
         }
       }
+      # A scan input on the reset tree is a chain link from the reset flop,
+      # not a reset pin, and stays on the core reset.
       if {[[$inst getMaster] isSequential]} {
-        set counts [regexp $pattern [$inst getName]]
+        set counts [expr {[[$iterm getMTerm] getName] ne "SI" && [regexp $pattern [$inst getName]]}]
       } else {
         set counts [expr {$output ne "NULL" && $output ne "" && ![reaches_other $output $pattern]}]
       }
