@@ -819,7 +819,9 @@ drives the new active-low counter-reset net from the core reset, the take
 pulse and ``seed_loaded & pending_count_clear``. Trunk buffers and inverters
 feed new leaf buffers, which take the counter pins of reset nets shared with
 other logic, and the reset tree's buffers that drive counter pins alone,
-whose inputs move onto the trunk. Every clock gate, count flop and incrementer
+whose inputs move onto the trunk. A scan input that the stitch hung on the
+reset tree is a chain link, not a counter pin, and stays where it is. Every
+clock gate, count flop and incrementer
 stays in place with only its reset input moved, so no base cell is removed.
 The four new flops are scan flops on the existing gated clocks, each stitched
 into a chain of its own clock ahead of its nearest chain flop.
