@@ -441,18 +441,21 @@ both files of a level, and the grade's stages and sign-off run again.
 The 1.0 GHz levels keep their rules, and their set-up, constraints and stage
 inputs keep the content of release 1.2 but for the RTL of the clear control and
 the top, which the output buffers' term in the clear's drain changed in
-release 1.7. ``make test-grade`` compares them with the hashes in
+release 1.7, and the counter-clear edit's procedures, which now leave scan
+inputs on the core reset. ``make test-grade`` compares them with the hashes in
 ``tests/stage_inputs_1000.txt``, which ``scripts/stage_inputs.py write`` made
-from the stamps of the release 1.7 build and the files of commit ``fbad362``;
+from the stamps of the release 1.7 build and the files of commit ``668bd88``;
 against release 1.2's hashes exactly those four RTL files (``rtl/`` and the
-counter-clear copies) differ. The set-up's generator gained the ``--vts``
+counter-clear copies) and ``eco/count_clear/procs.tcl`` differ. The set-up's generator gained the ``--vts``
 option, so the test checks the set-up that it writes rather than the
 generator. With one added line in ``flow/kpd_bank/place.tcl`` the check fails
 with "1 of 88 files differ from the reference". The same target holds the
 grade's set-up (``build/setup_1100``) and the stage and synthesis inputs of
 ``kpd_bank_1100``, ``kpd_top_1100`` and ``kpd_top_1100_id`` by
 ``tests/stage_inputs_1100.txt`` (114 files, written in the same way), which
-differ from release 1.5's in the same four RTL files and in none else. One
+differ from release 1.5's in the same four RTL files and the same procedures
+file, which the ID register's edit also reads, and in none else. The ID
+top's DEF came out the same with the changed procedures. One
 changed byte of ``flow/kpd_top_1100/config.tcl`` fails it with "1 of 114 files
 differ".
 
