@@ -134,11 +134,11 @@ kpd_top_count_clear,core_area_um2,9545.38
 kpd_top_count_clear,die_area_um2,44519.6
 kpd_top_count_clear,excepted_endpoints,556
 kpd_top_count_clear,exceptions,7
-kpd_top_count_clear,hold_slack_ns,0.006565
+kpd_top_count_clear,hold_slack_ns,0.006037
 kpd_top_count_clear,max_delays_ns,1
 kpd_top_count_clear,period_ns,1
 kpd_top_count_clear,power_mw,99.7438
-kpd_top_count_clear,setup_slack_ns,0.090613
+kpd_top_count_clear,setup_slack_ns,0.090522
 kpd_top_count_clear,synth_cells,17861
 kpd_top_count_clear,timed_endpoints,28226
-kpd_top_count_clear,wire_length_um,324119
+kpd_top_count_clear,wire_length_um,324122
