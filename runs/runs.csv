@@ -105,3 +105,12 @@ compact_7_kpd_top_compact_final,kpd_top_compact,final,a743407,71.2,0.0,9.5,1,0,4
 compact_8_kpd_top_compact_grt,kpd_top_compact,grt,a743407,18.3,0.0,20.1,,,,,,trial: stage hold margins 20 ps; hold buffers on tok1_tvalid; margin 35 missed; dropped
 compact_9_kpd_top_compact_grt,kpd_top_compact,grt,a743407,29.1,0.0,13.0,,,,,,trial: hold margin 20 ps at the tree alone; margin 35 missed; dropped
 compact_10_kpd_top_compact_final,kpd_top_compact,final,783ba13,70.6,0.0,20.0,1,0,4460.1,31389,85.1,ECO stage on the routed database: hold to 20 ps on extracted wires with setup kept at 35 ps (3443 hold buffers); signed off PASS with record at 783ba13 (+78.4 setup; +15.8 hold; drop 1.695%/1.894%; 100.18 mW); flat +77.3 setup and +9.1 hold at FF; idle 13.05%
+drain_1_kpd_top_cts,kpd_top,cts,3e3f2ca,18.5,0.0,5.8,,,4049.7,26756,81.3,working tree with the output valids taken straight into the clear's quiet term (not committed); stages 118.4/18.5/34.5/44.3; worst col2_tready into output 2's spare gate; head gate at x 147 um (206 um before); dropped
+drain_2_kpd_top_1100_cts,kpd_top_1100,cts,3e3f2ca,44.3,0.0,9.5,,,,,,same working tree; stages 92.2/44.3/42.6/53.5; tree margin 45 missed by 0.7 on col0_tready into output 0's head gate; dropped
+drain_3_kpd_top_compact_cts,kpd_top_compact,cts,3e3f2ca,-3.6,0.0,10.0,,,,,,same working tree; stages 128.8/-3.6/11.2/35.8 (ECO 35.7); col2_tready into output 2's head gate; head gate at x 111 um; dropped
+drain_4_kpd_top_final,kpd_top,final,4485da5,92.8,0.0,10.0,5,0,4185.9,28117,81.6,output valids through the outputs_empty flop; stages 120.2/76.5/82.9/92.8; head gate of output 2 at x 195 um; signed off PASS with record on the code of a583abc (+90.3 setup; +9.9 hold; drop 1.51%/1.56%; 99.74 mW); flat +71.6 setup and +9.4 hold at FF
+drain_5_kpd_top_count_clear_final,kpd_top_count_clear,final,4485da5,92.7,0.0,4.3,,0,4190.2,28151,81.6,counter-clear edit made again on drain_4: 34 cells (goal 33 failed in its first whole run); the edit had moved the buffer feeding count[6]'s SI behind core_reset onto the counter reset; own scan check: chain 9 34 of 80 bits wrong; dropped
+drain_6_kpd_top_1100_final,kpd_top_1100,final,4485da5,76.2,0.0,10.2,9,0,4186.6,27727,81.6,stages 129.3/67.0/70.7/76.2; signed off PASS with record on the code of a583abc (+78.5 setup; +8.2 hold; 108.55 mW); flat +54.2 setup and +9.0 hold at FF; idle 11.79%
+drain_7_kpd_top_1100_id_final,kpd_top_1100_id,final,4485da5,76.2,0.0,10.2,,0,4186.6,27727,81.6,ID register edit made again on drain_6 in its first try: 41 spares; new wire up to M3 with 3 nets lifted; 0 router violations; signed off PASS with record (+77.8 setup; +8.5 hold; frozen check held); flat +54.2 and +8.9
+drain_8_kpd_top_compact_final,kpd_top_compact,final,4485da5,72.7,0.0,19.9,1,0,4518.2,32037,85.3,stages 119.0/64.3/58.0/72.6; ECO stage hold to 20 ps (72.7 setup); signed off PASS with record (+68.5 setup; +19.1 hold; drop 1.70%/1.896%; 100.28 mW); flat +80.2 setup and +9.1 hold at FF; idle 13.11%
+drain_9_kpd_top_count_clear_final,kpd_top_count_clear,final,c7dddca,92.7,0.0,4.1,,0,4190.2,28151,81.6,edit leaves scan inputs on the core reset: 30 tree buffers moved (31 before); 34 cells; 12 of 12 chains shift clean; signed off PASS with record (+90.5 setup; +6.0 hold; drop 1.51%/1.56%; 99.74 mW); flat +71.6 setup and +6.1 hold at FF; idle 12.60%
