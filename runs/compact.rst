@@ -323,3 +323,6 @@ Open
 The capacitance correlation misses at both levels (``signoff/pending``), as
 at every other level. The release run rebuilt both levels from a clean clone
 with the same DEFs (``runs/release.rst``).
+
+The flat figures in this record were taken with the way macros at the
+general 5% derate, which release 1.7 corrected (``runs/clear_drain.rst``).

@@ -78,6 +78,10 @@ no unknown output, enable or reset bit.
 Flat timing
 -----------
 
+The flat figures in this record were taken with the way macros at the
+general 5% derate, since the flat run read only the top's constraints until
+release 1.7 (``runs/clear_drain.rst``).
+
 The top's and the bank's netlists and SPEF come from their sign-off runs,
 timed with ``constraints/kpd_top_1100.sdc`` and the grade set-up's Liberty,
 LVT included. Every cell found its Liberty cell. TNS is zero in every case,
