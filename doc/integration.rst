@@ -9,10 +9,11 @@ its north edge and its scan ports on its south edge.
 
 Figures in this chapter come from the last routed layouts and sign-off runs
 of both levels, all of which end SIGNOFF PASS: the bank's at commit
-``6b08b82`` and the counter-clear top's at ``3c9a142`` for the 1.0 GHz
-grade, and both grade levels' at ``b3a544a`` for the 1100 grade (section
-Speed grade 1100). The views described here were written by ``make views``
-from those databases. Both levels are rebuilt after each change of the RTL
+``6b08b82`` and the counter-clear top's of release 1.7 for the 1.0 GHz
+grade, and the grade bank's of release 1.5 and the ID top's of release 1.7
+for the 1100 grade (section Speed grade 1100). The views described here were
+written by ``make views`` and the levels' ``-views`` targets from those
+databases. Both levels are rebuilt after each change of the RTL
 or the flow, and figures marked as such below must then be read again from
 the new reports. The tables in ``runs/tables`` are regenerated from the
 reports by ``make -f scripts/checks.mk tables``.
@@ -146,13 +147,13 @@ The mean arrival at the registers, from the top's sign-off run:
 ========= ============= ============= =============
 Clock     SS (ps)       TT (ps)       FF (ps)
 ========= ============= ============= =============
-``clk``   546.1         378.1         281.9
-``pclk``  234.8         159.6         117.7
+``clk``   535.5         368.9         273.8
+``pclk``  265.3         181.2         133.7
 ========= ============= ============= =============
 
-Port skew at SS is 4.9 ps on ``clk`` and 1.6 ps on ``pclk``, over the
-1,206 and 92 port registers. These figures change with every rebuild of
-the clock tree.
+The figures are those of the counter-clear top's release 1.7 run, whose
+port skew reads 10.4 ps at SS. They change with every rebuild of the clock
+tree.
 
 ``pclk`` must run whenever the core is in use or in reset. The minimum
 length of a core reset is counted partly in ``pclk`` periods, core register
@@ -352,21 +353,21 @@ setup uncertainty.
 ================================= ================== ==================
 Figure, sign-off                  1.0 GHz            1100
 ================================= ================== ==================
-setup slack at SS, top            +56.9 ps           +68.8 ps
-hold slack at FF, top             +7.1 ps            +8.0 ps
-mean ``clk`` arrival, SS/TT/FF    546.1/378.1/281.9  448.5/308.6/229.6
+setup slack at SS, top            +90.5 ps           +77.8 ps
+hold slack at FF, top             +6.0 ps            +8.5 ps
+mean ``clk`` arrival, SS/TT/FF    535.5/368.9/273.8  459.3/314.9/232.9
                                   ps                 ps
-mean ``pclk`` arrival, SS/TT/FF   234.8/159.6/117.7  260.9/178.1/131.7
+mean ``pclk`` arrival, SS/TT/FF   265.3/181.2/133.7  326.4/223.9/165.9
                                   ps                 ps
-port skew                         7.8 ps             7.9 ps
+port skew                         10.4 ps            8.2 ps
 static drop VDD/VSS, top          1.51/1.56%         1.65/1.70%
 static drop VDD/VSS, partition    0.45/0.46%         0.50/0.51%
-workload power at TT              99.6 mW            108.6 mW
+workload power at TT              99.7 mW            108.5 mW
 ================================= ================== ==================
 
-The 1.0 GHz figures are those of the counter-clear top's run at
-``3c9a142`` and the bank's at ``6b08b82``, the grade's those of the runs at
-``b3a544a`` (``runs/grade_1100.rst``). The grade splits the 2.5% drop as 0.65% in the
+The 1.0 GHz figures are those of the counter-clear top's release 1.7 run
+and the bank's at ``6b08b82``, the grade's those of the ID top's release 1.7
+run and the grade bank's of release 1.5 (``runs/clear_drain.rst``). The grade splits the 2.5% drop as 0.65% in the
 partition and 1.85% at the top, where the 1.0 GHz grade splits it as 0.8%
 and 1.7%, and both sums stay under 2.5% (2.15% and 2.21% for the grade).
 The chip tree must bring the neighbours' registers to the grade's own
@@ -412,17 +413,17 @@ over its 1.9% share.
 ================================= ==================
 Figure, sign-off                  Compact
 ================================= ==================
-setup slack at SS, top            +78.4 ps
-hold slack at FF, top             +15.8 ps
+setup slack at SS, top            +68.5 ps
+hold slack at FF, top             +19.1 ps
 setup slack at SS, partition      +80.5 ps
 hold slack at FF, partition       +9.1 ps
-static drop VDD/VSS, top          1.70/1.89%
+static drop VDD/VSS, top          1.70/1.90%
 static drop VDD/VSS, partition    0.45/0.47%
-workload power at TT, top         100.2 mW
+workload power at TT, top         100.3 mW
 ================================= ==================
 
-The top's figures are those of its run at ``783ba13``, the bank's of its
-run at ``f3e2bf0`` (``runs/compact.rst``). The split of the 2.5% drop is
+The top's figures are those of its release 1.7 run (``runs/clear_drain.rst``),
+the bank's of its run at ``f3e2bf0`` (``runs/compact.rst``). The split of the 2.5% drop is
 0.6% in the partition and 1.9% at the top, and both sums stay under 2.5%
 (2.15% and 2.36%). The block's spare cells are placed and listed as
 in the 1100 grade (``views/spare_cells.txt``), 512 in the bank and 448 at the
