@@ -197,5 +197,7 @@ tests passed.
 Not run
 -------
 
-The release bars (``--release``) were not run for the new tops, and neither
-was ``make eco-count-clear-netlist-bench``.
+The release bars (``--release``) ran for the three delivered tops and
+passed (``runs/release.rst``), not for ``kpd_top`` and ``kpd_top_1100``,
+which are bases of the delivered tops. ``make
+eco-count-clear-netlist-bench`` was not run.

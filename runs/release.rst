@@ -1,6 +1,80 @@
 Release run
 ===========
 
+Release 1.7
+-----------
+
+Release 1.7 is commit ``880df89``, which mends the clear's drain and the
+flat derate (``runs/clear_drain.rst``); the commits after it change records
+and documents alone. Its release run was ``make signoff`` in a clean clone
+of ``c7dddca``, the last commit that changes what ``make signoff`` builds,
+beside the project's checkout, with ``build/`` (a link to an empty folder)
+and ``HOME`` empty, on the machine's 15 cores with the default threads. The
+clone was fast-forwarded to ``3c16834``, which records the counter-clear
+top's run, before that level's sign-off began, since the record check
+compares with ``runs/signoff.csv``. The commits in between change records,
+documents and tests alone. While the counter-clear top's sign-off ran, the layouts of the grade
+and compact levels were built in the same clone by ``make kpd_bank_1100-gds
+kpd_bank_1100-views kpd_top_1100-gds eco-id-register-gds
+kpd_bank_compact-gds kpd_bank_compact-views kpd_top_compact-gds``, started
+beside ``make signoff``, which then found them up to date. Two earlier
+starts were stopped: one in a clone under ``/var/cache``, where the lock
+check had no lock to compare, and one at ``e241af1``, before the
+counter-clear edit's fix. It took 143 min 3 s, while the release
+bars of the three delivered tops ran beside it in the checkout for 47 of
+its minutes, and ended with make's status 2, because the capacitance
+correlation misses at every level, as ``signoff/pending`` lists. Every level
+ended SIGNOFF PASS with the lock and record checks, 21 equivalence proofs
+ended EQUIVALENT (exit 0) and the six moved-input faults NOT-EQUIVALENT
+(exit 1), and every own check of the five tops passed but the capacitance
+correlation: 12 of 12 chains and 2 of 2 bank chains at each top, the reset
+check 20 times, flat timing in both modes at SS and FF at each top, and the
+idle, drop, stack, gated, SLVT, margin and outline checks with the figures of
+the checkout (``runs/clear_drain.rst``).
+
+Verdicts (signoff 1.6d)::
+
+    SIGNOFF PASS kpd_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_1100: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_bank_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS kpd_top_compact: 31 passed; not applicable: frozen, antenna, faults
+
+Own checks (excerpt)::
+
+    FLAT func SS all setup_wns_ps 71.6 setup_tns_ps 0.0 hold_wns_ps 19.3 hold_tns_ps 0.0 endpoints 49723
+    FLAT func SS all setup_wns_ps 54.2 setup_tns_ps 0.0 hold_wns_ps 30.0 hold_tns_ps 0.0 endpoints 49723
+    FLAT func SS all setup_wns_ps 80.2 setup_tns_ps 0.0 hold_wns_ps 29.0 hold_tns_ps 0.0 endpoints 49723
+    PASS  kpd_top: idle standard-cell power 12.60% of sustained, limit 15%
+    PASS  kpd_top_1100: idle standard-cell power 11.79% of sustained, limit 15%
+    12 passed, 0 failed (each of the five tops' scan runs)
+
+The routed DEFs (sha256, first 12 digits) are identical to those of the
+recorded runs in the project's checkout:
+
+======================== ================ ======================================
+Level                    DEF              Same as
+======================== ================ ======================================
+``kpd_bank``             ``b037c349f4a0`` releases 1.0 to 1.6
+``kpd_top``              ``dd39a41750f2`` the checkout's run of release 1.7
+``kpd_top_count_clear``  ``a2eb404d13fc`` the checkout's run of release 1.7
+``kpd_bank_1100``        ``320dd60cbdf6`` releases 1.5 and 1.6
+``kpd_top_1100``         ``7ecc7d5a0922`` the checkout's run of release 1.7
+``kpd_top_1100_id``      ``0dba9314387d`` the checkout's run of release 1.7
+``kpd_bank_compact``     ``0d8839dee296`` release 1.6
+``kpd_top_compact``      ``84c5edcf31a8`` the checkout's run of release 1.7
+======================== ================ ======================================
+
+The release bars (``--release``) of the three delivered tops ran in the
+checkout on the code of ``880df89``::
+
+    SIGNOFF PASS kpd_top_count_clear: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_top_1100_id: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS kpd_top_compact: 31 passed; not applicable: frozen, antenna, faults
+
 Release 1.6
 -----------
 
