@@ -271,7 +271,8 @@ Start-up
 
 No register write is needed to start traffic. After the resets the seed
 registers hold zero, and the core loads its active seed from them, provided
-that ``rst_n`` rises at least 4 ``pclk`` periods after ``presetn`` falls.
+that ``rst_n`` rises at least 4 ``pclk`` periods after ``presetn`` falls and
+that no seed write ends less than 2 ``pclk`` periods after ``rst_n`` rises.
 Otherwise the seed is undefined until the first clear. The banks then sweep
 and the token inputs become ready. ``STATUS.CLEAR_BUSY`` reads 1 during that
 sweep.

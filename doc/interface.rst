@@ -370,10 +370,11 @@ act synchronously.
 
 A core reset (``rst_n``) alone clears the lanes, the admission and credit
 logic, the banks, the landing and output buffers, the counters and the core
-side of the APB handshakes. The core is in reset from within 4 ``clk`` periods
+side of the APB handshakes. The core is in reset from within 5 ``clk`` periods
 after ``rst_n`` falls. The active seed is loaded from the seed registers in
 every cycle of the reset. A seed write that ends, or an APB reset that starts,
-less than 4 ``pclk`` periods before a core reset ends leaves the active seed
+less than 4 ``pclk`` periods before ``rst_n`` rises, and a seed write that
+ends less than 2 ``pclk`` periods after it rises, leave the active seed
 undefined. While the core is in reset and until every bank has returned its
 credits, every ``tokN_tready`` and ``colN_tvalid`` is low. The minimum
 assertion is 8 ``clk`` periods and 4 ``pclk`` periods, whichever is longer,
@@ -392,7 +393,7 @@ which it samples the access or at a later edge before the access ends.
 An APB reset (``presetn``) alone clears the APB registers and the APB side of
 the handshakes and leaves traffic, the active seed and the counters
 unchanged, apart from a ``CTRL`` write that it cuts short (see Registers). The
-APB side is in reset from within 4 ``pclk`` periods after ``presetn`` falls
+APB side is in reset from within 5 ``pclk`` periods after ``presetn`` falls
 until within 4 ``pclk`` periods after it rises, and ``apb_pready`` is low
 meanwhile. The minimum assertion is 4 ``pclk`` periods.
 

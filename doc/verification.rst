@@ -106,8 +106,12 @@ The port rules are checked in every cycle. While ``colN_tvalid`` is high and
 8th cycle of a core reset until the first ready after it, every
 ``tokN_tready`` and ``colN_tvalid`` must be low, and no ready may rise within
 128 cycles of the end of the reset. After 4 ``pclk`` edges of an APB reset,
-``apb_pready`` must be low. STATUS, SEED_LO and SEED_HI must answer without a
-wait state. Every access that ends with ``apb_pslverr`` high must read zero.
+``apb_pready`` must be low. The simulator has no setup time, so a
+synchronizer's first stage always takes a reset pin at the first edge after
+it falls; the interface specification allows one period more for a first
+stage that takes it one edge late. STATUS, SEED_LO and SEED_HI must answer
+without a wait state. Every access that ends with ``apb_pslverr`` high must
+read zero.
 
 Some cases time their values. A timed value is sent while nothing else waits
 for its bank or its class, and its result must leave exactly 7 cycles after the
@@ -1497,8 +1501,9 @@ Stall counters depend on the grant timing. They are checked to be 0 without
 contention and above 0 for every lane of the ``single_bank`` run, and are
 otherwise only printed.
 
-A seed write that ends less than 4 ``pclk`` periods before a core reset ends
-leaves the active seed undefined, and is not tested.
+A seed write that ends less than 4 ``pclk`` periods before ``rst_n`` rises,
+or less than 2 ``pclk`` periods after it rises, leaves the active seed
+undefined (interface specification, section Resets), and is not tested.
 
 A reset is judged from the 8th ``clk`` cycle or the 4th ``pclk`` edge after it
 is asserted, the minimum lengths of the interface specification, because the
