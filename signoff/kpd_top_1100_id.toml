@@ -166,7 +166,7 @@ reason = "counter snapshot, loaded only for a new request and held until the nex
 scheme = "static"
 from = ["u_apb_regs.seed_low", "u_apb_regs.seed_high"]
 to = ["u_clear_control.active_seed"]
-reason = "the active seed is loaded from SEED_LO and SEED_HI only while the core is held in reset, when the seed registers do not change; a seed write that ends less than 4 pclk periods before the reset ends leaves the seed undefined, as the interface specification states"
+reason = "the active seed is loaded from SEED_LO and SEED_HI only while the core is held in reset, when the seed registers do not change; a seed write that ends, or an APB reset that starts, less than 4 pclk periods before rst_n rises, and a seed write that ends less than 2 pclk periods after it rises, leave the seed undefined, as the interface specification states"
 
 # the bench again with watchers bound into the macros and the banks, which
 # judge the macro clock pins and the credits returned at the partition port
